@@ -1,0 +1,307 @@
+Koala-KVA attention engine specification
+========================================
+
+The engine stores one 256-token tile of keys and values for a pair of
+adjacent transformer layers and answers attention queries against it. The
+even layer of the pair appends keys and values, and the queries of both
+layers read them. The engine is built in ASAP7 for 1.1 GHz (909 ps) at the
+SS corner, as the top ``kva_engine`` with four hardened ``kva_slice`` copies
+and one hardened ``kva_merge``.
+
+The ports, registers and ring frames are specified in the interface
+document (``doc/interface.rst``). This document gives the function, the
+numerics, the ordering rules and the behaviour in reset. The reference model
+(``model/kva_ref.py``) follows this document bit for bit.
+
+Levels and sizes
+----------------
+
+============== ========= ===================================================
+Level          Copies    Macros in each copy
+============== ========= ===================================================
+``kva_engine`` 1         the partitions below
+``kva_slice``  4         4 x ``fakeram_256x64``, 2 x ``fakeram_32x46``
+``kva_merge``  1         2 x ``fakeram7_64x256``
+============== ========= ===================================================
+
+``LANES`` is the number of multiply lanes in each slice. It is 8 in this
+design. The RTL also accepts 4. At 16 lanes the key and value reads would fill
+the slice's memory port, so appends would break the fixed query rate.
+
+Keys, values and storage
+------------------------
+
+A token is a 64-element key and a 64-element value, both in FP8 E4M3, with
+one E8M0 scale for each vector. It arrives in four beats of 256 bits:
+
+==== =================== =================
+Beat ``kv_data`` holds    ``kv_scale`` holds
+==== =================== =================
+0    key elements 0-31    key scale
+1    key elements 32-63   key scale
+2    value elements 0-31  value scale
+3    value elements 32-63 value scale
+==== =================== =================
+
+Element ``i`` of a beat is ``kv_data[8*i+7:8*i]``. The engine takes the key
+scale from beat 0, the value scale from beat 2, and ``kv_tag``, ``kv_pos``
+and ``kv_seq`` from beat 0. The host holds them on all four beats.
+
+A token's pair is its KV set (``kv_tag[6:1]``), its sequence bit
+(``kv_seq``) and its tile (``kv_pos[15:8]``). Its offset is ``kv_pos[7:0]``.
+Offset ``o`` is stored in slice ``o[1:0]``, row ``o[7:2]``. In a slice the
+four ``fakeram_256x64`` macros form one 256-bit word at each address, and
+address ``row*4 + beat`` holds one beat. The two ``fakeram_32x46`` macros hold
+rows 0-31 and 32-63, one word per row:
+
+========= =========================================
+Bits      Field
+========= =========================================
+6:0       tag (``kv_tag``)
+22:7      position (``kv_pos``)
+30:23     key scale
+38:31     value scale
+39        sequence bit (``kv_seq``)
+45:40     zero
+========= =========================================
+
+Each row also has a valid flip-flop, cleared by reset and set when the row's
+metadata is written. A new tile or a new pair overwrites the tokens of older
+tiles row by row.
+
+Queries
+-------
+
+A query arrives in two beats (elements 0-31, then 32-63) with an E8M0 scale
+``q_scale``, its own layer tag ``q_tag``, its sequence bit ``q_seq`` and its
+position ``q_pos``. The engine takes the sideband from beat 0. The query's pair
+is ``q_tag[6:1]``, ``q_seq`` and ``q_pos[15:8]``, and its offset is
+``p = q_pos[7:0]``.
+
+The query's window is the set of offsets from its pair's first appended
+offset ``f`` through ``p``. A stored token takes part when it lies in the
+window and its row's valid bit is set and its metadata matches the query's
+set, sequence bit, tile and the row's offset. The result is the softmax
+weighted sum of the values of those tokens, as 64 BF16 numbers in four beats.
+A query whose window holds no matching token returns 64 zeros and sets
+``STATUS.EMPTY``.
+
+Each slice sweeps its 64 rows in order and spends ``64/LANES`` cycles on each
+row, whether the row takes part or not, so one query takes 512 cycles at
+8 lanes and a stream of queries has a fixed rate. A slice never reads a row
+before the row's token for the query's pair has been written. The ordering
+rules below say when it may read.
+
+Numerics
+--------
+
+The producer folds ``log2(e)/8`` into the query, so scores are base-2
+logarithms and the softmax is computed in base 2.
+
+**Element decoding.** An FP8 E4M3 code with sign ``s``, exponent field ``e``
+and mantissa ``m`` is decoded to a magnitude ``M`` and an exponent ``E``:
+``M = m`` and ``E = 1`` when ``e = 0``, else ``M = 8 + m`` and ``E = e``. Its
+value is ``(-1)^s * M * 2^(E-10)``. The NaN codes (``S.1111.111``) are decoded
+by the same rule as +-480. The producer must not send them. An E8M0 scale
+``S`` stands for ``2^(S-127)``.
+
+**Dot product.** For query elements ``(sq, Mq, Eq)`` and key elements
+``(sk, Mk, Ek)`` the slice forms the exact 43-bit signed sum
+
+``D = sum over i of (-1)^(sq xor sk) * (Mq*Mk) << (Eq + Ek - 2)``
+
+so that the dot product is ``D * 2^-18``. The products are summed in a
+registered carry-save tree with one carry-propagate adder per register stage,
+as in "Finite impulse response (FIR) filters", section "Summing and
+pipelining".
+
+**Score.** With the query scale ``Sq`` and the token's key scale ``Sk``, the
+shift is ``h = Sq + Sk - 264``. The score ``T`` is a 20-bit signed number with
+8 fraction bits:
+
+* ``T = D << h`` when ``h >= 0``, else ``T = D >>> -h`` (arithmetic, so it
+  rounds towards minus infinity; a shift of 43 or more gives 0 or -1),
+* then saturated to the range from ``-2^19`` to ``2^19 - 1``.
+
+The integer part is ``I = T >>> 8`` (12-bit signed) and the fraction is
+``F = T[7:0]``.
+
+**Weight.** ``W = EXP2[F]``, where ``EXP2[F] = floor(2^15 * 2^(F/256) + 0.5)``
+(16 bits, from 32768 to 65359). ``rtl/slice/kva_exp2_table.sv`` is generated
+from this formula by ``scripts/gen_exp2_table.py``. The token's weight is
+``W * 2^(I-15)``.
+
+**Softmax state.** Each slice keeps, for the query being swept, a count of
+matching tokens, the score maximum ``M`` (12-bit signed), the sum ``S``
+(24-bit unsigned, standing for ``S * 2^(M-15)``) and the accumulator exponent
+``A`` (14-bit signed). For each matching token, in row order, with its value
+scale ``Sv`` and ``e = I + Sv``:
+
+* first matching token: ``M = I``, ``S = W``, ``A = e``, and the accumulators
+  are taken as zero before the update;
+* otherwise, when ``I > M``: ``S = (S >> (I - M)) + W`` and ``M = I``;
+  else ``S = S + (W >> (M - I))``;
+* when ``e > A``: ``d = e - A`` and ``A = e``; else ``d = 0``.
+
+A right shift by 24 or more of ``S``, or by 16 or more of ``W``, gives 0.
+``S`` stays below ``2^22`` for 64 tokens.
+
+**Accumulators.** Each slice has 64 accumulators of 24 bits, signed, standing
+for ``acc * 2^(A-134)``. For value element ``j`` with ``(sv, Mv, Ev)``:
+
+``P = W * Mv * 2^(Ev - 1)`` (34 bits), ``r = 17 + A - e``,
+``t = P >> r`` (0 when ``r >= 34``),
+``acc[j] = (acc[j] >>> d) + ((-1)^sv * t)``.
+
+The arithmetic shift of a negative accumulator by 24 or more gives -1. The
+sum of 64 terms stays inside 24 bits. The separate exponent ``A`` lets a value
+scale anywhere in the E8M0 range reach the accumulators without overflow or
+loss, which a shared score exponent could not.
+
+**Partial result.** At the end of a sweep the slice sends ``M``, ``S``, ``A``,
+an empty flag (no matching token) and the 64 accumulators to the merge.
+
+**Merge.** The merge ignores empty partials. If all four are empty the result
+is 64 zeros with the empty flag. Otherwise, over the non-empty partials,
+``Mg = max M``, ``Ag = max A``,
+
+``sum = sum over slices of (S >> (Mg - M))`` (26 bits, unsigned),
+``a[j] = sum over slices of (acc[j] >>> (Ag - A))`` (26 bits, signed),
+
+with the same rules for shifts of 24 or more. The result is
+``a[j] / sum * 2^(Ag - Mg - 119)``, computed as follows:
+
+1. ``ps`` is the position of the leading one of ``sum``, and
+   ``sn = sum << (25 - ps)``.
+2. ``R = floor(2^52 / sn)`` (28 bits), computed once per query.
+3. If ``a[j] = 0`` the result is +0. Otherwise ``Q = |a[j]| * R`` (54 bits),
+   ``pq`` is the position of its leading one, and the exponent is
+   ``x = pq + Ag - Mg - ps - 146 + 127``.
+4. The mantissa is bits ``pq`` down to ``pq-7`` of ``Q``, rounded to nearest
+   even on the bits below. A carry out of the rounding adds one to ``x``.
+5. ``x >= 255`` gives an infinity of the sign of ``a[j]``. ``x <= 0`` gives a
+   zero of that sign. Otherwise the BF16 result is the sign, ``x[7:0]`` and the
+   seven fraction bits.
+
+The reference model is also checked against a floating-point attention
+reference, as stated in the verification plan (``doc/verification.rst``).
+
+Ordering rules
+--------------
+
+A pair is one KV set, one sequence bit and one tile. The engine tracks at most
+two live pairs in two slots of the hazard scoreboard. These rules were model
+checked before the scoreboard was written (``doc/ordering.rst``).
+
+**Slots.** Each slot holds a pair, whether a token of it has been appended
+and the first appended offset ``f``, the last appended offset, the release
+bound (one above the highest committed offset), whether the pair is closed,
+and its number of unfinished queries in each slice. One slot is the newer.
+A pair takes a slot when its first query or first append reaches the
+scoreboard. It takes the older slot, which must hold no unfinished query, and
+becomes the newer. Until the older slot is free, that query or append waits.
+
+**Read after write.** A token is committed three cycles after its last beat
+leaves the append edge register, when all its beats and its metadata have been
+written. The release bound of its pair then rises past its offset. The slice
+that sweeps a query of that pair handles row offset ``o`` as follows:
+
+* ``o < f`` or ``o > p``: the row is masked without being read;
+* ``o`` below the release bound: the row is read and its metadata checked;
+* otherwise the slice waits, unless the pair is closed, in which case the row
+  is masked.
+
+A slice also waits at every row while its query's pair has no appended token,
+unless the pair is closed, in which case the query has an empty window.
+
+**Write after read.** The first beat of an append waits (``kv_ready`` falls)
+while the offset it writes lies between the first and the last appended
+offsets of the other slot's pair, and that pair has an unfinished query. A
+query counts as unfinished from the cycle its first beat is accepted at the
+port until every slice has finished reading rows for it. Appends of one pair
+never wait for that pair's own queries.
+
+**Closing.** When the first append of a pair reaches the scoreboard, the other
+slot's pair is closed: it gets no more appends, so its queries stop waiting.
+
+**Host contract.** The host sends the queries of a pair only after every
+query of the previous pair has been accepted. It sends the first append of a
+pair only after every query of the previous pair has been accepted, and after
+the last append of the previous pair. Within a pair, appended positions rise
+by exactly one, and the host appends every position up to the highest query
+position of the pair before it moves on. Queries of the two layer tags of a
+pair may come in any order. A new sequence on the same layers flips the
+sequence bit. Under this contract the rules cannot deadlock.
+
+**Contract breaks.** The engine goes on and records each break:
+
+* an append whose offset is not one above the last appended offset of its
+  pair is written as usual, and sets ``STATUS.APPEND_ORDER``;
+* a query of the older slot's pair sets ``STATUS.HOST_ORDER`` and is answered
+  from whatever rows then match it;
+* a query whose window is cut short because its pair was closed below ``p``
+  sets ``STATUS.SHORT_WINDOW``.
+
+**Visibility.** Appends have absolute priority at the slice's memory port. A
+token whose last beat is accepted at clock edge ``k`` is readable at edge
+``k+6`` at the latest:
+
+===== =====================================================================
+Edge  Append path
+===== =====================================================================
+k     last beat captured in the west-edge input register
+k+1   slice chosen by ``kv_pos[1:0]``, beat captured in the slice's input
+      register
+k+2   all four KV macros and the metadata macro written
+k+3   scoreboard marks the token committed
+k+4   release bound captured in the slice's input register
+k+5   slice decides the row
+k+6   slice issues the read of that row
+===== =====================================================================
+
+The top-to-slice path of the append has exactly one register stage.
+
+Clocks, resets and modes
+------------------------
+
+============ ======== ========================================
+Clock        Period   Domain
+============ ======== ========================================
+``core_clk`` 909 ps   everything but the ring interface
+``ring_clk`` 10 ns    the ring interface, asynchronous to core
+============ ======== ========================================
+
+In ``func`` both clocks run at their own periods with ``scan_en`` at 0. In
+``shift`` both run at 100 MHz with ``scan_en`` at 1.
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer. Every other flip-flop takes its reset
+synchronously. The partitions receive the synchronized core reset through one
+more register stage.
+
+**Core reset** (``core_rst_n``). It must stay low for at least 64 core_clk
+cycles with both clocks running. It clears every stored token's valid bit,
+every query and result in flight, the scoreboard and all registers. From its
+assertion ``q_ready``, ``kv_ready`` and ``o_valid`` are low, without waiting
+for a clock edge. After it rises they stay low for at least 8 core_clk cycles.
+``q_ready`` and ``kv_ready`` rise within 16 cycles unless something else holds
+them. A ring access that reaches the engine while the core domain is in reset
+is answered with an error response.
+
+**Ring reset** (``ring_rst_n``). It must stay low for at least 4 ring_clk
+cycles with both clocks running. It clears the ring interface only. Bytes in
+flight through this engine are lost, and the ring's master must retry frames
+that do not return. ``ring_out_valid`` is low from its assertion. A byte that
+arrives after the release without a start bit is passed on unchanged and never
+taken as a header. Registers in the core domain keep their values.
+
+Both resets may be asserted together, in any order and at any time.
+
+Scan
+----
+
+Every flip-flop but those of the two reset synchronizers is on a scan chain,
+and no chain ends on a synchronizer's first stage. Chains are separate for each domain and each
+level: four in each slice, four in the merge, two for the top's core domain
+and one for the ring domain, 23 in all. Clock gates take ``scan_en`` as their
+test enable.
