@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second set of cases
+was read from the plan later. Each row gives the failing case, its severity,
+the fix (or the reason for none) and the test or run that covers it. The test
+names are the testbench runs listed in the verification plan
+(``doc/verification.rst``), the protocol model results in ``doc/ordering.rst``
+and the run records in ``runs/``.
+
+Severity is one of: blocks function, blocks sign-off, serious, minor.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A 256-token sliding window let the even layer's appends overwrite the
+       window of odd queries not yet sent, with no flag.
+     - blocks function
+     - Attention is chunked over 256-position tiles, and the host contract
+       orders pairs of set and tile.
+     - bench run ``long_prefill`` (768 tokens, odd layer trailing)
+   * - O2
+     - In-order queue [even 300, odd 290] deadlocked prefill through the
+       write-after-read stall.
+     - serious
+     - Appends within a pair are never stalled by reads. Only a new pair's
+       first append or query waits for the older slot.
+     - pipeline model deadlock check; bench run ``prefill``
+   * - O3
+     - A one-token prompt left slices 1 to 3 waiting for positions that were
+       never appended.
+     - blocks function
+     - Rows outside the window from the pair's first offset through the
+       query's offset are masked without waiting.
+     - bench run ``short_prompts`` (1, 2, 3 tokens at 0 and 65530)
+   * - O4
+     - The kit's fakeram models OR each write into the old word and drive X
+       while ``ce_in`` is low.
+     - serious
+     - Own models of all three macros (a write overwrites, read data valid
+       in the next cycle) in ``sim/``.
+     - bench run ``long_prefill``, in RTL and gate simulation
+   * - O5
+     - At 16 lanes the memory port has no room for appends.
+     - serious
+     - ``LANES`` is 8 (4 also allowed).
+     - bench run ``workload`` (query interval figure)
+   * - L1
+     - A change of KV set hung the engine, and drifting slices took a bound
+       of the wrong set.
+     - blocks function
+     - Write after read is judged per offset against the other slot's
+       appended range. A query carries its slot, and each slice reads the
+       release state of that slot.
+     - both protocol models; bench run ``pairs``
+   * - L2
+     - Position compares failed at the wrap from 65535 to 0.
+     - blocks function
+     - Compares are made within one tile. The wrap is a change of tile and
+       so of pair.
+     - bench run ``short_prompts``
+   * - L3
+     - Ports accepted beats during a core reset, and beat alignment was lost.
+     - blocks sign-off
+     - Ready and valid outputs are gated low by the reset synchronizer's
+       output, which falls asynchronously. The bus neighbours share
+       ``core_rst_n``.
+     - bench run ``resets``
+   * - L4
+     - A ring reset alone broke the ring's framing, and a core reset alone
+       left stale configuration copies.
+     - serious
+     - A start bit marks each frame's first byte. All registers live in the
+       core domain behind a request and acknowledge handshake, with an error
+       response while the core domain is in reset.
+     - bench runs ``ring`` and ``resets``
+   * - L5
+     - With ``scan_en`` held at 1, shift paths through clock gates would get
+       no hold repair.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold
+       it.
+     - shift-mode hold at the fast corner in the first full sign-off run
+       (not run yet)
+   * - B1
+     - The top's share of the 3% IR drop could not hold at the slices'
+       power density.
+     - blocks sign-off
+     - 2.5% for the top and 0.5% for each partition, bumps at 50 um or less
+       fed over their pad width.
+     - the top's ``ir`` check and the drop-share script (not run yet)
+   * - B2
+     - Two carry-propagate adders per stage miss 909 ps at SS.
+     - serious
+     - Registered carry-save trees with one carry-propagate adder per stage.
+     - slice placed timing at SS (``runs/``)
+   * - B3
+     - 16 lanes overload the KV macros' port.
+     - serious
+     - As O5.
+     - bench run ``workload``
+   * - B4
+     - The die outline did not hold the floorplan.
+     - serious
+     - The outline is derived from the sum of the spine, the partitions and
+       the channels, and again from the first synthesis.
+     - the floorplan check script (``make check-floorplan``)
+   * - B5
+     - Hold buffers at the merge's macro inputs leave little room for the
+       later ECO.
+     - minor
+     - HB delay cells are allowed for hold repair, and the macro pin channels
+       are sized for the ECO's hold margin.
+     - the hold-buffer area script (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In ``shift`` sign-off no gated scan flop has a clock, so a scan hold
+       fault between two clock gates passes both modes.
+     - serious
+     - A project timing script for each level and revision with shift clocks,
+       ``scan_en`` free, extracted parasitics and both corners, failing on any
+       scan-in violation or unclocked scan flop.
+     - not built yet (needs routed databases); listed in ``signoff/pending``
+   * - S2
+     - A slice started a new pair's query with the previous pair's release
+       bound still on its port and masked a row that it should have waited
+       for.
+     - blocks function
+     - The query carries its scoreboard slot. Both slots' release state is
+       sent to every slice, and a slot cannot be given to another pair while
+       it has an unfinished query.
+     - pipeline model; bench run ``pairs``
+   * - S3
+     - Rows inside a window but not yet appended could be masked or waited
+       for, and the plan's two rules disagreed.
+     - blocks function
+     - A slice waits for every offset from the pair's first offset through
+       the query's offset, masks outside that range, waits before the pair's
+       first append, and stops waiting once the pair is closed.
+     - pipeline model; bench run ``prefill``
+   * - S4
+     - Accumulators aligned only to the score maximum lose values with small
+       scales (every value 1.0 at scale 2^-30 returned zero).
+     - blocks function
+     - A separate accumulator exponent covers weight and value scale. It is
+       sent with each partial, and the merge aligns sums and accumulators by
+       their own exponents.
+     - reference model test of the extreme scales; bench vector files
+   * - S5
+     - A new sequence on the same layers was either illegal or read the old
+       sequence's tokens.
+     - serious
+     - Sequence bit ``q_seq`` and ``kv_seq`` on the buses. It is part of the
+       pair and of the stored metadata, and positions restart when it flips.
+     - bench run ``pairs``
+   * - S6
+     - Legal traffic made three pairs live with two slots.
+     - blocks function
+     - A pair's first append or query takes the older slot only once that
+       slot has no unfinished query.
+     - both protocol models; bench run ``pairs``
