@@ -1,0 +1,111 @@
+// Input edge register with skid buffer
+
+module kva_edge_in #(
+  parameter int WIDTH = 288,
+  parameter int BEATS = 4,
+  localparam int BEAT_BITS = $clog2(BEATS)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 ports_open,
+
+  input  logic                 port_valid,
+  input  logic                 port_ready,
+  input  logic [WIDTH-1:0]     port_data,
+  output logic                 ready_reg,
+  output logic                 accept,
+  output logic [BEAT_BITS-1:0] accept_beat,
+
+  input  logic                 hold_first,
+  input  logic                 go,
+  output logic                 source_valid,
+  output logic                 source_first,
+  output logic [BEAT_BITS-1:0] source_beat,
+  output logic [WIDTH-1:0]     source_data,
+
+  output logic                 edge_valid,
+  output logic [BEAT_BITS-1:0] edge_beat,
+  output logic [WIDTH-1:0]     edge_data
+);
+
+  localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(BEATS - 1);
+
+  logic                 skid_valid;
+  logic [BEAT_BITS-1:0] skid_beat;
+  logic [WIDTH-1:0]     skid_data;
+  logic [BEAT_BITS-1:0] port_beat;
+  logic [BEAT_BITS-1:0] port_beat_next;
+  logic                 skid_valid_next;
+  logic                 skid_load;
+  logic                 skid_clk;
+  logic                 edge_clk;
+
+  // Count beats at the port
+  assign accept = port_valid & port_ready;
+  assign accept_beat = port_beat;
+
+  always_comb begin
+    port_beat_next = port_beat;
+    if (accept) begin
+      port_beat_next = (port_beat == LAST_BEAT) ? '0 : port_beat + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_beat <= '0;
+    end else begin
+      port_beat <= port_beat_next;
+    end
+  end
+
+  // Select the skid beat ahead of the port
+  assign source_valid = skid_valid | accept;
+  assign source_beat = skid_valid ? skid_beat : port_beat;
+  assign source_first = (source_beat == '0);
+  assign source_data = skid_valid ? skid_data : port_data;
+
+  // Park a beat that cannot go on
+  assign skid_valid_next = source_valid & ~go;
+  assign skid_load = accept & ~skid_valid;
+
+  kva_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= port_data;
+    skid_beat <= port_beat;
+  end
+
+  // Load the edge register with the beat that goes on
+  kva_clock_gate u_edge_gate (
+    .clk       (clk),
+    .enable    (source_valid),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
+    edge_data <= source_data;
+    edge_beat <= source_beat;
+  end
+
+  // Ready from a flop, low while the skid is full
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      edge_valid <= 1'b0;
+      ready_reg <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+      edge_valid <= source_valid & go;
+      ready_reg <= ports_open & ~skid_valid_next & ~(hold_first & (port_beat_next == '0));
+    end
+  end
+
+endmodule

@@ -1,0 +1,93 @@
+// Output edge register with skid buffer
+
+module kva_edge_out (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         ports_open,
+
+  input  logic         mo_valid,
+  output logic         mo_ready,
+  input  logic [255:0] mo_data,
+  input  logic         mo_empty,
+
+  output logic         valid_reg,
+  input  logic         o_valid,
+  input  logic         o_ready,
+  output logic [255:0] o_data,
+
+  output logic         result_taken,
+  output logic         result_empty
+);
+
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic         skid_empty;
+  logic         edge_empty;
+  logic [1:0]   out_beat;
+  logic         take;
+  logic         give;
+  logic         edge_free;
+  logic         edge_load;
+  logic         skid_load;
+  logic         skid_valid_next;
+  logic         skid_clk;
+  logic         edge_clk;
+
+  assign take = mo_valid & mo_ready;
+  assign give = o_valid & o_ready;
+  assign edge_free = ~valid_reg | give;
+
+  // Refill the edge register from the skid first
+  assign edge_load = edge_free & (skid_valid | take);
+  assign skid_load = take & ~skid_valid;
+  assign skid_valid_next = edge_free ? 1'b0 : (skid_valid | take);
+
+  kva_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= mo_data;
+    skid_empty <= mo_empty;
+  end
+
+  kva_clock_gate u_edge_gate (
+    .clk       (clk),
+    .enable    (edge_load),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
+    o_data <= skid_valid ? skid_data : mo_data;
+    edge_empty <= skid_valid ? skid_empty : mo_empty;
+  end
+
+  // Valid and upstream ready from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_reg <= 1'b0;
+      skid_valid <= 1'b0;
+      mo_ready <= 1'b0;
+      out_beat <= '0;
+    end else begin
+      if (edge_free) begin
+        valid_reg <= skid_valid | take;
+      end
+      skid_valid <= skid_valid_next;
+      mo_ready <= ports_open & ~skid_valid_next;
+      if (give) begin
+        out_beat <= out_beat + 2'd1;
+      end
+    end
+  end
+
+  // Report each result whose last beat is taken
+  assign result_taken = give & (out_beat == 2'd3);
+  assign result_empty = edge_empty;
+
+endmodule
