@@ -1,0 +1,211 @@
+# Storage, window and ordering rules of the transaction-level engine
+
+import random
+
+import pytest
+
+from kva_ref import (
+    APPEND_ORDER,
+    EMPTY,
+    HOST_ORDER,
+    SHORT_WINDOW,
+    Engine,
+    OrderError,
+    Query,
+    Token,
+    attend,
+)
+
+RNG = random.Random(31)
+
+
+def vector():
+    return tuple(RNG.choice([c for c in range(256) if c & 0x7F != 0x7F]) for _ in range(64))
+
+
+def token(tag, pos, seq=0):
+    return Token(seq, tag, pos & 0xFFFF, RNG.randint(120, 124), RNG.randint(120, 134), vector(), vector())
+
+
+def query(tag, pos, seq=0):
+    return Query(seq, tag, pos & 0xFFFF, 126, vector())
+
+
+def feed(engine, tokens):
+    for item in tokens:
+        engine.append(item)
+    return tokens
+
+
+def test_one_token_prompt_at_zero():
+    engine = Engine()
+    tokens = feed(engine, [token(2, 0)])
+    engine.query(question := query(3, 0))
+    (result,) = engine.finish()
+    assert result.window == [0]
+    assert (result.empty, result.codes) == attend(question, tokens)
+    assert engine.status == 0
+
+
+def test_wrap_from_65535_to_zero():
+    engine = Engine()
+    high = feed(engine, [token(2, pos) for pos in range(65530, 65536)])
+    engine.query(query(2, 65535))
+    low = feed(engine, [token(2, pos) for pos in range(0, 2)])
+    engine.query(question := query(3, 1))
+    first, second = engine.finish()
+    assert first.window == list(range(65530, 65536))
+    assert second.window == [0, 1]
+    assert (second.empty, second.codes) == attend(question, low)
+    assert engine.status == 0
+    assert len(high) == 6
+
+
+def test_window_starts_at_first_appended_offset():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 30)])
+    feed(engine, [token(4, pos) for pos in range(300, 310)])
+    tokens = feed(engine, [token(2, pos) for pos in range(512 + 40, 512 + 48)])
+    engine.query(query(3, 512 + 45))
+    engine.query(query(3, 512 + 20))
+    engine.query(query(2, 512 + 39))
+    results = engine.finish()
+    assert results[0].window == list(range(552, 558))
+    assert results[1].empty and results[2].empty
+    assert results[1].codes == [0] * 64
+    assert engine.status == EMPTY
+    assert len(tokens) == 8
+
+
+def test_query_waits_for_its_rows():
+    engine = Engine()
+    engine.query(query(3, 5))
+    feed(engine, [token(2, pos) for pos in range(0, 5)])
+    assert engine.records[0].result is None
+    engine.append(token(2, 5))
+    assert engine.records[0].result.window == list(range(6))
+
+
+def test_new_sequence_restarts_positions():
+    engine = Engine()
+    feed(engine, [token(6, pos, seq=0) for pos in range(0, 41)])
+    engine.query(query(7, 40, seq=0))
+    newer = feed(engine, [token(6, pos, seq=1) for pos in range(0, 21)])
+    engine.query(question := query(6, 20, seq=1))
+    old, new = engine.finish()
+    assert old.window == list(range(41))
+    assert new.window == list(range(21))
+    assert (new.empty, new.codes) == attend(question, newer)
+
+
+def test_two_sets_interleaved():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 12)])
+    engine.query(query(3, 11))
+    b_tokens = feed(engine, [token(4, pos) for pos in range(100, 108)])
+    engine.query(query(5, 107))
+    feed(engine, [token(2, pos) for pos in range(256, 260)])
+    engine.query(query(2, 259))
+    engine.query(query(5, 258))
+    later = feed(engine, [token(4, pos) for pos in range(256, 260)])
+    results = engine.finish()
+    assert [result.window for result in results] == [
+        list(range(12)),
+        list(range(100, 108)),
+        list(range(256, 260)),
+        list(range(256, 259)),
+    ]
+    assert engine.status == 0
+    assert len(b_tokens) + len(later) == 12
+
+
+def test_return_after_two_other_pairs_starts_a_new_window():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 12)])
+    feed(engine, [token(4, pos) for pos in range(0, 6)])
+    feed(engine, [token(6, pos) for pos in range(0, 4)])
+    feed(engine, [token(2, pos) for pos in range(12, 16)])
+    engine.query(query(3, 15))
+    (result,) = engine.finish()
+    assert result.window == list(range(12, 16))
+    assert engine.status == 0
+
+
+def test_query_of_older_pair_sets_host_order():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 12)])
+    feed(engine, [token(4, pos) for pos in range(0, 6)])
+    engine.query(query(3, 11))
+    (result,) = engine.finish()
+    assert result.host_order
+    assert result.window == list(range(6, 12))
+    assert engine.status == HOST_ORDER
+
+
+def test_append_order_break():
+    engine = Engine()
+    feed(engine, [token(2, 0), token(2, 1), token(2, 3)])
+    assert engine.status == APPEND_ORDER
+    engine.status = 0
+    feed(engine, [token(2, 3)])
+    assert engine.status == APPEND_ORDER
+
+
+def test_closed_pair_cuts_the_window_short():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 11)])
+    engine.query(query(3, 20))
+    engine.query(query(5, 7))
+    assert engine.records[0].result is None
+    engine.append(token(4, 0))
+    assert engine.records[0].result.short_window
+    assert engine.records[0].result.window == list(range(11))
+    assert engine.status == SHORT_WINDOW
+    feed(engine, [token(4, pos) for pos in range(1, 8)])
+    results = engine.finish()
+    assert results[1].window == list(range(8))
+
+
+def test_closed_pair_without_appends_is_empty():
+    engine = Engine()
+    engine.query(query(3, 4))
+    engine.query(query(5, 2))
+    engine.append(token(4, 0))
+    assert engine.records[0].result.empty
+    assert engine.status == SHORT_WINDOW | EMPTY
+
+
+def test_slot_held_by_waiting_query_is_an_order_error():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 4)])
+    engine.query(query(3, 10))
+    engine.query(query(5, 3))
+    with pytest.raises(OrderError):
+        engine.append(token(6, 0))
+
+
+def test_write_after_read_deadlock_is_an_order_error():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 4)])
+    feed(engine, [token(4, pos) for pos in range(100, 104)])
+    engine.query(query(5, 110))
+    with pytest.raises(OrderError):
+        engine.append(token(2, 101))
+
+
+def test_unanswered_query_is_an_order_error():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 4)])
+    engine.query(query(3, 10))
+    with pytest.raises(OrderError):
+        engine.finish()
+
+
+def test_rows_of_each_slice_are_swept_in_order():
+    tokens = [token(2, pos) for pos in range(256)]
+    engine = Engine()
+    feed(engine, tokens)
+    engine.query(question := query(3, 255))
+    (result,) = engine.finish()
+    assert (result.empty, result.codes) == attend(question, list(reversed(tokens)))
+    assert result.window == list(range(256))
