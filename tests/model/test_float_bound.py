@@ -1,6 +1,7 @@
 # Bit-exact model against the floating-point reference
 
 import random
+import statistics
 
 import pytest
 
@@ -40,26 +41,43 @@ def extreme(rng, count):
     return query, tokens
 
 
-def worst_ratio(query, tokens):
+def compare(query, tokens):
+    """Return the worst error over bound, and the largest error and bound over the largest result."""
     empty, codes = attend(query, tokens)
     reference = kva_float.attention(query, tokens)
     assert not empty
     worst = 0.0
+    largest = 0.0
+    widest = 0.0
     for index, code in enumerate(codes):
         error, bound = kva_float.check_element(bf16_value(code), reference, index)
         assert error <= bound, f"element {index}: error {error} above bound {bound}"
         worst = max(worst, error / bound)
-    return worst
+        largest = max(largest, error)
+        widest = max(widest, bound)
+    peak = max(abs(value) for value in reference.values)
+    if peak == 0.0:
+        return worst, 0.0, 0.0
+    return worst, largest / peak, widest / peak
 
 
 @pytest.mark.parametrize("name, build, seed", [("moderate", moderate, 41), ("extreme", extreme, 42)])
 def test_random_within_bound(name, build, seed):
     rng = random.Random(seed)
     worst = 0.0
+    errors = []
+    bounds = []
     for trial in range(TRIALS):
         query, tokens = build(rng, COUNTS[trial % len(COUNTS)])
-        worst = max(worst, worst_ratio(query, tokens))
-    print(f"{name}: {TRIALS} queries, {TRIALS * 64} elements, worst error {worst:.3f} of bound")
+        ratio, error, bound = compare(query, tokens)
+        worst = max(worst, ratio)
+        errors.append(error)
+        bounds.append(bound)
+    print(
+        f"{name}: {TRIALS} queries, worst error {worst:.3f} of bound; over the largest result, "
+        f"error {max(errors):.2e} (median {statistics.median(errors):.2e}), "
+        f"bound {max(bounds):.2e} (median {statistics.median(bounds):.2e})"
+    )
 
 
 def test_bound_constants():
