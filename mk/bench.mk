@@ -1,0 +1,41 @@
+# Testbench build and runs
+
+BENCH_DIR := build/bench
+BENCH_PERIOD := 0.909
+BENCH_THREADS := 2
+
+# Each run is one plusargs entry, with commas between its arguments
+BENCH_RUNS := test=workload test=prefill test=prefill_long test=decode test=backpressure \
+  test=switches test=ring test=resets test=errors test=vectors test=random,seed=3
+
+BENCH_RTL := rtl/common/kva_pkg.sv $(filter-out rtl/common/kva_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+BENCH_SIM := $(sort $(wildcard sim/*.sv))
+BENCH_TB := tb/kva_ref_pkg.sv tb/kva_tb.sv
+
+$(BENCH_DIR)/kva_tb: $(BENCH_RTL) $(BENCH_SIM) $(BENCH_TB)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module kva_tb \
+	  --build-jobs $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj -o ../kva_tb \
+	  $(BENCH_RTL) $(BENCH_SIM) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench
+bench: $(BENCH_DIR)/kva_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+$${run//,/ +}"; \
+	  log=$(BENCH_DIR)/$${run//[=,]/_}.log; \
+	  start=$$(date +%s.%N); \
+	  ./$(BENCH_DIR)/kva_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(tail -n 1 $$log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    printf '%-24s PASS  %6.1f s\n' "$$run" "$$seconds"; \
+	  else \
+	    printf '%-24s FAIL  %6.1f s  %s\n' "$$run" "$$seconds" "$$log"; \
+	    failed=1; \
+	  fi; \
+	  grep -h '^FIGURE' $$log | sed 's/^/    /'; \
+	done; \
+	exit $$failed

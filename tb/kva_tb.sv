@@ -1,0 +1,1714 @@
+// Engine top-level testbench
+
+`timescale 1ns/1ps
+
+module kva_tb;
+
+  import kva_ref_pkg::*;
+
+  localparam int RING_DELAY = 12;
+
+  localparam int REG_ID = 0;
+  localparam int REG_CONTROL = 1;
+  localparam int REG_STATUS = 2;
+  localparam int REG_TOKENS = 3;
+  localparam int REG_QUERIES = 4;
+  localparam int REG_RESULTS = 5;
+  localparam int REG_STALLS = 6;
+  localparam int REG_SLOT0 = 7;
+  localparam int REG_SLOT1 = 8;
+  localparam int REG_SCRATCH = 9;
+  localparam bit [31:0] ID_VALUE = 32'h4B564101;
+
+  // Vector files of the reference model, read by the vectors run
+  string vector_files[$] = '{"tests/cases/vectors_tile.txt", "tests/cases/vectors_scales.txt",
+                             "tests/cases/vectors_empty.txt", "tests/cases/vectors_prompts.txt",
+                             "tests/cases/vectors_sequence.txt", "tests/cases/vectors_sets.txt",
+                             "tests/cases/vectors_prefill.txt"};
+
+  localparam int ST_APPEND_ORDER = 0;
+  localparam int ST_HOST_ORDER = 1;
+  localparam int ST_EMPTY = 2;
+  localparam int ST_SHORT_WINDOW = 3;
+
+  // Clocks and resets
+  real period_ns = 0.909;
+  real ring_period_ns = 10.0;
+  real core_high_ns = 0.454;
+  real core_low_ns = 0.455;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // Design ports
+  logic         q_valid = 1'b0;
+  logic         q_ready;
+  logic [255:0] q_data = '0;
+  logic [7:0]   q_scale = '0;
+  logic [6:0]   q_tag = '0;
+  logic [15:0]  q_pos = '0;
+  logic         q_seq = 1'b0;
+  logic         kv_valid = 1'b0;
+  logic         kv_ready;
+  logic [255:0] kv_data = '0;
+  logic [7:0]   kv_scale = '0;
+  logic [6:0]   kv_tag = '0;
+  logic [15:0]  kv_pos = '0;
+  logic         kv_seq = 1'b0;
+  logic         o_valid;
+  logic         o_ready = 1'b0;
+  logic [255:0] o_data;
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_start = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_valid;
+  logic         ring_out_start;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic [22:0]  scan_in = '0;
+  logic [22:0]  scan_out;
+
+  kva_engine dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .q_valid        (q_valid),
+    .q_ready        (q_ready),
+    .q_data         (q_data),
+    .q_scale        (q_scale),
+    .q_tag          (q_tag),
+    .q_pos          (q_pos),
+    .q_seq          (q_seq),
+    .kv_valid       (kv_valid),
+    .kv_ready       (kv_ready),
+    .kv_data        (kv_data),
+    .kv_scale       (kv_scale),
+    .kv_tag         (kv_tag),
+    .kv_pos         (kv_pos),
+    .kv_seq         (kv_seq),
+    .o_valid        (o_valid),
+    .o_ready        (o_ready),
+    .o_data         (o_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_start  (ring_in_start),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_start (ring_out_start),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  int errors = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25) $display("[%0d] MISMATCH %s", cycle, message);
+    if (errors == 25) $display("[%0d] further mismatches are counted, not printed", cycle);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // Bench random numbers, independent of the simulator seed
+  longint unsigned rng_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Stimulus data
+
+  function automatic bit [7:0] rand_code(int elo, int ehi);
+    bit [7:0] code;
+    int unsigned r;
+    r = rnd();
+    if (r[3:0] == 0) begin
+      code = r[15:8];
+    end else begin
+      code[7] = r[4];
+      code[6:3] = 4'(rnd_range(elo, ehi));
+      code[2:0] = r[7:5];
+    end
+    if (code[6:0] == 7'h7F) code[0] = 1'b0;
+    return code;
+  endfunction
+
+  function automatic vector_t rand_vector(int elo, int ehi);
+    vector_t v;
+    for (int i = 0; i < 64; i++) v[8*i +: 8] = rand_code(elo, ehi);
+    return v;
+  endfunction
+
+  function automatic token_t make_token(bit [6:0] tag, bit seq, bit [15:0] pos);
+    token_t t;
+    int unsigned r;
+    r = rnd();
+    t.tag = tag;
+    t.seq = seq;
+    t.pos = pos;
+    t.kscale = 8'(rnd_range(121, 129));
+    t.vscale = 8'(rnd_range(110, 145));
+    if (r[5:0] == 1) t.kscale = 8'd96;
+    if (r[5:0] == 2) t.kscale = 8'd170;
+    if (r[11:6] == 3) t.vscale = 8'd0;
+    if (r[11:6] == 4) t.vscale = 8'd255;
+    t.key = rand_vector(3, 10);
+    t.val = rand_vector(2, 12);
+    return t;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Host queues
+
+  typedef struct {
+    bit [6:0]  tag;
+    bit        seq;
+    bit [15:0] pos;
+    bit [7:0]  scale;
+    vector_t   data;
+    int        after_tokens;
+    int        gap;
+    bit        nocheck;
+    int        serial;
+  } query_item_t;
+
+  typedef struct {
+    token_t tok;
+    int     barrier;
+    int     gap;
+    int     beat_gap;
+  } append_item_t;
+
+  typedef struct {
+    query_item_t item;
+    int          incarnation;
+    longint      accept_cycle;
+    bit          host_order;
+  } accepted_t;
+
+  query_item_t query_queue[$];
+  append_item_t append_queue[$];
+  accepted_t expected[$];
+
+  int query_serial_pushed = 0;
+  int tokens_pushed = 0;
+  int query_serial_accepted = 0;
+  bit [15:0] last_pushed_pair = 16'hFFFF;
+
+  function automatic bit [14:0] pair_of(bit [6:0] tag, bit seq, bit [15:0] pos);
+    return {seq, tag[6:1], pos[15:8]};
+  endfunction
+
+  function automatic void push_append(token_t tok, int gap = 0, int beat_gap = 0);
+    append_item_t item;
+    bit [15:0] pair;
+    pair = {1'b0, pair_of(tok.tag, tok.seq, tok.pos)};
+    item.tok = tok;
+    item.barrier = (pair != last_pushed_pair) ? query_serial_pushed : 0;
+    item.gap = gap;
+    item.beat_gap = beat_gap;
+    last_pushed_pair = pair;
+    tokens_pushed++;
+    append_queue.push_back(item);
+  endfunction
+
+  function automatic void push_query_data(bit [6:0] tag, bit seq, bit [15:0] pos, bit [7:0] scale, vector_t data,
+                                          int after_tokens = -1, int gap = 0, bit nocheck = 1'b0);
+    query_item_t item;
+    item.tag = tag;
+    item.seq = seq;
+    item.pos = pos;
+    item.scale = scale;
+    item.data = data;
+    item.after_tokens = after_tokens;
+    item.gap = gap;
+    item.nocheck = nocheck;
+    query_serial_pushed++;
+    item.serial = query_serial_pushed;
+    query_queue.push_back(item);
+  endfunction
+
+  function automatic void push_query(bit [6:0] tag, bit seq, bit [15:0] pos, int after_tokens = -1, int gap = 0,
+                                     bit nocheck = 1'b0);
+    push_query_data(tag, seq, pos, 8'(rnd_range(122, 129)), rand_vector(3, 10), after_tokens, gap, nocheck);
+  endfunction
+
+  // Append a run of positions of one layer pair
+  function automatic void push_tokens(bit [6:0] tag, bit seq, int first, int count, int gap = 0);
+    for (int k = 0; k < count; k++) push_append(make_token(tag, seq, 16'(first + k)), gap);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Scoreboard model: slots, pairs and stored tokens
+
+  typedef struct {
+    bit        alloc;
+    bit [14:0] pair;
+    bit        appended;
+    bit        closed;
+    int        incarnation;
+  } slot_t;
+
+  slot_t slot[2];
+  int newer_slot = -1;
+  int incarnation_count = 0;
+
+  bit     inc_appended[int];
+  int     inc_first[int];
+  int     inc_last[int];
+  int     inc_high[int];
+  bit     inc_closed[int];
+  bit     inc_broken[int];
+  token_t inc_token[int];
+  longint inc_token_cycle[int];
+
+  // Register model
+  bit [31:0] reg_control = 32'h3;
+  bit [31:0] reg_scratch = 32'h0;
+  bit [3:0]  status_expect = 4'h0;
+  bit [31:0] count_tokens = 0;
+  bit [31:0] count_queries = 0;
+  bit [31:0] count_results = 0;
+  bit [31:0] count_stalls = 0;
+  bit        stalls_exact = 1'b1;
+
+  function automatic int take_slot(bit [14:0] pair, output bit older);
+    int s;
+    older = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (slot[k].alloc && slot[k].pair == pair) begin
+        older = slot[1-k].alloc && newer_slot != k;
+        return k;
+      end
+    end
+    if (!slot[0].alloc) s = 0;
+    else if (!slot[1].alloc) s = 1;
+    else s = 1 - newer_slot;
+    incarnation_count++;
+    slot[s].alloc = 1'b1;
+    slot[s].pair = pair;
+    slot[s].appended = 1'b0;
+    slot[s].closed = 1'b0;
+    slot[s].incarnation = incarnation_count;
+    inc_appended[incarnation_count] = 1'b0;
+    inc_first[incarnation_count] = 0;
+    inc_last[incarnation_count] = 0;
+    inc_high[incarnation_count] = 0;
+    inc_closed[incarnation_count] = 1'b0;
+    inc_broken[incarnation_count] = 1'b0;
+    newer_slot = s;
+    return s;
+  endfunction
+
+  function automatic bit [31:0] slot_word(int s);
+    if (!slot[s].alloc) return 32'h0;
+    return {11'h0, 1'b0, newer_slot == s, slot[s].closed, slot[s].appended, 1'b1, 1'b0, slot[s].pair};
+  endfunction
+
+  function automatic void model_append_first(token_t tok);
+    bit older;
+    int s;
+    int inc;
+    int offset;
+    s = take_slot(pair_of(tok.tag, tok.seq, tok.pos), older);
+    inc = slot[s].incarnation;
+    offset = int'(tok.pos[7:0]);
+    if (!slot[s].appended) begin
+      slot[s].appended = 1'b1;
+      inc_appended[inc] = 1'b1;
+      inc_first[inc] = offset;
+      inc_high[inc] = offset;
+      if (slot[1-s].alloc && !slot[1-s].closed) begin
+        slot[1-s].closed = 1'b1;
+        inc_closed[slot[1-s].incarnation] = 1'b1;
+      end
+    end else begin
+      if (offset != inc_last[inc] + 1) begin
+        status_expect[ST_APPEND_ORDER] = 1'b1;
+        inc_broken[inc] = 1'b1;
+      end
+      if (slot[s].closed) inc_broken[inc] = 1'b1;
+      if (offset > inc_high[inc]) inc_high[inc] = offset;
+    end
+    inc_last[inc] = offset;
+  endfunction
+
+  function automatic void model_append_last(token_t tok);
+    int inc;
+    int key;
+    inc = -1;
+    for (int k = 0; k < 2; k++) begin
+      if (slot[k].alloc && slot[k].pair == pair_of(tok.tag, tok.seq, tok.pos)) inc = slot[k].incarnation;
+    end
+    if (inc < 0) begin
+      fail("bench: token without a slot");
+      return;
+    end
+    key = inc * 256 + int'(tok.pos[7:0]);
+    inc_token[key] = tok;
+    inc_token_cycle[key] = cycle;
+  endfunction
+
+  function automatic void model_query_first(query_item_t item);
+    accepted_t entry;
+    bit older;
+    int s;
+    s = take_slot(pair_of(item.tag, item.seq, item.pos), older);
+    entry.item = item;
+    entry.incarnation = slot[s].incarnation;
+    entry.accept_cycle = cycle;
+    entry.host_order = older;
+    if (older) begin
+      status_expect[ST_HOST_ORDER] = 1'b1;
+      entry.item.nocheck = 1'b1;
+    end
+    expected.push_back(entry);
+  endfunction
+
+  // Reference result of an accepted query, judged when its first beat leaves
+  function automatic bit expected_result(accepted_t entry, output result_t result, output bit known);
+    slice_state parts[4];
+    int inc;
+    int first;
+    int top;
+    int p;
+    int key;
+    bit empty;
+    result = '0;
+    known = !entry.item.nocheck;
+    inc = entry.incarnation;
+    p = int'(entry.item.pos[7:0]);
+    foreach (parts[s]) parts[s] = new();
+
+    if (!inc_appended[inc]) begin
+      if (!inc_closed[inc]) fail($sformatf("result of query %0d left before any token of its pair", entry.item.serial));
+      known = 1'b0;
+      return 1'b1;
+    end
+
+    first = inc_first[inc];
+    top = p;
+    if (inc_closed[inc] && p > inc_high[inc]) begin
+      top = inc_high[inc];
+      status_expect[ST_SHORT_WINDOW] = 1'b1;
+    end else if (!inc_broken[inc]) begin
+      for (int o = first; o <= p; o++) begin
+        if (!inc_token.exists(inc * 256 + o)) begin
+          fail($sformatf("query %0d (tag %0d pos %0d) answered before offset %0d was appended",
+                         entry.item.serial, entry.item.tag, entry.item.pos, o));
+          break;
+        end
+      end
+    end
+
+    for (int o = first; o <= top; o++) begin
+      key = inc * 256 + o;
+      if (inc_token.exists(key)) slice_update(parts[o % 4], entry.item.data, int'(entry.item.scale), inc_token[key]);
+    end
+    empty = merge(parts, result);
+    if (empty && known) status_expect[ST_EMPTY] = 1'b1;
+    return empty;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Core port drivers and monitors
+
+  int  append_beat = 0;
+  int  append_wait = 0;
+  bit  append_busy = 1'b0;
+  int  query_beat = 0;
+  int  query_wait = 0;
+  bit  query_busy = 1'b0;
+  int  tokens_done = 0;
+  int  results_done = 0;
+  int  queries_done = 0;
+  int  since_release = 0;
+  bit  seen_q_ready = 1'b0;
+  bit  seen_kv_ready = 1'b0;
+  int  output_beat = 0;
+  result_t output_expect = '0;
+  bit  output_known = 1'b0;
+  bit  output_empty = 1'b0;
+  bit  output_hold = 1'b0;
+  logic [255:0] output_last = '0;
+  longint result_cycle[$];
+  int  append_first_wait = 0;
+  int  token_first_wait[$];
+  result_t file_result[int];
+  bit  file_empty[int];
+  int  file_checked = 0;
+  longint token_last_cycle[$];
+  longint query_accept_cycle[$];
+  int  result_serial[$];
+
+  // o_ready pattern: 0 always high, 1 held low, 2 random, 3 long stretches
+  int  ready_mode = 0;
+  int  ready_percent = 50;
+  int  ready_count = 0;
+
+  function automatic bit append_can_start(append_item_t item);
+    if (!append_busy && append_wait > 0) return 1'b0;
+    if (item.barrier > query_serial_accepted) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit query_can_start(query_item_t item);
+    if (!query_busy && query_wait > 0) return 1'b0;
+    if (item.after_tokens >= 0 && tokens_done < item.after_tokens) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [7:0] beat_scale(token_t tok, int beat);
+    return (beat < 2) ? tok.kscale : tok.vscale;
+  endfunction
+
+  function automatic logic [255:0] beat_data(token_t tok, int beat);
+    case (beat)
+      0: return tok.key[255:0];
+      1: return tok.key[511:256];
+      2: return tok.val[255:0];
+      default: return tok.val[511:256];
+    endcase
+  endfunction
+
+  function automatic void check_port_reset_values(string where);
+    if (q_ready !== 1'b0) fail($sformatf("q_ready is %b %s", q_ready, where));
+    if (kv_ready !== 1'b0) fail($sformatf("kv_ready is %b %s", kv_ready, where));
+    if (o_valid !== 1'b0) fail($sformatf("o_valid is %b %s", o_valid, where));
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (!core_rst_n) begin
+      check_port_reset_values("while the core reset is asserted");
+      since_release = 0;
+      seen_q_ready = 1'b0;
+      seen_kv_ready = 1'b0;
+      output_hold = 1'b0;
+      q_valid <= 1'b0;
+      kv_valid <= 1'b0;
+      o_ready <= 1'b0;
+    end else begin
+      since_release++;
+
+      // Check the release window
+      if (since_release <= 8) check_port_reset_values($sformatf("at edge %0d after the core reset", since_release));
+      if (q_ready === 1'b1) seen_q_ready = 1'b1;
+      if (kv_ready === 1'b1) seen_kv_ready = 1'b1;
+      if (since_release == 17) begin
+        if (!seen_q_ready) fail("q_ready did not rise within 16 cycles of the core reset");
+        if (!seen_kv_ready) fail("kv_ready did not rise within 16 cycles of the core reset");
+      end
+
+      // Count stall cycles
+      if (kv_valid && kv_ready !== 1'b1) begin
+        count_stalls++;
+        if (since_release <= 16) stalls_exact = 1'b0;
+        if (append_beat != 0 && since_release > 16) fail($sformatf("kv_ready low on beat %0d of a token", append_beat));
+        if (append_beat == 0) append_first_wait++;
+      end
+
+      // Take an append beat
+      if (kv_valid && kv_ready === 1'b1) begin
+        if (append_beat == 0) begin
+          model_append_first(append_queue[0].tok);
+          token_first_wait.push_back(append_first_wait);
+          append_first_wait = 0;
+        end
+        if (append_beat == 3) begin
+          model_append_last(append_queue[0].tok);
+          token_last_cycle.push_back(cycle);
+          void'(append_queue.pop_front());
+          tokens_done++;
+          count_tokens++;
+          append_busy = 1'b0;
+          append_beat = 0;
+        end else begin
+          append_beat++;
+        end
+      end
+
+      // Take a query beat
+      if (q_valid && q_ready === 1'b1) begin
+        if (query_beat == 0) begin
+          model_query_first(query_queue[0]);
+          query_accept_cycle.push_back(cycle);
+          query_beat = 1;
+        end else begin
+          query_serial_accepted = query_queue[0].serial;
+          void'(query_queue.pop_front());
+          queries_done++;
+          count_queries++;
+          query_busy = 1'b0;
+          query_beat = 0;
+        end
+      end
+
+      // Check the output bus
+      if (output_hold) begin
+        if (o_valid !== 1'b1) fail("o_valid fell before its beat was taken");
+        else if (o_data !== output_last) fail("o_data changed before its beat was taken");
+      end
+      if (o_valid === 1'b1 && o_ready) begin
+        if (expected.size() == 0) begin
+          fail("result beat with no accepted query");
+        end else begin
+          if (output_beat == 0) begin
+            output_empty = expected_result(expected[0], output_expect, output_known);
+            if (file_result.exists(expected[0].item.serial)) begin
+              file_checked++;
+              if (!output_known) begin
+                output_expect = file_result[expected[0].item.serial];
+                output_known = 1'b1;
+              end else if (output_expect != file_result[expected[0].item.serial] || output_empty != file_empty[expected[0].item.serial]) begin
+                fail($sformatf("query %0d: bench reference and model file disagree", expected[0].item.serial));
+              end
+            end
+            result_cycle.push_back(cycle);
+            result_serial.push_back(expected[0].item.serial);
+          end
+          if (output_known && o_data !== output_expect[256*output_beat +: 256]) begin
+            for (int i = 0; i < 16; i++) begin
+              if (o_data[16*i +: 16] !== output_expect[256*output_beat + 16*i +: 16]) begin
+                fail($sformatf("query %0d (tag %0d pos %0d) element %0d: got %h, expected %h",
+                               expected[0].item.serial, expected[0].item.tag, expected[0].item.pos,
+                               16*output_beat + i, o_data[16*i +: 16], output_expect[256*output_beat + 16*i +: 16]));
+                break;
+              end
+            end
+          end
+          if (output_beat == 3) begin
+            $display("[%0d] %s: result %0d (tag %0d pos %0d)%s", cycle, test_name, expected[0].item.serial,
+                     expected[0].item.tag, expected[0].item.pos, output_known ? (output_empty ? " empty" : "") : " not compared");
+            void'(expected.pop_front());
+            output_beat = 0;
+            results_done++;
+            count_results++;
+          end else begin
+            output_beat++;
+          end
+        end
+      end else if (o_valid !== 1'b0 && o_valid !== 1'b1) begin
+        fail("o_valid unknown after reset");
+      end
+      output_hold = (o_valid === 1'b1) && !o_ready;
+      output_last = o_data;
+
+      // Drive the next append beat
+      if (!(kv_valid && kv_ready !== 1'b1)) begin
+        if (append_wait > 0) append_wait--;
+        if (append_queue.size() != 0 && (append_busy || append_can_start(append_queue[0]))) begin
+          if (!append_busy) append_wait = append_queue[0].gap;
+          if (append_busy || append_wait == 0) begin
+            append_busy = 1'b1;
+            kv_valid <= 1'b1;
+            kv_data <= beat_data(append_queue[0].tok, append_beat);
+            kv_scale <= beat_scale(append_queue[0].tok, append_beat);
+            kv_tag <= append_queue[0].tok.tag;
+            kv_pos <= append_queue[0].tok.pos;
+            kv_seq <= append_queue[0].tok.seq;
+          end else begin
+            kv_valid <= 1'b0;
+          end
+        end else begin
+          kv_valid <= 1'b0;
+        end
+      end
+
+      // Drive the next query beat
+      if (!(q_valid && q_ready !== 1'b1)) begin
+        if (query_wait > 0) query_wait--;
+        if (query_queue.size() != 0 && (query_busy || query_can_start(query_queue[0]))) begin
+          if (!query_busy) query_wait = query_queue[0].gap;
+          if (query_busy || query_wait == 0) begin
+            query_busy = 1'b1;
+            q_valid <= 1'b1;
+            q_data <= (query_beat == 0) ? query_queue[0].data[255:0] : query_queue[0].data[511:256];
+            q_scale <= query_queue[0].scale;
+            q_tag <= query_queue[0].tag;
+            q_pos <= query_queue[0].pos;
+            q_seq <= query_queue[0].seq;
+          end else begin
+            q_valid <= 1'b0;
+          end
+        end else begin
+          q_valid <= 1'b0;
+        end
+      end
+
+      // Drive o_ready
+      case (ready_mode)
+        0: o_ready <= 1'b1;
+        1: o_ready <= 1'b0;
+        2: o_ready <= (rnd_range(0, 99) < ready_percent);
+        default: begin
+          ready_count++;
+          o_ready <= (ready_count % 400) >= 300;
+        end
+      endcase
+    end
+  end
+
+  // Clear the bench model as the core reset asserts
+  function automatic void core_model_reset();
+    query_queue.delete();
+    append_queue.delete();
+    expected.delete();
+    query_serial_accepted = query_serial_pushed;
+    last_pushed_pair = 16'hFFFF;
+    append_beat = 0;
+    append_wait = 0;
+    append_busy = 1'b0;
+    query_beat = 0;
+    query_wait = 0;
+    query_busy = 1'b0;
+    output_beat = 0;
+    output_hold = 1'b0;
+    tokens_done = 0;
+    tokens_pushed = 0;
+    append_first_wait = 0;
+    slot[0] = '{default: 0};
+    slot[1] = '{default: 0};
+    newer_slot = -1;
+    reg_control = 32'h3;
+    reg_scratch = 32'h0;
+    status_expect = 4'h0;
+    count_tokens = 0;
+    count_queries = 0;
+    count_results = 0;
+    count_stalls = 0;
+    stalls_exact = 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Ring driver and monitor
+
+  typedef struct {
+    bit       valid;
+    bit       start;
+    bit [7:0] data;
+    int       frame;
+  } ring_byte_t;
+
+  ring_byte_t ring_queue[$];
+  int ring_in_frame = 0;
+  int frame_serial = 0;
+  bit       hist_valid[64];
+  bit       hist_start[64];
+  bit [7:0] hist_data[64];
+  int       hist_frame[64];
+  longint   ring_low_edge = 0;
+  bit [1:0]  response_op[int];
+  bit [31:0] response_data[int];
+  bit [1:0]  frame_op_out = 2'd0;
+  bit [31:0] frame_data_out = 32'h0;
+  bit [31:0] frame_data_in = 32'h0;
+  int ring_bytes_checked = 0;
+  int ring_frames_answered = 0;
+
+  initial begin
+    for (int k = 0; k < 64; k++) begin
+      hist_valid[k] = 1'b0;
+      hist_start[k] = 1'b0;
+      hist_data[k] = 8'h0;
+      hist_frame[k] = 0;
+    end
+  end
+
+  // Expected output byte for the input byte at edge i; returns 0 when not judged
+  function automatic bit ring_expect(longint i, output bit [7:0] value, output int role, output longint start);
+    longint s;
+    bit complete;
+    bit [7:0] hop;
+    bit [1:0] op;
+    value = hist_data[i % 64];
+    role = 0;
+    start = -1;
+    for (longint k = i; k >= i - 5 && k >= 0; k--) begin
+      if (!hist_valid[k % 64]) break;
+      if (hist_start[k % 64]) begin
+        start = k;
+        break;
+      end
+    end
+    if (start < 0 || start <= ring_low_edge) return 1'b1;
+    if (start <= ring_low_edge + 3) return 1'b0;
+    s = start;
+    complete = 1'b1;
+    for (longint k = s; k <= s + 5; k++) begin
+      if (!hist_valid[k % 64] || (k != s && hist_start[k % 64])) complete = 1'b0;
+    end
+    if (!complete) return 1'b1;
+    hop = hist_data[s % 64];
+    op = hist_data[(s + 1) % 64][7:6];
+    if (op >= 2) return 1'b1;
+    if (hop != 0) begin
+      if (i == s) value = hop - 8'd1;
+      return 1'b1;
+    end
+    role = int'(i - s) + 1;
+    return 1'b1;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    longint i;
+    bit [7:0] value;
+    int role;
+    longint start;
+    bit judged;
+
+    ring_cycle = ring_cycle + 1;
+    hist_valid[ring_cycle % 64] = (ring_in_valid === 1'b1);
+    hist_start[ring_cycle % 64] = (ring_in_start === 1'b1);
+    hist_data[ring_cycle % 64] = ring_in_data;
+    hist_frame[ring_cycle % 64] = ring_in_frame;
+
+    if (!ring_rst_n) begin
+      ring_low_edge = ring_cycle;
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring reset is asserted");
+    end else begin
+      i = ring_cycle - RING_DELAY;
+      if (i <= ring_low_edge) begin
+        if (ring_out_valid !== 1'b0) fail($sformatf("ring byte out at ring edge %0d with no byte in before it", ring_cycle));
+      end else if (i > ring_low_edge + 3) begin
+        if (!hist_valid[i % 64]) begin
+          if (ring_out_valid !== 1'b0) fail($sformatf("ring byte out at ring edge %0d with no byte in 12 cycles earlier", ring_cycle));
+        end else begin
+          judged = ring_expect(i, value, role, start);
+          ring_bytes_checked++;
+          if (ring_out_valid !== 1'b1) begin
+            fail($sformatf("ring byte in at ring edge %0d did not leave 12 cycles later", i));
+          end else if (ring_out_start !== hist_start[i % 64]) begin
+            fail($sformatf("ring start bit changed on the byte in at ring edge %0d", i));
+          end else if (judged && role == 0 && ring_out_data !== value) begin
+            fail($sformatf("ring byte in at ring edge %0d: out %h, expected %h", i, ring_out_data, value));
+          end else if (judged && role == 1 && ring_out_data !== 8'h00) begin
+            fail($sformatf("ring response hop count %h, expected 00", ring_out_data));
+          end else if (judged && role == 2) begin
+            frame_op_out = ring_out_data[7:6];
+            if (ring_out_data[5:0] !== hist_data[i % 64][5:0]) fail("ring response changed the register index");
+            if (frame_op_out < 2) fail($sformatf("ring request for this engine left as operation %0d", frame_op_out));
+            if (hist_data[i % 64][5:0] >= 10 && frame_op_out != 3) fail($sformatf("unlisted index %0d not answered with an error", hist_data[i % 64][5:0]));
+          end else if (judged && role >= 3) begin
+            frame_data_out[8*(role-3) +: 8] = ring_out_data;
+            frame_data_in[8*(role-3) +: 8] = hist_data[i % 64];
+            if (role == 6) begin
+              if (frame_op_out == 3 && frame_data_out != frame_data_in) fail("error response changed the data");
+              if (frame_op_out == 2 && hist_data[(start + 1) % 64][7:6] == 1 && frame_data_out != frame_data_in) fail("write response changed the data");
+              response_op[hist_frame[start % 64]] = frame_op_out;
+              response_data[hist_frame[start % 64]] = frame_data_out;
+              ring_frames_answered++;
+            end
+          end
+        end
+      end
+    end
+
+    // Drive the next byte
+    if (ring_queue.size() != 0) begin
+      ring_in_valid <= ring_queue[0].valid;
+      ring_in_start <= ring_queue[0].start;
+      ring_in_data <= ring_queue[0].data;
+      ring_in_frame <= ring_queue[0].frame;
+      void'(ring_queue.pop_front());
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_start <= 1'b0;
+      ring_in_data <= 8'h0;
+      ring_in_frame <= 0;
+    end
+  end
+
+  function automatic void ring_push(bit valid, bit start, bit [7:0] data, int frame = 0);
+    ring_byte_t b;
+    b.valid = valid;
+    b.start = start;
+    b.data = data;
+    b.frame = frame;
+    ring_queue.push_back(b);
+  endfunction
+
+  function automatic int ring_push_frame(bit [7:0] hop, bit [1:0] op, bit [5:0] index, bit [31:0] data);
+    frame_serial++;
+    ring_push(1'b1, 1'b1, hop, frame_serial);
+    ring_push(1'b1, 1'b0, {op, index}, frame_serial);
+    for (int k = 0; k < 4; k++) ring_push(1'b1, 1'b0, data[8*k +: 8], frame_serial);
+    return frame_serial;
+  endfunction
+
+  task automatic ring_drain();
+    while (ring_queue.size() != 0) @(posedge ring_clk);
+    repeat (RING_DELAY + 8) @(posedge ring_clk);
+  endtask
+
+  // One access to this engine; got is 0 when the frame was lost
+  task automatic ring_access(bit [1:0] op, bit [5:0] index, bit [31:0] data,
+                             output bit got, output bit [1:0] op_out, output bit [31:0] data_out);
+    int id;
+    id = ring_push_frame(8'd0, op, index, data);
+    ring_drain();
+    got = response_op.exists(id);
+    op_out = got ? response_op[id] : 2'd0;
+    data_out = got ? response_data[id] : 32'h0;
+  endtask
+
+  task automatic reg_read(int index, output bit [31:0] value);
+    bit got;
+    bit [1:0] op;
+    ring_access(2'd0, 6'(index), 32'hA5C3_0F96, got, op, value);
+    if (!got) fail($sformatf("read of register %0d got no response", index));
+    else if (op != 2) fail($sformatf("read of register %0d answered with operation %0d", index, op));
+  endtask
+
+  task automatic reg_write(int index, bit [31:0] value);
+    bit got;
+    bit [1:0] op;
+    bit [31:0] data;
+    ring_access(2'd1, 6'(index), value, got, op, data);
+    if (!got) fail($sformatf("write of register %0d got no response", index));
+    else if (op != 2) fail($sformatf("write of register %0d answered with operation %0d", index, op));
+    case (index)
+      REG_CONTROL: reg_control = value & 32'h3;
+      REG_STATUS: status_expect = status_expect & ~value[3:0];
+      REG_TOKENS: count_tokens = value;
+      REG_QUERIES: count_queries = value;
+      REG_RESULTS: count_results = value;
+      REG_STALLS: count_stalls = value;
+      REG_SCRATCH: reg_scratch = value;
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_expect(int index, bit [31:0] value, string name);
+    bit [31:0] got;
+    reg_read(index, got);
+    if (got !== value) fail($sformatf("register %s reads %h, expected %h", name, got, value));
+  endtask
+
+  task automatic check_slots();
+    bit [31:0] s0;
+    bit [31:0] s1;
+    bit [31:0] e0;
+    bit [31:0] e1;
+    reg_read(REG_SLOT0, s0);
+    reg_read(REG_SLOT1, s1);
+    e0 = slot_word(0);
+    e1 = slot_word(1);
+    if (!((s0 == e0 && s1 == e1) || (s0 == e1 && s1 == e0)))
+      fail($sformatf("SLOT0 %h and SLOT1 %h, expected %h and %h in either order", s0, s1, e0, e1));
+  endtask
+
+  // Compare every register with the model while the engine is idle
+  task automatic check_registers();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONTROL, reg_control, "CONTROL");
+    reg_expect(REG_STATUS, {28'h0, status_expect}, "STATUS");
+    reg_expect(REG_TOKENS, count_tokens, "TOKENS");
+    reg_expect(REG_QUERIES, count_queries, "QUERIES");
+    reg_expect(REG_RESULTS, count_results, "RESULTS");
+    if (stalls_exact) reg_expect(REG_STALLS, count_stalls, "STALLS");
+    check_slots();
+    reg_expect(REG_SCRATCH, reg_scratch, "SCRATCH");
+    note("registers checked");
+  endtask
+
+  task automatic clear_status();
+    reg_write(REG_STATUS, 32'hF);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Waiting
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_tokens(int n);
+    while (tokens_done < n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_results(int n);
+    while (results_done < n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle();
+    while (query_queue.size() != 0 || append_queue.size() != 0 || expected.size() != 0) @(posedge core_clk);
+    wait_cycles(32);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset(int cycles, bit quiet = 1'b0);
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    q_valid <= 1'b0;
+    kv_valid <= 1'b0;
+    #0.001;
+    check_port_reset_values("right after the core reset asserted");
+    core_model_reset();
+    if (!quiet) note($sformatf("core reset for %0d cycles", cycles));
+    repeat (cycles) @(posedge core_clk);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.35);
+    ring_rst_n = 1'b0;
+    #0.001;
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid high right after the ring reset asserted");
+    note($sformatf("ring reset for %0d ring cycles", cycles));
+    repeat (cycles) @(posedge ring_clk);
+    #(ring_period_ns * 0.45);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Power-up reset of both domains at their minimum lengths
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_model_reset();
+    repeat (4) @(posedge ring_clk);
+    #(ring_period_ns * 0.45);
+    ring_rst_n = 1'b1;
+    repeat (64) @(posedge core_clk);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+    wait_cycles(20);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+
+  // Full tile, then a stream of full-window queries
+  task automatic test_workload();
+    int first;
+    real interval;
+    note("appending a full tile of 256 tokens at full rate");
+    push_tokens(7'd2, 1'b0, 0, 256);
+    wait_tokens(256);
+    if (count_stalls != 0) fail($sformatf("appends stalled for %0d cycles with no query in the engine", count_stalls));
+
+    note("sending 9 back-to-back queries over the full window");
+    first = result_cycle.size();
+    for (int k = 0; k < 9; k++) push_query((k % 2 == 0) ? 7'd2 : 7'd3, 1'b0, 16'd255, 256);
+    wait_idle();
+
+    interval = real'(result_cycle[first + 8] - result_cycle[first]) / 8.0;
+    $display("FIGURE query_interval_cycles %0.2f", interval);
+    $display("FIGURE lanes %0d", kva_pkg::LANES);
+    if (interval < 4096.0 / kva_pkg::LANES) fail($sformatf("query interval %0.2f is below 4096/LANES", interval));
+    check_registers();
+  endtask
+
+  // Queries ahead of the appends, both tags out of order
+  task automatic test_prefill();
+    int last;
+    longint latency;
+    note("tile 3: paced appends with queries of both tags waiting for them");
+    push_tokens(7'd4, 1'b0, 768, 256, 4);
+    push_query(7'd4, 1'b0, 16'(768 + 63));
+    push_query(7'd5, 1'b0, 16'(768 + 20));
+    push_query(7'd4, 1'b0, 16'(768 + 150));
+    push_query(7'd5, 1'b0, 16'(768 + 90));
+    push_query(7'd5, 1'b0, 16'(768 + 141));
+    push_query(7'd4, 1'b0, 16'(768 + 255));
+    wait_idle();
+    check_registers();
+
+    note("tile 4: one query waiting for the last token of the tile");
+    push_tokens(7'd4, 1'b0, 1024, 255);
+    push_query(7'd4, 1'b0, 16'(1279), 256 + 200);
+    wait_tokens(256 + 255);
+    wait_cycles(700);
+    if (results_done != 6) fail("the query at 1279 finished before its last token was appended");
+    last = result_cycle.size();
+    push_append(make_token(7'd4, 1'b0, 16'(1279)));
+    wait_idle();
+    latency = result_cycle[last] - token_last_cycle[token_last_cycle.size() - 1];
+    note($sformatf("last beat of token 1279 to first result beat: %0d cycles", latency));
+    $display("FIGURE append_to_result_cycles %0d", latency);
+    check_registers();
+  endtask
+
+  // More than three tiles, so that every row is overwritten twice
+  task automatic test_prefill_long();
+    int base;
+    for (int t = 0; t < 3; t++) begin
+      base = 256 * t;
+      note($sformatf("tile %0d: 256 tokens, odd layer trailing", t));
+      push_tokens(7'd6, 1'b1, base, 256);
+      push_query(7'd6, 1'b1, 16'(base + 127), base + 100);
+      push_query(7'd7, 1'b1, 16'(base + 60), base + 110);
+      push_query(7'd6, 1'b1, 16'(base + 255), base + 200);
+      push_query(7'd7, 1'b1, 16'(base + 230), base + 240);
+    end
+    note("tile 3: 32 tokens");
+    push_tokens(7'd6, 1'b1, 768, 32);
+    push_query(7'd6, 1'b1, 16'(799), 780);
+    push_query(7'd7, 1'b1, 16'(790), 795);
+    wait_idle();
+    check_registers();
+  endtask
+
+  // Short prompts, decode of both layers and the wrap of the position
+  task automatic test_decode();
+    note("prompt of 1 token at 0");
+    push_tokens(7'd8, 1'b0, 0, 1);
+    push_query(7'd8, 1'b0, 16'd0);
+    push_query(7'd9, 1'b0, 16'd0);
+    note("new sequence on the same layers: prompt of 2 tokens at 0");
+    push_tokens(7'd8, 1'b1, 0, 2);
+    push_query(7'd9, 1'b1, 16'd1);
+    push_query(7'd8, 1'b1, 16'd0);
+    note("prompt of 3 tokens at 0, then decode");
+    push_tokens(7'd10, 1'b0, 0, 3);
+    push_query(7'd10, 1'b0, 16'd2);
+    for (int p = 3; p < 5; p++) begin
+      push_tokens(7'd10, 1'b0, p, 1);
+      push_query(7'd10, 1'b0, 16'(p));
+      push_query(7'd11, 1'b0, 16'(p));
+    end
+    wait_idle();
+    check_registers();
+
+    note("prompts of 1, 2 and 3 tokens at 65530");
+    push_tokens(7'd12, 1'b0, 65530, 1);
+    push_query(7'd13, 1'b0, 16'd65530);
+    push_tokens(7'd12, 1'b1, 65530, 2);
+    push_query(7'd12, 1'b1, 16'd65531);
+    push_tokens(7'd14, 1'b0, 65530, 3);
+    push_query(7'd14, 1'b0, 16'd65532);
+    note("decode across 65535");
+    for (int p = 65533; p < 65538; p++) begin
+      push_tokens(7'd14, 1'b0, p % 65536, 1);
+      push_query(7'd14, 1'b0, 16'(p % 65536));
+      if (p % 65536 >= 65535 || p % 65536 == 0) push_query(7'd15, 1'b0, 16'(p % 65536));
+    end
+    wait_idle();
+    check_registers();
+  endtask
+
+  // Output held off until the merge staging is full
+  task automatic test_backpressure();
+    int before_count;
+    int accepted;
+    note("64 tokens, then 34 queries with o_ready held low");
+    push_tokens(7'd16, 1'b0, 0, 64);
+    wait_tokens(64);
+    ready_mode = 1;
+    before_count = queries_done;
+    for (int k = 0; k < 34; k++) push_query(7'(16 + k % 2), 1'b0, 16'(rnd_range(0, 63)));
+    wait_cycles(34 * 4096 / kva_pkg::LANES + 1000);
+    accepted = queries_done - before_count;
+    note($sformatf("%0d queries accepted with o_ready low", accepted));
+    if (accepted < 32) fail($sformatf("only %0d queries accepted while o_ready was low, 32 results must stage", accepted));
+    if (o_valid !== 1'b1) fail("o_valid low with results staged");
+
+    note("draining in long stretches of o_ready");
+    ready_mode = 3;
+    wait_results(34);
+    note("8 more queries with o_ready random");
+    ready_mode = 2;
+    ready_percent = 30;
+    for (int k = 0; k < 8; k++) push_query(7'(16 + k % 2), 1'b0, 16'(rnd_range(0, 63)), -1, rnd_range(0, 300));
+    wait_idle();
+    ready_mode = 0;
+    wait_cycles(8);
+    check_registers();
+  endtask
+
+  // Two sets taking turns, then a third pair that must wait for the older slot
+  task automatic test_switches();
+    int first_query;
+    for (int t = 0; t < 2; t++) begin
+      note($sformatf("set 9 tile %0d", t));
+      push_tokens(7'd18, 1'b0, 256 * t, 24);
+      push_query(7'd18, 1'b0, 16'(256 * t + 23));
+      push_query(7'd19, 1'b0, 16'(256 * t + 10));
+      note($sformatf("set 10 tile %0d over the same rows", t));
+      push_tokens(7'd20, 1'b0, 256 * t, 24);
+      push_query(7'd20, 1'b0, 16'(256 * t + 23));
+      push_query(7'd21, 1'b0, 16'(256 * t + 5));
+    end
+    wait_idle();
+    check_registers();
+
+    note("three pairs in tile 2: the third waits for the queries of the first");
+    push_tokens(7'd22, 1'b0, 512, 32);
+    first_query = queries_done;
+    push_query(7'd22, 1'b0, 16'(512 + 31));
+    push_query(7'd23, 1'b0, 16'(512 + 31));
+    push_tokens(7'd24, 1'b0, 612, 11);
+    push_query(7'd24, 1'b0, 16'(622));
+    push_tokens(7'd26, 1'b0, 712, 8);
+    push_query(7'd26, 1'b0, 16'(719));
+    wait_idle();
+    if (token_last_cycle[token_last_cycle.size() - 8] < query_accept_cycle[first_query + 1] + 4096 / kva_pkg::LANES)
+      fail("the third pair was appended before the first pair's queries could have finished");
+    if (token_first_wait[token_first_wait.size() - 8] == 0) fail("the third pair's first append never waited");
+    note($sformatf("the third pair's first append waited %0d cycles", token_first_wait[token_first_wait.size() - 8]));
+    check_registers();
+  endtask
+
+  // Register access and frame handling on the ring
+  task automatic test_ring();
+    bit got;
+    bit [1:0] op;
+    bit [31:0] data;
+    int id;
+    int before_tokens;
+    int before_queries;
+    bit [5:0] unlisted[8];
+    unlisted = '{6'd10, 6'd11, 6'd17, 6'd31, 6'd32, 6'd47, 6'd62, 6'd63};
+
+    note("reset values");
+    check_registers();
+
+    note("SCRATCH and counter writes");
+    reg_write(REG_SCRATCH, 32'hA5A5_5A5A);
+    reg_expect(REG_SCRATCH, 32'hA5A5_5A5A, "SCRATCH");
+    reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    reg_write(REG_TOKENS, 32'hFFFF_FFFE);
+    reg_write(REG_QUERIES, 32'hFFFF_FFFF);
+    reg_write(REG_RESULTS, 32'h7FFF_FFFF);
+    reg_write(REG_STALLS, 32'h0001_0000);
+    check_registers();
+
+    note("counters wrap with traffic");
+    push_tokens(7'd60, 1'b0, 0, 3);
+    push_query(7'd60, 1'b0, 16'd2, tokens_pushed);
+    wait_idle();
+    check_registers();
+
+    note("unlisted indices");
+    foreach (unlisted[k]) begin
+      ring_access(2'(k % 2), unlisted[k], 32'h0BAD_0000 + k, got, op, data);
+      if (!got || op != 3) fail($sformatf("index %0d: expected an error response", unlisted[k]));
+    end
+
+    note("frames for other engines, back to back");
+    for (int k = 0; k < 12; k++) begin
+      id = ring_push_frame(8'(1 + k * 23), 2'(k % 2), 6'(k), rnd());
+    end
+    ring_drain();
+
+    note("responses pass unchanged");
+    id = ring_push_frame(8'd0, 2'd2, REG_SCRATCH, 32'h0000_0001);
+    id = ring_push_frame(8'd0, 2'd3, REG_CONTROL, 32'h0000_0000);
+    id = ring_push_frame(8'd4, 2'd2, REG_ID, 32'hFFFF_0000);
+    id = ring_push_frame(8'd200, 2'd3, 6'd40, 32'h1357_9BDF);
+    ring_drain();
+    reg_expect(REG_SCRATCH, 32'h1234_5678, "SCRATCH");
+    reg_expect(REG_CONTROL, 32'h3, "CONTROL");
+
+    note("incomplete frames pass unchanged");
+    ring_push(1'b1, 1'b1, 8'd0);
+    ring_push(1'b1, 1'b0, {2'd1, 6'(REG_SCRATCH)});
+    ring_push(1'b1, 1'b0, 8'h11);
+    ring_push(1'b0, 1'b0, 8'h00);
+    ring_push(1'b1, 1'b1, 8'd0);
+    ring_push(1'b1, 1'b0, {2'd1, 6'(REG_SCRATCH)});
+    ring_push(1'b1, 1'b0, 8'h22);
+    ring_push(1'b1, 1'b0, 8'h22);
+    ring_push(1'b1, 1'b0, 8'h22);
+    ring_push(1'b0, 1'b0, 8'h00);
+    ring_push(1'b1, 1'b1, 8'd0);
+    ring_push(1'b1, 1'b0, {2'd1, 6'(REG_SCRATCH)});
+    ring_push(1'b1, 1'b0, 8'h33);
+    ring_push(1'b1, 1'b1, 8'd3);
+    ring_push(1'b1, 1'b0, {2'd0, 6'(REG_ID)});
+    ring_push(1'b1, 1'b0, 8'h44);
+    ring_push(1'b1, 1'b0, 8'h44);
+    ring_push(1'b1, 1'b0, 8'h44);
+    ring_push(1'b1, 1'b0, 8'h44);
+    ring_push(1'b1, 1'b0, 8'h55);
+    ring_drain();
+    reg_expect(REG_SCRATCH, 32'h1234_5678, "SCRATCH after incomplete writes");
+
+    note("bytes without a start bit");
+    for (int k = 0; k < 16; k++) ring_push(1'b1, 1'b0, (k % 4 == 0) ? 8'h00 : 8'(rnd()));
+    ring_push(1'b0, 1'b0, 8'h00);
+    ring_push(1'b1, 1'b0, 8'h00);
+    ring_push(1'b1, 1'b0, {2'd1, 6'(REG_SCRATCH)});
+    ring_push(1'b1, 1'b0, 8'h66);
+    ring_push(1'b1, 1'b0, 8'h66);
+    ring_push(1'b1, 1'b0, 8'h66);
+    ring_push(1'b1, 1'b0, 8'h66);
+    ring_drain();
+    reg_expect(REG_SCRATCH, 32'h1234_5678, "SCRATCH after bytes without a start bit");
+
+    note("CONTROL enables");
+    reg_write(REG_CONTROL, 32'h0);
+    before_tokens = tokens_done;
+    before_queries = query_accept_cycle.size();
+    push_tokens(7'd60, 1'b0, 3, 1);
+    push_query(7'd61, 1'b0, 16'd3);
+    wait_cycles(300);
+    if (tokens_done != before_tokens) fail("a token was accepted with KV_EN at 0");
+    if (query_accept_cycle.size() != before_queries) fail("a query was accepted with Q_EN at 0");
+    reg_write(REG_CONTROL, 32'h2);
+    wait_cycles(100);
+    if (tokens_done != before_tokens + 1) fail("the token was not accepted with KV_EN at 1");
+    if (query_accept_cycle.size() != before_queries) fail("a query was accepted with Q_EN at 0");
+    reg_write(REG_CONTROL, 32'h1);
+    wait_idle();
+    reg_write(REG_CONTROL, 32'h3);
+    check_registers();
+
+    note("STATUS is cleared by writing 1");
+    push_tokens(7'd62, 1'b0, 10, 3);
+    push_query(7'd62, 1'b0, 16'd5, tokens_pushed);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h4, "STATUS");
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h4, "STATUS");
+    reg_write(REG_STATUS, 32'hB);
+    reg_expect(REG_STATUS, 32'h4, "STATUS");
+    reg_write(REG_STATUS, 32'h4);
+    check_registers();
+  endtask
+
+  // Random legal traffic on every port while resets land
+  task automatic random_traffic(int pairs, int ring_frames);
+    int set;
+    int first;
+    int count;
+    for (int n = 0; n < pairs; n++) begin
+      set = 40 + n % 20;
+      first = rnd_range(0, 200);
+      count = rnd_range(1, 40);
+      push_tokens(7'(2 * set), 1'b0, 256 * n + first, count, rnd_range(0, 3));
+      push_query(7'(2 * set + rnd_range(0, 1)), 1'b0, 16'(256 * n + first + rnd_range(0, count - 1)), -1, rnd_range(0, 20));
+    end
+    for (int k = 0; k < ring_frames; k++) begin
+      int id;
+      id = ring_push_frame((k % 3 == 0) ? 8'd0 : 8'(rnd_range(1, 9)), 2'd0, 6'(rnd_range(0, 12)), rnd());
+      repeat (rnd_range(0, 3)) ring_push(1'b0, 1'b0, 8'h00);
+    end
+  endtask
+
+  task automatic test_resets();
+    bit got;
+    bit [1:0] op;
+    bit [31:0] data;
+    bit [31:0] scratch;
+    int id;
+    int errors_seen;
+    longint start;
+
+    note("core reset alone in mid-traffic");
+    push_tokens(7'd40, 1'b0, 0, 40);
+    push_query(7'd40, 1'b0, 16'd30, 10);
+    for (int k = 0; k < 8; k++) id = ring_push_frame(8'd2, 2'd0, 6'(k), rnd());
+    wait_tokens(17);
+    wait_cycles(2);
+    fork
+      core_reset(64);
+      begin
+        wait_cycles(3);
+        push_append(make_token(7'd40, 1'b0, 16'd4));
+        push_append(make_token(7'd40, 1'b0, 16'd5));
+        push_append(make_token(7'd40, 1'b0, 16'd8));
+        push_append(make_token(7'd40, 1'b0, 16'd9));
+        push_query(7'd41, 1'b0, 16'd9);
+      end
+    join
+    wait_idle();
+    ring_drain();
+    check_registers();
+
+    note("ring reset alone in mid-traffic and mid-frame");
+    reg_write(REG_SCRATCH, 32'h5A5A_1234);
+    push_tokens(7'd42, 1'b0, 0, 24, 2);
+    push_query(7'd42, 1'b0, 16'd23);
+    for (int k = 0; k < 10; k++) id = ring_push_frame(8'd2, 2'(k % 2), 6'(k), rnd());
+    repeat (27) @(posedge ring_clk);
+    ring_reset(4);
+    ring_drain();
+    id = ring_push_frame(8'd0, 2'd1, REG_SCRATCH, 32'hDEAD_BEEF);
+    while (ring_queue.size() > 4) @(posedge ring_clk);
+    ring_queue.delete();
+    ring_reset(4);
+    repeat (4) @(posedge ring_clk);
+    ring_push(1'b1, 1'b0, 8'hEF);
+    ring_push(1'b1, 1'b0, 8'hBE);
+    ring_push(1'b1, 1'b0, 8'hAD);
+    ring_push(1'b1, 1'b0, 8'hDE);
+    ring_drain();
+    wait_idle();
+    check_registers();
+
+    note("core reset alone, then the registers read as reset");
+    reg_write(REG_SCRATCH, 32'hCAFE_F00D);
+    reg_write(REG_CONTROL, 32'h2);
+    reg_write(REG_TOKENS, 32'h5);
+    reg_write(REG_CONTROL, 32'h3);
+    fork
+      core_reset(300);
+      begin
+        wait_cycles(20);
+        ring_access(2'd0, REG_ID, 32'h7777_7777, got, op, data);
+        if (!got || op != 3) fail("a read during the core reset was not answered with an error");
+      end
+    join
+    wait_cycles(20);
+    check_registers();
+
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("both resets at their minimum lengths from random traffic, case %0d", k));
+      random_traffic(3, 6);
+      wait_cycles(rnd_range(100, 900));
+      case (k)
+        0: fork
+             core_reset(64);
+             ring_reset(4);
+           join
+        1: fork
+             core_reset(64);
+             begin
+               #(rnd_range(1, 40) * 1.0);
+               ring_reset(4);
+             end
+           join
+        default: fork
+             ring_reset(4);
+             begin
+               #(rnd_range(1, 40) * 1.0);
+               core_reset(64);
+             end
+           join
+      endcase
+      ring_queue.delete();
+      ring_drain();
+      wait_cycles(20);
+      push_tokens(7'd50, 1'b0, 256 * k, 8);
+      push_query(7'd51, 1'b0, 16'(256 * k + 7));
+      wait_idle();
+      check_registers();
+    end
+
+    note("core reset in each ring cycle of an access");
+    errors_seen = 0;
+    for (int k = 0; k < 18; k++) begin
+      data = 32'h0101_0101 * (k + 1);
+      id = ring_push_frame(8'd0, (k % 2 == 0) ? 2'd1 : 2'd0, (k % 2 == 0) ? REG_SCRATCH : REG_ID, data);
+      while (ring_queue.size() > 5) @(posedge ring_clk);
+      repeat (k) @(posedge ring_clk);
+      core_reset(64, 1'b1);
+      ring_drain();
+      wait_cycles(20);
+      if (!response_op.exists(id)) fail($sformatf("access %0d got no response", k));
+      else if (response_op[id] == 3) errors_seen++;
+      else if (k % 2 == 1 && response_data[id] != ID_VALUE) fail($sformatf("read of ID during a core reset answered %h", response_data[id]));
+      reg_read(REG_SCRATCH, scratch);
+      if (scratch != 32'h0 && !(k % 2 == 0 && scratch == data)) fail($sformatf("SCRATCH is %h after access %0d", scratch, k));
+      reg_scratch = scratch;
+    end
+    note($sformatf("%0d of 18 accesses answered with an error", errors_seen));
+    reg_write(REG_SCRATCH, 32'h600D_0001);
+    check_registers();
+  endtask
+
+  // Contract breaks and the STATUS bits they set
+  task automatic test_errors();
+    note("append order: a gap of two offsets");
+    push_tokens(7'd32, 1'b0, 0, 10);
+    push_tokens(7'd32, 1'b0, 12, 4);
+    push_query(7'd32, 1'b0, 16'd15, tokens_pushed);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    clear_status();
+
+    note("append order: one offset written twice");
+    push_tokens(7'd32, 1'b0, 16, 2);
+    push_tokens(7'd32, 1'b0, 16, 1);
+    push_tokens(7'd32, 1'b0, 18, 1);
+    wait_tokens(tokens_pushed);
+    wait_cycles(20);
+    push_query(7'd33, 1'b0, 16'd18);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    clear_status();
+
+    note("host order: a query of the older pair");
+    push_tokens(7'd34, 1'b0, 0, 8);
+    push_query(7'd34, 1'b0, 16'd7);
+    push_tokens(7'd36, 1'b0, 0, 8);
+    push_query(7'd36, 1'b0, 16'd7);
+    wait_idle();
+    push_query(7'd35, 1'b0, 16'd7);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h2, "STATUS");
+    clear_status();
+
+    note("empty window");
+    push_tokens(7'd38, 1'b0, 10, 4);
+    push_query(7'd38, 1'b0, 16'd5, tokens_pushed);
+    push_query(7'd39, 1'b0, 16'd12, tokens_pushed);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h4, "STATUS");
+    clear_status();
+
+    note("short window: the pair is closed below the query");
+    push_tokens(7'd40, 1'b0, 0, 10);
+    push_query(7'd40, 1'b0, 16'd20);
+    wait_tokens(tokens_pushed);
+    wait_cycles(700);
+    if (expected.size() != 1) fail("the query waiting for offset 10 finished early");
+    push_tokens(7'd42, 1'b0, 200, 4);
+    push_query(7'd42, 1'b0, 16'd203);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h8, "STATUS");
+    clear_status();
+    check_registers();
+  endtask
+
+  // Vector files of the reference model
+  task automatic test_vectors();
+    string files[$];
+    string list;
+    string name;
+    string line;
+    string kind;
+    int fd;
+    int fields;
+    int loaded;
+    int seq;
+    int tag;
+    int pos;
+    int scale_a;
+    int scale_b;
+    int empty;
+    int last_serial;
+    int records;
+    bit [511:0] hex_a;
+    bit [511:0] hex_b;
+    bit [1023:0] hex_result;
+    token_t tok;
+    vector_t query;
+    result_t result;
+
+    if ($value$plusargs("vectors=%s", list)) begin
+      name = "";
+      for (int k = 0; k < list.len(); k++) begin
+        if (list[k] == ",") begin
+          files.push_back(name);
+          name = "";
+        end else begin
+          name = {name, string'(list[k])};
+        end
+      end
+      if (name != "") files.push_back(name);
+    end else begin
+      files = vector_files;
+    end
+
+    loaded = 0;
+    foreach (files[f]) begin
+      fd = $fopen(files[f], "r");
+      if (fd == 0) begin
+        fail($sformatf("cannot read %s", files[f]));
+        continue;
+      end
+      if (loaded != 0) core_reset(64);
+      wait_cycles(20);
+      loaded++;
+      records = 0;
+      last_serial = 0;
+      note($sformatf("reading %s", files[f]));
+      while ($fgets(line, fd) > 0) begin
+        fields = $sscanf(line, "%s", kind);
+        if (fields < 1 || kind[0] == "#") continue;
+        if (kind == "A") begin
+          fields = $sscanf(line, "A %d %d %d %d %d %h %h", seq, tag, pos, scale_a, scale_b, hex_a, hex_b);
+          if (fields != 7) begin
+            fail($sformatf("%s: bad append line: %s", files[f], line));
+            continue;
+          end
+          tok.seq = 1'(seq);
+          tok.tag = 7'(tag);
+          tok.pos = 16'(pos);
+          tok.kscale = 8'(scale_a);
+          tok.vscale = 8'(scale_b);
+          for (int i = 0; i < 64; i++) begin
+            tok.key[8*i +: 8] = hex_a[8*(63-i) +: 8];
+            tok.val[8*i +: 8] = hex_b[8*(63-i) +: 8];
+          end
+          push_append(tok);
+          records++;
+        end else if (kind == "Q") begin
+          fields = $sscanf(line, "Q %d %d %d %d %h", seq, tag, pos, scale_a, hex_a);
+          if (fields != 5) begin
+            fail($sformatf("%s: bad query line: %s", files[f], line));
+            continue;
+          end
+          for (int i = 0; i < 64; i++) query[8*i +: 8] = hex_a[8*(63-i) +: 8];
+          push_query_data(7'(tag), 1'(seq), 16'(pos), 8'(scale_a), query);
+          last_serial = query_serial_pushed;
+          records++;
+        end else if (kind == "R") begin
+          fields = $sscanf(line, "R %d %h", empty, hex_result);
+          if (fields != 2 || last_serial == 0) begin
+            fail($sformatf("%s: bad result line: %s", files[f], line));
+            continue;
+          end
+          for (int j = 0; j < 64; j++) result[16*j +: 16] = hex_result[16*(63-j) +: 16];
+          file_result[last_serial] = result;
+          file_empty[last_serial] = 1'(empty);
+          last_serial = 0;
+        end else begin
+          fail($sformatf("%s: unknown record %s", files[f], kind));
+        end
+      end
+      $fclose(fd);
+      note($sformatf("%0d records from %s", records, files[f]));
+      wait_idle();
+      check_registers();
+    end
+    if (loaded == 0) fail("no vector file could be read");
+    note($sformatf("%0d results compared with the model files", file_checked));
+  endtask
+
+  // Random legal traffic with random o_ready and ring frames
+  task automatic test_random();
+    int set;
+    int seq;
+    int tile;
+    int first;
+    int count;
+    int queries;
+    int base;
+    int used[$];
+    for (int n = 0; n < 10; n++) begin
+      do begin
+        set = rnd_range(1, 63);
+        seq = rnd_range(0, 1);
+        tile = rnd_range(0, 255);
+      end while (used.size() > 1 && (used[$] == set || used[$-1] == set));
+      used.push_back(set);
+      base = tokens_pushed;
+      first = rnd_range(0, 220);
+      count = rnd_range(1, 255 - first + 1 > 48 ? 48 : 255 - first + 1);
+      queries = rnd_range(1, 3);
+      note($sformatf("pair %0d: set %0d seq %0d tile %0d, %0d tokens from offset %0d, %0d queries",
+                     n, set, seq, tile, count, first, queries));
+      for (int k = 0; k < count; k++)
+        push_append(make_token(7'(2 * set), 1'(seq), 16'(256 * tile + first + k)), rnd_range(0, 1) * rnd_range(0, 6));
+      for (int k = 0; k < queries; k++)
+        push_query(7'(2 * set + rnd_range(0, 1)), 1'(seq), 16'(256 * tile + first + rnd_range(0, count - 1)),
+                   (rnd_range(0, 1) == 1) ? -1 : base + rnd_range(0, count), rnd_range(0, 40));
+      if (n % 3 == 0) begin
+        for (int k = 0; k < 4; k++) begin
+          int id;
+          id = ring_push_frame(8'(rnd_range(1, 30)), 2'(rnd_range(0, 3)), 6'(rnd_range(0, 63)), rnd());
+        end
+      end
+      ready_mode = 2;
+      ready_percent = rnd_range(20, 100);
+    end
+    wait_idle();
+    ready_mode = 0;
+    ring_drain();
+    wait_cycles(8);
+    check_registers();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "prefill": test_prefill();
+      "prefill_long": test_prefill_long();
+      "decode": test_decode();
+      "backpressure": test_backpressure();
+      "switches": test_switches();
+      "ring": test_ring();
+      "resets": test_resets();
+      "errors": test_errors();
+      "vectors": test_vectors();
+      "random": test_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+  endtask
+
+
+  // ---------------------------------------------------------------------
+  // Run selection
+
+  initial begin
+    int seed;
+    real limit_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    core_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) ;
+    rng_state = rng_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    slot[0] = '{default: 0};
+    slot[1] = '{default: 0};
+
+    fork
+      forever begin
+        #(core_low_ns);
+        core_clk = 1'b1;
+        #(core_high_ns);
+        core_clk = 1'b0;
+      end
+      begin
+        #1.7;
+        forever begin
+          #(ring_period_ns / 2.0);
+          ring_clk = ~ring_clk;
+        end
+      end
+    join_none
+
+    limit_ns = 200000.0;
+    if ($value$plusargs("limit_ns=%f", limit_ns)) ;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, limit_ns));
+        finish_run();
+      end
+    join_none
+
+    $display("[0] %s: core_clk %0.3f ns, ring_clk %0.1f ns, seed %0d, LANES %0d", test_name, period_ns, ring_period_ns, seed, kva_pkg::LANES);
+    start_up();
+    run_test();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (expected.size() != 0) fail($sformatf("%0d results never left", expected.size()));
+    $display("[%0d] %s: %0d tokens, %0d queries, %0d results, %0d ring bytes checked, %0d ring responses",
+             cycle, test_name, tokens_done, queries_done, results_done, ring_bytes_checked, ring_frames_answered);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d mismatches)", errors);
+    $finish;
+  endtask
+
+endmodule
