@@ -5,8 +5,8 @@ BENCH_PERIOD := 0.909
 BENCH_THREADS := 2
 
 # Each run is one plusargs entry, with commas between its arguments
-BENCH_RUNS := test=workload test=prefill test=prefill_long test=decode test=backpressure \
-  test=switches test=ring test=resets test=errors test=vectors test=random,seed=3
+BENCH_RUNS := test=workload test=prefill test=long_prefill test=short_prompts test=backpressure \
+  test=pairs test=ring test=resets test=errors test=vectors test=random,seed=3
 
 BENCH_RTL := rtl/common/kva_pkg.sv $(filter-out rtl/common/kva_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
 BENCH_SIM := $(sort $(wildcard sim/*.sv))

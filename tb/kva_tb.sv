@@ -1052,7 +1052,7 @@ module kva_tb;
   endtask
 
   // More than three tiles, so that every row is overwritten twice
-  task automatic test_prefill_long();
+  task automatic test_long_prefill();
     int base;
     for (int t = 0; t < 3; t++) begin
       base = 256 * t;
@@ -1072,7 +1072,7 @@ module kva_tb;
   endtask
 
   // Short prompts, decode of both layers and the wrap of the position
-  task automatic test_decode();
+  task automatic test_short_prompts();
     note("prompt of 1 token at 0");
     push_tokens(7'd8, 1'b0, 0, 1);
     push_query(7'd8, 1'b0, 16'd0);
@@ -1139,7 +1139,7 @@ module kva_tb;
   endtask
 
   // Two sets taking turns, then a third pair that must wait for the older slot
-  task automatic test_switches();
+  task automatic test_pairs();
     int first_query;
     for (int t = 0; t < 2; t++) begin
       note($sformatf("set 9 tile %0d", t));
@@ -1151,6 +1151,9 @@ module kva_tb;
       push_query(7'd20, 1'b0, 16'(256 * t + 23));
       push_query(7'd21, 1'b0, 16'(256 * t + 5));
     end
+    note("new sequence on set 9, positions restarting at 0");
+    push_tokens(7'd18, 1'b1, 0, 12);
+    push_query(7'd19, 1'b1, 16'd11);
     wait_idle();
     check_registers();
 
@@ -1640,10 +1643,10 @@ module kva_tb;
     case (test_name)
       "workload": test_workload();
       "prefill": test_prefill();
-      "prefill_long": test_prefill_long();
-      "decode": test_decode();
+      "long_prefill": test_long_prefill();
+      "short_prompts": test_short_prompts();
       "backpressure": test_backpressure();
-      "switches": test_switches();
+      "pairs": test_pairs();
       "ring": test_ring();
       "resets": test_resets();
       "errors": test_errors();
