@@ -1,0 +1,29 @@
+# Merge of the four partial results
+
+export DESIGN_NAME = kva_merge
+export DESIGN_NICKNAME = kva_merge
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+# Sources
+export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(REPO_DIR)/rtl/merge/*.sv))
+export SDC_FILE = $(REPO_DIR)/flow/sdc/kva_merge.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Floorplan
+export DIE_AREA = 0 0 174.528 62.64
+export CORE_AREA = 0.54 0.54 173.988 62.1
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_merge.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_merge.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Scan: four chains on the core clock
+export SCAN_CHAINS = core_clk=0,1,2,3
+
+# Placement and routing
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,31 @@
+# Attention slice
+
+export DESIGN_NAME = kva_slice
+export DESIGN_NICKNAME = kva_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+# Sources
+export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv)) \
+                        $(sort $(wildcard $(REPO_DIR)/rtl/slice/*.sv))
+export SDC_FILE = $(REPO_DIR)/flow/sdc/kva_slice.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x64.lef \
+                         $(KIT_DIR)/lef/fakeram_32x46.lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(KIT_DIR)/lib/NLDM/fakeram_32x46.lib
+
+# Floorplan
+export DIE_AREA = 0 0 174.528 64.8
+export CORE_AREA = 0.54 0.54 173.988 64.26
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_slice.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_slice.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Scan: four chains on the core clock
+export SCAN_CHAINS = core_clk=0,1,2,3
+
+# Placement and routing
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
