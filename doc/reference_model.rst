@@ -108,26 +108,36 @@ Bit                 Set by the model when
                     the query's offset was appended
 =================== ========================================================
 
-The engine raises ``OrderError`` for an order that the engine could never
-accept, because it would wait forever. This happens when a new pair needs the
-older slot while that slot still has a query that waits for appends, when an
-append must wait for queries that wait for appends behind it, and when
-queries are still waiting at ``finish()``.
+The engine raises ``OrderError`` for an order that it could never accept,
+because it would wait for ever. That is a query of a new pair while the older
+slot still has a query that waits for appends, or a query that is still
+waiting at ``finish()``. ``query_ready`` and ``append_ready`` tell whether an
+operation can be taken at this point, and the tests use them to build other
+legal acceptance orders of the same file.
 
-The specification leaves three cases open, and the model reads them as
-follows:
+The model reads the slot rules of the specification as follows where the
+text leaves a choice:
 
-* A pair is matched to a slot by its set, sequence bit and tile. A pair that
-  returns after exactly one other pair finds its old slot, which is the
-  older one, so its queries set ``HOST_ORDER``. The host must let two other
-  pairs pass before it returns to a pair (a new sequence on the same set and
-  tile that flips the sequence bit back, for example). The vector files
-  never return to a pair.
+* The first append of a pair closes the other slot's pair only when the
+  appending pair holds the newer slot. Read literally, the rule would close a
+  pair whose queries took the newer slot before the previous pair's first
+  append, and those queries would come back empty. The host contract allows
+  that order (``test_older_pair_first_append_does_not_close_the_newer``).
+  With the literal rule, random acceptance orders of five of the seven
+  vector files gave results that differ from the file.
+* A slot whose pair is closed is not matched again. A closed pair that comes
+  back, by a late query or by appends after one other pair, is a new pair and
+  takes a slot again. Its window starts at its new first appended offset. A
+  late query waits until the next pair's first append closes it, and is then
+  empty with ``SHORT_WINDOW``.
+* A first append that needs the older slot while that slot still has
+  waiting queries closes the older pair, so those queries end with
+  ``SHORT_WINDOW`` instead of holding the append for ever.
+* ``HOST_ORDER`` is therefore set by a query of the older slot's pair while
+  that pair is still open, which happens when a later pair has taken the
+  newer slot with its queries.
 * A query whose pair is closed before anything of it was appended is empty
   and sets both ``EMPTY`` and ``SHORT_WINDOW``.
-* An append to a pair that is already closed is written as usual and is
-  checked against the pair's last offset for ``APPEND_ORDER``. It sets no
-  other bit.
 
 Vector files
 ------------
@@ -261,7 +271,7 @@ apply it to every element of every result.
 Tests and results
 -----------------
 
-``make ref`` ran 46 tests in about 5 seconds on one thread, all passing, and
+``make ref`` ran 56 tests in about 6 seconds on one thread, all passing, and
 the regenerated vector files matched the committed ones.
 
 .. list-table::
@@ -282,6 +292,10 @@ the regenerated vector files matched the committed ones.
    * - ``test_float_bound.py``
      - 60 random queries with moderate and 60 with extreme scales, 1 to 256
        tokens each, against the bound.
+   * - ``test_orders.py``
+     - Every committed file replayed in 12 random acceptance orders that
+       follow the file order rules below, with the results checked against the
+       file.
    * - ``test_vectors.py``
      - Every committed file replayed through the engine, its windows compared
        with the run windows of the floating-point reference, and every

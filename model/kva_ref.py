@@ -60,10 +60,6 @@ def decode_e4m3(code):
 DECODED = [decode_e4m3(code) for code in range(256)]
 
 
-def e4m3_is_nan(code):
-    return code & 0x7F == 0x7F
-
-
 # Base-2 fraction table
 
 def exp2_entry(fraction):
@@ -290,18 +286,13 @@ class Engine:
     # Slots
 
     def find_slot(self, pair):
+        """Return the open slot of a pair. A closed pair that comes back is a new pair."""
         for slot in self.slots:
-            if slot.pair == pair:
+            if slot.pair == pair and not slot.closed:
                 return slot
         return None
 
-    def allocate(self, pair, operation):
-        older = self.slots[1 - self.newer]
-        if older.waiting:
-            raise OrderError(
-                f"{operation} of pair {pair} needs the older slot, whose pair {older.pair} "
-                "still waits for appends that this operation holds back"
-            )
+    def allocate(self, pair):
         self.slots[1 - self.newer] = Slot(pair=pair)
         self.newer = 1 - self.newer
         return self.slots[self.newer]
@@ -309,21 +300,48 @@ class Engine:
     def other(self, slot):
         return self.slots[1] if slot is self.slots[0] else self.slots[0]
 
+    def close(self, slot):
+        if slot.pair is not None and not slot.closed:
+            slot.closed = True
+            self.resolve(slot)
+
+    # Readiness at the ports
+
+    def query_ready(self, query):
+        """True when the engine can take the query without waiting for a slot."""
+        if self.find_slot(query.pair) is not None:
+            return True
+        return not self.slots[1 - self.newer].waiting
+
+    def append_ready(self, token):
+        """True when the engine can take the token without waiting for a read."""
+        slot = self.find_slot(token.pair)
+        if slot is None or not slot.appended:
+            return True
+        other = self.other(slot)
+        offset = token.pos & 0xFF
+        return not (other.waiting and other.appended and other.first <= offset <= other.last)
+
     # Appends
 
     def append(self, token):
+        if not self.append_ready(token):
+            raise OrderError(
+                f"append at {token.pos} waits for queries that wait for appends behind it"
+            )
         pair = token.pair
         offset = token.pos & 0xFF
         slot = self.find_slot(pair)
-        if slot is None:
-            slot = self.allocate(pair, "append")
-        other = self.other(slot)
 
-        # Close the other pair on the first append
+        # A waiting first append closes the older pair, so that the older slot frees
+        if slot is None:
+            self.close(self.slots[1 - self.newer])
+            slot = self.allocate(pair)
+
+        # Close the older pair on the newer pair's first append
         if not slot.appended:
-            if other.pair is not None and not other.closed:
-                other.closed = True
-                self.resolve(other)
+            if slot is self.slots[self.newer]:
+                self.close(self.other(slot))
             slot.appended = True
             slot.first = offset
             slot.last = offset
@@ -334,24 +352,22 @@ class Engine:
             slot.last = offset
             slot.highest = max(slot.highest, offset)
 
-        # Write after read
-        if other.waiting and other.appended and other.first <= offset <= other.last:
-            raise OrderError(
-                f"append at {token.pos} waits for queries of pair {other.pair}, "
-                "which wait for appends behind it"
-            )
-
         self.rows[offset & 3][offset >> 2] = token
         self.resolve(slot)
 
     # Queries
 
     def query(self, query):
+        if not self.query_ready(query):
+            raise OrderError(
+                f"query at {query.pos} needs the older slot, whose queries wait for appends "
+                "behind it"
+            )
         pair = query.pair
         slot = self.find_slot(pair)
         host_order = False
         if slot is None:
-            slot = self.allocate(pair, "query")
+            slot = self.allocate(pair)
         elif slot is not self.slots[self.newer]:
             host_order = True
             self.status |= HOST_ORDER

@@ -133,13 +133,50 @@ def test_return_after_two_other_pairs_starts_a_new_window():
 
 def test_query_of_older_pair_sets_host_order():
     engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 6)])
+    engine.query(query(5, 3))
+    engine.query(query(3, 5))
+    assert engine.records[1].result.host_order
+    assert engine.records[1].result.window == list(range(6))
+    feed(engine, [token(4, pos) for pos in range(0, 4)])
+    results = engine.finish()
+    assert results[0].window == list(range(4))
+    assert engine.status == HOST_ORDER
+
+
+def test_late_query_of_closed_pair_is_cut_short():
+    engine = Engine()
     feed(engine, [token(2, pos) for pos in range(0, 12)])
     feed(engine, [token(4, pos) for pos in range(0, 6)])
     engine.query(query(3, 11))
+    assert engine.records[0].result is None
+    engine.append(token(6, 0))
     (result,) = engine.finish()
-    assert result.host_order
-    assert result.window == list(range(6, 12))
-    assert engine.status == HOST_ORDER
+    assert result.empty and result.short_window
+    assert engine.status == SHORT_WINDOW | EMPTY
+
+
+def test_returning_pair_after_one_other_starts_a_new_window():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 12)])
+    feed(engine, [token(4, pos) for pos in range(0, 6)])
+    feed(engine, [token(2, pos) for pos in range(12, 16)])
+    engine.query(query(3, 15))
+    (result,) = engine.finish()
+    assert result.window == list(range(12, 16))
+    assert engine.status == 0
+
+
+def test_older_pair_first_append_does_not_close_the_newer():
+    engine = Engine()
+    engine.query(query(6, 40))
+    engine.query(query(7, 0, seq=1))
+    feed(engine, [token(6, pos) for pos in range(0, 41)])
+    engine.append(token(6, 0, seq=1))
+    results = engine.finish()
+    assert results[0].window == list(range(41))
+    assert results[1].window == [0]
+    assert engine.status == 0
 
 
 def test_append_order_break():
@@ -175,22 +212,26 @@ def test_closed_pair_without_appends_is_empty():
     assert engine.status == SHORT_WINDOW | EMPTY
 
 
+def test_first_append_closes_a_waiting_older_pair():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 4)])
+    engine.query(query(3, 10))
+    engine.query(query(5, 3))
+    engine.append(token(6, 0))
+    results = engine.finish()
+    assert results[0].short_window and results[0].window == list(range(4))
+    assert results[1].short_window and results[1].empty
+    assert engine.status == SHORT_WINDOW | EMPTY
+
+
 def test_slot_held_by_waiting_query_is_an_order_error():
     engine = Engine()
     feed(engine, [token(2, pos) for pos in range(0, 4)])
     engine.query(query(3, 10))
     engine.query(query(5, 3))
+    assert not engine.query_ready(query(7, 3))
     with pytest.raises(OrderError):
-        engine.append(token(6, 0))
-
-
-def test_write_after_read_deadlock_is_an_order_error():
-    engine = Engine()
-    feed(engine, [token(2, pos) for pos in range(0, 4)])
-    feed(engine, [token(4, pos) for pos in range(100, 104)])
-    engine.query(query(5, 110))
-    with pytest.raises(OrderError):
-        engine.append(token(2, 101))
+        engine.query(query(7, 3))
 
 
 def test_unanswered_query_is_an_order_error():
