@@ -84,15 +84,21 @@ module kva_ring (
   assign launch = local_request & (index <= LAST_INDEX) & idle;
   assign forward_byte = (request & (hop != 8'd0)) ? hop - 8'd1 : hop;
 
+  // Keep the input stage out of reset, so that a byte taken at the edge that
+  // releases the synchronized reset is passed on and not lost
+  always_ff @(posedge clk) begin
+    line_valid[0] <= ring_in_valid;
+  end
+
   // Pass every byte on through the stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_valid <= '0;
+      line_valid[STAGES-1:1] <= '0;
       mark_local <= '0;
       mark_launch <= '0;
       mark_read <= '0;
     end else begin
-      line_valid <= {line_valid[STAGES-2:0], ring_in_valid};
+      line_valid[STAGES-1:1] <= line_valid[STAGES-2:0];
       mark_local <= {mark_local[STAGES-2:0], 1'b0};
       mark_launch <= {mark_launch[STAGES-2:0], 1'b0};
       mark_read <= {mark_read[STAGES-2:0], 1'b0};

@@ -1,0 +1,32 @@
+# Engine top: lint and unit test
+
+TOP_BUILD = $(CURDIR)/build/top_unit
+TOP_THREADS ?= 2
+TOP_SEED ?= 1
+TOP_COMMON = rtl/common/kva_clock_gate.sv rtl/common/kva_sync.sv rtl/common/kva_reset_sync.sv \
+	sim/ICGx1_ASAP7_75t_R.sv
+TOP_RTL = $(sort $(wildcard rtl/top/*.sv))
+TOP_BENCH = tests/unit/top/slice_model.sv tests/unit/top/merge_model.sv \
+	tests/unit/top/kva_top_unit_tb.sv
+
+.PHONY: lint-top unit-top
+
+# Lint the top against the partitions' port lists only
+$(TOP_BUILD)/kva_%_ports.sv: rtl/slice/kva_slice.sv rtl/merge/kva_merge.sv
+	mkdir -p $(TOP_BUILD)
+	{ echo "// Port list of kva_$*"; \
+	  sed -n '/^module kva_$* /,/^);/p' rtl/$*/kva_$*.sv; \
+	  echo endmodule; } > $@
+
+lint-top: $(TOP_BUILD)/kva_slice_ports.sv $(TOP_BUILD)/kva_merge_ports.sv
+	verilator --lint-only -Wall tests/unit/top/lint.vlt $(TOP_COMMON) $^ $(TOP_RTL) \
+		--top-module kva_engine
+	@echo "lint-top: clean"
+
+unit-top:
+	mkdir -p $(TOP_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --output-split-cfuncs 0 \
+		-j $(TOP_THREADS) --Mdir $(TOP_BUILD)/obj --top-module kva_top_unit_tb \
+		-o kva_top_unit_tb $(TOP_COMMON) $(TOP_RTL) $(TOP_BENCH) > $(TOP_BUILD)/build.log
+	$(TOP_BUILD)/obj/kva_top_unit_tb +seed=$(TOP_SEED) | tee $(TOP_BUILD)/unit.log
+	grep -q '^PASS' $(TOP_BUILD)/unit.log
