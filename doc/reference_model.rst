@@ -3,8 +3,8 @@ Reference model
 
 The reference model computes every result of the engine bit for bit from the
 numerics and the storage, window and ordering rules of the specification
-(``doc/specification.rst``). It is plain Python 3.11 without packages beyond
-the standard library. A second, independent model computes the same
+(``doc/specification.rst``). It is plain Python 3.11 with the standard
+library only, and its tests need ``pytest``. A second, independent model computes the same
 attention in double precision, and the difference between the two is held to
 the error bound derived below. The vector files that the testbench reads are
 written from the bit-exact model.
@@ -261,8 +261,8 @@ with these terms:
 The third term shows the main limit of the numerics. The accumulators keep
 seven fraction bits of the value scale at the largest weight. An element far
 below its vector's scale (a subnormal code at scale 1, for example) keeps
-only one or two bits, and with every value 1.0 at 2^-30 a single token
-returns 2^-30 less two BF16 steps. Elements near the top of the E4M3 range
+only one or two bits. With every value 1.0 at 2^-30, the single token of
+the test returned 2^-30 less two BF16 steps. Elements near the top of the E4M3 range
 keep about eight bits, as BF16 does.
 
 ``kva_float.check_element`` applies the bound to one element, and the tests
