@@ -4,9 +4,9 @@ Reference model
 The reference model computes every result of the engine bit for bit from the
 numerics and the storage, window and ordering rules of the specification
 (``doc/specification.rst``). It is plain Python 3.11 with the standard
-library only, and its tests need ``pytest``. A second, independent model computes the same
-attention in double precision, and the difference between the two is held to
-the error bound derived below. The vector files that the testbench reads are
+library only, and its tests need ``pytest``. A second, independent model
+computes the same attention in double precision, and the difference between
+the two is held to the error bound derived below. The vector files that the testbench reads are
 written from the bit-exact model.
 
 ============================ ===============================================
