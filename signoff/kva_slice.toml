@@ -1,0 +1,55 @@
+# Attention slice, placed four times in the engine
+include = "signoff/kva_slice.limits.toml"
+design = "designs/kva_slice.json"
+
+[vars]
+results = "build/flow/kva_slice/results/asap7/kva_slice/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/kva_slice.sdc"]
+vars = { KVA_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/kva_slice.sdc"]
+vars = { KVA_MODE = "shift" }
+
+# Port budgets of the partition, derived in the constraints document
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.03, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.03, 0.58]
+output_ns = [0.0, 0.58]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.3, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
