@@ -268,6 +268,7 @@ module kva_tb;
 
   slot_t slot[2];
   int newer_slot = -1;
+  int append_incarnation = 0;
   int incarnation_count = 0;
 
   bit     inc_appended[int];
@@ -293,7 +294,7 @@ module kva_tb;
     int s;
     older = 1'b0;
     for (int k = 0; k < 2; k++) begin
-      if (slot[k].alloc && slot[k].pair == pair) begin
+      if (slot[k].alloc && !slot[k].closed && slot[k].pair == pair) begin
         older = slot[1-k].alloc && newer_slot != k;
         return k;
       end
@@ -335,7 +336,7 @@ module kva_tb;
       inc_appended[inc] = 1'b1;
       inc_first[inc] = offset;
       inc_high[inc] = offset;
-      if (slot[1-s].alloc && !slot[1-s].closed) begin
+      if (newer_slot == s && slot[1-s].alloc && !slot[1-s].closed) begin
         slot[1-s].closed = 1'b1;
         inc_closed[slot[1-s].incarnation] = 1'b1;
       end
@@ -348,20 +349,12 @@ module kva_tb;
       if (offset > inc_high[inc]) inc_high[inc] = offset;
     end
     inc_last[inc] = offset;
+    append_incarnation = inc;
   endfunction
 
   function automatic void model_append_last(token_t tok);
-    int inc;
     int key;
-    inc = -1;
-    for (int k = 0; k < 2; k++) begin
-      if (slot[k].alloc && slot[k].pair == pair_of(tok.tag, tok.seq, tok.pos)) inc = slot[k].incarnation;
-    end
-    if (inc < 0) begin
-      fail("bench: token without a slot");
-      return;
-    end
-    key = inc * 256 + int'(tok.pos[7:0]);
+    key = append_incarnation * 256 + int'(tok.pos[7:0]);
     inc_token[key] = tok;
     inc_token_cycle[key] = cycle;
   endfunction
@@ -398,6 +391,8 @@ module kva_tb;
     foreach (parts[s]) parts[s] = new();
 
     if (!inc_appended[inc]) begin
+      status_expect[ST_EMPTY] = 1'b1;
+      status_expect[ST_SHORT_WINDOW] = 1'b1;
       if (!inc_closed[inc]) fail($sformatf("result of query %0d left before any token of its pair", entry.item.serial));
       known = 1'b0;
       return 1'b1;
@@ -433,9 +428,11 @@ module kva_tb;
   int  append_beat = 0;
   int  append_wait = 0;
   bit  append_busy = 1'b0;
+  bit  append_loaded = 1'b0;
   int  query_beat = 0;
   int  query_wait = 0;
   bit  query_busy = 1'b0;
+  bit  query_loaded = 1'b0;
   int  tokens_done = 0;
   int  results_done = 0;
   int  queries_done = 0;
@@ -464,13 +461,11 @@ module kva_tb;
   int  ready_count = 0;
 
   function automatic bit append_can_start(append_item_t item);
-    if (!append_busy && append_wait > 0) return 1'b0;
     if (item.barrier > query_serial_accepted) return 1'b0;
     return 1'b1;
   endfunction
 
   function automatic bit query_can_start(query_item_t item);
-    if (!query_busy && query_wait > 0) return 1'b0;
     if (item.after_tokens >= 0 && tokens_done < item.after_tokens) return 1'b0;
     return 1'b1;
   endfunction
@@ -539,6 +534,7 @@ module kva_tb;
           tokens_done++;
           count_tokens++;
           append_busy = 1'b0;
+          append_loaded = 1'b0;
           append_beat = 0;
         end else begin
           append_beat++;
@@ -557,6 +553,7 @@ module kva_tb;
           queries_done++;
           count_queries++;
           query_busy = 1'b0;
+          query_loaded = 1'b0;
           query_beat = 0;
         end
       end
@@ -613,20 +610,21 @@ module kva_tb;
 
       // Drive the next append beat
       if (!(kv_valid && kv_ready !== 1'b1)) begin
-        if (append_wait > 0) append_wait--;
-        if (append_queue.size() != 0 && (append_busy || append_can_start(append_queue[0]))) begin
-          if (!append_busy) append_wait = append_queue[0].gap;
-          if (append_busy || append_wait == 0) begin
-            append_busy = 1'b1;
-            kv_valid <= 1'b1;
-            kv_data <= beat_data(append_queue[0].tok, append_beat);
-            kv_scale <= beat_scale(append_queue[0].tok, append_beat);
-            kv_tag <= append_queue[0].tok.tag;
-            kv_pos <= append_queue[0].tok.pos;
-            kv_seq <= append_queue[0].tok.seq;
-          end else begin
-            kv_valid <= 1'b0;
-          end
+        if (append_queue.size() != 0 && !append_busy && !append_loaded) begin
+          append_wait = append_queue[0].gap;
+          append_loaded = 1'b1;
+        end
+        if (append_wait > 0) begin
+          append_wait--;
+          kv_valid <= 1'b0;
+        end else if (append_queue.size() != 0 && (append_busy || append_can_start(append_queue[0]))) begin
+          append_busy = 1'b1;
+          kv_valid <= 1'b1;
+          kv_data <= beat_data(append_queue[0].tok, append_beat);
+          kv_scale <= beat_scale(append_queue[0].tok, append_beat);
+          kv_tag <= append_queue[0].tok.tag;
+          kv_pos <= append_queue[0].tok.pos;
+          kv_seq <= append_queue[0].tok.seq;
         end else begin
           kv_valid <= 1'b0;
         end
@@ -634,20 +632,21 @@ module kva_tb;
 
       // Drive the next query beat
       if (!(q_valid && q_ready !== 1'b1)) begin
-        if (query_wait > 0) query_wait--;
-        if (query_queue.size() != 0 && (query_busy || query_can_start(query_queue[0]))) begin
-          if (!query_busy) query_wait = query_queue[0].gap;
-          if (query_busy || query_wait == 0) begin
-            query_busy = 1'b1;
-            q_valid <= 1'b1;
-            q_data <= (query_beat == 0) ? query_queue[0].data[255:0] : query_queue[0].data[511:256];
-            q_scale <= query_queue[0].scale;
-            q_tag <= query_queue[0].tag;
-            q_pos <= query_queue[0].pos;
-            q_seq <= query_queue[0].seq;
-          end else begin
-            q_valid <= 1'b0;
-          end
+        if (query_queue.size() != 0 && !query_busy && !query_loaded) begin
+          query_wait = query_queue[0].gap;
+          query_loaded = 1'b1;
+        end
+        if (query_wait > 0) begin
+          query_wait--;
+          q_valid <= 1'b0;
+        end else if (query_queue.size() != 0 && (query_busy || query_can_start(query_queue[0]))) begin
+          query_busy = 1'b1;
+          q_valid <= 1'b1;
+          q_data <= (query_beat == 0) ? query_queue[0].data[255:0] : query_queue[0].data[511:256];
+          q_scale <= query_queue[0].scale;
+          q_tag <= query_queue[0].tag;
+          q_pos <= query_queue[0].pos;
+          q_seq <= query_queue[0].seq;
         end else begin
           q_valid <= 1'b0;
         end
@@ -676,9 +675,11 @@ module kva_tb;
     append_beat = 0;
     append_wait = 0;
     append_busy = 1'b0;
+    append_loaded = 1'b0;
     query_beat = 0;
     query_wait = 0;
     query_busy = 1'b0;
+    query_loaded = 1'b0;
     output_beat = 0;
     output_hold = 1'b0;
     tokens_done = 0;
@@ -1456,13 +1457,14 @@ module kva_tb;
     reg_expect(REG_STATUS, 32'h1, "STATUS");
     clear_status();
 
-    note("host order: a query of the older pair");
+    note("host order: a query of the older pair after the next pair's query");
     push_tokens(7'd34, 1'b0, 0, 8);
     push_query(7'd34, 1'b0, 16'd7);
-    push_tokens(7'd36, 1'b0, 0, 8);
-    push_query(7'd36, 1'b0, 16'd7);
     wait_idle();
+    push_query(7'd36, 1'b0, 16'd107);
     push_query(7'd35, 1'b0, 16'd7);
+    wait_cycles(100);
+    push_tokens(7'd36, 1'b0, 100, 8);
     wait_idle();
     reg_expect(REG_STATUS, 32'h2, "STATUS");
     clear_status();
