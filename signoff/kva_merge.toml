@@ -44,6 +44,15 @@ load_ff = 4.0
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# Slice macros, simulated in the bench around the merge
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -48,6 +48,11 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram_32x46"
 model = ["sim/fakeram_32x46.sv"]
 
+# Merge staging macro, simulated in the bench around the slice
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
