@@ -39,3 +39,30 @@ route-%:
 
 final-%:
 	$(call orfs,$*) finish
+
+# Write each corner's view in a session of its own, because with both
+# corners loaded the fast view gets the slow clock-to-output.
+ABSTRACT_STAGE ?= 3_place
+abstract-%:
+	$(call orfs,$*) CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run
+	$(call orfs,$*) CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run
+
+# Slice through global placement, then the flow checks
+.PHONY: ci-flow check-flow-%
+ci-flow:
+	$(call orfs,kva_slice) $(call flow_results,kva_slice)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-flow-kva_slice CHECK_STAGE=3_3_place_gp
+
+CHECK_STAGE ?= 3_place
+check-flow-%:
+	$(call orfs,$*) CHECK_STAGE=$(CHECK_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow run 2>&1 | tee $(FLOW_BUILD)/$*/check_flow.log; \
+	  grep -q "^Flow check: all checks pass" $(FLOW_BUILD)/$*/check_flow.log
+
+# Placed design against the floorplan and scan targets
+FLOORPLAN_LEVELS ?= kva_slice
+.PHONY: check-floorplan check-floorplan-%
+check-floorplan: $(addprefix check-floorplan-,$(FLOORPLAN_LEVELS))
+
+check-floorplan-%:
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run 2>&1 | tee $(FLOW_BUILD)/$*/check_floorplan.log; \
+	  grep -q "^Floorplan check: all checks pass" $(FLOW_BUILD)/$*/check_floorplan.log

@@ -14,8 +14,8 @@ export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Floorplan
-export DIE_AREA = 0 0 174.528 62.64
-export CORE_AREA = 0.54 0.54 173.988 62.1
+export DIE_AREA = 0 0 212.544 51.84
+export CORE_AREA = 0.54 0.54 212.004 51.3
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_merge.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_merge.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
@@ -27,3 +27,11 @@ export SCAN_CHAINS = core_clk=0,1,2,3
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Floorplan targets, held by check_floorplan.tcl
+export TARGET_UTILIZATION = 52
+export TARGET_PIN_SIDES = mo_:west core_clk:west core_rst_n:west scan_:west ps0_:south ps1_:south ps2_:north ps3_:north
+export TARGET_ORIENTATION = fakeram7_64x256:R0
+export TARGET_CHANNEL = x 8 0
+export TARGET_ROUTING_LAYER = M6
+export TARGET_SUPPLY_LAYER = M6

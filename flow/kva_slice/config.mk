@@ -16,8 +16,8 @@ export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(KIT_DIR)/lib/NLDM/fakeram_32x46.lib
 
 # Floorplan
-export DIE_AREA = 0 0 174.528 64.8
-export CORE_AREA = 0.54 0.54 173.988 64.26
+export DIE_AREA = 0 0 212.544 84.24
+export CORE_AREA = 0.54 0.54 212.004 83.7
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_slice.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_slice.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
@@ -29,3 +29,11 @@ export SCAN_CHAINS = core_clk=0,1,2,3
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Floorplan targets, held by check_floorplan.tcl
+export TARGET_UTILIZATION = 54
+export TARGET_PIN_SIDES = kvs_:west qs_:west rel_:west core_clk:west core_rst_n:west scan_:west ps_:north
+export TARGET_ORIENTATION = fakeram_256x64:R0 fakeram_32x46:R0
+export TARGET_CHANNEL = x 8 0
+export TARGET_ROUTING_LAYER = M6
+export TARGET_SUPPLY_LAYER = M6

@@ -108,5 +108,5 @@ proc expand_ports { ports } {
 }
 
 # Partial-result pitch, shared by the slice's north edge and the merge
-set ::partial_first 5.184
-set ::partial_pitch 0.672
+set ::partial_first 12.576
+set ::partial_pitch 0.768

@@ -7,7 +7,7 @@ set west [expand_ports {core_rst_n scan_en scan_in scan_out}]
 set output_bits [port_bits mo_data]
 lappend west {*}[lrange $output_bits 0 127] core_clk {*}[lrange $output_bits 128 end]
 lappend west {*}[expand_ports {mo_valid mo_ready mo_empty}]
-place_edge_pins west $west {M4} 1.0 [expr { [lindex [die_box_um] 3] - 0.5 }]
+place_edge_pins west $west {M4} 1.0 [expr { [lindex [die_box_um] 3] - 1.0 }]
 
 # South and north edges: two partials each, interleaved on the slice's pitch
 set fields {data max sum aexp empty valid ready}

@@ -1,0 +1,43 @@
+# Attention engine top
+
+export DESIGN_NAME = kva_engine
+export DESIGN_NICKNAME = kva_engine
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+# Sources, with the partitions read as macros
+export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(REPO_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(REPO_DIR)/flow/sdc/kva_engine.sdc
+
+# Partition views from their own runs
+PARTITION_RESULTS = $(REPO_DIR)/build/flow/$(1)/results/asap7/$(1)/base
+export ADDITIONAL_LEFS = $(call PARTITION_RESULTS,kva_slice)/kva_slice.lef \
+                         $(call PARTITION_RESULTS,kva_merge)/kva_merge.lef
+export ADDITIONAL_LIBS = $(call PARTITION_RESULTS,kva_slice)/kva_slice_slow.lib \
+                         $(call PARTITION_RESULTS,kva_merge)/kva_merge_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(call PARTITION_RESULTS,kva_slice)/kva_slice_fast.lib \
+                        $(call PARTITION_RESULTS,kva_merge)/kva_merge_fast.lib
+
+# Floorplan
+export DIE_AREA = 0 0 256.0 417.15
+export CORE_AREA = 0.54 0.54 255.46 416.61
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_engine.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_engine.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_engine.tcl
+
+# Scan: two core chains and one ring chain, the partitions keep theirs
+export SCAN_CHAINS = core_clk=20,21 ring_clk=22
+
+# Placement and routing
+export PLACE_DENSITY = 0.55
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Floorplan targets, held by check_floorplan.tcl
+export TARGET_PIN_SIDES = q_:west kv_:west o_:west ring_:south scan_:south core_clk:south ring_clk:south core_rst_n:south ring_rst_n:south
+export TARGET_WEST_ORDER = q_data kv_data o_data
+export TARGET_ORIENTATION = u_slice0:R0 u_slice1:R0 u_merge:R0 u_slice2:MX u_slice3:MX
+export TARGET_CHANNEL = y 5 12
+export TARGET_ROUTING_LAYER = M7
+export TARGET_SUPPLY_LAYER = M9

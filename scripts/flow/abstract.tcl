@@ -1,0 +1,33 @@
+# Partition timing and layout views
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Read the level's own SDC without port drivers, because write_timing_model
+# would otherwise count the clock port's driver into every arc
+set ::env(KVA_VIEWS) 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate or read parasitics for the stage
+if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+if { ![string match 3_* $stage] } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# Write one corner's timing view, and the layout view with the slow one
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+puts "Abstract: $::env(DESIGN_NAME)_$corner.lib from $stage"
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  puts "Abstract: $::env(DESIGN_NAME).lef from $stage"
+}
