@@ -28,9 +28,15 @@ module kva_query_bcast (
   output logic [3:0]   done_slot
 );
 
-  logic [255:0] first_data [2];
-  logic [31:0]  first_side [2];
-  logic [255:0] second_data [2];
+  logic [255:0] first_data0;
+  logic [255:0] first_data1;
+  logic [31:0]  first_side0;
+  logic [31:0]  first_side1;
+  logic [255:0] second_data0;
+  logic [255:0] second_data1;
+  logic [255:0] head_first;
+  logic [31:0]  head_side;
+  logic [255:0] head_second;
   logic [1:0]   entry_full;
   logic         write_entry;
   logic         read_entry;
@@ -67,16 +73,27 @@ module kva_query_bcast (
     );
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    always_ff @(posedge entry_clk[2*entry]) begin
-      first_data[entry] <= edge_data[255:0];
-      first_side[entry] <= edge_data[287:256];
-    end
-
-    always_ff @(posedge entry_clk[2*entry+1]) begin
-      second_data[entry] <= edge_data[255:0];
-    end
+  always_ff @(posedge entry_clk[0]) begin
+    first_data0 <= edge_data[255:0];
+    first_side0 <= edge_data[287:256];
   end
+
+  always_ff @(posedge entry_clk[1]) begin
+    second_data0 <= edge_data[255:0];
+  end
+
+  always_ff @(posedge entry_clk[2]) begin
+    first_data1 <= edge_data[255:0];
+    first_side1 <= edge_data[287:256];
+  end
+
+  always_ff @(posedge entry_clk[3]) begin
+    second_data1 <= edge_data[255:0];
+  end
+
+  assign head_first = read_entry ? first_data1 : first_data0;
+  assign head_side = read_entry ? first_side1 : first_side0;
+  assign head_second = read_entry ? second_data1 : second_data0;
 
   // Start a query when every slice has a free buffer
   always_comb begin
@@ -167,15 +184,15 @@ module kva_query_bcast (
   );
 
   always_ff @(posedge data_clk) begin
-    qs_data <= sending ? second_data[read_entry] : first_data[read_entry];
+    qs_data <= sending ? head_second : head_first;
     qs_beat <= sending;
   end
 
   always_ff @(posedge side_clk) begin
-    qs_scale <= first_side[read_entry][7:0];
-    qs_tag <= first_side[read_entry][14:8];
-    qs_pos <= first_side[read_entry][30:15];
-    qs_seq <= first_side[read_entry][31];
+    qs_scale <= head_side[7:0];
+    qs_tag <= head_side[14:8];
+    qs_pos <= head_side[30:15];
+    qs_seq <= head_side[31];
     qs_slot <= slot_fifo[slot_read];
   end
 
