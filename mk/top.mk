@@ -18,7 +18,7 @@ $(TOP_BUILD)/kva_%_ports.sv: rtl/slice/kva_slice.sv rtl/merge/kva_merge.sv
 	  sed -n '/^module kva_$* /,/^);/p' rtl/$*/kva_$*.sv; \
 	  echo endmodule; } > $@
 
-lint-top: $(TOP_BUILD)/kva_slice_ports.sv $(TOP_BUILD)/kva_merge_ports.sv
+lint-top: rtl/common/kva_pkg.sv $(TOP_BUILD)/kva_slice_ports.sv $(TOP_BUILD)/kva_merge_ports.sv
 	verilator --lint-only -Wall tests/unit/top/lint.vlt $(TOP_COMMON) $^ $(TOP_RTL) \
 		--top-module kva_engine
 	@echo "lint-top: clean"

@@ -2,3 +2,5 @@
 // The partitions are black boxes cut from their port lists
 lint_off -file "*/kva_slice_ports.sv"
 lint_off -file "*/kva_merge_ports.sv"
+// The package holds sizes for every level, and the top uses none of them
+lint_off -rule UNUSEDPARAM -file "*/kva_pkg.sv"
