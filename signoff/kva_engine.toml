@@ -5,8 +5,8 @@ patience = 3
 
 [vars]
 results = "build/flow/kva_engine/results/asap7/kva_engine/base"
-slice_views = "build/flow/kva_slice/views"
-merge_views = "build/flow/kva_merge/views"
+slice_views = "build/flow/kva_slice/results/asap7/kva_slice/base"
+merge_views = "build/flow/kva_merge/results/asap7/kva_merge/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -27,14 +27,14 @@ vars = { KVA_MODE = "shift" }
 [[macro]]
 name = "kva_slice"
 lef = "$slice_views/kva_slice.lef"
-gds = "$slice_views/kva_slice.gds"
-lib = { slow = "$slice_views/kva_slice_SS.lib", typical = "$slice_views/kva_slice_TT.lib", fast = "$slice_views/kva_slice_FF.lib" }
+gds = "$slice_views/6_final.gds"
+lib = { slow = "$slice_views/kva_slice_slow.lib", fast = "$slice_views/kva_slice_fast.lib" }
 
 [[macro]]
 name = "kva_merge"
 lef = "$merge_views/kva_merge.lef"
-gds = "$merge_views/kva_merge.gds"
-lib = { slow = "$merge_views/kva_merge_SS.lib", typical = "$merge_views/kva_merge_TT.lib", fast = "$merge_views/kva_merge_FF.lib" }
+gds = "$merge_views/6_final.gds"
+lib = { slow = "$merge_views/kva_merge_slow.lib", fast = "$merge_views/kva_merge_fast.lib" }
 
 # Macros inside the partitions
 [[macro]]
