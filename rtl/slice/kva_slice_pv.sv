@@ -90,6 +90,7 @@ module kva_slice_pv #(
   // Accumulator ring, position 0 at the head
   logic [CHUNKS-1:0][LANES-1:0][ACC_BITS-1:0] ring;
   logic [CHUNKS-1:0]          ring_clk;
+  logic signed [ACC_BITS-1:0] rescaled [LANES];
   logic [LANES-1:0][ACC_BITS-1:0] updated;
 
   // FP8 E4M3: M = 8 + m and E = e, or M = m and E = 1 when e = 0
@@ -211,10 +212,11 @@ module kva_slice_pv #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (term_clear) begin
-        updated[lane] = term[lane] + ACC_BITS'(term_negative[lane]);
+        rescaled[lane] = '0;
       end else begin
-        updated[lane] = ($signed(ring[0][lane]) >>> term_rescale) + term[lane] + ACC_BITS'(term_negative[lane]);
+        rescaled[lane] = $signed(ring[0][lane]) >>> term_rescale;
       end
+      updated[lane] = rescaled[lane] + term[lane] + ACC_BITS'(term_negative[lane]);
     end
   end
 
