@@ -29,13 +29,11 @@ module kva_merge_align (
   logic [25:0]      second_carry;
 
   // Pick the element and shift it into the common exponent
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      accumulator[slice] = beat_data[slice][24*element +: 24];
-      extended[slice] = 26'($signed(accumulator[slice]));
-      shifted[slice] = extended[slice] >>> walk_shift[slice];
-      term[slice] = walk_empty[slice] ? '0 : shifted[slice];
-    end
+  for (genvar slice = 0; slice < 4; slice++) begin : g_term
+    assign accumulator[slice] = beat_data[slice][24*element +: 24];
+    assign extended[slice] = {{2{accumulator[slice][23]}}, accumulator[slice]};
+    assign shifted[slice] = extended[slice] >>> walk_shift[slice];
+    assign term[slice] = walk_empty[slice] ? '0 : shifted[slice];
   end
 
   always_ff @(posedge clk) begin

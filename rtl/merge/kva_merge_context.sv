@@ -34,6 +34,8 @@ module kva_merge_context (
   logic [3:0][12:0]  max_gap;
   logic [3:0][14:0]  aexp_gap;
   logic [3:0][4:0]   sum_shift;
+  logic [3:0][4:0]   aexp_shift;
+  logic [3:0][23:0]  sum_aligned;
   logic [15:0]       exponent_gap;
 
   logic [3:0][23:0]  shifted_sum;
@@ -63,11 +65,9 @@ module kva_merge_context (
   assign divide_start = stage_valid[6];
 
   // Maxima of the two pairs, ignoring empty partials
-  always_comb begin
-    for (int pair = 0; pair < 2; pair++) begin
-      pair_max_upper[pair] = slice_empty[2*pair] | (~slice_empty[2*pair+1] & ($signed(slice_max[2*pair+1]) > $signed(slice_max[2*pair])));
-      pair_aexp_upper[pair] = slice_empty[2*pair] | (~slice_empty[2*pair+1] & ($signed(slice_aexp[2*pair+1]) > $signed(slice_aexp[2*pair])));
-    end
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    assign pair_max_upper[pair] = slice_empty[2*pair] | (~slice_empty[2*pair+1] & ($signed(slice_max[2*pair+1]) > $signed(slice_max[2*pair])));
+    assign pair_aexp_upper[pair] = slice_empty[2*pair] | (~slice_empty[2*pair+1] & ($signed(slice_aexp[2*pair+1]) > $signed(slice_aexp[2*pair])));
   end
 
   always_ff @(posedge clk) begin
@@ -94,38 +94,32 @@ module kva_merge_context (
   end
 
   // Alignment shifts, saturated at 31
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      max_gap[slice] = 13'($signed(max_all)) - 13'($signed(slice_max[slice]));
-      aexp_gap[slice] = 15'($signed(aexp_all)) - 15'($signed(slice_aexp[slice]));
-      sum_shift[slice] = (max_gap[slice][12:5] != '0) ? 5'd31 : max_gap[slice][4:0];
-    end
+  for (genvar slice = 0; slice < 4; slice++) begin : g_shift
+    assign max_gap[slice] = {max_all[11], max_all} - {slice_max[slice][11], slice_max[slice]};
+    assign aexp_gap[slice] = {aexp_all[13], aexp_all} - {slice_aexp[slice][13], slice_aexp[slice]};
+    assign sum_shift[slice] = (max_gap[slice][12:5] != '0) ? 5'd31 : max_gap[slice][4:0];
+    assign aexp_shift[slice] = (aexp_gap[slice][14:5] != '0) ? 5'd31 : aexp_gap[slice][4:0];
+    assign sum_aligned[slice] = slice_empty[slice] ? '0 : slice_sum[slice] >> sum_shift[slice];
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[1]) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        walk_shift[slice] <= (aexp_gap[slice][14:5] != '0) ? 5'd31 : aexp_gap[slice][4:0];
-      end
-      exponent_gap <= 16'($signed(aexp_all)) - 16'($signed(max_all));
+      walk_shift <= aexp_shift;
+      exponent_gap <= {{2{aexp_all[13]}}, aexp_all} - {{4{max_all[11]}}, max_all};
     end
   end
 
   // Align the sums
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        shifted_sum[slice] <= slice_empty[slice] ? '0 : slice_sum[slice] >> sum_shift[slice];
-      end
+      shifted_sum <= sum_aligned;
       base_before <= exponent_gap - 16'd19;
     end
   end
 
   // Add the four sums, one carry-propagate adder
-  always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      wide_sum[slice] = 26'(shifted_sum[slice]);
-    end
+  for (genvar slice = 0; slice < 4; slice++) begin : g_wide
+    assign wide_sum[slice] = 26'(shifted_sum[slice]);
   end
 
   assign first_sum = wide_sum[0] ^ wide_sum[1] ^ wide_sum[2];

@@ -21,9 +21,11 @@ module kva_merge_lead_one #(
       node_position[leaf] = POSITION_BITS'(leaf);
     end
     for (int level = 1; level <= POSITION_BITS; level++) begin
-      for (int node = 0; node < (LEAVES >> level); node++) begin
-        node_position[node] = node_found[2*node+1] ? node_position[2*node+1] : node_position[2*node];
-        node_found[node] = node_found[2*node+1] | node_found[2*node];
+      for (int node = 0; node < LEAVES / 2; node++) begin
+        if (node < (LEAVES >> level)) begin
+          node_position[node] = node_found[2*node+1] ? node_position[2*node+1] : node_position[2*node];
+          node_found[node] = node_found[2*node+1] | node_found[2*node];
+        end
       end
     end
     position = node_position[0];

@@ -96,15 +96,20 @@ module tb_kva_merge;
     .mo_empty   (mo_empty)
   );
 
-  // Present the current beat of each slice
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      ps_data[n] = partial_memory[sent[n]*32 + n*8 + beat[n]][191:0];
-      ps_aexp[n] = partial_memory[sent[n]*32 + n*8 + beat[n]][205:192];
-      ps_sum[n] = partial_memory[sent[n]*32 + n*8 + beat[n]][229:206];
-      ps_max[n] = partial_memory[sent[n]*32 + n*8 + beat[n]][241:230];
-      ps_empty[n] = partial_memory[sent[n]*32 + n*8 + beat[n]][242];
+  // Present the current beat of each slice. The sensitivity list is written
+  // out so that Icarus does not wake on every word of the stimulus memory.
+  for (genvar n = 0; n < 4; n++) begin : g_present
+    logic [247:0] current;
+
+    always @(sent[n] or beat[n] or rst_n) begin
+      current = partial_memory[sent[n]*32 + n*8 + beat[n]];
     end
+
+    assign ps_data[n] = current[191:0];
+    assign ps_aexp[n] = current[205:192];
+    assign ps_sum[n] = current[229:206];
+    assign ps_max[n] = current[241:230];
+    assign ps_empty[n] = current[242];
   end
 
   // Step a slice to its next beat or drop valid after the last one
@@ -215,10 +220,10 @@ module tb_kva_merge;
     void'($value$plusargs("queries=%d", queries));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("late=%d", late_mask));
+    $display("tb_kva_merge: %0d queries, seed %0d, late senders %b", queries, seed, late_mask[3:0]);
     void'($urandom(seed));
     $readmemh("partials.hex", partial_memory, 0, queries*32 - 1);
     $readmemh("expected.hex", expected_memory, 0, queries*4 - 1);
-    $display("tb_kva_merge: %0d queries, seed %0d, late senders %b", queries, seed, late_mask[3:0]);
 
     // Reset
     repeat (10) @(posedge clk);
