@@ -24,8 +24,8 @@ vars = { KVA_MODE = "shift" }
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.03, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.03, 0.78]
+output_ns = [0.0, 0.78]
 
 [[timing.port]]
 name = "*"

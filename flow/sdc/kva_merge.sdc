@@ -47,7 +47,7 @@ if {![info exists ::env(KVA_VIEWS)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set port_budget 580
-set scan_budget 750
+set scan_budget 780
 if {$mode eq "shift"} {
   set port_budget [expr {$period / 2}]
   set scan_budget [expr {$period / 2}]

@@ -1,0 +1,239 @@
+Timing constraints
+==================
+
+Each level has one SDC in ``flow/sdc``, in ASAP7 units (ps and fF). The
+physical flow reads it as it stands, and sign-off reads it once for each mode
+with ``KVA_MODE`` set. The sign-off configurations in ``signoff/`` name the
+modes, and the locked limits files hold the clocks, uncertainty, the top's
+port budgets and the maximum slew.
+
+============== =========================== ============================
+Level          SDC                         Sign-off configuration
+============== =========================== ============================
+``kva_engine`` ``flow/sdc/kva_engine.sdc`` ``signoff/kva_engine.toml``
+``kva_slice``  ``flow/sdc/kva_slice.sdc``  ``signoff/kva_slice.toml``
+``kva_merge``  ``flow/sdc/kva_merge.sdc``  ``signoff/kva_merge.toml``
+============== =========================== ============================
+
+Clocks and modes
+----------------
+
+============ ============ ============ ============= =============================
+Mode         ``core_clk`` ``ring_clk`` ``scan_en``   Read by
+============ ============ ============ ============= =============================
+flow         909 ps       10 ns        free          the physical flow
+``func``     909 ps       10 ns        held at 0     sign-off
+``shift``    10 ns        10 ns        held at 1     sign-off
+============ ============ ============ ============= =============================
+
+The partitions have ``core_clk`` alone. The flow leaves ``scan_en`` free
+because OpenSTA passes no clock edge through an ICG whose test enable is held
+at 1. With it free, the registers behind the clock gates stay clocked, and the
+shift paths from one scan flop to the next get hold repair at the fast corner.
+In the flow mode ``scan_en`` is bounded by one shift period (10 ns) for setup,
+since it only changes between shift and capture at the tester's cycle. Its
+hold check stays.
+
+Margins
+-------
+
+Every level uses the same margins, and sign-off holds them to the limits.
+
+======================================== ==================================
+Margin                                   Value
+======================================== ==================================
+clock uncertainty, setup                 27 ps
+clock uncertainty, hold                  5 ps
+derate on cells and nets                 0.95 early, 1.05 late
+derate on the SRAMs (typical view only)  0.90 early, 1.10 late
+maximum transition                       120 ps
+driving cell on every input, clocks too  ``BUFx4_ASAP7_75t_R``
+load on every output                     4 fF
+======================================== ==================================
+
+The SRAM derate is set on the library cells (``fakeram_256x64`` and
+``fakeram_32x46`` in the slice, ``fakeram7_64x256`` in the merge) and replaces
+the 5% derate there. The partitions are timed at the top by their own
+Liberty views, written at the slow and the fast corner, and get no extra
+derate. Their port arcs are those of the port registers, since every
+partition port is registered next to its pin.
+
+Every port delay counts from the mean clock arrival at the level's registers
+(``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). It is set after the
+clocks, the case analysis and the loads, as that procedure requires.
+
+Top port budgets
+----------------
+
+The budgets at the top are the specification's. A budget is the time outside
+the engine, and it holds for the inputs and the outputs of its interface. The
+minimum delay of every port is 0.
+
+=================================== ========== ========== ==================
+Ports                               Clock      ``func``   ``shift``
+=================================== ========== ========== ==================
+``q_*``                             core_clk   409 ps     5 ns
+``kv_*``                            core_clk   364 ps     5 ns
+``o_*``                             core_clk   455 ps     5 ns
+``ring_in_*``, ``ring_out_*``       ring_clk   5 ns       5 ns
+``scan_en``, chains 0 to 21         core_clk   454.5 ps   5 ns
+chain 22                            ring_clk   5 ns       5 ns
+=================================== ========== ========== ==================
+
+Scan chains 0 to 19 belong to the partitions and 20 and 21 to the top's core
+domain. Chain 22 is the ring domain's.
+
+Partition port budgets
+----------------------
+
+The partition budgets are the team's, and the partitions' configurations
+hold them as their own port limits. They are derived from the paths at the
+top and from these figures, measured at SS with OpenSTA on the kit's RVT
+cells: 65 ps from clock to output of ``DFFHQNx1``, 10 ps of setup, and 41 to
+45 ps for a ``BUFx4`` stage. A repeated wire costs about 50 ps for every 50 um
+in RVT, and less in LVT. At FF the register's clock to output is about 30 ps.
+
+A partition port is registered next to its pin. Inside the partition a port
+path is therefore one register and a short wire, about 80 ps. The budget
+splits the cycle so that the partition keeps about a third of it::
+
+    inside = 909 - 27 - outside = 302 ps     (outside = 580 ps)
+
+The outside share covers these paths at the top:
+
+* ``kvs_*``, ``qs_*``, ``rel_*`` and the partitions' ``core_rst_n`` are driven
+  by registers in the spine. The longest, from an edge register at one end of
+  the 417 um spine to the far slice, runs about 400 um. With 65 ps from the
+  register and about 400 ps of RVT repeaters this is about 465 ps, or 490 ps
+  with the late derate. That leaves 90 ps for skew between the spine's tree
+  and the partitions' trees, and more where the spine uses LVT repeaters.
+* ``ps_*`` of slices 0 and 3 cross the neighbouring slice on M7 to the merge,
+  about 100 um. Both ends keep 302 ps, so the wire has
+  ``882 - 2 * 302 = 278`` ps, about three times what it needs. The merge's
+  ``ps?_*`` inputs and ``ps?_ready`` outputs take the same 580 ps from the
+  other side.
+* ``mo_*`` runs from the merge's west edge to the output registers next to the
+  ``o_data`` pins, at most about 240 um, so about 300 ps with the register.
+* ``qs_done`` and ``qs_done_slot`` reach the query broadcast in the middle of
+  the spine, at most about 220 um.
+
+The minimum input delay is 30 ps, the clock to output of the driving register
+at FF with no wire. Hold across the boundary is timed at the top with the
+partitions' views, so this figure only keeps the partitions from adding hold
+buffers that the top's own paths make needless. The minimum output delay is 0.
+
+The scan ports run from the engine's south edge to every partition, so they
+get a budget of their own. In ``func`` the top gives its scan pins 454.5 ps
+outside, and the wire to the far slice is about 400 um, which in LVT
+repeaters is about 300 ps. The partition then keeps 102 ps, enough for a chain
+end register next to its pin. These paths are timed in ``func`` because the
+kit's scan flop checks ``SI`` whatever ``SE`` holds.
+
+============================================= ========== ==========
+Partition ports                               ``func``   ``shift``
+============================================= ========== ==========
+every port but scan, max                      580 ps     5 ns
+``scan_en``, ``scan_in``, ``scan_out``, max   780 ps     5 ns
+inputs, min                                   30 ps      30 ps
+outputs, min                                  0          0
+============================================= ========== ==========
+
+Note that the scan budget is the tightest one at the top. The chain ends must
+be placed next to the partitions' scan pins, and the top needs LVT repeaters
+on the scan nets to the north slices.
+
+Exceptions
+----------
+
+Each exception stands in the SDC with its reason above it.
+
+================================== ========== ====================================================
+Exception                          Modes      Reason
+================================== ========== ====================================================
+``scan_en`` held at 0              ``func``   every scan mux selects the functional data and every
+                                              clock gate follows its own enable
+``scan_en`` held at 1              ``shift``  every scan mux selects the chain
+``set_max_delay 10000`` from       flow       ``scan_en`` changes only at the tester's shift cycle,
+``scan_en``                                   and its hold stays timed
+``set_max_delay`` one              all        the reset is asserted without a clock and released
+``core_clk`` period from                      through the first stage of its synchronizer, so only
+``core_rst_n``                                its spread to both stages and to the gated ready and
+                                              valid outputs needs a limit
+``set_max_delay`` one              all        as for ``core_rst_n``, in the ring domain
+``ring_clk`` period from
+``ring_rst_n``
+``set_max_delay`` one              all        the ring request passes a two-stage synchronizer and
+``core_clk`` period and                       its fields are held until the response, so they
+``set_false_path -hold``,                     settle before the core samples them
+ring_clk to core_clk
+``set_max_delay`` one              all        the same on the response side
+``ring_clk`` period and
+``set_false_path -hold``,
+core_clk to ring_clk
+================================== ========== ====================================================
+
+The resets have no input delay, since they are asynchronous. Every bound is
+set with ``-ignore_clock_latency``, so that it counts the path alone. No clock
+group and no full false path is set on the crossings, because those would
+remove the bound. In ``shift`` the core period is 10 ns, so every bound above
+that uses it grows to 10 ns.
+
+In the partitions ``core_rst_n`` is the top's registered copy of the
+synchronized reset, used synchronously. It is an ordinary port with the
+580 ps budget.
+
+Crossings
+---------
+
+The top's configuration names each crossing with its scheme, and sign-off
+checks the netlist's structure against it.
+
+============================================== =============== ==============================
+Source registers or ports                      Scheme          Into
+============================================== =============== ==============================
+``u_ring.req_toggle``                          synchroniser    ``u_regs.u_req_sync``
+``u_ring.req_write``, ``req_index``,           qualified       the register file
+``req_data``
+``u_regs.ack_toggle``                          synchroniser    ``u_ring.u_ack_sync``
+``u_regs.resp_ok``, ``resp_data``              qualified       the ring interface
+``core_rst_n``                                 reset           the core reset synchronizer
+``ring_rst_n``                                 reset           the ring reset synchronizer
+============================================== =============== ==============================
+
+The resets are the only inputs that the specification calls asynchronous.
+
+Views of the partitions
+-----------------------
+
+``write_timing_model`` counts the clock port's driving cell into every arc,
+which would make the partitions' hold arcs look about 25 ps better at the
+top. The partition SDCs therefore leave out ``set_driving_cell`` when
+``KVA_VIEWS`` is set in the environment, and the flow sets it when it writes
+the views. It writes each corner's view in a session of its own, because with
+both corners loaded the fast view gets the slow clock to output.
+
+Checking the constraints
+------------------------
+
+You check a level's SDC before routing with an early sign-off run on its
+synthesized netlist or its placed database::
+
+    signoff run signoff/kva_slice.toml --early build/flow/kva_slice/results/asap7/kva_slice/base/1_2_yosys.v
+
+``make ci`` runs it on every level. These early runs have been made:
+
+============== ============================= ==================================
+Level          Netlist                       Result
+============== ============================= ==================================
+``kva_slice``  first synthesis (19,644       lock, sdc, constrained and
+               timed endpoints)              exceptions pass in both modes
+``kva_merge``  first synthesis (6,468        lock, sdc, constrained and
+               timed endpoints)              exceptions pass in both modes
+``kva_engine`` a stand-in netlist with the   lock, sdc, constrained and
+               real ports, partitions as     exceptions pass; partition paths
+               black boxes                   not judged without their views
+============== ============================= ==================================
+
+An early run judges no slack, and the top was not yet checked on its own
+synthesized netlist. Whether the crossing entries match the netlist is only
+judged by a whole run after layout.
