@@ -207,9 +207,9 @@ Views of the partitions
 
 ``write_timing_model`` counts the clock port's driving cell into every arc,
 which would make the partitions' hold arcs look about 25 ps better at the
-top. The partition SDCs therefore leave out ``set_driving_cell`` when
-``KVA_VIEWS`` is set in the environment, and the flow sets it when it writes
-the views. It writes each corner's view in a session of its own, because with
+top. Every SDC therefore leaves out ``set_driving_cell`` when ``KVA_VIEWS``
+is set in the environment, and the flow sets it when it writes the views of
+the partitions and the engine's own hand-off views. It writes each corner's view in a session of its own, because with
 both corners loaded the fast view gets the slow clock to output.
 
 Checking the constraints

@@ -36,7 +36,11 @@ set_timing_derate -late 1.05
 # Electrical
 set_max_transition 120 [current_design]
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the drivers out when the timing views are written, because
+# write_timing_model would count the clock driver into every arc.
+if {![info exists ::env(KVA_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Port budgets
 source /opt/signoff/sdc.tcl
