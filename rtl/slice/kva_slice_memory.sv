@@ -123,6 +123,7 @@ module kva_slice_memory (
   // Bits 45:40 of the metadata word are written as zero and never read back
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][45:0] meta_read_data;
+  logic [45:0]      read_meta_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         read_key;
   logic         read_value;
@@ -231,11 +232,11 @@ module kva_slice_memory (
       if (advance && fetch_row == 6'd63) begin
         fetch_buffer <= !fetch_buffer;
       end
-      for (int buffer = 0; buffer < 2; buffer++) begin
-        if (query_release[buffer]) begin
-          fetched[buffer] <= 1'b0;
-        end else if (advance && fetch_row == 6'd63 && fetch_buffer == buffer[0]) begin
-          fetched[buffer] <= 1'b1;
+      for (int index = 0; index < 2; index++) begin
+        if (query_release[index]) begin
+          fetched[index] <= 1'b0;
+        end else if (advance && fetch_row == 6'd63 && fetch_buffer == index[0]) begin
+          fetched[index] <= 1'b1;
         end
       end
       if (issue_key_first) begin
@@ -290,6 +291,8 @@ module kva_slice_memory (
     end
   end
 
+  assign read_meta_word = meta_read_data[read_meta_macro];
+
   always_ff @(posedge clk) begin
     if (advance) begin
       context_rows[context_write_pointer] <= fetch_row;
@@ -298,7 +301,7 @@ module kva_slice_memory (
       context_row_valids[context_write_pointer] <= row_valid[fetch_row];
     end
     if (read_meta) begin
-      context_metas[read_context] <= meta_read_data[read_meta_macro][39:0];
+      context_metas[read_context] <= read_meta_word[39:0];
     end
   end
 
@@ -332,11 +335,11 @@ module kva_slice_memory (
     if (!rst_n) begin
       pending_count <= '0;
     end else begin
-      for (int buffer = 0; buffer < 2; buffer++) begin
-        if (issue_key_first && fetch_buffer == buffer[0] && !(issue_value_second && request_buffer == buffer[0])) begin
-          pending_count[buffer] <= pending_count[buffer] + 1'b1;
-        end else if (issue_value_second && request_buffer == buffer[0] && !(issue_key_first && fetch_buffer == buffer[0])) begin
-          pending_count[buffer] <= pending_count[buffer] - 1'b1;
+      for (int index = 0; index < 2; index++) begin
+        if (issue_key_first && fetch_buffer == index[0] && !(issue_value_second && request_buffer == index[0])) begin
+          pending_count[index] <= pending_count[index] + 1'b1;
+        end else if (issue_value_second && request_buffer == index[0] && !(issue_key_first && fetch_buffer == index[0])) begin
+          pending_count[index] <= pending_count[index] - 1'b1;
         end
       end
     end

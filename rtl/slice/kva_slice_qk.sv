@@ -72,6 +72,8 @@ module kva_slice_qk #(
   logic [7:0]               meta_key_scale;
   logic [7:0]               meta_value_scale;
   logic                     meta_seq;
+  logic [6:0]               head_tag;
+  logic [15:0]              head_pos;
   logic                     head_match;
   logic [8:0]               scale_sum;
   logic [5:0]               head_shift;
@@ -79,6 +81,7 @@ module kva_slice_qk #(
   // Operand select and per-lane pipeline
   logic [WORD_CHUNK_BITS-1:0] word_chunk;
   logic [LANES*8-1:0]       key_lanes;
+  logic [511:0]             row_query;
   logic [LANES*8-1:0]       query_lanes;
   logic                     select_valid;
   logic                     select_first;
@@ -119,7 +122,9 @@ module kva_slice_qk #(
   assign meta_value_scale = context_meta[38:31];
   assign meta_seq = context_meta[39];
 
-  assign head_match = context_read && context_row_valid && meta_set == query_tag[context_buffer][6:1] && meta_seq == query_seq[context_buffer] && meta_pos[15:8] == query_pos[context_buffer][15:8] && meta_pos[7:0] == {context_row, slice_index};
+  assign head_tag = query_tag[context_buffer];
+  assign head_pos = query_pos[context_buffer];
+  assign head_match = context_read && context_row_valid && meta_set == head_tag[6:1] && meta_seq == query_seq[context_buffer] && meta_pos[15:8] == head_pos[15:8] && meta_pos[7:0] == {context_row, slice_index};
 
   // Score shift 20 - h = 284 - Sq - Sk, clamped to the 63-bit shifter
   assign scale_sum = {1'b0, query_scale[context_buffer]} + {1'b0, meta_key_scale};
@@ -179,7 +184,8 @@ module kva_slice_qk #(
 
   // Select LANES query and key elements
   assign key_lanes = key_word[word_chunk*LANES*8 +: LANES*8];
-  assign query_lanes = query_data[row_buffer][chunk*LANES*8 +: LANES*8];
+  assign row_query = query_data[row_buffer];
+  assign query_lanes = row_query[chunk*LANES*8 +: LANES*8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

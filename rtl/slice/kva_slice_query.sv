@@ -38,32 +38,20 @@ module kva_slice_query (
       if (in_valid && in_beat) begin
         fill_buffer <= !fill_buffer;
       end
-      for (int buffer = 0; buffer < 2; buffer++) begin
-        if (in_valid && in_beat && fill_buffer == buffer[0]) begin
-          query_valid[buffer] <= 1'b1;
-        end else if (release_buffer[buffer]) begin
-          query_valid[buffer] <= 1'b0;
+      for (int index = 0; index < 2; index++) begin
+        if (in_valid && in_beat && fill_buffer == index[0]) begin
+          query_valid[index] <= 1'b1;
+        end else if (release_buffer[index]) begin
+          query_valid[index] <= 1'b0;
         end
       end
     end
   end
 
   // Beat 0 carries elements 0-31 and the sideband, beat 1 elements 32-63
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
-    kva_clock_gate u_low_gate (
-      .clk       (clk),
-      .enable    (in_valid && !in_beat && fill_buffer == buffer),
-      .scan_en   (scan_en),
-      .gated_clk (low_clk[buffer])
-    );
-
-    kva_clock_gate u_high_gate (
-      .clk       (clk),
-      .enable    (in_valid && in_beat && fill_buffer == buffer),
-      .scan_en   (scan_en),
-      .gated_clk (high_clk[buffer])
-    );
-
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+    logic         low_load;
+    logic         high_load;
     logic [255:0] low_data;
     logic [255:0] high_data;
     logic [7:0]   scale;
@@ -72,7 +60,24 @@ module kva_slice_query (
     logic         seq;
     logic         slot;
 
-    always_ff @(posedge low_clk[buffer]) begin
+    assign low_load = in_valid && !in_beat && fill_buffer == entry;
+    assign high_load = in_valid && in_beat && fill_buffer == entry;
+
+    kva_clock_gate u_low_gate (
+      .clk       (clk),
+      .enable    (low_load),
+      .scan_en   (scan_en),
+      .gated_clk (low_clk[entry])
+    );
+
+    kva_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (high_load),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk[entry])
+    );
+
+    always_ff @(posedge low_clk[entry]) begin
       low_data <= in_data;
       scale <= in_scale;
       tag <= in_tag;
@@ -81,16 +86,16 @@ module kva_slice_query (
       slot <= in_slot;
     end
 
-    always_ff @(posedge high_clk[buffer]) begin
+    always_ff @(posedge high_clk[entry]) begin
       high_data <= in_data;
     end
 
-    assign query_data[buffer] = {high_data, low_data};
-    assign query_scale[buffer] = scale;
-    assign query_tag[buffer] = tag;
-    assign query_pos[buffer] = pos;
-    assign query_seq[buffer] = seq;
-    assign query_slot[buffer] = slot;
+    assign query_data[entry] = {high_data, low_data};
+    assign query_scale[entry] = scale;
+    assign query_tag[entry] = tag;
+    assign query_pos[entry] = pos;
+    assign query_seq[entry] = seq;
+    assign query_slot[entry] = slot;
   end
 
 endmodule

@@ -43,14 +43,17 @@ module kva_slice_word_fifo #(
 
   // Capture the macro output into one gated entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic         load;
+    logic [255:0] word;
+
+    assign load = write && write_pointer == entry;
+
     kva_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write && write_pointer == entry),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[entry])
     );
-
-    logic [255:0] word;
 
     always_ff @(posedge entry_clk[entry]) begin
       word <= write_data;

@@ -116,6 +116,17 @@ module tb_kva_slice;
     cycle <= cycle + 1;
   end
 
+  // Count rows read just after their bound passed
+  int released_rows;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      released_rows <= 0;
+    end else if (dut.u_memory.released_waiting) begin
+      released_rows <= released_rows + 1;
+    end
+  end
+
   // Magnitude and exponent of an E4M3 code
   function automatic int magnitude(bit [7:0] code);
     return (code[6:3] == 0) ? int'(code[2:0]) : 8 + int'(code[2:0]);
@@ -442,7 +453,8 @@ module tb_kva_slice;
     repeat (30) @(negedge clk);
     for (int offset = 0; offset <= 40; offset++) begin
       append(7'd8, {8'd9, 8'(offset)}, 1'b1, 8'(126 + $urandom_range(3)), 8'(110 + $urandom_range(30)), 2, 8);
-      repeat (3) @(negedge clk);
+      // The bound reaches the slice's input register four edges after the last beat
+      repeat (2) @(negedge clk);
       set_slot(1'b1, 1'b1, 1'b1, 1'b0, 8'd0, 9'(offset + 1));
     end
     wait_partials(2, 4 * QUERY_CYCLES);
@@ -495,6 +507,11 @@ module tb_kva_slice;
     wait_partials(13, 10 * QUERY_CYCLES);
 
     repeat (20) @(negedge clk);
+    $display("released rows read on time: %0d", released_rows);
+    if (released_rows == 0) begin
+      $display("ERROR: no waiting row was released");
+      errors++;
+    end
     if (errors == 0 && partials == 13) begin
       $display("PASS: %0d partials checked", partials);
     end else begin
