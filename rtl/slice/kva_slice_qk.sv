@@ -72,8 +72,8 @@ module kva_slice_qk #(
   logic [7:0]               meta_key_scale;
   logic [7:0]               meta_value_scale;
   logic                     meta_seq;
-  logic [6:0]               head_tag;
-  logic [15:0]              head_pos;
+  logic [1:0][5:0]          query_set;
+  logic [1:0][7:0]          query_tile;
   logic                     head_match;
   logic [8:0]               scale_sum;
   logic [5:0]               head_shift;
@@ -122,9 +122,12 @@ module kva_slice_qk #(
   assign meta_value_scale = context_meta[38:31];
   assign meta_seq = context_meta[39];
 
-  assign head_tag = query_tag[context_buffer];
-  assign head_pos = query_pos[context_buffer];
-  assign head_match = context_read && context_row_valid && meta_set == head_tag[6:1] && meta_seq == query_seq[context_buffer] && meta_pos[15:8] == head_pos[15:8] && meta_pos[7:0] == {context_row, slice_index};
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_pair
+    assign query_set[buffer] = query_tag[buffer][6:1];
+    assign query_tile[buffer] = query_pos[buffer][15:8];
+  end
+
+  assign head_match = context_read && context_row_valid && meta_set == query_set[context_buffer] && meta_seq == query_seq[context_buffer] && meta_pos[15:8] == query_tile[context_buffer] && meta_pos[7:0] == {context_row, slice_index};
 
   // Score shift 20 - h = 284 - Sq - Sk, clamped to the 63-bit shifter
   assign scale_sum = {1'b0, query_scale[context_buffer]} + {1'b0, meta_key_scale};
