@@ -28,13 +28,13 @@ vars = { KVA_MODE = "shift" }
 name = "kva_slice"
 lef = "$slice_views/kva_slice.lef"
 gds = "$slice_views/6_final.gds"
-lib = { slow = "$slice_views/kva_slice_slow.lib", fast = "$slice_views/kva_slice_fast.lib" }
+lib = { slow = "$slice_views/kva_slice_slow.lib", typical = "$slice_views/kva_slice_typical.lib", fast = "$slice_views/kva_slice_fast.lib" }
 
 [[macro]]
 name = "kva_merge"
 lef = "$merge_views/kva_merge.lef"
 gds = "$merge_views/6_final.gds"
-lib = { slow = "$merge_views/kva_merge_slow.lib", fast = "$merge_views/kva_merge_fast.lib" }
+lib = { slow = "$merge_views/kva_merge_slow.lib", typical = "$merge_views/kva_merge_typical.lib", fast = "$merge_views/kva_merge_fast.lib" }
 
 # Macros inside the partitions
 [[macro]]
