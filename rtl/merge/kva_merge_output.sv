@@ -27,8 +27,12 @@ module kva_merge_output (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mo_valid <= 1'b0;
+      mo_empty <= 1'b0;
     end else begin
       mo_valid <= read_valid | held;
+      if (read_valid) begin
+        mo_empty <= read_empty;
+      end
     end
   end
 
@@ -42,7 +46,6 @@ module kva_merge_output (
 
   always_ff @(posedge data_clk) begin
     mo_data <= read_data;
-    mo_empty <= read_empty;
   end
 
 endmodule
