@@ -112,14 +112,15 @@ The physical flow writes each partition's views into
 ``build/flow/<level>/results/asap7/<level>/base``, and the top reads them from
 there.
 
-====================== ===============================================
-File                   Contents
-====================== ===============================================
-``<level>.lef``        abstract with pins and obstructions
-``<level>_slow.lib``   timing view at SS, written in its own session
-``<level>_fast.lib``   timing view at FF, written in its own session
-``6_final.gds``        layout
-====================== ===============================================
+======================= ===============================================
+File                    Contents
+======================= ===============================================
+``<level>.lef``         abstract with pins and obstructions
+``<level>_slow.lib``    timing view at SS, written in its own session
+``<level>_typical.lib`` timing view at TT, written in its own session
+``<level>_fast.lib``    timing view at FF, written in its own session
+``6_final.gds``         layout
+======================= ===============================================
 
 The timing views are written from the level's own SDC without
 ``set_driving_cell`` (``KVA_VIEWS`` set), because ``write_timing_model``
