@@ -223,17 +223,26 @@ synthesized netlist or its placed database::
 ``make ci`` runs it on every level. These early runs have been made:
 
 ============== ============================= ==================================
-Level          Netlist                       Result
+Level          Netlist or database           Result
 ============== ============================= ==================================
 ``kva_slice``  first synthesis (19,644       lock, sdc, constrained and
                timed endpoints)              exceptions pass in both modes
+``kva_slice``  global placement              the same four pass, taps judged
+               (``3_3_place_gp.odb``)
 ``kva_merge``  first synthesis (6,468        lock, sdc, constrained and
                timed endpoints)              exceptions pass in both modes
 ``kva_engine`` a stand-in netlist with the   lock, sdc, constrained and
-               real ports, partitions as     exceptions pass; partition paths
-               black boxes                   not judged without their views
+               real ports, partitions as     exceptions pass
+               black boxes
+``kva_engine`` the same, with the merge's    constrained and exceptions pass
+               placed views                  with the merge's arcs
 ============== ============================= ==================================
 
-An early run judges no slack, and the top was not yet checked on its own
-synthesized netlist. Whether the crossing entries match the netlist is only
-judged by a whole run after layout.
+The stand-in netlist of the top was a quick synthesis of a small design with
+the top's ports, registers on every port, both reset synchronizers and the
+ring handshake. It was made only to read the SDC, because the top's own RTL
+did not yet elaborate. In the last of those runs the merge's slow view also
+stood in for its typical one, which is why that run's derate check failed on
+``u_merge``. It is not a result. An early run judges no slack, and the top is
+not yet checked on its own synthesized netlist. Whether the crossing entries
+match the netlist is only judged by a whole run after layout.
