@@ -227,8 +227,8 @@ Level          Netlist or database           Result
 ============== ============================= ==================================
 ``kva_slice``  first synthesis (19,644       lock, sdc, constrained and
                timed endpoints)              exceptions pass in both modes
-``kva_slice``  global placement              the same four pass, taps judged
-               (``3_3_place_gp.odb``)
+``kva_slice``  global placement              placement (taps), sdc,
+               (``3_3_place_gp.odb``)        constrained and exceptions pass
 ``kva_merge``  first synthesis (6,468        lock, sdc, constrained and
                timed endpoints)              exceptions pass in both modes
 ``kva_engine`` a stand-in netlist with the   lock, sdc, constrained and
