@@ -1,0 +1,203 @@
+Ordering protocol models
+========================
+
+The hazard scoreboard decides when a slice may read a row, when an append
+may overwrite one, and which of the two slots a pair uses. These rules,
+given in the specification under "Ordering rules", are checked with two
+Murphi models in ``model/murphi/``. You run them with ``make model``. It
+installs ``rumur`` if it is missing, generates C, compiles it with
+``gcc -O2 -mcx16``, and runs each verifier with a limit of 300 s. Logs are
+written to ``build/model/``. A model that reports an error or runs past the
+limit fails the target.
+
+Both models use the smallest size at which requests collide:
+
+============================== ======================================
+Size                           Value
+============================== ======================================
+Slices                         2
+Rows in each slice             2 (offsets 0 to 3)
+Pairs sent by the host         3, plus one closing pair in broken runs
+Queries in a run               3, at most 2 for each pair
+Slots                          2
+Pair identity                  sequence bit and tile modulo 2
+First offset of a pair         0 or 1
+============================== ======================================
+
+The KV set is fixed. A change of set is handled like a change of tile,
+because the engine compares the whole pair. The tile is taken modulo 2, so
+a change from tile 1 to tile 0 stands for the wrap from position 65535 to 0.
+A pair is either new or repeats the pair two before it, which covers three
+sequences in a row on the same layers with the sequence bit flipped twice.
+
+Message model
+-------------
+
+``kva_messages.m`` treats the host, the scoreboard and the slices as
+processes that exchange messages: appends and queries from the host, writes
+and queries from the scoreboard, commits and query-done messages back. Every
+message is handled in one atomic step, so all interleavings are explored. A
+message that its receiver does not expect is an error: a commit for a slot
+with no token in flight, a done message for a slot with no unfinished query,
+or a query for a slice with no free buffer. The release state is read by the
+slices from the scoreboard's slot table, and every query carries the
+generation of its slot, so a slice that would use the release state of
+another pair is reported.
+
+Writes and commits travel on one ordered channel, because the scoreboard
+commits a token at a fixed delay after its last beat. A first run that let
+commits from the two slices pass each other raised the release bound over an
+uncommitted row. That was a fault of the model and not of the rules.
+
+Pipeline model
+--------------
+
+``kva_pipeline.m`` models the scoreboard cycle by cycle. One rule is the
+rising edge of ``core_clk``. The host drives the ports between edges and
+holds valid until the transfer. The model contains:
+
+* the two slots with pair, appended flag, first and last offset, release
+  bound, closing and closed flags, tokens in flight and per-slice unfinished
+  counts, and the newer-slot pointer,
+* the query skid buffer and queue (two entries) and the append skid buffer
+  (two beats), with ``q_ready`` and ``kv_ready`` taken from their fill level,
+* the two-stage commit delay, so that a token is committed at edge ``k+3``,
+* the release registers and the query broadcast register, captured by every
+  slice one edge after the scoreboard changes,
+* each slice's two query buffers, its sweep, the read that follows a row
+  decision by one edge, and its done pulse.
+
+An append has two beats (first and last), and a query has one. A row takes
+one cycle to decide, where the real slice spends ``64/LANES`` cycles. The
+write of an append beat takes the memory port, so a read due in the same
+cycle waits one cycle. No other stall or bypass is modelled.
+
+Properties
+----------
+
+Both models check the same properties:
+
+* ownership: a first beat never overwrites a token that an unfinished query
+  of another pair still has to read, and a slot is never given to another
+  pair while a query for it is queued or being swept,
+* data: a slice reads a row of its pair only after the token is complete,
+  never takes a token of another pair, and every result holds exactly the
+  offsets from the pair's first offset through the query's offset,
+* order: every slice finishes queries in acceptance order, and results leave
+  in that order,
+* progress: from every reachable state the run can still end with the host
+  done and the engine idle (``liveness``), which rules out deadlock and
+  livelock under the host contract,
+* status: legal traffic sets none of ``APPEND_ORDER``, ``HOST_ORDER`` and
+  ``SHORT_WINDOW``. A run may choose one contract break (an append out of
+  order, a late query of the previous pair, or moving on before appending up
+  to the highest query position), after which data are not checked. The run
+  then ends with one more pair's first append and must still drain and set
+  the matching bit.
+
+The reachable behaviour includes a query before its pair's first append, a
+new pair's query while the old pair's bound is high, rows inside the window
+that are not yet appended (wait) and rows outside it (masked), a third pair
+whose first query or append waits for the older slot, both layer tags of a
+pair in either order, and a repeated pair identity after a sequence bit flip.
+
+Results
+-------
+
+The figures below are from the final rules, with one thread for each model.
+
+============= =========== ==================== ====================
+Model         Verdict     States explored      Time
+============= =========== ==================== ====================
+kva_messages  incomplete  23,110,000, no error stopped at 300 s
+kva_pipeline  incomplete  25,700,000, no error stopped at 300 s
+============= =========== ==================== ====================
+
+Neither model finished within the limit, so ``make model`` fails and the
+final rules are not proved. Reducing the query count from 4 to 3 and the
+first offset to 0 or 1 barely changed the state count, so the cut still
+needed is elsewhere. The likely causes are host bookkeeping that stays
+defined after a pair ends and the extra branch for broken runs. Both are to
+be undefined or split into their own run before the models are used to
+accept the scoreboard RTL.
+
+Changes to the ordering rules
+-----------------------------
+
+The stated rules failed in the message model. The changes below removed each
+counterexample in turn. Changes 4 to 6 were made while reading the commit
+timing and the break cases. No counterexample has shown them to be needed,
+because the runs without them stopped on the faults above first.
+
+1. **Host contract.** The host sends the first query of a pair only after the
+   first append of the previous pair has been accepted.
+2. **Matching.** A slot whose pair is closed, or waiting to close, never
+   matches a query or an append. Such a query or append belongs to a new pair.
+3. **Slot reuse.** A new pair takes the older slot only when that slot's pair
+   is closed, has no token in flight and has no unfinished query.
+4. **Closing.** A pair that is closed while one of its tokens is in flight is
+   closing, and becomes closed when the last of them is committed. Slices see
+   only the closed flag.
+5. **Which pair closes.** A first append closes the other slot's pair only
+   when the appending pair holds the newer slot. A first append that waits at
+   the edge register still closes the older slot's pair, so that a late or
+   short pair cannot hold the engine.
+6. **Host order.** ``HOST_ORDER`` is judged when a query's first beat is
+   accepted, against the slots at that time. A queued query whose pair has no
+   slot is bound to the slot when its pair takes one.
+
+Decisions
+---------
+
+* A query counts as unfinished from port acceptance. If its pair has no slot
+  yet, it is bound when the pair takes one, by its first query or first
+  append.
+* The last appended offset is updated when the first beat passes the edge
+  register, so that the write-after-read check covers tokens in flight.
+* The release bound is one above the highest committed offset. Commits arrive
+  in order, so the bound never skips a row.
+* A query whose pair is closed without any append ends with an empty window
+  and sets ``SHORT_WINDOW``.
+
+Counterexamples
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Name
+     - Failing sequence
+     - Testbench test
+   * - ``ordering_pair_reuse``
+     - Pairs A (sequence bit 0, tile 0), B (bit 1, tile 0) and C (bit 0,
+       tile 0). A query of A at offset 2 is still queued when C's first
+       append at offset 0 arrives. C matches A's closed slot and overwrites
+       A's row 0.
+     - Three short sequences on the same layers, with C's first append
+       while a query of A waits behind full slice buffers. Check A's result
+       and that no status bit is set.
+   * - ``ordering_reuse_closing``
+     - As above with change 2 matching only closed slots. C's append
+       arrives while A is still closing (a token in flight) and matches A.
+     - The same three sequences with back-to-back appends, so that C's first
+       beat follows A's last beat within three cycles.
+   * - ``ordering_query_ahead``
+     - A has appends but no query. B's query reaches the scoreboard before
+       A's first append and takes a slot. A's first append then takes the
+       other slot and closes B, whose query ends empty.
+     - Send A's first append, then a query of B before A's remaining
+       appends and before B's first append. Check that B's result waits
+       for B's tokens and is not empty.
+   * - ``ordering_pair_two_ahead``
+     - Pair 2, with the identity of pair 0, sends its query before pair 0's
+       first append. The engine cannot tell the two pairs apart. Change 1
+       forbids this order.
+     - None in the testbench, which keeps to the host contract. Note it in
+       the integration notes.
+   * - ``ordering_slot_in_flight``
+     - A appends offset 0 and has no query. B appends. C's query takes A's
+       slot while A's token is still in flight, and A's commit then raises
+       C's bound.
+     - Send C's query in the cycle after B's first append, with A's last
+       token not yet committed. Check C's result.
