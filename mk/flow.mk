@@ -17,7 +17,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(FLOW_ARGS)
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: synth-% floorplan-% place-% cts-% route-% final-% abstract-% report-place-%
+.PHONY: synth-% floorplan-% place-% cts-% route-% final-% abstract-% report-place-% layout-%
 synth-%:
 	$(call orfs,$*) synth
 
@@ -26,10 +26,11 @@ floorplan-%:
 
 place-%:
 	$(call orfs,$*) place
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl run
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/repair_place.tcl RUN_LOG_NAME_STEM=3_6_repair_place run
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place run
 
 report-place-%:
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl run
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place run
 
 cts-%:
 	$(call orfs,$*) cts
@@ -66,3 +67,11 @@ check-floorplan: $(addprefix check-floorplan-,$(FLOORPLAN_LEVELS))
 check-floorplan-%:
 	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run 2>&1 | tee $(FLOW_BUILD)/$*/check_floorplan.log; \
 	  grep -q "^Floorplan check: all checks pass" $(FLOW_BUILD)/$*/check_floorplan.log
+
+# Layout picture of a stage (LAYOUT_STAGE) into runs/
+LAYOUT_STAGE ?= 3_place
+LAYOUT_NAME ?= $(LAYOUT_STAGE)_$*
+layout-%:
+	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(call flow_results,$*)/$(LAYOUT_STAGE).odb \
+	  LAYOUT_PNG=$(CURDIR)/runs/$(LAYOUT_NAME).png LAYOUT_RESOLUTION=0.3 \
+	  openroad -no_splash -exit $(CURDIR)/scripts/flow/save_layout.tcl

@@ -28,6 +28,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_engine.tcl
 
 # Scan: two core chains and one ring chain, the partitions keep theirs
 export SCAN_CHAINS = core_clk=20,21 ring_clk=22
+export SCAN_ENTRY = south
 
 # Placement and routing
 export PLACE_DENSITY = 0.55

@@ -152,7 +152,7 @@ foreach bterm [$block getBTerms] {
     dict set pin_edge [$bterm getName] none
     continue
   }
-  set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set distances [list west [expr { $x - [$die xMin] }] east [expr { [$die xMax] - $x }] \

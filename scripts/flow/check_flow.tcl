@@ -17,7 +17,7 @@ proc fail_check { message } {
 }
 
 # Read the SDC and catch names that match nothing
-tee -variable sdc_log -quiet { read_sdc $::env(SDC_FILE) }
+tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
 set unmatched [regexp -all -inline -line {^.*(not found|matches no|no matching).*$} $sdc_log]
 if { $unmatched != {} } {
   fail_check "SDC names [llength $unmatched] objects that match nothing: [lindex $unmatched 0]"
@@ -28,7 +28,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Check for unconstrained endpoints, missing clocks and loops
-tee -variable setup_log -quiet { check_setup -verbose }
+tee -variable setup_log { check_setup -verbose }
 if { [string trim $setup_log] != "" } {
   fail_check "check_setup reports:\n$setup_log"
 } else {

@@ -13,10 +13,13 @@ set merge [lindex [macros_of kva_merge] 0]
 set stack [list [lindex $slices 0] R0 [lindex $slices 1] R0 $merge R0 \
   [lindex $slices 2] MX [lindex $slices 3] MX]
 
-# Keep each origin on the 0.192 um grid of the M4 and M6 tracks
+# Keep every partition pin on the top's tracks. Origins lie on the 0.192 um
+# grid of the M4 and M6 tracks, and a mirrored copy moves up by half an M4
+# pitch, because the flip puts its M4 pins between the tracks otherwise.
 set y 2.112
 foreach {inst orientation} $stack {
-  put_macro $inst $x $y $orientation
+  set shift [expr { $orientation == "MX" ? 0.024 : 0.0 }]
+  put_macro $inst $x [expr { $y + $shift }] $orientation
   lassign [master_size [[$inst getMaster] getName]] width height
-  set y [expr { ceil(($y + $height + $channel) / 0.192) * 0.192 }]
+  set y [expr { ceil(($y + $shift + $height + $channel) / 0.192) * 0.192 }]
 }

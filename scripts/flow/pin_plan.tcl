@@ -110,3 +110,13 @@ proc expand_ports { ports } {
 # Partial-result pitch, shared by the slice's north edge and the merge
 set ::partial_first 12.576
 set ::partial_pitch 0.768
+
+# Insert each chain's scan_in and scan_out bits beside the middle of its band
+proc insert_scan_pairs { names chains } {
+  set total [expr { [llength $names] + 2 * $chains }]
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set index [expr { int(($chain + 0.5) * $total / $chains) }]
+    set names [linsert $names $index "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  }
+  return $names
+}

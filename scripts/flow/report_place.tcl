@@ -54,7 +54,7 @@ close $out
 puts [exec cat $report]
 
 # Keep the worst paths for reading
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/place_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 \
   > $::env(REPORTS_DIR)/place_hold_paths.txt

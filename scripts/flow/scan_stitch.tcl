@@ -76,21 +76,51 @@ proc free_port { port } {
   }
 }
 
-# Order flops in a serpentine over bands of ten rows
-proc serpentine { flops } {
-  set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set band [expr { int($y / 2700) }]
-    set along [expr { $band % 2 == 0 ? $x : -$x }]
-    lappend keyed [list $band $along $inst]
+# Return a flop's position as across and along the entry edge
+proc edge_position { inst entry } {
+  lassign [$inst getLocation] x y
+  if { $entry == "west" } {
+    return [list $x $y]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-  return [lmap item $ordered { lindex $item 2 }]
+  return [list $y $x]
 }
 
-proc compare_x { a b } {
-  return [expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }]
+# Order a region's flops as a U that leaves the entry edge through the first
+# half and returns through the second, so that both chain ends lie at the
+# edge with the scan pins. Columns of 5.4 um are walked in a serpentine.
+proc u_order { flops entry } {
+  set keyed {}
+  foreach inst $flops {
+    lassign [edge_position $inst $entry] across along
+    lappend keyed [list [expr { int($across / 5400) }] $along $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set half [expr { [llength $keyed] / 2 }]
+  set outward [lrange $keyed 0 [expr { $half - 1 }]]
+  set inward [lrange $keyed $half end]
+
+  set ordered {}
+  foreach {part direction} [list $outward -increasing $inward -decreasing] {
+    set columns [lsort -integer $direction -index 0 $part]
+    set column_items {}
+    set current ""
+    set flip 0
+    foreach item $columns {
+      if { [lindex $item 0] != $current } {
+        if { $column_items != {} } {
+          lappend ordered {*}[lsort -integer [expr { $flip ? "-decreasing" : "-increasing" }] -index 1 $column_items]
+          set flip [expr { !$flip }]
+        }
+        set current [lindex $item 0]
+        set column_items {}
+      }
+      lappend column_items $item
+    }
+    if { $column_items != {} } {
+      lappend ordered {*}[lsort -integer [expr { $flip ? "-decreasing" : "-increasing" }] -index 1 $column_items]
+    }
+  }
+  return [lmap item $ordered { lindex $item 2 }]
 }
 
 # Return the net on an output pin, creating one when it has none
@@ -127,14 +157,16 @@ foreach entry $::env(SCAN_CHAINS) {
   set flops [dict get $domains $clock]
   dict unset domains $clock
 
-  # Cut the domain into vertical stripes of equal count, one per chain
-  set by_x [lsort -command compare_x $flops]
+  # Cut the domain into bands along the entry edge, one per chain
+  set edge [expr { [info exists ::env(SCAN_ENTRY)] ? $::env(SCAN_ENTRY) : "west" }]
+  set keyed [lmap inst $flops { list [lindex [edge_position $inst $edge] 1] $inst }]
+  set by_band [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
   set count [llength $chains]
-  set total [llength $by_x]
+  set total [llength $by_band]
   for { set index 0 } { $index < $count } { incr index } {
     set first [expr { $index * $total / $count }]
     set last [expr { ($index + 1) * $total / $count - 1 }]
-    set chain [serpentine [lrange $by_x $first $last]]
+    set chain [u_order [lrange $by_band $first $last] $edge]
 
     # Keep a synchronizer's first stage off the end of the chain
     if { [regexp {first_stage} [[lindex $chain end] getName]] } {
@@ -159,3 +191,6 @@ foreach entry $::env(SCAN_CHAINS) {
 dict for {root flops} $domains {
   utl::error FLW 22 "Scan stitch leaves [llength $flops] scan flops on clock '$root' off every chain."
 }
+
+# Connect the port buffers of global placement to the supplies
+global_connect

@@ -1,0 +1,143 @@
+Floorplan
+=========
+
+The engine is a rectangle with its long side west. A 40 um spine along the
+west edge holds the top's own logic: the edge registers next to their pins,
+the append distributor, query broadcast and scoreboard near the middle, and
+the register ring near the south edge. East of the spine the five partitions
+are stacked from south to north: slice 0, slice 1, merge, slice 2, slice 3.
+Slices 2 and 3 are the same hardened block placed mirrored about the x axis
+(``MX``), so that every slice's partial-result pins face the merge. The
+partial results of slices 0 and 3 cross slices 1 and 2 on M7, which the
+partitions leave free.
+
+.. image:: ../runs/place_kva_slice_2.png
+   :width: 60%
+
+Partition sizes
+---------------
+
+Utilization is standard-cell area plus macro area over the core, on the
+scanned netlist before placement. The sizes below come from the first
+synthesis of each partition. Scan adds 0.0729 um2 for each flop, the
+difference between ``SDFHx1`` (1.35 x 0.27 um) and ``DFFHQNx1``
+(1.08 x 0.27 um).
+
+============================== =============== ===============
+Quantity                       ``kva_slice``   ``kva_merge``
+============================== =============== ===============
+cells after synthesis          44,111          17,916
+flops                          9,143           2,435
+standard cells (um2)           5,833           2,214
+standard cells after scan      6,500           2,392
+macros (um2)                   2,945           3,112
+target utilization             54%             52%
+core needed (um2)              17,493          10,585
+core chosen (um)               211.464 x 83.16 211.464 x 50.76
+die (um)                       212.544 x 84.24 212.544 x 51.84
+utilization of the chosen core 53.7%           51.3%
+============================== =============== ===============
+
+Both partitions are 212.544 um wide, so their pins line up across the
+channels. Each core is inset 0.54 um from its die. The width follows from the
+outline. With a partition width ``w``, a slice core area ``As`` and a merge
+core area ``Am``, the engine is ``w + 44`` um wide (40 um spine, 2 um margins)
+and ``(4 As + Am) / w + 28`` um tall (four channels of 6 um, 2 um margins).
+The 1.6 aspect ratio then gives ``1.6 w^2 + 42.4 w = 4 As + Am = 80,557``, so
+``w`` is 211.5 um, which is rounded up to a multiple of 1.728 um (the common
+pitch of the site and the M5 and M7 tracks). Heights are multiples of 2.16 um
+(rows and M4 tracks).
+
+The first synthesis gave 1.8 times the planned instances of a slice, and the
+slice is 1.56 times the planned area. The merge is close to its plan.
+
+Engine outline
+--------------
+
+The die is 256.0 x 417.15 um (aspect 1.63). The partitions start at
+x = 41.472 um, the first multiple of 1.728 um east of the spine and a 1 um
+margin. Their y origins are multiples of 0.192 um, so that the M4 and M6 pins
+of the unmirrored copies stay on the top's tracks.
+
+========== ====== ======= ============== ================
+Instance   Master Orient  Origin (um)    Channel to north
+========== ====== ======= ============== ================
+u_slice0   slice  R0      41.472, 2.112  6.000
+u_slice1   slice  R0      41.472, 92.352 6.000
+u_merge    merge  R0      41.472, 182.592 6.144
+u_slice2   slice  MX      41.472, 240.576 6.000
+u_slice3   slice  MX      41.472, 330.816 2.094 (die edge)
+========== ====== ======= ============== ================
+
+Plain channels must be at most 12 um wide, and ``make check-floorplan`` holds
+them between 5 and 12 um. A mirrored copy's pins cannot all lie on the top's
+tracks, because no origin puts both the M4 and the M6 tracks back on their
+grid after the flip. The router reaches those pins off track.
+
+Macros
+------
+
+In a slice the six macros sit in a row along the south edge, which is away
+from the merge in the unmirrored copy, and flush with the east edge. Their
+pins are all on the west edge of each macro (M4), so every macro keeps its
+``R0`` orientation and has an 8.1 um channel at its pin edge. Each macro input
+needs about 50 ps of hold at every corner, about five hold buffers, and the
+channel leaves room for them with the 1.08 um row keep-out on each side. The
+four ``fakeram_256x64`` stand at x = 120.744, 145.584, 170.424 and 195.264 um,
+and the two ``fakeram_32x46`` are stacked in one column at x = 106.542 um,
+west of them. The QK, softmax and PV units fill the area between the macros
+and the west edge and the band above the macros.
+
+In the merge the two ``fakeram7_64x256`` stand near the west edge, where the
+output leaves, centred in height, with 8.1 um channels at their pin edges
+(x = 8.64 and 49.95 um). The datapath lies east of them.
+
+Pin plan
+--------
+
+The pin scripts find ports by name and place them on the tracks of their
+layer, in order along each edge. Horizontal layers (M4, M6) carry the west and
+east pins, vertical ones (M5) the south and north pins.
+
+============ ===== ========= =======================================================
+Level        Edge  Layers    Pins, south to north or west to east
+============ ===== ========= =======================================================
+kva_engine   west  M4        ``q_data``, ``kv_data``, ``o_data`` byte by byte from
+                             bit 0 at the south corner (query byte 0, append byte 0,
+                             output byte 0, query byte 1, ...), then the handshake
+                             and sideband of the query, append and output buses
+kva_engine   south M5        under the spine: ``scan_in``, ``scan_en``, clocks and
+                             resets, ring input and output, ``scan_out``
+kva_slice    west  M4, M6    reset and ``scan_en``, ``kvs_data`` and ``qs_data``
+                             byte by byte with ``core_clk`` in the middle, the
+                             sideband of both, ``rel_*``, with each chain's
+                             ``scan_in`` and ``scan_out`` beside its band
+kva_slice    north M5        ``ps_*``, from x = 12.576 um at a 0.768 um pitch
+kva_merge    west  M4        reset and ``scan_en``, ``mo_data`` with ``core_clk``
+                             in the middle, ``mo_valid``, ``mo_ready``,
+                             ``mo_empty``, with the scan pairs as in the slice
+kva_merge    south M5        ``ps0_*`` on the slice's pitch, ``ps1_*`` offset by
+                             half a pitch
+kva_merge    north M5        ``ps2_*`` and ``ps3_*`` likewise
+============ ===== ========= =======================================================
+
+Every partition input and output is registered next to its pin inside the
+partition.
+
+Power grid
+----------
+
+The partitions use M1 and M2 rails on every row, M5 straps (0.12 um at a
+5.4 um pitch) and M6 straps (0.288 um at 5.4 um), with their supply pins on
+M6. Over the macros, extra M5 straps at a 2.7 um pitch reach the macros' M4
+supply bars.
+
+The top keeps the rails and the M5 and M6 straps in the spine and the
+channels, and adds a mesh over everything: M7 straps of 0.544 um at 10.8 um,
+and M8 and M9 straps of 1.6 um at 21.6 um, with the supply pins on M9. The M7
+straps join the partitions' M6 pins. The cuts between M6 and M7 are spaced at
+0.08 um and those between M8 and M9 at 0.114 um, because the default via
+arrays break the kit's spacing rules there.
+
+The 3% static drop is shared as 2.5% for the top and 0.5% for each partition.
+The drop has not been analysed yet.
