@@ -171,4 +171,30 @@ What is not checked
 Results
 -------
 
-No run has been made against the complete RTL yet.
+No run has been made on the RTL. At commit ``2eee187`` the top does not yet
+contain its scoreboard, so the engine does not elaborate, and ``make bench``
+stops in the Verilator build.
+
+The bench reference was checked on its own against the seven vector files of
+the reference model with a scratch harness outside the repository, which
+reads each file with the same parsing and slot rules as the ``vectors`` run.
+All 72 results, and their empty flags, agree bit for bit:
+
+=========================== ======= =========
+File                        Results Agree
+=========================== ======= =========
+``vectors_tile.txt``        5       5
+``vectors_scales.txt``      14      14
+``vectors_empty.txt``       4       4
+``vectors_prompts.txt``     20      20
+``vectors_sequence.txt``    6       6
+``vectors_sets.txt``        11      11
+``vectors_prefill.txt``     12      12
+=========================== ======= =========
+
+A build of the bench against an engine with its outputs tied low showed a
+fault of the bench itself. Verilator inlines every call of the ring access
+and wait tasks into the run's coroutine, and the generated C++ file is about
+300 MB, which the compiler did not finish within an hour. The calls must be
+served by one ring access process and one waiting process before the runs
+can be made. This miss is listed in ``tb/pending``.
