@@ -139,7 +139,10 @@ Bit Name             Set when
 bits 13:8 set, bits 7:0 tile), bit 16 allocated, bit 17 appended, bit 18
 closed, bit 19 newer slot, bit 20 any unfinished query.
 
-The counters wrap at 2^32. A write sets a counter's value.
+The counters wrap at 2^32. A write sets a counter's value. A write to ``ID``,
+``SLOT0`` or ``SLOT1`` changes nothing and is answered with a normal
+response. ``STALLS`` does not count while ``kv_ready`` is held low by the core
+reset.
 
 Ring frames
 -----------
@@ -244,7 +247,7 @@ Port                  Dir   Width Description
 ``ps_valid``          out   1     partial beat valid
 ``ps_ready``          in    1     partial beat taken
 ``ps_data``           out   192   8 accumulators of 24 bits, beat ``b`` holds
-                                  accumulators ``8*b`` to ``8*b+7``
+                                  accumulator ``8*b+i`` in bits ``24*i+23:24*i``
 ``ps_max``            out   12    score maximum ``M``
 ``ps_sum``            out   24    sum ``S``
 ``ps_aexp``           out   14    accumulator exponent ``A``

@@ -66,7 +66,11 @@ Bits      Field
 ========= =========================================
 
 Each row also has a valid flip-flop, cleared by reset and set when the row's
-metadata is written. A new tile or a new pair overwrites the tokens of older
+metadata is written. The four slices are copies of one hardened block with no
+pin for their index. A slice takes its index from ``kvs_pos[1:0]`` of the
+first append it receives after reset. Until then it holds no valid row, reads
+no row, and masks or waits as if its rows could hold any of the four offsets
+that share a row number. A new tile or a new pair overwrites the tokens of older
 tiles row by row.
 
 Queries
@@ -190,21 +194,27 @@ Ordering rules
 --------------
 
 A pair is one KV set, one sequence bit and one tile. The engine tracks at most
-two live pairs in two slots of the hazard scoreboard. These rules were model
-checked before the scoreboard was written (``doc/ordering.rst``).
+two live pairs in two slots of the hazard scoreboard. The rules below are the
+ones the protocol models checked (``doc/ordering.rst``), which changed the
+first plan in six places.
 
-**Slots.** Each slot holds a pair, whether a token of it has been appended
-and the first appended offset ``f``, the last appended offset, the release
-bound (one above the highest committed offset), whether the pair is closed,
-and its number of unfinished queries in each slice. One slot is the newer.
-A pair takes a slot when its first query or first append reaches the
-scoreboard. It takes the older slot, which must hold no unfinished query, and
-becomes the newer. Until the older slot is free, that query or append waits.
+**Slots.** Each slot holds a pair, whether a token of it has been appended,
+the first appended offset ``f``, the last appended offset, the release bound
+(one above the highest committed offset), the number of its tokens in flight,
+whether the pair is closing or closed, and its number of unfinished queries
+in each slice. One slot is the newer. A query or an append matches a slot
+that holds its pair and is neither closing nor closed. Otherwise it belongs to
+a new pair, which takes the older slot when its first query or first append
+reaches the scoreboard and becomes the newer. The older slot can be taken only
+when its pair is closed, has no token in flight and has no unfinished query.
+Until then that query or append waits. A query whose pair has no slot yet is
+bound to the slot when its pair takes one.
 
-**Read after write.** A token is committed three cycles after its last beat
-leaves the append edge register, when all its beats and its metadata have been
-written. The release bound of its pair then rises past its offset. The slice
-that sweeps a query of that pair handles row offset ``o`` as follows:
+**Read after write.** A token is committed at edge ``k+3`` when its last beat
+was captured in the append edge register at edge ``k`` (visibility table
+below), once all its beats and its metadata have been written. The release
+bound of its pair then rises past its offset. The slice that sweeps a query
+of that pair handles row offset ``o`` as follows:
 
 * ``o < f`` or ``o > p``: the row is masked without being read;
 * ``o`` below the release bound: the row is read and its metadata checked;
@@ -221,26 +231,32 @@ query counts as unfinished from the cycle its first beat is accepted at the
 port until every slice has finished reading rows for it. Appends of one pair
 never wait for that pair's own queries.
 
-**Closing.** When the first append of a pair reaches the scoreboard, the other
-slot's pair is closed: it gets no more appends, so its queries stop waiting.
+**Closing.** The first append of the pair in the newer slot closes the pair in
+the older slot, which gets no more appends, so its queries stop waiting. A
+first append that waits at the edge register for the older slot also closes
+that slot's pair, so that a short or late pair cannot hold the engine. A pair
+with tokens in flight is closing, and becomes closed when the last of them is
+committed. Slices see only the closed flag.
 
-**Host contract.** The host sends the queries of a pair only after every
-query of the previous pair has been accepted. It sends the first append of a
-pair only after every query of the previous pair has been accepted, and after
-the last append of the previous pair. Within a pair, appended positions rise
-by exactly one, and the host appends every position up to the highest query
+**Host contract.** The host sends the first query of a pair only after the
+first append of the previous pair has been accepted, and after every query of
+the previous pair has been accepted. It sends the first append of a pair only
+after every query of the previous pair has been accepted, and after the last
+append of the previous pair. Within a pair, appended positions rise by
+exactly one, and the host appends every position up to the highest query
 position of the pair before it moves on. Queries of the two layer tags of a
 pair may come in any order. A new sequence on the same layers flips the
-sequence bit. Under this contract the rules cannot deadlock.
+sequence bit. Under this contract the rules do not deadlock in the models.
 
 **Contract breaks.** The engine goes on and records each break:
 
 * an append whose offset is not one above the last appended offset of its
   pair is written as usual, and sets ``STATUS.APPEND_ORDER``;
-* a query of the older slot's pair sets ``STATUS.HOST_ORDER`` and is answered
-  from whatever rows then match it;
-* a query whose window is cut short because its pair was closed below ``p``
-  sets ``STATUS.SHORT_WINDOW``.
+* a query whose first beat is accepted while its pair is in the older slot and
+  a newer pair holds the other sets ``STATUS.HOST_ORDER`` and is answered from
+  whatever rows then match it;
+* a query whose window is cut short because its pair was closed below ``p``,
+  or closed before any append, sets ``STATUS.SHORT_WINDOW``.
 
 **Visibility.** Appends have absolute priority at the slice's memory port. A
 token whose last beat is accepted at clock edge ``k`` is readable at edge
@@ -291,9 +307,10 @@ is answered with an error response.
 **Ring reset** (``ring_rst_n``). It must stay low for at least 4 ring_clk
 cycles with both clocks running. It clears the ring interface only. Bytes in
 flight through this engine are lost, and the ring's master must retry frames
-that do not return. ``ring_out_valid`` is low from its assertion. A byte that
-arrives after the release without a start bit is passed on unchanged and never
-taken as a header. Registers in the core domain keep their values.
+that do not return. ``ring_out_valid`` is low from its assertion. A byte sampled at
+the first ``ring_clk`` edge after the release is lost, because the release
+passes through the synchronizer. A later byte without a start bit is passed on
+unchanged and never taken as a header. Registers in the core domain keep their values.
 
 Both resets may be asserted together, in any order and at any time.
 
