@@ -141,8 +141,8 @@ closed, bit 19 newer slot, bit 20 any unfinished query.
 
 The counters wrap at 2^32. A write sets a counter's value. A write to ``ID``,
 ``SLOT0`` or ``SLOT1`` changes nothing and is answered with a normal
-response. ``STALLS`` does not count while ``kv_ready`` is held low by the core
-reset.
+response. ``STALLS`` also counts the cycles after a core reset in which ``kv_ready`` is
+still held low, if ``kv_valid`` is high.
 
 Ring frames
 -----------
