@@ -35,25 +35,30 @@ package kva_ref_pkg;
 
   // FP8 E4M3 decoding
   function automatic int fp8_mag(bit [7:0] code);
+    /*verilator no_inline_task*/
     return (code[6:3] == 0) ? int'(code[2:0]) : 8 + int'(code[2:0]);
   endfunction
 
   function automatic int fp8_exp(bit [7:0] code);
+    /*verilator no_inline_task*/
     return (code[6:3] == 0) ? 1 : int'(code[6:3]);
   endfunction
 
   // Arithmetic shift of a 24-bit accumulator
   function automatic longint shift_acc(longint value, int amount);
+    /*verilator no_inline_task*/
     if (amount >= 24) return (value < 0) ? -1 : 0;
     return value >>> amount;
   endfunction
 
   function automatic longint shift_unsigned(longint value, int amount, int width);
+    /*verilator no_inline_task*/
     if (amount >= width) return 0;
     return value >> amount;
   endfunction
 
   function automatic longint wrap(longint value, int width);
+    /*verilator no_inline_task*/
     longint mask;
     longint top;
     mask = (longint'(1) << width) - 1;
@@ -64,6 +69,7 @@ package kva_ref_pkg;
   endfunction
 
   function automatic int leading_one(longint value);
+    /*verilator no_inline_task*/
     for (int b = 62; b >= 0; b--) begin
       if (value[b]) return b;
     end
@@ -72,6 +78,7 @@ package kva_ref_pkg;
 
   // Exact dot product, scaled by 2^18
   function automatic longint dot(vector_t query, vector_t key);
+    /*verilator no_inline_task*/
     longint total;
     longint product;
     bit [7:0] qc;
@@ -89,6 +96,7 @@ package kva_ref_pkg;
 
   // Score with 8 fraction bits, saturated to 20 bits
   function automatic int score(longint d, int qscale, int kscale);
+    /*verilator no_inline_task*/
     int h;
     longint t;
     h = qscale + kscale - 264;
@@ -105,6 +113,7 @@ package kva_ref_pkg;
   endfunction
 
   function automatic int exp2_entry(int fraction);
+    /*verilator no_inline_task*/
     real exact;
     exact = 32768.0 * (2.0 ** (real'(fraction) / 256.0));
     return int'($floor(exact + 0.5));
@@ -112,6 +121,7 @@ package kva_ref_pkg;
 
   // Fold one matching token into a slice
   function automatic void slice_update(slice_state st, vector_t query, int qscale, token_t tok);
+    /*verilator no_inline_task*/
     int t;
     int i_part;
     int f_part;
@@ -163,6 +173,7 @@ package kva_ref_pkg;
   endfunction
 
   function automatic bit [15:0] bf16_of(longint a, longint r, int ps, int exp_offset);
+    /*verilator no_inline_task*/
     bit sign;
     longint magnitude;
     longint q;
@@ -192,6 +203,7 @@ package kva_ref_pkg;
 
   // Merge the four partials into 64 BF16 values
   function automatic bit merge(slice_state parts[4], output result_t result);
+    /*verilator no_inline_task*/
     int mg;
     int ag;
     bit any;
@@ -231,6 +243,86 @@ package kva_ref_pkg;
       result[16*j +: 16] = bf16_of(a, r, ps, ag - mg);
     end
     return 0;
+  endfunction
+
+  // Bench random numbers, independent of the simulator seed
+  class bench_random;
+    longint unsigned state;
+
+    function new();
+      state = 64'h9E3779B97F4A7C15;
+    endfunction
+
+    function void seed(int value);
+      state = 64'h9E3779B97F4A7C15 ^ (64'(value) * 64'hD1B54A32D192ED03);
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[47:16];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    // Mostly normal codes in an exponent band, some of any kind, never NaN
+    function bit [7:0] code(int elo, int ehi);
+      bit [7:0] value;
+      int unsigned r;
+      r = next();
+      if (r[3:0] == 0) begin
+        value = r[15:8];
+      end else begin
+        value[7] = r[4];
+        value[6:3] = 4'(range(elo, ehi));
+        value[2:0] = r[7:5];
+      end
+      if (value[6:0] == 7'h7F) value[0] = 1'b0;
+      return value;
+    endfunction
+
+    function vector_t vector(int elo, int ehi, int elements);
+      vector_t v;
+      v = '0;
+      for (int i = 0; i < elements; i++) v[8*i +: 8] = code(elo, ehi);
+      return v;
+    endfunction
+
+    function token_t token(bit [6:0] tag, bit seq, bit [15:0] pos);
+      token_t t;
+      int unsigned r;
+      r = next();
+      t.tag = tag;
+      t.seq = seq;
+      t.pos = pos;
+      t.kscale = 8'(range(121, 129));
+      t.vscale = 8'(range(110, 145));
+      if (r[5:0] == 1) t.kscale = 8'd96;
+      if (r[5:0] == 2) t.kscale = 8'd170;
+      if (r[11:6] == 3) t.vscale = 8'd0;
+      if (r[11:6] == 4) t.vscale = 8'd255;
+      t.key = vector(3, 10, 64);
+      t.val = vector(2, 12, 64);
+      return t;
+    endfunction
+  endclass
+
+  // Reverse the element order of a vector file field
+  function automatic vector_t file_vector(bit [511:0] hex);
+    /*verilator no_inline_task*/
+    vector_t v;
+    for (int i = 0; i < 64; i++) v[8*i +: 8] = hex[8*(63-i) +: 8];
+    return v;
+  endfunction
+
+  function automatic result_t file_result_value(bit [1023:0] hex);
+    /*verilator no_inline_task*/
+    result_t r;
+    for (int j = 0; j < 64; j++) r[16*j +: 16] = hex[16*(63-j) +: 16];
+    return r;
   endfunction
 
 endpackage

@@ -118,60 +118,19 @@ module kva_tb;
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
 
-  // Bench random numbers, independent of the simulator seed
-  longint unsigned rng_state = 64'h9E3779B97F4A7C15;
+  // Random stimulus, served out of line to keep the generated code small
+  bench_random stimulus = new();
 
   function automatic int unsigned rnd();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 7);
-    rng_state = rng_state ^ (rng_state << 17);
-    return rng_state[47:16];
+    return stimulus.next();
   endfunction
 
   function automatic int rnd_range(int low, int high);
-    return low + int'(rnd() % (high - low + 1));
-  endfunction
-
-  // ---------------------------------------------------------------------
-  // Stimulus data
-
-  function automatic bit [7:0] rand_code(int elo, int ehi);
-    bit [7:0] code;
-    int unsigned r;
-    r = rnd();
-    if (r[3:0] == 0) begin
-      code = r[15:8];
-    end else begin
-      code[7] = r[4];
-      code[6:3] = 4'(rnd_range(elo, ehi));
-      code[2:0] = r[7:5];
-    end
-    if (code[6:0] == 7'h7F) code[0] = 1'b0;
-    return code;
-  endfunction
-
-  function automatic vector_t rand_vector(int elo, int ehi);
-    vector_t v;
-    for (int i = 0; i < 64; i++) v[8*i +: 8] = rand_code(elo, ehi);
-    return v;
+    return stimulus.range(low, high);
   endfunction
 
   function automatic token_t make_token(bit [6:0] tag, bit seq, bit [15:0] pos);
-    token_t t;
-    int unsigned r;
-    r = rnd();
-    t.tag = tag;
-    t.seq = seq;
-    t.pos = pos;
-    t.kscale = 8'(rnd_range(121, 129));
-    t.vscale = 8'(rnd_range(110, 145));
-    if (r[5:0] == 1) t.kscale = 8'd96;
-    if (r[5:0] == 2) t.kscale = 8'd170;
-    if (r[11:6] == 3) t.vscale = 8'd0;
-    if (r[11:6] == 4) t.vscale = 8'd255;
-    t.key = rand_vector(3, 10);
-    t.val = rand_vector(2, 12);
-    return t;
+    return stimulus.token(tag, seq, pos);
   endfunction
 
   // ---------------------------------------------------------------------
@@ -247,7 +206,7 @@ module kva_tb;
 
   function automatic void push_query(bit [6:0] tag, bit seq, bit [15:0] pos, int after_tokens = -1, int gap = 0,
                                      bit nocheck = 1'b0);
-    push_query_data(tag, seq, pos, 8'(rnd_range(122, 129)), rand_vector(3, 10), after_tokens, gap, nocheck);
+    push_query_data(tag, seq, pos, 8'(rnd_range(122, 129)), stimulus.vector(3, 10, 64), after_tokens, gap, nocheck);
   endfunction
 
   // Append a run of positions of one layer pair
@@ -859,32 +818,59 @@ module kva_tb;
     repeat (RING_DELAY + 8) @(posedge ring_clk);
   endtask
 
-  // One access to this engine; got is 0 when the frame was lost
-  task automatic ring_access(bit [1:0] op, bit [5:0] index, bit [31:0] data,
-                             output bit got, output bit [1:0] op_out, output bit [31:0] data_out);
-    int id;
-    id = ring_push_frame(8'd0, op, index, data);
-    ring_drain();
-    got = response_op.exists(id);
-    op_out = got ? response_op[id] : 2'd0;
-    data_out = got ? response_data[id] : 32'h0;
-  endtask
+  // Register accesses are queued and served by one process, so that every
+  // call site stays a few lines of generated code.
+  localparam int ACCESS_RAW = 0;
+  localparam int ACCESS_READ = 1;
+  localparam int ACCESS_WRITE = 2;
+  localparam int ACCESS_EXPECT = 3;
+  localparam int ACCESS_ALL = 4;
 
-  task automatic reg_read(int index, output bit [31:0] value);
-    bit got;
-    bit [1:0] op;
-    ring_access(2'd0, 6'(index), 32'hA5C3_0F96, got, op, value);
-    if (!got) fail($sformatf("read of register %0d got no response", index));
-    else if (op != 2) fail($sformatf("read of register %0d answered with operation %0d", index, op));
-  endtask
-
-  task automatic reg_write(int index, bit [31:0] value);
-    bit got;
-    bit [1:0] op;
+  typedef struct {
+    int        kind;
+    bit [1:0]  op;
+    bit [5:0]  index;
     bit [31:0] data;
-    ring_access(2'd1, 6'(index), value, got, op, data);
-    if (!got) fail($sformatf("write of register %0d got no response", index));
-    else if (op != 2) fail($sformatf("write of register %0d answered with operation %0d", index, op));
+    string     name;
+  } access_t;
+
+  access_t access_queue[$];
+  int accesses_requested = 0;
+  int accesses_served = 0;
+  bit access_got = 1'b0;
+  bit [1:0] access_op = 2'd0;
+  bit [31:0] access_data = 32'h0;
+
+  function automatic void access_push(int kind, bit [1:0] op, int index, bit [31:0] data, string name = "");
+    access_t item;
+    item.kind = kind;
+    item.op = op;
+    item.index = 6'(index);
+    item.data = data;
+    item.name = name;
+    access_queue.push_back(item);
+    accesses_requested++;
+  endfunction
+
+  task automatic access_wait();
+    wait (accesses_served == accesses_requested);
+  endtask
+
+  function automatic bit [31:0] register_model(int index);
+    case (index)
+      REG_ID: return ID_VALUE;
+      REG_CONTROL: return reg_control;
+      REG_STATUS: return {28'h0, status_expect};
+      REG_TOKENS: return count_tokens;
+      REG_QUERIES: return count_queries;
+      REG_RESULTS: return count_results;
+      REG_STALLS: return count_stalls;
+      REG_SCRATCH: return reg_scratch;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void register_written(int index, bit [31:0] value);
     case (index)
       REG_CONTROL: reg_control = value & 32'h3;
       REG_STATUS: status_expect = status_expect & ~value[3:0];
@@ -895,39 +881,95 @@ module kva_tb;
       REG_SCRATCH: reg_scratch = value;
       default: ;
     endcase
+  endfunction
+
+  // Judge one response against the request and the register model
+  bit [31:0] slot_value[2];
+
+  function automatic void access_judge(access_t item, bit got, bit [1:0] op, bit [31:0] data);
+    bit [31:0] e0;
+    bit [31:0] e1;
+    if (item.kind == ACCESS_RAW) return;
+    if (!got) begin
+      fail($sformatf("access to register %0d got no response", item.index));
+      return;
+    end
+    if (op != 2) begin
+      fail($sformatf("access to register %0d answered with operation %0d", item.index, op));
+      return;
+    end
+    if (item.kind == ACCESS_WRITE) begin
+      register_written(int'(item.index), item.data);
+    end else if (item.kind == ACCESS_ALL && (item.index == REG_SLOT0 || item.index == REG_SLOT1)) begin
+      slot_value[item.index - REG_SLOT0] = data;
+      if (item.index == REG_SLOT1) begin
+        e0 = slot_word(0);
+        e1 = slot_word(1);
+        if (!((slot_value[0] == e0 && slot_value[1] == e1) || (slot_value[0] == e1 && slot_value[1] == e0)))
+          fail($sformatf("SLOT0 %h and SLOT1 %h, expected %h and %h in either order", slot_value[0], slot_value[1], e0, e1));
+      end
+    end else if (item.kind == ACCESS_EXPECT && data !== item.data) begin
+      fail($sformatf("register %s reads %h, expected %h", item.name, data, item.data));
+    end else if (item.kind == ACCESS_ALL && data !== register_model(int'(item.index))) begin
+      if (item.index != REG_STALLS || stalls_exact)
+        fail($sformatf("register %0d reads %h, expected %h", item.index, data, register_model(int'(item.index))));
+    end
+  endfunction
+
+  // Ring access server
+  initial begin : access_server
+    access_t item;
+    int id;
+    int last;
+    forever begin
+      wait (accesses_served != accesses_requested);
+      item = access_queue.pop_front();
+      last = (item.kind == ACCESS_ALL) ? REG_SCRATCH : int'(item.index);
+      if (item.kind == ACCESS_ALL) item.index = 6'(REG_ID);
+      while (int'(item.index) <= last) begin
+        id = ring_push_frame(8'd0, item.op, item.index, item.data);
+        ring_drain();
+        access_got = response_op.exists(id);
+        access_op = access_got ? response_op[id] : 2'd0;
+        access_data = access_got ? response_data[id] : 32'h0;
+        access_judge(item, access_got, access_op, access_data);
+        item.index++;
+      end
+      if (item.kind == ACCESS_ALL) note("registers checked");
+      accesses_served++;
+    end
+  end
+
+  // One access to this engine; got is 0 when the frame was lost
+  task automatic ring_access(bit [1:0] op, bit [5:0] index, bit [31:0] data,
+                             output bit got, output bit [1:0] op_out, output bit [31:0] data_out);
+    access_push(ACCESS_RAW, op, index, data);
+    access_wait();
+    got = access_got;
+    op_out = access_op;
+    data_out = access_data;
+  endtask
+
+  task automatic reg_read(int index, output bit [31:0] value);
+    access_push(ACCESS_READ, 2'd0, index, 32'hA5C3_0F96);
+    access_wait();
+    value = access_data;
+  endtask
+
+  task automatic reg_write(int index, bit [31:0] value);
+    access_push(ACCESS_WRITE, 2'd1, index, value);
+    access_wait();
   endtask
 
   task automatic reg_expect(int index, bit [31:0] value, string name);
-    bit [31:0] got;
-    reg_read(index, got);
-    if (got !== value) fail($sformatf("register %s reads %h, expected %h", name, got, value));
-  endtask
-
-  task automatic check_slots();
-    bit [31:0] s0;
-    bit [31:0] s1;
-    bit [31:0] e0;
-    bit [31:0] e1;
-    reg_read(REG_SLOT0, s0);
-    reg_read(REG_SLOT1, s1);
-    e0 = slot_word(0);
-    e1 = slot_word(1);
-    if (!((s0 == e0 && s1 == e1) || (s0 == e1 && s1 == e0)))
-      fail($sformatf("SLOT0 %h and SLOT1 %h, expected %h and %h in either order", s0, s1, e0, e1));
+    access_push(ACCESS_EXPECT, 2'd0, index, value, name);
+    access_wait();
   endtask
 
   // Compare every register with the model while the engine is idle
   task automatic check_registers();
-    reg_expect(REG_ID, ID_VALUE, "ID");
-    reg_expect(REG_CONTROL, reg_control, "CONTROL");
-    reg_expect(REG_STATUS, {28'h0, status_expect}, "STATUS");
-    reg_expect(REG_TOKENS, count_tokens, "TOKENS");
-    reg_expect(REG_QUERIES, count_queries, "QUERIES");
-    reg_expect(REG_RESULTS, count_results, "RESULTS");
-    if (stalls_exact) reg_expect(REG_STALLS, count_stalls, "STALLS");
-    check_slots();
-    reg_expect(REG_SCRATCH, reg_scratch, "SCRATCH");
-    note("registers checked");
+    access_push(ACCESS_ALL, 2'd0, REG_ID, 32'hA5C3_0F96);
+    access_wait();
   endtask
 
   task automatic clear_status();
@@ -1558,10 +1600,8 @@ module kva_tb;
           tok.pos = 16'(pos);
           tok.kscale = 8'(scale_a);
           tok.vscale = 8'(scale_b);
-          for (int i = 0; i < 64; i++) begin
-            tok.key[8*i +: 8] = hex_a[8*(63-i) +: 8];
-            tok.val[8*i +: 8] = hex_b[8*(63-i) +: 8];
-          end
+          tok.key = file_vector(hex_a);
+          tok.val = file_vector(hex_b);
           push_append(tok);
           records++;
         end else if (kind == "Q") begin
@@ -1570,7 +1610,7 @@ module kva_tb;
             fail($sformatf("%s: bad query line: %s", files[f], line));
             continue;
           end
-          for (int i = 0; i < 64; i++) query[8*i +: 8] = hex_a[8*(63-i) +: 8];
+          query = file_vector(hex_a);
           push_query_data(7'(tag), 1'(seq), 16'(pos), 8'(scale_a), query);
           last_serial = query_serial_pushed;
           records++;
@@ -1580,7 +1620,7 @@ module kva_tb;
             fail($sformatf("%s: bad result line: %s", files[f], line));
             continue;
           end
-          for (int j = 0; j < 64; j++) result[16*j +: 16] = hex_result[16*(63-j) +: 16];
+          result = file_result_value(hex_result);
           file_result[last_serial] = result;
           file_empty[last_serial] = 1'(empty);
           last_serial = 0;
@@ -1671,7 +1711,7 @@ module kva_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) ;
-    rng_state = rng_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    stimulus.seed(seed);
     slot[0] = '{default: 0};
     slot[1] = '{default: 0};
 
