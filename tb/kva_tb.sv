@@ -143,6 +143,7 @@ module kva_tb;
     bit [7:0]  scale;
     vector_t   data;
     int        after_tokens;
+    int        after_first;
     int        gap;
     bit        nocheck;
     int        serial;
@@ -157,6 +158,7 @@ module kva_tb;
 
   typedef struct {
     query_item_t item;
+    bit [14:0]   pair;
     int          incarnation;
     longint      accept_cycle;
     bit          host_order;
@@ -170,6 +172,9 @@ module kva_tb;
   int tokens_pushed = 0;
   int query_serial_accepted = 0;
   bit [15:0] last_pushed_pair = 16'hFFFF;
+  int pair_first_token = -1;
+  int previous_first_token = -1;
+  int first_beats_done = 0;
 
   function automatic bit [14:0] pair_of(bit [6:0] tag, bit seq, bit [15:0] pos);
     return {seq, tag[6:1], pos[15:8]};
@@ -181,6 +186,10 @@ module kva_tb;
     pair = {1'b0, pair_of(tok.tag, tok.seq, tok.pos)};
     item.tok = tok;
     item.barrier = (pair != last_pushed_pair) ? query_serial_pushed : 0;
+    if (pair != last_pushed_pair) begin
+      previous_first_token = pair_first_token;
+      pair_first_token = tokens_pushed;
+    end
     item.gap = gap;
     item.beat_gap = beat_gap;
     last_pushed_pair = pair;
@@ -191,6 +200,11 @@ module kva_tb;
   function automatic void push_query_data(bit [6:0] tag, bit seq, bit [15:0] pos, bit [7:0] scale, vector_t data,
                                           int after_tokens = -1, int gap = 0, bit nocheck = 1'b0);
     query_item_t item;
+    bit [15:0] pair;
+
+    // Hold a pair's queries until the previous pair's first append is in
+    pair = {1'b0, pair_of(tag, seq, pos)};
+    item.after_first = (pair == last_pushed_pair) ? previous_first_token + 1 : pair_first_token + 1;
     item.tag = tag;
     item.seq = seq;
     item.pos = pos;
@@ -249,18 +263,29 @@ module kva_tb;
   bit [31:0] count_stalls = 0;
   bit        stalls_exact = 1'b1;
 
-  function automatic int take_slot(bit [14:0] pair, output bit older);
-    int s;
-    older = 1'b0;
+  // A closed pair never matches, so its identity starts a new pair
+  function automatic int match_slot(bit [14:0] pair);
     for (int k = 0; k < 2; k++) begin
-      if (slot[k].alloc && !slot[k].closed && slot[k].pair == pair) begin
-        older = slot[1-k].alloc && newer_slot != k;
-        return k;
-      end
+      if (slot[k].alloc && !slot[k].closed && slot[k].pair == pair) return k;
     end
+    return -1;
+  endfunction
+
+  // Only a closed older pair with no query left in the bench can be replaced
+  function automatic bit slot_reusable(int s);
+    if (!slot[s].closed) return 1'b0;
+    foreach (expected[k]) begin
+      if (expected[k].incarnation == slot[s].incarnation) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int new_slot(bit [14:0] pair);
+    int s;
     if (!slot[0].alloc) s = 0;
     else if (!slot[1].alloc) s = 1;
     else s = 1 - newer_slot;
+    if (slot[s].alloc) inc_closed[slot[s].incarnation] = 1'b1;
     incarnation_count++;
     slot[s].alloc = 1'b1;
     slot[s].pair = pair;
@@ -274,6 +299,11 @@ module kva_tb;
     inc_closed[incarnation_count] = 1'b0;
     inc_broken[incarnation_count] = 1'b0;
     newer_slot = s;
+
+    // Bind the queued queries that waited for their pair to take a slot
+    foreach (expected[k]) begin
+      if (expected[k].incarnation < 0 && expected[k].pair == pair) expected[k].incarnation = incarnation_count;
+    end
     return s;
   endfunction
 
@@ -283,11 +313,11 @@ module kva_tb;
   endfunction
 
   function automatic void model_append_first(token_t tok);
-    bit older;
     int s;
     int inc;
     int offset;
-    s = take_slot(pair_of(tok.tag, tok.seq, tok.pos), older);
+    s = match_slot(pair_of(tok.tag, tok.seq, tok.pos));
+    if (s < 0) s = new_slot(pair_of(tok.tag, tok.seq, tok.pos));
     inc = slot[s].incarnation;
     offset = int'(tok.pos[7:0]);
     if (!slot[s].appended) begin
@@ -320,16 +350,23 @@ module kva_tb;
 
   function automatic void model_query_first(query_item_t item);
     accepted_t entry;
-    bit older;
     int s;
-    s = take_slot(pair_of(item.tag, item.seq, item.pos), older);
     entry.item = item;
-    entry.incarnation = slot[s].incarnation;
+    entry.pair = pair_of(item.tag, item.seq, item.pos);
     entry.accept_cycle = cycle;
-    entry.host_order = older;
-    if (older) begin
-      status_expect[ST_HOST_ORDER] = 1'b1;
-      entry.item.nocheck = 1'b1;
+    entry.host_order = 1'b0;
+    entry.incarnation = -1;
+    s = match_slot(entry.pair);
+    if (s >= 0) begin
+      entry.incarnation = slot[s].incarnation;
+      if (slot[1-s].alloc && newer_slot != s) begin
+        entry.host_order = 1'b1;
+        status_expect[ST_HOST_ORDER] = 1'b1;
+        entry.item.nocheck = 1'b1;
+      end
+    end else if (!slot[0].alloc || !slot[1].alloc || slot_reusable(1 - newer_slot)) begin
+      s = new_slot(entry.pair);
+      entry.incarnation = slot[s].incarnation;
     end
     expected.push_back(entry);
   endfunction
@@ -388,6 +425,7 @@ module kva_tb;
   int  append_wait = 0;
   bit  append_busy = 1'b0;
   bit  append_loaded = 1'b0;
+  bit  append_held = 1'b0;
   int  query_beat = 0;
   int  query_wait = 0;
   bit  query_busy = 1'b0;
@@ -426,6 +464,7 @@ module kva_tb;
 
   function automatic bit query_can_start(query_item_t item);
     if (item.after_tokens >= 0 && tokens_done < item.after_tokens) return 1'b0;
+    if (first_beats_done < item.after_first) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -475,7 +514,10 @@ module kva_tb;
       if (kv_valid && kv_ready !== 1'b1) begin
         count_stalls++;
         if (since_release <= 16) stalls_exact = 1'b0;
-        if (append_beat != 0 && since_release > 16) fail($sformatf("kv_ready low on beat %0d of a token", append_beat));
+        if (append_beat != 0 && since_release > 16 && !append_held) begin
+          fail($sformatf("kv_ready low on beat %0d of token %0d", append_beat, append_queue[0].tok.pos));
+          append_held = 1'b1;
+        end
         if (append_beat == 0) append_first_wait++;
       end
 
@@ -483,6 +525,7 @@ module kva_tb;
       if (kv_valid && kv_ready === 1'b1) begin
         if (append_beat == 0) begin
           model_append_first(append_queue[0].tok);
+          first_beats_done++;
           token_first_wait.push_back(append_first_wait);
           append_first_wait = 0;
         end
@@ -494,6 +537,7 @@ module kva_tb;
           count_tokens++;
           append_busy = 1'b0;
           append_loaded = 1'b0;
+          append_held = 1'b0;
           append_beat = 0;
         end else begin
           append_beat++;
@@ -527,6 +571,7 @@ module kva_tb;
           fail("result beat with no accepted query");
         end else begin
           if (output_beat == 0) begin
+            if (expected[0].incarnation < 0) expected[0].incarnation = slot[new_slot(expected[0].pair)].incarnation;
             output_empty = expected_result(expected[0], output_expect, output_known);
             if (file_result.exists(expected[0].item.serial)) begin
               file_checked++;
@@ -643,6 +688,9 @@ module kva_tb;
     output_hold = 1'b0;
     tokens_done = 0;
     tokens_pushed = 0;
+    first_beats_done = 0;
+    pair_first_token = -1;
+    previous_first_token = -1;
     append_first_wait = 0;
     slot[0] = '{default: 0};
     slot[1] = '{default: 0};
@@ -920,20 +968,22 @@ module kva_tb;
   initial begin : access_server
     access_t item;
     int id;
+    int index;
     int last;
     forever begin
       wait (accesses_served != accesses_requested);
       item = access_queue.pop_front();
       last = (item.kind == ACCESS_ALL) ? REG_SCRATCH : int'(item.index);
-      if (item.kind == ACCESS_ALL) item.index = 6'(REG_ID);
-      while (int'(item.index) <= last) begin
+      index = (item.kind == ACCESS_ALL) ? REG_ID : int'(item.index);
+      while (index <= last) begin
+        item.index = 6'(index);
         id = ring_push_frame(8'd0, item.op, item.index, item.data);
         ring_drain();
         access_got = response_op.exists(id);
         access_op = access_got ? response_op[id] : 2'd0;
         access_data = access_got ? response_data[id] : 32'h0;
         access_judge(item, access_got, access_op, access_data);
-        item.index++;
+        index++;
       end
       if (item.kind == ACCESS_ALL) note("registers checked");
       accesses_served++;
@@ -1681,6 +1731,45 @@ module kva_tb;
     check_registers();
   endtask
 
+  // Counterexamples of the protocol models
+  task automatic test_ordering();
+    note("ordering_query_ahead: a query of the next pair before the current pair's last append");
+    push_tokens(7'd56, 1'b0, 0, 8, 30);
+    push_query(7'd58, 1'b0, 16'd5);
+    push_tokens(7'd58, 1'b0, 0, 8);
+    wait_idle();
+    check_registers();
+
+    note("ordering_slot_in_flight: a query takes the older slot right after the next pair's first append");
+    push_tokens(7'd60, 1'b0, 256, 1);
+    push_tokens(7'd60, 1'b1, 256, 4);
+    push_query(7'd61, 1'b1, 16'd259);
+    push_query(7'd60, 1'b0, 16'd256);
+    push_tokens(7'd60, 1'b0, 256, 4);
+    push_query(7'd61, 1'b0, 16'd259);
+    wait_idle();
+    check_registers();
+
+    note("ordering_pair_reuse: a third sequence on the same layers while the first one's queries wait");
+    push_tokens(7'd52, 1'b0, 1, 3);
+    for (int k = 0; k < 6; k++) push_query(7'(52 + k % 2), 1'b0, 16'd2);
+    push_tokens(7'd52, 1'b1, 0, 3);
+    push_query(7'd53, 1'b1, 16'd2);
+    push_tokens(7'd52, 1'b0, 0, 4);
+    push_query(7'd52, 1'b0, 16'd3);
+    wait_idle();
+    check_registers();
+
+    note("ordering_reuse_closing: the third sequence's first beat right behind the first one's tokens");
+    push_tokens(7'd54, 1'b0, 514, 2);
+    push_tokens(7'd54, 1'b1, 512, 1);
+    push_query(7'd55, 1'b1, 16'd512);
+    push_tokens(7'd54, 1'b0, 512, 4);
+    push_query(7'd54, 1'b0, 16'd515);
+    wait_idle();
+    check_registers();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1694,6 +1783,7 @@ module kva_tb;
       "errors": test_errors();
       "vectors": test_vectors();
       "random": test_random();
+      "ordering": test_ordering();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
