@@ -139,11 +139,16 @@ module kva_scoreboard (
   assign close_wait = append_first & append_wait &
                       (~append_found | ((append_target == newer) & ~slot_appended[append_target]));
 
-  // Close the older pair on the first append of the newer one
+  // Close the older pair on the first append of the newer one. A waiting first append of a
+  // pair with no slot also closes the newer pair, because a short newer pair would otherwise
+  // hold that append on a query that waits for rows that never come.
   always_comb begin
     close_slot = '0;
     if (close_wait) begin
       close_slot[older] = 1'b1;
+    end
+    if (close_wait & ~append_found) begin
+      close_slot[newer] = 1'b1;
     end
     if (append_opens & (append_take | (append_target == newer))) begin
       close_slot[append_other] = 1'b1;
@@ -372,9 +377,9 @@ module kva_scoreboard (
   assign rel_first = {slot_first[1], slot_first[0]};
   assign rel_bound = {slot_bound[1], slot_bound[0]};
 
-  assign slot0_state = {slot_busy[0], newer == 1'b0, slot_closed[0], slot_appended[0], slot_alloc[0], 1'b0,
+  assign slot0_state = {slot_busy[0], slot_alloc[0] & (newer == 1'b0), slot_closed[0], slot_appended[0], slot_alloc[0], 1'b0,
                         slot_pair[0]};
-  assign slot1_state = {slot_busy[1], newer == 1'b1, slot_closed[1], slot_appended[1], slot_alloc[1], 1'b0,
+  assign slot1_state = {slot_busy[1], slot_alloc[1] & (newer == 1'b1), slot_closed[1], slot_appended[1], slot_alloc[1], 1'b0,
                         slot_pair[1]};
 
 `ifndef SYNTHESIS

@@ -84,6 +84,42 @@ module kva_top_unit_tb;
   int o_expected_word = 0;
   bit last_beat_due = 1'b0;
 
+  // Release bounds due three edges after a token's last beat is accepted
+  typedef struct {
+    int       due;
+    bit       slot;
+    bit [7:0] offset;
+    bit       above;
+  } bound_check_t;
+
+  int           edge_count = 0;
+  bound_check_t bound_checks [$];
+
+  always @(posedge core_clk) begin
+    edge_count++;
+    if (!core_rst_n) begin
+      bound_checks.delete();
+    end else begin
+      while (bound_checks.size() > 0 && bound_checks[0].due <= edge_count) begin
+        bound_check_t check;
+        logic [8:0]   bound;
+        check = bound_checks.pop_front();
+        bound = u_dut.rel_bound[9*check.slot +: 9];
+        checks++;
+        if (check.above && bound <= {1'b0, check.offset}) begin
+          fail($sformatf("slot %0d bound %0d not above offset %0d at the third edge", check.slot, bound, check.offset));
+        end
+        if (!check.above && bound > {1'b0, check.offset}) begin
+          fail($sformatf("slot %0d bound %0d above offset %0d before the third edge", check.slot, bound, check.offset));
+        end
+      end
+      if (kv_valid && kv_ready && kv_port_beat == 3) begin
+        bound_checks.push_back('{edge_count + 3, u_dut.u_scoreboard.token_slot, kv_pos[7:0], 1'b0});
+        bound_checks.push_back('{edge_count + 4, u_dut.u_scoreboard.token_slot, kv_pos[7:0], 1'b1});
+      end
+    end
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       kv_port_beat = 0;
@@ -580,6 +616,61 @@ module kva_top_unit_tb;
           expect_equal("back-to-back ID", {bytes_out[3], bytes_out[2], bytes_out[1], bytes_out[0]}, 32'h4B56_4101);
         end
       end
+    end
+
+    // Slots, write after read and the status events of broken host order
+    $display("%0t scoreboard slots", $time);
+    u_dut.u_merge.results_wanted = 0;
+    wait_core(300);
+    write_register(6'd2, 32'hF);
+    expect_register("SLOT0 after reset", 6'd7, 32'h0);
+    expect_register("SLOT1 after reset", 6'd8, 32'h0);
+    begin
+      bit broken;
+      int stalls_before;
+
+      // take slot 0 for pair A (set 2, tile 1) by its appends
+      for (int position = 'h100; position < 'h108; position++) begin
+        send_token(position, broken);
+      end
+      wait_core(20);
+      expect_register("SLOT0 with pair A", 6'd7, 32'h000B_0201);
+
+      // take slot 1 for pair B by a query, then send a late query of A
+      send_query(200, 'h203, broken);
+      send_query(201, 'h105, broken);
+
+      // hold B's first append over A's row 0 until A's query is done
+      stalls_before = stall_cycles;
+      send_token('h200, broken);
+      $display("%0t first append of B waited %0d cycles", $time, stall_cycles - stalls_before);
+      checks++;
+      if (stall_cycles - stalls_before < 20) begin
+        fail($sformatf("first append of B waited only %0d cycles for A's query", stall_cycles - stalls_before));
+      end
+      expect_register("STATUS with HOST_ORDER", 6'd2, 32'h2);
+      write_register(6'd2, 32'hF);
+      for (int position = 'h201; position < 'h204; position++) begin
+        send_token(position, broken);
+      end
+      wait_core(100);
+      expect_register("SLOT0 with A closed", 6'd7, 32'h0007_0201);
+      expect_register("SLOT1 with pair B", 6'd8, 32'h000B_0202);
+      expect_register("STATUS after legal appends", 6'd2, 32'h0);
+
+      // skip an offset
+      send_token('h205, broken);
+      wait_core(10);
+      expect_register("STATUS with APPEND_ORDER", 6'd2, 32'h1);
+      write_register(6'd2, 32'hF);
+
+      // close B below a query's offset with the first append of pair C
+      send_query(202, 'h20A, broken);
+      send_token('h300, broken);
+      wait_core(100);
+      expect_register("STATUS with SHORT_WINDOW", 6'd2, 32'h8);
+      expect_register("SLOT0 with pair C", 6'd7, 32'h000B_0203);
+      expect_register("SLOT1 with B closed", 6'd8, 32'h0007_0202);
     end
 
     check_ring_delay(first_ring_cycle, ring_cycle);
