@@ -24,18 +24,31 @@ its ports. ``core_clk`` takes its period from ``+period_ns`` and ``ring_clk``
 runs at 10 ns with an unrelated phase. Every run starts with both resets at
 their minimum lengths, 64 core cycles and 4 ring cycles.
 
+Register accesses are queued and served by one ring access process, which
+sends each frame, waits for its response and judges it against the register
+model. Random stimulus comes from a small class in ``tb/kva_ref_pkg.sv``.
+Note that Verilator inlines every task call into its caller, so a bench that
+calls long timed tasks or unrolled loops from many places grows into a C++
+file of hundreds of megabytes. Keep new waits to one ``wait`` or one short
+loop, and put new stimulus code in the class or in a task that is called once.
+
 The host side is two queues, one of tokens and one of queries, each driven
-beat by beat under valid and ready. The append queue follows the host
-contract by itself: the first append of a new pair waits until every query
-queued before it has been accepted. A query can be held back until a number
+beat by beat under valid and ready. The queues follow the host
+contract by themselves. The first append of a new pair waits until every
+query queued before it has been accepted, and the first query of a new pair
+waits until the first beat of the previous pair's first append has been
+accepted. A query can be held back until a number
 of tokens have been appended, which places it ahead of or behind the append
 stream. ``o_ready`` is driven high, low, at random, or in stretches of 300
 cycles low and 100 high.
 
 The scoreboard model follows the slot rules of the specification at the
-ports. A pair takes a slot when its first query or first append is accepted,
-and each slot use is a separate instance of the pair with its own first
-offset and its own stored tokens. The expected result of a query is computed
+ports. A closed pair never matches, so its identity starts a new pair. A new
+pair takes a slot when its first append is accepted, or when its first query
+is accepted and a slot is free or the older pair is closed with no result
+outstanding. Otherwise the query is bound when its pair takes a slot, at the
+latest when its result leaves. Each slot use is a separate instance of the
+pair with its own first offset and its own stored tokens. The expected result of a query is computed
 when the first beat of its result leaves, from the tokens of that instance
 between the first offset and the query's offset. The bench reference
 (``tb/kva_ref_pkg.sv``) decodes the FP8 elements, forms the exact dot
@@ -143,6 +156,10 @@ Run                 Traffic and checks
 ``vectors``         The seven vector files of the reference model, each after
                     a core reset. Each result is compared with the file, and
                     the bench reference is compared with the file as well.
+``ordering``        The counterexamples of the protocol models, each followed
+                    by a register check: ``ordering_query_ahead``,
+                    ``ordering_slot_in_flight``, ``ordering_pair_reuse`` and
+                    ``ordering_reuse_closing`` (see below).
 ``random``          Ten pairs of random set, sequence, tile, first offset and
                     length, with queries ahead of or behind the appends,
                     random gaps, ``o_ready`` random and frames for other
@@ -150,6 +167,30 @@ Run                 Traffic and checks
 =================== ========================================================
 
 Each run has a watchdog of 200 us of simulated time.
+
+The ``ordering`` run sends these sequences:
+
+=========================== ==================================================
+Test                        Sequence
+=========================== ==================================================
+``ordering_query_ahead``    Pair A appends 8 tokens 30 cycles apart. A query of
+                            pair B follows A's first append, then B's tokens.
+                            B's result must cover B's tokens only.
+``ordering_slot_in_flight`` A appends one token, B (same layers, other
+                            sequence bit) appends 4. A query of C, with A's
+                            identity, is sent right after B's first beat, so
+                            that A's token may still be in flight.
+``ordering_pair_reuse``     A appends offsets 1 to 3 and sends six queries, B
+                            and then C (A's identity again) follow, so that
+                            C's first append arrives while A's queries are
+                            still queued. A's results and C's must match.
+``ordering_reuse_closing``  A appends offsets 2 and 3, B one token, and C (A's
+                            identity) offsets 0 to 3 right behind. If C matched
+                            A's closing slot, its window would start at 2 and
+                            ``APPEND_ORDER`` would be set.
+=========================== ==================================================
+
+``ordering_pair_two_ahead`` breaks the host contract and is not sent.
 
 What is not checked
 -------------------
@@ -160,41 +201,55 @@ What is not checked
 * The result of a query of the older slot's pair (host order broken) is not
   specified and is not compared, only its ``STATUS`` bit and that four beats
   leave.
-* Writes to ``ID``, ``SLOT0`` and ``SLOT1`` are not made, because the
-  interface document does not say how they are answered.
-* Three sequences in a row on the same layers and tile are not sent, because
-  the third would match the pair still held in the older slot.
-* A pair closed before any token of it was appended is not tested, because
-  the interface document does not say whether ``SHORT_WINDOW`` is then set.
+* Writes to ``ID``, ``SLOT0`` and ``SLOT1`` are not made yet.
+* A first append that waits at the edge register closes the older pair. The
+  bench cannot see that moment at the ports and does not model it. Under the
+  host contract it changes no result.
+* ``STALLS`` is compared only when ``kv_valid`` was low during the 16 cycles
+  after each core reset.
+* A pair closed before any token of it was appended is not tested.
 * Scan is not exercised here. ``scan_en`` and ``scan_in`` are held at 0.
 
 Results
 -------
 
-No run has been made on the RTL. At commit ``2eee187`` the top does not yet
-contain its scoreboard, so the engine does not elaborate, and ``make bench``
-stops in the Verilator build.
+The bench was built and run on the RTL at commit ``388fe01`` with
+``make bench``. Verilator writes 5.6 MB of C++ and the build takes about 20 s
+with four jobs. All twelve runs take 3.3 s together.
 
-The bench reference was checked on its own against the seven vector files of
-the reference model with a scratch harness outside the repository, which
-reads each file with the same parsing and slot rules as the ``vectors`` run.
-All 72 results, and their empty flags, agree bit for bit:
+=================== ======= ===============================================
+Run                 Verdict Figures and first faults
+=================== ======= ===============================================
+``workload``        pass    ``query_interval_cycles`` 512.00, ``lanes`` 8
+``prefill``         pass    ``append_to_result_cycles`` 157
+``long_prefill``    fail    ``kv_ready`` low on beat 1 of tokens 256, 512
+                            and 768 (cycle 1155 and on)
+``short_prompts``   fail    ``kv_ready`` low on beat 1 of token 0, the first
+                            token after reset (cycle 135)
+``backpressure``    pass
+``pairs``           fail    ``kv_ready`` low on beat 1, so the third pair's
+                            first beat is never seen waiting
+``ring``            fail    ``SLOT1`` reads 00080000 after reset (cycle 2714)
+``resets``          fail    ``SLOT1`` reads 00080000 after a core reset, and
+                            ``kv_ready`` low on beat 1
+``errors``          pass
+``vectors``         fail    ``kv_ready`` low on beat 1 of tokens 256, 512 and
+                            768. All 72 results agree with the model files.
+``random``          fail    ``kv_ready`` low on beat 1 (8 tokens)
+``ordering``        fail    ``kv_ready`` low on beat 1 (4 tokens). Every
+                            result agrees with the bench reference.
+=================== ======= ===============================================
 
-=========================== ======= =========
-File                        Results Agree
-=========================== ======= =========
-``vectors_tile.txt``        5       5
-``vectors_scales.txt``      14      14
-``vectors_empty.txt``       4       4
-``vectors_prompts.txt``     20      20
-``vectors_sequence.txt``    6       6
-``vectors_sets.txt``        11      11
-``vectors_prefill.txt``     12      12
-=========================== ======= =========
+Every result data check passed in every run. The failures are two faults of
+the design against the interface document:
 
-A build of the bench against an engine with its outputs tied low showed a
-fault of the bench itself. Verilator inlines every call of the ring access
-and wait tasks into the run's coroutine, and the generated C++ file is about
-300 MB, which the compiler did not finish within an hour. The calls must be
-served by one ring access process and one waiting process before the runs
-can be made. This miss is listed in ``tb/pending``.
+* ``kv_ready`` falls on beat 1 of a token, mostly the first token of a new
+  pair and also the first token after reset. The interface document says that the slot and
+  write-after-read conditions are judged on the first beat only and never
+  hold the other beats.
+* ``SLOT1`` reads with bit 19 (newer slot) set while no slot is allocated,
+  where the register table gives a reset value of 0.
+
+The bench reference was also checked on its own against the seven vector
+files with a scratch harness, and all 72 results and their empty flags
+agreed bit for bit.
