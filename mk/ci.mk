@@ -13,6 +13,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@$(CI_STEP) design-files python3 scripts/ci/design_files.py
+	@$(CI_STEP) reference-model $(MAKE) --no-print-directory ref
 	@$(CI_STEP) signoff-engine signoff run signoff/kva_engine.toml --only lock,design,bench --out $(CI_DIR)/signoff/kva_engine
 	@$(CI_STEP) flow-slice $(MAKE) --no-print-directory ci-flow
 	@$(CI_STEP) floorplan-slice $(MAKE) --no-print-directory check-floorplan
