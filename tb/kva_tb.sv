@@ -426,6 +426,7 @@ module kva_tb;
   bit  append_busy = 1'b0;
   bit  append_loaded = 1'b0;
   bit  append_held = 1'b0;
+  string result_note = "";
   int  query_beat = 0;
   int  query_wait = 0;
   bit  query_busy = 1'b0;
@@ -596,8 +597,11 @@ module kva_tb;
             end
           end
           if (output_beat == 3) begin
+            if (!output_known) result_note = " not compared";
+            else if (output_empty) result_note = " empty";
+            else result_note = "";
             $display("[%0d] %s: result %0d (tag %0d pos %0d)%s", cycle, test_name, expected[0].item.serial,
-                     expected[0].item.tag, expected[0].item.pos, output_known ? (output_empty ? " empty" : "") : " not compared");
+                     expected[0].item.tag, expected[0].item.pos, result_note);
             void'(expected.pop_front());
             output_beat = 0;
             results_done++;
