@@ -9,7 +9,7 @@ TOP_RTL = $(sort $(wildcard rtl/top/*.sv))
 TOP_BENCH = tests/unit/top/slice_model.sv tests/unit/top/merge_model.sv \
 	tests/unit/top/kva_top_unit_tb.sv
 
-.PHONY: lint-top unit-top
+.PHONY: lint-top unit-top elab-top
 
 # Lint the top against the partitions' port lists only
 $(TOP_BUILD)/kva_%_ports.sv: rtl/slice/kva_slice.sv rtl/merge/kva_merge.sv
@@ -30,3 +30,23 @@ unit-top:
 		-o kva_top_unit_tb $(TOP_COMMON) $(TOP_RTL) $(TOP_BENCH) > $(TOP_BUILD)/build.log
 	$(TOP_BUILD)/obj/kva_top_unit_tb +seed=$(TOP_SEED) | tee $(TOP_BUILD)/unit.log
 	grep -q '^PASS' $(TOP_BUILD)/unit.log
+
+# Elaborate the whole engine with the real partitions, macros as black boxes
+ENGINE_RTL = rtl/common/kva_pkg.sv $(filter-out rtl/common/kva_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/merge/*.sv)) $(TOP_RTL)
+ENGINE_MACROS = sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv
+
+elab-top: $(TOP_BUILD)/kva_slice_ports.sv $(TOP_BUILD)/kva_merge_ports.sv
+	@echo "elab-top: verilator, whole engine"
+	verilator --lint-only -Wno-lint -Wno-style $(ENGINE_MACROS) $(ENGINE_RTL) --top-module kva_engine
+	@echo "elab-top: yosys, whole engine"
+	yosys -q -l $(TOP_BUILD)/elab.log -p "read_verilog -sv -lib $(ENGINE_MACROS); \
+		read_slang -D SYNTHESIS --extern-modules $(ENGINE_RTL); hierarchy -check -top kva_engine; stat"
+	@echo "elab-top: yosys, the top's own logic"
+	yosys -q -l $(TOP_BUILD)/count.log -p "read_verilog -sv -lib $(TOP_BUILD)/kva_slice_ports.sv \
+		$(TOP_BUILD)/kva_merge_ports.sv sim/ICGx1_ASAP7_75t_R.sv; \
+		read_slang -D SYNTHESIS --extern-modules $(filter rtl/common/%,$(ENGINE_RTL)) $(TOP_RTL); \
+		hierarchy -check -top kva_engine; synth -top kva_engine; abc -g AND,NAND,OR,NOR,XOR,XNOR,MUX; \
+		opt_clean; stat"
+	@awk '/=== kva_engine ===/ {parts = 0} / cells$$/ {cells = $$1} / kva_(slice|merge)$$/ {parts += $$1} \
+		END {print "elab-top: top logic " cells - parts " cells, partitions excluded"}' $(TOP_BUILD)/count.log
