@@ -213,9 +213,9 @@ What is not checked
 Results
 -------
 
-The bench was built and run on the RTL at commit ``388fe01`` with
+The bench was built and run on the RTL at commit ``c56bc6a`` with
 ``make bench``. Verilator writes 5.6 MB of C++ and the build takes about 20 s
-with four jobs. All twelve runs take 3.3 s together.
+with four jobs. All twelve runs take 3.7 s together.
 
 =================== ======= ===============================================
 Run                 Verdict Figures and first faults
@@ -229,9 +229,8 @@ Run                 Verdict Figures and first faults
 ``backpressure``    pass
 ``pairs``           fail    ``kv_ready`` low on beat 1, so the third pair's
                             first beat is never seen waiting
-``ring``            fail    ``SLOT1`` reads 00080000 after reset (cycle 2714)
-``resets``          fail    ``SLOT1`` reads 00080000 after a core reset, and
-                            ``kv_ready`` low on beat 1
+``ring``            pass
+``resets``          fail    ``kv_ready`` low on beat 1 (cycle 17306)
 ``errors``          pass
 ``vectors``         fail    ``kv_ready`` low on beat 1 of tokens 256, 512 and
                             768. All 72 results agree with the model files.
@@ -240,15 +239,13 @@ Run                 Verdict Figures and first faults
                             result agrees with the bench reference.
 =================== ======= ===============================================
 
-Every result data check passed in every run. The failures are two faults of
-the design against the interface document:
-
-* ``kv_ready`` falls on beat 1 of a token, mostly the first token of a new
-  pair and also the first token after reset. The interface document says that the slot and
-  write-after-read conditions are judged on the first beat only and never
-  hold the other beats.
-* ``SLOT1`` reads with bit 19 (newer slot) set while no slot is allocated,
-  where the register table gives a reset value of 0.
+Every result data check passed in every run. Every failure is one fault of
+the design against the interface document. ``kv_ready`` falls on beat 1 of
+a token, mostly the first token of a new pair and also the first token
+after reset. The interface document says that the slot and
+write-after-read conditions are judged on the first beat only and never
+hold the other beats. At commit ``388fe01`` ``SLOT1`` also read 00080000
+after reset, which the RTL has since corrected.
 
 The bench reference was also checked on its own against the seven vector
 files with a scratch harness, and all 72 results and their empty flags
