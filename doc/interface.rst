@@ -95,8 +95,10 @@ When ready is low
 
 Each input port has a skid buffer, so one more beat may be accepted in the
 cycle after a condition above arises. The last two conditions are judged on
-the first beat of a token only. The other beats of a token are never held by
-them.
+the first beat of a token only, once that beat has been accepted into the
+skid buffer. A first beat that must wait stays there, so ``kv_ready`` is low
+from the token's second beat until the first beat goes on. After that the
+other beats of the token are never held by these conditions.
 
 ``o_valid`` is low while the core domain is in reset and whenever no result
 beat is staged. The merge stages up to 32 results, so ``o_ready`` held low
