@@ -39,7 +39,8 @@
     "rtl/top/kva_query_bcast.sv",
     "rtl/top/kva_regfile.sv",
     "rtl/top/kva_reset_ctrl.sv",
-    "rtl/top/kva_ring.sv"
+    "rtl/top/kva_ring.sv",
+    "rtl/top/kva_scoreboard.sv"
   ],
   "inc": [],
   "clocks": [
@@ -88,6 +89,7 @@
       "+test=resets",
       "+test=errors",
       "+test=vectors",
+      "+test=ordering",
       "+test=random +seed=3"
     ]
   },

@@ -57,6 +57,7 @@
       "rtl/top/kva_regfile.sv",
       "rtl/top/kva_reset_ctrl.sv",
       "rtl/top/kva_ring.sv",
+      "rtl/top/kva_scoreboard.sv",
       "tb/kva_ref_pkg.sv",
       "tb/kva_tb.sv"
     ],
@@ -77,6 +78,7 @@
       "+test=resets",
       "+test=errors",
       "+test=vectors",
+      "+test=ordering",
       "+test=random +seed=3"
     ]
   },
