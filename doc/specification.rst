@@ -234,7 +234,9 @@ never wait for that pair's own queries.
 **Closing.** The first append of the pair in the newer slot closes the pair in
 the older slot, which gets no more appends, so its queries stop waiting. A
 first append that waits at the edge register for the older slot also closes
-that slot's pair, so that a short or late pair cannot hold the engine. A pair
+that slot's pair, and when its own pair has no slot yet it closes the newer
+slot's pair as well. Either way the host has finished appending those pairs,
+and a short or late pair cannot hold the engine. A pair
 with tokens in flight is closing, and becomes closed when the last of them is
 committed. Slices see only the closed flag.
 
