@@ -371,6 +371,37 @@ module kva_tb;
     expected.push_back(entry);
   endfunction
 
+  function automatic bit unanswered(int inc);
+    foreach (expected[k]) begin
+      if (expected[k].incarnation == inc) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Judge before the model takes the first beat whether the slot or the
+  // write-after-read rule may hold it. Unanswered stands in for unfinished,
+  // which is not seen at the ports.
+  function automatic bit may_wait(token_t tok);
+    int s;
+    int other;
+    int offset;
+    int inc;
+    offset = int'(tok.pos[7:0]);
+    s = match_slot(pair_of(tok.tag, tok.seq, tok.pos));
+    other = -1;
+    if (s >= 0) begin
+      other = 1 - s;
+    end else if (slot[0].alloc && slot[1].alloc) begin
+      if (unanswered(slot[1 - newer_slot].incarnation)) return 1'b1;
+      other = newer_slot;
+    end else if (slot[0].alloc || slot[1].alloc) begin
+      other = slot[0].alloc ? 0 : 1;
+    end
+    if (other < 0 || !slot[other].alloc || !slot[other].appended) return 1'b0;
+    inc = slot[other].incarnation;
+    return offset >= inc_first[inc] && offset <= inc_high[inc] && unanswered(inc);
+  endfunction
+
   // Reference result of an accepted query, judged when its first beat leaves
   function automatic bit expected_result(accepted_t entry, output result_t result, output bit known);
     slice_state parts[4];
@@ -426,6 +457,7 @@ module kva_tb;
   bit  append_busy = 1'b0;
   bit  append_loaded = 1'b0;
   bit  append_held = 1'b0;
+  bit  append_may_wait = 1'b0;
   string result_note = "";
   int  query_beat = 0;
   int  query_wait = 0;
@@ -515,18 +547,35 @@ module kva_tb;
       if (kv_valid && kv_ready !== 1'b1) begin
         count_stalls++;
         if (since_release <= 16) stalls_exact = 1'b0;
-        if (append_beat != 0 && since_release > 16 && !append_held) begin
+        if (append_beat < 2) append_first_wait++;
+      end
+
+      // Check holds of a token's beats
+      // The first beat waits in the skid buffer, so the slot and
+      // write-after-read holds show on beat 1 and never on beats 2 and 3.
+      if (kv_valid && kv_ready !== 1'b1 && since_release > 16 && !append_held) begin
+        if (append_beat >= 2) begin
           fail($sformatf("kv_ready low on beat %0d of token %0d", append_beat, append_queue[0].tok.pos));
           append_held = 1'b1;
+        end else if (append_beat == 1 && !append_may_wait) begin
+          fail($sformatf("kv_ready low on beat 1 of token %0d with no query of another pair unanswered",
+                         append_queue[0].tok.pos));
+          append_held = 1'b1;
+        end else if (append_beat == 0 && reg_control[1]) begin
+          fail($sformatf("kv_ready low on beat 0 of token %0d with KV_EN at 1", append_queue[0].tok.pos));
+          append_held = 1'b1;
         end
-        if (append_beat == 0) append_first_wait++;
       end
 
       // Take an append beat
       if (kv_valid && kv_ready === 1'b1) begin
         if (append_beat == 0) begin
+          append_may_wait = may_wait(append_queue[0].tok);
           model_append_first(append_queue[0].tok);
           first_beats_done++;
+        end
+        if (append_beat == 1) begin
+          if (append_first_wait != 0) note($sformatf("token %0d waited %0d cycles", append_queue[0].tok.pos, append_first_wait));
           token_first_wait.push_back(append_first_wait);
           append_first_wait = 0;
         end
