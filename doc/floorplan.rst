@@ -11,7 +11,7 @@ Slices 2 and 3 are the same hardened block placed mirrored about the x axis
 partial results of slices 0 and 3 cross slices 1 and 2 on M7, which the
 partitions leave free.
 
-.. image:: ../runs/place_kva_slice_2.png
+.. image:: ../runs/place_kva_slice_4.png
    :width: 60%
 
 Partition sizes
@@ -36,9 +36,11 @@ core needed (um2)              17,493          10,585
 core chosen (um)               211.464 x 83.16 211.464 x 50.76
 die (um)                       212.544 x 84.24 212.544 x 51.84
 utilization of the chosen core 53.7%           51.3%
+utilization measured           53.5%           51.0%
 ============================== =============== ===============
 
-Both partitions are 212.544 um wide, so their pins line up across the
+The measured figure is taken by ``make check-floorplan`` on the scanned
+netlist after the floorplan's own resizing. Both partitions are 212.544 um wide, so their pins line up across the
 channels. Each core is inset 0.54 um from its die. The width follows from the
 outline. With a partition width ``w``, a slice core area ``As`` and a merge
 core area ``Am``, the engine is ``w + 44`` um wide (40 um spine, 2 um margins)
@@ -59,20 +61,22 @@ x = 41.472 um, the first multiple of 1.728 um east of the spine and a 1 um
 margin. Their y origins are multiples of 0.192 um, so that the M4 and M6 pins
 of the unmirrored copies stay on the top's tracks.
 
-========== ====== ======= ============== ================
-Instance   Master Orient  Origin (um)    Channel to north
-========== ====== ======= ============== ================
-u_slice0   slice  R0      41.472, 2.112  6.000
-u_slice1   slice  R0      41.472, 92.352 6.000
-u_merge    merge  R0      41.472, 182.592 6.144
-u_slice2   slice  MX      41.472, 240.576 6.000
-u_slice3   slice  MX      41.472, 330.816 2.094 (die edge)
-========== ====== ======= ============== ================
+========== ====== ======= =============== ================
+Instance   Master Orient  Origin (um)     Channel to north
+========== ====== ======= =============== ================
+u_slice0   slice  R0      41.472, 2.112   6.000
+u_slice1   slice  R0      41.472, 92.352  6.000
+u_merge    merge  R0      41.472, 182.592 6.168
+u_slice2   slice  MX      41.472, 240.600 6.192
+u_slice3   slice  MX      41.472, 331.032 1.878 (die edge)
+========== ====== ======= =============== ================
 
 Plain channels must be at most 12 um wide, and ``make check-floorplan`` holds
-them between 5 and 12 um. A mirrored copy's pins cannot all lie on the top's
-tracks, because no origin puts both the M4 and the M6 tracks back on their
-grid after the flip. The router reaches those pins off track.
+them between 5 and 12 um. A mirrored copy keeps its pins on the top's tracks
+only if its origin is 0.024 um (half an M4 pitch) off the 0.192 um grid, so
+the slices' west pins are all on M4. No origin would put both M4 and M6 pins
+back on their tracks after the flip, and the macro placer rejects a
+partition pin off its track (MPL-0005).
 
 Macros
 ------
@@ -108,7 +112,7 @@ kva_engine   west  M4        ``q_data``, ``kv_data``, ``o_data`` byte by byte fr
                              and sideband of the query, append and output buses
 kva_engine   south M5        under the spine: ``scan_in``, ``scan_en``, clocks and
                              resets, ring input and output, ``scan_out``
-kva_slice    west  M4, M6    reset and ``scan_en``, ``kvs_data`` and ``qs_data``
+kva_slice    west  M4        reset and ``scan_en``, ``kvs_data`` and ``qs_data``
                              byte by byte with ``core_clk`` in the middle, the
                              sideband of both, ``rel_*``, with each chain's
                              ``scan_in`` and ``scan_out`` beside its band

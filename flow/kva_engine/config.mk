@@ -32,6 +32,9 @@ export SCAN_ENTRY = south
 
 # Placement and routing
 export PLACE_DENSITY = 0.55
+# Let legalization move repeaters from over a partition to the nearest
+# channel, up to half a slice's height (170 rows) away
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 170}
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -8,5 +8,5 @@ estimate_parasitics -placement
 
 # Repair and legalize
 repair_timing_helper
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # Repair setup only, because hold waits for the clock tree
 repair_timing -setup -repair_tns 100 -skip_last_gasp
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 global_connect
 
