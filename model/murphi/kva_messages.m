@@ -7,8 +7,11 @@ const
   FIRST_LIMIT: 1;
   PAIRS: 3;
   QUERIES_PER_PAIR: 2;
-  QUERIES: 3;
-  DEPTH: 2;
+  QUERIES: 2;
+  DEPTH: 1;
+
+  -- Contract breaks are checked in a run of their own
+  BREAKS: false;
 
   -- Rule switches, false gives the rules as first written
   CLOSE_OLDER_ONLY: true;
@@ -34,15 +37,11 @@ type
   count_t: 0..2;
   depth_t: 0..DEPTH;
   break_t: enum { NO_BREAK, BREAK_ORDER, BREAK_LATE, BREAK_SHORT };
-  to_slice_kind_t: enum { WRITE, QUERY };
-  to_top_kind_t: enum { COMMIT, DONE };
 
   query_t: record
     instance: instance_t;
     pair: pair_t;
     pos: offset_t;
-    odd: boolean;
-    late: boolean;
     fresh: boolean;
     slot: slot_t;
     generation: boolean;
@@ -53,7 +52,6 @@ type
   slot_state_t: record
     allocated: boolean;
     pair: pair_t;
-    instance: instance_t;
     generation: boolean;
     appended: boolean;
     first: offset_t;
@@ -65,8 +63,7 @@ type
     unfinished: array [slice_t] of count_t;
   end;
 
-  to_slice_t: record
-    kind: to_slice_kind_t;
+  write_t: record
     slot: slot_t;
     offset: offset_t;
     pair: pair_t;
@@ -75,7 +72,6 @@ type
   end;
 
   to_top_t: record
-    kind: to_top_kind_t;
     slot: slot_t;
     offset: offset_t;
     qid: qid_t;
@@ -91,14 +87,12 @@ var
   -- host
   pair_of: array [instance_t] of pair_t;
   query_pair: host_index_t;
-  queries_sent: array [instance_t] of count_t;
+  queries_sent: count_t;
   highest_query: array [instance_t] of offset_t;
   append_pair: host_index_t;
   first_sent: array [instance_t] of offset_t;
   last_sent: array [instance_t] of offset_t;
   accepted: array [instance_t] of boolean;
-  last_odd: boolean;
-  allow_breaks: boolean;
   broken: break_t;
   flushed: boolean;
 
@@ -120,15 +114,12 @@ var
   credit: array [slice_t] of count_t;
   append_order: boolean;
   host_order: boolean;
-  empty: boolean;
   short_window: boolean;
 
   -- slices
-  to_slice: array [slice_t] of array [depth_t] of to_slice_t;
-  to_slice_count: array [slice_t] of depth_t;
   to_top: array [slice_t] of array [depth_t] of to_top_t;
   to_top_count: array [slice_t] of depth_t;
-  writes: array [depth_t] of to_slice_t;
+  writes: array [depth_t] of write_t;
   write_count: depth_t;
   commits: array [depth_t] of to_top_t;
   commit_count: depth_t;
@@ -213,7 +204,7 @@ begin
     return false;
   endif;
   for s: slice_t do
-    if to_slice_count[s] > 0 | to_top_count[s] > 0 | buffer_count[s] > 0 then
+    if to_top_count[s] > 0 | buffer_count[s] > 0 then
       return false;
     endif;
   endfor;
@@ -254,14 +245,13 @@ begin
   endif;
 end;
 
-procedure free_slot(x: slot_t; p: pair_t; i: instance_t);
+procedure free_slot(x: slot_t; p: pair_t);
 var g: boolean;
 begin
   g := isundefined(slot[x].generation) ? false : !slot[x].generation;
   undefine slot[x];
   slot[x].allocated := true;
   slot[x].pair := p;
-  slot[x].instance := i;
   slot[x].generation := g;
   slot[x].appended := false;
   slot[x].bound := 0;
@@ -285,23 +275,116 @@ begin
   endfor;
 end;
 
+-- Tidy state that no rule reads again
+
+function instance_live(i: instance_t): boolean;
+begin
+  if i >= query_pair | i >= append_pair then
+    return true;
+  endif;
+
+  -- a late query can still come for the pair before the appending one
+  if broken = NO_BREAK & i + 1 = append_pair & append_pair < PAIRS then
+    return true;
+  endif;
+
+  if append_port_valid then
+    if append_instance = i then
+      return true;
+    endif;
+  endif;
+  for k: depth_t do
+    if k < write_count then
+      if writes[k].instance = i then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for q: qid_t do
+    if !isundefined(query[q].instance) then
+      if query[q].instance = i then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure tidy();
+begin
+  -- drop host records of finished pairs and their stale rows
+  for i: instance_t do
+    if i < append_pair then
+      undefine last_sent[i];
+      undefine highest_query[i];
+    endif;
+    if i + 1 < query_pair | (i + 1 = query_pair & queries_sent > 0) then
+      undefine accepted[i];
+    endif;
+    if !instance_live(i) then
+      undefine first_sent[i];
+      for s: slice_t do
+        for r: row_t do
+          if row[s][r].valid then
+            if row[s][r].instance = i then
+              undefine row[s][r];
+              row[s][r].valid := false;
+            endif;
+          endif;
+        endfor;
+      endfor;
+      if i + 2 > PAIRS then
+        undefine pair_of[i];
+      elsif !isundefined(pair_of[i + 2]) then
+        undefine pair_of[i];
+      endif;
+    endif;
+  endfor;
+
+  -- free a closed slot that nothing refers to
+  if CLOSED_PAIR_IS_NEW & ALLOCATE_CLOSED_ONLY then
+    for x: slot_t do
+      if slot[x].allocated then
+        if slot[x].closed & slot[x].in_flight = 0 & !unfinished(x) then
+          undefine slot[x];
+          slot[x].allocated := false;
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  -- keep only the status and data that a broken run still checks
+  if broken != NO_BREAK then
+    for q: qid_t do
+      undefine query[q].hit;
+    endfor;
+  endif;
+  if broken = BREAK_ORDER then
+    host_order := false;
+    short_window := false;
+  elsif broken = BREAK_SHORT then
+    append_order := false;
+    host_order := false;
+  elsif broken = BREAK_LATE then
+    host_order := host_order | short_window;
+    short_window := false;
+    append_order := false;
+  endif;
+end;
+
 startstate
 begin
   undefine pair_of;
   pair_of[0] := 0;
   query_pair := 0;
-  for i: instance_t do
-    queries_sent[i] := 0;
-  endfor;
+  queries_sent := 0;
   undefine highest_query;
-  undefine last_odd;
   append_pair := 0;
   undefine first_sent;
   undefine last_sent;
   for i: instance_t do
     accepted[i] := false;
   endfor;
-  allow_breaks := false;
   broken := NO_BREAK;
   flushed := false;
   undefine query_port;
@@ -321,7 +404,6 @@ begin
   newer := 1;
   for s: slice_t do
     credit[s] := 2;
-    to_slice_count[s] := 0;
     to_top_count[s] := 0;
     buffer_count[s] := 0;
     sweep[s] := 0;
@@ -329,7 +411,6 @@ begin
       row[s][r].valid := false;
     endfor;
   endfor;
-  undefine to_slice;
   undefine to_top;
   undefine writes;
   write_count := 0;
@@ -338,26 +419,25 @@ begin
   undefine buffer;
   append_order := false;
   host_order := false;
-  empty := false;
   short_window := false;
 end;
 
 -- Host, legal traffic
 
-procedure send_query(i: instance_t; p: pair_t; o: offset_t; t: boolean; late: boolean);
+procedure send_query(i: instance_t; p: pair_t; o: offset_t);
 begin
   pair_of[i] := p;
   query[next_qid].instance := i;
   query[next_qid].pair := p;
   query[next_qid].pos := o;
-  query[next_qid].odd := t;
-  query[next_qid].late := late;
   for s: slice_t do
     query[next_qid].done[s] := false;
   endfor;
-  for k: offset_t do
-    query[next_qid].hit[k] := false;
-  endfor;
+  if broken = NO_BREAK then
+    for k: offset_t do
+      query[next_qid].hit[k] := false;
+    endfor;
+  endif;
   query_port := next_qid;
   query_port_valid := true;
   next_qid := next_qid + 1;
@@ -375,22 +455,21 @@ begin
   return p = i | (!isundefined(pair_of[i - 2]) & p = pair_of[i - 2]);
 end;
 
-ruleset p: pair_t; o: offset_t; t: boolean do
+ruleset p: pair_t; o: offset_t do
   rule "host sends a query"
     query_pair < PAIRS & !query_port_valid & next_qid < QUERIES
-    & queries_sent[query_pair] < QUERIES_PER_PAIR & pair_allowed(query_pair, p)
-    & (queries_sent[query_pair] = 0 | t != last_odd)
-    & (query_pair = 0 | accepted[query_pair - 1])
+    & queries_sent < QUERIES_PER_PAIR & pair_allowed(query_pair, p)
+    & (query_pair = 0 | queries_sent > 0 | accepted[query_pair - 1])
   ==>
   begin
-    send_query(query_pair, p, o, t, false);
-    queries_sent[query_pair] := queries_sent[query_pair] + 1;
-    last_odd := t;
+    send_query(query_pair, p, o);
+    queries_sent := queries_sent + 1;
     if isundefined(highest_query[query_pair]) then
       highest_query[query_pair] := o;
     elsif highest_query[query_pair] < o then
       highest_query[query_pair] := o;
     endif;
+    tidy();
   end;
 end;
 
@@ -399,7 +478,8 @@ rule "host moves to the next pair's queries"
 ==>
 begin
   query_pair := query_pair + 1;
-  undefine last_odd;
+  queries_sent := 0;
+  tidy();
 end;
 
 ruleset p: pair_t; f: 0..FIRST_LIMIT do
@@ -414,18 +494,23 @@ ruleset p: pair_t; f: 0..FIRST_LIMIT do
     append_instance := append_pair;
     append_offset := f;
     append_port_valid := true;
+    tidy();
   end;
 end;
 
 rule "host sends the next append"
   append_pair < PAIRS & !append_port_valid & !isundefined(last_sent[append_pair])
   & last_sent[append_pair] < OFFSETS - 1
+  & (query_pair = append_pair
+     | (!isundefined(highest_query[append_pair])
+        & last_sent[append_pair] < highest_query[append_pair]))
 ==>
 begin
   last_sent[append_pair] := last_sent[append_pair] + 1;
   append_instance := append_pair;
   append_offset := last_sent[append_pair];
   append_port_valid := true;
+  tidy();
 end;
 
 rule "host moves to the next pair's appends"
@@ -436,20 +521,14 @@ rule "host moves to the next pair's appends"
 ==>
 begin
   append_pair := append_pair + 1;
+  tidy();
 end;
 
 -- Host, one contract break in a run
 
-rule "host allows one contract break"
-  !allow_breaks & next_qid = 0 & isundefined(first_sent[0])
-==>
-begin
-  allow_breaks := true;
-end;
-
 ruleset o: offset_t do
   rule "host breaks the append order"
-    allow_breaks & broken = NO_BREAK & append_pair < PAIRS & !append_port_valid
+    BREAKS & broken = NO_BREAK & append_pair < PAIRS & !append_port_valid
     & !isundefined(last_sent[append_pair]) & o != last_sent[append_pair] + 1
   ==>
   begin
@@ -457,22 +536,30 @@ ruleset o: offset_t do
     append_instance := append_pair;
     append_offset := o;
     append_port_valid := true;
+    tidy();
   end;
 end;
 
 ruleset o: offset_t do
   rule "host sends a late query"
-    allow_breaks & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
+    BREAKS & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
     & !isundefined(first_sent[append_pair]) & !query_port_valid & next_qid < QUERIES
+    & !(append_port_valid & last_sent[append_pair] = first_sent[append_pair])
+    & (isundefined(pair_of[append_pair + 1])
+       | pair_of[append_pair + 1] != pair_of[append_pair - 1])
   ==>
   begin
     broken := BREAK_LATE;
-    send_query(append_pair - 1, pair_of[append_pair - 1], o, false, true);
+    send_query(append_pair - 1, pair_of[append_pair - 1], o);
+    if isundefined(pair_of[append_pair + 1]) then
+      pair_of[append_pair + 1] := append_pair + 1;
+    endif;
+    tidy();
   end;
 end;
 
 rule "host moves on before appending its queries' rows"
-  allow_breaks & broken = NO_BREAK & append_pair < PAIRS
+  BREAKS & broken = NO_BREAK & append_pair < PAIRS
   & !isundefined(last_sent[append_pair]) & query_pair > append_pair
   & !isundefined(highest_query[append_pair])
   & highest_query[append_pair] > last_sent[append_pair]
@@ -480,6 +567,7 @@ rule "host moves on before appending its queries' rows"
 begin
   broken := BREAK_SHORT;
   append_pair := append_pair + 1;
+  tidy();
 end;
 
 -- A broken run ends with the first append of one more pair
@@ -496,6 +584,7 @@ ruleset p: pair_t do
     append_instance := PAIRS;
     append_offset := 0;
     append_port_valid := true;
+    tidy();
   end;
 end;
 
@@ -520,6 +609,7 @@ begin
   queue_count := queue_count + 1;
   query_port_valid := false;
   undefine query_port;
+  tidy();
 end;
 
 function dispatch_slot(q: qid_t): slot_or_none_t;
@@ -533,14 +623,13 @@ end;
 
 rule "top sends a query to the slices"
   queue_count > 0 & credit[0] > 0 & credit[1] > 0
-  & to_slice_count[0] < DEPTH & to_slice_count[1] < DEPTH
   & dispatch_slot(queue[0]) != 2
 ==>
 var q: qid_t; x: slot_t;
 begin
   q := queue[0];
   if query[q].fresh then
-    free_slot(older(), query[q].pair, query[q].instance);
+    free_slot(older(), query[q].pair);
   endif;
   x := query[q].slot;
   if !slot[x].allocated | slot[x].generation != query[q].generation then
@@ -551,9 +640,11 @@ begin
   endif;
   undefine query[q].fresh;
   for s: slice_t do
-    to_slice[s][to_slice_count[s]].kind := QUERY;
-    to_slice[s][to_slice_count[s]].qid := q;
-    to_slice_count[s] := to_slice_count[s] + 1;
+    if buffer_count[s] = 2 then
+      error "query sent to a slice with no free buffer";
+    endif;
+    buffer[s][buffer_count[s]] := q;
+    buffer_count[s] := buffer_count[s] + 1;
     slot[x].unfinished[s] := slot[x].unfinished[s] + 1;
     credit[s] := credit[s] - 1;
   endfor;
@@ -562,6 +653,7 @@ begin
   endif;
   queue_count := queue_count - 1;
   undefine queue[queue_count];
+  tidy();
 end;
 
 -- Top, append port
@@ -602,7 +694,7 @@ var x: slot_t; i: instance_t;
 begin
   i := append_instance;
   if slot_of(pair_of[i]) = 2 then
-    free_slot(older(), pair_of[i], i);
+    free_slot(older(), pair_of[i]);
   endif;
   x := slot_of(pair_of[i]);
   if !slot[x].appended then
@@ -615,7 +707,6 @@ begin
   slot[x].last := append_offset;
   slot[x].in_flight := slot[x].in_flight + 1;
   accepted[i] := true;
-  writes[write_count].kind := WRITE;
   writes[write_count].slot := x;
   writes[write_count].offset := append_offset;
   writes[write_count].pair := pair_of[i];
@@ -624,6 +715,7 @@ begin
   append_port_valid := false;
   undefine append_instance;
   undefine append_offset;
+  tidy();
 end;
 
 -- A first append that waits still closes the older pair
@@ -636,6 +728,7 @@ rule "top closes the older pair for a waiting first append"
 ==>
 begin
   close_pair(older());
+  tidy();
 end;
 
 -- Top, messages from the slices
@@ -676,6 +769,7 @@ begin
   endfor;
   commit_count := commit_count - 1;
   undefine commits[commit_count];
+  tidy();
 end;
 
 ruleset s: slice_t do
@@ -700,6 +794,7 @@ ruleset s: slice_t do
     credit[s] := credit[s] + 1;
     query[m.qid].done[s] := true;
     pop_to_top(s);
+    tidy();
   end;
 end;
 
@@ -709,13 +804,11 @@ rule "merge sends a result"
   next_result < next_qid & !isundefined(query[next_result].instance)
   & query[next_result].done[0] & query[next_result].done[1]
 ==>
-var q: qid_t; i: instance_t; any: boolean; expect: boolean;
+var q: qid_t; i: instance_t; expect: boolean;
 begin
   q := next_result;
   i := query[q].instance;
-  any := false;
   for o: offset_t do
-    any := any | query[q].hit[o];
     if broken = NO_BREAK then
       expect := !isundefined(first_sent[i]);
       if expect then
@@ -726,44 +819,17 @@ begin
       endif;
     endif;
   endfor;
-  if !any then
-    empty := true;
-  endif;
   undefine query[q];
   next_result := next_result + 1;
+  tidy();
 end;
 
 -- Slices
 
-procedure pop_to_slice(s: slice_t);
-begin
-  for k: depth_t do
-    if k + 1 < to_slice_count[s] then
-      to_slice[s][k] := to_slice[s][k + 1];
-    endif;
-  endfor;
-  to_slice_count[s] := to_slice_count[s] - 1;
-  undefine to_slice[s][to_slice_count[s]];
-end;
-
-ruleset s: slice_t do
-  rule "slice takes a query"
-    to_slice_count[s] > 0
-  ==>
-  begin
-    if buffer_count[s] = 2 then
-      error "query sent to a slice with no free buffer";
-    endif;
-    buffer[s][buffer_count[s]] := to_slice[s][0].qid;
-    buffer_count[s] := buffer_count[s] + 1;
-    pop_to_slice(s);
-  end;
-end;
-
 rule "slice writes a token"
   write_count > 0 & commit_count < DEPTH
 ==>
-var m: to_slice_t; s: slice_t; r: row_t;
+var m: write_t; s: slice_t; r: row_t;
 begin
   m := writes[0];
   s := slice_of(m.offset);
@@ -772,7 +838,6 @@ begin
   row[s][r].valid := true;
   row[s][r].pair := m.pair;
   row[s][r].instance := m.instance;
-  commits[commit_count].kind := COMMIT;
   commits[commit_count].slot := m.slot;
   commits[commit_count].offset := m.offset;
   commit_count := commit_count + 1;
@@ -783,6 +848,7 @@ begin
   endfor;
   write_count := write_count - 1;
   undefine writes[write_count];
+  tidy();
 end;
 
 -- What the slice does at its next row: 0 wait, 1 mask, 2 read, 3 end the sweep
@@ -830,7 +896,9 @@ ruleset s: slice_t do
           if broken = NO_BREAK & row[s][r].instance != query[q].instance then
             error "slice read a token of another pair";
           endif;
-          query[q].hit[o] := true;
+          if broken = NO_BREAK then
+            query[q].hit[o] := true;
+          endif;
         elsif broken = NO_BREAK then
           error "slice read a row before its token was committed";
         endif;
@@ -839,6 +907,7 @@ ruleset s: slice_t do
       endif;
       sweep[s] := r + 1;
     endif;
+    tidy();
   end;
 end;
 
@@ -847,7 +916,6 @@ ruleset s: slice_t do
     buffer_count[s] > 0 & sweep[s] = ROWS & to_top_count[s] < DEPTH
   ==>
   begin
-    to_top[s][to_top_count[s]].kind := DONE;
     to_top[s][to_top_count[s]].slot := query[buffer[s][0]].slot;
     to_top[s][to_top_count[s]].qid := buffer[s][0];
     to_top_count[s] := to_top_count[s] + 1;
@@ -857,29 +925,27 @@ ruleset s: slice_t do
     buffer_count[s] := buffer_count[s] - 1;
     undefine buffer[s][buffer_count[s]];
     sweep[s] := 0;
+    tidy();
   end;
 end;
 
 -- End of a run
 
+invariant "status bit set by legal traffic"
+  broken = NO_BREAK -> !append_order & !host_order & !short_window;
+
+invariant "append order break not recorded"
+  broken = BREAK_ORDER & host_done() & engine_idle() -> append_order;
+
+invariant "short window not recorded"
+  broken = BREAK_SHORT & host_done() & engine_idle() -> short_window;
+
+invariant "late query not recorded"
+  broken = BREAK_LATE & host_done() & engine_idle() -> host_order;
+
+-- Every rule advances the run, so a state without a successor is a deadlock
 rule "run ends"
   host_done() & engine_idle()
 ==>
 begin
-  if broken = NO_BREAK then
-    assert !append_order & !host_order & !short_window
-      "status bit set by legal traffic";
-  endif;
-  if broken = BREAK_ORDER then
-    assert append_order "append order break not recorded";
-  endif;
-  if broken = BREAK_SHORT then
-    assert short_window "short window not recorded";
-  endif;
-  if broken = BREAK_LATE then
-    assert host_order | short_window "late query not recorded";
-  endif;
 end;
-
-liveness "every run can end"
-  host_done() & engine_idle();

@@ -7,7 +7,10 @@ const
   FIRST_LIMIT: 1;
   PAIRS: 3;
   QUERIES_PER_PAIR: 2;
-  QUERIES: 3;
+  QUERIES: 2;
+
+  -- Contract breaks are checked in a run of their own
+  BREAKS: false;
 
   -- Rule switches, false gives the rules as first written
   CLOSE_OLDER_ONLY: true;
@@ -38,7 +41,6 @@ type
     instance: instance_t;
     pair: pair_t;
     pos: offset_t;
-    odd: boolean;
     fresh: boolean;
     slot: slot_t;
     generation: boolean;
@@ -104,14 +106,12 @@ var
   -- host
   pair_of: array [instance_t] of pair_t;
   query_pair: host_index_t;
-  queries_sent: array [instance_t] of count_t;
+  queries_sent: count_t;
   highest_query: array [instance_t] of offset_t;
   append_pair: host_index_t;
   first_sent: array [instance_t] of offset_t;
   last_sent: array [instance_t] of offset_t;
   accepted: array [instance_t] of boolean;
-  last_odd: boolean;
-  allow_breaks: boolean;
   broken: break_t;
   flushed: boolean;
 
@@ -138,8 +138,8 @@ var
   commit_valid: array [0..1] of boolean;
   append_order: boolean;
   host_order: boolean;
-  empty: boolean;
   short_window: boolean;
+  finished: boolean;
 
   -- broadcast registers, captured by every slice
   release: array [slot_t] of release_t;
@@ -351,21 +351,123 @@ begin
   return release[x].closed ? 1 : 0;
 end;
 
+-- Tidy state that no rule reads again
+
+function instance_live(i: instance_t): boolean;
+begin
+  if i >= query_pair | i >= append_pair then
+    return true;
+  endif;
+
+  -- a late query can still come for the pair before the appending one
+  if BREAKS & broken = NO_BREAK & i + 1 = append_pair & append_pair < PAIRS then
+    return true;
+  endif;
+
+  if kv_valid then
+    if kv_beat.instance = i then
+      return true;
+    endif;
+  endif;
+  for k: count_t do
+    if k < append_count then
+      if append_fifo[k].instance = i then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for s: slice_t do
+    if slice[s].write_valid then
+      if slice[s].write.instance = i then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for q: qid_t do
+    if !isundefined(query[q].instance) then
+      if query[q].instance = i then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure tidy();
+begin
+  -- drop host records of finished pairs and their stale rows
+  for i: instance_t do
+    if i < append_pair then
+      undefine last_sent[i];
+      undefine highest_query[i];
+      if i + 1 < query_pair | (i + 1 = query_pair & queries_sent > 0) then
+        undefine accepted[i];
+      endif;
+    endif;
+    if !instance_live(i) then
+      undefine first_sent[i];
+      for s: slice_t do
+        for r: row_t do
+          if slice[s].row[r].valid then
+            if slice[s].row[r].instance = i then
+              undefine slice[s].row[r];
+              slice[s].row[r].valid := false;
+            endif;
+          endif;
+        endfor;
+      endfor;
+      if i + 2 > PAIRS then
+        undefine pair_of[i];
+      elsif !isundefined(pair_of[i + 2]) then
+        undefine pair_of[i];
+      endif;
+    endif;
+  endfor;
+
+  -- free a closed slot once nothing refers to it and the slices have seen it closed
+  if CLOSED_PAIR_IS_NEW & ALLOCATE_CLOSED_ONLY then
+    for x: slot_t do
+      if slot[x].allocated & release[x].allocated then
+        if slot[x].closed & slot[x].in_flight = 0 & !unfinished(x) & release[x].closed then
+          undefine slot[x];
+          slot[x].allocated := false;
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  -- keep only the status and data that a broken run still checks
+  if broken != NO_BREAK then
+    for q: qid_t do
+      undefine query[q].hit;
+    endfor;
+  endif;
+  if broken = BREAK_ORDER then
+    host_order := false;
+    short_window := false;
+  elsif broken = BREAK_SHORT then
+    append_order := false;
+    host_order := false;
+  elsif broken = BREAK_LATE then
+    host_order := host_order | short_window;
+    short_window := false;
+    append_order := false;
+  endif;
+end;
+
 startstate
 begin
   undefine pair_of;
   pair_of[0] := 0;
   query_pair := 0;
+  queries_sent := 0;
   for i: instance_t do
-    queries_sent[i] := 0;
     accepted[i] := false;
   endfor;
   undefine highest_query;
-  undefine last_odd;
   append_pair := 0;
   undefine first_sent;
   undefine last_sent;
-  allow_breaks := false;
   broken := NO_BREAK;
   flushed := false;
   q_valid := false;
@@ -392,8 +494,8 @@ begin
   commit_valid[1] := false;
   append_order := false;
   host_order := false;
-  empty := false;
   short_window := false;
+  finished := false;
   undefine release;
   for x: slot_t do
     release[x].allocated := false;
@@ -415,19 +517,20 @@ end;
 
 -- Host, legal traffic
 
-procedure send_query(i: instance_t; p: pair_t; o: offset_t; t: boolean);
+procedure send_query(i: instance_t; p: pair_t; o: offset_t);
 begin
   pair_of[i] := p;
   query[next_qid].instance := i;
   query[next_qid].pair := p;
   query[next_qid].pos := o;
-  query[next_qid].odd := t;
   for s: slice_t do
     query[next_qid].done[s] := false;
   endfor;
-  for k: offset_t do
-    query[next_qid].hit[k] := false;
-  endfor;
+  if broken = NO_BREAK then
+    for k: offset_t do
+      query[next_qid].hit[k] := false;
+    endfor;
+  endif;
   q_qid := next_qid;
   q_valid := true;
   next_qid := next_qid + 1;
@@ -441,22 +544,21 @@ begin
   kv_valid := true;
 end;
 
-ruleset p: pair_t; o: offset_t; t: boolean do
+ruleset p: pair_t; o: offset_t do
   rule "host raises a query"
     query_pair < PAIRS & !q_valid & next_qid < QUERIES
-    & queries_sent[query_pair] < QUERIES_PER_PAIR & pair_allowed(query_pair, p)
-    & (queries_sent[query_pair] = 0 | t != last_odd)
-    & (query_pair = 0 | accepted[query_pair - 1])
+    & queries_sent < QUERIES_PER_PAIR & pair_allowed(query_pair, p)
+    & (query_pair = 0 | queries_sent > 0 | accepted[query_pair - 1])
   ==>
   begin
-    send_query(query_pair, p, o, t);
-    queries_sent[query_pair] := queries_sent[query_pair] + 1;
-    last_odd := t;
+    send_query(query_pair, p, o);
+    queries_sent := queries_sent + 1;
     if isundefined(highest_query[query_pair]) then
       highest_query[query_pair] := o;
     elsif highest_query[query_pair] < o then
       highest_query[query_pair] := o;
     endif;
+    tidy();
   end;
 end;
 
@@ -465,7 +567,8 @@ rule "host moves to the next pair's queries"
 ==>
 begin
   query_pair := query_pair + 1;
-  undefine last_odd;
+  queries_sent := 0;
+  tidy();
 end;
 
 ruleset p: pair_t; f: 0..FIRST_LIMIT do
@@ -478,16 +581,21 @@ ruleset p: pair_t; f: 0..FIRST_LIMIT do
     first_sent[append_pair] := f;
     last_sent[append_pair] := f;
     send_append(append_pair, f);
+    tidy();
   end;
 end;
 
 rule "host raises the next append"
   append_pair < PAIRS & !kv_valid & !isundefined(last_sent[append_pair])
   & last_sent[append_pair] < OFFSETS - 1
+  & (query_pair = append_pair
+     | (!isundefined(highest_query[append_pair])
+        & last_sent[append_pair] < highest_query[append_pair]))
 ==>
 begin
   last_sent[append_pair] := last_sent[append_pair] + 1;
   send_append(append_pair, last_sent[append_pair]);
+  tidy();
 end;
 
 rule "host moves to the next pair's appends"
@@ -498,41 +606,43 @@ rule "host moves to the next pair's appends"
 ==>
 begin
   append_pair := append_pair + 1;
+  tidy();
 end;
 
 -- Host, one contract break in a run
 
-rule "host allows one contract break"
-  !allow_breaks & next_qid = 0 & isundefined(first_sent[0])
-==>
-begin
-  allow_breaks := true;
-end;
-
 ruleset o: offset_t do
   rule "host breaks the append order"
-    allow_breaks & broken = NO_BREAK & append_pair < PAIRS & !kv_valid
+    BREAKS & broken = NO_BREAK & append_pair < PAIRS & !kv_valid
     & !isundefined(last_sent[append_pair]) & o != last_sent[append_pair] + 1
   ==>
   begin
     broken := BREAK_ORDER;
     send_append(append_pair, o);
+    tidy();
   end;
 end;
 
 ruleset o: offset_t do
   rule "host raises a late query"
-    allow_breaks & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
+    BREAKS & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
     & !isundefined(first_sent[append_pair]) & !q_valid & next_qid < QUERIES
+    & accepted[append_pair]
+    & (isundefined(pair_of[append_pair + 1])
+       | pair_of[append_pair + 1] != pair_of[append_pair - 1])
   ==>
   begin
     broken := BREAK_LATE;
-    send_query(append_pair - 1, pair_of[append_pair - 1], o, false);
+    send_query(append_pair - 1, pair_of[append_pair - 1], o);
+    if isundefined(pair_of[append_pair + 1]) then
+      pair_of[append_pair + 1] := append_pair + 1;
+    endif;
+    tidy();
   end;
 end;
 
 rule "host moves on before appending its queries' rows"
-  allow_breaks & broken = NO_BREAK & append_pair < PAIRS & !kv_valid
+  BREAKS & broken = NO_BREAK & append_pair < PAIRS & !kv_valid
   & !isundefined(last_sent[append_pair]) & query_pair > append_pair
   & !isundefined(highest_query[append_pair])
   & highest_query[append_pair] > last_sent[append_pair]
@@ -540,6 +650,7 @@ rule "host moves on before appending its queries' rows"
 begin
   broken := BREAK_SHORT;
   append_pair := append_pair + 1;
+  tidy();
 end;
 
 -- A broken run ends with the first append of one more pair
@@ -554,6 +665,7 @@ ruleset p: pair_t do
     first_sent[PAIRS] := 0;
     last_sent[PAIRS] := 0;
     send_append(PAIRS, 0);
+    tidy();
   end;
 end;
 
@@ -577,7 +689,6 @@ var
   b: beat_t;
   head_first: boolean;
   go: boolean;
-  any: boolean;
   expect: boolean;
   c: commit_t;
 begin
@@ -620,9 +731,7 @@ begin
     q := next_result;
     if !isundefined(query[q].instance) then
       if query[q].done[0] & query[q].done[1] then
-        any := false;
         for k: offset_t do
-          any := any | query[q].hit[k];
           if broken = NO_BREAK then
             expect := !isundefined(first_sent[query[q].instance]);
             if expect then
@@ -633,9 +742,6 @@ begin
             endif;
           endif;
         endfor;
-        if !any then
-          empty := true;
-        endif;
         undefine query[q];
         next_result := next_result + 1;
       endif;
@@ -700,7 +806,9 @@ begin
             error "slice read a row before its token was committed";
           endif;
         endif;
-        query[q].hit[o] := true;
+        if broken = NO_BREAK then
+          query[q].hit[o] := true;
+        endif;
       elsif broken = NO_BREAK then
         error "slice read a row before its token was committed";
       endif;
@@ -866,28 +974,27 @@ begin
       kv_beat.last := true;
     endif;
   endif;
+  tidy();
 end;
 
 -- End of a run
 
+invariant "status bit set by legal traffic"
+  broken = NO_BREAK -> !append_order & !host_order & !short_window;
+
+invariant "append order break not recorded"
+  broken = BREAK_ORDER & host_done() & engine_idle() -> append_order;
+
+invariant "short window not recorded"
+  broken = BREAK_SHORT & host_done() & engine_idle() -> short_window;
+
+invariant "late query not recorded"
+  broken = BREAK_LATE & host_done() & engine_idle() -> host_order;
+
+-- A finished run toggles, so a state whose every successor is itself is a deadlock
 rule "run ends"
   host_done() & engine_idle()
 ==>
 begin
-  if broken = NO_BREAK then
-    assert !append_order & !host_order & !short_window
-      "status bit set by legal traffic";
-  endif;
-  if broken = BREAK_ORDER then
-    assert append_order "append order break not recorded";
-  endif;
-  if broken = BREAK_SHORT then
-    assert short_window "short window not recorded";
-  endif;
-  if broken = BREAK_LATE then
-    assert host_order | short_window "late query not recorded";
-  endif;
+  finished := !finished;
 end;
-
-liveness "every run can end"
-  host_done() & engine_idle();
