@@ -24,9 +24,11 @@ Level          Copies    Macros in each copy
 ``kva_merge``  1         2 x ``fakeram7_64x256``
 ============== ========= ===================================================
 
-``LANES`` is the number of multiply lanes in each slice. It is 8 in this
-design. The RTL also accepts 4. At 16 lanes the key and value reads would fill
-the slice's memory port, so appends would break the fixed query rate.
+``LANES`` is the number of multiply lanes in each slice. It is 4 in this
+design, chosen at the first synthesis because it comes nearest to the planned
+size of the slice (``runs/synth_lanes.rst``). The RTL also accepts 8. At 16
+lanes the key and value reads would fill the slice's memory port, so appends
+would break the fixed query rate.
 
 Keys, values and storage
 ------------------------
@@ -91,8 +93,8 @@ A query whose window holds no matching token returns 64 zeros and sets
 ``STATUS.EMPTY``.
 
 Each slice sweeps its 64 rows in order and spends ``64/LANES`` cycles on each
-row, whether the row takes part or not, so one query takes 512 cycles at
-8 lanes and a stream of queries has a fixed rate. A slice never reads a row
+row, whether the row takes part or not, so one query takes 1024 cycles at
+4 lanes and a stream of queries has a fixed rate. A slice never reads a row
 before the row's token for the query's pair has been written. The ordering
 rules below say when it may read.
 

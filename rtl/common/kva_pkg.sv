@@ -3,7 +3,7 @@
 package kva_pkg;
 
   // Datapath
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int ELEMENTS = 64;
   localparam int ROWS = 64;
   localparam int ACC_BITS = 24;
