@@ -54,7 +54,7 @@ First review
    * - O5
      - At 16 lanes the memory port has no room for appends.
      - serious
-     - ``LANES`` is 8 (4 also allowed).
+     - ``LANES`` is 4 or 8. The first synthesis chose 4.
      - bench run ``workload`` (query interval figure)
    * - L1
      - A change of KV set hung the engine, and drifting slices took a bound
