@@ -10,7 +10,10 @@ installs ``rumur`` if it is missing, generates C, compiles it with
 written to ``build/model/``. A model that reports an error or runs past the
 limit fails the target.
 
-Both models use the smallest size at which requests collide:
+Each model is run twice by ``make model``: once with legal traffic only, and
+once with one contract break allowed in a run (constant ``BREAKS``). Splitting
+the two keeps each run below the limit. Both models use the smallest size at
+which requests collide:
 
 ============================== ======================================
 Size                           Value
@@ -18,10 +21,12 @@ Size                           Value
 Slices                         2
 Rows in each slice             2 (offsets 0 to 3)
 Pairs sent by the host         3, plus one closing pair in broken runs
-Queries in a run               3, at most 2 for each pair
+Queries in a run               2, at most 2 for each pair
+Query buffers in each slice    2
 Slots                          2
 Pair identity                  sequence bit and tile modulo 2
 First offset of a pair         0 or 1
+Messages in each channel       1 (message model)
 ============================== ======================================
 
 The KV set is fixed. A change of set is handled like a change of tile,
@@ -29,6 +34,53 @@ because the engine compares the whole pair. The tile is taken modulo 2, so
 a change from tile 1 to tile 0 stands for the wrap from position 65535 to 0.
 A pair is either new or repeats the pair two before it, which covers three
 sequences in a row on the same layers with the sequence bit flipped twice.
+
+What the models leave out
+-------------------------
+
+The first versions of the models did not finish within 300 s. The state count
+grew because host records and table entries stayed defined after nothing read
+them. Every rule now ends by undefining:
+
+* the host's last appended offset and highest query offset of a pair once the
+  host has moved past its appends,
+* the first appended offset of a pair, and every row that holds one of its
+  tokens, once the pair has no query left and no beat in flight (such a row
+  can only be overwritten, and reading it is an error either way),
+* a slot whose pair is closed, has no token in flight and no unfinished query,
+  which is then the same as a free slot (only with changes 2 and 3 in force),
+* the per-offset hits of every query, and the status bits that a run does not
+  check, once a run has broken the contract.
+
+The sizes were then reduced as follows. Each cut keeps the collisions of the
+counterexamples below.
+
+* Two queries in a run, not three. Every counterexample needs one query of an
+  old pair and at most one more of the pair that collides with it.
+* The host stops appending a pair at its highest query offset once all of its
+  queries have been sent. Tokens that no query reads cannot collide with a
+  read, and the first beat of the next pair still meets every appended range.
+* The layer tag of a query is not modelled. The scoreboard matches on the pair
+  alone, so the two tags only rename the two queries of a pair.
+* In the message model, a query goes from the scoreboard straight into the
+  slice's query buffer, and each channel holds one message. The two buffers
+  and the credit that guards them are kept, and so are the write, the commit
+  and the done message as separate steps.
+* A late query is not sent when the next pair repeats its identity, and not
+  before the next pair's first append has been accepted. In both cases it is,
+  at the ports, exactly a legal query of another pair, so that no status bit
+  can record it (``ordering_pair_two_ahead``).
+
+Deadlock replaces the liveness property of the first versions, because the
+liveness pass of ``rumur`` alone took longer than the limit. In the message
+model every rule moves the run forward, so the state graph has no cycle and a
+state without a successor (``--deadlock-detection stuck``) is exactly a state
+from which the run cannot end. A finished run has its own rule, which does not
+change the state. In the pipeline model a stalled engine repeats its state at
+every clock edge, so the check is ``--deadlock-detection stuttering``, and a
+finished run toggles a flag to avoid being reported. A livelock that changes
+state at every edge would not be found. No such cycle was found by reading the
+model, but that was not checked by the tool.
 
 Message model
 -------------
@@ -85,49 +137,70 @@ Both models check the same properties:
   offsets from the pair's first offset through the query's offset,
 * order: every slice finishes queries in acceptance order, and results leave
   in that order,
-* progress: from every reachable state the run can still end with the host
-  done and the engine idle (``liveness``), which rules out deadlock and
-  livelock under the host contract,
-* status: legal traffic sets none of ``APPEND_ORDER``, ``HOST_ORDER`` and
-  ``SHORT_WINDOW``. A run may choose one contract break (an append out of
-  order, a late query of the previous pair, or moving on before appending up
-  to the highest query position), after which data are not checked. The run
-  then ends with one more pair's first append and must still drain and set
-  the matching bit.
+* progress: no reachable state is stuck before the host is done and the
+  engine is idle (deadlock, as described above),
+* status: legal traffic never sets ``APPEND_ORDER``, ``HOST_ORDER`` or
+  ``SHORT_WINDOW``, checked in every state. In the break run, a run may choose
+  one contract break (an append out of order, a late query of the previous
+  pair, or moving on before appending up to the highest query position),
+  after which data are not checked. The run then ends with one more pair's
+  first append and must still drain and set the matching bit. A late query is
+  recorded by ``HOST_ORDER``, or by ``SHORT_WINDOW`` when its pair was already
+  closed.
 
 The reachable behaviour includes a query before its pair's first append, a
 new pair's query while the old pair's bound is high, rows inside the window
 that are not yet appended (wait) and rows outside it (masked), a third pair
-whose first query or append waits for the older slot, both layer tags of a
-pair in either order, and a repeated pair identity after a sequence bit flip.
+whose first query or append waits for the older slot, and a repeated pair
+identity after a sequence bit flip.
 
 Results
 -------
 
-The figures below are from the final rules, with one thread for each model.
+The figures below are from ``make model`` with the final rules (every switch
+true) and two threads for each run. Logs are written to ``build/model/``.
 
-============= =========== ==================== ====================
-Model         Verdict     States explored      Time
-============= =========== ==================== ====================
-kva_messages  incomplete  23,110,000, no error stopped at 300 s
-kva_pipeline  incomplete  25,700,000, no error stopped at 300 s
-============= =========== ==================== ====================
+============= ======= ======================== =========================== ======
+Model         Traffic Verdict                  States                      Time
+============= ======= ======================== =========================== ======
+kva_messages  legal   no error                 7,146,187, complete         92 s
+kva_messages  breaks  deadlock                 14,273 when found           < 1 s
+kva_pipeline  legal   no error                 2,777,981, complete         30 s
+kva_pipeline  breaks  deadlock                 33,157 when found           < 1 s
+============= ======= ======================== =========================== ======
 
-Neither model finished within the limit, so ``make model`` fails and the
-final rules are not proved. Reducing the query count from 4 to 3 and the
-first offset to 0 or 1 barely changed the state count, so the cut still
-needed is elsewhere. The likely causes are host bookkeeping that stays
-defined after a pair ends and the extra branch for broken runs. Both are to
-be undefined or split into their own run before the models are used to
-accept the scoreboard RTL.
+Legal traffic is proved at the reduced size in both models. Both break runs
+stop at the same deadlock (``ordering_short_newer`` below), so ``make model``
+fails and the break runs prove nothing about the other breaks yet. The rule
+that the specification gives for a waiting first append closes only the older
+slot's pair. A change that also closes the newer slot's pair when a new pair's
+first append waits on it would remove this deadlock. It has not been modelled.
+
+You run the rules as first written with ``make model-stated``, which turns
+every switch off and passes when each run finds a counterexample. With only
+one switch off at a time, legal traffic in the message model gives:
+
+============================== ============================================ ===========
+Switch off                     First error                                  States
+============================== ============================================ ===========
+``CLOSED_PAIR_IS_NEW``         ``HOST_ORDER`` set by legal traffic          10,853
+``ALLOCATE_CLOSED_ONLY``       commit for a slot with no append in flight   28,665
+``CLOSE_AFTER_COMMIT``         ``SHORT_WINDOW`` set by legal traffic        13,376
+``ORDER_AT_PORT``              ``HOST_ORDER`` set by legal traffic          7,918
+``CLOSE_OLDER_ONLY``           none, 7,146,187 states complete              7,146,187
+``CLOSE_WHILE_WAITING``        none, 7,073,751 states complete              7,073,751
+============================== ============================================ ===========
+
+The two switches of change 5 matter only for short and late pairs, which are
+contract breaks, so legal traffic cannot show them.
 
 Changes to the ordering rules
 -----------------------------
 
 The stated rules failed in the message model. The changes below removed each
-counterexample in turn. Changes 4 to 6 were made while reading the commit
-timing and the break cases. No counterexample has shown them to be needed,
-because the runs without them stopped on the faults above first.
+counterexample in turn. Changes 4 and 6 are now each shown to be needed by the
+table above. Change 5 was made while reading the break cases, and no run has
+shown it to be needed.
 
 1. **Host contract.** The host sends the first query of a pair only after the
    first append of the previous pair has been accepted.
@@ -158,6 +231,12 @@ Decisions
   in order, so the bound never skips a row.
 * A query whose pair is closed without any append ends with an empty window
   and sets ``SHORT_WINDOW``.
+* A query counts as late only if its first beat is accepted after the next
+  pair's first append has been accepted. Earlier, it still matches its own
+  slot as the newer one and is served as usual.
+* "Its pair is in the older slot" in the ``HOST_ORDER`` rule is read as "it
+  matches the older slot". A pair that is closing or closed never matches, so
+  a legal query of a pair that repeats the closed pair's identity sets no bit.
 
 Counterexamples
 ---------------
@@ -195,6 +274,18 @@ Counterexamples
        forbids this order.
      - None in the testbench, which keeps to the host contract. Note it in
        the integration notes.
+   * - ``ordering_short_newer``
+     - A (tile 0) sends queries at offsets 0 and 3, appends offset 0 only,
+       and the host moves on, which breaks the contract. A holds the newer
+       slot and the older slot is free. B's first append at offset 0 waits,
+       because offset 0 lies in A's appended range and A's query at 3 is
+       unfinished. A waiting first append closes only the older slot's pair,
+       so A is never closed and B waits for A's query. Found by both models
+       with the final rules.
+     - Send A as above, then B's first append at offset 0 with no other pair
+       live. The engine must set ``SHORT_WINDOW``, send both of A's results
+       and accept B. With the present rules it hangs, so the test is
+       expected to fail until the rule is changed.
    * - ``ordering_slot_in_flight``
      - A appends offset 0 and has no query. B appends. C's query takes A's
        slot while A's token is still in flight, and A's commit then raises

@@ -1,32 +1,62 @@
 # Ordering protocol models
 
-MODEL_BUILD := build/model
-MODEL_NAMES := kva_messages kva_pipeline
-MODEL_THREADS := 2
-MODEL_SECONDS := 300
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 2
+MODEL_SECONDS ?= 300
+MODEL_SWITCHES := CLOSE_OLDER_ONLY CLOSE_AFTER_COMMIT ORDER_AT_PORT CLOSED_PAIR_IS_NEW CLOSE_WHILE_WAITING ALLOCATE_CLOSED_ONLY
 
-.PHONY: model
-model:
+# model name, traffic, deadlock mode
+MODEL_RUNS := \
+  kva_messages:legal:stuck \
+  kva_messages:breaks:stuck \
+  kva_pipeline:legal:stuttering \
+  kva_pipeline:breaks:stuttering
+
+# Run the checks: $(1) runs, $(2) rule edits, $(3) pass or error expected, $(4) log suffix
+define model_check
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	@mkdir -p $(MODEL_BUILD)
-	@set -e; for name in $(MODEL_NAMES); do \
-	  echo "model: $$name: generating C"; \
-	  rumur --threads $(MODEL_THREADS) --deadlock-detection off \
-	    --output $(MODEL_BUILD)/$$name.c model/murphi/$$name.m; \
-	  echo "model: $$name: compiling"; \
-	  gcc -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread; \
-	  echo "model: $$name: checking (limit $(MODEL_SECONDS) s)"; \
+	@failed=0; for run in $(1); do \
+	  IFS=: read -r name kind deadlock <<< "$$run"; \
+	  tag=$$name.$$kind$(4); \
+	  breaks=false; \
+	  [ $$kind = breaks ] && breaks=true; \
+	  echo "model: $$tag: generating C"; \
+	  sed -e "s/^\(\s*BREAKS\):\s*false;/\1: $$breaks;/" $(2) model/murphi/$$name.m > $(MODEL_BUILD)/$$tag.m; \
+	  rumur --threads $(MODEL_THREADS) --deadlock-detection $$deadlock \
+	    --output $(MODEL_BUILD)/$$tag.c $(MODEL_BUILD)/$$tag.m || { failed=1; continue; }; \
+	  echo "model: $$tag: compiling"; \
+	  gcc -O2 -mcx16 -o $(MODEL_BUILD)/$$tag $(MODEL_BUILD)/$$tag.c -lpthread || { failed=1; continue; }; \
+	  echo "model: $$tag: checking (limit $(MODEL_SECONDS) s)"; \
 	  start=$$(date +%s); \
 	  status=0; \
-	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
+	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$tag > $(MODEL_BUILD)/$$tag.log 2>&1 || status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$name.log | tail -1); \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$tag.log | tail -1); \
 	  if [ $$status -eq 124 ]; then \
-	    echo "model: $$name: FAIL, ran past $(MODEL_SECONDS) s"; exit 1; \
+	    echo "model: $$tag: FAIL, ran past $(MODEL_SECONDS) s"; failed=1; continue; \
 	  fi; \
-	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
-	    grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log || true; \
-	    echo "model: $$name: FAIL ($(MODEL_BUILD)/$$name.log)"; exit 1; \
+	  found=$$(sed -n '/error trace for/{n;n;p;q}' $(MODEL_BUILD)/$$tag.log | sed 's/^\s*//'); \
+	  if [ "$(3)" = error ]; then \
+	    if [ -n "$$found" ]; then \
+	      echo "model: $$tag: PASS, counterexample found ($$found), $$states, $$seconds s"; \
+	    else \
+	      echo "model: $$tag: FAIL, no counterexample ($(MODEL_BUILD)/$$tag.log)"; failed=1; \
+	    fi; \
+	  elif [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$$tag.log; then \
+	    echo "model: $$tag: FAIL, $${found:-verifier exited with $$status}, $$states ($(MODEL_BUILD)/$$tag.log)"; failed=1; \
+	  else \
+	    echo "model: $$tag: PASS, $$states, $$seconds s"; \
 	  fi; \
-	  echo "model: $$name: PASS, $$states, $$seconds s"; \
-	done
+	done; exit $$failed
+endef
+
+# Check the rules as changed, legal traffic and contract breaks
+.PHONY: model
+model:
+	$(call model_check,$(MODEL_RUNS),,pass,)
+
+# Check that the rules as first written still fail at this size
+.PHONY: model-stated
+model-stated:
+	$(call model_check,$(MODEL_RUNS),$(foreach s,$(MODEL_SWITCHES),-e 's/^\(\s*$(s)\):\s*true;/\1: false;/'),error,.stated)
