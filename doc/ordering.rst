@@ -158,7 +158,7 @@ Results
 -------
 
 The figures below are from ``make model`` with the final rules (every switch
-true) and two threads for each run. Logs are written to ``build/model/``.
+true) and two threads for each run.
 
 ============= ======= ======================== =========================== ======
 Model         Traffic Verdict                  States                      Time
@@ -177,19 +177,27 @@ slot's pair. A change that also closes the newer slot's pair when a new pair's
 first append waits on it would remove this deadlock. It has not been modelled.
 
 You run the rules as first written with ``make model-stated``, which turns
-every switch off and passes when each run finds a counterexample. With only
-one switch off at a time, legal traffic in the message model gives:
+every switch off and passes when each run finds a counterexample. All four
+runs stop within 1 s with ``HOST_ORDER`` set by legal traffic. With only one
+switch off at a time, legal traffic gives the first errors below (states
+explored when the error was found, one thread):
 
-============================== ============================================ ===========
-Switch off                     First error                                  States
-============================== ============================================ ===========
-``CLOSED_PAIR_IS_NEW``         ``HOST_ORDER`` set by legal traffic          10,853
-``ALLOCATE_CLOSED_ONLY``       commit for a slot with no append in flight   28,665
-``CLOSE_AFTER_COMMIT``         ``SHORT_WINDOW`` set by legal traffic        13,376
-``ORDER_AT_PORT``              ``HOST_ORDER`` set by legal traffic          7,918
-``CLOSE_OLDER_ONLY``           none, 7,146,187 states complete              7,146,187
-``CLOSE_WHILE_WAITING``        none, 7,073,751 states complete              7,073,751
-============================== ============================================ ===========
+======================== ========================================== ==========================================
+Switch off               Message model                              Pipeline model
+======================== ========================================== ==========================================
+``CLOSED_PAIR_IS_NEW``   ``HOST_ORDER`` set, 10,853                 ``HOST_ORDER`` set, 36,549
+``ALLOCATE_CLOSED_ONLY`` commit with no append in flight, 28,665    no error, 7,834,948 complete
+``CLOSE_AFTER_COMMIT``   ``SHORT_WINDOW`` set, 13,376               ``SHORT_WINDOW`` set, 29,586
+``ORDER_AT_PORT``        ``HOST_ORDER`` set, 7,918                  no error, 2,777,981 complete
+``CLOSE_OLDER_ONLY``     no error, 7,146,187 complete               no error, 2,777,981 complete
+``CLOSE_WHILE_WAITING``  no error, 7,073,751 complete               no error, 2,762,693 complete
+======================== ========================================== ==========================================
+
+With ``CLOSED_PAIR_IS_NEW`` off, a query of pair C matches A's closed slot,
+as in ``ordering_pair_reuse``. With ``ALLOCATE_CLOSED_ONLY`` off, a new pair
+takes a slot whose token is still in flight, as in
+``ordering_slot_in_flight``. The other documented counterexamples were found
+at the larger size and were not searched for again one by one.
 
 The two switches of change 5 matter only for short and late pairs, which are
 contract breaks, so legal traffic cannot show them.
