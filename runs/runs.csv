@@ -8,3 +8,4 @@ place_3,kva_merge,3_place repaired,-16.2,-123.7,-12.9,not run,not run,2533,51.0,
 place_4,kva_slice,3_place repaired,-2.2,-5.1,-9.4,not run,not run,6674,53.5,place_engine_1.rst
 place_engine_1,kva_engine,2_2_floorplan_macro failed,,,,not run,not run,,,place_engine_1.rst
 place_engine_2,kva_engine,3_5_place_dp failed,,,,not run,not run,,,place_engine_1.rst
+place_engine_3,kva_engine,3_place repaired,-194.3,-18060.4,-6.8,not run,not run,2998,,place_engine_1.rst

@@ -218,45 +218,43 @@ if { [info exists ::env(TARGET_WEST_ORDER)] } {
   verdict $order_ok "west-edge order of $data_count data bits byte by byte ([join $buses {, }]), sideband north of byte 31"
 }
 
-# Follow a net through buffers to the scan inputs it feeds
+# Return the nets that a net reaches through buffers, itself included
+proc buffered_nets { net } {
+  set nets [list $net]
+  for { set index 0 } { $index < [llength $nets] && $index < 256 } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { ![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if { $next != "NULL" } {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Return the scan inputs that a net feeds through buffers
 proc scan_loads { net } {
   set loads {}
-  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set master_name [[[$iterm getInst] getMaster] getName]
-      if { [[$iterm getMTerm] getName] == "SI" } {
+  foreach reached [buffered_nets $net] {
+    foreach iterm [$reached getITerms] {
+      if { [[$iterm getMTerm] getName] == "SI" && ![$iterm isOutputSignal] } {
         lappend loads [$iterm getInst]
-      } elseif { [regexp {^(BUF|HB)} $master_name] } {
-        set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
-    if { $loads != {} } {
-      return $loads
-    }
-    set net $next
   }
   return $loads
 }
 
-# Return whether a net reaches a port, through buffers
+# Return whether a net reaches a port through buffers
 proc reaches_port { net port } {
-  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
-    foreach bterm [$net getBTerms] {
+  foreach reached [buffered_nets $net] {
+    foreach bterm [$reached getBTerms] {
       if { [$bterm getName] == $port } {
         return 1
       }
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    set net $next
   }
   return 0
 }
