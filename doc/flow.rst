@@ -21,7 +21,8 @@ Command                          What it does
 ================================ ==============================================
 ``make synth-<level>``           synthesis at the slow corner
 ``make floorplan-<level>``       outline, pins, macros, scan swap, taps, grid
-``make place-<level>``           placement, scan stitching, placed report
+``make place-<level>``           placement, scan stitching, setup repair,
+                                 placed report
 ``make abstract-<level>``        LEF and per-corner Liberty of a partition
 ``make cts-<level>``             clock tree and timing repair
 ``make route-<level>``           global and detailed routing
@@ -30,6 +31,7 @@ Command                          What it does
                                  the flow checks
 ``make check-floorplan``         the floorplan and scan targets on a placed
                                  database
+``make layout-<level>``          a picture of ``LAYOUT_STAGE`` in ``runs/``
 ================================ ==============================================
 
 Each ORFS run takes ``FLOW_THREADS`` threads (4 by default). You build the top
@@ -74,7 +76,11 @@ they are. Taps use the platform script. The grid is ``pdn_partition.tcl`` or
 buffers and clock gates, cuts each clock domain into one band per chain along
 the edge that holds the scan pins, and orders each band as a U that leaves the
 edge and returns to it, so that both ends of a chain sit next to their pins.
-A chain never ends on a synchronizer's first stage. ``SCAN_CHAINS`` gives the
+A chain never ends on a synchronizer's first stage. After detailed placement,
+``repair_place.tcl`` repairs setup only, because hold waits for the clock
+tree, and writes ``3_place.odb`` again. At the top, legalization may move a
+cell up to 170 rows (``DETAIL_PLACEMENT_ARGS``), so that repeaters that
+``repair_design`` drops over a partition reach a channel. ``SCAN_CHAINS`` gives the
 clock and chain numbers of each level.
 
 ========== ======================= =====================
