@@ -308,6 +308,19 @@ package kva_ref_pkg;
       t.val = vector(2, 12, 64);
       return t;
     endfunction
+
+    // Values with every exponent and mantissa, so that results span the whole range
+    function token_t spread_token(bit [6:0] tag, bit seq, bit [15:0] pos, bit [7:0] vscale);
+      token_t t;
+      t = token(tag, seq, pos);
+      t.kscale = 8'd127;
+      t.vscale = vscale;
+      for (int i = 0; i < 64; i++) begin
+        t.val[8*i +: 8] = {1'(i + pos[0]), 4'(i / 4), 3'(i + pos[1:0])};
+        if (t.val[8*i +: 7] == 7'h7F) t.val[8*i] = 1'b0;
+      end
+      return t;
+    endfunction
   endclass
 
   // Reverse the element order of a vector file field

@@ -1075,7 +1075,12 @@ module kva_tb;
     access_wait();
   endtask
 
+  // Write the other three bits first, which must leave the set bit alone
   task automatic clear_status();
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    reg_write(REG_STATUS, ~value & 32'hF);
+    reg_expect(REG_STATUS, value, "STATUS after writing its clear bits");
     reg_write(REG_STATUS, 32'hF);
   endtask
 
@@ -1163,7 +1168,7 @@ module kva_tb;
     interval = real'(result_cycle[first + 8] - result_cycle[first]) / 8.0;
     $display("FIGURE query_interval_cycles %0.2f", interval);
     $display("FIGURE lanes %0d", kva_pkg::LANES);
-    if (interval < 4096.0 / kva_pkg::LANES) fail($sformatf("query interval %0.2f is below 4096/LANES", interval));
+    if (interval != 4096.0 / kva_pkg::LANES) fail($sformatf("query interval %0.2f is not 4096/LANES", interval));
     check_registers();
   endtask
 
@@ -1238,6 +1243,15 @@ module kva_tb;
     wait_idle();
     check_registers();
 
+    note("prompt of 4 tokens with values over the whole E4M3 range and scales far apart");
+    push_append(stimulus.spread_token(7'd10, 1'b1, 16'd0, 8'd127));
+    push_append(stimulus.spread_token(7'd10, 1'b1, 16'd1, 8'd100));
+    push_append(stimulus.spread_token(7'd10, 1'b1, 16'd2, 8'd141));
+    push_append(stimulus.spread_token(7'd10, 1'b1, 16'd3, 8'd118));
+    for (int p = 0; p < 4; p++) push_query(7'd11, 1'b1, 16'(p), -1, 0);
+    wait_idle();
+    check_registers();
+
     note("prompts of 1, 2 and 3 tokens at 65530");
     push_tokens(7'd12, 1'b0, 65530, 1);
     push_query(7'd13, 1'b0, 16'd65530);
@@ -1259,13 +1273,13 @@ module kva_tb;
   task automatic test_backpressure();
     int before_count;
     int accepted;
-    note("64 tokens, then 34 queries with o_ready held low");
+    note("64 tokens, then 40 queries with o_ready held low");
     push_tokens(7'd16, 1'b0, 0, 64);
     wait_tokens(64);
     ready_mode = 1;
     before_count = queries_done;
-    for (int k = 0; k < 34; k++) push_query(7'(16 + k % 2), 1'b0, 16'(rnd_range(0, 63)));
-    wait_cycles(34 * 4096 / kva_pkg::LANES + 1000);
+    for (int k = 0; k < 40; k++) push_query(7'(16 + k % 2), 1'b0, 16'(rnd_range(0, 63)));
+    wait_cycles(40 * 4096 / kva_pkg::LANES + 1000);
     accepted = queries_done - before_count;
     note($sformatf("%0d queries accepted with o_ready low", accepted));
     if (accepted < 32) fail($sformatf("only %0d queries accepted while o_ready was low, 32 results must stage", accepted));
@@ -1273,7 +1287,7 @@ module kva_tb;
 
     note("draining in long stretches of o_ready");
     ready_mode = 3;
-    wait_results(34);
+    wait_results(40);
     note("8 more queries with o_ready random");
     ready_mode = 2;
     ready_percent = 30;
