@@ -173,8 +173,17 @@ Legal traffic is proved at the reduced size in both models. Both break runs
 stop at the same deadlock (``ordering_short_newer`` below), so ``make model``
 fails and the break runs prove nothing about the other breaks yet. The rule
 that the specification gives for a waiting first append closes only the older
-slot's pair. A change that also closes the newer slot's pair when a new pair's
-first append waits on it would remove this deadlock. It has not been modelled.
+slot's pair.
+
+A proposed change is in both models behind the switch
+``CLOSE_NEWER_WHILE_WAITING``, which is off because the specification does not
+contain it. With it, a first append of a pair that has no slot, and that
+waits, also closes the newer slot's pair if that pair has appended. The broken
+run then gets past ``ordering_short_newer``, and the pipeline model finds a
+second deadlock after 5,244,071 states (``ordering_late_ahead``). The message
+model was stopped at 7,300,000 states without an error, so it is not proved.
+A broken run now sends its closing pair only once the query queue is empty,
+because a closing pair stands for later traffic.
 
 You run the rules as first written with ``make model-stated``, which turns
 every switch off and passes when each run finds a counterexample. All four
@@ -294,6 +303,16 @@ Counterexamples
        live. The engine must set ``SHORT_WINDOW``, send both of A's results
        and accept B. With the present rules it hangs, so the test is
        expected to fail until the rule is changed.
+   * - ``ordering_late_ahead``
+     - With the proposed change. A late query of pair 0 reaches the
+       scoreboard after pair 0 is closed, so it takes a slot as a new pair
+       that never appends. It sits ahead of a query of pair 2 in every
+       slice's buffer. The closing pair waits for pair 2's slot, pair 2's
+       query waits behind the late query, and the late query's pair is never
+       closed, because it has not appended. It cannot be told from a query
+       that legally runs ahead of its pair's appends
+       (``ordering_query_ahead``), so closing it is not an option.
+     - None yet. The rule for late queries is open.
    * - ``ordering_slot_in_flight``
      - A appends offset 0 and has no query. B appends. C's query takes A's
        slot while A's token is still in flight, and A's commit then raises

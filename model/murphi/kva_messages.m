@@ -21,6 +21,9 @@ const
   CLOSE_WHILE_WAITING: true;
   ALLOCATE_CLOSED_ONLY: true;
 
+  -- Proposed change, not in the specification
+  CLOSE_NEWER_WHILE_WAITING: false;
+
 type
   slice_t: 0..SLICES-1;
   row_t: 0..ROWS-1;
@@ -574,7 +577,7 @@ end;
 ruleset p: pair_t do
   rule "host starts a closing pair"
     broken != NO_BREAK & !flushed & append_pair = PAIRS & query_pair = PAIRS
-    & !append_port_valid & !query_port_valid & pair_allowed(PAIRS, p)
+    & !append_port_valid & !query_port_valid & queue_count = 0 & pair_allowed(PAIRS, p)
   ==>
   begin
     flushed := true;
@@ -728,6 +731,18 @@ rule "top closes the older pair for a waiting first append"
 ==>
 begin
   close_pair(older());
+  tidy();
+end;
+
+-- A new pair's first append that waits on the newer pair's rows closes that pair
+rule "top closes the newer pair for a waiting first append"
+  CLOSE_NEWER_WHILE_WAITING & append_port_valid & append_slot() = 2
+  & slot_of(pair_of[append_instance]) = 2
+  & slot[newer].allocated & slot[newer].appended
+  & !slot[newer].closed & !slot[newer].closing
+==>
+begin
+  close_pair(newer);
   tidy();
 end;
 

@@ -20,6 +20,9 @@ const
   CLOSE_WHILE_WAITING: true;
   ALLOCATE_CLOSED_ONLY: true;
 
+  -- Proposed change, not in the specification
+  CLOSE_NEWER_WHILE_WAITING: false;
+
 type
   slice_t: 0..SLICES-1;
   row_t: 0..ROWS-1;
@@ -657,7 +660,7 @@ end;
 ruleset p: pair_t do
   rule "host raises a closing pair's append"
     broken != NO_BREAK & !flushed & append_pair = PAIRS & query_pair = PAIRS
-    & !kv_valid & !q_valid & pair_allowed(PAIRS, p)
+    & !kv_valid & !q_valid & query_count = 0 & pair_allowed(PAIRS, p)
   ==>
   begin
     flushed := true;
@@ -873,6 +876,11 @@ begin
             close_pair(older());
           elsif !slot[slot_of(pair_of[b.instance])].appended then
             close_pair(older());
+          endif;
+        endif;
+        if CLOSE_NEWER_WHILE_WAITING & slot_of(pair_of[b.instance]) = 2 then
+          if slot[newer].allocated & slot[newer].appended then
+            close_pair(newer);
           endif;
         endif;
         go := false;
