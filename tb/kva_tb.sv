@@ -1800,6 +1800,17 @@ module kva_tb;
 
   // Counterexamples of the protocol models
   task automatic test_ordering();
+    note("ordering_short_newer: the next pair's first append waits on the newer pair, which the host left short");
+    push_tokens(7'd44, 1'b0, 0, 1);
+    push_query(7'd44, 1'b0, 16'd0);
+    push_query(7'd45, 1'b0, 16'd3);
+    push_tokens(7'd44, 1'b1, 0, 4);
+    push_query(7'd44, 1'b1, 16'd3);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h8, "STATUS");
+    clear_status();
+    check_registers();
+
     note("ordering_query_ahead: a query of the next pair before the current pair's last append");
     push_tokens(7'd56, 1'b0, 0, 8, 30);
     push_query(7'd58, 1'b0, 16'd5);
