@@ -78,6 +78,8 @@ Ports                               Clock      ``func``   ``shift``
 ``ring_in_*``, ``ring_out_*``       ring_clk   5 ns       5 ns
 ``scan_en``, chains 0 to 21         core_clk   454.5 ps   5 ns
 chain 22                            ring_clk   5 ns       5 ns
+``core_rst_n``                      core_clk   454.5 ps   5 ns
+``ring_rst_n``                      ring_clk   5 ns       5 ns
 =================================== ========== ========== ==================
 
 Scan chains 0 to 19 belong to the partitions and 20 and 21 to the top's core
@@ -156,12 +158,13 @@ Exception                          Modes      Reason
 ``set_max_delay 10000`` from       flow       ``scan_en`` changes only at the tester's shift cycle,
 ``scan_en``                                   and its hold stays timed
 ``set_max_delay`` one              all        the reset is asserted without a clock and released
-``core_clk`` period from                      through the first stage of its synchronizer, so only
-``core_rst_n``                                its spread to both stages and to the gated ready and
-                                              valid outputs needs a limit
+``core_clk`` period and                       through the first stage of its synchronizer, so only
+``set_false_path -hold``,                     its spread to both stages and to the gated ready and
+from ``core_rst_n``                           valid outputs needs a limit
 ``set_max_delay`` one              all        as for ``core_rst_n``, in the ring domain
-``ring_clk`` period from
-``ring_rst_n``
+``ring_clk`` period and
+``set_false_path -hold``,
+from ``ring_rst_n``
 ``set_max_delay`` one              all        the ring request passes a two-stage synchronizer and
 ``core_clk`` period and                       its fields are held until the response, so they
 ``set_false_path -hold``,                     settle before the core samples them
@@ -172,10 +175,13 @@ ring_clk to core_clk
 core_clk to ring_clk
 ================================== ========== ====================================================
 
-The resets have no input delay, since they are asynchronous. Every bound is
-set with ``-ignore_clock_latency``, so that it counts the path alone. No clock
-group and no full false path is set on the crossings, because those would
-remove the bound. In ``shift`` the core period is 10 ns, so every bound above
+Each reset has an input delay of half its own clock's period, as the other
+south pins have, because OpenSTA's ``check_setup`` reports an input without
+one. The bound counts the input delay, so half a period (454.5 ps for
+``core_rst_n``) remains for the wire from the pin to the synchronizer. Every
+bound is set with ``-ignore_clock_latency``, so that it counts the path
+alone. No clock group and no full false path is set on the crossings,
+because those would remove the bound. In ``shift`` the core period is 10 ns, so every bound above
 that uses it grows to 10 ns.
 
 In the partitions ``core_rst_n`` is the top's registered copy of the

@@ -107,12 +107,21 @@ if {$mode eq "flow"} {
 }
 
 # Asynchronous resets
+# Give each reset half a period of its own clock outside, like the other
+# south pins, so that no input is left without a delay. The bound below
+# counts that delay, so half a period remains for the wire to the
+# synchronizer.
+set_input_delay {*}$core_outside -max [expr {$core_period / 2.0}] [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside -max [expr {$ring_period / 2}] [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 # Bound each reset to one period of its own clock, with no hold check. It
 # is asserted without a clock and released through the first stage of its
 # reset synchronizer, so only its spread to both stages and to the gated
 # ready and valid outputs needs a limit.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring to core handshake
 # Bound ring_clk to core_clk paths to one core_clk period, with no hold
