@@ -157,19 +157,21 @@ identity after a sequence bit flip.
 Results
 -------
 
-The figures below are from ``make model`` with the final rules (every switch
+The figures below are from ``make model`` with the final rules (the six rule switches
 true) and two threads for each run.
 
-============= ======= ======================== =========================== ======
+============= ======= ======================== ============================ ======
 Model         Traffic Verdict                  States                      Time
-============= ======= ======================== =========================== ======
-kva_messages  legal   no error                 7,146,187, complete         92 s
-kva_messages  breaks  deadlock                 14,273 when found           < 1 s
-kva_pipeline  legal   no error                 2,777,981, complete         30 s
-kva_pipeline  breaks  deadlock                 33,157 when found           < 1 s
-============= ======= ======================== =========================== ======
+============= ======= ======================== ============================ ======
+kva_messages  legal   no error                 7,146,187, complete          92 s
+kva_messages  breaks  deadlock                 14,273 to 542,595 when found < 5 s
+kva_pipeline  legal   no error                 2,777,981, complete          30 s
+kva_pipeline  breaks  deadlock                 33,157 to 629,003 when found < 5 s
+============= ======= ======================== ============================ ======
 
-Legal traffic is proved at the reduced size in both models. Both break runs
+The number of states before a deadlock is found depends on how the two
+threads share the work. Legal traffic is proved at the reduced size in both
+models. Both break runs
 stop at the same deadlock (``ordering_short_newer`` below), so ``make model``
 fails and the break runs prove nothing about the other breaks yet. The rule
 that the specification gives for a waiting first append closes only the older
