@@ -95,10 +95,12 @@ When ready is low
 
 Each input port has a skid buffer, so one more beat may be accepted in the
 cycle after a condition above arises. The last two conditions are judged on
-the first beat of a token only, once that beat has been accepted into the
-skid buffer. A first beat that must wait stays there, so ``kv_ready`` is low
-from the token's second beat until the first beat goes on. After that the
-other beats of the token are never held by these conditions.
+the first beat of a token only, once that beat has been captured in the
+append edge register. A first beat that must wait stays there, and the skid
+buffer takes the token's second beat, so ``kv_ready`` is low from the
+token's third beat until the first beat goes on. The second beat is never
+held by these conditions, and once the first beat has gone on, neither are
+the third and fourth.
 
 ``o_valid`` is low while the core domain is in reset and whenever no result
 beat is staged. The merge stages up to 32 results, so ``o_ready`` held low

@@ -4,41 +4,41 @@ module kva_append_dist (
   input  logic       clk,
   input  logic       rst_n,
 
-  input  logic       source_valid,
-  input  logic       source_first,
-  input  logic [1:0] source_slice,
-  input  logic       append_allow,
-  output logic       go,
+  input  logic       load,
+  input  logic       load_first,
+  input  logic [1:0] load_slice,
+  input  logic       go,
 
   output logic [3:0] kvs_valid
 );
 
-  logic [3:0] token_slice;
   logic [3:0] first_slice;
-
-  // Hold only a token's first beat
-  assign go = ~source_first | append_allow;
+  logic [3:0] token_slice;
+  logic [3:0] edge_slice;
 
   always_comb begin
     first_slice = '0;
-    first_slice[source_slice] = 1'b1;
+    first_slice[load_slice] = 1'b1;
   end
 
-  // Decide each slice's valid one cycle ahead of the wire
+  // Choose the slice as the beat enters the edge register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token_slice <= '0;
-      kvs_valid <= '0;
+      edge_slice <= '0;
     end else begin
-      if (source_valid & source_first & go) begin
+      if (load & load_first) begin
         token_slice <= first_slice;
       end
-      if (source_valid & go) begin
-        kvs_valid <= source_first ? first_slice : token_slice;
-      end else begin
-        kvs_valid <= '0;
+      if (load) begin
+        edge_slice <= load_first ? first_slice : token_slice;
+      end else if (go) begin
+        edge_slice <= '0;
       end
     end
   end
+
+  // Send the beat only once the scoreboard lets it go
+  assign kvs_valid = edge_slice & {4{go}};
 
 endmodule

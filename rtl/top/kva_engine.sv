@@ -65,13 +65,11 @@ module kva_engine (
   logic [1:0]   kv_accept_beat;
   logic         kv_hold_first;
   logic         kv_go;
-  logic         kv_source_valid;
-  logic         kv_source_first;
-  // The scoreboard needs only the sideband of the beat ahead of the edge
-  // verilator lint_off UNUSEDSIGNAL
-  logic [287:0] kv_source_data;
-  // verilator lint_on UNUSEDSIGNAL
+  logic         kv_load;
+  logic         kv_load_first;
+  logic [1:0]   kv_load_slice;
   logic         kv_edge_valid;
+  logic         kv_edge_first;
   logic [1:0]   kv_edge_beat;
   logic [287:0] kv_edge_data;
 
@@ -111,6 +109,9 @@ module kva_engine (
   logic         mo_empty;
 
   // Scoreboard
+  logic         query_first;
+  logic [14:0]  query_pair;
+  logic [7:0]   query_offset;
   logic         query_hold;
   logic         slot_push;
   logic         slot_value;
@@ -212,57 +213,69 @@ module kva_engine (
   // Append port
   assign kv_hold_first = ~kv_enable;
 
-  kva_edge_in #(
-    .WIDTH (288),
-    .BEATS (4)
-  ) u_kv_edge (
-    .clk          (core_clk),
-    .rst_n        (core_logic_rst_n),
-    .scan_en      (scan_en),
-    .ports_open   (ports_open),
-    .port_valid   (kv_valid),
-    .port_ready   (kv_ready),
-    .port_data    ({kv_seq, kv_pos, kv_tag, kv_scale, kv_data}),
-    .ready_reg    (kv_ready_reg),
-    .accept       (kv_accept),
-    .accept_beat  (kv_accept_beat),
-    .hold_first   (kv_hold_first),
-    .go           (kv_go),
-    .source_valid (kv_source_valid),
-    .source_first (kv_source_first),
-    // verilator lint_off PINCONNECTEMPTY
-    .source_beat  (),
-    // verilator lint_on PINCONNECTEMPTY
-    .source_data  (kv_source_data),
-    .edge_valid   (kv_edge_valid),
-    .edge_beat    (kv_edge_beat),
-    .edge_data    (kv_edge_data)
+  kva_append_edge u_kv_edge (
+    .clk         (core_clk),
+    .rst_n       (core_logic_rst_n),
+    .scan_en     (scan_en),
+    .ports_open  (ports_open),
+    .port_valid  (kv_valid),
+    .port_ready  (kv_ready),
+    .port_data   ({kv_seq, kv_pos, kv_tag, kv_scale, kv_data}),
+    .ready_reg   (kv_ready_reg),
+    .accept      (kv_accept),
+    .accept_beat (kv_accept_beat),
+    .hold_first  (kv_hold_first),
+    .go          (kv_go),
+    .load        (kv_load),
+    .load_first  (kv_load_first),
+    .load_slice  (kv_load_slice),
+    .edge_valid  (kv_edge_valid),
+    .edge_first  (kv_edge_first),
+    .edge_beat   (kv_edge_beat),
+    .edge_data   (kv_edge_data)
   );
 
+  // Judge a first beat in the edge register and hold it there while it waits
+  assign kv_go = ~kv_edge_first | append_allow;
+
   kva_append_dist u_append (
-    .clk          (core_clk),
-    .rst_n        (core_logic_rst_n),
-    .source_valid (kv_source_valid),
-    .source_first (kv_source_first),
-    .source_slice (kv_source_data[272:271]),
-    .append_allow (append_allow),
-    .go           (kv_go),
-    .kvs_valid    (kvs_valid)
+    .clk        (core_clk),
+    .rst_n      (core_logic_rst_n),
+    .load       (kv_load),
+    .load_first (kv_load_first),
+    .load_slice (kv_load_slice),
+    .go         (kv_go),
+    .kvs_valid  (kvs_valid)
   );
+
+  // Delay a query's first beat by the cycle that an append's first beat spends
+  // in the edge register, so that the scoreboard sees both in port order.
+  always_ff @(posedge core_clk) begin
+    if (!core_logic_rst_n) begin
+      query_first <= 1'b0;
+    end else begin
+      query_first <= q_accept & ~q_accept_beat;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    query_pair <= {q_seq, q_tag[6:1], q_pos[15:8]};
+    query_offset <= q_pos[7:0];
+  end
 
   // Hazard scoreboard
   kva_scoreboard u_scoreboard (
     .clk                (core_clk),
     .rst_n              (core_logic_rst_n),
-    .query_accept       (q_accept & ~q_accept_beat),
-    .query_pair         ({q_seq, q_tag[6:1], q_pos[15:8]}),
-    .query_offset       (q_pos[7:0]),
+    .query_accept       (query_first),
+    .query_pair         (query_pair),
+    .query_offset       (query_offset),
     .query_hold         (query_hold),
     .slot_push          (slot_push),
     .slot_value         (slot_value),
-    .append_first       (kv_source_valid & kv_source_first),
-    .append_pair        ({kv_source_data[287], kv_source_data[270:265], kv_source_data[286:279]}),
-    .append_offset      (kv_source_data[278:271]),
+    .append_first       (kv_edge_valid & kv_edge_first),
+    .append_pair        ({kv_edge_data[287], kv_edge_data[270:265], kv_edge_data[286:279]}),
+    .append_offset      (kv_edge_data[278:271]),
     .append_allow       (append_allow),
     .append_last_leaves (kv_edge_valid & (kv_edge_beat == 2'd3)),
     .done               (query_done),

@@ -58,6 +58,11 @@ module kva_scoreboard (
   logic [ENTRIES-1:0] entry_slot;
   logic [14:0]        entry_pair [ENTRIES];
   logic [7:0]         entry_offset [ENTRIES];
+  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] bound_next;
+  logic [ENTRIES-1:0] slot_next;
+  logic [14:0]        pair_next [ENTRIES];
+  logic [7:0]         offset_next [ENTRIES];
 
   // Token at the edge and its commit delay
   logic        token_slot;
@@ -69,11 +74,16 @@ module kva_scoreboard (
   // Decisions of this cycle
   logic [1:0]  slot_open;
   logic [1:0]  slot_busy;
+  logic [1:0]  busy_next;
+  logic [2:0]  count_next [2][4];
+  logic [1:0]  slot_guard;
+  logic [1:0]  slot_hit;
   logic        older_free;
   logic [1:0]  query_match;
   logic        query_found;
   logic        query_slot;
   logic [1:0]  append_match;
+  logic [1:0]  append_range;
   logic        append_found;
   logic        append_target;
   logic        append_other;
@@ -109,14 +119,26 @@ module kva_scoreboard (
   // Count a query from acceptance, queued or in a slice
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      slot_busy[slot] = 1'b0;
+      busy_next[slot] = 1'b0;
       for (int slice = 0; slice < 4; slice++) begin
-        slot_busy[slot] = slot_busy[slot] | (slot_count[slot][slice] != 3'd0);
+        count_next[slot][slice] = slot_count[slot][slice]
+                                  + {2'b0, slot_push && slot_value == 1'(slot)}
+                                  - {2'b0, done[slice] && done_slot[slice] == 1'(slot)};
+        busy_next[slot] = busy_next[slot] | (count_next[slot][slice] != 3'd0);
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        slot_busy[slot] = slot_busy[slot] | (entry_valid[entry] & entry_bound[entry] & (entry_slot[entry] == 1'(slot)));
+        busy_next[slot] = busy_next[slot] | (valid_next[entry] & bound_next[entry] & (slot_next[entry] == 1'(slot)));
       end
-      slot_busy[slot] = slot_busy[slot] & slot_alloc[slot];
+      busy_next[slot] = busy_next[slot] & (slot_alloc[slot] | (take & (older == 1'(slot))));
+    end
+  end
+
+  // Register the busy flags, so that the append judge sees only flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+    end else begin
+      slot_busy <= busy_next;
     end
   end
 
@@ -124,11 +146,17 @@ module kva_scoreboard (
                       (slot_closed[older] & (slot_flight[older] == 2'd0) & ~slot_busy[older]);
 
   // Judge a token's first beat
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_guard[slot] = slot_alloc[slot] & slot_appended[slot] & slot_busy[slot];
+      append_range[slot] = (append_offset >= slot_first[slot]) & (append_offset <= slot_last[slot]);
+      slot_hit[slot] = slot_guard[slot] & append_range[slot];
+    end
+  end
+
   assign append_target = append_found ? append_match[1] : older;
   assign append_other = ~append_target;
-  assign append_conflict = slot_alloc[append_other] & slot_appended[append_other] & slot_busy[append_other] &
-                           (append_offset >= slot_first[append_other]) &
-                           (append_offset <= slot_last[append_other]);
+  assign append_conflict = slot_hit[append_other];
   assign append_wait = (~append_found & ~older_free) | append_conflict;
   assign append_allow = ~append_wait;
   assign append_go = append_first & ~append_wait;
@@ -173,66 +201,63 @@ module kva_scoreboard (
   // Push slots in acceptance order
   assign slot_push = entry_valid[0] & entry_bound[0];
   assign slot_value = entry_slot[0];
-  assign query_hold = |(entry_valid & ~entry_bound);
+
+  // Hold the query port on the next list, because the scoreboard sees each query a cycle late
+  assign query_hold = |(valid_next & ~bound_next);
 
   // Query list
+  always_comb begin
+    int tail;
+
+    valid_next = entry_valid;
+    bound_next = entry_bound;
+    slot_next = entry_slot;
+    pair_next = entry_pair;
+    offset_next = entry_offset;
+
+    // bind waiting queries of the pair that takes a slot
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (take && valid_next[entry] && !bound_next[entry] && pair_next[entry] == take_pair) begin
+        bound_next[entry] = 1'b1;
+        slot_next[entry] = older;
+      end
+    end
+
+    // drop the pushed head
+    if (slot_push) begin
+      for (int entry = 0; entry < ENTRIES - 1; entry++) begin
+        valid_next[entry] = valid_next[entry + 1];
+        bound_next[entry] = bound_next[entry + 1];
+        slot_next[entry] = slot_next[entry + 1];
+        pair_next[entry] = pair_next[entry + 1];
+        offset_next[entry] = offset_next[entry + 1];
+      end
+      valid_next[ENTRIES - 1] = 1'b0;
+    end
+
+    // append the accepted query
+    tail = ENTRIES;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!valid_next[entry]) begin
+        tail = entry;
+      end
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (query_accept && entry == tail) begin
+        valid_next[entry] = 1'b1;
+        bound_next[entry] = query_bind;
+        slot_next[entry] = query_bind_slot;
+        pair_next[entry] = query_pair;
+        offset_next[entry] = query_offset;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_bound <= '0;
     end else begin
-      logic [ENTRIES-1:0] valid_next;
-      logic [ENTRIES-1:0] bound_next;
-      logic [ENTRIES-1:0] slot_next;
-      logic [14:0]        pair_next [ENTRIES];
-      logic [7:0]         offset_next [ENTRIES];
-      int                 tail;
-
-      valid_next = entry_valid;
-      bound_next = entry_bound;
-      slot_next = entry_slot;
-      pair_next = entry_pair;
-      offset_next = entry_offset;
-
-      // bind waiting queries of the pair that takes a slot
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (take && valid_next[entry] && !bound_next[entry] && pair_next[entry] == take_pair) begin
-          bound_next[entry] = 1'b1;
-          slot_next[entry] = older;
-        end
-      end
-
-      // drop the pushed head
-      if (slot_push) begin
-        for (int entry = 0; entry < ENTRIES - 1; entry++) begin
-          valid_next[entry] = valid_next[entry + 1];
-          bound_next[entry] = bound_next[entry + 1];
-          slot_next[entry] = slot_next[entry + 1];
-          pair_next[entry] = pair_next[entry + 1];
-          offset_next[entry] = offset_next[entry + 1];
-        end
-        valid_next[ENTRIES - 1] = 1'b0;
-      end
-
-      // append the accepted query
-      if (query_accept) begin
-        tail = ENTRIES;
-        for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-          if (!valid_next[entry]) begin
-            tail = entry;
-          end
-        end
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          if (entry == tail) begin
-            valid_next[entry] = 1'b1;
-            bound_next[entry] = query_bind;
-            slot_next[entry] = query_bind_slot;
-            pair_next[entry] = query_pair;
-            offset_next[entry] = query_offset;
-          end
-        end
-      end
-
       entry_valid <= valid_next;
       entry_bound <= bound_next;
       entry_slot <= slot_next;
@@ -317,9 +342,7 @@ module kva_scoreboard (
 
         // count unfinished queries in each slice
         for (int slice = 0; slice < 4; slice++) begin
-          slot_count[slot][slice] <= slot_count[slot][slice]
-                                     + {2'b0, slot_push && slot_value == 1'(slot)}
-                                     - {2'b0, done[slice] && done_slot[slice] == 1'(slot)};
+          slot_count[slot][slice] <= count_next[slot][slice];
         end
 
         // keep the highest offset of the pair's queries

@@ -1,0 +1,108 @@
+// Append edge register with skid buffer
+
+module kva_append_edge (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         ports_open,
+
+  input  logic         port_valid,
+  input  logic         port_ready,
+  input  logic [287:0] port_data,
+  output logic         ready_reg,
+  output logic         accept,
+  output logic [1:0]   accept_beat,
+
+  input  logic         hold_first,
+  input  logic         go,
+  output logic         load,
+  output logic         load_first,
+  output logic [1:0]   load_slice,
+
+  output logic         edge_valid,
+  output logic         edge_first,
+  output logic [1:0]   edge_beat,
+  output logic [287:0] edge_data
+);
+
+  logic         skid_valid;
+  logic [1:0]   skid_beat;
+  logic [287:0] skid_data;
+  logic [1:0]   port_beat;
+  logic [1:0]   port_beat_next;
+  logic         source_valid;
+  logic [1:0]   source_beat;
+  logic [287:0] source_data;
+  logic         edge_free;
+  logic         skid_valid_next;
+  logic         skid_load;
+  logic         skid_clk;
+  logic         edge_clk;
+
+  // Count beats at the port
+  assign accept = port_valid & port_ready;
+  assign accept_beat = port_beat;
+  assign port_beat_next = accept ? port_beat + 2'd1 : port_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_beat <= '0;
+    end else begin
+      port_beat <= port_beat_next;
+    end
+  end
+
+  // Select the skid beat ahead of the port
+  assign source_valid = skid_valid | accept;
+  assign source_beat = skid_valid ? skid_beat : port_beat;
+  assign source_data = skid_valid ? skid_data : port_data;
+
+  // Park a beat while the edge register holds a waiting first beat
+  assign edge_free = ~edge_valid | go;
+  assign skid_valid_next = source_valid & ~edge_free;
+  assign skid_load = accept & ~skid_valid;
+
+  kva_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= port_data;
+    skid_beat <= port_beat;
+  end
+
+  // Load the edge register once its beat has gone on
+  assign load = source_valid & edge_free;
+  assign load_first = (source_beat == 2'd0);
+  assign load_slice = source_data[272:271];
+
+  kva_clock_gate u_edge_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
+    edge_data <= source_data;
+    edge_beat <= source_beat;
+    edge_first <= load_first;
+  end
+
+  // Ready from a flop, low while the skid is full
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      edge_valid <= 1'b0;
+      ready_reg <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+      edge_valid <= load | (edge_valid & ~go);
+      ready_reg <= ports_open & ~skid_valid_next & ~(hold_first & (port_beat_next == 2'd0));
+    end
+  end
+
+endmodule
