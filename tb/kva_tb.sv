@@ -7,6 +7,7 @@ module kva_tb;
   import kva_ref_pkg::*;
 
   localparam int RING_DELAY = 12;
+  localparam int HOLD_BEAT = 2;
 
   localparam int REG_ID = 0;
   localparam int REG_CONTROL = 1;
@@ -547,22 +548,23 @@ module kva_tb;
       if (kv_valid && kv_ready !== 1'b1) begin
         count_stalls++;
         if (since_release <= 16) stalls_exact = 1'b0;
-        if (append_beat < 2) append_first_wait++;
+        if (append_beat <= HOLD_BEAT) append_first_wait++;
       end
 
       // Check holds of a token's beats
-      // The first beat waits in the skid buffer, so the slot and
-      // write-after-read holds show on beat 1 and never on beats 2 and 3.
+      // The first beat waits in the append edge register while the skid
+      // buffer takes the second, so the slot and write-after-read holds show
+      // on beat 2 alone.
       if (kv_valid && kv_ready !== 1'b1 && since_release > 16 && !append_held) begin
-        if (append_beat >= 2) begin
-          fail($sformatf("kv_ready low on beat %0d of token %0d", append_beat, append_queue[0].tok.pos));
-          append_held = 1'b1;
-        end else if (append_beat == 1 && !append_may_wait) begin
-          fail($sformatf("kv_ready low on beat 1 of token %0d with no query of another pair unanswered",
-                         append_queue[0].tok.pos));
+        if (append_beat == HOLD_BEAT && !append_may_wait) begin
+          fail($sformatf("kv_ready low on beat %0d of token %0d with no query of another pair unanswered",
+                         append_beat, append_queue[0].tok.pos));
           append_held = 1'b1;
         end else if (append_beat == 0 && reg_control[1]) begin
           fail($sformatf("kv_ready low on beat 0 of token %0d with KV_EN at 1", append_queue[0].tok.pos));
+          append_held = 1'b1;
+        end else if (append_beat != 0 && append_beat != HOLD_BEAT) begin
+          fail($sformatf("kv_ready low on beat %0d of token %0d", append_beat, append_queue[0].tok.pos));
           append_held = 1'b1;
         end
       end
@@ -574,7 +576,7 @@ module kva_tb;
           model_append_first(append_queue[0].tok);
           first_beats_done++;
         end
-        if (append_beat == 1) begin
+        if (append_beat == HOLD_BEAT) begin
           if (append_first_wait != 0) note($sformatf("token %0d waited %0d cycles", append_queue[0].tok.pos, append_first_wait));
           token_first_wait.push_back(append_first_wait);
           append_first_wait = 0;
