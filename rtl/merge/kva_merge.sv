@@ -63,6 +63,7 @@ module kva_merge (
   logic [15:0]        result;
 
   logic               output_free;
+  logic               read_issue;
   logic               read_valid;
   logic [255:0]       read_data;
   logic               read_empty;
@@ -131,6 +132,7 @@ module kva_merge (
     .query_empty_valid (query_empty_valid),
     .place_free        (place_free),
     .output_free       (output_free),
+    .read_issue        (read_issue),
     .read_valid        (read_valid),
     .read_data         (read_data),
     .read_empty        (read_empty)
@@ -141,6 +143,7 @@ module kva_merge (
     .clk         (core_clk),
     .rst_n       (reset_n_q),
     .scan_en     (scan_en),
+    .read_issue  (read_issue),
     .read_valid  (read_valid),
     .read_data   (read_data),
     .read_empty  (read_empty),

@@ -12,6 +12,7 @@ module kva_merge_staging (
   output logic         place_free,
 
   input  logic         output_free,
+  output logic         read_issue,
   output logic         read_valid,
   output logic [255:0] read_data,
   output logic         read_empty
@@ -32,7 +33,6 @@ module kva_merge_staging (
   logic [4:0]       read_place;
   logic [1:0]       read_beat;
   logic             read_next;
-  logic             read_issue;
   logic             read_issue_macro;
   logic             read_issue_empty;
   logic             read_macro;
