@@ -157,33 +157,29 @@ identity after a sequence bit flip.
 Results
 -------
 
-The figures below are from ``make model`` with the final rules (the six rule switches
-true) and two threads for each run.
+The figures below are from ``make model`` with the final rules: the six rule
+switches and ``CLOSE_NEWER_WHILE_WAITING`` true, two threads for each run.
+That last switch is the rule that the specification and the scoreboard now
+state: a first append of a pair that has no slot, and that waits, also closes
+the newer slot's pair.
 
 ============= ======= ======================== ============================ ======
 Model         Traffic Verdict                  States                      Time
 ============= ======= ======================== ============================ ======
-kva_messages  legal   no error                 7,146,187, complete          92 s
-kva_messages  breaks  deadlock                 14,273 to 542,595 when found < 5 s
-kva_pipeline  legal   no error                 2,777,981, complete          30 s
-kva_pipeline  breaks  deadlock                 33,157 to 629,003 when found < 5 s
+kva_messages  legal   no error                 8,343,842, complete          112 s
+kva_messages  breaks  deadlock                 9,502,454 when found
+kva_pipeline  legal   no error                 2,863,477, complete          30 s
+kva_pipeline  breaks  deadlock                 5,227,197 when found
 ============= ======= ======================== ============================ ======
 
-The number of states before a deadlock is found depends on how the two
-threads share the work. Legal traffic is proved at the reduced size in both
-models. Both break runs
-stop at the same deadlock (``ordering_short_newer`` below), so ``make model``
-fails and the break runs prove nothing about the other breaks yet. The rule
-that the specification gives for a waiting first append closes only the older
-slot's pair.
+Legal traffic is proved at the reduced size in both models. With the switch
+off, both break runs stop at ``ordering_short_newer`` (below), which the
+switch removes. With it on, both stop at ``ordering_late_ahead``: a late query
+of an old pair, sent after the next pair's first append, forms a pair that
+never appends and holds a slot, so the engine waits until a core reset. No
+rule for late queries is settled, so ``make model`` fails and the break runs
+prove nothing about the other breaks yet.
 
-A proposed change is in both models behind the switch
-``CLOSE_NEWER_WHILE_WAITING``, which is off because the specification does not
-contain it. With it, a first append of a pair that has no slot, and that
-waits, also closes the newer slot's pair if that pair has appended. The broken
-run then gets past ``ordering_short_newer``, and the pipeline model finds a
-second deadlock after 5,244,071 states (``ordering_late_ahead``). The message
-model was stopped at 7,300,000 states without an error, so it is not proved.
 A broken run now sends its closing pair only once the query queue is empty,
 because a closing pair stands for later traffic.
 

@@ -262,6 +262,11 @@ sequence bit. Under this contract the rules do not deadlock in the models.
 * a query whose window is cut short because its pair was closed below ``p``,
   or closed before any append, sets ``STATUS.SHORT_WINDOW``.
 
+One break can hold the engine: a late query of an old pair, sent after the
+next pair's first append, forms a pair that never appends and keeps its slot,
+so later appends and queries wait until a core reset. The protocol model
+shows it (``ordering_late_ahead``), and no rule for it is settled yet.
+
 **Visibility.** Appends have absolute priority at the slice's memory port. A
 token whose last beat is accepted at clock edge ``k`` is readable at edge
 ``k+6`` at the latest:

@@ -22,7 +22,7 @@ const
   ALLOCATE_CLOSED_ONLY: true;
 
   -- Proposed change, not in the specification
-  CLOSE_NEWER_WHILE_WAITING: false;
+  CLOSE_NEWER_WHILE_WAITING: true;
 
 type
   slice_t: 0..SLICES-1;
