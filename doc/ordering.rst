@@ -82,6 +82,13 @@ finished run toggles a flag to avoid being reported. A livelock that changes
 state at every edge would not be found. No such cycle was found by reading the
 model, but that was not checked by the tool.
 
+The pipeline model judges a token's first beat in the skid buffer and a query
+as its first beat enters. After the placed runs, the RTL moved both checks one
+register later: the first beat is judged in the append edge register, and the
+query's sideband is delayed by the same register, so that the two still reach
+the scoreboard in port order. The model has not been changed to that timing.
+The testbench's ``ordering`` and ``pairs`` runs pass on the new RTL.
+
 Message model
 -------------
 
