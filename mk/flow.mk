@@ -69,9 +69,12 @@ check-floorplan-%:
 	  grep -q "^Floorplan check: all checks pass" $(FLOW_BUILD)/$*/check_floorplan.log
 
 # Layout picture of a stage (LAYOUT_STAGE) into runs/
+# The viewer leaves out cells shorter than a pixel, so the picture is drawn
+# at 0.15 um a pixel to show the 0.27 um rows.
 LAYOUT_STAGE ?= 3_place
 LAYOUT_NAME ?= $(LAYOUT_STAGE)_$*
+LAYOUT_RESOLUTION ?= 0.15
 layout-%:
 	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(call flow_results,$*)/$(LAYOUT_STAGE).odb \
-	  LAYOUT_PNG=$(CURDIR)/runs/$(LAYOUT_NAME).png LAYOUT_RESOLUTION=0.3 \
+	  LAYOUT_PNG=$(CURDIR)/runs/$(LAYOUT_NAME).png LAYOUT_RESOLUTION=$(LAYOUT_RESOLUTION) \
 	  openroad -no_splash -exit $(CURDIR)/scripts/flow/save_layout.tcl

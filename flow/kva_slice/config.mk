@@ -16,8 +16,8 @@ export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(KIT_DIR)/lib/NLDM/fakeram_32x46.lib
 
 # Floorplan
-export DIE_AREA = 0 0 212.544 84.24
-export CORE_AREA = 0.54 0.54 212.004 83.7
+export DIE_AREA = 0 0 203.256 79.92
+export CORE_AREA = 0.54 0.54 202.716 79.38
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_slice.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_slice.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
