@@ -79,8 +79,13 @@ Window complete                   When a result leaves, every offset of its
 Output handshake                  ``o_valid`` and ``o_data`` hold until the
                                   beat is taken. No beat leaves without an
                                   accepted query.
-Token beats                       ``kv_ready`` is never low on beats 1 to 3 of
-                                  a token.
+Token beats                       Outside the 16 cycles after a core reset,
+                                  ``kv_ready`` is never low on beat 0 of a
+                                  token while ``KV_EN`` is 1, and never on
+                                  beats 1 and 3. It may be low on beat 2 only
+                                  while a query of another pair is unanswered
+                                  and the token needs that pair's slot or
+                                  writes an offset in its appended range.
 Core reset                        ``q_ready``, ``kv_ready`` and ``o_valid``
                                   are low right after the assertion, without
                                   a clock edge, and at the first 8 edges after
@@ -103,6 +108,15 @@ Registers                         At the end of each phase, every register is
 after each core reset, because the first cycles in which the counter runs
 again are not fixed by the specification.
 
+The slot and write-after-read holds are judged once the token's first beat
+is in the append edge register. The skid buffer takes beat 1, so a waiting
+token shows ``kv_ready`` low on beat 2 until the first beat goes on. The
+bench decides whether a hold is allowed when it hands over beat 0, from its
+slot model. A query
+counts as unanswered from the acceptance of its first beat until its result
+leaves, which covers the shorter unfinished time of the specification. Every
+run prints the tokens that waited and for how many cycles.
+
 Runs
 ----
 
@@ -114,7 +128,9 @@ Run                 Traffic and checks
                     window with no appends. Prints
                     ``FIGURE query_interval_cycles`` (mean cycles between
                     the first beats of consecutive results) and
-                    ``FIGURE lanes``. This run gives the activity for power.
+                    ``FIGURE lanes``, and fails unless the interval is
+                    exactly 4096/``LANES``. This run gives the activity for
+                    power.
 ``prefill``         Paced appends of tile 3 with six queries of both tags
                     sent ahead of them, odd layer trailing and out of order.
                     Then tile 4 with one query waiting for the tile's last
@@ -125,16 +141,20 @@ Run                 Traffic and checks
                     row is overwritten at least twice.
 ``short_prompts``   Prompts of 1, 2 and 3 tokens at 0 and at 65530, a new
                     sequence on the same layers, decode of both layers of a
-                    pair, and decode across the wrap from 65535 to 0.
-``backpressure``    34 queries with ``o_ready`` low for 34 query times,
-                    checking that at least 32 are accepted, then draining in
-                    long stretches and 8 queries with ``o_ready`` random.
+                    pair, and decode across the wrap from 65535 to 0. One
+                    prompt of 4 tokens has values with every exponent and
+                    mantissa and value scales 41 apart, so that results
+                    span the whole BF16 conversion.
+``backpressure``    40 queries with ``o_ready`` low for 40 query times,
+                    checking that at least 32 are accepted, so that the
+                    slices stall behind a full staging buffer, then draining
+                    in long stretches and 8 queries with ``o_ready`` random.
 ``pairs``           Two KV sets taking turns over the same rows in tiles 0
                     and 1, a new sequence with positions restarting, and
                     three pairs of which the third must wait for the first
-                    pair's queries. The third pair's first append must wait,
-                    and must not be accepted before the first pair's last
-                    query could have finished.
+                    pair's queries. The third pair's first token must wait
+                    on beat 2, and its last beat must not be accepted
+                    before the first pair's last query could have finished.
 ``ring``            Reset values, writes and reads, counters wrapping at
                     2^32, unlisted indices, frames with hop counts for other
                     engines back to back, responses passing, incomplete
@@ -152,14 +172,17 @@ Run                 Traffic and checks
                     next access must work.
 ``errors``          Append order (a gap and a rewritten offset), host order
                     (a query of the older pair), empty window and short
-                    window, each with its ``STATUS`` bit.
+                    window, each with its ``STATUS`` bit. Before each bit
+                    is cleared, a write of the other three bits must leave
+                    it set.
 ``vectors``         The seven vector files of the reference model, each after
                     a core reset. Each result is compared with the file, and
                     the bench reference is compared with the file as well.
 ``ordering``        The counterexamples of the protocol models, each followed
-                    by a register check: ``ordering_query_ahead``,
-                    ``ordering_slot_in_flight``, ``ordering_pair_reuse`` and
-                    ``ordering_reuse_closing`` (see below).
+                    by a register check: ``ordering_short_newer``,
+                    ``ordering_query_ahead``, ``ordering_slot_in_flight``,
+                    ``ordering_pair_reuse`` and ``ordering_reuse_closing``
+                    (see below).
 ``random``          Ten pairs of random set, sequence, tile, first offset and
                     length, with queries ahead of or behind the appends,
                     random gaps, ``o_ready`` random and frames for other
@@ -173,6 +196,12 @@ The ``ordering`` run sends these sequences:
 =========================== ==================================================
 Test                        Sequence
 =========================== ==================================================
+``ordering_short_newer``    Right after reset, A appends offset 0 only and
+                            sends queries at 0 and 3, then B (A's layers,
+                            other sequence bit) appends offsets 0 to 3. B's
+                            first token waits on A's query at 3, which closes
+                            A. Both of A's results must leave, the one at 3
+                            from offset 0 only, with ``SHORT_WINDOW`` set.
 ``ordering_query_ahead``    Pair A appends 8 tokens 30 cycles apart. A query of
                             pair B follows A's first append, then B's tokens.
                             B's result must cover B's tokens only.
@@ -202,9 +231,14 @@ What is not checked
   specified and is not compared, only its ``STATUS`` bit and that four beats
   leave.
 * Writes to ``ID``, ``SLOT0`` and ``SLOT1`` are not made yet.
-* A first append that waits at the edge register closes the older pair. The
-  bench cannot see that moment at the ports and does not model it. Under the
-  host contract it changes no result.
+* A first append that waits at the edge register closes the older pair, and
+  the newer pair too when its own pair has no slot. The bench cannot see that
+  moment at the ports and closes both pairs when it hands over the first
+  beat. Under the host contract this changes no result.
+* A hold that the ordering rules require but that does not happen is seen
+  only through the results it corrupts, and the ``pairs`` run checks one
+  required wait. The bench does not check that a hold ends as soon as its
+  condition clears, only that the token goes on before the watchdog.
 * ``STALLS`` is compared only when ``kv_valid`` was low during the 16 cycles
   after each core reset.
 * A pair closed before any token of it was appended is not tested.
@@ -213,39 +247,69 @@ What is not checked
 Results
 -------
 
-The bench was built and run on the RTL at commit ``c56bc6a`` with
-``make bench``. Verilator writes 5.6 MB of C++ and the build takes about 20 s
-with four jobs. All twelve runs take 3.7 s together.
+The bench was last built and run with ``make bench`` at commit ``12f5392``
+(RTL of ``aa187fb``, ``LANES`` 4). Verilator writes 5.7 MB of C++ and the
+build takes about 25 s with four jobs. All twelve runs pass and take 3.4 s
+together.
 
 =================== ======= ===============================================
-Run                 Verdict Figures and first faults
+Run                 Verdict Figures and tokens that waited
 =================== ======= ===============================================
-``workload``        pass    ``query_interval_cycles`` 512.00, ``lanes`` 8
-``prefill``         pass    ``append_to_result_cycles`` 157
-``long_prefill``    fail    ``kv_ready`` low on beat 1 of tokens 256, 512
-                            and 768 (cycle 1155 and on)
-``short_prompts``   fail    ``kv_ready`` low on beat 1 of token 0, the first
-                            token after reset (cycle 135)
-``backpressure``    pass
-``pairs``           fail    ``kv_ready`` low on beat 1, so the third pair's
-                            first beat is never seen waiting
-``ring``            pass
-``resets``          fail    ``kv_ready`` low on beat 1 (cycle 17306)
-``errors``          pass
-``vectors``         fail    ``kv_ready`` low on beat 1 of tokens 256, 512 and
-                            768. All 72 results agree with the model files.
-``random``          fail    ``kv_ready`` low on beat 1 (8 tokens)
-``ordering``        fail    ``kv_ready`` low on beat 1 (4 tokens). Every
-                            result agrees with the bench reference.
+``workload``        pass    ``query_interval_cycles`` 1024.00, ``lanes`` 4
+``prefill``         pass    ``append_to_result_cycles`` 261
+``long_prefill``    pass    3 tokens waited, at most 3489 cycles
+``short_prompts``   pass    4 tokens waited, at most 2060 cycles
+``backpressure``    pass    48 results
+``pairs``           pass    6 tokens waited, at most 1980 cycles
+``ring``            pass    622 ring bytes checked
+``resets``          pass    845 ring bytes checked, 118 responses
+``errors``          pass    all four ``STATUS`` bits
+``vectors``         pass    all 72 results agree with the model files
+``random``          pass    8 tokens waited, at most 3962 cycles
+``ordering``        pass    5 tokens waited, at most 4087 cycles
 =================== ======= ===============================================
 
-Every result data check passed in every run. Every failure is one fault of
-the design against the interface document. ``kv_ready`` falls on beat 1 of
-a token, mostly the first token of a new pair and also the first token
-after reset. The interface document says that the slot and
-write-after-read conditions are judged on the first beat only and never
-hold the other beats. At commit ``388fe01`` ``SLOT1`` also read 00080000
-after reset, which the RTL has since corrected.
+Before the rule for a waiting token was settled, 7 of the 12 runs failed on
+one point, ``kv_ready`` low on beat 1 of the first token of a new pair. At
+commit ``aa187fb`` the first beat is judged in the append edge register, and
+the hold moved to beat 2, which the interface document now states. Every
+result data check passed throughout.
+
+The sign-off tool's own runs were made on a copy of commit ``12f5392`` with
+``-j 4``. That commit's design file does not list
+``rtl/top/kva_append_edge.sv``, so the copy adds it, and the design check
+passes with it. The bench check passes all twelve runs. Both checks report a
+failure only because the open items still list ``kva_*:bench`` and
+``kva_*:mutants``, under which nothing fails now.
+
+=============== ======= ================ ================ ==================
+Mutant run      Commit  All modules      Control logic    Survivors
+=============== ======= ================ ================ ==================
+first           3543c56 26 of 30         18 of 20         6
+second          4b28574 27 of 30         19 of 20         4
+third           12f5392 27 of 30         19 of 20         4
+=============== ======= ================ ================ ==================
+
+The bars are 26 of 30 and 14 of 20. The first run was made at 8 lanes and
+the others at 4. Between the first and second runs the workload check was
+tightened from a lower bound to exactly 4096/``LANES`` (it caught a PV unit
+that took 576 cycles a query at 8 lanes), and a ``STATUS`` write of the other
+bits must now leave a set bit alone (it caught ``SHORT_WINDOW`` cleared by
+any write). The survivors of the third run are:
+
+* the query release of ``u_slice0`` with one ready condition stuck,
+* the staging's stored flag raised 8 elements early, which only moves every
+  result 8 cycles earlier with correct data, and the specification gives no
+  result latency,
+* one node of the merge's leading-one detector for the product stuck at one,
+  which the prompt with values over the whole E4M3 range did not reach,
+* the token read flag of ``u_slice2``'s QK unit with its condition inverted.
+
+The mutant binary was run with each of them on all twelve runs, and the logs
+were compared line by line with a run without a mutant. For the first, third
+and fourth no line differs, so no result, its timing or a register read
+changes in these runs. No test was found for them in the time given, and
+they remain open.
 
 The bench reference was also checked on its own against the seven vector
 files with a scratch harness, and all 72 results and their empty flags
