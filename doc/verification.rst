@@ -112,10 +112,10 @@ The slot and write-after-read holds are judged once the token's first beat
 is in the append edge register. The skid buffer takes beat 1, so a waiting
 token shows ``kv_ready`` low on beat 2 until the first beat goes on. The
 bench decides whether a hold is allowed when it hands over beat 0, from its
-slot model. A query
-counts as unanswered from the acceptance of its first beat until its result
-leaves, which covers the shorter unfinished time of the specification. Every
-run prints the tokens that waited and for how many cycles.
+slot model. A query counts as unanswered from the acceptance of its first
+beat until its result leaves, which covers the shorter unfinished time of the
+specification. Every run prints the tokens that waited and for how many
+cycles.
 
 Runs
 ----
