@@ -20,8 +20,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(call PARTITION_RESULTS,kva_merge)/kva_merge_fast.lib
 
 # Floorplan
-export DIE_AREA = 0 0 256.0 417.15
-export CORE_AREA = 0.54 0.54 255.46 416.61
+export DIE_AREA = 0 0 246.716 402.3
+export CORE_AREA = 0.54 0.54 246.176 401.76
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_engine.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_engine.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_engine.tcl

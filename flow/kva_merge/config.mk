@@ -14,8 +14,8 @@ export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Floorplan
-export DIE_AREA = 0 0 212.544 51.84
-export CORE_AREA = 0.54 0.54 212.004 51.3
+export DIE_AREA = 0 0 203.256 54.0
+export CORE_AREA = 0.54 0.54 202.716 53.46
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_merge.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros_merge.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
