@@ -1,11 +1,13 @@
-run,level,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,drc,cell_area_um2,utilization_pct,record
-place_1,kva_slice,3_place,-254.3,-1694.4,-11.5,not run,not run,6695,53.7,place_1.rst
-place_1,kva_merge,3_place,-220.4,-2059.3,-12.8,not run,not run,2537,51.3,place_1.rst
-place_2,kva_slice,3_place,-22.7,-548.6,-10.7,not run,not run,6696,53.7,place_2.rst
-place_2,kva_merge,3_place,-79.0,-2317.0,-13.0,not run,not run,2533,51.0,place_2.rst
-place_3,kva_slice,3_place repaired,-7.3,-61.1,-10.6,not run,not run,6696,53.7,place_2.rst
-place_3,kva_merge,3_place repaired,-16.2,-123.7,-12.9,not run,not run,2533,51.0,place_2.rst
-place_4,kva_slice,3_place repaired,-2.2,-5.1,-9.4,not run,not run,6674,53.5,place_engine_1.rst
-place_engine_1,kva_engine,2_2_floorplan_macro failed,,,,not run,not run,,,place_engine_1.rst
-place_engine_2,kva_engine,3_5_place_dp failed,,,,not run,not run,,,place_engine_1.rst
-place_engine_3,kva_engine,3_place repaired,-194.3,-18060.4,-6.8,not run,not run,2998,,place_engine_1.rst
+run,level,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,drc,cell_area_um2,cells,utilization_pct,record
+place_1,kva_slice,3_place,-254.3,-1694.4,-11.5,not run,not run,6695,45844,53.7,place_1.rst
+place_1,kva_merge,3_place,-220.4,-2059.3,-12.8,not run,not run,2537,19478,51.3,place_1.rst
+place_2,kva_slice,3_place,-22.7,-548.6,-10.7,not run,not run,6696,45851,53.7,place_2.rst
+place_2,kva_merge,3_place,-79.0,-2317.0,-13.0,not run,not run,2533,19428,51.0,place_2.rst
+place_3,kva_slice,3_place repaired,-7.3,-61.1,-10.6,not run,not run,6696,45852,53.7,place_2.rst
+place_3,kva_merge,3_place repaired,-16.2,-123.7,-12.9,not run,not run,2533,,51.0,place_2.rst
+place_4,kva_slice,3_place repaired,-2.2,-5.1,-9.4,not run,not run,6674,45706,53.5,place_engine_1.rst
+place_engine_1,kva_engine,2_2_floorplan_macro failed,,,,not run,not run,,,,place_engine_1.rst
+place_engine_2,kva_engine,3_5_place_dp failed,,,,not run,not run,,,,place_engine_1.rst
+place_engine_3,kva_engine,3_place repaired,-194.3,-18060.4,-6.8,not run,not run,2998,20283,,place_engine_1.rst
+place_5,kva_slice,3_place repaired,-3.7,-3.7,-11.3,not run,not run,5784,37854,53.6,place_5.rst
+place_5,kva_merge,3_place repaired,3.7,0.0,-13.7,not run,not run,2661,20082,52.6,place_5.rst

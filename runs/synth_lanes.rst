@@ -7,12 +7,12 @@ values were synthesized from the same RTL (commit ``fcc2fb5`` with the package
 edited in a scratch copy), with Yosys ``synth -flatten`` on generic cells, the
 macros and the clock gate cell as black boxes.
 
-======= ============= ========== ====================================
-LANES   Generic cells Flip-flops Placed cells (ORFS, run ``place_4``)
-======= ============= ========== ====================================
-8       29,192        9,138     45,706
-4       23,870        8,643     not placed yet
-======= ============= ========== ====================================
+======= ============= ========== ============ ============
+LANES   Generic cells Flip-flops Placed cells Placement run
+======= ============= ========== ============ ============
+8       29,192        9,138      45,706       ``place_4``
+4       23,870        8,643      37,854       ``place_5``
+======= ============= ========== ============ ============
 
 Most flip-flops do not depend on the lane count: the two read-ahead buffers
 (2,048), the accumulators (1,536), the partial buffer (1,587) and the query
@@ -25,7 +25,7 @@ testbench's 12 runs passed at 4 lanes on a scratch copy before the change was
 committed, with ``FIGURE query_interval_cycles 1024.00`` and
 ``FIGURE lanes 4`` from the workload run.
 
-The placed count at 8 lanes is almost twice the planned size, and at 4 lanes
-it will still be above it, because scan flip-flops, buffers and repair cells
-add about 55% to the generic count. The plan's estimate is kept as it
+The placed count at 8 lanes is almost twice the planned size. At 4 lanes it
+is 37,854, still 1.58 times the planned 24,000, because scan flip-flops,
+buffers and repair cells add about 59% to the generic count. The plan's estimate is kept as it
 stands and the difference is stated here. Nothing was padded or cut.
