@@ -247,10 +247,12 @@ What is not checked
 Results
 -------
 
-The bench was last built and run with ``make bench`` at commit ``12f5392``
-(RTL of ``aa187fb``, ``LANES`` 4). Verilator writes 5.7 MB of C++ and the
-build takes about 25 s with four jobs. All twelve runs pass and take 3.4 s
-together.
+The bench was last built and run with ``make bench`` at commit ``b61823e``
+(RTL of ``a558f67``, ``LANES`` 4), and gave the same figures at ``12f5392``.
+Verilator writes 5.7 MB of C++ and the build takes about 25 s with four jobs.
+All twelve runs pass and take 3.4 s to 5.6 s together, depending on the
+load of the machine. The ``random`` run also passes with seeds 1, 2 and 4
+to 11.
 
 =================== ======= ===============================================
 Run                 Verdict Figures and tokens that waited
@@ -275,8 +277,8 @@ commit ``aa187fb`` the first beat is judged in the append edge register, and
 the hold moved to beat 2, which the interface document now states. Every
 result data check passed throughout.
 
-The sign-off tool's own runs were made on a copy of commit ``12f5392`` with
-``-j 4``. That commit's design file does not list
+The sign-off tool's own runs were made on copies of commits ``12f5392`` and
+``b61823e`` with ``-j 4``. The design file of both does not list
 ``rtl/top/kva_append_edge.sv``, so the copy adds it, and the design check
 passes with it. The bench check passes all twelve runs. Both checks report a
 failure only because the open items still list ``kva_*:bench`` and
@@ -288,6 +290,7 @@ Mutant run      Commit  All modules      Control logic    Survivors
 first           3543c56 26 of 30         18 of 20         6
 second          4b28574 27 of 30         19 of 20         4
 third           12f5392 27 of 30         19 of 20         4
+fourth          b61823e 29 of 30         19 of 20         2
 =============== ======= ================ ================ ==================
 
 The bars are 26 of 30 and 14 of 20. The first run was made at 8 lanes and
@@ -295,21 +298,20 @@ the others at 4. Between the first and second runs the workload check was
 tightened from a lower bound to exactly 4096/``LANES`` (it caught a PV unit
 that took 576 cycles a query at 8 lanes), and a ``STATUS`` write of the other
 bits must now leave a set bit alone (it caught ``SHORT_WINDOW`` cleared by
-any write). The survivors of the third run are:
+any write). In the fourth run, on the merge's new output unit, the staging's
+stored flag raised 8 elements early is caught by stale result data, and the
+draw no longer holds the node of the leading-one detector that survived
+before. Two survivors remain:
 
-* the query release of ``u_slice0`` with one ready condition stuck,
-* the staging's stored flag raised 8 elements early, which only moves every
-  result 8 cycles earlier with correct data, and the specification gives no
-  result latency,
-* one node of the merge's leading-one detector for the product stuck at one,
-  which the prompt with values over the whole E4M3 range did not reach,
+* the query release of ``u_slice0`` with the term ``!done_ready[0]`` stuck at
+  one,
 * the token read flag of ``u_slice2``'s QK unit with its condition inverted.
 
-The mutant binary was run with each of them on all twelve runs, and the logs
-were compared line by line with a run without a mutant. For the first, third
-and fourth no line differs, so no result, its timing or a register read
-changes in these runs. No test was found for them in the time given, and
-they remain open.
+The mutant binary was run with each of them on all twelve runs and on the
+``random`` run with ten more seeds, and the logs were compared line by line
+with runs without a mutant. No line differs, so no result, its timing or a
+register read changes in these runs. No test was found for them, and they
+remain open.
 
 The bench reference was also checked on its own against the seven vector
 files with a scratch harness, and all 72 results and their empty flags
