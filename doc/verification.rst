@@ -159,7 +159,9 @@ Run                 Traffic and checks
                     2^32, unlisted indices, frames with hop counts for other
                     engines back to back, responses passing, incomplete
                     frames, bytes without a start bit, ``CONTROL`` enables
-                    and ``STATUS`` write-one-to-clear.
+                    ``STATUS`` write-one-to-clear, and writes to ``ID``,
+                    ``SLOT0`` and ``SLOT1``, which must answer normally and
+                    change nothing.
 ``resets``          Core reset alone in mid-traffic with new traffic waiting
                     at the release, and tokens of the same pair stored before
                     the reset left out of the next result. Ring reset alone
@@ -230,7 +232,12 @@ What is not checked
 * The result of a query of the older slot's pair (host order broken) is not
   specified and is not compared, only its ``STATUS`` bit and that four beats
   leave.
-* Writes to ``ID``, ``SLOT0`` and ``SLOT1`` are not made yet.
+* The time from a query to its result is printed but not bounded, because
+  the specification gives no such bound.
+* ``q_ready`` is checked only around a core reset and with ``Q_EN`` at 0. Its
+  other holds are not judged against their conditions.
+* Coverage, gate-level simulation and the bench on netlists were not run
+  here.
 * A first append that waits at the edge register closes the older pair, and
   the newer pair too when its own pair has no slot. The bench cannot see that
   moment at the ports and closes both pairs when it hands over the first

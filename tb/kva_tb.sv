@@ -1362,6 +1362,12 @@ module kva_tb;
     reg_write(REG_STALLS, 32'h0001_0000);
     check_registers();
 
+    note("writes to read-only registers");
+    reg_write(REG_ID, 32'h0000_0000);
+    reg_write(REG_SLOT0, 32'hFFFF_FFFF);
+    reg_write(REG_SLOT1, 32'h0001_7FFF);
+    check_registers();
+
     note("counters wrap with traffic");
     push_tokens(7'd60, 1'b0, 0, 3);
     push_query(7'd60, 1'b0, 16'd2, tokens_pushed);
