@@ -42,9 +42,12 @@ in this order::
     make place-kva_engine
 
 ``ABSTRACT_STAGE`` picks the stage that the views are written from (``3_place``
-by default, ``6_final`` once the partitions are routed). Each corner's Liberty
-is written in a session with only that corner loaded, because with both loaded
-the fast view gets the slow clock-to-output and hides hold misses at the top.
+by default, ``6_final`` once the partitions are routed). A Liberty view is
+written for the slow, typical and fast corners. The flow times the top at the
+slow and fast ones, and sign-off also reads the typical one for its TT
+corner. Each is written in a session with only that corner loaded, because
+with both loaded the fast view gets the slow clock-to-output and hides hold
+misses at the top.
 The views are written from the level's SDC with ``KVA_VIEWS`` set, which leaves
 out ``set_driving_cell``, so that the clock port's driver is not counted into
 every arc.

@@ -46,6 +46,7 @@ final-%:
 ABSTRACT_STAGE ?= 3_place
 abstract-%:
 	$(call orfs,$*) CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run
+	$(call orfs,$*) CORNERS=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical run
 	$(call orfs,$*) CORNERS=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run
 
 # Slice through global placement, then the flow checks

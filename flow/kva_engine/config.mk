@@ -18,6 +18,9 @@ export ADDITIONAL_LIBS = $(call PARTITION_RESULTS,kva_slice)/kva_slice_slow.lib 
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(call PARTITION_RESULTS,kva_slice)/kva_slice_fast.lib \
                         $(call PARTITION_RESULTS,kva_merge)/kva_merge_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                           $(call PARTITION_RESULTS,kva_slice)/kva_slice_typical.lib \
+                           $(call PARTITION_RESULTS,kva_merge)/kva_merge_typical.lib
 
 # Floorplan
 export DIE_AREA = 0 0 246.716 402.3
