@@ -254,7 +254,7 @@ What is not checked
 Results
 -------
 
-The bench was last built and run with ``make bench`` at commit ``b61823e``
+The bench was last built and run with ``make bench`` at commit ``9323e44``
 (RTL of ``a558f67``, ``LANES`` 4), and gave the same figures at ``12f5392``.
 Verilator writes 5.7 MB of C++ and the build takes about 25 s with four jobs.
 All twelve runs pass and take 3.4 s to 5.6 s together, depending on the
@@ -284,8 +284,8 @@ commit ``aa187fb`` the first beat is judged in the append edge register, and
 the hold moved to beat 2, which the interface document now states. Every
 result data check passed throughout.
 
-The sign-off tool's own runs were made on copies of commits ``12f5392`` and
-``b61823e`` with ``-j 4``. The design file of both does not list
+The sign-off tool's own runs were made on copies of commits ``12f5392``,
+``b61823e`` and ``9323e44`` with ``-j 4``. Their design file does not list
 ``rtl/top/kva_append_edge.sv``, so the copy adds it, and the design check
 passes with it. The bench check passes all twelve runs. Both checks report a
 failure only because the open items still list ``kva_*:bench`` and
@@ -298,6 +298,7 @@ first           3543c56 26 of 30         18 of 20         6
 second          4b28574 27 of 30         19 of 20         4
 third           12f5392 27 of 30         19 of 20         4
 fourth          b61823e 29 of 30         19 of 20         2
+fifth           9323e44 29 of 30         19 of 20         2
 =============== ======= ================ ================ ==================
 
 The bars are 26 of 30 and 14 of 20. The first run was made at 8 lanes and
@@ -308,7 +309,8 @@ bits must now leave a set bit alone (it caught ``SHORT_WINDOW`` cleared by
 any write). In the fourth run, on the merge's new output unit, the staging's
 stored flag raised 8 elements early is caught by stale result data, and the
 draw no longer holds the node of the leading-one detector that survived
-before. Two survivors remain:
+before. The fifth run adds the writes to read-only registers and draws the
+same mutants. Two survivors remain:
 
 * the query release of ``u_slice0`` with the term ``!done_ready[0]`` stuck at
   one,
