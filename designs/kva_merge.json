@@ -50,6 +50,7 @@
       "rtl/slice/kva_sram_256x64.sv",
       "rtl/slice/kva_sram_32x46.sv",
       "rtl/top/kva_append_dist.sv",
+      "rtl/top/kva_append_edge.sv",
       "rtl/top/kva_edge_in.sv",
       "rtl/top/kva_edge_out.sv",
       "rtl/top/kva_engine.sv",

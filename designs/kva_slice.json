@@ -50,6 +50,7 @@
       "rtl/merge/kva_merge_staging.sv",
       "rtl/merge/kva_sram_64x256.sv",
       "rtl/top/kva_append_dist.sv",
+      "rtl/top/kva_append_edge.sv",
       "rtl/top/kva_edge_in.sv",
       "rtl/top/kva_edge_out.sv",
       "rtl/top/kva_engine.sv",

@@ -302,12 +302,12 @@ Counterexamples
        slot and the older slot is free. B's first append at offset 0 waits,
        because offset 0 lies in A's appended range and A's query at 3 is
        unfinished. A waiting first append closes only the older slot's pair,
-       so A is never closed and B waits for A's query. Found by both models
-       with the final rules.
+       so A was never closed and B waited for A's query. Found by both
+       models with the six rule changes, and removed by the closing of the
+       newer pair that the specification now states.
      - Send A as above, then B's first append at offset 0 with no other pair
        live. The engine must set ``SHORT_WINDOW``, send both of A's results
-       and accept B. With the present rules it hangs, so the test is
-       expected to fail until the rule is changed.
+       and accept B. The ``ordering`` run does this and passes.
    * - ``ordering_late_ahead``
      - With the proposed change. A late query of pair 0 reaches the
        scoreboard after pair 0 is closed, so it takes a slot as a new pair
