@@ -11,64 +11,70 @@ Slices 2 and 3 are the same hardened block placed mirrored about the x axis
 partial results of slices 0 and 3 cross slices 1 and 2 on M7, which the
 partitions leave free.
 
-.. image:: ../runs/place_kva_slice_4.png
+.. image:: ../runs/place_kva_engine_4.png
    :width: 60%
 
 Partition sizes
 ---------------
 
 Utilization is standard-cell area plus macro area over the core, on the
-scanned netlist before placement. The sizes below come from the first
-synthesis of each partition. Scan adds 0.0729 um2 for each flop, the
-difference between ``SDFHx1`` (1.35 x 0.27 um) and ``DFFHQNx1``
-(1.08 x 0.27 um).
+scanned netlist before placement. The sizes below come from the synthesis of
+each partition on the current RTL, with four lanes in the slice. Scan adds
+0.0729 um2 for each flop, the difference between ``SDFHx1`` (1.35 x 0.27 um)
+and ``DFFHQNx1`` (1.08 x 0.27 um).
 
 ============================== =============== ===============
 Quantity                       ``kva_slice``   ``kva_merge``
 ============================== =============== ===============
-cells after synthesis          44,111          17,916
-flops                          9,143           2,435
-standard cells (um2)           5,833           2,214
-standard cells after scan      6,500           2,392
+cells after synthesis          36,202          18,451
+flops                          8,662           2,696
+standard cells (um2)           4,977           2,315
+standard cells after scan      5,609           2,511
 macros (um2)                   2,945           3,112
 target utilization             54%             52%
-core needed (um2)              17,493          10,585
-core chosen (um)               211.464 x 83.16 211.464 x 50.76
-die (um)                       212.544 x 84.24 212.544 x 51.84
-utilization of the chosen core 53.7%           51.3%
-utilization measured           53.5%           51.0%
+core needed (um2)              15,841          10,814
+core chosen (um)               202.176 x 78.84 202.176 x 52.92
+die (um)                       203.256 x 79.92 203.256 x 54.0
+utilization of the chosen core 53.7%           52.6%
+utilization measured           53.6%           52.6%
 ============================== =============== ===============
 
 The measured figure is taken by ``make check-floorplan`` on the scanned
-netlist after the floorplan's own resizing. Both partitions are 212.544 um wide, so their pins line up across the
-channels. Each core is inset 0.54 um from its die. The width follows from the
-outline. With a partition width ``w``, a slice core area ``As`` and a merge
-core area ``Am``, the engine is ``w + 44`` um wide (40 um spine, 2 um margins)
-and ``(4 As + Am) / w + 28`` um tall (four channels of 6 um, 2 um margins).
-The 1.6 aspect ratio then gives ``1.6 w^2 + 42.4 w = 4 As + Am = 80,557``, so
-``w`` is 211.5 um, which is rounded up to a multiple of 1.728 um (the common
-pitch of the site and the M5 and M7 tracks). Heights are multiples of 2.16 um
-(rows and M4 tracks).
+netlist after the floorplan's own resizing. Both partitions are 203.256 um
+wide, so their pins line up across the channels. Each core is inset 0.54 um
+from its die.
 
-The first synthesis gave 1.8 times the planned instances of a slice, and the
-slice is 1.56 times the planned area. The merge is close to its plan.
+The width follows from the outline. With a partition width ``w``, a slice
+core area ``As`` and a merge core area ``Am``, the engine is ``w + 44`` um
+wide (40 um spine, 2 um margins) and ``(4 As + Am) / w + 28`` um tall (four
+channels of 6 um, 2 um margins). The 1.6 aspect ratio then gives
+``1.6 w^2 + 42.4 w = 4 As + Am = 74,177``, so ``w`` is 202.5 um. The core
+width is the nearest multiple of 1.728 um (the common pitch of the site and
+the M5 and M7 tracks), 202.176 um. Die heights are multiples of 2.16 um (rows
+and M4 tracks), and each partition takes the one that brings its utilization
+nearest to the target.
+
+A slice synthesizes to 1.5 times the planned instances, and its core is 1.42
+times the planned area. The merge is close to its plan.
 
 Engine outline
 --------------
 
-The die is 256.0 x 417.15 um (aspect 1.63). The partitions start at
-x = 41.472 um, the first multiple of 1.728 um east of the spine and a 1 um
+The die is 246.716 x 402.3 um (aspect 1.63), with the core inset 0.54 um. The
+core is ``w + 44`` um wide. The die height is the first multiple of the
+0.27 um row height that leaves about 2 um above slice 3. The partitions start
+at x = 41.472 um, the first multiple of 1.728 um east of the spine and a 1 um
 margin. Their y origins are multiples of 0.192 um, so that the M4 and M6 pins
 of the unmirrored copies stay on the top's tracks.
 
 ========== ====== ======= =============== ================
 Instance   Master Orient  Origin (um)     Channel to north
 ========== ====== ======= =============== ================
-u_slice0   slice  R0      41.472, 2.112   6.000
-u_slice1   slice  R0      41.472, 92.352  6.000
-u_merge    merge  R0      41.472, 182.592 6.168
-u_slice2   slice  MX      41.472, 240.600 6.192
-u_slice3   slice  MX      41.472, 331.032 1.878 (die edge)
+u_slice0   slice  R0      41.472, 2.112   6.096
+u_slice1   slice  R0      41.472, 88.128  6.096
+u_merge    merge  R0      41.472, 174.144 6.120
+u_slice2   slice  MX      41.472, 234.264 6.096
+u_slice3   slice  MX      41.472, 320.280 2.100 (die edge)
 ========== ====== ======= =============== ================
 
 Plain channels must be at most 12 um wide, and ``make check-floorplan`` holds
@@ -87,8 +93,8 @@ pins are all on the west edge of each macro (M4), so every macro keeps its
 ``R0`` orientation and has an 8.1 um channel at its pin edge. Each macro input
 needs about 50 ps of hold at every corner, about five hold buffers, and the
 channel leaves room for them with the 1.08 um row keep-out on each side. The
-four ``fakeram_256x64`` stand at x = 120.744, 145.584, 170.424 and 195.264 um,
-and the two ``fakeram_32x46`` are stacked in one column at x = 106.542 um,
+four ``fakeram_256x64`` stand at x = 111.456, 136.296, 161.136 and 185.976 um,
+and the two ``fakeram_32x46`` are stacked in one column at x = 97.254 um,
 west of them. The QK, softmax and PV units fill the area between the macros
 and the west edge and the band above the macros.
 
