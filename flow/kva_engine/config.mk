@@ -36,7 +36,7 @@ export SCAN_ENTRY = south
 # Placement and routing
 export PLACE_DENSITY = 0.55
 # Let legalization move repeaters from over a partition to the nearest
-# channel, up to half a slice's height (170 rows) away
+# channel, up to 170 rows (46 um) away, more than half a slice's height
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 170}
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
