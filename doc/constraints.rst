@@ -105,12 +105,12 @@ The outside share covers these paths at the top:
 
 * ``kvs_*``, ``qs_*``, ``rel_*`` and the partitions' ``core_rst_n`` are driven
   by registers in the spine. The longest, from an edge register at one end of
-  the 417 um spine to the far slice, runs about 400 um. With 65 ps from the
+  the 402 um spine to the far slice, runs about 400 um. With 65 ps from the
   register and about 400 ps of RVT repeaters this is about 465 ps, or 490 ps
   with the late derate. That leaves 90 ps for skew between the spine's tree
   and the partitions' trees, and more where the spine uses LVT repeaters.
 * ``ps_*`` of slices 0 and 3 cross the neighbouring slice on M7 to the merge,
-  about 100 um. Both ends keep 302 ps, so the wire has
+  about 90 um. Both ends keep 302 ps, so the wire has
   ``882 - 2 * 302 = 278`` ps, about three times what it needs. The merge's
   ``ps?_*`` inputs and ``ps?_ready`` outputs take the same 580 ps from the
   other side.
@@ -242,6 +242,13 @@ Level          Netlist or database           Result
                black boxes
 ``kva_engine`` the same, with the merge's    constrained and exceptions pass
                placed views                  with the merge's arcs
+``kva_slice``  global placement at four      placement (taps), sdc,
+               lanes (35,956 timed           constrained and exceptions pass
+               endpoints)
+``kva_engine`` its own synthesis, with the   lock, sdc, constrained and
+               partitions' placed views at   exceptions pass
+               three corners (15,354 timed
+               endpoints)
 ============== ============================= ==================================
 
 The stand-in netlist of the top was a quick synthesis of a small design with
@@ -249,6 +256,8 @@ the top's ports, registers on every port, both reset synchronizers and the
 ring handshake. It was made only to read the SDC, because the top's own RTL
 did not yet elaborate. In the last of those runs the merge's slow view also
 stood in for its typical one, which is why that run's derate check failed on
-``u_merge``. It is not a result. An early run judges no slack, and the top is
-not yet checked on its own synthesized netlist. Whether the crossing entries
-match the netlist is only judged by a whole run after layout.
+``u_merge``. It is not a result. The run on the top's own synthesis notes
+that the resets are timed by their ``set_max_delay`` alone, with no port
+budget, which is as intended. An early run judges no slack. Whether the
+crossing entries match the netlist is only judged by a whole run after
+layout.
