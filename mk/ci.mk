@@ -18,8 +18,16 @@ ci:
 	@$(CI_STEP) flow-slice $(MAKE) --no-print-directory ci-flow
 	@$(CI_STEP) floorplan-slice $(MAKE) --no-print-directory check-floorplan
 	@$(CI_STEP) early-slice signoff run signoff/kva_slice.toml --early $(CI_SLICE)/3_3_place_gp.odb --out $(CI_DIR)/early/kva_slice
-	@$(CI_STEP) synth-merge $(MAKE) --no-print-directory synth-kva_merge
-	@$(CI_STEP) early-merge signoff run signoff/kva_merge.toml --early $(CI_MERGE)/1_2_yosys.v --out $(CI_DIR)/early/kva_merge
+	@$(CI_STEP) place-merge $(MAKE) --no-print-directory ci-place-merge
+	@$(CI_STEP) early-merge signoff run signoff/kva_merge.toml --early $(CI_MERGE)/3_3_place_gp.odb --out $(CI_DIR)/early/kva_merge
+	@$(CI_STEP) views-slice $(MAKE) --no-print-directory abstract-kva_slice ABSTRACT_STAGE=3_3_place_gp
+	@$(CI_STEP) views-merge $(MAKE) --no-print-directory abstract-kva_merge ABSTRACT_STAGE=3_3_place_gp
 	@$(CI_STEP) synth-engine $(MAKE) --no-print-directory synth-kva_engine
 	@$(CI_STEP) early-engine signoff run signoff/kva_engine.toml --early $(CI_ENGINE)/1_2_yosys.v --out $(CI_DIR)/early/kva_engine
 	@scripts/ci/summary
+
+# The merge through global placement, so that the top's synthesis has views
+# of both partitions. Views from global placement serve only the early run.
+.PHONY: ci-place-merge
+ci-place-merge:
+	$(call orfs,kva_merge) $(call flow_results,kva_merge)/3_3_place_gp.odb

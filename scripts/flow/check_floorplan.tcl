@@ -78,6 +78,9 @@ foreach macro $macros {
     }
   }
 }
+# Global placement is not legal yet, so cells over macros are judged only on
+# the legalized database and are counted as a note before it
+set row_intrusions $intrusions
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
     continue
@@ -91,7 +94,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict [expr { $intrusions == 0 }] "keep-outs around [llength $macros] macros ($intrusions rows or cells inside)"
+if { $stage == "3_place" } {
+  verdict [expr { $intrusions == 0 }] "keep-outs around [llength $macros] macros ($intrusions rows or cells inside)"
+} else {
+  verdict [expr { $row_intrusions == 0 }] "keep-outs around [llength $macros] macros ($row_intrusions rows inside)"
+  puts "NOTE: [expr { $intrusions - $row_intrusions }] cells overlap macros before legalization, judged on 3_place only"
+}
 
 # Check channels between neighbouring macros along one axis
 lassign $::env(TARGET_CHANNEL) axis least most
