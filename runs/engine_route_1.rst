@@ -72,6 +72,36 @@ obstruction starts at 0.181 um. The clock may not use M3
 (``MIN_CLK_ROUTING_LAYER`` is M4 on this platform), so inside the partition
 it moves vertically on M4 or M5 next to its pin, while the data nets drop to
 M3. This is the leading explanation and has not been tested.
+Cause
+-----
+
+Found in the next session with ``pin_access`` on a scratch block that holds
+one slice view and a net on each of its pins:
+
+* Every signal pin of both views failed, not only ``core_clk``. The router
+  stops at the first pin without access, and ``core_clk`` is the first pin
+  of each view. With ``core_clk`` moved after ``core_rst_n`` in a copy of
+  the view, ``core_rst_n`` was reported instead.
+* The pins are 0.032 um across their track. M4 and M5 allow only the widths
+  0.024, 0.12, 0.216 and so on (``LEF58_WIDTHTABLE``, with ``RECTONLY``),
+  so any wire or via that lands on such a pin makes an illegal shape.
+* With the pins narrowed to 0.024 um in a copy of the view, all 880 signal
+  pins of the slice got access (4,155 planar access points, no failure),
+  with the blanket obstruction over them unchanged. Opening windows in the
+  obstruction over the pins alone did not help.
+
+The pin plan now gives each pin the layer's minimum width (``pin_width`` in
+``scripts/flow/pin_plan.tcl``). The clock's M4 segment and the rule on the
+port net, named below as the leading explanation, were not the cause.
+
+The -309.3 ps at the reset synchronizer's first stage came from the
+constraint. The reset's input delay counts from the registers' mean clock
+arrival (about 660 ps at SS after the engine's tree), and
+``-ignore_clock_latency`` takes only the capture side's latency out, so a
+bound of one period left nothing for the wire. The bound is now one period
+plus the mean arrival. On the same database the path then met with
++314.7 ps.
+
 Next run
 --------
 

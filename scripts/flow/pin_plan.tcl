@@ -49,6 +49,15 @@ proc die_box_um { } {
     { expr { $value / double($dbu) } }]
 }
 
+# Return a pin's width across its track: the layer's minimum wire width. The
+# width table of M4 and above allows 0.024, 0.12 and so on, so a pin of any
+# other width gives the level above no legal access (DRT-0073 on 0.032 um
+# pins in run engine_route_1).
+proc pin_width { layer_name } {
+  set tech_layer [[ord::get_db_tech] findLayer $layer_name]
+  return [expr { [$tech_layer getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+}
+
 # Place names in order along one die edge, from first to last (um along the
 # edge), west and east edges counting from south, north and south from west
 proc place_edge_pins { edge names layers first last } {
@@ -70,19 +79,19 @@ proc place_edge_pins { edge names layers first last } {
     switch $edge {
       west {
         set location [list [expr { [$die xMin] / double($dbu) }] [snap_to_track $layer $along y]]
-        set size {0.24 0.032}
+        set size [list 0.24 [pin_width $layer]]
       }
       east {
         set location [list [expr { [$die xMax] / double($dbu) }] [snap_to_track $layer $along y]]
-        set size {0.24 0.032}
+        set size [list 0.24 [pin_width $layer]]
       }
       south {
         set location [list [snap_to_track $layer $along x] [expr { [$die yMin] / double($dbu) }]]
-        set size {0.032 0.24}
+        set size [list [pin_width $layer] 0.24]
       }
       north {
         set location [list [snap_to_track $layer $along x] [expr { [$die yMax] / double($dbu) }]]
-        set size {0.032 0.24}
+        set size [list [pin_width $layer] 0.24]
       }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
