@@ -118,9 +118,23 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 # Bound each reset to one period of its own clock, with no hold check. It
 # is asserted without a clock and released through the first stage of its
 # reset synchronizer, so only its spread to both stages and to the gated
-# ready and valid outputs needs a limit.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# ready and valid outputs needs a limit. The input delay counts from the
+# mean clock arrival at the registers, which -ignore_clock_latency leaves
+# in the arrival, so the bound adds that arrival (the latest over the loaded
+# corners). Without it the bound fell 722 ps short after the engine's tree
+# (run engine_route_1, -309 ps at the synchronizer's first stage).
+proc kva_latest_mean_arrival { clock } {
+  set means [lindex [::clock_arrival::measure $clock] 2]
+  set latest 0.0
+  dict for {corner seconds} $means {
+    set latest [expr {max($latest, [sta::time_sta_ui $seconds])}]
+  }
+  return $latest
+}
+set_max_delay [expr {$core_period + [kva_latest_mean_arrival core_clk]}] \
+  -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {$ring_period + [kva_latest_mean_arrival ring_clk]}] \
+  -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring to core handshake
