@@ -126,10 +126,17 @@ buffers that the top's own paths make needless. The minimum output delay is 0.
 
 The scan ports run from the engine's south edge to every partition, so they
 get a budget of their own. In ``func`` the top gives its scan pins 454.5 ps
-outside, and the wire to the far slice is about 400 um, which in LVT
-repeaters is about 300 ps. The partition then keeps 102 ps, enough for a chain
-end register next to its pin. These paths are timed in ``func`` because the
-kit's scan flop checks ``SI`` whatever ``SE`` holds.
+outside, which leaves ``909 - 27 - 454.5 = 427.5`` ps for the partition's
+share and the top's wire together. The partitions keep ``909 - 27 - 740 =
+142`` ps, and the top's wire to the far slice gets the other 285 ps. After
+the engine's clock tree in run engine_route_1 that wire took 290 ps with
+LVT repeaters from slice 3 to its scan output, so the top needs faster
+repeaters there. In run route_1 the partitions kept 102 ps (a budget of
+780 ps outside), and their chain ends needed 117 to 127 ps: an ``SDFHx1``
+clocked about 11 ps after the mean, its output and the edge buffer. The
+flow may not resize scan flops, so the split moved to 740 ps. These paths
+are timed in ``func`` because the kit's scan flop checks ``SI`` whatever
+``SE`` holds.
 
 ============================================= ========== ==========
 Partition ports                               ``func``   ``shift``
@@ -138,7 +145,7 @@ every other port, max                         580 ps     5 ns
 ``ps_ready`` into a slice, max                400 ps     5 ns
 ``ps0_ready`` to ``ps3_ready`` of the merge   700 ps     5 ns
 ``mo_ready`` into the merge, max              400 ps     5 ns
-``scan_en``, ``scan_in``, ``scan_out``, max   780 ps     5 ns
+``scan_en``, ``scan_in``, ``scan_out``, max   740 ps     5 ns
 ``scan_in``, min                              100 ps     100 ps
 other inputs, min                             30 ps      30 ps
 outputs, min                                  0          0
@@ -174,7 +181,8 @@ Exception                          Modes      Reason
 ``set_max_delay 10000`` from       flow       ``scan_en`` changes only at the tester's shift cycle,
 ``scan_en``                                   and its hold stays timed
 ``set_max_delay`` one              all        the reset is asserted without a clock and released
-``core_clk`` period and                       through the first stage of its synchronizer, so only
+``core_clk`` period (plus the                 through the first stage of its synchronizer, so only
+mean clock arrival) and
 ``set_false_path -hold``,                     its spread to both stages and to the gated ready and
 from ``core_rst_n``                           valid outputs needs a limit
 ``set_max_delay`` one              all        as for ``core_rst_n``, in the ring domain
@@ -193,10 +201,14 @@ core_clk to ring_clk
 
 Each reset has an input delay of half its own clock's period, as the other
 south pins have, because OpenSTA's ``check_setup`` reports an input without
-one. The bound counts the input delay, so half a period (454.5 ps for
-``core_rst_n``) remains for the wire from the pin to the synchronizer. Every
-bound is set with ``-ignore_clock_latency``, so that it counts the path
-alone. No clock group and no full false path is set on the crossings,
+one. The input delay counts from the mean clock arrival at the registers,
+and ``-ignore_clock_latency`` takes only the capture clock's latency out, so
+the reset's bound is one period plus that mean arrival (the latest over the
+loaded corners). Half a period (454.5 ps for ``core_rst_n``) then remains
+for the wire from the pin to the synchronizer. The bound of one period
+alone missed by 309 ps after the engine's clock tree, whose mean arrival is
+about 660 ps (run engine_route_1). The crossings' bounds are set with
+``-ignore_clock_latency`` as well, so that they count the path alone. No clock group and no full false path is set on the crossings,
 because those would remove the bound. In ``shift`` the core period is 10 ns, so every bound above
 that uses it grows to 10 ns.
 

@@ -34,7 +34,7 @@ input_ns = [0.03, 0.40]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.1, 0.78]
+input_ns = [0.1, 0.74]
 
 [[timing.port]]
 name = ["scan_in*"]
@@ -44,8 +44,8 @@ input_pct = [1.0, 50.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.03, 0.78]
-output_ns = [0.0, 0.78]
+input_ns = [0.03, 0.74]
+output_ns = [0.0, 0.74]
 
 [[timing.port]]
 name = "*"

@@ -47,7 +47,7 @@ if {![info exists ::env(KVA_VIEWS)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set port_budget 580
-set scan_budget 780
+set scan_budget 740
 set ready_in_budget 400
 set scan_in_min 100
 if {$mode eq "shift"} {
