@@ -36,6 +36,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # Clock tree and repair
 export HOLD_SLACK_MARGIN = 15
+# Repair setup to 10 ps beyond the constraint, since sign-off's extracted
+# slack came out up to 25 ps below the flow's (run route_1: -9.7 ps on
+# functional paths of the slice that the flow had closed)
+export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20

@@ -75,6 +75,73 @@ if { [info exists ::macro_clock_pins] } {
   }
 }
 
+# Move registers that the tree builder left on a branch net, beside the
+# buffers of the next level, to the nearest leaf below that branch. Such a
+# register hangs on a long branch wire: in run route_1 one slice register sat
+# 56 um from its branch buffer with a clock slew of 88.7 ps at TT, and one in
+# the merge had 83.1 ps, where the leaves under the same gate had about 30.
+proc is_tree_buffer { inst } {
+  return [expr { [string match clkbuf_* [$inst getName]] && \
+                 [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] }]
+}
+set moved 0
+foreach net [$block getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || ![is_tree_buffer $driver] } {
+    continue
+  }
+  set flops {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_tree_buffer $inst] } {
+      incr branches
+    } elseif { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      lappend flops $iterm
+    }
+  }
+  if { $branches == 0 || $flops == {} } {
+    continue
+  }
+  set leaves {}
+  foreach leaf [leaf_nets $net] {
+    if { [$leaf getId] != [$net getId] } {
+      lappend leaves $leaf
+    }
+  }
+  if { $leaves == {} } {
+    continue
+  }
+  foreach iterm $flops {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign [driver_location $leaf] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "Post-CTS: %s moved from branch %s to leaf %s, driver %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$best getName] \
+      [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  }
+}
+puts "Post-CTS: $moved registers moved from branch nets to leaves"
+
 # Take the tree's wide-spacing rule off the nets at the ports. On the clock
 # port's net it made a wide wire beside the pin, which the layout view then
 # covers, and the top found no access point on the pin (run engine_route_1).
