@@ -138,9 +138,10 @@ Power grid
 ----------
 
 The partitions use M1 and M2 rails on every row, M5 straps (0.12 um at a
-5.4 um pitch) and M6 straps (0.288 um at 5.4 um), with their supply pins on
-M6. Over the macros, extra M5 straps at a 2.7 um pitch reach the macros' M4
-supply bars.
+2.7 um pitch) and M6 straps (0.288 um at 2.7 um), with their supply pins on
+M6. Over the macros, extra M5 straps at a 1.35 um pitch reach the macros' M4
+supply bars. The straps stood at 5.4 um in run route_1, where the slice's
+static drop was 0.90% on VDD and 0.81% on VSS, against its 0.5% share.
 
 The top keeps the rails and the M5 and M6 straps in the spine and the
 channels, and adds a mesh over everything: M7 straps of 0.544 um at 10.8 um,
@@ -149,5 +150,24 @@ straps join the partitions' M6 pins. The cuts between M6 and M7 are spaced at
 0.08 um and those between M8 and M9 at 0.114 um, because the default via
 arrays break the kit's spacing rules there.
 
+Bump map
+~~~~~~~~
+
+The engine is fed from bumps on its M9 straps. Each rail has a bump on
+every other M9 strap of its own, so bumps of one rail stand 43.2 um apart
+across the straps, and every 40 um along them. The VSS rows are offset by
+20 um from the VDD rows, so the two rails alternate. Each bump is a 16 um
+pad over the strap below it:
+
+============ ======================== ============================= =======
+Rail         Straps (west to east)    Rows (um from the south edge)  Bumps
+============ ======================== ============================= =======
+VDD          1st, 3rd, ... 11th       20, 60, ... 380                60
+VSS          2nd, 4th, ... 10th       40, 80, ... 360                45
+============ ======================== ============================= =======
+
+``make bump-map`` writes the exact feed points, five along each pad, from
+the engine's floorplan into ``signoff/kva_engine.bumps.toml``, which the
+engine's sign-off configuration includes.
+
 The 3% static drop is shared as 2.5% for the top and 0.5% for each partition.
-The drop has not been analysed yet.

@@ -1,5 +1,5 @@
 # Engine top level with four slices and the merge
-include = "signoff/kva_engine.limits.toml"
+include = ["signoff/kva_engine.limits.toml", "signoff/kva_engine.bumps.toml"]
 design = "designs/kva_engine.json"
 patience = 3
 
