@@ -26,6 +26,7 @@ signoff:
 	  $(SIGNOFF_STEP) signoff-$$level signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level; \
 	done
 	@$(SIGNOFF_STEP) scan-sim $(MAKE) --no-print-directory scan-sim
-	@$(SIGNOFF_STEP) four-state $(MAKE) --no-print-directory xsim
+	@$(SIGNOFF_STEP) four-state $(MAKE) --no-print-directory xsim-rtl
+	@$(SIGNOFF_STEP) four-state-netlist $(MAKE) --no-print-directory xsim
 	@$(SIGNOFF_STEP) own-checks $(MAKE) --no-print-directory own-checks
 	@STEP_DIR=$(SIGNOFF_DIR)/steps scripts/ci/summary

@@ -212,8 +212,10 @@ module kva_scoreboard (
     valid_next = entry_valid;
     bound_next = entry_bound;
     slot_next = entry_slot;
-    pair_next = entry_pair;
-    offset_next = entry_offset;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pair_next[entry] = entry_pair[entry];
+      offset_next[entry] = entry_offset[entry];
+    end
 
     // bind waiting queries of the pair that takes a slot
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -261,8 +263,10 @@ module kva_scoreboard (
       entry_valid <= valid_next;
       entry_bound <= bound_next;
       entry_slot <= slot_next;
-      entry_pair <= pair_next;
-      entry_offset <= offset_next;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_pair[entry] <= pair_next[entry];
+        entry_offset[entry] <= offset_next[entry];
+      end
     end
   end
 
@@ -426,7 +430,9 @@ module kva_scoreboard (
     leaves_offset[0] <= token_offset;
     leaves_offset[1] <= leaves_offset[0];
     leaves_offset[2] <= leaves_offset[1];
-    bound_seen <= slot_bound;
+    for (int slot = 0; slot < 2; slot++) begin
+      bound_seen[slot] <= slot_bound[slot];
+    end
     if (rst_n && reset_seen) begin
       for (int slot = 0; slot < 2; slot++) begin
         if (slot_bound[slot] > bound_seen[slot]) begin
