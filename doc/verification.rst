@@ -414,13 +414,15 @@ flops inside the partitions are covered by the partitions' own runs.
 Four-state run
 ~~~~~~~~~~~~~~
 
-You run it with ``make xsim``. Icarus 13 cannot read the RTL, because it
-rejects the whole-array assignments of ``kva_scoreboard`` ("the type of the
-variable doesn't match the context type"). ``make xsim-rtl`` runs the same
-testbench on the RTL and fails on that error today. ``make xsim`` therefore
-maps the engine's RTL from ``designs/kva_engine.json`` flat onto the RVT cells
-with Yosys (``SYNTHESIS`` defined, macros and clock gates kept as black boxes)
-and simulates that netlist. You can give another netlist in ``XSIM_NETLIST``.
+You run it on the RTL with ``make xsim-rtl``. Icarus 13 rejected the
+scoreboard's whole-array copies ("the type of the variable doesn't match the
+context type"), so they are written as loops over the entries since commit
+``e6a8b03`` (no change of function; the engine's bench passed 16 of 16 items on
+it). ``make xsim`` runs the same testbench on a netlist:
+it maps the engine's RTL from ``designs/kva_engine.json`` flat onto the RVT
+cells with Yosys (``SYNTHESIS`` defined, macros and clock gates kept as black
+boxes) and simulates that netlist. You can give another netlist in
+``XSIM_NETLIST``.
 
 The flops are mapped after the logic, so that each synchronous reset and
 enable stays a plain multiplexer in front of ``D``. When abc folded the reset
@@ -511,7 +513,12 @@ name. Every partition database above was made before the buffers were added.
 The four-state run at commit ``71c1bd9`` maps 123,496 cells in 70 s, builds
 in 18 s and simulates 1,810 core cycles in 23 s. It passes with no unknown
 sample among 1,810 core and 164 ring samples. ``ID`` reads 0x4B564101 and
-``STATUS`` reads 0.
+``STATUS`` reads 0. The RTL run at commit ``e6a8b03`` gives the same counts
+and register values. In both runs all 1,024 data bits of the four result
+beats stay unknown, because the testbench never initializes the macros and
+the datapath registers have no reset. The run judges control outputs only,
+as the requirements ask; the result values are checked by the two-state
+bench.
 
 Each check was seen to fail once on a netlist edited by hand. The scan edits
 were made in a copy of the merge netlist at ``3_place``, or of the engine
