@@ -515,8 +515,9 @@ in 18 s and simulates 1,810 core cycles in 23 s. It passes with no unknown
 sample among 1,810 core and 164 ring samples. ``ID`` reads 0x4B564101 and
 ``STATUS`` reads 0. The RTL run at commit ``e6a8b03`` gives the same counts
 and register values. In both runs all 1,024 data bits of the four result
-beats stay unknown, because the testbench never initializes the macros and
-the datapath registers have no reset. The run judges control outputs only,
+beats stay unknown. The testbench initializes neither the macros nor the
+registers without a reset, and where the unknowns enter the result was not
+traced. The run judges control outputs only,
 as the requirements ask; the result values are checked by the two-state
 bench.
 
