@@ -30,6 +30,12 @@ module kva_edge_in #(
 );
 
   localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(BEATS - 1);
+  // One clock gate for each 32 data bits: the enables come from the port,
+  // and one gate for the whole register left its clock about 300 ps ahead
+  // of the registers, which its gating check lost (engine trial after the
+  // clock tree, commit message of this change)
+  localparam int GROUP_BITS = 32;
+  localparam int GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
 
   logic                 skid_valid;
   logic [BEAT_BITS-1:0] skid_beat;
@@ -38,8 +44,8 @@ module kva_edge_in #(
   logic [BEAT_BITS-1:0] port_beat_next;
   logic                 skid_valid_next;
   logic                 skid_load;
-  logic                 skid_clk;
-  logic                 edge_clk;
+  logic [GROUPS-1:0]    skid_clk;
+  logic [GROUPS-1:0]    edge_clk;
 
   // Count beats at the port
   assign accept = port_valid & port_ready;
@@ -70,29 +76,47 @@ module kva_edge_in #(
   assign skid_valid_next = source_valid & ~go;
   assign skid_load = accept & ~skid_valid;
 
-  kva_clock_gate u_skid_gate (
+  kva_clock_gate_bank #(
+    .GROUPS (GROUPS)
+  ) u_skid_gate (
     .clk       (clk),
     .enable    (skid_load),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= port_data;
+  always_ff @(posedge skid_clk[0]) begin
     skid_beat <= port_beat;
   end
 
+  for (genvar group = 0; group < GROUPS; group++) begin : g_skid
+    localparam int LOW = group * GROUP_BITS;
+    localparam int HIGH = (LOW + GROUP_BITS < WIDTH) ? LOW + GROUP_BITS - 1 : WIDTH - 1;
+    always_ff @(posedge skid_clk[group]) begin
+      skid_data[HIGH:LOW] <= port_data[HIGH:LOW];
+    end
+  end
+
   // Load the edge register with the beat that goes on
-  kva_clock_gate u_edge_gate (
+  kva_clock_gate_bank #(
+    .GROUPS (GROUPS)
+  ) u_edge_gate (
     .clk       (clk),
     .enable    (source_valid),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );
 
-  always_ff @(posedge edge_clk) begin
-    edge_data <= source_data;
+  always_ff @(posedge edge_clk[0]) begin
     edge_beat <= source_beat;
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_edge
+    localparam int LOW = group * GROUP_BITS;
+    localparam int HIGH = (LOW + GROUP_BITS < WIDTH) ? LOW + GROUP_BITS - 1 : WIDTH - 1;
+    always_ff @(posedge edge_clk[group]) begin
+      edge_data[HIGH:LOW] <= source_data[HIGH:LOW];
+    end
   end
 
   // Ready from a flop, low while the skid is full

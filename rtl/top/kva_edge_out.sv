@@ -31,8 +31,13 @@ module kva_edge_out (
   logic         edge_load;
   logic         skid_load;
   logic         skid_valid_next;
-  logic         skid_clk;
-  logic         edge_clk;
+  // One clock gate for each 32 data bits: the edge enable comes from the
+  // o_ready port, and one gate for the whole register left its clock about
+  // 300 ps ahead of the registers, which its gating check lost
+  localparam int GROUP_BITS = 32;
+  localparam int GROUPS = 256 / GROUP_BITS;
+  logic [GROUPS-1:0] skid_clk;
+  logic [GROUPS-1:0] edge_clk;
 
   assign take = mo_valid & mo_ready;
   assign give = o_valid & o_ready;
@@ -43,28 +48,44 @@ module kva_edge_out (
   assign skid_load = take & ~skid_valid;
   assign skid_valid_next = edge_free ? 1'b0 : (skid_valid | take);
 
-  kva_clock_gate u_skid_gate (
+  kva_clock_gate_bank #(
+    .GROUPS (GROUPS)
+  ) u_skid_gate (
     .clk       (clk),
     .enable    (skid_load),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= mo_data;
+  always_ff @(posedge skid_clk[0]) begin
     skid_empty <= mo_empty;
   end
 
-  kva_clock_gate u_edge_gate (
+  for (genvar group = 0; group < GROUPS; group++) begin : g_skid
+    always_ff @(posedge skid_clk[group]) begin
+      skid_data[group * GROUP_BITS +: GROUP_BITS] <= mo_data[group * GROUP_BITS +: GROUP_BITS];
+    end
+  end
+
+  kva_clock_gate_bank #(
+    .GROUPS (GROUPS)
+  ) u_edge_gate (
     .clk       (clk),
     .enable    (edge_load),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );
 
-  always_ff @(posedge edge_clk) begin
-    o_data <= skid_valid ? skid_data : mo_data;
+  always_ff @(posedge edge_clk[0]) begin
     edge_empty <= skid_valid ? skid_empty : mo_empty;
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_edge
+    logic [GROUP_BITS-1:0] data;
+    always_ff @(posedge edge_clk[group]) begin
+      data <= skid_valid ? skid_data[group * GROUP_BITS +: GROUP_BITS] : mo_data[group * GROUP_BITS +: GROUP_BITS];
+    end
+    assign o_data[group * GROUP_BITS +: GROUP_BITS] = data;
   end
 
   // Valid and upstream ready from flops

@@ -51,6 +51,30 @@ module kva_top_unit_tb;
 
   kva_engine u_dut (.*);
 
+  // The handshakes and the watched internals as the registers see them at
+  // the next rising edge, sampled at the falling edge before it. A check at
+  // the rising edge then reads the value that the registers take, and does
+  // not race the registers that it watches.
+  logic         kv_ready_s;
+  logic         q_ready_s;
+  logic         o_valid_s;
+  logic [255:0] o_data_s;
+  logic [17:0]  rel_bound_s;
+  logic         token_slot_s;
+  logic [3:0]   kvs_valid_s;
+  logic [1:0]   kv_edge_beat_s;
+
+  always @(negedge core_clk) begin
+    kv_ready_s = kv_ready;
+    q_ready_s = q_ready;
+    o_valid_s = o_valid;
+    o_data_s = o_data;
+    rel_bound_s = u_dut.rel_bound;
+    token_slot_s = u_dut.u_scoreboard.token_slot;
+    kvs_valid_s = u_dut.kvs_valid;
+    kv_edge_beat_s = u_dut.kv_edge_beat;
+  end
+
   // Clocks
   always begin
     #CORE_LOW core_clk = 1'b1;
@@ -104,7 +128,7 @@ module kva_top_unit_tb;
         bound_check_t check;
         logic [8:0]   bound;
         check = bound_checks.pop_front();
-        bound = u_dut.rel_bound[9*check.slot +: 9];
+        bound = rel_bound_s[9*check.slot +: 9];
         checks++;
         if (check.above && bound <= {1'b0, check.offset}) begin
           fail($sformatf("slot %0d bound %0d not above offset %0d at the third edge", check.slot, bound, check.offset));
@@ -113,9 +137,9 @@ module kva_top_unit_tb;
           fail($sformatf("slot %0d bound %0d above offset %0d before the third edge", check.slot, bound, check.offset));
         end
       end
-      if (kv_valid && kv_ready && kv_port_beat == 3) begin
-        bound_checks.push_back('{edge_count + 3, u_dut.u_scoreboard.token_slot, kv_pos[7:0], 1'b0});
-        bound_checks.push_back('{edge_count + 4, u_dut.u_scoreboard.token_slot, kv_pos[7:0], 1'b1});
+      if (kv_valid && kv_ready_s && kv_port_beat == 3) begin
+        bound_checks.push_back('{edge_count + 3, token_slot_s, kv_pos[7:0], 1'b0});
+        bound_checks.push_back('{edge_count + 4, token_slot_s, kv_pos[7:0], 1'b1});
       end
     end
   end
@@ -130,31 +154,31 @@ module kva_top_unit_tb;
     end else begin
       if (last_beat_due) begin
         checks++;
-        if (!(u_dut.kvs_valid != 4'd0 && u_dut.kv_edge_beat == 2'd3)) begin
+        if (!(kvs_valid_s != 4'd0 && kv_edge_beat_s == 2'd3)) begin
           fail("last append beat did not reach a slice one cycle after acceptance");
         end
       end
       last_beat_due = 1'b0;
-      if (kv_valid && !kv_ready) begin
+      if (kv_valid && !kv_ready_s) begin
         stall_cycles++;
       end
-      if (kv_valid && kv_ready) begin
+      if (kv_valid && kv_ready_s) begin
         if (kv_port_beat == 3) begin
           tokens_accepted++;
           last_beat_due = 1'b1;
         end
         kv_port_beat = (kv_port_beat + 1) % 4;
       end
-      if (q_valid && q_ready) begin
+      if (q_valid && q_ready_s) begin
         if (q_port_beat == 1) begin
           queries_accepted++;
         end
         q_port_beat = (q_port_beat + 1) % 2;
       end
-      if (o_valid && o_ready) begin
+      if (o_valid_s && o_ready) begin
         checks++;
-        if (o_data[31:0] != 32'(o_expected_word)) begin
-          fail($sformatf("result word %0d where %0d was due", o_data[31:0], o_expected_word));
+        if (o_data_s[31:0] != 32'(o_expected_word)) begin
+          fail($sformatf("result word %0d where %0d was due", o_data_s[31:0], o_expected_word));
         end
         o_expected_word++;
         if (o_port_beat == 3) begin
@@ -298,7 +322,7 @@ module kva_top_unit_tb;
         if (!core_rst_n) begin
           broken = 1'b1;
         end
-      end while (!(kv_ready || broken));
+      end while (!(kv_ready_s || broken));
       #100;
       kv_valid = 1'b0;
       if (broken) begin
@@ -323,7 +347,7 @@ module kva_top_unit_tb;
         if (!core_rst_n) begin
           broken = 1'b1;
         end
-      end while (!(q_ready || broken));
+      end while (!(q_ready_s || broken));
       #100;
       q_valid = 1'b0;
       if (broken) begin
