@@ -32,8 +32,7 @@ module kva_edge_in #(
   localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(BEATS - 1);
   // One clock gate for each 32 data bits: the enables come from the port,
   // and one gate for the whole register left its clock about 300 ps ahead
-  // of the registers, which its gating check lost (engine trial after the
-  // clock tree, commit message of this change)
+  // of the registers, which its gating check lost (run engine_trial_2)
   localparam int GROUP_BITS = 32;
   localparam int GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
 

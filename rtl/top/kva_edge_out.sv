@@ -33,7 +33,8 @@ module kva_edge_out (
   logic         skid_valid_next;
   // One clock gate for each 32 data bits: the edge enable comes from the
   // o_ready port, and one gate for the whole register left its clock about
-  // 300 ps ahead of the registers, which its gating check lost
+  // 300 ps ahead of the registers, which its gating check lost (run
+  // engine_trial_2)
   localparam int GROUP_BITS = 32;
   localparam int GROUPS = 256 / GROUP_BITS;
   logic [GROUPS-1:0] skid_clk;
