@@ -159,6 +159,70 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Upsize each clock gate whose output slew is over 80% of the limit, since
+# the tree builder puts the first buffer of a gated tree at its sinks and
+# leaves the gate to drive the wire there, and the repair leaves clock nets
+# alone. In run route_2 one merge gate drove 152 ps against 120 ps.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set pin [get_pins -of_objects $cell -filter "direction == output"]
+  set slew [get_property $pin slew_max]
+  if { $slew <= 96.0 } {
+    continue
+  }
+  set before [get_property $cell ref_name]
+  foreach size {2 3 4 5} {
+    replace_cell $cell "ICGx${size}_ASAP7_75t_R"
+    set after [get_property $pin slew_max]
+    if { $after <= 96.0 } {
+      break
+    }
+  }
+  puts [format "Post-CTS: clock gate %s from %s (%.1f ps) to %s (%.1f ps)" \
+    [get_full_name $cell] $before $slew [get_property $cell ref_name] $after]
+}
+
+# Give each register that stands more than 30 um from its tree buffer a
+# buffer of its own next to it, on the same net. Such a register is a chain
+# end that the scan stitch moved next to its port, or one that the tree
+# builder put in a far cluster: in run route_2 a merge chain end hung on a
+# leaf 124 um away, with 62.8 ps of clock slew at TT against 60 ps.
+set dbu [$block getDbUnitsPerMicron]
+set near_count 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if { [$candidate isOutputSignal] } {
+      set driver [$candidate getInst]
+    }
+  }
+  if { $driver == "" || ![is_tree_buffer $driver] } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set distance [expr { (abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu) }]
+  if { $distance <= 30.0 } {
+    continue
+  }
+  incr near_count
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+  set before [get_property $pin slew_max]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }]] \
+    -buffer_name clkbuf_near_$near_count -net_name clknet_near_$near_count
+  puts [format "Post-CTS: %s %.1f um from %s, own buffer, clock slew %.1f to %.1f ps" \
+    [$inst getName] $distance [$driver getName] $before [get_property $pin slew_max]]
+}
+puts "Post-CTS: $near_count registers got a clock buffer of their own"
+
 # Count hold misses within the margin by endpoint pin, ahead of repair
 set margin [expr { [env_var_or_empty HOLD_SLACK_MARGIN] == "" ? 0 : $::env(HOLD_SLACK_MARGIN) }]
 set tally {}
