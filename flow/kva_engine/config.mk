@@ -40,6 +40,11 @@ export PLACE_DENSITY = 0.55
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 170}
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global routing sees an M8 with no capacity, so that it keeps M7 over the
+# partitions; detailed routing stops at M7 again
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers_engine.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers_engine.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_layers.tcl
 
 # Floorplan targets, held by check_floorplan.tcl
 export TARGET_PIN_SIDES = q_:west kv_:west o_:west ring_:south scan_:south core_clk:south ring_clk:south core_rst_n:south ring_rst_n:south

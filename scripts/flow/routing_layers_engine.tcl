@@ -1,0 +1,12 @@
+# Engine routing layers for global routing
+#
+# Signals route on M2 to M7. Global routing is given M8 as well, with no
+# capacity on it, because with M7 as its top layer it treats M7 over a
+# partition, whose view covers M6, as blocked: in an engine trial the partial
+# results of slices 0 and 3 went round through the spine instead of over
+# slices 1 and 2 (run engine_trial_2). Detailed routing gets M7 back as its
+# top layer (detail_route_layers.tcl).
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -signal $::env(MIN_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M8 1.0
