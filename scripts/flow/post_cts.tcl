@@ -172,6 +172,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set before [get_property $cell ref_name]
   foreach size {2 3 4 5} {
     replace_cell $cell "ICGx${size}_ASAP7_75t_R"
+    estimate_parasitics -placement
     set after [get_property $pin slew_max]
     if { $after <= 96.0 } {
       break
@@ -188,6 +189,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 # leaf 124 um away, with 62.8 ps of clock slew at TT against 60 ps.
 set dbu [$block getDbUnitsPerMicron]
 set near_count 0
+set near_pins {}
 foreach inst [$block getInsts] {
   if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
     continue
@@ -214,12 +216,17 @@ foreach inst [$block getInsts] {
   }
   incr near_count
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
-  set before [get_property $pin slew_max]
+  lappend near_pins [list $pin [get_property $pin slew_max] $distance [$driver getName]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
     -location [list [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }]] \
     -buffer_name clkbuf_near_$near_count -net_name clknet_near_$near_count
+}
+# The new nets need parasitics before the next timing query
+estimate_parasitics -placement
+foreach entry $near_pins {
+  lassign $entry pin before distance driver_name
   puts [format "Post-CTS: %s %.1f um from %s, own buffer, clock slew %.1f to %.1f ps" \
-    [$inst getName] $distance [$driver getName] $before [get_property $pin slew_max]]
+    [get_full_name $pin] $distance $driver_name $before [get_property $pin slew_max]]
 }
 puts "Post-CTS: $near_count registers got a clock buffer of their own"
 
