@@ -43,3 +43,33 @@ Each edge and skid register is now clocked by one gate for each 32 bits
 gate is one or two levels and the gate's clock arrives near its
 registers'. The scan inputs to the far slices stay within 8 ps and are
 left to the flow's repair with the routed views.
+
+Global routing of the trial
+---------------------------
+
+``make do-5_1_grt`` on the trial's tree database stopped with congestion
+(GRT-0116): 5,756 overflows on M3, 844 on M5 and 1 on M7, in columns over
+slices 1 and 2. The guides showed why. Not one M7 guide lay over a
+partition; the partial results of slices 0 and 3 ran round through the
+spine on M2 to M4 (``u_merge/ps3_data[0]`` from x = 54 um out to x = 14 um
+and back), and some went straight through a partition on M3, where the view
+leaves no capacity.
+
+A scratch block with one slice view and one net from its south side to its
+north side on M5 pins showed the cause: with M7 as the top routing layer,
+global routing goes round the view; without the view's M6 obstruction, or
+with M8 as the top layer, it goes straight over it on M7. Global routing
+treats the top layer over a macro whose layer below is covered as blocked.
+
+Fix: the engine's global routing gets M8 as well, with no capacity on it
+(``scripts/flow/routing_layers_engine.tcl``), and detailed routing gets M7
+back as its top layer (``scripts/flow/detail_route_layers.tcl``). On the
+trial's database global routing then finished with no overflow, no M8
+usage and 341 M7 guides over the partitions:
+
+.. code-block:: text
+
+    M3              802171        305318           38.06%             0 /  0 /  0
+    M5              589838        173398           29.40%             0 /  0 /  0
+    M7              965682        113324           11.74%             0 /  0 /  0
+    M8                   0             0            0.00%             0 /  0 /  0
