@@ -11,6 +11,7 @@ signoff-flow:
 	$(MAKE) --no-print-directory final-kva_merge
 	$(MAKE) --no-print-directory views-final
 	$(MAKE) --no-print-directory final-kva_engine
+	$(MAKE) --no-print-directory abstract-kva_engine ABSTRACT_STAGE=6_final
 
 views-final:
 	$(MAKE) --no-print-directory abstract-kva_slice ABSTRACT_STAGE=6_final
