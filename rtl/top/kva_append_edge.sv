@@ -36,8 +36,14 @@ module kva_append_edge (
   logic         edge_free;
   logic         skid_valid_next;
   logic         skid_load;
-  logic         skid_clk;
-  logic         edge_clk;
+  // One clock gate for each 32 data bits: the enables come from the port
+  // and from the slices' go, and one gate for the whole register left its
+  // clock about 300 ps ahead of the registers, which its gating check lost
+  // (run engine_trial_2)
+  localparam int GROUP_BITS = 32;
+  localparam int GROUPS = 288 / GROUP_BITS;
+  logic [GROUPS-1:0] skid_clk;
+  logic [GROUPS-1:0] edge_clk;
 
   // Count beats at the port
   assign accept = port_valid & port_ready;
@@ -62,16 +68,25 @@ module kva_append_edge (
   assign skid_valid_next = source_valid & ~edge_free;
   assign skid_load = accept & ~skid_valid;
 
-  kva_clock_gate u_skid_gate (
+  kva_clock_gate_bank #(
+    .GROUPS (GROUPS)
+  ) u_skid_gate (
     .clk       (clk),
     .enable    (skid_load),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= port_data;
+  always_ff @(posedge skid_clk[0]) begin
     skid_beat <= port_beat;
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_skid
+    logic [GROUP_BITS-1:0] data;
+    always_ff @(posedge skid_clk[group]) begin
+      data <= port_data[group * GROUP_BITS +: GROUP_BITS];
+    end
+    assign skid_data[group * GROUP_BITS +: GROUP_BITS] = data;
   end
 
   // Load the edge register once its beat has gone on
@@ -79,17 +94,26 @@ module kva_append_edge (
   assign load_first = (source_beat == 2'd0);
   assign load_slice = source_data[272:271];
 
-  kva_clock_gate u_edge_gate (
+  kva_clock_gate_bank #(
+    .GROUPS (GROUPS)
+  ) u_edge_gate (
     .clk       (clk),
     .enable    (load),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );
 
-  always_ff @(posedge edge_clk) begin
-    edge_data <= source_data;
+  always_ff @(posedge edge_clk[0]) begin
     edge_beat <= source_beat;
     edge_first <= load_first;
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_edge
+    logic [GROUP_BITS-1:0] data;
+    always_ff @(posedge edge_clk[group]) begin
+      data <= source_data[group * GROUP_BITS +: GROUP_BITS];
+    end
+    assign edge_data[group * GROUP_BITS +: GROUP_BITS] = data;
   end
 
   // Ready from a flop, low while the skid is full
