@@ -10,6 +10,7 @@ signoff-flow:
 	$(MAKE) --no-print-directory final-kva_slice
 	$(MAKE) --no-print-directory final-kva_merge
 	$(MAKE) --no-print-directory views-final
+	$(MAKE) --no-print-directory place-kva_engine
 	$(MAKE) --no-print-directory final-kva_engine
 	$(MAKE) --no-print-directory abstract-kva_engine ABSTRACT_STAGE=6_final
 

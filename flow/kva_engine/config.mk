@@ -41,8 +41,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 170}
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the
-# partitions; detailed routing stops at M7 again
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers_engine.tcl
+# partitions; detailed routing stops at M7 again. Placement keeps the stock
+# layers: given them at the floorplan, the timing-driven placement inserted
+# 18,244 buffers where it had inserted 6,766 (run engine_route_2).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers_engine.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_layers.tcl
 
