@@ -117,7 +117,30 @@ hangs each SRAM clock pin on the nearest leaf of the register tree, sets
 ``::clock_tree_built``, reads the SDC again from ``FLOW_SDC``, so that port
 delays count from the mean clock arrival, frees the HB delay cells for hold
 repair, and repairs. It prints the hold endpoints within the margin by pin
-name first. ``layer_rc.tcl`` gives M8 and M9 a resistance before the final report,
+name first. Before the repair it also mends three things that the tree
+builder leaves:
+
+* a register left on a branch net, beside the buffers of the next level, is
+  moved to the nearest leaf below that branch,
+* a clock gate whose output slew is over 96 ps is upsized (``ICGx2`` to
+  ``ICGx5``), because the first buffer of a gated tree stands among its
+  registers and the gate drives the wire there,
+* a register more than 30 um from its tree buffer gets a buffer of its own
+  beside it.
+
+The last two move clock arrivals after the tree has balanced them. In run
+route_2 an upsized gate clocked its branch 98 ps early and two registers
+with their own buffers came 30 to 58 ps late, which cost the merge its
+scan-port timing and its port skew (``signoff/pending``).
+
+**Routing.** The partitions route signals on M2 to M6. The engine routes on
+M2 to M7, but its global routing stage (``routing_layers_engine.tcl``, as
+``PRE_GLOBAL_ROUTE_TCL``) is given M8 as well, with no capacity, because with
+M7 as its top layer the global router treats M7 over a partition, whose view
+covers M6, as blocked. Detailed routing gets M7 back as its top layer
+(``detail_route_layers.tcl``). The engine is placed with ``make
+place-kva_engine``, whose placed repair ``make final-kva_engine`` alone
+would skip. ``layer_rc.tcl`` gives M8 and M9 a resistance before the final report,
 because the platform leaves them at zero and the drop analysis then stops.
 
 Checks
