@@ -25,6 +25,13 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 # Scan: four chains on the core clock
 export SCAN_CHAINS = core_clk=0,1,2,3
 
+# Tree repairs after the clock tree: only the branch moves, since the gate
+# upsizing and the registers' own buffers moved clock arrivals after the
+# tree had balanced them, and cost the slice 8 pins over the slew limit at
+# FF and 8.3 ps at a scan output in run route_2 (route_2a, without them, is
+# the slice's result)
+export KVA_CLOCK_REPAIRS = branch
+
 # Placement and routing
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2

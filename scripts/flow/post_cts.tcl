@@ -2,6 +2,18 @@
 
 set block [ord::get_db_block]
 
+# The tree repairs that a level takes, from KVA_CLOCK_REPAIRS: branch (move
+# registers off branch nets), gate (upsize slow clock gates), near (a buffer
+# of its own for a register far from its tree buffer). All three by default.
+set clock_repairs [expr { [env_var_or_empty KVA_CLOCK_REPAIRS] == "" ? \
+  {branch gate near} : $::env(KVA_CLOCK_REPAIRS) }]
+foreach repair $clock_repairs {
+  if { [lsearch {branch gate near} $repair] < 0 } {
+    utl::error FLW 32 "KVA_CLOCK_REPAIRS names $repair; known are branch, gate and near."
+  }
+}
+puts "Post-CTS: tree repairs $clock_repairs"
+
 # Return the tree's nets below a clock net that drive flops directly
 proc leaf_nets { net } {
   set leaves {}
@@ -85,7 +97,7 @@ proc is_tree_buffer { inst } {
                  [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] }]
 }
 set moved 0
-foreach net [$block getNets] {
+foreach net [expr { [lsearch $clock_repairs branch] >= 0 ? [$block getNets] : {} }] {
   set driver ""
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -163,7 +175,7 @@ estimate_parasitics -placement
 # the tree builder puts the first buffer of a gated tree at its sinks and
 # leaves the gate to drive the wire there, and the repair leaves clock nets
 # alone. In run route_2 one merge gate drove 152 ps against 120 ps.
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+foreach cell [expr { [lsearch $clock_repairs gate] >= 0 ? [get_cells -hierarchical -filter "ref_name =~ ICG*"] : {} }] {
   set pin [get_pins -of_objects $cell -filter "direction == output"]
   set slew [get_property $pin slew_max]
   if { $slew <= 96.0 } {
@@ -190,7 +202,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 set dbu [$block getDbUnitsPerMicron]
 set near_count 0
 set near_pins {}
-foreach inst [$block getInsts] {
+foreach inst [expr { [lsearch $clock_repairs near] >= 0 ? [$block getInsts] : {} }] {
   if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
     continue
   }
