@@ -51,6 +51,7 @@
       "rtl/slice/kva_sram_32x46.sv",
       "rtl/top/kva_append_dist.sv",
       "rtl/top/kva_append_edge.sv",
+      "rtl/top/kva_clock_gate_bank.sv",
       "rtl/top/kva_edge_in.sv",
       "rtl/top/kva_edge_out.sv",
       "rtl/top/kva_engine.sv",

@@ -36,7 +36,8 @@ export SCAN_ENTRY = south
 # Placement and routing
 export PLACE_DENSITY = 0.55
 # Let legalization move repeaters from over a partition to the nearest
-# channel, up to 170 rows (46 um) away, more than half a slice's height
+# channel. The reach is in microns: 500 across and 170 up or down (629 rows),
+# more than a slice's height.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 170}
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
