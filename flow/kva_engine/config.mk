@@ -39,6 +39,7 @@ export PLACE_DENSITY = 0.55
 # channel. The reach is in microns: 500 across and 170 up or down (629 rows),
 # more than a slice's height.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 170}
+export KVA_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the

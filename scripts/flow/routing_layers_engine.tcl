@@ -14,10 +14,12 @@ set_global_routing_layer_adjustment M8 1.0
 # The repair after global routing legalizes its new buffers with the
 # placer's default reach of 100 rows, and repeaters that it drops over a
 # partition need more to reach a channel (DPL-0036 on 54 buffers in run
-# engine_route_2). Give that legalization the level's own reach.
+# engine_route_2). Give that legalization the level's own reach, which the
+# stage reads as KVA_DETAIL_PLACEMENT_ARGS, because it erases the flow's
+# variables of other stages.
 if { [info commands kva_detailed_placement_stock] == "" } {
   rename detailed_placement kva_detailed_placement_stock
   proc detailed_placement { args } {
-    kva_detailed_placement_stock {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS] {*}$args
+    kva_detailed_placement_stock {*}[env_var_or_empty KVA_DETAIL_PLACEMENT_ARGS] {*}$args
   }
 }
