@@ -399,7 +399,7 @@ def main():
 
     # Read the models and the netlist
     started = time.time()
-    models = [arguments.cells, REPO / "sim/ICGx1_ASAP7_75t_R.sv"] + sorted((REPO / "sim").glob("fakeram*.sv"))
+    models = [arguments.cells, REPO / "sim/ICGx1_ASAP7_75t_R.sv", REPO / "sim/ICG_sizes_ASAP7_75t_R.sv"] + sorted((REPO / "sim").glob("fakeram*.sv"))
     pins = {}
     for path in models:
         pins.update(module_pins(path.read_text()))
