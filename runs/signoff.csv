@@ -2,30 +2,30 @@ name,figure,value
 kva_merge,bench_append_to_result_cycles,261
 kva_merge,bench_lanes,4
 kva_merge,bench_query_interval_cycles,1024
-kva_merge,cell_area_um2,3097.67
+kva_merge,cell_area_um2,3102.04
 kva_merge,core_area_um2,10699.2
 kva_merge,die_area_um2,10975.8
 kva_merge,excepted_endpoints,0
 kva_merge,exceptions,2
-kva_merge,hold_slack_ns,0.008629
+kva_merge,hold_slack_ns,0.00842
 kva_merge,period_ns,0.909
-kva_merge,power_mw,16.635
-kva_merge,setup_slack_ns,-0.025007
+kva_merge,power_mw,16.6503
+kva_merge,setup_slack_ns,-0.032414
 kva_merge,synth_cells,18760
 kva_merge,timed_endpoints,12392
-kva_merge,wire_length_um,190616
+kva_merge,wire_length_um,187364
 kva_slice,bench_append_to_result_cycles,261
 kva_slice,bench_lanes,4
 kva_slice,bench_query_interval_cycles,1024
-kva_slice,cell_area_um2,6732.1
+kva_slice,cell_area_um2,6737.9
 kva_slice,core_area_um2,15939.6
 kva_slice,die_area_um2,16244.2
 kva_slice,excepted_endpoints,0
 kva_slice,exceptions,2
-kva_slice,hold_slack_ns,0.010094
+kva_slice,hold_slack_ns,0.010283
 kva_slice,period_ns,0.909
-kva_slice,power_mw,49.1937
-kva_slice,setup_slack_ns,-0.018168
+kva_slice,power_mw,49.1989
+kva_slice,setup_slack_ns,0.016991
 kva_slice,synth_cells,39359
 kva_slice,timed_endpoints,35956
-kva_slice,wire_length_um,252780
+kva_slice,wire_length_um,255401
