@@ -13,6 +13,8 @@ export SDC_FILE = $(REPO_DIR)/flow/sdc/kva_engine.sdc
 PARTITION_RESULTS = $(REPO_DIR)/build/flow/$(1)/results/asap7/$(1)/base
 export ADDITIONAL_LEFS = $(call PARTITION_RESULTS,kva_slice)/kva_slice.lef \
                          $(call PARTITION_RESULTS,kva_merge)/kva_merge.lef
+export ADDITIONAL_GDS = $(call PARTITION_RESULTS,kva_slice)/6_final.gds \
+                        $(call PARTITION_RESULTS,kva_merge)/6_final.gds
 export ADDITIONAL_LIBS = $(call PARTITION_RESULTS,kva_slice)/kva_slice_slow.lib \
                          $(call PARTITION_RESULTS,kva_merge)/kva_merge_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
