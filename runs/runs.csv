@@ -19,3 +19,8 @@ engine_route_1,kva_engine,5_1_grt failed (DRT-0073),-309.3,,11.4,not run,not run
 route_1,kva_slice,6_final,-18.2,-71.2,10.1,0,0,6732,44650,61.2,route_1.rst
 route_1,kva_merge,6_final,-25.0,-103.1,8.6,0,0,3098,23666,58.4,route_1.rst
 trial_v4,kva_slice,6_final (trial variant),-14.5,,,0,2 shorts,,,,route_1.rst
+engine_trial_2,kva_engine,4_cts trial (route_1 views),-56.5,,,6601 (M3/M5 at 5_1_grt),not run,,,,engine_trial_2.rst
+route_2a,kva_slice,6_final,17.0,0,10.3,0,0,6738,44744,60.7,route_2.rst
+route_2,kva_slice,6_final (rerun from the tree; not kept),-8.3,,,0,0,,,,route_2.rst
+route_2,kva_merge,6_final,-32.4,-40.5,8.4,0,0,3102,23733,58.1,route_2.rst
+engine_route_2,kva_engine,6_final,-89.0,-1392,-22.4,0,2 shorts,4231,30190,,engine_route_2.rst

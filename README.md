@@ -7,41 +7,45 @@ append is still in flight. It is built in ASAP7 for 1.1 GHz (909 ps at SS) as
 the top `kva_engine` with four hardened `kva_slice` copies and one hardened
 `kva_merge`, with 26 SRAM macros.
 
-![Placed engine, run place_engine_4: the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored)](runs/layout_kva_engine.png)
+![Routed engine, run engine_route_2: the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_2.png)
 
-**Status: not signed off.** Both partitions have been routed to GDS and
-signed off whole in run `route_1` (`runs/route_1.rst`), and both fail on
-scan-port timing, slew, clock slew and IR drop, each listed in
-`signoff/pending`. The engine stops at global routing, because the router
-finds no access point on three partitions' clock pins
-(`runs/engine_route_1.rst`), so it has no GDS and no whole sign-off run.
-Figures that rest on the SRAMs' typical-only models are estimates. The RTL
-is not frozen yet.
+**Status: not signed off.** This is the first full pass. Both partitions
+are routed to GDS and signed off whole in both modes at SS, TT and FF
+(run `route_2`, `runs/route_2.rst`): the slice misses only clock-pin slew on
+4 pins, and the merge misses scan-port timing, port skew and a local VDD
+drop. The engine is routed on their views for the first time (run
+`engine_route_2`, `runs/engine_route_2.rst`), with the setup misses that its
+clock gates and long spine paths leave. Every open item stands in
+`signoff/pending` with its figure and cause. Figures that rest on the SRAMs'
+typical-only models are estimates. The RTL is not frozen yet.
 
 ## Targets
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL (slack, electrical, clocks, ir) | FAIL (slack, electrical, clocks, ir, sdc) | not run | `route_1` |
-| Setup WNS at SS, `func` | met | -18.2 ps (scan output; functional -9.7 ps) | -25.0 ps (scan input; functional met) | -309.3 ps after the tree (reset synchronizer) | `route_1`, `engine_route_1` |
-| Hold WNS at FF | met | +10.1 ps | +8.6 ps | not routed | `route_1` |
-| Setup WNS, `shift` | met | +4.62 ns | +4.57 ns | not routed | `route_1` |
-| Max transition | 120 ps | 148 ps on 4 pins | 152 ps on 89 pins | not routed | `route_1` |
-| Static IR drop, each rail | 0.5% a partition, 2.5% the top | 0.90% / 0.81% | 0.54% / 0.64% | not run | `route_1` |
-| DRC, LVS, equivalence | clean | pass | pass | not run | `route_1` |
-| SLVT share | at most 35% of instances | 23.6% | 25.6% | not run | `make check-targets-NAME` on `route_1` |
-| Hold-buffer area | at most 10% of cell area | 3.15% | 6.89% | not run | same |
-| Utilization at the start | slice 54%, merge 52% | within 2 points | within 2 points | | same |
+| Sign-off verdict | SIGNOFF PASS | FAIL (clocks open) | OPEN (slack, clocks, ir) | ENGINE_VERDICT | `route_2`, `engine_route_2` |
+| Setup WNS at SS, `func` | met | +17.0 ps | -32.4 ps (scan input; functional met) | -89.0 ps on 68 endpoints (clock-gate enables of the edge registers) | same |
+| Hold WNS at FF | met | +10.3 ps | +8.4 ps | -22.4 ps on 13 endpoints | same |
+| Setup WNS, `shift` | met | +4.51 ns | +4.53 ns | ENGINE_SHIFT | same |
+| Max transition | 120 ps | met | met | 143 pins over, worst 401 ps | same |
+| Clock-pin slew at TT | 60 ps (ASAP7) | 70.6 ps on 4 pins | 54.0 ps | 74.9 ps on 8 pins | same |
+| Port skew at SS | 5% of the period (45.5 ps) | met | 57.8 ps on 3 registers | 92.2 ps on 287 of 1,462 | same |
+| Static IR drop, each rail | 0.5% a partition, 2.5% the top | 0.30% / 0.28% | 1.03% / 0.20% | 2.93% / 4.71% (from the bump map) | same |
+| DRC, LVS, equivalence | clean | pass | pass | ENGINE_DRC | same |
+| SLVT share | at most 35% of instances | 22.3% | 25.5% | 15.4% (21.7% over the hierarchy) | `make check-targets-NAME` on `route_2` |
+| Hold-buffer area | at most 10% of cell area | 3.30% | 6.98% | -22.4 ps on 13 endpointsAREA | same |
+| Utilization at the start | slice 54%, merge 52% | 55.7% (60.7% routed) | 53.0% (58.1% routed) | | same |
 | Channels between partitions | at most 12 um | | | 6.10 to 6.12 um | `place_engine_4` |
-| Clock skew / latency at SS | | 51 ps / 311 ps | 88 ps / 338 ps | | `route_1` |
-| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,650 | 23,666 | 20,308 (placed, `place_engine_4`) | `route_1` |
-| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | no routed netlist | `make scan-sim-NAME` |
-| Four-state run | no unknown control output after reset | | | pass on a Yosys netlist of the RTL | `make xsim` |
-| Flat timing, port budgets | met | | | not run (no routed engine) | |
+| Clock skew / latency at SS | | 62.7 ps / 326 ps | 116.9 ps / 345 ps | 572 ps / 653 ps mean (top's core_clk registers 542 to 751 ps) | `route_2` |
+| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,744 | 23,733 | 30,190 (232,899 over the hierarchy) | `route_2`, `engine_route_2` |
+| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-NAME` |
+| Shift timing with `scan_en` free | met | pass | pass | shift hold -3.6 ps at FF; 26 drivers without parasitics in the flow's SPEF | `make shift-timing-NAME` |
+| Four-state run | no unknown control output after reset | | | pass on the RTL (1,810 core and 164 ring samples) | `make xsim-rtl` |
+| Flat timing, port budgets | met | | | setup -102.8 ps, hold -53.8 ps (func); 37 of 4,756 partition ports over their setup budget | `make flat-timing`, `make port-budgets` |
 | Query rate, interval x lanes / 4096 | at most 1.0 | | | 1.00 (1024 cycles at 4 lanes) | bench `workload` |
-| Testbench runs | all pass | | | 12 of 12 | `signoff --only bench` |
+| Testbench runs | all pass | | | 12 of 12 (16 of 16 items) | `signoff --only bench` |
 | Coverage, lines and branches | 90% | | | 100% / 100% | `signoff --only coverage` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 48 of 50 drawn (slice draw, commit 1b19d9f) | | 29 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | `signoff --only mutants`, commits 257d083 and 1b19d9f |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | | 29 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | `signoff --only mutants` |
 | Protocol models, legal traffic | no error | | | pass (8.3 M and 2.9 M states) | `make model` |
 
 The die is 246.716 x 402.3 um. The slice is 203.256 x 79.92 um and the merge
@@ -69,10 +73,11 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI; the contract-break runs fail, see `signoff/pending`) |
 | `make place-<level>`, `make abstract-<level>` | the flow of `kva_slice`, `kva_merge`, `kva_engine` through placement, and a partition's views |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make final-<level>`, `make finish-only-<level>` | a level to GDS, or only its finishing stages on a routed database |
+| `make final-<level>`, `make finish-only-<level>` | a level to GDS (the engine after `make place-kva_engine`), or only its finishing stages on a routed database |
+| `make bump-map` | the engine's bump map, the supply sources of its sign-off, from its floorplan |
 | `make views-final` | the partitions' layout and timing views from their routed databases |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks below |
-| `make scan-sim`, `make xsim` | scan shift simulation of every chain, and the four-state reset run |
+| `make scan-sim`, `make xsim-rtl`, `make xsim` | scan shift simulation of every chain, and the four-state reset run on the RTL and on a netlist |
 | `make own-checks` | SLVT, hold-buffer area, utilization, channels and latency, flat timing, port budgets and shift timing with `scan_en` free |
 | `make lint-<unit>`, `make unit-<unit>` | lint and unit benches of `slice`, `merge`, `top` |
 
