@@ -483,6 +483,14 @@ kva_engine 3_place      chains 20-22 cut at their    none       fail    1 s
 kva_engine 6_final      none                         none       fail    0 s
 ========== ============ ============================ ========== ======= ======
 
+On the routed databases of runs route_2 and engine_route_2 (``make
+scan-sim-NAME SCAN_STAGE=6_final``) every chain shifts: the slice's and the
+merge's four chains each, and all 23 chains of the engine, with its own
+chains 20 to 22 at 1,812, 1,813 and 255 flops and chains 0 to 19 through
+the partition stubs. The merge needed models of the larger clock gates
+(``sim/ICG_sizes_ASAP7_75t_R.sv``), since its post-CTS repair upsized one
+gate to ``ICGx3``.
+
 The engine's ``3_3_place_gp`` is the globally placed database of its
 previous flow run, already stitched, which was still in ``build/flow`` while
 the next run placed. Its chains 0 to 19 each count the one stub flop of their
