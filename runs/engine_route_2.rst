@@ -104,7 +104,20 @@ and the partitions' route_2 views. Checks as they finished:
     FAIL  ir          drop/VDD: 2.9337 % (at most 2.5), 20.5 mV at u_slice2 (143.1, 274.947)
                       drop/VSS: 4.7056 % (at most 2.5), 32.9 mV at u_slice0 (143.1, 42.315)
 
-ENGINE_SIGNOFF_END
+    PASS  drc         3 of 3 items passed (258 rules, no marker)
+    FAIL  levels      kva_slice: build/signoff/kva_slice/report.json says FAIL
+                      kva_merge: build/signoff/kva_merge/report.json says OPEN
+    PASS  goals       query_rate = 1
+
+    SIGNOFF FAIL kva_engine (not signed off): 23 passed; failed: routing, ir, slack,
+    clocks, electrical, levels
+
+Figures (``runs/signoff.csv``): 30,190 placed cells at the top, cell area
+4,230.9 um2 (utilization 81.6% of the core with the partitions as macros), wire length 626.6 mm, power
+219.2 mW, setup -89.0 ps and hold -22.4 ps in ``func``, setup +4.39 ns in
+``shift``, clock latency 653 ps, port skew 92.2 ps, clock slew 74.9 ps. The
+slice's run that the level check read said FAIL only because three of its
+open-item rows had gone stale.
 
 Own checks on the routed engine
 -------------------------------

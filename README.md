@@ -23,15 +23,15 @@ typical-only models are estimates. The RTL is not frozen yet.
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL (clocks open) | OPEN (slack, clocks, ir) | ENGINE_VERDICT | `route_2`, `engine_route_2` |
+| Sign-off verdict | SIGNOFF PASS | FAIL (clocks open) | OPEN (slack, clocks, ir) | FAIL, 23 checks pass; failed: routing, ir, slack, clocks, electrical, levels | `route_2`, `engine_route_2` |
 | Setup WNS at SS, `func` | met | +17.0 ps | -32.4 ps (scan input; functional met) | -89.0 ps on 68 endpoints (clock-gate enables of the edge registers) | same |
 | Hold WNS at FF | met | +10.3 ps | +8.4 ps | -22.4 ps on 13 endpoints | same |
-| Setup WNS, `shift` | met | +4.51 ns | +4.53 ns | ENGINE_SHIFT | same |
+| Setup WNS, `shift` | met | +4.51 ns | +4.53 ns | +4.39 ns | same |
 | Max transition | 120 ps | met | met | 143 pins over, worst 401 ps | same |
 | Clock-pin slew at TT | 60 ps (ASAP7) | 70.6 ps on 4 pins | 54.0 ps | 74.9 ps on 8 pins | same |
 | Port skew at SS | 5% of the period (45.5 ps) | met | 57.8 ps on 3 registers | 92.2 ps on 287 of 1,462 | same |
 | Static IR drop, each rail | 0.5% a partition, 2.5% the top | 0.30% / 0.28% | 1.03% / 0.20% | 2.93% / 4.71% (from the bump map) | same |
-| DRC, LVS, equivalence | clean | pass | pass | ENGINE_DRC | same |
+| DRC, LVS, equivalence | clean | pass | pass | DRC, LVS, equivalence pass; 2 router shorts on M6 (routing) | same |
 | SLVT share | at most 35% of instances | 22.3% | 25.5% | 15.4% (21.7% over the hierarchy) | `make check-targets-NAME` on `route_2` |
 | Hold-buffer area | at most 10% of cell area | 3.30% | 6.98% | -22.4 ps on 13 endpointsAREA | same |
 | Utilization at the start | slice 54%, merge 52% | 55.7% (60.7% routed) | 53.0% (58.1% routed) | | same |
