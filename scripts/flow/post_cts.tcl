@@ -96,15 +96,19 @@ proc is_tree_buffer { inst } {
   return [expr { [string match clkbuf_* [$inst getName]] && \
                  [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] }]
 }
-set moved 0
-foreach net [expr { [lsearch $clock_repairs branch] >= 0 ? [$block getNets] : {} }] {
-  set driver ""
+# Return the instance that drives a net from a tree buffer, or nothing
+proc tree_driver { net } {
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
+    if { [$iterm isOutputSignal] && [is_tree_buffer [$iterm getInst]] } {
+      return [$iterm getInst]
     }
   }
-  if { $driver == "" || ![is_tree_buffer $driver] } {
+  return ""
+}
+set moved 0
+foreach net [expr { [lsearch $clock_repairs branch] >= 0 ? [$block getNets] : {} }] {
+  set driver [tree_driver $net]
+  if { $driver == "" } {
     continue
   }
   set flops {}
@@ -211,13 +215,8 @@ foreach inst [expr { [lsearch $clock_repairs near] >= 0 ? [$block getInsts] : {}
   if { $net == "NULL" } {
     continue
   }
-  set driver ""
-  foreach candidate [$net getITerms] {
-    if { [$candidate isOutputSignal] } {
-      set driver [$candidate getInst]
-    }
-  }
-  if { $driver == "" || ![is_tree_buffer $driver] } {
+  set driver [tree_driver $net]
+  if { $driver == "" } {
     continue
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
