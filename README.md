@@ -33,10 +33,10 @@ typical-only models are estimates. The RTL is not frozen yet.
 | Static IR drop, each rail | 0.5% a partition, 2.5% the top | 0.30% / 0.28% | 1.03% / 0.20% | 2.93% / 4.71% (from the bump map) | same |
 | DRC, LVS, equivalence | clean | pass | pass | DRC, LVS, equivalence pass; 2 router shorts on M6 (routing) | same |
 | SLVT share | at most 35% of instances | 22.3% | 25.5% | 15.4% (21.7% over the hierarchy) | `make check-targets-NAME` on `route_2` |
-| Hold-buffer area | at most 10% of cell area | 3.30% | 6.98% | -22.4 ps on 13 endpointsAREA | same |
+| Hold-buffer area | at most 10% of cell area | 3.30% | 6.98% | 6.82% (4.07% over the hierarchy) | same |
 | Utilization at the start | slice 54%, merge 52% | 55.7% (60.7% routed) | 53.0% (58.1% routed) | | same |
-| Channels between partitions | at most 12 um | | | 6.10 to 6.12 um | `place_engine_4` |
-| Clock skew / latency at SS | | 62.7 ps / 326 ps | 116.9 ps / 345 ps | 572 ps / 653 ps mean (top's core_clk registers 542 to 751 ps) | `route_2` |
+| Channels between partitions | at most 12 um | | | 6.096 to 6.120 um | `make check-targets-kva_engine` on `engine_route_2` |
+| Clock skew / latency at SS | | 62.7 ps / 326 ps | 116.9 ps / 345 ps | 208 ps / 653 ps | `route_2`, `engine_route_2` |
 | Placed cells | planned 24,000 / 20,000 / 10,000 | 44,744 | 23,733 | 30,190 (232,899 over the hierarchy) | `route_2`, `engine_route_2` |
 | Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-NAME` |
 | Shift timing with `scan_en` free | met | pass | pass | shift hold -3.6 ps at FF; 26 drivers without parasitics in the flow's SPEF | `make shift-timing-NAME` |
@@ -45,7 +45,7 @@ typical-only models are estimates. The RTL is not frozen yet.
 | Query rate, interval x lanes / 4096 | at most 1.0 | | | 1.00 (1024 cycles at 4 lanes) | bench `workload` |
 | Testbench runs | all pass | | | 12 of 12 (16 of 16 items) | `signoff --only bench` |
 | Coverage, lines and branches | 90% | | | 100% / 100% | `signoff --only coverage` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | | 29 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | `signoff --only mutants` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 100% / 100% | 29 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | `signoff --only mutants` |
 | Protocol models, legal traffic | no error | | | pass (8.3 M and 2.9 M states) | `make model` |
 
 The die is 246.716 x 402.3 um. The slice is 203.256 x 79.92 um and the merge
