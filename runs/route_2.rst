@@ -83,5 +83,11 @@ was stopped after the timing checks, which were worse than route_2a's:
 So route_2a stands as the slice's result: its databases and views were put
 back in the flow's results, and the slice's configuration now takes only
 the branch moves (``KVA_CLOCK_REPAIRS = branch``, commit dc67ec7), which is
-what route_2a ran. Its sign-off was run again with ``--record`` on the
-restored databases.
+what route_2a ran. Its sign-off was run twice more with ``--record`` on the
+restored databases. The first said SIGNOFF FAIL only because three of the
+slice's open-item rows (slack, electrical, ir) had gone stale; with them
+removed the last run says:
+
+.. code-block:: text
+
+    SIGNOFF OPEN kva_slice (not signed off): 26 passed; open: clocks

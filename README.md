@@ -23,7 +23,7 @@ typical-only models are estimates. The RTL is not frozen yet.
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL (clocks open) | OPEN (slack, clocks, ir) | FAIL, 23 checks pass; failed: routing, ir, slack, clocks, electrical, levels | `route_2`, `engine_route_2` |
+| Sign-off verdict | SIGNOFF PASS | OPEN, 26 checks pass; clocks open | OPEN, 24 checks pass; slack, clocks, ir open | FAIL, 23 checks pass; failed: routing, ir, slack, clocks, electrical, levels | `route_2`, `engine_route_2` |
 | Setup WNS at SS, `func` | met | +17.0 ps | -32.4 ps (scan input; functional met) | -89.0 ps on 68 endpoints (clock-gate enables of the edge registers) | same |
 | Hold WNS at FF | met | +10.3 ps | +8.4 ps | -22.4 ps on 13 endpoints | same |
 | Setup WNS, `shift` | met | +4.51 ns | +4.53 ns | +4.39 ns | same |
