@@ -131,7 +131,10 @@ builder leaves:
 The last two move clock arrivals after the tree has balanced them. In run
 route_2 an upsized gate clocked its branch 98 ps early and two registers
 with their own buffers came 30 to 58 ps late, which cost the merge its
-scan-port timing and its port skew (``signoff/pending``).
+scan-port timing and its port skew (``signoff/pending``). A level chooses its repairs
+in ``KVA_CLOCK_REPAIRS`` (``branch``, ``gate``, ``near``; all three unless
+set). The slice takes only ``branch``, since with all three its rerun from
+the tree lost slew at FF and a scan output's setup.
 
 **Routing.** The partitions route signals on M2 to M6. The engine routes on
 M2 to M7, but its global routing stage (``routing_layers_engine.tcl``, as
