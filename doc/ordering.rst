@@ -171,7 +171,7 @@ state: a first append of a pair that has no slot, and that waits, also closes
 the newer slot's pair.
 
 ============= ======= ======================== ============================ ======
-Model         Traffic Verdict                  States                      Time
+Model         Traffic Verdict                  States                       Time
 ============= ======= ======================== ============================ ======
 kva_messages  legal   no error                 8,343,842, complete          112 s
 kva_messages  breaks  deadlock                 9,502,454 when found

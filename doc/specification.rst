@@ -36,14 +36,14 @@ Keys, values and storage
 A token is a 64-element key and a 64-element value, both in FP8 E4M3, with
 one E8M0 scale for each vector. It arrives in four beats of 256 bits:
 
-==== =================== =================
+==== ==================== ==================
 Beat ``kv_data`` holds    ``kv_scale`` holds
-==== =================== =================
+==== ==================== ==================
 0    key elements 0-31    key scale
 1    key elements 32-63   key scale
 2    value elements 0-31  value scale
 3    value elements 32-63 value scale
-==== =================== =================
+==== ==================== ==================
 
 Element ``i`` of a beat is ``kv_data[8*i+7:8*i]``. The engine takes the key
 scale from beat 0, the value scale from beat 2, and ``kv_tag``, ``kv_pos``

@@ -22,19 +22,19 @@ What was tried
 
 ``pin_access`` was run alone on the engine's databases in scratch sessions.
 
-================================================  =========================
-Trial                                             Result
-================================================  =========================
-after the clock tree (``4_cts``)                  same three pins fail
-after placement and after the floorplan           same three pins fail
-macros placed only (``2_2_floorplan_macro``)      same three pins fail
-slice 0 and slice 1 swapped                       ``u_slice0`` still fails
-slice 0 moved 1.152 um, onto slice 1's M2 phase   still fails
-net taken off ``u_slice0/core_clk``               still fails
-clock layers widened to M2 to M7                  still fails
-``-via_in_pin_bottom_layer M4 -via_in_pin_top_layer M5``  still fails
-no non-default rule on any net at a block pin     confirmed, none set
-================================================  =========================
+==========================================================  ========================
+Trial                                                       Result
+==========================================================  ========================
+after the clock tree (``4_cts``)                            same three pins fail
+after placement and after the floorplan                     same three pins fail
+macros placed only (``2_2_floorplan_macro``)                same three pins fail
+slice 0 and slice 1 swapped                                 ``u_slice0`` still fails
+slice 0 moved 1.152 um, onto slice 1's M2 phase             still fails
+net taken off ``u_slice0/core_clk``                         still fails
+clock layers widened to M2 to M7                            still fails
+``-via_in_pin_bottom_layer M4 -via_in_pin_top_layer M5``    still fails
+no non-default rule on any net at a block pin               confirmed, none set
+==========================================================  ========================
 
 The failing instances are the first of each kind (slices 0 and 2 stand for
 the R0 and MX slices, and the merge is alone), so the router most likely
@@ -55,14 +55,14 @@ Inside the slice, the clock wire leaves its pin with an M4 jog that stands
 Two trial reroutes of the merge followed, each checked with ``pin_access``
 on a scratch floorplan of the engine:
 
-=====================================================  =====================
-Merge trial                                            ``u_merge/core_clk``
-=====================================================  =====================
-v5: the tree's wide-spacing rule (``CTS_NDR_0``) taken  no access point
+========================================================  ====================
+Merge trial                                               ``u_merge/core_clk``
+========================================================  ====================
+v5: the tree's wide-spacing rule (``CTS_NDR_0``) taken    no access point
 off the clock port's net, routing keep-outs beside
 the pin
-v6: as v5, keep-outs removed                           no access point
-=====================================================  =====================
+v6: as v5, keep-outs removed                              no access point
+========================================================  ====================
 
 In v5 the keep-outs themselves were written into the view over the pin, so
 they were taken out of the pin plan again. In v6 the view still holds a

@@ -1,5 +1,5 @@
 Placement 5: slice at four lanes, merge with mo_ready registered
-===============================================================
+================================================================
 
 Both partitions were synthesized and placed again on the current RTL. The
 slice now has four lanes (``LANES = 4`` in ``kva_pkg``), and the merge's
