@@ -33,11 +33,12 @@ Placement and clock tree
 ------------------------
 
 The placed repair took setup from -354.2 ps to -14.4 ps (estimated
-parasitics, ideal clocks). After the tree the post-CTS script gave 503
-registers a clock buffer of their own (edge registers along the west edge,
-far from their leaves), upsized one clock gate, and its repair took setup
-from -295.1 ps to -167.8 ps at the kv edge's clock gates, with hold met
-against its margin. Global routing finished with no overflow, M7 over the
+parasitics, ideal clocks). After the tree the post-CTS script moved four
+registers off branch nets, gave 503 registers a clock buffer of their own
+(edge registers along the west edge, far from their leaves) and upsized no
+clock gate. Its repair took setup from -295.1 ps to -167.8 ps at the kv
+edge's clock gates, and hold from -110.8 ps to +9.2 ps, short of its 15 ps
+margin, with 2,654 hold buffers. Global routing finished with no overflow, M7 over the
 partitions and no M8; its repair left -97.2 ps on 51 endpoints.
 
 The worst paths after the tree, from ``report_checks -format end``:
@@ -53,9 +54,10 @@ The worst paths after the tree, from ``report_checks -format end``:
 The kv edge's gates take their enable from the scoreboard's slot compare
 (``slot_first`` to the gate's ``ENA`` is 774 ps of logic and wire), and
 their clock arrives about 250 ps before the registers', which the gating
-check loses. With one gate for the whole register they missed by 81.2 ps in trial 2
-and 156.6 ps in trial 3; the split into gates of 32 bits does not close it: the enable needs a register stage,
-which is an RTL change for the next pass.
+check loses. With one gate for the whole register they missed by 81.2 ps
+in trial 2 and 156.6 ps in trial 3; the split into gates of 32 bits does
+not close it. The enable needs a register stage, which is an RTL change for
+the next pass.
 
 Routing and sign-off
 --------------------
