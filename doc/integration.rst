@@ -2,9 +2,12 @@ Integration notes
 =================
 
 ``kva_engine`` is one attention engine of the chip, placed 32 times. It is a
-hardened block of 256.0 x 417.15 um in ASAP7, with its signal pins on the west
-and south edges and its supply pins on M9. It routes signals up to M7 and
-leaves M8 and M9 to the chip's power grid above it. Inside it, four
+hardened block of 246.716 x 402.3 um in ASAP7, with its signal pins on the
+west and south edges and its supply pins on its M9 straps. It routes signals
+up to M7; M7, M8 and M9 carry its own supply mesh. Its sign-off feeds the
+mesh from bumps on alternate M9 straps of each rail, every 40 um along them,
+each over a 16 um pad (the floorplan document, section "Bump map"), so the
+chip's bumps or grid must reach those straps at least that densely. Inside it, four
 ``kva_slice`` copies and one ``kva_merge`` are hardened partitions of their
 own.
 
