@@ -42,6 +42,13 @@ export PLACE_DENSITY = 0.55
 # more than a slice's height.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 170}
 export KVA_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
+# Keep the repeaters on long nets: in run engine_route_2 the timing repair
+# after global routing removed 130 buffers, and scan and partition input
+# nets were left with 290 um of unbuffered wire (401 ps of slew at
+# u_slice3/scan_in[0], 143 pins over 120 ps at SS). Repair slew with more
+# margin, since the routed slews came out above the estimates.
+export SKIP_BUFFER_REMOVAL = 1
+export SLEW_MARGIN = 30
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the

@@ -35,11 +35,16 @@ module kva_append_edge (
   logic [287:0] source_data;
   logic         edge_free;
   logic         skid_valid_next;
-  logic         skid_load;
-  // One clock gate for each 32 data bits: the enables come from the port
-  // and from the slices' go, and one gate for the whole register left its
-  // clock about 300 ps ahead of the registers, which its gating check lost
-  // (run engine_trial_2)
+  logic         skid_open;
+  logic         edge_open;
+  // One clock gate for each 32 data bits, with enables from flops only.
+  // A gate's clock arrives ahead of its registers' (about 300 ps with one
+  // gate for the whole register, run engine_trial_2), and both the port's
+  // valid and the scoreboard's go come late in the cycle: in run
+  // engine_route_2 the scoreboard's slot compare missed the edge gates'
+  // check by 89.0 ps and kv_valid the skid gates' by 50.1 ps at SS. The
+  // gates open whenever a beat can come, and the edge register takes a
+  // new beat only on load, through a hold multiplexer.
   localparam int GROUP_BITS = 32;
   localparam int GROUPS = 288 / GROUP_BITS;
   logic [GROUPS-1:0] skid_clk;
@@ -66,13 +71,15 @@ module kva_append_edge (
   // Park a beat while the edge register holds a waiting first beat
   assign edge_free = ~edge_valid | go;
   assign skid_valid_next = source_valid & ~edge_free;
-  assign skid_load = accept & ~skid_valid;
+  // The skid takes a beat only behind a full edge register, and a ready
+  // port has an empty skid, since ready_reg falls with skid_valid_next
+  assign skid_open = port_ready & edge_valid;
 
   kva_clock_gate_bank #(
     .GROUPS (GROUPS)
   ) u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (skid_open),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
@@ -93,25 +100,30 @@ module kva_append_edge (
   assign load = source_valid & edge_free;
   assign load_first = (source_beat == 2'd0);
   assign load_slice = source_data[272:271];
+  assign edge_open = skid_valid | port_ready;
 
   kva_clock_gate_bank #(
     .GROUPS (GROUPS)
   ) u_edge_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (edge_open),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );
 
   always_ff @(posedge edge_clk[0]) begin
-    edge_beat <= source_beat;
-    edge_first <= load_first;
+    if (load) begin
+      edge_beat <= source_beat;
+      edge_first <= load_first;
+    end
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_edge
     logic [GROUP_BITS-1:0] data;
     always_ff @(posedge edge_clk[group]) begin
-      data <= source_data[group * GROUP_BITS +: GROUP_BITS];
+      if (load) begin
+        data <= source_data[group * GROUP_BITS +: GROUP_BITS];
+      end
     end
     assign edge_data[group * GROUP_BITS +: GROUP_BITS] = data;
   end

@@ -30,9 +30,13 @@ module kva_edge_in #(
 );
 
   localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(BEATS - 1);
-  // One clock gate for each 32 data bits: the enables come from the port,
-  // and one gate for the whole register left its clock about 300 ps ahead
-  // of the registers, which its gating check lost (run engine_trial_2)
+  // One clock gate for each 32 data bits, with enables from flops only.
+  // A gate's clock arrives ahead of its registers' (about 300 ps with one
+  // gate for the whole register, run engine_trial_2), and port_valid comes
+  // late in the cycle, so an enable from the port missed the gating check
+  // (run engine_route_2: q_valid to the skid gate, -49.3 ps at SS). The
+  // gates open whenever a beat can come; a register that loads without a
+  // beat holds nothing that is read, since skid_valid and edge_valid stay low.
   localparam int GROUP_BITS = 32;
   localparam int GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
 
@@ -42,7 +46,8 @@ module kva_edge_in #(
   logic [BEAT_BITS-1:0] port_beat;
   logic [BEAT_BITS-1:0] port_beat_next;
   logic                 skid_valid_next;
-  logic                 skid_load;
+  logic                 skid_open;
+  logic                 edge_open;
   logic [GROUPS-1:0]    skid_clk;
   logic [GROUPS-1:0]    edge_clk;
 
@@ -73,13 +78,14 @@ module kva_edge_in #(
 
   // Park a beat that cannot go on
   assign skid_valid_next = source_valid & ~go;
-  assign skid_load = accept & ~skid_valid;
+  // A ready port has an empty skid, since ready_reg falls with skid_valid_next
+  assign skid_open = port_ready;
 
   kva_clock_gate_bank #(
     .GROUPS (GROUPS)
   ) u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (skid_open),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
@@ -97,11 +103,13 @@ module kva_edge_in #(
   end
 
   // Load the edge register with the beat that goes on
+  assign edge_open = skid_valid | port_ready;
+
   kva_clock_gate_bank #(
     .GROUPS (GROUPS)
   ) u_edge_gate (
     .clk       (clk),
-    .enable    (source_valid),
+    .enable    (edge_open),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );

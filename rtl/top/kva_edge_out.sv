@@ -29,12 +29,16 @@ module kva_edge_out (
   logic         give;
   logic         edge_free;
   logic         edge_load;
-  logic         skid_load;
+  logic         skid_open;
+  logic         edge_open;
   logic         skid_valid_next;
-  // One clock gate for each 32 data bits: the edge enable comes from the
-  // o_ready port, and one gate for the whole register left its clock about
-  // 300 ps ahead of the registers, which its gating check lost (run
-  // engine_trial_2)
+  // One clock gate for each 32 data bits, with enables from flops only.
+  // A gate's clock arrives ahead of its registers' (about 300 ps with one
+  // gate for the whole register, run engine_trial_2), and o_ready comes late
+  // in the cycle: in run engine_route_2 it missed the edge gates' check by
+  // 46.0 ps at SS. The gates open whenever a beat can come, and the edge
+  // register takes a new beat only on edge_load, through a hold
+  // multiplexer, so that o_data changes only with a beat.
   localparam int GROUP_BITS = 32;
   localparam int GROUPS = 256 / GROUP_BITS;
   logic [GROUPS-1:0] skid_clk;
@@ -46,14 +50,17 @@ module kva_edge_out (
 
   // Refill the edge register from the skid first
   assign edge_load = edge_free & (skid_valid | take);
-  assign skid_load = take & ~skid_valid;
+  // The skid takes a beat only behind a full edge register, and a ready
+  // merge side has an empty skid, since mo_ready falls with skid_valid_next
+  assign skid_open = mo_ready & valid_reg;
+  assign edge_open = skid_valid | mo_ready;
   assign skid_valid_next = edge_free ? 1'b0 : (skid_valid | take);
 
   kva_clock_gate_bank #(
     .GROUPS (GROUPS)
   ) u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (skid_open),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
@@ -72,19 +79,23 @@ module kva_edge_out (
     .GROUPS (GROUPS)
   ) u_edge_gate (
     .clk       (clk),
-    .enable    (edge_load),
+    .enable    (edge_open),
     .scan_en   (scan_en),
     .gated_clk (edge_clk)
   );
 
   always_ff @(posedge edge_clk[0]) begin
-    edge_empty <= skid_valid ? skid_empty : mo_empty;
+    if (edge_load) begin
+      edge_empty <= skid_valid ? skid_empty : mo_empty;
+    end
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_edge
     logic [GROUP_BITS-1:0] data;
     always_ff @(posedge edge_clk[group]) begin
-      data <= skid_valid ? skid_data[group * GROUP_BITS +: GROUP_BITS] : mo_data[group * GROUP_BITS +: GROUP_BITS];
+      if (edge_load) begin
+        data <= skid_valid ? skid_data[group * GROUP_BITS +: GROUP_BITS] : mo_data[group * GROUP_BITS +: GROUP_BITS];
+      end
     end
     assign o_data[group * GROUP_BITS +: GROUP_BITS] = data;
   end
