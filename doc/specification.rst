@@ -331,3 +331,35 @@ and no chain ends on a synchronizer's first stage. Chains are separate for each 
 level: four in each slice, four in the merge, two for the top's core domain
 and one for the ring domain, 23 in all. Clock gates take ``scan_en`` as their
 test enable.
+
+Clock gating
+------------
+
+Every register bank that holds data between transfers sits behind a clock
+gate (``kva_clock_gate``, one gate for each 32 bits at the edge registers).
+A gate's enable comes from flip-flops only, because a gate's clock arrives
+ahead of its registers' and the port handshakes arrive late in the cycle
+(409, 364 and 455 ps of input delay). So the edge registers' gates open
+whenever a beat can arrive, not only when one does:
+
+============================= ===============================================
+Register                      Gate open while
+============================= ===============================================
+query and append skid buffer  the port's ready is high (the append skid: and
+                              the append edge register holds a beat)
+query edge register           the skid holds a beat or the port is ready
+append edge register          the skid holds a beat or the port is ready; the
+                              register takes a beat only on a load, through a
+                              hold multiplexer
+output skid buffer            ``mo_ready`` is high and the output edge
+                              register holds a beat
+output edge register          the skid holds a beat or ``mo_ready`` is high;
+                              the register takes a beat only on a load, so
+                              ``o_data`` changes only with a beat
+============================= ===============================================
+
+A skid buffer or edge register that is clocked without a beat takes
+whatever stands at its input, and nothing reads it until its valid flag is
+set. With the ports open and idle, the edge registers of the query and
+append ports are clocked in every cycle; with the ports closed, in reset or
+stalled, they are not.

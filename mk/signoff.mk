@@ -4,15 +4,22 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_STEP = STEP_DIR=$(SIGNOFF_DIR)/steps scripts/ci/step
 SIGNOFF_LEVELS = kva_slice kva_merge kva_engine
 
-# Partitions to GDS with their routed views, then the top
-.PHONY: signoff-flow views-final
+# Partitions to GDS side by side, each with its placed repair and its routed
+# views, then the top on them. SIGNOFF_THREADS is each flow's thread count.
+SIGNOFF_THREADS ?= 7
+.PHONY: signoff-flow signoff-partitions signoff-partition-% views-final
 signoff-flow:
-	$(MAKE) --no-print-directory final-kva_slice
-	$(MAKE) --no-print-directory final-kva_merge
-	$(MAKE) --no-print-directory views-final
-	$(MAKE) --no-print-directory place-kva_engine
-	$(MAKE) --no-print-directory final-kva_engine
-	$(MAKE) --no-print-directory abstract-kva_engine ABSTRACT_STAGE=6_final
+	$(MAKE) --no-print-directory -j2 signoff-partitions FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory place-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory final-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory abstract-kva_engine ABSTRACT_STAGE=6_final FLOW_THREADS=$(SIGNOFF_THREADS)
+
+signoff-partitions: signoff-partition-kva_slice signoff-partition-kva_merge
+
+signoff-partition-%:
+	$(MAKE) --no-print-directory place-$*
+	$(MAKE) --no-print-directory final-$*
+	$(MAKE) --no-print-directory abstract-$* ABSTRACT_STAGE=6_final
 
 views-final:
 	$(MAKE) --no-print-directory abstract-kva_slice ABSTRACT_STAGE=6_final
@@ -25,7 +32,7 @@ signoff:
 	@rm -rf $(SIGNOFF_DIR)/steps
 	@$(SIGNOFF_STEP) flow $(MAKE) --no-print-directory signoff-flow
 	@for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF_STEP) signoff-$$level signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level; \
+	  $(SIGNOFF_STEP) signoff-$$level signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$$level; \
 	done
 	@$(SIGNOFF_STEP) scan-sim $(MAKE) --no-print-directory scan-sim
 	@$(SIGNOFF_STEP) four-state $(MAKE) --no-print-directory xsim-rtl
