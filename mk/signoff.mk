@@ -16,10 +16,12 @@ signoff-flow:
 
 signoff-partitions: signoff-partition-kva_slice signoff-partition-kva_merge
 
+# Each partition's own steps run one at a time (-j1), because the flow's
+# Makefile does not take parallel jobs.
 signoff-partition-%:
-	$(MAKE) --no-print-directory place-$*
-	$(MAKE) --no-print-directory final-$*
-	$(MAKE) --no-print-directory abstract-$* ABSTRACT_STAGE=6_final
+	$(MAKE) --no-print-directory -j1 place-$*
+	$(MAKE) --no-print-directory -j1 final-$*
+	$(MAKE) --no-print-directory -j1 abstract-$* ABSTRACT_STAGE=6_final
 
 views-final:
 	$(MAKE) --no-print-directory abstract-kva_slice ABSTRACT_STAGE=6_final
