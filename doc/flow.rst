@@ -141,9 +141,20 @@ M2 to M7, but its global routing stage (``routing_layers_engine.tcl``, as
 ``PRE_GLOBAL_ROUTE_TCL``) is given M8 as well, with no capacity, because with
 M7 as its top layer the global router treats M7 over a partition, whose view
 covers M6, as blocked. Detailed routing gets M7 back as its top layer
-(``detail_route_layers.tcl``). The engine is placed with ``make
-place-kva_engine``, whose placed repair ``make final-kva_engine`` alone
-would skip. ``layer_rc.tcl`` gives M8 and M9 a resistance before the final report,
+(``detail_route_layers.tcl``), which also lays 0.5 um M6 keep-out strips
+around each partition: in run ``engine_route_2`` the enclosure of a via beside
+a slice pin reached 0.043 um into the slice's M6 cover and left two shorts.
+The engine keeps its repeaters (``SKIP_BUFFER_REMOVAL = 1``) and repairs slew
+with a margin of 30%, because in that run the timing repair after global
+routing removed 130 buffers and left scan nets with 290 um of unbuffered wire.
+The engine is placed with ``make place-kva_engine``, whose placed repair
+``make final-kva_engine`` alone would skip.
+
+**Whole rebuild.** ``make signoff`` builds both partitions side by side
+(``place``, ``final`` and the views of each, ``SIGNOFF_THREADS`` threads
+each, 7 by default), then the engine on their routed views, then runs
+``signoff run`` on each level and the own checks. Each partition's own steps
+run with ``-j1``, because the flow's Makefile stops under parallel jobs. ``layer_rc.tcl`` gives M8 and M9 a resistance before the final report,
 because the platform leaves them at zero and the drop analysis then stops.
 
 Checks
