@@ -348,9 +348,9 @@ Register                      Gate open while
 query and append skid buffer  the port's ready is high (the append skid: and
                               the append edge register holds a beat)
 query edge register           the skid holds a beat or the port is ready
-append edge register          the skid holds a beat or the port is ready; the
-                              register takes a beat only on a load, through a
-                              hold multiplexer
+append edge register          the skid holds a beat or the port is ready; a
+                              hold multiplexer keeps a beat that has not gone
+                              on
 output skid buffer            ``mo_ready`` is high and the output edge
                               register holds a beat
 output edge register          the skid holds a beat or ``mo_ready`` is high;

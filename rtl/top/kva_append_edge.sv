@@ -43,8 +43,12 @@ module kva_append_edge (
   // valid and the scoreboard's go come late in the cycle: in run
   // engine_route_2 the scoreboard's slot compare missed the edge gates'
   // check by 89.0 ps and kv_valid the skid gates' by 50.1 ps at SS. The
-  // gates open whenever a beat can come, and the edge register takes a
-  // new beat only on load, through a hold multiplexer.
+  // gates open whenever a beat can come, and the edge register holds its
+  // beat through a multiplexer while it is not free. The multiplexer's
+  // select leaves out the port's valid, since a clocked register that is
+  // free and gets no beat holds nothing that is read: with load as the
+  // select, kv_valid to the 288 data registers missed by 48.1 ps at SS on
+  // 180 endpoints (run full_1).
   localparam int GROUP_BITS = 32;
   localparam int GROUPS = 288 / GROUP_BITS;
   logic [GROUPS-1:0] skid_clk;
@@ -112,7 +116,7 @@ module kva_append_edge (
   );
 
   always_ff @(posedge edge_clk[0]) begin
-    if (load) begin
+    if (edge_free) begin
       edge_beat <= source_beat;
       edge_first <= load_first;
     end
@@ -121,7 +125,7 @@ module kva_append_edge (
   for (genvar group = 0; group < GROUPS; group++) begin : g_edge
     logic [GROUP_BITS-1:0] data;
     always_ff @(posedge edge_clk[group]) begin
-      if (load) begin
+      if (edge_free) begin
         data <= source_data[group * GROUP_BITS +: GROUP_BITS];
       end
     end
