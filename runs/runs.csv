@@ -24,3 +24,6 @@ route_2a,kva_slice,6_final,17.0,0,10.3,0,0,6738,44744,60.7,route_2.rst
 route_2,kva_slice,6_final (rerun from the tree; not kept),-8.3,,,0,0,,,,route_2.rst
 route_2,kva_merge,6_final,-32.4,-40.5,8.4,0,0,3102,23733,58.1,route_2.rst
 engine_route_2,kva_engine,6_final,-89.0,-1392,-22.4,0,2 shorts,4231,30190,,engine_route_2.rst
+full_1,kva_slice,6_final (make signoff),19.2,0,9.6,0,0,6731,44721,60.7,full_1.rst
+full_1,kva_merge,6_final (make signoff),-23.6,-24.3,8.7,0,0,3096,23667,58.0,full_1.rst
+full_1,kva_engine,6_final (make signoff),-63.9,-5945,1.7,0,5 M6 in keep-out strips,3823,27021,,full_1.rst

@@ -7,41 +7,42 @@ append is still in flight. It is built in ASAP7 for 1.1 GHz (909 ps at SS) as
 the top `kva_engine` with four hardened `kva_slice` copies and one hardened
 `kva_merge`, with 26 SRAM macros.
 
-![Routed engine, run engine_route_2: the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_2.png)
+![Routed engine, run full_1: the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/full_1_kva_engine.png)
 
-**Status: not signed off.** This is the first full pass. Both partitions
-are routed to GDS and signed off whole in both modes at SS, TT and FF
-(run `route_2`, `runs/route_2.rst`): the slice misses only clock-pin slew on
-4 pins, and the merge misses scan-port timing, port skew and a local VDD
-drop. The engine is routed on their views for the first time (run
-`engine_route_2`, `runs/engine_route_2.rst`), with the setup misses that its
-clock gates and long spine paths leave. Every open item stands in
-`signoff/pending` with its figure and cause. Figures that rest on the SRAMs'
-typical-only models are estimates. The RTL is not frozen yet.
+**Status: not signed off.** This is the first full pass. `make signoff`
+rebuilt every level from a clean checkout to GDS and signed each off whole in
+both modes at SS, TT and FF (run `full_1`, `runs/full_1.rst`, commit
+6d98e33). The slice misses slew by 3.9 ps on 2 pins and clock-pin slew on 2
+pins; the merge misses scan-port timing, one port register's skew and a
+local VDD drop; the engine misses setup by 63.9 ps (hold is met), slew, port
+skew, IR drop and five M6 wires in its own keep-out strips. Every open item
+stands in `signoff/pending` with its figure and cause. Figures that rest on
+the SRAMs' typical-only models are estimates. The RTL is not frozen yet
+(see "RTL status").
 
 ## Targets
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN, 26 checks pass; clocks open | OPEN, 24 checks pass; slack, clocks, ir open | FAIL, 23 checks pass; failed: routing, ir, slack, clocks, electrical, levels | `route_2`, `engine_route_2` |
-| Setup WNS at SS, `func` | met | +17.0 ps | -32.4 ps (scan input; functional met) | -89.0 ps on 68 endpoints (clock-gate enables of the edge registers) | same |
-| Hold WNS at FF | met | +10.3 ps | +8.4 ps | -22.4 ps on 13 endpoints | same |
-| Setup WNS, `shift` | met | +4.51 ns | +4.53 ns | +4.39 ns | same |
-| Max transition | 120 ps | met | met | 143 pins over, worst 401 ps | same |
-| Clock-pin slew at TT | 60 ps (ASAP7) | 70.6 ps on 4 pins | 54.0 ps | 74.9 ps on 8 pins | same |
-| Port skew at SS | 5% of the period (45.5 ps) | met | 57.8 ps on 3 registers | 92.2 ps on 287 of 1,462 | same |
-| Static IR drop, each rail | 0.5% a partition, 2.5% the top | 0.30% / 0.28% | 1.03% / 0.20% | 2.93% / 4.71% (from the bump map) | same |
-| DRC, LVS, equivalence | clean | pass | pass | DRC, LVS, equivalence pass; 2 router shorts on M6 (routing) | same |
-| SLVT share | at most 35% of instances | 22.3% | 25.5% | 15.4% (21.7% over the hierarchy) | `make check-targets-NAME` on `route_2` |
-| Hold-buffer area | at most 10% of cell area | 3.30% | 6.98% | 6.82% (4.07% over the hierarchy) | same |
-| Utilization at the start | slice 54%, merge 52% | 55.7% (60.7% routed) | 53.0% (58.1% routed) | | same |
-| Channels between partitions | at most 12 um | | | 6.096 to 6.120 um | `make check-targets-kva_engine` on `engine_route_2` |
-| Clock skew / latency at SS | | 62.7 ps / 326 ps | 116.9 ps / 345 ps | 208 ps / 653 ps | `route_2`, `engine_route_2` |
-| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,744 | 23,733 | 30,190 (232,899 over the hierarchy) | `route_2`, `engine_route_2` |
-| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-NAME` |
-| Shift timing with `scan_en` free | met | pass | pass | shift hold -3.6 ps at FF; 26 drivers without parasitics in the flow's SPEF | `make shift-timing-NAME` |
-| Four-state run | no unknown control output after reset | | | pass on the RTL (1,810 core and 164 ring samples) | `make xsim-rtl` |
-| Flat timing, port budgets | met | | | setup -102.8 ps, hold -53.8 ps (func); 37 of 4,756 partition ports over their setup budget | `make flat-timing`, `make port-budgets` |
+| Sign-off verdict | SIGNOFF PASS | FAIL, 25 checks pass; failed: electrical (2 pins, 3.9 ps over); clocks open | OPEN, 24 checks pass; slack, clocks, ir open | FAIL, 22 checks pass; failed: record; open: routing, ir, slack, clocks, electrical, levels | `full_1` (make signoff, commit 6d98e33) |
+| Setup WNS at SS, `func` | met | +19.2 ps | -23.6 ps (scan input; functional met) | -63.9 ps on 366 endpoints (scan and query broadcast to slice 3, append and output edge multiplexers) | same |
+| Hold WNS at FF | met | +9.6 ps | +8.7 ps | +1.7 ps (met) | same |
+| Setup WNS, `shift` | met | +4.54 ns | +4.52 ns | +4.41 ns | same |
+| Max transition | 120 ps | 2 pins over, worst 123.9 ps | met | 95 pins over, worst 219 ps | same |
+| Clock-pin slew at TT | 60 ps (ASAP7) | 67.9 ps on 2 pins | 45.5 ps | 63.4 ps on 2 pins | same |
+| Port skew at SS | 5% of the period (45.5 ps) | 25.9 ps | 51.0 ps on 1 register | 81.3 ps on 65 of 1,465 | same |
+| Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 1.42% (VDD) | 2.93% VDD, 4.71% VSS (from the bump map) | same |
+| DRC, LVS, equivalence | clean | pass | pass | pass; 5 M6 wires in the flow's own keep-out strips (routing) | same |
+| SLVT share | at most 35% of instances | 22.2% | 25.6% | 16.6% (21.9% over the hierarchy); the engine's check fails on the 27 drivers without parasitics | `make own-checks` in `full_1` |
+| Hold-buffer area | at most 10% of cell area | 3.35% | 6.78% | 8.73% (4.27% over the hierarchy) | same |
+| Utilization at the start | slice 54%, merge 52% | 55.7% (60.7% routed) | 53.0% (58.0% routed) | | same |
+| Channels between partitions | at most 12 um | | | 6.096 to 6.120 um | same |
+| Clock skew / latency at SS | | 51.0 ps / 311 ps | 101.4 ps / 349 ps | 143.0 ps / 681 ps | `full_1` |
+| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,721 | 23,667 | 27,021 (177,089 logic cells over the hierarchy) | `full_1` |
+| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim` in `full_1` |
+| Shift timing with `scan_en` free | met | pass | pass | shift hold +1.4 ps at FF, met; fails on 27 drivers without parasitics in the flow's SPEF | `make own-checks` in `full_1` |
+| Four-state run | no unknown control output after reset | | | pass on the RTL and on the netlist | `make xsim-rtl`, `make xsim` in `full_1` |
+| Flat timing, port budgets | met | | | setup -82.9 ps, hold -6.4 ps (func); shift met; 27 of 4,756 partition ports over their setup budget, worst u_merge/scan_out[0] by 64.1 ps | `make own-checks` in `full_1` |
 | Query rate, interval x lanes / 4096 | at most 1.0 | | | 1.00 (1024 cycles at 4 lanes) | bench `workload` |
 | Testbench runs | all pass | | | 12 of 12 (16 of 16 items) | `signoff --only bench` |
 | Coverage, lines and branches | 90% | | | 100% / 100% | `signoff --only coverage` |
@@ -53,6 +54,20 @@ The die is 246.716 x 402.3 um. The slice is 203.256 x 79.92 um and the merge
 synthesis because it comes nearest to the planned slice size
 (`runs/synth_lanes.rst`). The placed cell counts stay above the plan's
 estimates, and nothing was padded or cut to reach them.
+
+## RTL status
+
+The RTL is not frozen. Its last change is commit 8bafc8d: the append edge's
+hold multiplexer selects on `edge_free`, because with `load` as its select
+`kv_valid` missed 180 registers by up to 48.1 ps in run `full_1`. That
+change passes the top unit test, the bench, coverage, mutants and the
+four-state run, but no layout has been built from it yet. Before a freeze,
+the next engine run has to show that no miss is left that the RTL causes;
+the candidate is the query broadcast to slice 3 (`u_query/qs_data` to
+`u_slice3`, -50.8 ps on 55 endpoints in run `full_1`), which a register copy
+near slices 2 and 3 would shorten. The outline that the utilization targets
+gave is 246.716 x 402.3 um for the engine (slice 203.256 x 79.92 um, merge
+203.256 x 54.0 um).
 
 ## Test command
 
