@@ -65,6 +65,11 @@ and FF:
                   engine_route_2 in runs/signoff.csv, since the RTL and the flow changed
       hold +1.7 ps at FF (met), power 222.0 mW; DRC (39 min), LVS, equivalence pass
 
+The engine's run was repeated with ``--record`` on the same databases
+(``signoff run signoff/kva_engine.toml -j 10 --record``), which wrote its
+figures to ``runs/signoff.csv``: SIGNOFF OPEN, 22 checks pass; open:
+routing, ir, slack, clocks, electrical, levels, each in ``signoff/pending``.
+
 The engine's functional setup misses at SS, grouped by endpoint and start
 (from the run's ``timing/func/SS/sta.tsv``):
 

@@ -24,7 +24,7 @@ the SRAMs' typical-only models are estimates. The RTL is not frozen yet
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL, 25 checks pass; failed: electrical (2 pins, 3.9 ps over); clocks open | OPEN, 24 checks pass; slack, clocks, ir open | FAIL, 22 checks pass; failed: record; open: routing, ir, slack, clocks, electrical, levels | `full_1` (make signoff, commit 6d98e33) |
+| Sign-off verdict | SIGNOFF PASS | FAIL, 25 checks pass; failed: electrical (2 pins, 3.9 ps over); clocks open | OPEN, 24 checks pass; slack, clocks, ir open | OPEN, 22 checks pass; open: routing, ir, slack, clocks, electrical, levels (FAIL on record in make signoff, before its figures were recorded) | `full_1` (make signoff, commit 6d98e33) |
 | Setup WNS at SS, `func` | met | +19.2 ps | -23.6 ps (scan input; functional met) | -63.9 ps on 366 endpoints (scan and query broadcast to slice 3, append and output edge multiplexers) | same |
 | Hold WNS at FF | met | +9.6 ps | +8.7 ps | +1.7 ps (met) | same |
 | Setup WNS, `shift` | met | +4.54 ns | +4.52 ns | +4.41 ns | same |
