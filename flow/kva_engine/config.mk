@@ -38,11 +38,14 @@ export SCAN_ENTRY = south
 
 # Placement and routing
 export PLACE_DENSITY = 0.55
-# The top's cells take 13% of its free area, so placement is timing driven
-# only. With the routability loop on as well, the broadcast region's pull
-# and a 124% cell inflation made global placement diverge (GPL-0305) after
-# that loop in the first run with the append registers in the region.
-export GPL_ROUTABILITY_DRIVEN = 0
+# The broadcast region holds the query broadcast registers only, as in run
+# engine_route_3, which routed; with the append edge registers as well (run
+# engine_route_4) global routing did not converge (regions_engine.tcl).
+export KVA_BROADCAST_APPEND = 0
+# With the append registers in the region, the routability loop inflated
+# cells by 124% and global placement diverged (GPL-0305); with the query
+# registers alone it converged in run engine_route_3, so the loop is on.
+export GPL_ROUTABILITY_DRIVEN = 1
 # Let legalization move repeaters from over a partition to the nearest
 # channel. The reach is in microns: 500 across and 170 up or down (629 rows),
 # more than a slice's height.

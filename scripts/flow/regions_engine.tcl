@@ -26,6 +26,12 @@
 # routability step inflates its cells for that: drawn at 36% density, the
 # query region's target density rose to 0.96 and global placement diverged
 # (GPL-0305).
+#
+# The append edge and skid registers join the region only with
+# KVA_BROADCAST_APPEND = 1. In run engine_route_4 they did, and the logic
+# that feeds them packed against the region's ends: global routing did not
+# converge (24,656 overflowed tracks in a probe, runs/engine_route_4.rst).
+# With the query registers alone (run engine_route_3) the engine routed.
 
 source $::env(FLOW_SCRIPTS)/macro_plan.tcl
 
@@ -45,6 +51,7 @@ foreach inst [macros_of kva_slice] {
 set middle [expr { ($bottom + $top) / 2.0 }]
 
 # The broadcast registers
+set append [expr { [env_var_equals KVA_BROADCAST_APPEND 1] }]
 set members {}
 set area 0.0
 foreach inst [$block getInsts] {
@@ -52,15 +59,19 @@ foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isSequential] } {
     continue
   }
-  if { [string match "u_query/qs_*" $name] || [string match "u_kv_edge/g_edge*" $name] \
-         || [string match "u_kv_edge/g_skid*" $name] } {
+  if { [string match "u_query/qs_*" $name] || ($append && ([string match "u_kv_edge/g_edge*" $name] \
+         || [string match "u_kv_edge/g_skid*" $name])) } {
     lappend members $inst
     set master [$inst getMaster]
     set area [expr { $area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu }]
   }
 }
 set names [lmap inst $members { $inst getName }]
-foreach {pattern expected} {u_query/qs_data* 256 u_kv_edge/g_edge* 288 u_kv_edge/g_skid* 288} {
+set expect {u_query/qs_data* 256}
+if { $append } {
+  lappend expect u_kv_edge/g_edge* 288 u_kv_edge/g_skid* 288
+}
+foreach {pattern expected} $expect {
   set found [llength [lsearch -all -glob $names $pattern]]
   if { $found != $expected } {
     utl::error FLW 3 "Broadcast region expects $expected registers of $pattern and finds $found."
