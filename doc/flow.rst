@@ -183,29 +183,39 @@ The engine is placed with ``make place-kva_engine``, whose placed repair
 
 **Repair after detailed routing.** ``make route-repair-<level>`` runs
 ``route_repair.tcl`` in a session of its own after ``make route-<level>``,
-and ``make final-<level>`` then finishes from its database. ``make
-signoff`` does not run it yet: in one pass on the slice the new routing
-moved setup from +20.4 to -0.8 ps and left 4 slew misses where there had
-been 2 (run ``route_repair_1``). The same run record shows that a whole
-detailed route in a session that read a routed database, as this stage and
-the A1 ECO run it, also leaves minimum-area and corner-spacing violations
-that the router does not report, so neither is usable yet.
+and ``make final-<level>`` then finishes from its database.
 
-The stage keeps the router's database as ``5_2_route_unrepaired.odb``, extracts the wires with
-the platform's RCX rules and reads them at both corners, repairs slew and
-capacitance, then hold, then setup (``KVA_HOLD_MARGIN``,
-``KVA_SETUP_MARGIN``, the flow's margins), legalizes the new cells, routes
-every net again from its guides, and writes ``5_2_route.odb`` marked as
-repaired, so that a second run stops. It prints the worst setup and hold
-slack and the slew and capacitance misses before and after, and the cells
-that it added, resized and moved. Every net is routed again because the
-detailed router cannot do less here: in a new session it cannot rip up the
-wires that it finds in the database (on the merge, keeping the unchanged
-wires left 79 violations that five later iterations did not remove), and a
-second detailed route in the session of the first keeps none of the first
-one's patch wires (the slice then had 16,012 minimum-area violations on M2
-in sign-off's routing check, where the router itself reported none). The
-repair therefore costs one more detailed route.
+The stage keeps the router's database as ``5_2_route_unrepaired.odb`` and
+extracts it in a session of its own (``extract_spef.tcl``), reading the
+SPEF at both corners. It gives each register whose clock pin reads over
+75 ps of slew at SS a clock buffer beside it, repairs slew and capacitance,
+then hold (with the HB delay cells free for that step alone), then setup
+(``KVA_HOLD_MARGIN``, ``KVA_SETUP_MARGIN``, the flow's margins), and
+legalizes. It then destroys the wires of every net that is new, whose pins
+changed or that reaches a new, resized or moved cell, and those of the
+signal nets of each cell that abuts such a cell, routes those nets
+globally (``global_route -end_incremental``) and in detail, and writes
+``5_2_route.odb`` marked as repaired, so that a second run stops. Every
+other net keeps its wires. It prints the worst setup and hold slack and the
+slew and capacitance misses before and after, and the cells that it added,
+resized and moved.
+
+Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
+
+* ``extract_parasitics`` orders a routed net's wires again and writes them
+  back without the router's patch rectangles: on the merge of run
+  ``route_3`` the DEF held 37,491 ``RECT`` entries before it and 1,255
+  after. Every session that extracted and then wrote its database lost
+  them, which sign-off's routing check then read as thousands of
+  minimum-area and corner-spacing violations that the router had never
+  reported. Extraction therefore runs in a session that writes only the
+  SPEF. The flow's final report writes its database before it extracts.
+* The router stops with DRT-1231 (a pin without access point) on an
+  untouched cell beside a changed one, hence the neighbours' nets. Should
+  it stop all the same, the stage reads the pin from its log, destroys that
+  net's wires too and routes again, at most three times.
+* Left free for the slew repair, the HB delay cells served as repeaters: an
+  HB1xp67 drove a 40 um wire with 334 ps of slew.
 
 **GDS.** ``make final-<level>`` writes the GDS a second time, from a DEF
 whose routes ``def_split_extensions.py`` has split at each point with its own
@@ -238,16 +248,17 @@ differ from A0 only in the hold uncertainty and a 90 ps limit on the data
 paths of every clock.
 
 The script reads the routed A0 database with the A1 constraints, extracts
-the wires at both corners and reports A0's slack and slew under them. It
+it in a session of its own and reports A0's slack and slew under them. It
 takes the fill out, sets the clock nets ``dont_touch``, repairs slew to
-90 ps with a 10% margin, then hold with a 5 ps margin, then setup. The
-resizer reads only the design's own slew limit, so the design limit is
-90 ps during the repair and 120 ps again before the SDC is written. Only new
-and resized cells are legalized: every other cell is locked in place. The
-script counts the cells added, removed, resized and moved against the 2%
-limit, routes every net again from its guides as the repair after routing
-does, fills, and writes ``6_1_fill.odb`` with its SDC, which the flow's own
-final report and GDS steps finish.
+90 ps with a 10% margin, then hold with a 5 ps margin (the HB delay cells
+free for that step alone), then setup. The resizer reads only the design's
+own slew limit, so the design limit is 90 ps during the repair and 120 ps
+again before the SDC is written. Only new and resized cells are legalized:
+every other cell is locked in place. The script counts the cells added,
+removed, resized and moved against the 2% limit, routes the touched nets
+and their neighbours' again as the repair after routing does, fills, and
+writes ``6_1_fill.odb`` with its SDC, which the flow's own final report and
+GDS steps finish.
 
 Checks
 ------

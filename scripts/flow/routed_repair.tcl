@@ -1,9 +1,12 @@
 # Repair steps on a routed database
 
-# Extract the wires and read them at every corner
-proc routed_extract { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Extract a database file in a session of its own (extract_spef.tcl, which
+# says why), then read the SPEF at every corner
+proc routed_extract { odb spef } {
+  set ::env(KVA_EXTRACT_DB) $odb
+  set ::env(KVA_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(FLOW_SCRIPTS)/extract_spef.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -74,29 +77,170 @@ proc routed_changes { cells label } {
     $added $removed $resized $moved [dict size $cells] [expr { 100.0 * $moved / [dict size $cells] }]]
 }
 
-# Route every net again from its guides, with the level's own routing
-# hooks. A detailed route in a session that finds wires in the database
-# cannot rip them up: on the merge, keeping the unchanged wires left 79
-# violations that five later iterations did not remove. A second detailed
-# route in the session of the first keeps no patch wire of the first, which
-# left 16,012 minimum-area violations on the slice's M2. Note that a whole
-# route here still left 8,313 such violations on the merge's A1 trial, which
-# the router did not report (runs/route_repair_1.rst).
-proc routed_route_again {} {
+# Return a file's text
+proc read_file_text { path } {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Record every net's pins
+proc routed_net_pins {} {
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# Destroy the wires of every net that is new, whose pins changed, or that
+# reaches a cell that is new, resized or moved, against the records of
+# routed_cells and routed_net_pins, and the signal nets of the cells that
+# abut such a cell, whose pin access the router works out again with their
+# neighbours: on the merge's A1 trial it stopped in its second iteration on
+# an untouched register beside a new cell (DRT-1231, a pin without access
+# point), as the flow guide warns. The other nets keep their wires.
+proc routed_destroy_touched { cells nets } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round(0.6 * $dbu) }]
+  # Cells that changed, and every cell by row and 5 um column
+  set changed {}
+  set bins {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if { ![dict exists $cells $name] } {
+      lappend changed $inst
+    } else {
+      lassign [dict get $cells $name] master x y
+      lassign [$inst getLocation] now_x now_y
+      if { $master != [[$inst getMaster] getName] || $now_x != $x || $now_y != $y } {
+        lappend changed $inst
+      }
+    }
+    for { set bx [expr { [$box xMin] / (5 * $dbu) }] } { $bx <= [$box xMax] / (5 * $dbu) } { incr bx } {
+      dict lappend bins [$box yMin],$bx $inst
     }
   }
-  source_step_tcl PRE DETAIL_ROUTE
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose 1]
-  if { [env_var_exists_and_non_empty dbProcessNode] } {
-    lappend route_args -db_process_node $::env(dbProcessNode)
+  # Their neighbours in the same row and the rows above and below
+  set neighbours {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $reach }]
+    set x1 [expr { [$box xMax] + $reach }]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    foreach y [list [expr { [$box yMin] - $height }] [$box yMin] [$box yMax]] {
+      for { set bx [expr { $x0 / (5 * $dbu) }] } { $bx <= $x1 / (5 * $dbu) } { incr bx } {
+        if { ![dict exists $bins $y,$bx] } {
+          continue
+        }
+        foreach other [dict get $bins $y,$bx] {
+          set other_box [$other getBBox]
+          if { [$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 } {
+            dict set neighbours [$other getName] 1
+          }
+        }
+      }
+    }
   }
-  detailed_route {*}$route_args
-  if { [check_antennas] } {
+  set destroyed 0
+  set near 0
+  set kept 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    set touched [expr { ![dict exists $nets $name] || [dict get $nets $name] != $pins }]
+    set beside 0
+    foreach iterm [$net getITerms] {
+      if { $touched } {
+        break
+      }
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if { ![dict exists $cells $inst_name] } {
+        set touched 1
+        break
+      }
+      lassign [dict get $cells $inst_name] master x y
+      lassign [$inst getLocation] now_x now_y
+      if { $master != [[$inst getMaster] getName] || $now_x != $x || $now_y != $y } {
+        set touched 1
+        break
+      }
+      if { [dict exists $neighbours $inst_name] && [$net getSigType] != "CLOCK" } {
+        set beside 1
+      }
+    }
+    if { $touched || $beside } {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr destroyed
+      if { !$touched } {
+        incr near
+      }
+    } else {
+      incr kept
+    }
+  }
+  puts "Routing again: [llength $changed] cells changed; $destroyed nets lose their wires ($near of them only beside a changed cell), $kept keep them"
+}
+
+# Detailed routing of the nets without wires, with the flow's own
+# arguments, the level's routing hooks and the antenna repair. The router
+# keeps the wires that it finds and routes the rest from their guides.
+proc routed_detail_route { report } {
+  source_step_tcl PRE DETAIL_ROUTE
+  set route_args [list -output_drc $report -verbose 1]
+  foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+                      VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if { [env_var_exists_and_non_empty $var] } {
+      lappend route_args $flag $::env($var)
+    }
+  }
+  # A pin without access point (DRT-1231) stops the router: destroy that
+  # pin's net too, read from this step's log, and route again
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route {*}$route_args } message] } {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_file_text $log_file]]
+    if { $attempt > 3 || [llength $pins] == 0 } {
+      error $message
+    }
+    foreach {match pin_name} $pins {
+      regsub -all {\\} $pin_name {} pin_name
+      set slash [string last / $pin_name]
+      set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL" } {
+        puts "Routing again: [[$iterm getNet] getName] loses its wires for $pin_name (DRT-1231)"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
+  set rounds 0
+  while { [check_antennas] && $rounds < 3 } {
     repair_antennas
     detailed_route {*}$route_args
+    incr rounds
   }
   source_step_tcl POST DETAIL_ROUTE
+  check_antennas -report_file [file rootname $report]_antennas.log
+  if { ![design_is_routed] } {
+    utl::error FLW 38 "The design has unrouted nets after the repair's detailed route."
+  }
 }
