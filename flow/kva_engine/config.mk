@@ -42,10 +42,19 @@ export PLACE_DENSITY = 0.55
 # engine_route_3, which routed; with the append edge registers as well (run
 # engine_route_4) global routing did not converge (regions_engine.tcl).
 export KVA_BROADCAST_APPEND = 0
-# With the append registers in the region, the routability loop inflated
-# cells by 124% and global placement diverged (GPL-0305); with the query
-# registers alone it converged in run engine_route_3, so the loop is on.
-export GPL_ROUTABILITY_DRIVEN = 1
+# Placement is timing driven only. With the routability loop on as well,
+# global placement diverged after its second timing-driven step (GPL-0305):
+# with the append registers in the region (run engine_route_4) and again
+# with the query registers alone (run engine_route_5, 211% routability
+# inflation). Run engine_route_3 had diverged at the same step and gone on
+# from a snapshot.
+export GPL_ROUTABILITY_DRIVEN = 0
+# Global routing of that placement left 628 overflowed tracks after its 30
+# extra iterations, along the partitions' west edges (run engine_route_5);
+# a lower placement density (0.30, run engine_route_6) and a taller query
+# region (run engine_route_7) did not clear it either. The flow takes the
+# global routes with their overflow and lets detailed routing clear it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Let legalization move repeaters from over a partition to the nearest
 # channel. The reach is in microns: 500 across and 170 up or down (629 rows),
 # more than a slice's height.

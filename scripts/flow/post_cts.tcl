@@ -312,6 +312,47 @@ foreach inst [$block getInsts] {
     [get_full_name $pin] $before [get_property $pin slew_max]]
 }
 
+# Drive each clock port's net from a buffer beside the pin when the net
+# reaches a load more than 20 um away, because the SDC's driving cell then
+# drives the whole wire: in run route_3 the merge's core_clk pin drove
+# delaybuf_10_core_clk 37 um away and the tree's root clkbuf_0_core_clk
+# 93 um away (23.8 fF), and the root's input read 123.9 ps of slew at SS
+# against 120 ps. The buffer delays every sink of the port alike.
+set port_count 0
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    set pin_y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    set far 0.0
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set far [expr { max($far, hypot($x - $pin_x, $y - $pin_y) / $dbu) }]
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if { $far <= 20.0 } {
+      continue
+    }
+    incr port_count
+    set core [$block getCoreArea]
+    lassign [lmap v [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr { $v / double($dbu) } }] \
+      core_x0 core_y0 core_x1 core_y1
+    set x [expr { min(max($pin_x / $dbu, $core_x0 + 1.0), $core_x1 - 3.0) }]
+    set y [expr { min(max($pin_y / $dbu, $core_y0 + 1.0), $core_y1 - 1.0) }]
+    set before [get_property [lindex $loads 0] slew_max]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name clkbuf_port_$port_count -net_name clknet_port_$port_count
+    estimate_parasitics -placement
+    puts [format "Post-CTS: port %s drove loads up to %.1f um away, now a buffer beside it, slew at %s %.1f to %.1f ps" \
+      [get_full_name $port] $far [get_full_name [lindex $loads 0]] $before [get_property [lindex $loads 0] slew_max]]
+  }
+}
+
 # Count hold misses within the margin by endpoint pin, ahead of repair
 set margin [expr { [env_var_or_empty HOLD_SLACK_MARGIN] == "" ? 0 : $::env(HOLD_SLACK_MARGIN) }]
 set tally {}

@@ -32,6 +32,11 @@
 # that feeds them packed against the region's ends: global routing did not
 # converge (24,656 overflowed tracks in a probe, runs/engine_route_4.rst).
 # With the query registers alone (run engine_route_3) the engine routed.
+#
+# KVA_BROADCAST_DENSITY sets the region's density, 10% by default. At 4%
+# (91 um tall, run engine_route_7) global routing overflowed 11,557 tracks
+# after 15 iterations along the partitions' west edges, against 628 after
+# 60 at 10% (run engine_route_5), and the run was stopped.
 
 source $::env(FLOW_SCRIPTS)/macro_plan.tcl
 
@@ -82,7 +87,8 @@ foreach {pattern expected} $expect {
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set x0 [snap_to_site [expr { $core_x0 + ($spine_east - $core_x0) / 4.0 }]]
 set x1 [snap_to_site [expr { $spine_east - $::env(MACRO_ROWS_HALO_X) - 0.5 }]]
-set height [expr { $area / 0.1 / ($x1 - $x0) }]
+set density [expr { [env_var_exists_and_non_empty KVA_BROADCAST_DENSITY] ? $::env(KVA_BROADCAST_DENSITY) : 0.1 }]
+set height [expr { $area / $density / ($x1 - $x0) }]
 set y0 [snap_to_row [expr { $middle - $height / 2.0 }]]
 set y1 [expr { [snap_to_row [expr { $middle + $height / 2.0 }]] + 0.27 }]
 
@@ -94,5 +100,5 @@ set group [odb::dbGroup_create $region broadcast]
 foreach inst $members {
   $group addInst $inst
 }
-puts [format "Broadcast region: %d registers (%.1f um2) in x %.3f to %.3f, y %.3f to %.3f (stack middle %.3f)" \
-  [llength $members] $area $x0 $x1 $y0 $y1 $middle]
+puts [format "Broadcast region: %d registers (%.1f um2) at %.0f%% density in x %.3f to %.3f, y %.3f to %.3f (stack middle %.3f)" \
+  [llength $members] $area [expr { 100.0 * $density }] $x0 $x1 $y0 $y1 $middle]
