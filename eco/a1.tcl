@@ -44,7 +44,7 @@ repair_design -slew_margin $::env(KVA_A1_SLEW_MARGIN) -verbose
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(KVA_A1_HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells HB*]
-repair_timing -setup -setup_margin 0 -verbose
+routed_repair_setup_func -setup -setup_margin 0 -verbose
 set_max_transition 120 [current_design]
 
 # Legalize only new and resized cells, every other cell locked in place

@@ -68,7 +68,7 @@ set setup_args [list -setup -setup_margin $::env(KVA_SETUP_MARGIN) -verbose]
 if { [env_var_equals SKIP_BUFFER_REMOVAL 1] } {
   lappend setup_args -skip_buffer_removal
 }
-repair_timing {*}$setup_args
+routed_repair_setup_func {*}$setup_args
 routed_legalize $cells 0
 routed_changes $cells "Route repair"
 

@@ -22,6 +22,32 @@ proc routed_report { label } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Repair setup as sign-off's func mode times it: scan_en held at 0 and the
+# scan ports' setup off. The flow's own constraints leave scan_en free and
+# so time the scan shift hops at 909 ps as well; on the merge the setup
+# repair after routing stopped on saved_sum[44]/SI at -21.5 ps, a path
+# that sign-off times only at the shift period, and left u_align to
+# u_multiplier at -13.9 ps in func (run route_4).
+proc routed_repair_setup_func { args } {
+  set scan_in [get_ports -quiet scan_in*]
+  set scan_out [get_ports -quiet scan_out*]
+  set_case_analysis 0 [get_ports scan_en]
+  if { [llength $scan_in] } {
+    set_false_path -setup -from $scan_in
+  }
+  if { [llength $scan_out] } {
+    set_false_path -setup -to $scan_out
+  }
+  repair_timing {*}$args
+  unset_case_analysis [get_ports scan_en]
+  if { [llength $scan_in] } {
+    unset_path_exceptions -setup -from $scan_in
+  }
+  if { [llength $scan_out] } {
+    unset_path_exceptions -setup -to $scan_out
+  }
+}
+
 # Record every cell, its master and its place
 proc routed_cells {} {
   set cells {}
