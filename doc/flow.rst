@@ -191,11 +191,17 @@ SPEF at both corners. It gives each register whose clock pin reads over
 75 ps of slew at SS a clock buffer beside it, repairs slew and capacitance,
 then hold (with the HB delay cells free for that step alone), then setup
 (``KVA_HOLD_MARGIN``, ``KVA_SETUP_MARGIN``, the flow's margins), and
-legalizes. It then destroys the wires of every net that is new, whose pins
+legalizes. Setup is repaired as sign-off's ``func`` mode times it, with
+``scan_en`` held at 0 and the scan ports' setup off: in the flow's own mode,
+with ``scan_en`` free, the scan shift hops are timed at 909 ps too, and on
+the merge the repair stopped on ``saved_sum[44]/SI`` at -21.5 ps and left a
+``func`` path at -13.9 ps in sign-off (run ``route_4``); in ``func`` mode it
+took the same database from -14.6 to +10.4 ps. Hold keeps the flow's mode,
+so that the shift hops get their hold repair. It then destroys the wires of every net that is new, whose pins
 changed or that reaches a new, resized or moved cell, and those of the
 signal nets of each cell that abuts such a cell, routes those nets
 globally (``global_route -end_incremental``) and in detail, and writes
-``5_2_route.odb`` marked as repaired, so that a second run stops. Every
+``5_2_route.odb`` marked as repaired, so that a second run leaves it as it is. Every
 other net keeps its wires. It prints the worst setup and hold slack and the
 slew and capacitance misses before and after, and the cells that it added,
 resized and moved.
@@ -228,7 +234,7 @@ the slice, 6 on the merge). Split into paths of their own, both read them
 alike.
 
 **Whole rebuild.** ``make signoff`` builds both partitions side by side
-(``place``, ``final`` and the views of each, ``SIGNOFF_THREADS`` threads
+(``place``, ``route``, ``route-repair``, ``final`` and the views of each, ``SIGNOFF_THREADS`` threads
 each, 7 by default), then the engine on their routed views, then runs
 ``signoff run`` on each level and the own checks. Each partition's own steps
 run with ``-j1``, because the flow's Makefile stops under parallel jobs. ``layer_rc.tcl`` gives M8 and M9 a resistance before the final report,
@@ -251,7 +257,7 @@ The script reads the routed A0 database with the A1 constraints, extracts
 it in a session of its own and reports A0's slack and slew under them. It
 takes the fill out, sets the clock nets ``dont_touch``, repairs slew to
 90 ps with a 10% margin, then hold with a 5 ps margin (the HB delay cells
-free for that step alone), then setup. The resizer reads only the design's
+free for that step alone), then setup in ``func`` mode as above. The resizer reads only the design's
 own slew limit, so the design limit is 90 ps during the repair and 120 ps
 again before the SDC is written. Only new and resized cells are legalized:
 every other cell is locked in place. The script counts the cells added,

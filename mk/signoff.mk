@@ -4,9 +4,8 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_STEP = STEP_DIR=$(SIGNOFF_DIR)/steps scripts/ci/step
 SIGNOFF_LEVELS = kva_slice kva_merge kva_engine kva_slice_a1 kva_merge_a1 kva_engine_a1
 
-# The repair after routing (route-repair-%) is left out until one pass of it
-# improves a level: on the slice it moved setup from +20.4 to -0.8 ps
-# (runs/route_repair_1.rst).
+# Each level is routed, repaired on its routed wires (route-repair-%, which
+# routes only the touched nets again; runs/route_repair_2.rst) and finished.
 # Partitions to GDS side by side, each with its placed repair and its routed
 # views, then the top on them. SIGNOFF_THREADS is each flow's thread count.
 SIGNOFF_THREADS ?= 7
@@ -14,6 +13,8 @@ SIGNOFF_THREADS ?= 7
 signoff-flow:
 	$(MAKE) --no-print-directory -j2 signoff-partitions FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory place-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory route-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory route-repair-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory final-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory abstract-kva_engine ABSTRACT_STAGE=6_final FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-a1 FLOW_THREADS=$(SIGNOFF_THREADS)
@@ -24,6 +25,8 @@ signoff-partitions: signoff-partition-kva_slice signoff-partition-kva_merge
 # Makefile does not take parallel jobs.
 signoff-partition-%:
 	$(MAKE) --no-print-directory -j1 place-$*
+	$(MAKE) --no-print-directory -j1 route-$*
+	$(MAKE) --no-print-directory -j1 route-repair-$*
 	$(MAKE) --no-print-directory -j1 final-$*
 	$(MAKE) --no-print-directory -j1 abstract-$* ABSTRACT_STAGE=6_final
 

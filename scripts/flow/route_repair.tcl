@@ -7,11 +7,12 @@ source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Keep the routed database as it came from the router, and refuse one that
-# this step has repaired already
+# Keep the routed database as it came from the router, and leave one that
+# this step has repaired already as it is, so that make can run it again
 set block [ord::get_db_block]
 if { [odb::dbBoolProperty_find $block kva_route_repaired] != "NULL" } {
-  utl::error FLW 37 "5_2_route.odb is repaired already: run the detailed route again first."
+  puts "Route repair: 5_2_route.odb is repaired already, nothing to do"
+  exit
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
