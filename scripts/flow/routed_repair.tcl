@@ -12,14 +12,46 @@ proc routed_extract { odb spef } {
   }
 }
 
-# Report slack and the electrical misses. The fanout count is left out,
-# because sta::max_fanout_violation_count crashed OpenROAD (signal 11) on
-# the slice.
+# Report slack and the electrical misses, setup both in the flow's mode and
+# in func mode as sign-off times it (routed_func), and return the func
+# setup slack, the hold slack (flow's mode) in ps and the slew misses. The
+# fanout count is left out, because sta::max_fanout_violation_count crashed
+# OpenROAD (signal 11) on the slice.
 proc routed_report { label } {
-  puts [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, slew misses %d, capacitance misses %d" $label \
-    [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e12 }] \
-    [expr { [sta::worst_slack_cmd min] * 1e12 }] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set setup [expr { [sta::worst_slack_cmd max] * 1e12 }]
+  set tns [expr { [sta::total_negative_slack_cmd max] * 1e12 }]
+  routed_func 1
+  set setup_func [expr { [sta::worst_slack_cmd max] * 1e12 }]
+  routed_func 0
+  set hold [expr { [sta::worst_slack_cmd min] * 1e12 }]
+  set slew [sta::max_slew_violation_count]
+  puts [format "%s: setup %.1f ps (TNS %.1f ps), in func %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d" \
+    $label $setup $tns $setup_func $hold $slew [sta::max_capacitance_violation_count]]
+  return [list $setup_func $hold $slew]
+}
+
+# Time as sign-off's func mode does (on 1) or as the flow does (on 0):
+# func holds scan_en at 0 and takes setup off the scan ports
+proc routed_func { on } {
+  set scan_in [get_ports -quiet scan_in*]
+  set scan_out [get_ports -quiet scan_out*]
+  if { $on } {
+    set_case_analysis 0 [get_ports scan_en]
+    if { [llength $scan_in] } {
+      set_false_path -setup -from $scan_in
+    }
+    if { [llength $scan_out] } {
+      set_false_path -setup -to $scan_out
+    }
+  } else {
+    unset_case_analysis [get_ports scan_en]
+    if { [llength $scan_in] } {
+      unset_path_exceptions -setup -from $scan_in
+    }
+    if { [llength $scan_out] } {
+      unset_path_exceptions -setup -to $scan_out
+    }
+  }
 }
 
 # Repair setup as sign-off's func mode times it: scan_en held at 0 and the
@@ -29,23 +61,9 @@ proc routed_report { label } {
 # that sign-off times only at the shift period, and left u_align to
 # u_multiplier at -13.9 ps in func (run route_4).
 proc routed_repair_setup_func { args } {
-  set scan_in [get_ports -quiet scan_in*]
-  set scan_out [get_ports -quiet scan_out*]
-  set_case_analysis 0 [get_ports scan_en]
-  if { [llength $scan_in] } {
-    set_false_path -setup -from $scan_in
-  }
-  if { [llength $scan_out] } {
-    set_false_path -setup -to $scan_out
-  }
+  routed_func 1
   repair_timing {*}$args
-  unset_case_analysis [get_ports scan_en]
-  if { [llength $scan_in] } {
-    unset_path_exceptions -setup -from $scan_in
-  }
-  if { [llength $scan_out] } {
-    unset_path_exceptions -setup -to $scan_out
-  }
+  routed_func 0
 }
 
 # Record every cell, its master and its place
