@@ -20,47 +20,37 @@ set block [ord::get_db_block]
 routed_extract $::env(KVA_A0_RESULTS)/6_final.odb $a1_results/6_0_a0.spef
 routed_report "A1 on A0"
 
-# Take the fill out, record every cell and net and keep the clock tree as
-# it is
+# Take the fill out, record every cell and keep the clock tree as it is
 remove_fillers
-set cells [routed_cells]
-set nets [routed_net_pins]
+set a0_cells [routed_cells]
 foreach net [$block getNets] {
   if { [$net getSigType] == "CLOCK" } {
     $net setDoNotTouch 1
   }
 }
 
-# Repair slew to 90 ps, then hold at 10 ps of uncertainty, then setup. The
-# resizer reads only the design's own slew limit, not the one on data
-# paths, so the design's limit is 90 ps during the repair; the clock nets
-# are not touched, and the SDC written at the end keeps 120 ps for them.
-set_max_transition 90 [current_design]
-global_route -start_incremental
-repair_design -slew_margin $::env(KVA_A1_SLEW_MARGIN) -verbose
-# The HB delay cells, which the platform's *xp* pattern bars, serve the
-# hold repair alone: left free for the slew repair, it drove a 40 um wire
-# from an HB1xp67 with 334 ps of slew on the merge's A1 trial
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $::env(KVA_A1_HOLD_MARGIN) -verbose
-set_dont_use [get_lib_cells HB*]
-routed_repair_setup_func -setup -setup_margin 0 -verbose
-set_max_transition 120 [current_design]
+# Repair slew to 90 ps, then hold at 10 ps of uncertainty, then setup, and
+# route the touched nets again, in passes (at most two) until setup in func
+# mode, hold and slew are met. Only new and resized cells are legalized:
+# every other cell stays locked in place. The resizer reads only the
+# design's own slew limit, not the one on data paths, so the design's
+# limit is 90 ps during the repair; the clock nets are not touched, and the
+# SDC written at the end keeps 120 ps for them.
+set figures {}
+for { set pass 1 } { $pass <= 2 && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
+  set_max_transition 90 [current_design]
+  routed_repair_pass "A1 pass $pass" 1 "" $::env(KVA_A1_SLEW_MARGIN) $::env(KVA_A1_HOLD_MARGIN) \
+    {-setup -setup_margin 0 -verbose} $::env(REPORTS_DIR)/6_0_a1_$pass.rpt
+  set_max_transition 120 [current_design]
+  orfs_write_db $a1_results/6_0_a1_pass.odb
+  routed_extract $a1_results/6_0_a1_pass.odb $a1_results/6_0_a1.spef
+  set figures [routed_report "A1 after pass $pass"]
+}
+routed_changes $a0_cells "A1 against A0 (at most 2% moved)"
 
-# Legalize only new and resized cells, every other cell locked in place
-routed_legalize $cells 1
-routed_changes $cells "A1 against A0 (at most 2% moved)"
-
-# Route the touched nets again; every other net keeps its A0 wires
-routed_destroy_touched $cells $nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_a1.rpt
-routed_detail_route $::env(REPORTS_DIR)/6_0_a1_drc.rpt
-
-# Fill, connect, write, and report on the new wires
+# Fill, connect and write
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 orfs_write_db $a1_results/6_1_fill.odb
 write_sdc $a1_results/6_1_fill.sdc
-routed_extract $a1_results/6_1_fill.odb $a1_results/6_0_a1.spef
-routed_report "A1 after the ECO"

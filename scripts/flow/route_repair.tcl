@@ -20,87 +20,56 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 routed_extract $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
 set figures [routed_report "Route repair before"]
 
+# Clock buffers for far registers, given to the first pass
+proc route_repair_sinks {} {
+  set block [ord::get_db_block]
+  # Give each register whose clock pin reads over 75 ps of slew at SS on the
+  # routed wires a clock buffer of its own beside it. The sign-off limit is
+  # 60 ps at TT, about 80 ps at SS; in run full_1 two slice registers far
+  # from their leaf read 67.9 ps at TT (u_memory/token_value_scale[7]). The
+  # tree step's rule for such registers goes by distance and, given to the
+  # slice, moved other arrivals (run route_2); this one goes by the routed
+  # slew and so touches only the registers that miss.
+  set sink_count 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+    set slew [get_property $pin slew_max]
+    if { $slew <= 75.0 } {
+      continue
+    }
+    incr sink_count
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }]] \
+      -buffer_name clkbuf_sink_$sink_count -net_name clknet_sink_$sink_count
+    puts [format "Route repair: %s clock slew %.1f ps at SS, a buffer of its own" [get_full_name $pin] $slew]
+  }
+  puts "Route repair: $sink_count registers got a clock buffer of their own"
+}
+
 # Repair and route again, in passes until func setup, hold and slew are
-# met or KVA_ROUTE_REPAIR_PASSES (2) have run. The first pass also gives far
-# registers their own clock buffer. On the slice one pass left hold at
-# -0.6 ps after its new routing, where the clock buffer of
+# met or KVA_ROUTE_REPAIR_PASSES (2) have run. On the slice one pass left
+# hold at -0.6 ps after its new routing, where the clock buffer of
 # u_memory/token_value_scale[7] made that register later (run route_4).
 set passes [expr { [env_var_exists_and_non_empty KVA_ROUTE_REPAIR_PASSES] ? $::env(KVA_ROUTE_REPAIR_PASSES) : 2 }]
-for { set pass 1 } { $pass <= $passes } { incr pass } {
-  lassign $figures setup_func hold slew
-  if { $pass > 1 && $setup_func >= 0 && $hold >= 0 && $slew == 0 } {
-    break
-  }
-  set cells [routed_cells]
-  set nets [routed_net_pins]
-  global_route -start_incremental
-
-  if { $pass == 1 } {
-    # Give a register whose clock pin reads over 75 ps of slew at SS on the
-    # routed wires a clock buffer of its own beside it. The sign-off limit is
-    # 60 ps at TT, about 80 ps at SS; in run full_1 two slice registers far
-    # from their leaf read 67.9 ps at TT (u_memory/token_value_scale[7]). The
-    # tree step's rule for such registers goes by distance and, given to the
-    # slice, moved other arrivals (run route_2); this one goes by the routed
-    # slew and so touches only the registers that miss.
-    set sink_count 0
-    set dbu [$block getDbUnitsPerMicron]
-    foreach inst [$block getInsts] {
-      if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-        continue
-      }
-      set iterm [$inst findITerm CLK]
-      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-        continue
-      }
-      set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
-      set slew [get_property $pin slew_max]
-      if { $slew <= 75.0 } {
-        continue
-      }
-      incr sink_count
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
-        -location [list [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }]] \
-        -buffer_name clkbuf_sink_$sink_count -net_name clknet_sink_$sink_count
-      puts [format "Route repair: %s clock slew %.1f ps at SS, a buffer of its own" [get_full_name $pin] $slew]
-    }
-    puts "Route repair: $sink_count registers got a clock buffer of their own"
-  }
-
-  # Repair slew and capacitance, then hold and setup. Setup comes last,
-  # because with setup first a hold delay cell landed on a merge multiplier
-  # path, whose setup then read -35.9 ps where the worst path had read
-  # -16.3 ps before the repair.
-  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-  # The HB delay cells, which the platform's *xp* pattern bars, serve the
-  # hold repair alone: left free for the slew repair, it drove a 40 um wire
-  # from an HB1xp67 with 334 ps of slew on the merge's A1 trial
-  unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin $::env(KVA_HOLD_MARGIN) -verbose
-  set_dont_use [get_lib_cells HB*]
-  set setup_args [list -setup -setup_margin $::env(KVA_SETUP_MARGIN) -verbose]
-  if { [env_var_equals SKIP_BUFFER_REMOVAL 1] } {
-    lappend setup_args -skip_buffer_removal
-  }
-  routed_repair_setup_func {*}$setup_args
-  routed_legalize $cells 0
-  routed_changes $cells "Route repair pass $pass"
-
-  # Route the touched nets again; every other net keeps its wires
-  routed_destroy_touched $cells $nets
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$pass.rpt
-  routed_detail_route $::env(REPORTS_DIR)/5_2_route_repair_drc_$pass.rpt
-
-  # Write, and report on the new wires
-  if { $pass == $passes } {
-    odb::dbBoolProperty_create $block kva_route_repaired 1
-  }
+set setup_args [list -setup -setup_margin $::env(KVA_SETUP_MARGIN) -verbose]
+if { [env_var_equals SKIP_BUFFER_REMOVAL 1] } {
+  lappend setup_args -skip_buffer_removal
+}
+for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
+  routed_repair_pass "Route repair pass $pass" 0 [expr { $pass == 1 ? "route_repair_sinks" : "" }] \
+    $::env(SLEW_MARGIN) $::env(KVA_HOLD_MARGIN) $setup_args $::env(REPORTS_DIR)/5_2_route_repair_$pass.rpt
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   routed_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
   set figures [routed_report "Route repair after pass $pass"]
 }
-if { [odb::dbBoolProperty_find $block kva_route_repaired] == "NULL" } {
-  odb::dbBoolProperty_create $block kva_route_repaired 1
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-}
+odb::dbBoolProperty_create $block kva_route_repaired 1
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

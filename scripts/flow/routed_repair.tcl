@@ -66,6 +66,40 @@ proc routed_repair_setup_func { args } {
   routed_func 0
 }
 
+# One repair pass on a routed database: record the cells and nets, repair
+# slew and capacitance, then hold (the HB delay cells free for that step
+# alone), then setup in func mode, legalize (with lock set, only new and
+# resized cells move), and route the touched nets again. The script
+# "before" runs once the incremental global routing has started. Hold
+# comes before setup, because with setup first a hold delay cell landed on
+# a merge multiplier path, whose setup then read -35.9 ps where the worst
+# path had read -16.3 ps before the repair. Left free for the slew repair,
+# the HB cells served as repeaters: on the merge's A1 trial an HB1xp67
+# drove a 40 um wire with 334 ps of slew.
+proc routed_repair_pass { label lock before slew_margin hold_margin setup_args drc_report } {
+  set cells [routed_cells]
+  set nets [routed_net_pins]
+  global_route -start_incremental
+  uplevel #0 $before
+  repair_design -slew_margin $slew_margin -verbose
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use [get_lib_cells HB*]
+  routed_repair_setup_func {*}$setup_args
+  routed_legalize $cells $lock
+  routed_changes $cells $label
+  routed_destroy_touched $cells $nets
+  global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  routed_detail_route $drc_report
+}
+
+# Whether a report's figures (routed_report) meet setup in func mode, hold
+# and slew
+proc routed_met { figures } {
+  lassign $figures setup_func hold slew
+  return [expr { $setup_func >= 0 && $hold >= 0 && $slew == 0 }]
+}
+
 # Record every cell, its master and its place
 proc routed_cells {} {
   set cells {}
