@@ -38,6 +38,13 @@ cts-%:
 route-%:
 	$(call orfs,$*) route
 
+# The engine's global routing keeps its overflow for detailed routing
+# (scripts/flow/global_route_congested.tcl says why)
+route-kva_engine:
+	$(call orfs,kva_engine) cts
+	$(call orfs,kva_engine) RUN_SCRIPT=$(CURDIR)/scripts/flow/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(call orfs,kva_engine) route
+
 # Repair on the routed database in a session of its own, which routes
 # every net again; the finishing stages then start from its database
 route-repair-%:

@@ -53,7 +53,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # extra iterations, along the partitions' west edges (run engine_route_5);
 # a lower placement density (0.30, run engine_route_6) and a taller query
 # region (run engine_route_7) did not clear it either. The flow takes the
-# global routes with their overflow and lets detailed routing clear it.
+# global routes with their overflow and lets detailed routing clear it
+# (make route-kva_engine, global_route_congested.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Let legalization move repeaters from over a partition to the nearest
 # channel. The reach is in microns: 500 across and 170 up or down (629 rows),

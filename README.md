@@ -149,8 +149,8 @@ Other targets:
 | `make model` | the Murphi protocol models, legal traffic and each kind of contract break (outside CI) |
 | `make place-<level>`, `make abstract-<level>` | the flow of `kva_slice`, `kva_merge`, `kva_engine` through placement, and a partition's views |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make final-<level>`, `make finish-only-<level>` | a level to GDS (the engine after `make place-kva_engine`), or only its finishing stages on a routed database |
-| `make route-repair-<level>` | a repair of slew, capacitance, hold and setup on a routed level that routes it again (not part of `make signoff` yet, see `runs/route_repair_1.rst`) |
+| `make route-<level>`, `make final-<level>`, `make finish-only-<level>` | a level through detailed routing, to GDS (the engine after `make place-kva_engine`), or only its finishing stages on a routed database |
+| `make route-repair-<level>` | the repair after routing: slew, capacitance, hold and setup (in `func` mode) on the routed wires, in at most two passes that each route only the touched nets again (part of `make signoff`, see `runs/route_repair_2.rst`) |
 | `make eco-a1`, `make eco-a1-<level>` | revision A1 of every level, or of one, from its routed A0 database into the flow variant `a1` |
 | `make bump-map` | the engine's bump map, the supply sources of its sign-off, from its floorplan |
 | `make views-final` | the partitions' layout and timing views from their routed databases |
