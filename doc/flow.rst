@@ -80,7 +80,10 @@ asynchronous reset (the reset synchronizers) have no scan twin and stay as
 they are. Taps use the platform script. The grid is ``pdn_partition.tcl`` or
 ``pdn_engine.tcl``.
 
-**Placement.** Global placement is timing and routability driven. After it,
+**Placement.** Global placement is timing and routability driven at the
+partitions and timing driven only at the engine, where the routability loop
+made it diverge (``GPL-0305``, runs ``engine_route_4`` and
+``engine_route_5``). After it,
 ``scan_stitch.tcl`` traces every scan flop's clock back to its port through
 buffers and clock gates, and orders each clock domain branch by branch of its
 clock tree (one clock gate's flops after another, each branch in a serpentine
@@ -180,6 +183,18 @@ with a margin of 30%, because in that run the timing repair after global
 routing removed 130 buffers and left scan nets with 290 um of unbuffered wire.
 The engine is placed with ``make place-kva_engine``, whose placed repair
 ``make final-kva_engine`` alone would skip.
+
+The engine's global routing keeps overflow: in run ``engine_route_5`` 628
+tracks stayed over after 30 extra iterations, along the partitions' west
+edges, and a lower placement density and a taller query region did not
+clear it (``runs/engine_route_5.rst``). ``make route-kva_engine`` therefore
+runs ``global_route_congested.tcl`` in place of the stock global routing
+stage: it routes once with ``-allow_congestion`` (in ``GLOBAL_ROUTE_ARGS``),
+estimates parasitics and writes the stage's database and guides, and
+detailed routing clears the overflow. The stock stage's repair on that
+congested map took 80 minutes for 16,000 of 27,465 nets, and its later
+incremental routes stop with ``GRT-0116`` while overflow remains, so the
+engine's repairs wait for the repair after detailed routing.
 
 **Repair after detailed routing.** ``make route-repair-<level>`` runs
 ``route_repair.tcl`` in a session of its own after ``make route-<level>``,
