@@ -67,3 +67,16 @@ overflow remains. The engine's global routing is now a stage of its own
 (``global_route_congested.tcl``, ``make route-kva_engine``) that routes once
 and writes the database, and repairs wait for the repair after detailed
 routing.
+
+Detailed routing
+----------------
+
+Detailed routing (stock stage, ``FLOW_THREADS=8``) on those global routes,
+violations after each iteration::
+
+    25198, 6920, 6646, 2481, 1856, 1486, 1124, 1062, 938
+
+It was stopped in its tenth iteration when the round's time ran out, so
+no routed database, repair after routing, sign-off or own check exists for
+this run. ``5_1_grt.odb`` was kept for the next attempt. The engine's
+figures in the README remain those of run ``engine_route_3``.

@@ -64,4 +64,71 @@ mean core_clk arrival, SS                   349.2 ps
 ============================== ============ ============
 
 The run with the pending row removed and ``--record`` is the merge's entry
-in ``runs/signoff.csv``. Layout: ``route_4_kva_merge.png``.
+in ``runs/signoff.csv``: ``SIGNOFF PASS kva_merge: 28 passed``. Layout:
+``route_4_kva_merge.png``.
+
+Slice
+-----
+
+Taken from run ``full_1``'s routed database (``5_2_route.odb``, commit
+6d98e33) through the repair after routing of commit efe1481 and the
+finishing stages. The stage's closing reports::
+
+    Route repair before: setup 20.4 ps (TNS 0.0 ps), in func 20.6 ps, hold 9.6 ps, slew misses 2
+    Route repair: u_memory/token_value_scale[7]$_DFFE_PP_/CLK clock slew 78.2 ps at SS, a buffer of its own
+    Route repair pass 1: 199 cells added, 0 removed, 2 resized, 552 moved of 47273 (1.17%)
+    Routing again: 751 cells changed; 4561 nets lose their wires (3165 of them only beside a changed cell), 41005 keep them
+    Route repair after pass 1: setup 21.1 ps (TNS 0.0 ps), in func 21.9 ps, hold -0.6 ps, slew misses 0
+    Route repair pass 2: 30 cells added, 0 removed, 0 resized, 156 moved of 47472 (0.33%)
+    Routing again: 186 cells changed; 1153 nets lose their wires (799 of them only beside a changed cell), 44443 keep them
+    Route repair after pass 2: setup 20.9 ps (TNS 0.0 ps), in func 21.7 ps, hold 12.8 ps, slew misses 0
+
+The first pass's clock buffer made ``token_value_scale[7]`` later, and its
+new routing left hold at -0.6 ps; the second pass repaired it. The stage
+took 106 minutes (05:39 to 07:25, with up to four other runs on the
+machine; a first attempt was ended by the kernel's out-of-memory killer at
+14.5 GB and run again). A single-pass build of the same database (run
+``route_4`` first attempt, not recorded) passed sign-off's clock check,
+which run ``full_1`` had failed at 67.9 ps on two clock pins at TT.
+
+Sign-off (``signoff run signoff/kva_slice.toml -j 4 --record``, with the
+slice's clocks and electrical rows removed from ``signoff/pending``)::
+
+    SIGNOFF PASS kva_slice: 28 passed
+
+============================== ============ ============
+Figure (sign-off)              full_1       route_4
+============================== ============ ============
+setup WNS, func, SS            +19.2 ps     +21.7 ps
+hold WNS, FF                   +9.6 ps      +11.7 ps
+pins over the slew limit       2            0
+clock-pin slew at TT           67.9 ps      51.5 ps
+port skew at SS                25.9 ps      26.1 ps
+VDD drop                       0.32%        0.32%
+placed cells                   44,721       44,950
+============================== ============ ============
+
+``make check-targets-kva_slice``: SLVT 22.0%, hold-buffer area 3.63%, all
+targets met; ``make scan-sim-kva_slice``: 4 of 4 chains shift. The merge's
+``make check-targets-kva_merge``: SLVT 25.7%, hold-buffer area 6.94%, all
+targets met; ``make scan-sim-kva_merge``: 4 of 4.
+
+Layout: ``route_4_kva_slice.png``.
+
+Revision A1 on the merge of run route_4
+---------------------------------------
+
+``make eco-a1-kva_merge`` (``eco/a1.tcl`` of commit efe1481, two passes)::
+
+    A1 on A0: setup -18.1 ps (TNS -37.3 ps), in func 2.4 ps, hold 5.9 ps, slew misses 209
+    A1 pass 1: 289 cells added, 0 removed, 41 resized, 12 moved of 25062 (0.05%)
+    A1 after pass 1: setup -27.5 ps (TNS -65.8 ps), in func -15.5 ps, hold 4.6 ps, slew misses 16
+    A1 pass 2: 48 cells added, 0 removed, 6 resized, 1 moved of 25351 (0.00%)
+    A1 after pass 2: setup -64.8 ps (TNS -85.4 ps), in func 0.4 ps, hold 4.6 ps, slew misses 13
+
+``func`` setup and hold close, but 13 pins stay over 90 ps, and sign-off of
+the result failed electrical (7 of 13 items). The slice's A1 ECO had reached
+its second pass (pass 1: 418 added, 24 resized, 9 moved; after it: setup
+-10.4 ps in func, hold 5.1 ps, 14 slew misses) when the round's time ran
+out; it was not signed off. Neither A1 result is recorded in
+``runs/signoff.csv``.

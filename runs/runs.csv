@@ -34,3 +34,6 @@ route_3,kva_merge,6_final,9.0,0,9.1,0,0,3095,23660,58.4,route_3.rst
 engine_route_4,kva_engine,5_1_grt (stopped; 5-iteration probe),-81.5 (flow after the tree; scan_in of u_slice3),,15.0 (flow after the tree),24656,not run,,,,engine_route_4.rst
 a1_1,kva_merge,6_final of variant a1 (eco-a1 on route_3),-50.1,,3.3,0,8313 minimum-area and 2977 corner-spacing (sign-off routing),3118,,,route_repair_1.rst
 route_4,kva_merge,6_final (tree of commit 13bcac3 on route_3's placement; repair after routing in two passes),2.4,0,15.0,0,0,3107,23775,58.5,route_4.rst
+route_4,kva_slice,6_final (full_1's routed database; repair after routing in two passes),21.7,0,11.7,0,0,6754,44950,61.3,route_4.rst
+engine_route_5,kva_engine,5_2_route (stopped at detailed routing iteration 9; 938 violations),,,,628,not run,,,,engine_route_5.rst
+a1_2,kva_merge,6_final of variant a1 (eco-a1 on route_4; two passes),0.4 (flow),,4.6 (flow),0,not run,,,,route_4.rst

@@ -9,42 +9,49 @@ the top `kva_engine` with four hardened `kva_slice` copies and one hardened
 
 ![Routed engine, run engine_route_3: the spine on the west edge with the query broadcast region beside the merge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_3_kva_engine.png)
 
-**Status: not signed off.** `make signoff` rebuilt every level from a clean
-checkout to GDS and signed each off whole in both modes at SS, TT and FF (run
-`full_1`, `runs/full_1.rst`, commit 6d98e33). Since then each level has been
-rebuilt on its own. The merge (run `route_3`) is OPEN with one item: 2 pins
-over the slew limit by up to 3.9 ps. The slice of run `full_1` misses slew by
-3.9 ps on 2 pins and clock-pin slew on 2 pins; a repair stage after
-routing was tried on it (`runs/route_repair_1.rst`) and made it worse. The engine's layout is
-still that of run `engine_route_3` (setup -36.8 ps on the broadcast wires,
-slew on 120 repeater pins, port skew and IR drop); its rebuild with the
-append registers at the stack's middle, run `engine_route_4`, stopped in
-global routing. Revision A1 has its scripts and configurations but no
-signed-off database yet. Every open item stands in `signoff/pending` with its
-figure and cause. Figures that rest on the SRAMs' typical-only models are
-estimates. The RTL was frozen at commit 8bafc8d and has had three changes
-since (see "RTL status").
+**Status: the merge is signed off for revision A0; the slice and the engine
+are not.** The merge of run `route_4` gave SIGNOFF PASS (commit 4c71eeb,
+`runs/route_4.rst`, recorded in `runs/signoff.csv`). The slice of run `route_4` gave SIGNOFF PASS as well, with the same
+flow (`runs/route_4.rst`, recorded). The engine is not signed off: its
+layout is still that of run `engine_route_3` (RTL before the three changes
+after the freeze; setup -36.8 ps on the broadcast wires, slew on 120
+repeater pins, port skew and IR drop). Its rebuild with the current RTL and
+flow, run `engine_route_5`, kept 628 overflowed tracks in global routing and
+was in detailed routing (938 violations after 9 iterations, falling) when
+the round's time ran out (`runs/engine_route_5.rst`). Revision A1 is not signed off at any level (see "Revision A1").
+Every open item stands in `signoff/pending` with its figure and cause.
+Figures that rest on the SRAMs' typical-only models are estimates. The RTL
+was frozen at commit 8bafc8d and has had three changes since (see "RTL
+status"); the merge and the slice have not changed since the freeze.
+
+This round found why every repair on a routed database had left
+minimum-area and corner-spacing violations: `extract_parasitics` rewrites
+the wires it reads without the router's patch rectangles, and the repair
+stage and the A1 ECO had written their databases after extracting. Both now
+extract in a session of their own and route only the nets that they touch
+(`runs/route_repair_2.rst`), and `make signoff` runs the repair after
+routing at every level.
 
 ## Targets
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL, 25 checks pass; failed: electrical (2 pins, 3.9 ps over); clocks open | OPEN, 27 checks pass; electrical open | OPEN, 24 checks pass; open: ir, slack, clocks, electrical, levels | slice `full_1` (make signoff, commit 6d98e33); merge `route_3` (commit 9279e9f); engine `engine_route_3` (commit c5bfec8) |
-| Setup WNS at SS, `func` | met | +19.2 ps | +9.0 ps | -36.8 ps on 42 endpoints and 1 output (append and query broadcasts to slices 0 and 3, scan to slice 3, 6 output edge registers at -2.2 ps) | same |
-| Hold WNS at FF | met | +9.6 ps | +9.1 ps | +5.9 ps (met) | same |
-| Setup WNS, `shift` | met | +4.54 ns | +4.53 ns | +4.50 ns | same |
-| Max transition | 120 ps | 2 pins over, worst 123.9 ps | 2 pins over, worst 123.9 ps (the clock root's input and a port buffer's) | 120 pins over at SS, worst 218.7 ps (repeaters on long nets); output ports met | same |
-| Clock-pin slew at TT | 60 ps (ASAP7) | 67.9 ps on 2 pins | 47.5 ps | 37.5 ps (met) | same |
-| Port skew at SS | 5% of the period (45.5 ps) | 25.9 ps | met | 77.4 ps on 101 of 1,463 | same |
+| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | OPEN, 24 checks pass; open: ir, slack, clocks, electrical, levels | slice and merge `route_4` (commit efe1481 flow; `signoff run --record`, recorded at commit of this README); engine `engine_route_3` (commit c5bfec8, RTL before the three post-freeze changes) |
+| Setup WNS at SS, `func` | met | +21.7 ps | +2.4 ps | -36.8 ps on 42 endpoints and 1 output (append and query broadcasts to slices 0 and 3, scan to slice 3, 6 output edge registers at -2.2 ps) | same |
+| Hold WNS at FF | met | +11.7 ps | +15.0 ps | +5.9 ps (met) | same |
+| Setup WNS, `shift` | met | +4.53 ns | +4.50 ns | +4.50 ns | same |
+| Max transition | 120 ps | met | met | 120 pins over at SS, worst 218.7 ps (repeaters on long nets); output ports met | same |
+| Clock-pin slew at TT | 60 ps (ASAP7) | 51.5 ps | 47.0 ps | 37.5 ps (met) | same |
+| Port skew at SS | 5% of the period (45.5 ps) | 26.1 ps | met | 77.4 ps on 101 of 1,463 | same |
 | Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 0.18% (VDD) | 2.93% VDD, 3.15% VSS (worst at the slices' centres); 1.50% and 1.58% with the new mesh and bumps on a rebuilt copy | same; rebuilt copies: `engine_ir_1` (`runs/engine_ir_1.rst`), not routed |
 | DRC, LVS, equivalence, routing | clean | pass | pass | pass | same |
-| SLVT share | at most 35% of instances | 22.2% | 25.6% | 14.6% (21.6% over the hierarchy); the engine's check fails on 28 drivers without parasitics | `make own-checks` on `full_1`'s partitions and `engine_route_3`; `make check-targets-kva_merge` gave the merge's figures again on `route_3` |
-| Hold-buffer area | at most 10% of cell area | 3.35% | 6.78% | 6.18% (3.97% over the hierarchy) | same |
-| Utilization at the start | slice 54%, merge 52% | 55.7% (60.7% routed) | 55.1% after placement (58.4% routed) | | same |
+| SLVT share | at most 35% of instances | 22.0% | 25.7% | 14.6% (21.6% over the hierarchy); the engine's check fails on 28 drivers without parasitics | `make check-targets-<level>` on `route_4`; engine: `make own-checks` on `engine_route_3` with `full_1`'s partitions |
+| Hold-buffer area | at most 10% of cell area | 3.63% | 6.94% | 6.18% (3.97% over the hierarchy) | same |
+| Utilization at the start | slice 54%, merge 52% | 55.7% (61.3% routed) | 55.1% after placement (58.5% routed) | | same |
 | Channels between partitions | at most 12 um | | | 6.096 to 6.120 um | same |
-| Clock skew / latency at SS | | 51.0 ps / 311 ps | 105.5 ps / 351 ps | 166.8 ps / 624 ps; top and partition means 102.1 ps apart (at most 90) | same |
-| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,721 | 23,660 | 25,965 (177,089 logic cells over the hierarchy) | same |
-| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim` on `full_1`'s partitions and `engine_route_3` |
+| Clock skew / latency at SS | | 81.8 ps / 311 ps | 104.1 ps / 349 ps | 166.8 ps / 624 ps; top and partition means 102.1 ps apart (at most 90) | same |
+| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,950 | 23,775 | 25,965 (177,089 logic cells over the hierarchy) | same |
+| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_3` |
 | Shift timing with `scan_en` free | met | pass | pass | shift hold +5.9 ps at FF, met; fails on 28 drivers without parasitics in the flow's SPEF | `make own-checks`, same |
 | Four-state run | no unknown control output after reset | | | pass on the RTL (`full_1`) and on the netlist (`engine_route_3`) | `make xsim-rtl`, `make xsim` |
 | Flat timing, port budgets | met | | | setup -105.3 ps (scan outputs of slice 3), hold -8.4 ps (func) and -5.9 ps (shift) at FF; 26 of 4,756 partition ports over their setup budget, worst u_merge/scan_out[0] by 65.5 ps | `make own-checks`, same |
@@ -111,24 +118,23 @@ Revision A1 raises the hold uncertainty to 10 ps and holds signal nets to
 of A0. Its constraints are `flow/sdc/a1`, its configurations
 `signoff/<level>_a1.toml` (with a `[frozen]` table and the 10 ps hold
 uncertainty as named clock entries), and its ECO is `eco/a1.tcl`, run by
-`make eco-a1`. It is not signed off at any level. One trial ran on the merge
-of run `route_3` (`signoff run signoff/kva_merge_a1.toml -j 6`: FAIL, 24
-checks pass, among them frozen, equivalence, LVS and IR):
+`make eco-a1`: it repairs on the extracted A0 wires, legalizes only new and
+resized cells, and routes only the touched nets and their neighbours' again,
+in up to two passes. It is not signed off at any level.
 
-| Merge, A0 `route_3` to A1 trial | A0 | A1 |
+| Merge | A0 `route_3` to A1 trial `a1_1` | A0 `route_4` to A1 `a1_2` |
 |---|---|---|
-| Setup WNS at SS, `func` | +9.0 ps | -50.1 ps on 19 endpoints |
-| Hold WNS at FF (5 ps, then 10 ps uncertainty) | +9.1 ps | +3.3 ps |
-| Setup WNS at SS, `shift` | +4.53 ns | +4.50 ns |
-| Slew over the limit at SS (120 ps, then 90 ps on data) | 2 pins | 319 pins |
-| Cells added, resized, moved | | 353, 64, 22 (0.09%) |
-| Routing and DRC | pass | fail (8,313 minimum-area, 2,977 corner-spacing) |
+| Setup WNS at SS, `func` | +9.0 to -50.1 ps (sign-off) | +2.4 ps (sign-off) to +0.4 ps (flow) |
+| Hold WNS at FF | +9.1 to +3.3 ps (sign-off) | +15.0 ps (sign-off) to +4.6 ps (flow, 10 ps uncertainty) |
+| Slew over the limit (120 ps, then 90 ps on data) | 2 to 319 pins | 0 to 13 pins (sign-off electrical fails) |
+| Cells added, resized, moved | 353, 64, 22 (0.09%) | 337, 47, 13 (0.05%) |
+| Routing and DRC | fail (8,313 minimum-area, 2,977 corner-spacing), from extraction dropping patch wires | trial with the fix on `route_3`: routing, DRC, LVS, frozen and equivalence pass |
 
-The ECO repairs on the A0 wires and then routes every net again, and that
-routing both undoes the repair and lacks the router's patch wires
-(`runs/route_repair_1.rst`). The A1 item stands in `signoff/pending`
-(`a1_revision`). The hand-off targets build the views of both revisions
-(`make handoff`); those of A0 were built for every level.
+The slice's A1 ECO was in its second pass when the round's time ran out,
+and the engine has no routed A0 database of the current RTL to start from.
+The item stands in `signoff/pending` (`a1_revision`); `runs/route_4.rst`
+and `runs/route_repair_2.rst` have the logs. The hand-off targets build the
+views of both revisions (`make handoff`).
 
 ## Test command
 
