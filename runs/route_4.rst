@@ -126,9 +126,22 @@ Revision A1 on the merge of run route_4
     A1 pass 2: 48 cells added, 0 removed, 6 resized, 1 moved of 25351 (0.00%)
     A1 after pass 2: setup -64.8 ps (TNS -85.4 ps), in func 0.4 ps, hold 4.6 ps, slew misses 13
 
-``func`` setup and hold close, but 13 pins stay over 90 ps, and sign-off of
-the result failed electrical (7 of 13 items). The slice's A1 ECO had reached
+Sign-off (``signoff run signoff/kva_merge_a1.toml -j 4 --record``)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  routing, equiv, lvs, drc
+    FAIL  electrical   slew/func/SS: 13 pins over; worst
+                       u_datapath/u_multiplier/clkbuf_near_17546/A 0.1102 ns (at most 0.09),
+                       mo_data[218] 0.09757 ns (at most 0.09)
+    SIGNOFF FAIL kva_merge-a1 (not signed off): 28 passed; failed: electrical
+
+Sign-off reads the 90 ps limit on the inputs of clock buffers too (the
+worst pin is a clock buffer that the tree step gave a far register, 110.2
+ps, within the frozen tree's 120 ps); whether the SDC's ``-data_path``
+limit should reach them was not settled this round. ``mo_data[218]`` is a
+data output at 97.6 ps, a real miss. The slice's A1 ECO had reached
 its second pass (pass 1: 418 added, 24 resized, 9 moved; after it: setup
 -10.4 ps in func, hold 5.1 ps, 14 slew misses) when the round's time ran
-out; it was not signed off. Neither A1 result is recorded in
-``runs/signoff.csv``.
+out; it was not signed off. The merge's A1 figures are in ``runs/signoff.csv``
+under ``kva_merge-a1``.
