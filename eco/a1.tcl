@@ -4,6 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/routed_repair.tcl
+# Signal nets are held to 90 ps, the frozen tree keeps 120 ps
+set ::routed_slew_limit 90.0
 set a1_results $::env(RESULTS_DIR)
 
 # Read the A0 database with the A1 constraints
@@ -30,14 +32,15 @@ foreach net [$block getNets] {
 }
 
 # Repair slew to 90 ps, then hold at 10 ps of uncertainty, then setup, and
-# route the touched nets again, in passes (at most two) until setup in func
-# mode, hold and slew are met. Only new and resized cells are legalized:
+# route the touched nets again, in passes (at most KVA_A1_PASSES, 3) until
+# setup in func mode, hold and slew are met. Only new and resized cells are legalized:
 # every other cell stays locked in place. The resizer reads only the
 # design's own slew limit, not the one on data paths, so the design's
 # limit is 90 ps during the repair; the clock nets are not touched, and the
 # SDC written at the end keeps 120 ps for them.
 set figures {}
-for { set pass 1 } { $pass <= 2 && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
+set passes [expr { [env_var_exists_and_non_empty KVA_A1_PASSES] ? $::env(KVA_A1_PASSES) : 3 }]
+for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
   set_max_transition 90 [current_design]
   routed_repair_pass "A1 pass $pass" 1 "" $::env(KVA_A1_SLEW_MARGIN) $::env(KVA_A1_HOLD_MARGIN) \
     {-setup -setup_margin 0 -verbose} $::env(REPORTS_DIR)/6_0_a1_$pass.rpt

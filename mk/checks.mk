@@ -25,14 +25,18 @@ check_views = $(CHECKS_BUILD)/development/$(1)/$(CHECK_STAGE)
 else
 check_views = $(call flow_results,$(1))/$(CHECK_STAGE)
 endif
-check_spef = $(if $(filter 1,$(CHECK_DEVELOPMENT)),$(call check_views,$(1)).spef,$(call flow_results,$(1))/6_final.spef)
+check_spef = $(if $(filter 1,$(CHECK_DEVELOPMENT)),$(call check_views,$(1)).spef,$(call check_results,$(1))/6_final.spef)
 
 # Run an openroad script through ORFS on a level, with logs in build/checks
-# and the flow's results read in place
+# and the flow's results read in place; CHECK_VARIANT=a1 reads revision
+# A1's results with its SDC
+CHECK_VARIANT ?= base
+check_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(CHECK_VARIANT)
 check_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIGS)/$(1)/config.mk \
-	WORK_HOME=$(CHECKS_BUILD)/$(1) \
-	RESULTS_DIR=$(call flow_results,$(1)) \
+	WORK_HOME=$(CHECKS_BUILD)/$(1)$(if $(filter a1,$(CHECK_VARIANT)),_a1) \
+	RESULTS_DIR=$(call check_results,$(1)) \
+	$(if $(filter a1,$(CHECK_VARIANT)),SDC_FILE=$(CURDIR)/flow/sdc/a1/$(1).sdc KVA_PARTITION_VARIANT=a1) \
 	NUM_CORES=$(CHECK_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	CORNERS=$(2) CHECK_STAGE=$(CHECK_STAGE) CHECK_DEVELOPMENT=$(CHECK_DEVELOPMENT) \
@@ -118,3 +122,24 @@ development-views-%:
 	@set -o pipefail; $(call check_run,$*,slow,development_views.tcl,development_views) \
 	  CHECK_VIEWS_DIR=$(CHECKS_BUILD)/development/$* > $(CHECKS_BUILD)/$*/development_views.log 2>&1; \
 	grep -E '^(FAIL|NOTE|DEVELOPMENT|Development|Error)' $(CHECKS_BUILD)/$*/development_views.log
+
+# Slew on the routed wires with the clock tree and signal nets held apart,
+# at every corner (slew_split.tcl says why); revision A1 by default, whose
+# signal nets are held to 90 ps and its frozen tree to 120 ps
+SLEW_VARIANT ?= a1
+SLEW_DATA_PS ?= $(if $(filter a1,$(SLEW_VARIANT)),90,120)
+SLEW_CLOCK_PS ?= 120
+.PHONY: slew-split slew-split-%
+slew-split: $(addprefix slew-split-,$(CHECK_LEVELS))
+
+slew-split-%: CHECK_VARIANT = $(SLEW_VARIANT)
+slew-split-%:
+	@mkdir -p $(CHECKS_BUILD)/$*$(if $(filter a1,$(SLEW_VARIANT)),_a1)
+	@set -o pipefail; status=0; log=$(CHECKS_BUILD)/$*$(if $(filter a1,$(SLEW_VARIANT)),_a1)/slew_split; \
+	for corner in slow typical fast; do \
+	  $(call check_run,$*,$$corner,slew_split.tcl,slew_split_$$corner) \
+	    CHECK_DATA_SLEW=$(SLEW_DATA_PS) CHECK_CLOCK_SLEW=$(SLEW_CLOCK_PS) \
+	    CHECK_SPEF=$(call check_spef,$*) > $${log}_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL|NOTE|Slew|Error)' $${log}_$$corner.log; \
+	  grep -q '^Slew check: all checks pass' $${log}_$$corner.log || status=1; \
+	done; exit $$status

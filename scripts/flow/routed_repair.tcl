@@ -24,10 +24,60 @@ proc routed_report { label } {
   set setup_func [expr { [sta::worst_slack_cmd max] * 1e12 }]
   routed_func 0
   set hold [expr { [sta::worst_slack_cmd min] * 1e12 }]
-  set slew [sta::max_slew_violation_count]
-  puts [format "%s: setup %.1f ps (TNS %.1f ps), in func %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d" \
-    $label $setup $tns $setup_func $hold $slew [sta::max_capacitance_violation_count]]
+  lassign [routed_slew_misses] slew clock_slew
+  puts [format "%s: setup %.1f ps (TNS %.1f ps), in func %.1f ps, hold %.1f ps, slew misses %d (clock-tree pins over %.0f ps: %d), capacitance misses %d" \
+    $label $setup $tns $setup_func $hold $slew $::routed_clock_slew_limit $clock_slew [sta::max_capacitance_violation_count]]
   return [list $setup_func $hold $slew]
+}
+
+# The signal-net slew limit (the design's) and the clock tree's, in ps.
+# Revision A1 holds signal nets to 90 ps and its frozen tree to 120 ps
+# (eco/a1.tcl sets the first).
+if { ![info exists ::routed_slew_limit] } {
+  set ::routed_slew_limit 120.0
+}
+set ::routed_clock_slew_limit 120.0
+
+# Every pin and port, each followed by whether it is a port
+proc routed_all_pins {} {
+  set objects {}
+  foreach pin [get_pins -hierarchical *] {
+    lappend objects $pin 0
+  }
+  foreach port [get_ports *] {
+    lappend objects $port 1
+  }
+  return $objects
+}
+
+# The database net of a pin or a port
+proc routed_pin_net { block pin is_port } {
+  set term [expr { $is_port ? [sta::sta_to_db_port $pin] : [sta::sta_to_db_pin $pin] }]
+  return [expr { $term == "NULL" || $term == "" ? "NULL" : [$term getNet] }]
+}
+
+# Count the pins over their slew limit: on clock nets against the tree's,
+# on every other net against the signal nets'. OpenSTA's own count gives a
+# propagated clock's pins the data-path limit as well.
+proc routed_slew_misses {} {
+  set block [ord::get_db_block]
+  set data 0
+  set clock 0
+  foreach {pin is_port} [routed_all_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew <= $::routed_slew_limit } {
+      continue
+    }
+    set db_net [routed_pin_net $block $pin $is_port]
+    if { $db_net != "NULL" && [$db_net getSigType] == "CLOCK" } {
+      if { $slew > $::routed_clock_slew_limit } {
+        incr clock
+      }
+    } else {
+      incr data
+    }
+  }
+  return [list $data $clock]
 }
 
 # Time as sign-off's func mode does (on 1) or as the flow does (on 0):
@@ -66,6 +116,105 @@ proc routed_repair_setup_func { args } {
   routed_func 0
 }
 
+# Upsize the driver of each signal net that reads over a target slew on
+# the extracted wires, to the smallest cell of its family (same function
+# and Vt) that meets the target there, or else to the one that comes
+# closest. repair_design estimates each net's wire from its placement,
+# and on a routed database it reads no parasitics for the nets that it
+# changes (EST-0027): on the merge's A1 the output buffer output1116, a
+# BUFx3 42 um from mo_data[218], read 97.6 ps on its routed wire after two
+# passes, under the estimate's target each time. Resizing keeps each
+# net's extracted wire, so the slew read after each trial is the routed
+# one. Clock nets and fixed or untouchable cells are left alone.
+proc routed_upsize_drivers { target } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {pin is_port} [routed_all_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew <= $target } {
+      continue
+    }
+    set db_net [routed_pin_net $block $pin $is_port]
+    if { $db_net != "NULL" } {
+      dict lappend nets $db_net $pin
+    }
+  }
+  set sized 0
+  set short 0
+  foreach db_net [dict keys $nets] {
+    set net_name [$db_net getName]
+    if { [$db_net getSigType] != "SIGNAL" || [$db_net isDoNotTouch] } {
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [$inst isDoNotTouch] || [$inst isFixed]
+         || ![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master match base vt] } {
+      continue
+    }
+    set area [get_property [get_lib_cells $master] area]
+    set candidates {}
+    foreach cell [get_lib_cells ${base}x*_ASAP7_75t_$vt] {
+      set name [get_name $cell]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $name] } {
+          set barred 1
+        }
+      }
+      set cell_area [get_property $cell area]
+      if { !$barred && $cell_area > $area
+           && [lsort [lmap p [get_lib_pins -of_objects $cell] { get_name $p }]]
+              == [lsort [lmap p [get_lib_pins -of_objects [get_lib_cells $master]] { get_name $p }]] } {
+        lappend candidates [list $name $cell_area]
+      }
+    }
+    set pins [concat [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"] [dict get $nets $db_net]]
+    set worst [routed_max_slew $pins]
+    set best [list $master $worst]
+    set inst_name [$inst getName]
+    foreach candidate [lsort -real -index 1 $candidates] {
+      set name [lindex $candidate 0]
+      replace_cell $inst_name $name
+      set slew [routed_max_slew $pins]
+      if { $slew < [lindex $best 1] } {
+        set best [list $name $slew]
+      }
+      if { $slew <= $target } {
+        break
+      }
+    }
+    lassign $best name slew
+    if { [[$inst getMaster] getName] != $name } {
+      replace_cell $inst_name $name
+    }
+    if { $name != $master } {
+      incr sized
+      puts [format "Upsize: %s %s to %s, slew %.1f to %.1f ps on %s" $inst_name $master $name $worst $slew $net_name]
+    }
+    if { $slew > $target } {
+      incr short
+    }
+  }
+  puts [format "Upsize: %d nets over %.1f ps, %d drivers upsized, %d still over" [dict size $nets] $target $sized $short]
+}
+
+# The largest slew among pins
+proc routed_max_slew { pins } {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if { $slew != "" && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # One repair pass on a routed database: record the cells and nets, repair
 # slew and capacitance, then hold (the HB delay cells free for that step
 # alone), then setup in func mode, legalize (with lock set, only new and
@@ -81,6 +230,7 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
   set nets [routed_net_pins]
   global_route -start_incremental
   uplevel #0 $before
+  routed_upsize_drivers [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
   repair_design -slew_margin $slew_margin -verbose
   unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -hold_margin $hold_margin -verbose
