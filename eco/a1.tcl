@@ -49,7 +49,11 @@ for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) 
   routed_extract $a1_results/6_0_a1_pass.odb $a1_results/6_0_a1.spef
   set figures [routed_report "A1 after pass $pass"]
 }
-routed_changes $a0_cells "A1 against A0 (at most 2% moved)"
+# The specification lets at most 2% of a level's instances move
+set moved_pct [routed_changes $a0_cells "A1 against A0 (at most 2% moved)"]
+if { $moved_pct > 2.0 } {
+  error [format "A1: %.2f%% of the instances moved, over the 2%% that the specification allows" $moved_pct]
+}
 
 # Fill, connect and write
 filler_placement $::env(FILL_CELLS)

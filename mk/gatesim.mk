@@ -7,9 +7,12 @@ GATESIM_THREADS ?= 2
 SCAN_STAGE ?= 6_final
 SCAN_LEVELS ?= kva_slice kva_merge kva_engine
 
-gatesim_results = $(GATESIM_FLOW)/$(1)/results/asap7/$(1)/base
+# Revision A0 (base) or A1 (SCAN_VARIANT=a1), whose engine holds the
+# partitions' A1 views
+SCAN_VARIANT ?= base
+gatesim_results = $(GATESIM_FLOW)/$(1)/results/asap7/$(1)/$(SCAN_VARIANT)
 scan_odb = $(call gatesim_results,$(1))/$(SCAN_STAGE).odb
-scan_out = $(GATESIM_BUILD)/$(1)/$(SCAN_STAGE)
+scan_out = $(GATESIM_BUILD)/$(1)/$(SCAN_VARIANT)_$(SCAN_STAGE)
 
 # The engine's netlist holds the partitions as macros, read from their views
 scan_views_kva_engine = --lef $(call gatesim_results,kva_slice)/kva_slice.lef \
@@ -26,10 +29,10 @@ $(GATESIM_CELLS): scripts/sim/cell_models.tcl
 scan-sim: $(GATESIM_CELLS)
 	@failed=""; \
 	for level in $(SCAN_LEVELS); do \
-	  $(MAKE) --no-print-directory scan-sim-$$level SCAN_STAGE=$(SCAN_STAGE) || failed="$$failed $$level"; \
+	  $(MAKE) --no-print-directory scan-sim-$$level SCAN_STAGE=$(SCAN_STAGE) SCAN_VARIANT=$(SCAN_VARIANT) || failed="$$failed $$level"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "Scan sim: failed at$$failed ($(SCAN_STAGE))"; exit 1; fi; \
-	echo "Scan sim: every level passes at $(SCAN_STAGE)"
+	if [ -n "$$failed" ]; then echo "Scan sim: failed at$$failed ($(SCAN_VARIANT) $(SCAN_STAGE))"; exit 1; fi; \
+	echo "Scan sim: every level passes at $(SCAN_VARIANT) $(SCAN_STAGE)"
 
 scan-sim-%: $(GATESIM_CELLS)
 	@if [ ! -f $(call scan_odb,$*) ]; then \

@@ -47,4 +47,6 @@ signoff:
 	@$(SIGNOFF_STEP) four-state $(MAKE) --no-print-directory xsim-rtl
 	@$(SIGNOFF_STEP) four-state-netlist $(MAKE) --no-print-directory xsim
 	@$(SIGNOFF_STEP) own-checks $(MAKE) --no-print-directory own-checks
+	@$(SIGNOFF_STEP) scan-sim-a1 $(MAKE) --no-print-directory scan-sim SCAN_VARIANT=a1
+	@$(SIGNOFF_STEP) own-checks-a1 $(MAKE) --no-print-directory own-checks CHECK_VARIANT=a1
 	@STEP_DIR=$(SIGNOFF_DIR)/steps scripts/ci/summary

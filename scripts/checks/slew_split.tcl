@@ -73,7 +73,7 @@ verdict {*}[annotation_verdict $unannotated]
 
 # The database net of a pin or a port
 proc pin_db_net { block pin is_port } {
-  set term [expr { $is_port ? [sta::sta_to_db_port $pin] : [sta::sta_to_db_pin $pin] }]
+  set term [expr { $is_port ? [sta::sta_to_db_port [get_ports [get_full_name $pin]]] : [sta::sta_to_db_pin $pin] }]
   return [expr { $term == "NULL" || $term == "" ? "NULL" : [$term getNet] }]
 }
 
@@ -86,8 +86,10 @@ set objects {}
 foreach pin [get_pins -hierarchical *] {
   lappend objects $pin 0
 }
+# A port's own property gives one edge's slew; its pin gives both
+set top [sta::top_instance]
 foreach port [get_ports *] {
-  lappend objects $port 1
+  lappend objects [$top find_pin [get_full_name $port]] 1
 }
 foreach {pin is_port} $objects {
   set slew [get_property $pin slew_max]

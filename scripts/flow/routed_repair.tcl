@@ -44,15 +44,17 @@ proc routed_all_pins {} {
   foreach pin [get_pins -hierarchical *] {
     lappend objects $pin 0
   }
+  # A port's own property gives one edge's slew; its pin gives both
+  set top [sta::top_instance]
   foreach port [get_ports *] {
-    lappend objects $port 1
+    lappend objects [$top find_pin [get_full_name $port]] 1
   }
   return $objects
 }
 
 # The database net of a pin or a port
 proc routed_pin_net { block pin is_port } {
-  set term [expr { $is_port ? [sta::sta_to_db_port $pin] : [sta::sta_to_db_pin $pin] }]
+  set term [expr { $is_port ? [sta::sta_to_db_port [get_ports [get_full_name $pin]]] : [sta::sta_to_db_pin $pin] }]
   return [expr { $term == "NULL" || $term == "" ? "NULL" : [$term getNet] }]
 }
 
@@ -156,10 +158,19 @@ proc routed_upsize_drivers { target } {
          || ![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master match base vt] } {
       continue
     }
-    set area [get_property [get_lib_cells $master] area]
+    # With several corners loaded each name has a cell in each library:
+    # the first is read
+    set master_cell [lindex [get_lib_cells $master] 0]
+    set area [get_property $master_cell area]
+    set master_pins [lsort [lmap p [get_lib_pins -of_objects $master_cell] { get_name $p }]]
     set candidates {}
+    set seen {}
     foreach cell [get_lib_cells ${base}x*_ASAP7_75t_$vt] {
       set name [get_name $cell]
+      if { [dict exists $seen $name] } {
+        continue
+      }
+      dict set seen $name 1
       set barred 0
       foreach pattern $::env(DONT_USE_CELLS) {
         if { [string match $pattern $name] } {
@@ -168,8 +179,7 @@ proc routed_upsize_drivers { target } {
       }
       set cell_area [get_property $cell area]
       if { !$barred && $cell_area > $area
-           && [lsort [lmap p [get_lib_pins -of_objects $cell] { get_name $p }]]
-              == [lsort [lmap p [get_lib_pins -of_objects [get_lib_cells $master]] { get_name $p }]] } {
+           && [lsort [lmap p [get_lib_pins -of_objects $cell] { get_name $p }]] == $master_pins } {
         lappend candidates [list $name $cell_area]
       }
     }
@@ -301,8 +311,10 @@ proc routed_changes { cells label } {
     }
   }
   set removed [expr { [dict size $cells] + $added - [llength [$block getInsts]] }]
+  set moved_pct [expr { 100.0 * $moved / [dict size $cells] }]
   puts [format "%s: %d cells added, %d removed, %d resized, %d moved of %d (%.2f%%)" $label \
-    $added $removed $resized $moved [dict size $cells] [expr { 100.0 * $moved / [dict size $cells] }]]
+    $added $removed $resized $moved [dict size $cells] $moved_pct]
+  return $moved_pct
 }
 
 # Return a file's text
