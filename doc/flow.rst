@@ -203,8 +203,9 @@ and ``make final-<level>`` then finishes from its database.
 The stage keeps the router's database as ``5_2_route_unrepaired.odb`` and
 extracts it in a session of its own (``extract_spef.tcl``), reading the
 SPEF at both corners. It gives each register whose clock pin reads over
-75 ps of slew at SS a clock buffer beside it, repairs slew and capacitance,
-then hold (with the HB delay cells free for that step alone), then setup
+75 ps of slew at SS a clock buffer beside it, upsizes the driver of each
+signal net whose pins read over the slew target on the extracted wires,
+repairs slew and capacitance, then hold (with the HB delay cells free for that step alone), then setup
 (``KVA_HOLD_MARGIN``, ``KVA_SETUP_MARGIN``, the flow's margins), and
 legalizes. Setup is repaired as sign-off's ``func`` mode times it, with
 ``scan_en`` held at 0 and the scan ports' setup off: in the flow's own mode,
@@ -237,6 +238,23 @@ Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
   net's wires too and routes again, at most three times.
 * Left free for the slew repair, the HB delay cells served as repeaters: an
   HB1xp67 drove a 40 um wire with 334 ps of slew.
+* ``repair_design`` estimates each net's wire from its placement, and on a
+  routed database it has no parasitics for the nets that it changes
+  (``EST-0027``, wire load models). Its repairs therefore undershoot: on the
+  merge's A1 of run ``route_4`` the output buffer ``output1116``, a BUFx3
+  42 um from ``mo_data[218]``, read 97.6 ps on its routed wire after two
+  passes. ``routed_upsize_drivers`` first gives the driver of each net over
+  the target the smallest cell of its family and Vt that meets the target
+  on the net's extracted wire, or the one that comes closest, reading the
+  slew again after each trial; resizing keeps the net's wire, so that
+  reading is the routed one. Clock nets and fixed cells are left alone. A
+  port's slew is read from its pin, since OpenSTA's property on the port
+  itself gives one edge (79.9 ps for ``mo_data[218]``, whose rising edge
+  reads 97.6 ps).
+* The stage counts slew misses by net: pins of clock nets against the
+  tree's 120 ps, all others against the signal limit. OpenSTA's own count
+  gives a propagated clock's pins the data-path limit (see ``make
+  slew-split`` below).
 
 **GDS.** ``make final-<level>`` writes the GDS a second time, from a DEF
 whose routes ``def_split_extensions.py`` has split at each point with its own
@@ -270,14 +288,17 @@ paths of every clock.
 
 The script reads the routed A0 database with the A1 constraints, extracts
 it in a session of its own and reports A0's slack and slew under them. It
-takes the fill out, sets the clock nets ``dont_touch``, repairs slew to
-90 ps with a 10% margin, then hold with a 5 ps margin (the HB delay cells
+takes the fill out, sets the clock nets ``dont_touch``, upsizes drivers and
+repairs slew to 90 ps with a 10% margin, then hold with a 5 ps margin (the HB delay cells
 free for that step alone), then setup in ``func`` mode as above. The resizer reads only the design's
 own slew limit, so the design limit is 90 ps during the repair and 120 ps
 again before the SDC is written. Only new and resized cells are legalized:
-every other cell is locked in place. The script counts the cells added,
-removed, resized and moved against the 2% limit, routes the touched nets
-and their neighbours' again as the repair after routing does, fills, and
+every other cell is locked in place. It routes the touched nets and their
+neighbours' again as the repair after routing does, extracts again and
+runs another pass while setup in ``func``, hold or signal slew still miss,
+at most ``KVA_A1_PASSES`` (3). It counts the cells added, removed, resized
+and moved against A0 and stops with an error when more than 2% of the
+instances moved, as the specification allows no more. It then fills, and
 writes ``6_1_fill.odb`` with its SDC, which the flow's own final report and
 GDS steps finish.
 
@@ -337,7 +358,29 @@ Command                        Tool        Target
                                            partition fits that partition's port budget
 ``make shift-timing-<level>``  openroad    setup and hold at SS and FF with the 10 ns
                                            shift clocks and ``scan_en`` free
+``make slew-split-<level>``    openroad    revision A1: slew at SS, TT and FF, pins of
+                                           clock nets at most 120 ps, all other pins at
+                                           most 90 ps
 ============================== =========== ===============================================
+
+``make own-checks CHECK_VARIANT=a1`` runs them all on revision A1's
+results, with the A1 constraints and the partitions' A1 netlists, and the
+slew split as well; ``make scan-sim SCAN_VARIANT=a1`` simulates A1's
+chains. ``make signoff`` runs both after the A0 checks.
+
+The slew split stands in for sign-off's slew check on revision A1's clock
+tree. The specification keeps 120 ps for the frozen tree and holds signal
+nets to 90 ps, which the A1 constraints state with ``set_max_transition 90
+-data_path``. OpenSTA takes a clock's limit only on ideal clocks: on a
+propagated tree every pin gets the data-path limit, so sign-off's
+electrical check holds the tree's buffer inputs to 90 ps (on the merge's A1
+of run ``route_4``, ``clkbuf_near_17546/A`` at 110.2 ps and six leaf
+buffers of the gated ``beat_clk`` at 91.3 to 96.3 ps). ``slew_split.tcl``
+reads the same netlist, constraints and parasitics, takes each pin's limit
+from its net's kind in the database (a clock net that the tree builder made,
+or any other), and fails on any pin over its limit, on a tree with no clock
+net and on a loaded net without parasitics. On run ``route_3``'s A1 trial it
+failed with 309 signal pins over 90 ps at SS.
 
 Each check prints its figures as a table and one ``PASS`` or ``FAIL`` line
 for each target, and the make target fails on any ``FAIL``. A missing

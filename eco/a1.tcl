@@ -42,6 +42,11 @@ set figures {}
 set passes [expr { [env_var_exists_and_non_empty KVA_A1_PASSES] ? $::env(KVA_A1_PASSES) : 3 }]
 for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
   set_max_transition 90 [current_design]
+  # A later pass with setup and hold met only upsizes drivers: on the
+  # merge of run route_4 the third full pass left one signal pin over
+  # 90 ps, from a buffer that the repair had added with no wire
+  lassign $figures setup_func hold slew
+  set ::routed_upsize_only [expr { $pass > 1 && $setup_func >= 0 && $hold >= 0 }]
   routed_repair_pass "A1 pass $pass" 1 "" $::env(KVA_A1_SLEW_MARGIN) $::env(KVA_A1_HOLD_MARGIN) \
     {-setup -setup_margin 0 -verbose} $::env(REPORTS_DIR)/6_0_a1_$pass.rpt
   set_max_transition 120 [current_design]

@@ -225,6 +225,11 @@ proc routed_max_slew { pins } {
   return $worst
 }
 
+# With this set, a pass only upsizes drivers: for a pass whose setup and
+# hold are met and whose slew misses are left, since repair_design's new
+# buffers come with no wire and so bring new misses of their own
+set ::routed_upsize_only 0
+
 # One repair pass on a routed database: record the cells and nets, repair
 # slew and capacitance, then hold (the HB delay cells free for that step
 # alone), then setup in func mode, legalize (with lock set, only new and
@@ -241,11 +246,13 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
   global_route -start_incremental
   uplevel #0 $before
   routed_upsize_drivers [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
-  repair_design -slew_margin $slew_margin -verbose
-  unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  set_dont_use [get_lib_cells HB*]
-  routed_repair_setup_func {*}$setup_args
+  if { !$::routed_upsize_only } {
+    repair_design -slew_margin $slew_margin -verbose
+    unset_dont_use [get_lib_cells HB*]
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    set_dont_use [get_lib_cells HB*]
+    routed_repair_setup_func {*}$setup_args
+  }
   routed_legalize $cells $lock
   routed_changes $cells $label
   routed_destroy_touched $cells $nets
