@@ -32,14 +32,14 @@ foreach net [$block getNets] {
 }
 
 # Repair slew to 90 ps, then hold at 10 ps of uncertainty, then setup, and
-# route the touched nets again, in passes (at most KVA_A1_PASSES, 3) until
+# route the touched nets again, in passes (at most KVA_A1_PASSES) until
 # setup in func mode, hold and slew are met. Only new and resized cells are legalized:
 # every other cell stays locked in place. The resizer reads only the
 # design's own slew limit, not the one on data paths, so the design's
 # limit is 90 ps during the repair; the clock nets are not touched, and the
 # SDC written at the end keeps 120 ps for them.
 set figures {}
-set passes [expr { [env_var_exists_and_non_empty KVA_A1_PASSES] ? $::env(KVA_A1_PASSES) : 3 }]
+set passes $::env(KVA_A1_PASSES)
 for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
   set_max_transition 90 [current_design]
   # A later pass with setup and hold met only upsizes drivers: on the
@@ -48,7 +48,7 @@ for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) 
   lassign $figures setup_func hold slew
   set ::routed_upsize_only [expr { $pass > 1 && $setup_func >= 0 && $hold >= 0 }]
   routed_repair_pass "A1 pass $pass" 1 "" $::env(KVA_A1_SLEW_MARGIN) $::env(KVA_A1_HOLD_MARGIN) \
-    {-setup -setup_margin 0 -verbose} $::env(REPORTS_DIR)/6_0_a1_$pass.rpt
+    [list -setup -setup_margin $::env(KVA_A1_SETUP_MARGIN) -verbose] $::env(REPORTS_DIR)/6_0_a1_$pass.rpt
   set_max_transition 120 [current_design]
   orfs_write_db $a1_results/6_0_a1_pass.odb
   routed_extract $a1_results/6_0_a1_pass.odb $a1_results/6_0_a1.spef

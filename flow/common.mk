@@ -56,6 +56,12 @@ export KVA_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # beyond its 10 ps uncertainty, the flat timing's margin over the blocks
 export KVA_A1_SLEW_MARGIN = 10
 export KVA_A1_HOLD_MARGIN = 5
+# Setup is repaired to 5 ps beyond the constraint, since each new routing
+# moved it by a few ps: with no margin the merge of run route_4 read +2.4 ps
+# in the repair and -0.6 ps after its second pass's routing. Four passes at
+# most, the last ones only upsizing drivers once setup and hold are met.
+export KVA_A1_SETUP_MARGIN = 5
+export KVA_A1_PASSES = 4
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
