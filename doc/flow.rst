@@ -361,11 +361,14 @@ Command                        Tool        Target
 ``make slew-split-<level>``    openroad    revision A1: slew at SS, TT and FF, pins of
                                            clock nets at most 120 ps, all other pins at
                                            most 90 ps
+``make eco-changes-<level>``   openroad    revision A1 against A0: cells added, removed,
+                                           resized, given another Vt and moved; at most
+                                           2% of A0's instances moved
 ============================== =========== ===============================================
 
 ``make own-checks CHECK_VARIANT=a1`` runs them all on revision A1's
 results, with the A1 constraints and the partitions' A1 netlists, and the
-slew split as well; ``make scan-sim SCAN_VARIANT=a1`` simulates A1's
+slew split and the ECO count as well; ``make scan-sim SCAN_VARIANT=a1`` simulates A1's
 chains. ``make signoff`` runs both after the A0 checks.
 
 The slew split stands in for sign-off's slew check on revision A1's clock
@@ -381,6 +384,14 @@ from its net's kind in the database (a clock net that the tree builder made,
 or any other), and fails on any pin over its limit, on a tree with no clock
 net and on a loaded net without parasitics. On run ``route_3``'s A1 trial it
 failed with 309 signal pins over 90 ps at SS.
+
+``eco_changes.tcl`` reads both routed databases of a level and leaves
+fill, taps and decaps out, since the ECO takes the fill out and puts it
+back. A cell whose master changed only in its Vt suffix (``_R``, ``_L``,
+``_SL``) counts as given another Vt, any other change of master as
+resized, and a change of place or orientation as moved. Given the merge's
+placed and final databases of run ``route_4`` in its place, it failed with
+13.93% moved.
 
 Each check prints its figures as a table and one ``PASS`` or ``FAIL`` line
 for each target, and the make target fails on any ``FAIL``. A missing

@@ -50,7 +50,7 @@ check_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 own-checks:
 	@status=0; \
 	for target in $(addprefix shift-timing-,$(CHECK_LEVELS)) flat-timing port-budgets $(addprefix check-targets-,$(CHECK_LEVELS)) \
-	    $(if $(filter a1,$(CHECK_VARIANT)),$(addprefix slew-split-,$(CHECK_LEVELS))); do \
+	    $(if $(filter a1,$(CHECK_VARIANT)),$(addprefix slew-split-,$(CHECK_LEVELS)) $(addprefix eco-changes-,$(CHECK_LEVELS))); do \
 	  $(MAKE) --no-print-directory $$target || { echo "Own checks: $$target failed"; status=1; }; \
 	done; \
 	if [ $$status = 0 ]; then echo "Own checks: all pass"; else echo "Own checks: failures above"; fi; \
@@ -148,3 +148,16 @@ slew-split-%:
 	  grep -E '^(PASS|FAIL|NOTE|Slew|Error)' $${log}_$$corner.log; \
 	  grep -q '^Slew check: all checks pass' $${log}_$$corner.log || status=1; \
 	done; exit $$status
+
+# What revision A1's ECO changed against A0, and the moved instances
+# against the specification's 2%
+ECO_MAX_MOVED_PCT ?= 2
+.PHONY: eco-changes eco-changes-%
+eco-changes: $(addprefix eco-changes-,$(CHECK_LEVELS))
+
+eco-changes-%:
+	@mkdir -p $(CHECKS_BUILD)/$*_a1
+	@set -o pipefail; ECO_BEFORE=$(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.odb \
+	  ECO_AFTER=$(FLOW_BUILD)/$*/results/asap7/$*/a1/6_final.odb ECO_MAX_MOVED_PCT=$(ECO_MAX_MOVED_PCT) \
+	  openroad -no_splash -exit scripts/checks/eco_changes.tcl 2>&1 | tee $(CHECKS_BUILD)/$*_a1/eco_changes.log \
+	  | grep -E '^(PASS|FAIL|ECO)'; grep -q '^ECO changes: all checks pass' $(CHECKS_BUILD)/$*_a1/eco_changes.log
