@@ -45,6 +45,11 @@ route-kva_engine:
 	$(call orfs,kva_engine) RUN_SCRIPT=$(CURDIR)/scripts/flow/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	$(call orfs,kva_engine) route
 
+# Global routing probe on the tree database, to judge a placement
+.PHONY: grt-probe-%
+grt-probe-%:
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/global_route_probe.tcl RUN_LOG_NAME_STEM=grt_probe run
+
 # Repair on the routed database in a session of its own, which routes
 # every net again; the finishing stages then start from its database
 route-repair-%:

@@ -76,7 +76,47 @@ violations after each iteration::
 
     25198, 6920, 6646, 2481, 1856, 1486, 1124, 1062, 938
 
-It was stopped in its tenth iteration when the round's time ran out, so
-no routed database, repair after routing, sign-off or own check exists for
-this run. ``5_1_grt.odb`` was kept for the next attempt. The engine's
-figures in the README remain those of run ``engine_route_3``.
+It was stopped in its tenth iteration when the round's time ran out, and
+``5_1_grt.odb`` was kept.
+
+The next round ran detailed routing again from that ``5_1_grt.odb``
+(``make``'s ``do-5_2_route`` with the same settings and 8 threads, on a
+machine shared with the partitions' A1 runs). It repeated the first nine
+iterations' counts exactly and went on::
+
+    25198, 6920, 6646, 2481, 1856, 1486, 1124, 1062, 938, 889, 701, 610, 569, 539, 525
+
+with iterations of 7 to 15 minutes from the eleventh on. After the fifteenth
+iteration the violations were, by layer::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M6     V6     M7
+    CutSpcTbl            0      0      0      3      0      2      0      0      2      0
+    EOL                  0      0      4      0      2      0      0      0      0      0
+    Metal Spacing        8      0     11      0      3      0      1      7      0      0
+    Short               19      3     14      0    128      0     67    206      0      1
+    eolKeepOut           1      0     18      0     18      0      0      7      0      0
+
+Four in five are shorts on M4, M5 and M6, the layers that reach the
+partitions' west-edge pins, where global routing had left its overflow. At
+3 to 5% fewer violations an iteration the router would not have finished
+within the round, so it was stopped after 2 hours 25 minutes. No routed
+database, repair after routing, sign-off or own check exists for this run,
+and the engine's figures in the README remain those of run
+``engine_route_3``.
+
+Cause and next attempt
+----------------------
+
+Run ``engine_route_3`` placed with the routability loop, which diverged and
+went back to its snapshot, and its global routing ended with no overflow.
+Runs ``engine_route_5`` to ``engine_route_7`` placed without the loop, since
+it had diverged without a snapshot to go back to (``GPL-0305``), and left
+330 to 11,557 overflowed tracks at the partitions' west edges; detailed
+routing cannot make that capacity. The placer's inflation had reached
++211%. Run ``engine_route_8`` places with the loop again and bounds its
+inflation (``-routability_max_inflation_ratio 1.5
+-routability_inflation_ratio_coef 1.5``), and is judged by the global
+routing probe on its tree database (``make grt-probe-kva_engine``,
+``global_route_probe.tcl``: 5 congestion
+iterations; run ``engine_route_5``'s tree database read 1,091 overflowed
+tracks there).
