@@ -15,7 +15,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(FLOW_ARGS)
-flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+# The flow variant that FLOW_ARGS names (FLOW_VARIANT=...), base by default
+flow_variant = $(or $(patsubst FLOW_VARIANT=%,%,$(filter FLOW_VARIANT=%,$(FLOW_ARGS))),base)
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(flow_variant)
 
 .PHONY: synth-% floorplan-% place-% cts-% route-% route-repair-% final-% abstract-% report-place-% layout-%
 synth-%:

@@ -42,19 +42,21 @@ export PLACE_DENSITY = 0.55
 # engine_route_3, which routed; with the append edge registers as well (run
 # engine_route_4) global routing did not converge (regions_engine.tcl).
 export KVA_BROADCAST_APPEND = 0
-# Placement is timing driven only. With the routability loop on as well,
-# global placement diverged after its second timing-driven step (GPL-0305):
-# with the append registers in the region (run engine_route_4) and again
-# with the query registers alone (run engine_route_5, 211% routability
-# inflation). Run engine_route_3 had diverged at the same step and gone on
-# from a snapshot.
-export GPL_ROUTABILITY_DRIVEN = 0
-# Global routing of that placement left 628 overflowed tracks after its 30
-# extra iterations, along the partitions' west edges (run engine_route_5);
-# a lower placement density (0.30, run engine_route_6) and a taller query
-# region (run engine_route_7) did not clear it either. The flow takes the
-# global routes with their overflow and lets detailed routing clear it
-# (make route-kva_engine, global_route_congested.tcl).
+# Placement keeps the routability loop, with its cells' inflation bounded.
+# Without the loop (runs engine_route_5 to engine_route_7) global routing
+# kept 330 to 11,557 overflowed tracks at the partitions' west edges, and
+# detailed routing of run engine_route_5 stalled at 525 violations after 15
+# iterations. With the loop and the stock inflation, global placement
+# diverged (GPL-0305) in runs engine_route_4 and engine_route_5 after +124%
+# and +211% of inflation. Run engine_route_8, with these bounds, went back
+# to its best snapshot after the loop, and the global routing probe on its
+# tree database read 6 overflowed tracks (run engine_route_5: 1,091).
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_max_inflation_ratio 1.5 -routability_inflation_ratio_coef 1.5
+# Global routing takes its routes even with overflow left and lets detailed
+# routing clear it (make route-kva_engine, global_route_congested.tcl): the
+# stock stage's repair on a congested map took 80 minutes for 16,000 of
+# 27,465 nets in run engine_route_5.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Let legalization move repeaters from over a partition to the nearest
 # channel. The reach is in microns: 500 across and 170 up or down (629 rows),
