@@ -11,13 +11,17 @@ eco-a1:
 	$(MAKE) --no-print-directory eco-a1-kva_merge eco-a1-views-kva_merge
 	$(MAKE) --no-print-directory eco-a1-kva_engine
 
-# The ECO script writes 6_1_fill.odb and its SDC in the a1 variant, and the
-# flow's own final report and GDS steps finish it from there
+# The ECO script writes 6_1_fill.odb and its SDC in the a1 variant, its
+# last step gives the drivers of the nets still over the slew target a
+# faster Vt in place, and the flow's own final report and GDS steps finish
+# it from there
 eco-a1-%:
 	@test -f $(call flow_results,$*)/6_final.odb || { echo "ECO: no routed A0 database of $*"; exit 1; }
 	mkdir -p $(call eco_results,$*)
 	$(call eco_orfs,$*) KVA_A0_RESULTS=$(call flow_results,$*) KVA_A1_SDC=$(CURDIR)/flow/sdc/a1/$*.sdc \
 	  RUN_SCRIPT=$(CURDIR)/eco/a1.tcl RUN_LOG_NAME_STEM=6_0_a1 run
+	$(call eco_orfs,$*) KVA_A1_SDC=$(CURDIR)/flow/sdc/a1/$*.sdc \
+	  RUN_SCRIPT=$(CURDIR)/eco/a1_vt.tcl RUN_LOG_NAME_STEM=6_0_a1_vt run
 	$(call eco_orfs,$*) do-6_report
 	$(call split_routes,$(call eco_results,$*))
 	$(call eco_orfs,$*) do-gds
@@ -25,3 +29,12 @@ eco-a1-%:
 eco-a1-views-%:
 	$(MAKE) --no-print-directory abstract-$* ABSTRACT_STAGE=6_final \
 	  FLOW_ARGS="FLOW_VARIANT=a1 SDC_FILE=$(CURDIR)/flow/sdc/a1/$*.sdc"
+
+# The last steps alone, on a level's A1 database from eco/a1.tcl
+.PHONY: eco-a1-finish-%
+eco-a1-finish-%:
+	$(call eco_orfs,$*) KVA_A1_SDC=$(CURDIR)/flow/sdc/a1/$*.sdc \
+	  RUN_SCRIPT=$(CURDIR)/eco/a1_vt.tcl RUN_LOG_NAME_STEM=6_0_a1_vt run
+	$(call eco_orfs,$*) do-6_report
+	$(call split_routes,$(call eco_results,$*))
+	$(call eco_orfs,$*) do-gds

@@ -129,18 +129,7 @@ proc routed_repair_setup_func { args } {
 # net's extracted wire, so the slew read after each trial is the routed
 # one. Clock nets and fixed or untouchable cells are left alone.
 proc routed_upsize_drivers { target } {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach {pin is_port} [routed_all_pins] {
-    set slew [get_property $pin slew_max]
-    if { $slew == "" || $slew <= $target } {
-      continue
-    }
-    set db_net [routed_pin_net $block $pin $is_port]
-    if { $db_net != "NULL" } {
-      dict lappend nets $db_net $pin
-    }
-  }
+  set nets [routed_slew_nets $target]
   set sized 0
   set short 0
   foreach db_net [dict keys $nets] {
@@ -211,6 +200,82 @@ proc routed_upsize_drivers { target } {
     }
   }
   puts [format "Upsize: %d nets over %.1f ps, %d drivers upsized, %d still over" [dict size $nets] $target $sized $short]
+}
+
+# The database nets with a pin over a slew, each with those pins
+proc routed_slew_nets { target } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {pin is_port} [routed_all_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew <= $target } {
+      continue
+    }
+    set db_net [routed_pin_net $block $pin $is_port]
+    if { $db_net != "NULL" } {
+      dict lappend nets $db_net $pin
+    }
+  }
+  return $nets
+}
+
+# Give the driver of each signal net over a target slew a faster Vt of the
+# same cell (RVT to LVT to SLVT), which keeps its footprint, pins and the
+# net's wires, so that no cell moves and no net is routed again. A swap is
+# kept only where it meets the target, or comes closest, and leaves hold
+# met; the rest are reported. For the last slew misses of a routed level:
+# on the merge's A1 each pass that resized cells moved them and routed
+# their neighbours' nets again, and the third and fourth passes left 5 and
+# 10 signal pins over 90 ps.
+proc routed_swap_vt_drivers { target } {
+  set nets [routed_slew_nets $target]
+  set faster {R {L SL} L {SL} SL {}}
+  set swapped 0
+  set short 0
+  foreach db_net [dict keys $nets] {
+    if { [$db_net getSigType] != "SIGNAL" || [$db_net isDoNotTouch] } {
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [$inst isDoNotTouch] || ![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $master match stem vt]
+         || ![dict exists $faster $vt] } {
+      continue
+    }
+    set pins [concat [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"] [dict get $nets $db_net]]
+    set worst [routed_max_slew $pins]
+    set best [list $master $worst]
+    foreach other [dict get $faster $vt] {
+      set name $stem$other
+      if { [get_lib_cells -quiet $name] == "" } {
+        continue
+      }
+      replace_cell [$inst getName] $name
+      set slew [routed_max_slew $pins]
+      if { [sta::worst_slack_cmd min] >= 0 && $slew < [lindex $best 1] } {
+        set best [list $name $slew]
+      }
+      if { [lindex $best 1] <= $target } {
+        break
+      }
+    }
+    lassign $best name slew
+    if { [[$inst getMaster] getName] != $name } {
+      replace_cell [$inst getName] $name
+    }
+    if { $name != $master } {
+      incr swapped
+      puts [format "Vt swap: %s %s to %s, slew %.1f to %.1f ps on %s" [$inst getName] $master $name $worst $slew [$db_net getName]]
+    }
+    if { $slew > $target } {
+      incr short
+    }
+  }
+  puts [format "Vt swap: %d nets over %.1f ps, %d drivers given a faster Vt, %d still over" [dict size $nets] $target $swapped $short]
 }
 
 # The largest slew among pins

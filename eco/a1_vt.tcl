@@ -1,0 +1,33 @@
+# Revision A1, last step: faster Vt for the drivers of the signal nets that
+# still read over the slew target after the repair passes of eco/a1.tcl.
+# A Vt swap keeps the cell's footprint, its pins and the net's wires, so no
+# cell moves and nothing is routed again; the wires extracted after the
+# last pass still hold.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/routed_repair.tcl
+set ::routed_slew_limit 90.0
+set a1_results $::env(RESULTS_DIR)
+
+read_db $a1_results/6_1_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(KVA_A1_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $a1_results/6_0_a1.spef
+}
+routed_report "A1 before the Vt swap"
+
+# The resizer's target of the passes: 90 ps less the slew margin
+set_max_transition 90 [current_design]
+routed_swap_vt_drivers [expr { 90.0 * (1.0 - $::env(KVA_A1_SLEW_MARGIN) / 100.0) }]
+set_max_transition 120 [current_design]
+routed_report "A1 after the Vt swap"
+
+orfs_write_db $a1_results/6_1_fill.odb
+write_sdc $a1_results/6_1_fill.sdc
