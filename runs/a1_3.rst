@@ -1,5 +1,5 @@
-Run a1_3: revision A1 on the partitions of run route_4, with drivers upsized on the routed wires
-================================================================================================
+Runs a1_3 and a1_4: revision A1 on the partitions of run route_4, with drivers upsized on the routed wires
+=========================================================================================================
 
 Revision A1's ECO (``eco/a1.tcl``, ``make eco-a1-<level>``) was run again on
 the routed A0 databases of run ``route_4`` (``runs/route_4.rst``), with the
@@ -108,9 +108,73 @@ stands in: it times the same netlist, constraints and parasitics and holds
 each pin by its net's kind in the database. It was seen to fail on run
 ``route_3``'s A1 trial (309 signal pins over 90 ps at SS).
 
-What was not run
-----------------
+Merge, run a1_4
+---------------
 
-The own checks and scan simulation on A1 (``make own-checks
-CHECK_VARIANT=a1``, ``make scan-sim SCAN_VARIANT=a1``) need the engine's A1,
-which has no routed A0 to start from.
+Run ``a1_3``'s third pass had ended at +0.6 ps ``func`` setup after its
+second pass had read -0.6 ps on the new wires, though the repair had
+reached +2.4 ps. Run ``a1_4`` (commits 74e9942 to f4a5cf3,
+``FLOW_THREADS=7``) repaired setup to 5 ps beyond the constraint
+(``KVA_A1_SETUP_MARGIN``), allowed four passes, of which a pass after the
+first only upsizes drivers once setup and hold are met, and ended with the
+Vt step of ``eco/a1_vt.tcl``::
+
+    A1 after pass 1: setup -18.5 ps (TNS -50.0 ps), in func -12.2 ps, hold 4.7 ps, slew misses 24 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 after pass 2: setup -18.3 ps (TNS -38.0 ps), in func 0.4 ps, hold 5.2 ps, slew misses 12 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 pass 3: 0 cells added, 0 removed, 23 resized, 11 moved of 25224 (0.04%)
+    A1 after pass 3: setup -17.0 ps (TNS -39.2 ps), in func 0.8 ps, hold 4.8 ps, slew misses 5 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 pass 4: 0 cells added, 0 removed, 10 resized, 6 moved of 25224 (0.02%)
+    A1 after pass 4: setup -17.0 ps (TNS -39.2 ps), in func 0.9 ps, hold 4.9 ps, slew misses 10 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Vt swap: 22 nets over 81.0 ps, 18 drivers given a faster Vt, 2 still over
+    A1 after the Vt swap: setup -17.0 ps (TNS -39.2 ps), in func 0.9 ps, hold 1.1 ps, slew misses 4 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+The 5 ps margin did not hold either: pass 1 read -12.2 ps on its new wires.
+The upsizing-only fourth pass doubled the misses, because each resized
+cell that grows is legalized again and its neighbours' nets are routed
+again. The misses that are left lie behind hold buffers: ``hold7953`` and
+``hold8007``, HB4xp67 delay cells that the hold repair added (the largest
+of their family), drive the staging word inverters ``_1809_`` and
+``_1665_`` over wires that the repair had estimated at no length; the Vt
+step gave them SLVT and took them from 180.5 to 125.6 ps and from 156.4
+to 108.5 ps, and took the worst hold from +4.9 to +1.1 ps.
+
+``signoff run signoff/kva_merge_a1.toml --record`` (``SIGNOFF FAIL``, 28
+checks pass, electrical fails)::
+
+    PASS  slack: setup/func/SS +0.9 ps, hold +1.1 ps
+    PASS  frozen, routing, drc, lvs, equiv, clocks
+    fail slew/func/SS: 10 pins over; worst u_staging/_1809_/A 0.1256 ns (at most 0.09), u_staging/hold7953/Y 0.1256 ns (at most 0.09)
+
+Ten pins over at SS: the four signal pins of those two nets and the six
+clock-tree pins of run ``a1_3``. The project's checks on the same
+databases (``make ... CHECK_VARIANT=a1``, ``SCAN_VARIANT=a1``)::
+
+    slew-split: FAIL: data pins: 4 of 76384 over 90 ps at slow, worst u_staging/_1809_/A 125.6 ps
+                PASS: clock pins: 0 of 3195 over 120 ps at slow, worst clkbuf_near_17546/A 111.3 ps
+                PASS at typical and fast (signal pins worst 89.8 and 74.2 ps)
+    eco-changes: 162 cells added, 0 removed, 269 resized, 23 given another Vt, 143 moved of 23777 (0.60%): PASS
+    shift-timing: setup +4125.5 ps at SS, hold +30.6 ps at SS and +1.1 ps at FF: PASS
+    check-targets: SLVT 25.7%, hold-buffer area 6.95%, starting utilization: PASS at SS and FF
+    scan-sim: all 4 chains shift: SCAN PASS
+
+Run ``a1_3``'s database was overwritten by run ``a1_4``, which is worse on
+signal slew (4 pins against 1) and on hold (+1.1 against +7.5 ps), so both
+are recorded here; ``runs/signoff.csv`` holds run ``a1_4``'s figures.
+
+What the next attempt needs
+---------------------------
+
+* The hold repair's delay cells must not be left driving long wires: bound
+  the wire an HB cell may drive, or size or buffer the nets behind new hold
+  cells in the pass that adds them, where their routed length is not yet
+  known.
+* The repair's own estimate of setup after a pass misses by 13 to 17 ps on
+  the merge, because the nets it adds have no wire until they are routed.
+  A margin of that size, or a pass that only reads the routed result before
+  committing, would stop the passes from trading setup against slew.
+* Routing the neighbours' nets again after every resize moves slews that
+  were met; Vt swaps move nothing and should come before resizing where they
+  suffice.
+
+The engine's A1 needs its routed A0, and flat timing and the port budgets
+on A1 need the engine; neither was run.

@@ -192,7 +192,9 @@ foreach entry $::env(CHECK_UTILIZATION) {
   if { ![dict exists $census $name] } {
     continue
   }
-  set start_file [string map [list $level $name] $results]/2_1_floorplan.odb
+  # Revision A1 keeps A0's floorplan, so the start is always the base
+  # variant's
+  set start_file [file dirname [string map [list $level $name] $results]]/base/2_1_floorplan.odb
   if { ![file exists $start_file] } {
     puts "FAIL: $start_file is missing"
     set utilization_ok 0

@@ -9,22 +9,28 @@ the top `kva_engine` with four hardened `kva_slice` copies and one hardened
 
 ![Routed engine, run engine_route_3: the spine on the west edge with the query broadcast region beside the merge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_3_kva_engine.png)
 
-**Status: the merge is signed off for revision A0; the slice and the engine
-are not.** The merge of run `route_4` gave SIGNOFF PASS (commit 4c71eeb,
-`runs/route_4.rst`, recorded in `runs/signoff.csv`). The slice of run `route_4` gave SIGNOFF PASS as well, with the same
-flow (`runs/route_4.rst`, recorded). The engine is not signed off: its
-layout is still that of run `engine_route_3` (RTL before the three changes
-after the freeze; setup -36.8 ps on the broadcast wires, slew on 120
-repeater pins, port skew and IR drop). Its rebuild with the current RTL and
-flow, run `engine_route_5`, kept 628 overflowed tracks in global routing and
-was in detailed routing (938 violations after 9 iterations, falling) when
-the round's time ran out (`runs/engine_route_5.rst`). Revision A1 is not signed off at any level (see "Revision A1").
-Every open item stands in `signoff/pending` with its figure and cause.
-Figures that rest on the SRAMs' typical-only models are estimates. The RTL
-was frozen at commit 8bafc8d and has had three changes since (see "RTL
-status"); the merge and the slice have not changed since the freeze.
+**Status: the slice and the merge are signed off for revision A0; the engine
+is not, and revision A1 is signed off at no level.** The slice and the merge
+of run `route_4` gave SIGNOFF PASS (`runs/route_4.rst`, recorded in
+`runs/signoff.csv`). The engine's layout is still that of run
+`engine_route_3` (RTL before the three changes after the freeze; setup
+-36.8 ps on the broadcast wires, slew on 120 repeater pins, port skew and IR
+drop). Its rebuild with the current RTL stalled in detailed routing (run
+`engine_route_5`: 525 violations after 15 iterations, shorts at the
+partitions' west edges, `runs/engine_route_5.rst`), because placement had
+run without its routability loop. With the loop back and its inflation
+bounded, run `engine_route_8` reached global routing with no overflow
+(`runs/engine_route_8.rst`); its detailed routing was still running when
+this round ended. Revision A1 (see "Revision A1") passes timing, frozen,
+routing, DRC, LVS and equivalence on the merge but fails electrical, on
+signal pins over 90 ps and on clock-tree pins that sign-off holds to the
+signal nets' limit. Every open item stands in `signoff/pending` with its
+figure and cause. Figures that rest on the SRAMs' typical-only models are
+estimates. The RTL was frozen at commit 8bafc8d and has had three changes
+since (see "RTL status"); the merge and the slice have not changed since
+the freeze.
 
-This round found why every repair on a routed database had left
+An earlier round found why every repair on a routed database had left
 minimum-area and corner-spacing violations: `extract_parasitics` rewrites
 the wires it reads without the router's patch rectangles, and the repair
 stage and the A1 ECO had written their databases after extracting. Both now
@@ -156,14 +162,18 @@ Other targets:
 | `make place-<level>`, `make abstract-<level>` | the flow of `kva_slice`, `kva_merge`, `kva_engine` through placement, and a partition's views |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make route-<level>`, `make final-<level>`, `make finish-only-<level>` | a level through detailed routing, to GDS (the engine after `make place-kva_engine`), or only its finishing stages on a routed database |
-| `make route-repair-<level>` | the repair after routing: slew, capacitance, hold and setup (in `func` mode) on the routed wires, in at most two passes that each route only the touched nets again (part of `make signoff`, see `runs/route_repair_2.rst`) |
-| `make eco-a1`, `make eco-a1-<level>` | revision A1 of every level, or of one, from its routed A0 database into the flow variant `a1` |
+| `make route-repair-<level>` | the repair after routing: drivers upsized on the routed wires, then slew, capacitance, hold and setup (in `func` mode), in at most two passes that each route only the touched nets again (part of `make signoff`, see `runs/route_repair_2.rst` and `runs/a1_3.rst`) |
+| `make eco-a1`, `make eco-a1-<level>` | revision A1 of every level, or of one, from its routed A0 database into the flow variant `a1`: the repair passes of `eco/a1.tcl`, then faster Vt in place for the drivers still over the slew target (`eco/a1_vt.tcl`) |
+| `make eco-a1-finish-<level>` | only that last Vt step and the finishing stages, on a level's A1 database |
+| `make grt-probe-<level>` | a global routing probe of five congestion iterations on the tree database, to judge a placement |
 | `make bump-map` | the engine's bump map, the supply sources of its sign-off, from its floorplan |
 | `make views-final` | the partitions' layout and timing views from their routed databases |
 | `make handoff`, `make handoff-<level>-<revision>` | the hand-off files of revisions `a0` and `a1` from their routed databases, or of one level and revision: GDS, netlist, SPEF and Liberty of each corner, LEF and the SDC of each mode, in `build/handoff/<revision>` with a `MANIFEST` |
 | `make signoff` | every level from a clean checkout to GDS, revision A0 and then A1, `signoff run` on each, and the own checks below |
 | `make scan-sim`, `make xsim-rtl`, `make xsim` | scan shift simulation of every chain, and the four-state reset run on the RTL and on a netlist |
-| `make own-checks` | SLVT, hold-buffer area, utilization, channels and latency, flat timing, port budgets and shift timing with `scan_en` free |
+| `make own-checks` | SLVT, hold-buffer area, utilization, channels and latency, flat timing, port budgets and shift timing with `scan_en` free; with `CHECK_VARIANT=a1`, the same on revision A1 and the two checks below |
+| `make slew-split-<level>` | revision A1's slew at SS, TT and FF with clock-net pins held to 120 ps and all others to 90 ps, which stands in for sign-off's slew check on the clock tree (`doc/flow.rst`) |
+| `make eco-changes-<level>` | cells added, removed, resized, given another Vt and moved by the A1 ECO, at most 2% moved |
 | `make lint-<unit>`, `make unit-<unit>` | lint and unit benches of `slice`, `merge`, `top` |
 
 ## Documents
