@@ -71,32 +71,19 @@ source [file join [file dirname [info script]] parasitics.tcl]
 lassign [unannotated_drivers] unannotated unloaded
 verdict {*}[annotation_verdict $unannotated]
 
-# The database net of a pin or a port
-proc pin_db_net { block pin is_port } {
-  set term [expr { $is_port ? [sta::sta_to_db_port [get_ports [get_full_name $pin]]] : [sta::sta_to_db_pin $pin] }]
-  return [expr { $term == "NULL" || $term == "" ? "NULL" : [$term getNet] }]
-}
-
 # Judge every pin and port by its net's kind
+# routed_all_pins and routed_pin_net, shared with the repair steps
+source [file join [file dirname [info script]] .. flow routed_repair.tcl]
 set block [ord::get_db_block]
 set counts {data 0 clock 0}
 set over {data 0 clock 0}
 set worst {data {0.0 none} clock {0.0 none}}
-set objects {}
-foreach pin [get_pins -hierarchical *] {
-  lappend objects $pin 0
-}
-# A port's own property gives one edge's slew; its pin gives both
-set top [sta::top_instance]
-foreach port [get_ports *] {
-  lappend objects [$top find_pin [get_full_name $port]] 1
-}
-foreach {pin is_port} $objects {
+foreach {pin is_port} [routed_all_pins] {
   set slew [get_property $pin slew_max]
   if { $slew == "" } {
     continue
   }
-  set db_net [pin_db_net $block $pin $is_port]
+  set db_net [routed_pin_net $block $pin $is_port]
   set kind [expr { $db_net != "NULL" && [$db_net getSigType] == "CLOCK" ? "clock" : "data" }]
   set limit [expr { $kind == "clock" ? $clock_limit : $data_limit }]
   dict incr counts $kind

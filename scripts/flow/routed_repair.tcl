@@ -134,17 +134,13 @@ proc routed_upsize_drivers { target } {
   set short 0
   foreach db_net [dict keys $nets] {
     set net_name [$db_net getName]
-    if { [$db_net getSigType] != "SIGNAL" || [$db_net isDoNotTouch] } {
-      continue
-    }
-    set driver [$db_net getFirstOutput]
+    set driver [routed_net_driver $db_net]
     if { $driver == "NULL" } {
       continue
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { [$inst isDoNotTouch] || [$inst isFixed]
-         || ![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master match base vt] } {
+    if { [$inst isFixed] || ![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master match base vt] } {
       continue
     }
     # With several corners loaded each name has a cell in each library:
@@ -233,16 +229,13 @@ proc routed_swap_vt_drivers { target } {
   set swapped 0
   set short 0
   foreach db_net [dict keys $nets] {
-    if { [$db_net getSigType] != "SIGNAL" || [$db_net isDoNotTouch] } {
-      continue
-    }
-    set driver [$db_net getFirstOutput]
+    set driver [routed_net_driver $db_net]
     if { $driver == "NULL" } {
       continue
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { [$inst isDoNotTouch] || ![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $master match stem vt]
+    if { ![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $master match stem vt]
          || ![dict exists $faster $vt] } {
       continue
     }
@@ -276,6 +269,19 @@ proc routed_swap_vt_drivers { target } {
     }
   }
   puts [format "Vt swap: %d nets over %.1f ps, %d drivers given a faster Vt, %d still over" [dict size $nets] $target $swapped $short]
+}
+
+# The driving pin of a signal net that a repair may change, or NULL for a
+# clock or supply net, an untouchable net or cell, or a net with no driver
+proc routed_net_driver { db_net } {
+  if { [$db_net getSigType] != "SIGNAL" || [$db_net isDoNotTouch] } {
+    return NULL
+  }
+  set driver [$db_net getFirstOutput]
+  if { $driver == "NULL" || [[$driver getInst] isDoNotTouch] } {
+    return NULL
+  }
+  return $driver
 }
 
 # The largest slew among pins
