@@ -1,21 +1,9 @@
 # Revision A1 on a routed A0 level
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(FLOW_SCRIPTS)/routed_repair.tcl
-# Signal nets are held to 90 ps, the frozen tree keeps 120 ps
-set ::routed_slew_limit 90.0
-set a1_results $::env(RESULTS_DIR)
+source [file join [file dirname [info script]] a1_session.tcl]
 
 # Read the A0 database with the A1 constraints
-read_db $::env(KVA_A0_RESULTS)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(KVA_A1_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FLOW_SCRIPTS)/layer_rc.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+a1_read $::env(KVA_A0_RESULTS)/6_final.odb
 set block [ord::get_db_block]
 
 # Extract the A0 wires and report them under the A1 constraints

@@ -4,20 +4,9 @@
 # cell moves and nothing is routed again; the wires extracted after the
 # last pass still hold.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(FLOW_SCRIPTS)/routed_repair.tcl
-set ::routed_slew_limit 90.0
-set a1_results $::env(RESULTS_DIR)
+source [file join [file dirname [info script]] a1_session.tcl]
 
-read_db $a1_results/6_1_fill.odb
-set ::clock_tree_built 1
-read_sdc $::env(KVA_A1_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FLOW_SCRIPTS)/layer_rc.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+a1_read $a1_results/6_1_fill.odb
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $a1_results/6_0_a1.spef
 }

@@ -5,7 +5,6 @@ set results $::env(RESULTS_DIR)
 set stage $::env(CHECK_STAGE)
 set corner $::env(CORNERS)
 set development [expr { [info exists ::env(CHECK_DEVELOPMENT)] && $::env(CHECK_DEVELOPMENT) == 1 }]
-set failures 0
 puts "Target check: $level at $stage, $corner corner"
 
 # A database before the clock tree keeps its clocks ideal
@@ -14,25 +13,10 @@ if { $development } {
   puts "DEVELOPMENT: estimated parasitics, the figures are no result"
 }
 
-proc verdict { ok message } {
-  global failures
-  if { $ok } {
-    puts "PASS: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
-
-proc finish {} {
-  global failures level
-  if { $failures > 0 } {
-    puts "Target check: $level has $failures failures"
-    exit 1
-  }
-  puts "Target check: all targets met"
-  exit 0
-}
+set check_title "Target check"
+set check_subject $level
+set check_passed "all targets met"
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Print rows under a header, each column as wide as its widest entry
 proc table { header rows } {

@@ -5,7 +5,6 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set development [expr { [info exists ::env(FLAT_DEVELOPMENT)] && $::env(FLAT_DEVELOPMENT) == 1 }]
 set minimum_slack $::env(FLAT_MIN_SLACK)
-set failures 0
 puts "Flat timing: kva_engine, mode $mode, $corner corner"
 
 # Views from before the clock tree keep their clocks ideal
@@ -14,25 +13,9 @@ if { $development } {
   puts "DEVELOPMENT: views with estimated parasitics, the figures are no result"
 }
 
-proc verdict { ok message } {
-  global failures
-  if { $ok } {
-    puts "PASS: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
-
-proc finish {} {
-  global failures
-  if { $failures > 0 } {
-    puts "Flat timing: $failures failures"
-    exit 1
-  }
-  puts "Flat timing: all checks pass"
-  exit 0
-}
+set check_title "Flat timing"
+set check_subject ""
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Remove the reports of an earlier run, so that a failed run leaves none
 file delete -force $out/summary.txt $out/clocks.txt $out/boundary.txt $out/setup_paths.txt $out/hold_paths.txt

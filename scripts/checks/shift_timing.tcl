@@ -6,7 +6,6 @@ set stage $::env(CHECK_STAGE)
 set corner $::env(CORNERS)
 set development [expr { [info exists ::env(CHECK_DEVELOPMENT)] && $::env(CHECK_DEVELOPMENT) == 1 }]
 set minimum_slack $::env(CHECK_MIN_SLACK)
-set failures 0
 puts "Shift timing: $level at $stage, $corner corner"
 
 # A database before the clock tree keeps its clocks ideal
@@ -18,25 +17,9 @@ if { !$tree_built } {
   puts "NOTE: $stage has no clock tree, so the clocks stay ideal"
 }
 
-proc verdict { ok message } {
-  global failures
-  if { $ok } {
-    puts "PASS: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
-
-proc finish {} {
-  global failures level
-  if { $failures > 0 } {
-    puts "Shift timing: $level has $failures failures"
-    exit 1
-  }
-  puts "Shift timing: all checks pass"
-  exit 0
-}
+set check_title "Shift timing"
+set check_subject $level
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Check one corner per session and every input
 if { [llength $corner] != 1 } {

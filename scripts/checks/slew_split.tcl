@@ -15,28 +15,10 @@ set stage $::env(CHECK_STAGE)
 set corner $::env(CORNERS)
 set data_limit $::env(CHECK_DATA_SLEW)
 set clock_limit $::env(CHECK_CLOCK_SLEW)
-set failures 0
 puts "Slew check: $level at $stage, $corner corner, $results"
-
-proc verdict { ok message } {
-  global failures
-  if { $ok } {
-    puts "PASS: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
-
-proc finish {} {
-  global failures level
-  if { $failures > 0 } {
-    puts "Slew check: $level has $failures failures"
-    exit 1
-  }
-  puts "Slew check: all checks pass"
-  exit 0
-}
+set check_title "Slew check"
+set check_subject $level
+source [file join [file dirname [info script]] verdict.tcl]
 
 if { [llength $corner] != 1 } {
   puts "FAIL: give exactly one corner in CORNERS, not '$corner'"
