@@ -123,24 +123,34 @@ Revision A1 raises the hold uncertainty to 10 ps and holds signal nets to
 90 ps of slew, on the frozen outline, partitions, macros, pins and clock tree
 of A0. Its constraints are `flow/sdc/a1`, its configurations
 `signoff/<level>_a1.toml` (with a `[frozen]` table and the 10 ps hold
-uncertainty as named clock entries), and its ECO is `eco/a1.tcl`, run by
-`make eco-a1`: it repairs on the extracted A0 wires, legalizes only new and
-resized cells, and routes only the touched nets and their neighbours' again,
-in up to two passes. It is not signed off at any level.
+uncertainty as named clock entries), and its ECO is `eco/a1.tcl` and
+`eco/a1_vt.tcl`, run by `make eco-a1`. It repairs on the extracted A0 wires
+in up to four passes: each pass upsizes the drivers of nets over the slew
+target as read on the routed wires, repairs slew, hold and setup (5 ps
+margin), legalizes only new and resized cells, and routes only the touched
+nets and their neighbours' again. Its last step gives the drivers still
+over the target a faster Vt in place. It is not signed off at any level.
 
-| Merge | A0 `route_3` to A1 trial `a1_1` | A0 `route_4` to A1 `a1_2` |
-|---|---|---|
-| Setup WNS at SS, `func` | +9.0 to -50.1 ps (sign-off) | +2.4 ps to met (sign-off slack passes) |
-| Hold WNS at FF | +9.1 to +3.3 ps (sign-off) | +15.0 ps (sign-off) to +4.6 ps (flow, 10 ps uncertainty) |
-| Slew over the limit (120 ps, then 90 ps on data) | 2 to 319 pins | 0 to 13 pins, worst a clock buffer's input at 110.2 ps and `mo_data[218]` at 97.6 ps (sign-off electrical fails; 28 checks pass) |
-| Cells added, resized, moved | 353, 64, 22 (0.09%) | 337, 47, 13 (0.05%) |
-| Routing, DRC, LVS, frozen, equivalence | routing and DRC fail (8,313 minimum-area, 2,977 corner-spacing), from extraction dropping patch wires | pass |
+| Merge, A0 run `route_4` to A1 | `a1_2` (previous round) | `a1_3` | `a1_4` (current scripts) |
+|---|---|---|---|
+| Setup WNS at SS, `func` (sign-off) | met | +0.6 ps | +0.9 ps |
+| Hold WNS (sign-off, 10 ps uncertainty) | met | +7.5 ps | +1.1 ps |
+| Signal pins over 90 ps at SS | 6, worst `mo_data[218]` 97.6 ps | 1, 92.4 ps | 4, worst `u_staging/_1809_/A` 125.6 ps behind a hold buffer |
+| Clock-tree pins over 90 ps (within the tree's 120 ps) | 7 | 6, worst 109.9 ps | 6, worst 111.3 ps |
+| Cells added, resized (of them another Vt), moved | 337, 47, 13 (0.05%, ECO log) | 179, 273 (1), 147 (0.62%) | 162, 292 (23), 143 (0.60%) |
+| Frozen, routing, DRC, LVS, equivalence, clocks | pass | pass | pass |
+| Own checks: shift timing, targets, ECO count, scan simulation | | | pass (hold +1.1 ps at FF in shift; SLVT 25.7%, hold area 6.95%) |
 
-The slice's A1 ECO was in its second pass when the round's time ran out,
-and the engine has no routed A0 database of the current RTL to start from.
-The item stands in `signoff/pending` (`a1_revision`); `runs/route_4.rst`
-and `runs/route_repair_2.rst` have the logs. The hand-off targets build the
-views of both revisions (`make handoff`).
+Sign-off's electrical check holds the frozen tree's pins to the signal
+nets' 90 ps, because OpenSTA gives a clock's own limit only to ideal
+clocks; that part stands as a `tool:` row in `signoff/pending`, and `make
+slew-split` holds clock-net pins to 120 ps and all others to 90 ps in its
+place (`doc/flow.rst`). The signal pins left over 90 ps are misses of the
+design: the hold buffers that the repair adds drive wires it has estimated
+at no length. The slice's A1 was in its repair passes when the round ended,
+and the engine has no routed A0 of the current RTL to start from.
+`runs/a1_3.rst` has the logs. The hand-off targets build the views of both
+revisions (`make handoff`).
 
 ## Test command
 
