@@ -342,14 +342,16 @@ transition limits. You build its hand-off files with ``make
 handoff-<level>-a1`` once its databases and SDCs exist. Its figures come
 from its own sign-off run.
 
-A0 open items
--------------
+Open items
+----------
 
-A0 is not signed off. The open items that reach the chip are these (runs
-``full_1`` for the partitions and ``engine_route_3`` for the engine):
+The slice and the merge are signed off for A0 (run ``route_4``, SIGNOFF
+PASS). The engine is not: its last routed layout, run ``engine_route_3``,
+has the RTL before the three changes after the freeze and the partitions
+of run ``full_1``, and its open items are these:
 
 ============================================ ==========================================
-Item                                         Figure
+Item                                         Figure (run ``engine_route_3``)
 ============================================ ==========================================
 setup at SS inside the engine, append and    -36.8 ps on 42 endpoints and 1 output
 query broadcasts to slices 0 and 3
@@ -357,16 +359,17 @@ slew at SS on repeaters of long top nets     120 pins over 120 ps, worst 218.7 p
 port skew at SS                              77.4 ps against 45.5 ps, 101 of 1,463
                                              port registers
 static drop of the engine's grid             2.93% VDD, 3.15% VSS against 2.5%
-``kva_slice`` slew at SS                     2 pins at 123.9 ps
-``kva_merge`` scan-port setup at SS          -23.6 ps (functional paths met)
-``kva_merge`` static drop                    1.42% VDD against 0.5%
-engine SPEF, nets of the four cloned clock   not annotated in OpenSTA, because the
-gates at the query and append edges          SPEF escapes the brackets of their flat
-                                             names (``clonenet_1_u_kv_edge/edge_clk[0]``)
-                                             and the netlist does not match them
+mean ``core_clk`` arrivals of the top and    102.1 ps apart at SS against 90 ps
+the partitions
 ============================================ ==========================================
 
-Hold is met at every corner (+5.9 ps at FF in the engine).
+Hold is met at every corner there (+5.9 ps at FF in the engine), but flat
+timing across the hierarchy read -8.4 ps at FF. The rebuild with the
+current RTL and the route_4 partitions had reached detailed routing (run
+``engine_route_8``) when the last round ended. A1 is signed off at no
+level: on the merge it passes timing, the frozen items, routing, DRC, LVS
+and equivalence and leaves 4 signal pins over 90 ps (run ``a1_4``).
+``signoff/pending`` lists every item with its figure.
 
 What integration must check
 ---------------------------
