@@ -359,7 +359,10 @@ proc routed_legalize { cells lock } {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  # With the level's own reach: on the engine the repeaters of wires across
+  # a partition must reach the nearest channel, and with the default reach
+  # 21 of them found no place (DPL-0036, run engine_route_8)
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
