@@ -60,3 +60,33 @@ iterations) on the tree database::
 against 1,091 overflowed tracks (460 on M6, 213 on M2) for run
 ``engine_route_5``'s tree database, and 562,696 um of wire against
 603,487 um. The bounds went into ``flow/kva_engine/config.mk``.
+
+Global and detailed routing
+---------------------------
+
+``make route-kva_engine``'s global routing stage (``global_route_congested.tcl``,
+30 congestion iterations) ended with no overflow (871,025 of 3,926,194
+resources used). Detailed routing (stock stage, 8 threads) ended with no
+violation after 14 iterations in 32 minutes, where run ``engine_route_5``
+stood at 525 after 15 iterations and 2 hours 25 minutes::
+
+    8983, 2171, 1637, 481, 269, 234, 181, 146, 137, 119, 108, 107, 99, 0
+
+The routed layout (``engine_route_8_routed.png``, the database before the
+repair after routing) shows the spine's routing and the partial results of
+slices 0 and 3 on M7 over slices 1 and 2.
+
+Repair after routing
+--------------------
+
+The repair's first reading on the extracted wires::
+
+    Route repair before: setup -27.3 ps (TNS -255.0 ps), in func -24.0 ps, hold -7.1 ps, slew misses 666 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+Its first attempt upsized 2,083 of the 2,220 drivers over its 84 ps target
+(120 ps less the engine's 30% slew margin), added 401 repeaters and 130
+hold buffers, and then stopped in legalization (``DPL-0036``): 21 repeaters
+of wires across the partitions found no place, because the repair's
+legalization did not take the engine's ``DETAIL_PLACEMENT_ARGS`` (a reach of
+500 by 170 um, to the nearest channel). It now does, and the repair was
+started again.
