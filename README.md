@@ -19,9 +19,11 @@ drop). Its rebuild with the current RTL stalled in detailed routing (run
 `engine_route_5`: 525 violations after 15 iterations, shorts at the
 partitions' west edges, `runs/engine_route_5.rst`), because placement had
 run without its routability loop. With the loop back and its inflation
-bounded, run `engine_route_8` reached global routing with no overflow
-(`runs/engine_route_8.rst`); its detailed routing was still running when
-this round ended. Revision A1 (see "Revision A1") passes timing, frozen,
+bounded, run `engine_route_8` routed with no overflow and no detailed-routing
+violation in 14 iterations (`runs/engine_route_8.rst`); on its extracted
+wires it read -24.0 ps of `func` setup, -7.1 ps of hold and 666 pins over
+120 ps before the repair after routing, which was running when this round
+ended. Revision A1 (see "Revision A1") passes timing, frozen,
 routing, DRC, LVS and equivalence on the merge but fails electrical, on
 signal pins over 90 ps and on clock-tree pins that sign-off holds to the
 signal nets' limit. Every open item stands in `signoff/pending` with its
