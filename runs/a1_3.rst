@@ -161,6 +161,50 @@ Run ``a1_3``'s database was overwritten by run ``a1_4``, which is worse on
 signal slew (4 pins against 1) and on hold (+1.1 against +7.5 ps), so both
 are recorded here; ``runs/signoff.csv`` holds run ``a1_4``'s figures.
 
+Slice, run a1_3
+---------------
+
+From ``build/flow/kva_slice/results/asap7/kva_slice/base/6_final.odb`` of
+run ``route_4``, with the scripts of run ``a1_4`` (commit 74e9942 and the
+Vt step of commit f4a5cf3, ``FLOW_THREADS=4``). A first attempt in this
+round was ended by the kernel for memory beside the engine's detailed
+routing, and a second one was stopped to take the 5 ps setup margin; this
+is the third::
+
+    A1 on A0: setup 14.9 ps (TNS 0.0 ps), in func 21.7 ps, hold 7.8 ps, slew misses 208 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Upsize: 270 nets over 81.0 ps, 146 drivers upsized, 124 still over
+    A1 pass 1: 236 cells added, 0 removed, 153 resized, 72 moved of 47502 (0.15%)
+    A1 after pass 1: setup -0.7 ps (TNS -0.7 ps), in func -0.7 ps, hold 5.4 ps, slew misses 18 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 pass 2: 14 cells added, 0 removed, 27 resized, 12 moved of 47738 (0.03%)
+    A1 after pass 2: setup 2.8 ps (TNS 0.0 ps), in func 2.8 ps, hold 5.3 ps, slew misses 3 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 pass 3: 0 cells added, 0 removed, 4 resized, 1 moved of 47752 (0.00%)
+    A1 after pass 3: setup 3.1 ps (TNS 0.0 ps), in func 3.1 ps, hold 5.3 ps, slew misses 0 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Vt swap: 5 nets over 81.0 ps, 2 drivers given a faster Vt, 0 still over
+    A1 after the Vt swap: setup 3.1 ps (TNS 0.0 ps), in func 3.1 ps, hold 5.3 ps, slew misses 0 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+Every detailed route of the touched nets ended with no violation. The
+project's checks on the A1 databases::
+
+    slew-split: PASS at SS, TT and FF: 0 of 145455 signal pins over 90 ps (worst 80.9 ps at SS),
+                clock pins within 120 ps (worst clkbuf_0_core_clk/A 105.1 ps at SS)
+    eco-changes: 250 cells added, 0 removed, 167 resized, 7 given another Vt, 79 moved of 44956 (0.18%): PASS
+    shift-timing: setup +4116.2 ps at SS, hold +7.8 ps at SS and +5.3 ps at FF: PASS
+    check-targets: SLVT 22.0%, hold-buffer area 3.62%, starting utilization: PASS at SS and FF
+    scan-sim: all 4 chains shift: SCAN PASS
+
+``signoff run signoff/kva_slice_a1.toml --record`` (``SIGNOFF FAIL``, 28
+checks pass, electrical fails on clock-tree pins alone)::
+
+    PASS  slack: setup/func/SS 0.003073 ns, u_pv/term_rescale[0] to u_partial accumulators[18]; hold/func/FF 0.00535 ns
+    PASS  frozen, routing, drc, lvs, equiv, ir, bench, gatesim
+    PASS  clocks: port skew 25.8 ps at SS (at most 45.45), clock-pin slew 51.5 ps at TT
+    fail slew/func/SS: 2 pins over; worst clkbuf_0_core_clk/A 0.1051 ns (at most 0.09), delaybuf_13_core_clk/A 0.09595 ns (at most 0.09)
+
+Both pins are clock-tree buffer inputs, which the specification holds to
+120 ps in A1; with the ``tool:`` row ``kva_slice-a1:electrical`` in
+``signoff/pending`` the verdict is SIGNOFF OPEN, and ``make
+slew-split-kva_slice`` stands in for the item.
+
 What the next attempt needs
 ---------------------------
 

@@ -23,10 +23,11 @@ bounded, run `engine_route_8` routed with no overflow and no detailed-routing
 violation in 14 iterations (`runs/engine_route_8.rst`); on its extracted
 wires it read -24.0 ps of `func` setup, -7.1 ps of hold and 666 pins over
 120 ps before the repair after routing, which was running when this round
-ended. Revision A1 (see "Revision A1") passes timing, frozen,
-routing, DRC, LVS and equivalence on the merge but fails electrical, on
-signal pins over 90 ps and on clock-tree pins that sign-off holds to the
-signal nets' limit. Every open item stands in `signoff/pending` with its
+ended. Revision A1 (see "Revision A1") is SIGNOFF OPEN on the slice,
+whose only open item is a `tool:` row (sign-off holds the frozen clock
+tree's pins to the signal nets' 90 ps); on the merge it passes timing,
+frozen, routing, DRC, LVS and equivalence but leaves 4 signal pins over
+90 ps. Every open item stands in `signoff/pending` with its
 figure and cause. Figures that rest on the SRAMs' typical-only models are
 estimates. The RTL was frozen at commit 8bafc8d and has had three changes
 since (see "RTL status"); the merge and the slice have not changed since
@@ -143,14 +144,25 @@ over the target a faster Vt in place. It is not signed off at any level.
 | Frozen, routing, DRC, LVS, equivalence, clocks | pass | pass | pass |
 | Own checks: shift timing, targets, ECO count, scan simulation | | | pass (hold +1.1 ps at FF in shift; SLVT 25.7%, hold area 6.95%) |
 
+| Slice, A0 run `route_4` to A1 | `a1_3` (current scripts) |
+|---|---|
+| Setup WNS at SS, `func` (sign-off) | +3.1 ps |
+| Hold WNS (sign-off, 10 ps uncertainty) | +5.3 ps at FF |
+| Signal pins over 90 ps at SS, TT, FF | 0 (worst 80.9 ps at SS, `make slew-split`) |
+| Clock-tree pins over 90 ps (within the tree's 120 ps) | 2, `clkbuf_0_core_clk/A` 105.1 ps and `delaybuf_13_core_clk/A` 96.0 ps |
+| Cells added, resized (of them another Vt), moved | 250, 174 (7), 79 (0.18%) |
+| Other sign-off checks | 28 pass: frozen, routing, DRC, LVS, equivalence, clocks (port skew 25.8 ps, clock-pin slew 51.5 ps at TT), IR, bench |
+| Own checks: shift timing, targets, ECO count, scan simulation, slew split | pass (shift hold +5.3 ps at FF; SLVT 22.0%, hold area 3.62%) |
+
 Sign-off's electrical check holds the frozen tree's pins to the signal
 nets' 90 ps, because OpenSTA gives a clock's own limit only to ideal
 clocks; that part stands as a `tool:` row in `signoff/pending`, and `make
 slew-split` holds clock-net pins to 120 ps and all others to 90 ps in its
-place (`doc/flow.rst`). The signal pins left over 90 ps are misses of the
-design: the hold buffers that the repair adds drive wires it has estimated
-at no length. The slice's A1 was in its repair passes when the round ended,
-and the engine has no routed A0 of the current RTL to start from.
+place (`doc/flow.rst`). On the slice that is the only item left: its A1 is
+SIGNOFF OPEN with one `tool:` row. The merge's signal pins left over 90 ps
+are misses of the design: the hold buffers that the repair adds drive
+wires it has estimated at no length. The engine has no finished A0 of the
+current RTL to start from.
 `runs/a1_3.rst` has the logs. The hand-off targets build the views of both
 revisions (`make handoff`).
 
