@@ -89,4 +89,29 @@ hold buffers, and then stopped in legalization (``DPL-0036``): 21 repeaters
 of wires across the partitions found no place, because the repair's
 legalization did not take the engine's ``DETAIL_PLACEMENT_ARGS`` (a reach of
 500 by 170 um, to the nearest channel). It now does, and the repair was
-started again.
+started again. Its first pass then legalized every cell (no cell is locked
+in the A0 repair) and read::
+
+    Route repair pass 1: 531 cells added, 0 removed, 2125 resized, 2868 moved of 31820 (9.01%)
+    Routing again: 4255 cells changed; 9727 nets lose their wires (3733 of them only beside a changed cell), 17478 keep them
+
+and its incremental global routing of those 9,727 nets had not ended after
+45 minutes on one core when the round's time ran out, so no repaired,
+finished or signed-off engine database exists for this run. The engine's
+figures in the README remain those of run ``engine_route_3``.
+
+For the next attempt:
+
+* The upsizing read 2,220 nets over its target of 84 ps, the engine's 30%
+  slew margin, which was set for estimated slews; on routed wires the
+  reading is exact, and a target nearer the limit (or A1's 81 ps) would
+  touch far fewer drivers.
+* With no cell locked, legalization moved 2,868 cells and so 9,727 nets
+  lost their wires. Locking the unchanged cells, as the A1 ECO does, keeps
+  the changes local.
+* The incremental global routing of the stock stage was already slow on
+  this design (80 minutes for 16,000 nets in run ``engine_route_5``); a
+  whole global route of the destroyed nets, or the A1 ECO's smaller
+  changes, avoids it.
+* ``5_2_route.odb`` (the clean detailed route) and ``5_2_route_unrepaired.spef``
+  are kept in the build folder of variant ``r8``.

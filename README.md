@@ -22,8 +22,8 @@ run without its routability loop. With the loop back and its inflation
 bounded, run `engine_route_8` routed with no overflow and no detailed-routing
 violation in 14 iterations (`runs/engine_route_8.rst`); on its extracted
 wires it read -24.0 ps of `func` setup, -7.1 ps of hold and 666 pins over
-120 ps before the repair after routing, which was running when this round
-ended. Revision A1 (see "Revision A1") is SIGNOFF OPEN on the slice,
+120 ps before the repair after routing, whose first pass was still in its
+incremental global routing when this round ended. Revision A1 (see "Revision A1") is SIGNOFF OPEN on the slice,
 whose only open item is a `tool:` row (sign-off holds the frozen clock
 tree's pins to the signal nets' 90 ps); on the merge it passes timing,
 frozen, routing, DRC, LVS and equivalence but leaves 4 signal pins over
