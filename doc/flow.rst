@@ -255,6 +255,37 @@ Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
   tree's 120 ps, all others against the signal limit. OpenSTA's own count
   gives a propagated clock's pins the data-path limit (see ``make
   slew-split`` below).
+* The incremental global routing takes the level's own global routing
+  setup: the stage sources the level's ``PRE_GLOBAL_ROUTE_TCL`` before
+  ``global_route -start_incremental`` and passes ``-allow_congestion`` and
+  ``-congestion_iterations`` from its ``GLOBAL_ROUTE_ARGS``. Without them the
+  engine's incremental routing saw M7 as its top layer, so blocked over the
+  partitions, and its first attempt had not ended after 45 minutes (run
+  ``engine_route_8``).
+* A level may set ``KVA_ROUTE_SLEW_MARGIN`` (the slew margin after routing,
+  ``SLEW_MARGIN`` by default) and ``KVA_ROUTE_REPAIR_LOCK`` (only new and
+  resized cells are legalized). The engine sets 10% and the lock: with its
+  placement margin of 30% and no lock the first attempt upsized 2,083
+  drivers and moved 2,868 cells (9%); with these settings the next moved
+  479 (1.51%).
+* A level may route every net again after the repair
+  (``KVA_ROUTE_REPAIR_ALL_WIRES``): the stage then destroys every wire, runs
+  pin access and a whole global routing with the level's
+  ``GLOBAL_ROUTE_ARGS``, and routes in detail from the new guides. The
+  engine sets it. There the router's first iterations cover every region
+  however few nets lost their wires (18,907 violations after the first
+  iteration, 16 minutes for the second), and it stopped twice, 25 minutes
+  in, on an untouched pin without access point
+  (``u_query/second_data0[136]/SI``, DRT-1231) though that net had lost its
+  wires. Without the setting, a second such stop on a level now also routes
+  every net again from its guides.
+* ``repair_timing -hold`` picks its HB delay cells by delay alone, and the
+  family has no larger size to upsize to: on the merge's A1 (run ``a1_4``)
+  an HB4xp67 4 um from an INVx13 gave the inverter's input 125.6 ps.
+  ``routed_buffer_hold_loads`` therefore puts a buffer (the smallest of
+  BUFx2 to BUFx6f that meets the target, read on the pins alone since the
+  new nets have no extracted wire) in front of the loads of each HB cell
+  whose net reads over the slew target, right after the hold repair.
 
 **GDS.** ``make final-<level>`` writes the GDS a second time, from a DEF
 whose routes ``def_split_extensions.py`` has split at each point with its own

@@ -106,10 +106,12 @@ layout-%:
 	  LAYOUT_PNG=$(CURDIR)/runs/$(LAYOUT_NAME).png LAYOUT_RESOLUTION=$(LAYOUT_RESOLUTION) \
 	  openroad -no_splash -exit $(CURDIR)/scripts/flow/save_layout.tcl
 
-# Finish a routed level without remaking its earlier stages, for a database
-# whose inputs' dates moved but whose content did not
+# Finish a routed level from its 5_2_route.odb (fill cells, fill, final
+# report, GDS) without remaking its earlier stages, for a database whose
+# inputs' dates moved but whose content did not
 .PHONY: finish-only-%
 finish-only-%:
+	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call orfs,$*) do-finish
 	$(call split_routes,$(call flow_results,$*))
 	$(call orfs,$*) do-gds

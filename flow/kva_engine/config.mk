@@ -76,6 +76,21 @@ export SKIP_BUFFER_REMOVAL = 1
 export KVA_PORT_BUFFER_DISTANCE = 20
 export KVA_PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export SLEW_MARGIN = 30
+# After routing the slews are read on extracted wires, so the repair there
+# aims at 10% below the limit and moves only the cells that it adds or
+# resizes: with the placement margin of 30% and no cell locked, run
+# engine_route_8's first pass upsized 2,083 drivers and moved 2,868 cells
+# (9%) (route_repair.tcl)
+export KVA_ROUTE_SLEW_MARGIN = 10
+export KVA_ROUTE_REPAIR_LOCK = 1
+# and then routes every net again, globally and in detail, as the stages
+# do (route_repair.tcl). Routing only the touched
+# nets took the router as long on this die (its first iterations cover
+# every region: 18,907 violations after the first, 16 minutes for the
+# second) and it stopped twice on an untouched pin without access point
+# (DRT-1231, u_query/second_data0[136]/SI) in run engine_route_8; the whole
+# detailed routing of that run from its guides took 32 minutes
+export KVA_ROUTE_REPAIR_ALL_WIRES = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the

@@ -64,9 +64,17 @@ set setup_args [list -setup -setup_margin $::env(KVA_SETUP_MARGIN) -verbose]
 if { [env_var_equals SKIP_BUFFER_REMOVAL 1] } {
   lappend setup_args -skip_buffer_removal
 }
+# A level may repair slew after routing with a margin of its own
+# (KVA_ROUTE_SLEW_MARGIN), and keep every unchanged cell in place
+# (KVA_ROUTE_REPAIR_LOCK): the engine's first pass with its placement
+# margin of 30% upsized 2,083 drivers and, with no cell locked, moved 2,868
+# cells (9%), whose 9,727 nets then had to be routed again (run
+# engine_route_8)
+set slew_margin [expr { [env_var_exists_and_non_empty KVA_ROUTE_SLEW_MARGIN] ? $::env(KVA_ROUTE_SLEW_MARGIN) : $::env(SLEW_MARGIN) }]
+set lock [expr { [env_var_equals KVA_ROUTE_REPAIR_LOCK 1] ? 1 : 0 }]
 for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
-  routed_repair_pass "Route repair pass $pass" 0 [expr { $pass == 1 ? "route_repair_sinks" : "" }] \
-    $::env(SLEW_MARGIN) $::env(KVA_HOLD_MARGIN) $setup_args $::env(REPORTS_DIR)/5_2_route_repair_$pass.rpt
+  routed_repair_pass "Route repair pass $pass" $lock [expr { $pass == 1 ? "route_repair_sinks" : "" }] \
+    $slew_margin $::env(KVA_HOLD_MARGIN) $setup_args $::env(REPORTS_DIR)/5_2_route_repair_$pass.rpt
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   routed_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
   set figures [routed_report "Route repair after pass $pass"]

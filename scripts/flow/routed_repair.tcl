@@ -168,7 +168,12 @@ proc routed_upsize_drivers { target } {
         lappend candidates [list $name $cell_area]
       }
     }
-    set pins [concat [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"] [dict get $nets $db_net]]
+    # The pins of the driver's own input nets are read too, since a larger
+    # cell loads them more: on the merge's A1 (run a1_5) three passes took
+    # the inverter u_staging/_1809_ from INVx4 to INVx13, and the HB4xp67
+    # hold buffer that drives it then gave its input 125.6 ps
+    set pins [concat [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"] [dict get $nets $db_net] \
+                [routed_input_net_pins $inst]]
     set worst [routed_max_slew $pins]
     set best [list $master $worst]
     set inst_name [$inst getName]
@@ -196,6 +201,80 @@ proc routed_upsize_drivers { target } {
     }
   }
   puts [format "Upsize: %d nets over %.1f ps, %d drivers upsized, %d still over" [dict size $nets] $target $sized $short]
+}
+
+# Put a buffer in front of the loads of each hold delay cell (HB*) whose
+# net reads over a target slew. The hold repair picks its delay cells by
+# delay alone, and the HB family has no larger size to upsize to: in run
+# a1_4 of the merge an HB4xp67 4 um from an INVx13 gave that inverter's
+# input 125.6 ps at SS (u_staging/hold7953 to u_staging/_1809_/A), where
+# A1 allows 90. The new buffer stands at its loads' mean position, and the
+# smallest of the listed cells that brings both nets within the target, or
+# else the last, is kept. The nets that the repair has just made carry no
+# extracted wire, so their slews are read on the pins alone.
+proc routed_buffer_hold_loads { target } {
+  set nets [routed_slew_nets $target]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set short 0
+  foreach db_net [dict keys $nets] {
+    set driver [routed_net_driver $db_net]
+    if { $driver == "NULL" || ![string match HB* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$db_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if { [llength $loads] == 0 || [llength [$db_net getBTerms]] > 0 } {
+      continue
+    }
+    set net_name [$db_net getName]
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set worst [routed_max_slew [concat $driver_pin $loads]]
+    incr count
+    set buffer_name holdload_buf_$count
+    set location [list [expr { $sum_x / double([llength $loads] * $dbu) }] [expr { $sum_y / double([llength $loads] * $dbu) }]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
+      -buffer_name $buffer_name -net_name holdload_net_$count
+    set pins [concat $driver_pin [get_pins $buffer_name/*] $loads]
+    foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
+      replace_cell $buffer_name $cell
+      set slew [routed_max_slew $pins]
+      if { $slew <= $target } {
+        break
+      }
+    }
+    if { $slew > $target } {
+      incr short
+    }
+    puts [format "Hold loads: %s drives %d loads on %s at %.1f ps; %s in front of them, %.1f ps" \
+      [[$driver getInst] getName] [llength $loads] $net_name $worst $cell $slew]
+  }
+  puts [format "Hold loads: %d hold delay cells over %.1f ps given a buffer in front of their loads, %d still over" $count $target $short]
+}
+
+# The pins on the signal nets into an instance's inputs
+proc routed_input_net_pins { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      lappend pins {*}[get_pins -quiet "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+    }
+  }
+  return $pins
 }
 
 # The database nets with a pin over a slew, each with those pins
@@ -314,7 +393,15 @@ set ::routed_upsize_only 0
 proc routed_repair_pass { label lock before slew_margin hold_margin setup_args drc_report } {
   set cells [routed_cells]
   set nets [routed_net_pins]
-  global_route -start_incremental
+  # The level's global routing layers and adjustments, as its global
+  # routing stage had them: without them the engine's incremental routing
+  # took M7 over the partitions as blocked, and had not ended after 45
+  # minutes (run engine_route_8)
+  source_step_tcl PRE GLOBAL_ROUTE
+  set all_wires [env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1]
+  if { !$all_wires } {
+    global_route -start_incremental
+  }
   uplevel #0 $before
   routed_upsize_drivers [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
   if { !$::routed_upsize_only } {
@@ -322,12 +409,42 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
     unset_dont_use [get_lib_cells HB*]
     repair_timing -hold -hold_margin $hold_margin -verbose
     set_dont_use [get_lib_cells HB*]
+    routed_buffer_hold_loads [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
     routed_repair_setup_func {*}$setup_args
   }
   routed_legalize $cells $lock
   routed_changes $cells $label
   routed_destroy_touched $cells $nets
-  global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  # Overflow left for detailed routing, and the number of congestion
+  # iterations, as the level's global routing stage has them
+  set grt_args {}
+  set stage_args [env_var_or_empty GLOBAL_ROUTE_ARGS]
+  if { [lsearch -exact $stage_args -allow_congestion] >= 0 } {
+    lappend grt_args -allow_congestion
+  }
+  set at [lsearch -exact $stage_args -congestion_iterations]
+  if { $at >= 0 } {
+    lappend grt_args -congestion_iterations [lindex $stage_args [expr { $at + 1 }]]
+  }
+  if { $all_wires } {
+    # Every net is routed again from new guides, so global routing runs
+    # whole, as the level's stage runs it (pin access, then the stage's
+    # arguments)
+    routed_destroy_all_wires
+    set access_args {}
+    foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+      if { [env_var_exists_and_non_empty $var] } {
+        lappend access_args $flag $::env($var)
+      }
+    }
+    pin_access {*}$access_args
+    set res_aware [expr { [env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : "" }]
+    global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt \
+      {*}$::env(GLOBAL_ROUTE_ARGS) {*}$res_aware
+  } else {
+    global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt {*}$grt_args
+  }
   routed_detail_route $drc_report
 }
 
@@ -362,7 +479,13 @@ proc routed_legalize { cells lock } {
   # With the level's own reach: on the engine the repeaters of wires across
   # a partition must reach the nearest channel, and with the default reach
   # 21 of them found no place (DPL-0036, run engine_route_8)
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  # The engine's global routing hook wraps detailed_placement with that
+  # reach already (routing_layers_engine.tcl)
+  if { [info commands kva_detailed_placement_stock] != "" } {
+    kva_detailed_placement_stock {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  } else {
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  }
   foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
@@ -516,6 +639,18 @@ proc routed_destroy_touched { cells nets } {
   puts "Routing again: [llength $changed] cells changed; $destroyed nets lose their wires ($near of them only beside a changed cell), $kept keep them"
 }
 
+# Destroy the wires of every signal and clock net; their guides stay
+proc routed_destroy_all_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "Routing again: every net from its guides, $destroyed nets lose their wires"
+}
+
 # Detailed routing of the nets without wires, with the flow's own
 # arguments, the level's routing hooks and the antenna repair. The router
 # keeps the wires that it finds and routes the rest from their guides.
@@ -529,15 +664,23 @@ proc routed_detail_route { report } {
     }
   }
   # A pin without access point (DRT-1231) stops the router: destroy that
-  # pin's net too, read from this step's log, and route again
+  # pin's net too, read from this step's log, and route again. Should the
+  # same stop come again, every net is routed again from its guides, as
+  # the flow guide found to serve: on the engine's repair (run
+  # engine_route_8) the router stopped twice on u_query/second_data0[136]/SI,
+  # each time 25 minutes in, though that net had lost its wires.
   set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   for { set attempt 1 } { 1 } { incr attempt } {
     if { ![catch { detailed_route {*}$route_args } message] } {
       break
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_file_text $log_file]]
-    if { $attempt > 3 || [llength $pins] == 0 } {
+    if { $attempt > 2 || [llength $pins] == 0 } {
       error $message
+    }
+    if { $attempt == 2 } {
+      routed_destroy_all_wires
+      continue
     }
     foreach {match pin_name} $pins {
       regsub -all {\\} $pin_name {} pin_name
