@@ -279,13 +279,18 @@ Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
   (``u_query/second_data0[136]/SI``, DRT-1231) though that net had lost its
   wires. Without the setting, a second such stop on a level now also routes
   every net again from its guides.
-* ``repair_timing -hold`` picks its HB delay cells by delay alone, and the
-  family has no larger size to upsize to: on the merge's A1 (run ``a1_4``)
-  an HB4xp67 4 um from an INVx13 gave the inverter's input 125.6 ps.
-  ``routed_buffer_hold_loads`` therefore puts a buffer (the smallest of
-  BUFx2 to BUFx6f that meets the target, read on the pins alone since the
-  new nets have no extracted wire) in front of the loads of each HB cell
-  whose net reads over the slew target, right after the hold repair.
+* The HB delay cells have no larger size to upsize to: on the merge's A1
+  (run ``a1_4``) an HB4xp67 4 um from an INVx13 gave the inverter's input
+  125.6 ps. The inverter had been an INVx4, and three passes had upsized it
+  reading only its own net (``runs/a1_6.rst``). ``routed_upsize_drivers``
+  therefore reads each trial size's slew on the pins of the driver's input
+  nets too, and keeps the size with the lowest worst slew over both (run
+  ``a1_6``: one pin left over 90 ps, at 93.8 ps, where ``a1_4`` left four).
+  ``routed_buffer_hold_loads`` also puts a buffer (the smallest of BUFx2 to
+  BUFx6f that meets the target, read on the pins alone since the new nets
+  have no extracted wire) in front of the loads of each HB cell whose net
+  reads over the slew target right after the hold repair; in runs ``a1_5``
+  and ``a1_6`` it found no such net.
 
 **GDS.** ``make final-<level>`` writes the GDS a second time, from a DEF
 whose routes ``def_split_extensions.py`` has split at each point with its own
