@@ -134,15 +134,16 @@ margin), legalizes only new and resized cells, and routes only the touched
 nets and their neighbours' again. Its last step gives the drivers still
 over the target a faster Vt in place. It is not signed off at any level.
 
-| Merge, A0 run `route_4` to A1 | `a1_2` (previous round) | `a1_3` | `a1_4` (current scripts) |
+| Merge, A0 run `route_4` to A1 | `a1_3` | `a1_4` | `a1_6` (commit 1e18017 scripts) |
 |---|---|---|---|
-| Setup WNS at SS, `func` (sign-off) | met | +0.6 ps | +0.9 ps |
-| Hold WNS (sign-off, 10 ps uncertainty) | met | +7.5 ps | +1.1 ps |
-| Signal pins over 90 ps at SS | 6, worst `mo_data[218]` 97.6 ps | 1, 92.4 ps | 4, worst `u_staging/_1809_/A` 125.6 ps behind a hold buffer |
-| Clock-tree pins over 90 ps (within the tree's 120 ps) | 7 | 6, worst 109.9 ps | 6, worst 111.3 ps |
-| Cells added, resized (of them another Vt), moved | 337, 47, 13 (0.05%, ECO log) | 179, 273 (1), 147 (0.62%) | 162, 292 (23), 143 (0.60%) |
-| Frozen, routing, DRC, LVS, equivalence, clocks | pass | pass | pass |
-| Own checks: shift timing, targets, ECO count, scan simulation | | | pass (hold +1.1 ps at FF in shift; SLVT 25.7%, hold area 6.95%) |
+| Sign-off verdict | FAIL | FAIL | OPEN, 28 checks pass; open: electrical (`tool:` row, with the one signal pin below) |
+| Setup WNS at SS, `func` (sign-off) | +0.6 ps | +0.9 ps | +5.6 ps |
+| Hold WNS (sign-off, 10 ps uncertainty) | +7.5 ps | +1.1 ps | +7.2 ps at FF |
+| Signal pins over 90 ps at SS | 1, 92.4 ps | 4, worst `u_staging/_1809_/A` 125.6 ps behind a hold buffer | 1, `u_staging/g_macro[0].u_sram/place5643/A` 93.8 ps (net `word[99]`) |
+| Clock-tree pins over 90 ps (within the tree's 120 ps) | 6, worst 109.9 ps | 6, worst 111.3 ps | 6, worst 110.0 ps |
+| Cells added, resized (of them another Vt), moved | 179, 273 (1), 147 (0.62%) | 162, 292 (23), 143 (0.60%) | 173; 262 resized, 14 given another Vt; 131 (0.55%, `make eco-changes`) |
+| Frozen, routing, DRC, LVS, equivalence, clocks | pass | pass | pass (port skew 43.2 ps at SS) |
+| Own checks: shift timing, targets, ECO count, scan simulation | | pass | pass (shift hold +7.2 ps at FF; SLVT 25.7%, hold area 6.94%); the slew split fails on the one pin |
 
 | Slice, A0 run `route_4` to A1 | `a1_3` (current scripts) |
 |---|---|
@@ -158,12 +159,13 @@ Sign-off's electrical check holds the frozen tree's pins to the signal
 nets' 90 ps, because OpenSTA gives a clock's own limit only to ideal
 clocks; that part stands as a `tool:` row in `signoff/pending`, and `make
 slew-split` holds clock-net pins to 120 ps and all others to 90 ps in its
-place (`doc/flow.rst`). On the slice that is the only item left: its A1 is
-SIGNOFF OPEN with one `tool:` row. The merge's signal pins left over 90 ps
-are misses of the design: the hold buffers that the repair adds drive
-wires it has estimated at no length. The engine has no finished A0 of the
-current RTL to start from.
-`runs/a1_3.rst` has the logs. The hand-off targets build the views of both
+place (`doc/flow.rst`); signoff 1.6d, tried again on both levels, reads
+them the same way. On the slice that is the only item left: its A1 is
+SIGNOFF OPEN with one `tool:` row. The merge's one signal pin left over
+90 ps is a miss of the design: the inverter that drives `word[99]` stays
+at INVx5 because a larger one would slow the hold buffer ahead of it
+(`runs/a1_6.rst`). The engine's A1 has not been run.
+`runs/a1_3.rst` and `runs/a1_6.rst` have the logs. The hand-off targets build the views of both
 revisions (`make handoff`).
 
 ## Test command
