@@ -100,7 +100,7 @@ and its incremental global routing of those 9,727 nets had not ended after
 finished or signed-off engine database exists for this run. The engine's
 figures in the README remain those of run ``engine_route_3``.
 
-For the next attempt:
+What the next attempt needed (written at the end of the first attempt):
 
 * The upsizing read 2,220 nets over its target of 84 ps, the engine's 30%
   slew margin, which was set for estimated slews; on routed wires the
@@ -115,3 +115,138 @@ For the next attempt:
   changes, avoids it.
 * ``5_2_route.odb`` (the clean detailed route) and ``5_2_route_unrepaired.spef``
   are kept in the build folder of variant ``r8``.
+
+Second and third attempts at the repair after routing
+-----------------------------------------------------
+
+The repair was changed as listed above (commit 1e18017): it sources the
+level's global routing hook before ``global_route -start_incremental`` (so
+that global routing sees the engine's layers: M2 to M8, with no capacity on
+M8), takes the engine's own slew margin after routing (10%, a target of
+108 ps) and locks every unchanged cell during legalization.
+
+Second attempt. Its first pass read and changed::
+
+    Upsize: 701 nets over 108.0 ps, 647 drivers upsized, 66 still over
+    Route repair pass 1: 231 cells added, 0 removed, 661 resized, 496 moved of 31820 (1.56%)
+    Routing again: 892 cells changed; 5156 nets lose their wires (3565 of them only beside a changed cell), 21749 keep them
+
+The incremental global routing then ended in about 12 minutes, with
+overflow left (``GRT-0115``), and detailed routing of the touched nets
+began. Its first iteration covered every region and read 18,907
+violations (the whole route from guides: 8,983), its second 2,722 after 16
+minutes; in its third the router stopped on a pin without access point,
+``u_query/second_data0[136]/SI`` (DRT-1231), an untouched register. The
+stage destroyed that net's wires and routed again from the first iteration
+(20,282, then 4,083), and the router stopped on the same pin, 25 minutes
+in. The attempt was stopped.
+
+Third attempt. The engine now routes every net again after each repair
+pass (``KVA_ROUTE_REPAIR_ALL_WIRES = 1``): every wire is destroyed, pin
+access and a whole global routing run with the stage's arguments, and
+detailed routing starts from the new guides. Its first pass::
+
+    Route repair before: setup -27.3 ps (TNS -255.0 ps), in func -24.0 ps, hold -7.1 ps, slew misses 666 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Upsize: 701 nets over 108.0 ps, 624 drivers upsized, 125 still over
+    [INFO RSZ-0038] Inserted 157 buffers in 151 nets.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 107 hold buffers.
+    Route repair pass 1: 264 cells added, 0 removed, 638 resized, 479 moved of 31820 (1.51%)
+    [INFO GRT-0303] Global routing runtime = 00:03:00      (no overflow)
+    detailed routing: 8973, 1943, 1359, 179, 42, 18, 9, 1, 1, 0 violations
+    Route repair after pass 1: setup -23.8 ps (TNS -61.5 ps), in func -7.8 ps, hold 8.3 ps, slew misses 214 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+The first pass took 44 minutes. A look at the 214 pins over 120 ps (an
+OpenROAD session on that database with its SPEF) found them nearly all on
+the partial results of slices 0 and 3 into the merge (``u_merge/ps0_*``
+and ``u_merge/ps3_*``, worst ``u_merge/ps0_sum[1]`` at 274.3 ps), driven
+by BUFx2 repeaters (``wire26839`` and the like) that the pass's
+``repair_design`` had added with no wire to read, before those wires cross
+slice 1 or slice 2 on M7.
+
+The router also put 156 um of signal wire on M8 in that pass, where the
+stage before had none; it takes its top layer from ``set_routing_layers``
+(M7 in the hook), and giving it ``-top_routing_layer`` stops it
+(``DRT-0509``, the option is withdrawn), so the cause was not found and
+the wires stay (no DRC or routing violation; M8 otherwise carries only the
+supply straps).
+
+The second pass was run on that database as a repair of its own
+(``KVA_ROUTE_REPAIR_PASSES=1``), with the first pass's database kept::
+
+
+    Route repair before: setup -23.8 ps (TNS -61.5 ps), in func -7.8 ps, hold 8.3 ps, slew misses 214 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Upsize: 332 nets over 108.0 ps, 298 drivers upsized, 89 still over
+    [INFO RSZ-0038] Inserted 53 buffers in 88 nets.
+    [INFO RSZ-0032] Inserted 32 hold buffers.
+    Route repair pass 1: 85 cells added, 0 removed, 311 resized, 222 moved of 32084 (0.69%)
+    detailed routing: 8990, 1867, 1157, 116, 0 violations
+    Route repair after pass 1: setup -22.3 ps (TNS -69.4 ps), in func 0.4 ps, hold 9.2 ps, slew misses 135 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+(Its first start stopped after 25 minutes on ``DRT-0509``: the router no
+longer takes ``-top_routing_layer``, which had been given to it to keep it
+off M8.) The 135 pins lie on the same partial-result nets: each pass
+upsizes the previous pass's BUFx2 repeaters (``wire26771`` BUFx2 to BUFx24,
+222.8 to 116.4 ps) and ``repair_design`` puts new BUFx2 repeaters on the
+same nets (``wire27010`` drives ``u_merge/ps3_sum[6]`` at 284.1 ps).
+
+The fill, final report and GDS then ran from this database
+(``make finish-only-kva_engine``, flow variant ``r8``); the layout picture
+is ``engine_route_8_final.png``.
+
+Sign-off of variant r8
+----------------------
+
+``signoff run signoff/kva_engine.toml -D results=.../r8 --record`` on the
+partitions of run ``route_4`` (whose own sign-off reports, SIGNOFF PASS,
+stand in the build folder). Its lines that fail or stay open::
+
+    FAIL  crossings    unlisted/func: 20 crossings with no [[crossing]] entry: scan_in[15] (asynchronous) to u_slice3.scan_in[3] (core_clk)
+    OPEN  electrical   slew/func/SS: 135 pins over; worst u_merge/ps3_sum[6] 0.2841 ns (at most 0.12); 71 at TT, 59 at FF
+    OPEN  slack        setup/func/SS: -0.000546 ns, o_ready to u_o_edge/valid_reg$_SDFF_PN0_/D; 1 of 11307 endpoints
+    OPEN  clocks       port_skew/func/SS/core_clk: 0.10042 ns (at most 0.04545), u_kv_edge/g_edge[0].data[10]$_DFFE_PP_/CLK at 0.5594, mean 0.6598; 288 of 1724 port registers over
+                       port_skew/func/TT: 73.8 ps on 225; port_skew/func/FF: 59.4 ps on 31
+    FAIL  routing      top_layer: 102 nets above M7: clknet_0_u_kv_edge/skid_clk[0] on M8 at 5.776 19.876 um, ...
+    FAIL  ir           pending/*: nothing fails under the pending row kva_engine:ir: remove the row
+
+Every other check that ran passed, among them placement, grid, macros,
+equiv, rtl, structure, parasitics, corners, sdc, constrained, exceptions,
+power, gatesim, bench, coverage, mutants and LVS, and hold at every corner
+in both modes. The static drop is now within the top's share on both rails
+(the mesh and bump map of ``runs/engine_ir_1.rst``).
+
+Causes:
+
+* crossings: the func constraints take setup off the scan ports (commit
+  976a22b), so sign-off counts ``scan_in`` as an asynchronous input in
+  ``func``, and the paths into the partitions' ``scan_in`` pins, which end
+  on scan multiplexers inside the partitions, as crossings. They are now
+  listed as ``static`` in ``func`` with that reason
+  (``signoff/parts/kva_engine.toml``).
+* routing: the 102 nets on M8 are clock nets, routed there by the repair's
+  detailed routing in the session that had just run global routing with M8
+  given to it (with no capacity). The engine's detailed-routing hook now
+  lays an obstruction on M8 over the die, which its clearing hook removes
+  after routing, as it does the M6 strips.
+* electrical: the partial-result repeaters above.
+* clocks: the append edge's port registers come 100 ps before the mean of
+  the port registers at SS; the tree was not changed in this run.
+* slack: one endpoint, ``o_ready`` to the output edge's valid register,
+  0.5 ps short.
+
+The project's own checks on it (``make own-checks CHECK_VARIANT=r8``, the
+partitions of run ``route_4``)::
+
+    shift-timing-kva_engine   FAIL: shift hold WNS -6.3 ps at slow, -6.8 ps at fast (one endpoint; chain hold +38.3 ps)
+    flat-timing               FAIL: setup -40.8 ps in func at slow; hold -27.6 ps in func at fast (o_ready to u_o_edge/out_beat[1]),
+                                    -26.1 ps in shift at fast; 72 boundary paths at slow are not the worst through their pin
+    port-budgets              FAIL: 19 of 4716 ports break their setup budget, worst u_merge/ps3_sum[6] by 46.9 ps; hold budgets kept (+14.1 ps)
+    check-targets-kva_engine  FAIL at slow: core_clk means of the top and the partitions 113.2 ps apart (at most 90); 56.5 ps at fast;
+                              SLVT 21.7%, hold-buffer area 4.36%, 4 channels within 12 um
+    shift-timing and check-targets of the slice and the merge: pass
+
+The flat hold misses come from the same cause as the latency target: the
+top's registers are clocked later than the partitions' (mean 409.7 ps at
+FF against 353 to 403 ps in the partitions), and the ports' external delay
+counts from the mean over all of them, so ``o_ready``'s path to the output
+edge reads -27.6 ps flat where the engine alone meets hold.

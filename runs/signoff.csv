@@ -1,21 +1,24 @@
 name,figure,value
 kva_engine,bench_append_to_result_cycles,261
 kva_engine,bench_lanes,4
+kva_engine,bench_output_beat_interval_cycles,2
 kva_engine,bench_query_interval_cycles,1024
-kva_engine,cell_area_um2,3694.38
+kva_engine,bench_result_gap_cycles,2
+kva_engine,bench_result_span_cycles,6
+kva_engine,cell_area_um2,3662.36
 kva_engine,core_area_um2,98536.4
 kva_engine,die_area_um2,99253.8
-kva_engine,excepted_endpoints,948
-kva_engine,exceptions,9
-kva_engine,hold_slack_ns,0.005905
-kva_engine,max_delays_ns,33.2475
+kva_engine,excepted_endpoints,994
+kva_engine,exceptions,11
+kva_engine,hold_slack_ns,0.009805
+kva_engine,max_delays_ns,33.2825
 kva_engine,period_ns,0.909
-kva_engine,power_mw,221.867
+kva_engine,power_mw,222.131
 kva_engine,query_rate,1
-kva_engine,setup_slack_ns,-0.036768
-kva_engine,synth_cells,13460
-kva_engine,timed_endpoints,23220
-kva_engine,wire_length_um,510422
+kva_engine,setup_slack_ns,-0.000546
+kva_engine,synth_cells,14481
+kva_engine,timed_endpoints,23206
+kva_engine,wire_length_um,496727
 kva_merge,bench_append_to_result_cycles,261
 kva_merge,bench_lanes,4
 kva_merge,bench_output_beat_interval_cycles,2

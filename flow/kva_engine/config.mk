@@ -91,6 +91,11 @@ export KVA_ROUTE_REPAIR_LOCK = 1
 # (DRT-1231, u_query/second_data0[136]/SI) in run engine_route_8; the whole
 # detailed routing of that run from its guides took 32 minutes
 export KVA_ROUTE_REPAIR_ALL_WIRES = 1
+# Its slew repair after routing uses no buffer below BUFx5: it cannot read
+# the wires of the nets that it buffers (EST-0027), and the BUFx2 repeaters
+# that it chose for the partial results of slices 0 and 3 drove their wires
+# across slice 1 or 2 with up to 284 ps (run engine_route_8)
+export KVA_ROUTE_REPAIR_DONT_USE = BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the

@@ -245,6 +245,10 @@ proc routed_buffer_hold_loads { target } {
     set location [list [expr { $sum_x / double([llength $loads] * $dbu) }] [expr { $sum_y / double([llength $loads] * $dbu) }]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
       -buffer_name $buffer_name -net_name holdload_net_$count
+    # The new buffer is the driver of its loads' net now (insert_buffer may
+    # add a number to the name that it is given)
+    set buffer_name [get_full_name [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
     set pins [concat $driver_pin [get_pins $buffer_name/*] $loads]
     foreach cell {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
       replace_cell $buffer_name $cell
@@ -405,7 +409,19 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
   uplevel #0 $before
   routed_upsize_drivers [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
   if { !$::routed_upsize_only } {
+    # A level may keep the small buffers out of this slew repair
+    # (KVA_ROUTE_REPAIR_DONT_USE): it sizes its repeaters for nets whose
+    # wires it cannot read (EST-0027), and on the engine it put BUFx2
+    # repeaters on the partial results of slices 0 and 3, which then drove
+    # their wire across slice 1 or 2 with up to 284 ps (run engine_route_8)
+    set small [env_var_or_empty KVA_ROUTE_REPAIR_DONT_USE]
+    if { $small != "" } {
+      set_dont_use [get_lib_cells $small]
+    }
     repair_design -slew_margin $slew_margin -verbose
+    if { $small != "" } {
+      unset_dont_use [get_lib_cells $small]
+    }
     unset_dont_use [get_lib_cells HB*]
     repair_timing -hold -hold_margin $hold_margin -verbose
     set_dont_use [get_lib_cells HB*]

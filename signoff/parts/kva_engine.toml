@@ -53,6 +53,20 @@ scheme = "qualified"
 from = ["u_regs.resp_ok", "u_regs.resp_data"]
 reason = "response held from the acknowledge until the next request, sampled once the synchronized acknowledge changes"
 
+# Scan inputs into the partitions in func mode. The func constraints take
+# setup off the scan ports (flow/sdc/kva_engine.sdc, proved by the
+# equivalence check with scan_en at 0), so sign-off counts scan_in as an
+# asynchronous input there; its paths into the partitions' scan_in pins end
+# on scan multiplexers inside the partitions, which scan_en at 0 deselects
+# (the partitions' own sign-off holds scan_en at 0 in func the same way).
+# In shift mode these paths are timed at the shift period.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_merge.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in is read only in shift; in func scan_en at 0 deselects it at every scan multiplexer inside the partitions, and the func constraints take its setup off"
+
 # Asynchronous resets, the only inputs that the specification calls asynchronous
 [[crossing]]
 scheme = "reset"
