@@ -173,7 +173,13 @@ a slice pin reached 0.043 um into the slice's M6 cover and left two shorts.
 The strips only steer the router: ``detail_route_clear.tcl`` (as
 ``POST_DETAIL_ROUTE_TCL``) removes them in the same session once detailed
 routing is done, because sign-off's routing check counted the five M6 wires
-that still crossed them in run ``full_1``. The engine's global routing is
+that still crossed them in run ``full_1``. The same hook lays an obstruction
+on M8 over the whole die, which the clearing hook removes too: in the repair
+after routing, which runs global routing (with M8 given to it) and detailed
+routing in one session, the router put 102 clock nets partly on M8 though
+``set_routing_layers`` had set M7 again, and sign-off's routing check
+(``top_layer``) and DRC (``M8.S.5``, 7 markers) failed on them (run
+``engine_route_8``, variant ``r8``). The engine's global routing is
 resistance aware (``ENABLE_RESISTANCE_AWARE = 1``), so that timing-critical
 nets take the upper layers: on run ``full_1``'s tree database it put 35% more
 routing demand on M7, and the repair after global routing ended at -43.6 ps
@@ -268,6 +274,13 @@ Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
   placement margin of 30% and no lock the first attempt upsized 2,083
   drivers and moved 2,868 cells (9%); with these settings the next moved
   479 (1.51%).
+* A level may keep small buffers out of the slew repair after routing
+  (``KVA_ROUTE_REPAIR_DONT_USE``). ``repair_design`` sizes its repeaters for
+  nets whose wires it cannot read (``EST-0027``), and on the engine it chose
+  BUFx2 repeaters for the partial results of slices 0 and 3, which then
+  drove their wires across slice 1 or 2 with up to 284 ps; each later pass
+  upsized them and added new BUFx2 repeaters on the same nets (run
+  ``engine_route_8``). The engine keeps BUFx2 to BUFx4f out of that step.
 * A level may route every net again after the repair
   (``KVA_ROUTE_REPAIR_ALL_WIRES``): the stage then destroys every wire, runs
   pin access and a whole global routing with the level's

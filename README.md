@@ -7,31 +7,32 @@ append is still in flight. It is built in ASAP7 for 1.1 GHz (909 ps at SS) as
 the top `kva_engine` with four hardened `kva_slice` copies and one hardened
 `kva_merge`, with 26 SRAM macros.
 
-![Routed engine, run engine_route_3: the spine on the west edge with the query broadcast region beside the merge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_3_kva_engine.png)
+![Finished engine, run engine_route_8 (variant r8): the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_8_final.png)
 
 **Status: the slice and the merge are signed off for revision A0; the engine
 is not, and revision A1 is signed off at no level.** The slice and the merge
 of run `route_4` gave SIGNOFF PASS (`runs/route_4.rst`, recorded in
-`runs/signoff.csv`). The engine's layout is still that of run
-`engine_route_3` (RTL before the three changes after the freeze; setup
--36.8 ps on the broadcast wires, slew on 120 repeater pins, port skew and IR
-drop). Its rebuild with the current RTL stalled in detailed routing (run
-`engine_route_5`: 525 violations after 15 iterations, shorts at the
-partitions' west edges, `runs/engine_route_5.rst`), because placement had
-run without its routability loop. With the loop back and its inflation
-bounded, run `engine_route_8` routed with no overflow and no detailed-routing
-violation in 14 iterations (`runs/engine_route_8.rst`); on its extracted
-wires it read -24.0 ps of `func` setup, -7.1 ps of hold and 666 pins over
-120 ps before the repair after routing, whose first pass was still in its
-incremental global routing when this round ended. Revision A1 (see "Revision A1") is SIGNOFF OPEN on the slice,
-whose only open item is a `tool:` row (sign-off holds the frozen clock
-tree's pins to the signal nets' 90 ps); on the merge it passes timing,
-frozen, routing, DRC, LVS and equivalence but leaves 4 signal pins over
-90 ps. Every open item stands in `signoff/pending` with its
-figure and cause. Figures that rest on the SRAMs' typical-only models are
-estimates. The RTL was frozen at commit 8bafc8d and has had three changes
-since (see "RTL status"); the merge and the slice have not changed since
-the freeze.
+`runs/signoff.csv`). The engine of the current RTL was finished for the
+first time in run `engine_route_8` (flow variant `r8`,
+`runs/engine_route_8.rst`): placed with the routability loop bounded,
+routed with no overflow and no violation, and repaired after routing in two
+passes that each routed every net again. Its sign-off (recorded) is SIGNOFF
+FAIL with 21 checks passing: setup misses by 0.5 ps on one endpoint
+(`o_ready`), 135 pins are over 120 ps on the partial results of slices 0
+and 3 (repeaters that the repair sized for wires it could not read), the
+append edge's port registers come 100.4 ps early at SS (port skew), and the
+repair's router left 102 clock nets partly on M8 (routing and DRC). IR drop
+(1.58%) and the level check now pass. The crossings of `scan_in` into the
+partitions in `func`, the M8 wires and the repeater sizes have fixes in the
+flow, tried in variant `r8b` (see that record). Revision A1 (see
+"Revision A1") is SIGNOFF OPEN on the slice, whose only open item is a
+`tool:` row (sign-off holds the frozen clock tree's pins to the signal
+nets' 90 ps), and on the merge, which leaves one signal pin at 93.8 ps
+besides that row; the engine's A1 has not been run. Every open item stands
+in `signoff/pending` with its figure and cause. Figures that rest on the
+SRAMs' typical-only models are estimates. The RTL was frozen at commit
+8bafc8d and has had three changes since (see "RTL status"); the merge and
+the slice have not changed since the freeze.
 
 An earlier round found why every repair on a routed database had left
 minimum-area and corner-spacing violations: `extract_parasitics` rewrites
@@ -45,27 +46,27 @@ routing at every level.
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | OPEN, 24 checks pass; open: ir, slack, clocks, electrical, levels | slice and merge `route_4` (commit efe1481 flow; `signoff run --record`, recorded at commit of this README); engine `engine_route_3` (commit c5bfec8, RTL before the three post-freeze changes) |
-| Setup WNS at SS, `func` | met | +21.7 ps | +2.4 ps | -36.8 ps on 42 endpoints and 1 output (append and query broadcasts to slices 0 and 3, scan to slice 3, 6 output edge registers at -2.2 ps) | same |
-| Hold WNS at FF | met | +11.7 ps | +15.0 ps | +5.9 ps (met) | same |
-| Setup WNS, `shift` | met | +4.53 ns | +4.50 ns | +4.50 ns | same |
-| Max transition | 120 ps | met | met | 120 pins over at SS, worst 218.7 ps (repeaters on long nets); output ports met | same |
-| Clock-pin slew at TT | 60 ps (ASAP7) | 51.5 ps | 47.0 ps | 37.5 ps (met) | same |
-| Port skew at SS | 5% of the period (45.5 ps) | 26.1 ps | met | 77.4 ps on 101 of 1,463 | same |
-| Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 0.18% (VDD) | 2.93% VDD, 3.15% VSS (worst at the slices' centres); 1.50% and 1.58% with the new mesh and bumps on a rebuilt copy | same; rebuilt copies: `engine_ir_1` (`runs/engine_ir_1.rst`), not routed |
-| DRC, LVS, equivalence, routing | clean | pass | pass | pass | same |
-| SLVT share | at most 35% of instances | 22.0% | 25.7% | 14.6% (21.6% over the hierarchy); the engine's check fails on 28 drivers without parasitics | `make check-targets-<level>` on `route_4`; engine: `make own-checks` on `engine_route_3` with `full_1`'s partitions |
-| Hold-buffer area | at most 10% of cell area | 3.63% | 6.94% | 6.18% (3.97% over the hierarchy) | same |
+| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | FAIL, 21 checks pass; failed: crossings, routing, drc, and the rows of ir and levels, which now pass; open: slack, clocks, electrical | slice and merge `route_4` (commit efe1481 flow; `signoff run --record`); engine `engine_route_8`, variant `r8` (commit 72082d0 records it; flow of commit 1e18017) |
+| Setup WNS at SS, `func` | met | +21.7 ps | +2.4 ps | -0.5 ps on 1 endpoint (`o_ready` to `u_o_edge/valid_reg`) | same |
+| Hold WNS at FF | met | +11.7 ps | +15.0 ps | +9.8 ps (met) | same |
+| Setup WNS, `shift` | met | +4.53 ns | +4.50 ns | +4.49 ns | same |
+| Max transition | 120 ps | met | met | 135 pins over at SS, worst `u_merge/ps3_sum[6]` 284.1 ps (BUFx2 repeaters on the partial results of slices 0 and 3) | same |
+| Clock-pin slew at TT | 60 ps (ASAP7) | 51.5 ps | 47.0 ps | 41.5 ps (met) | same |
+| Port skew at SS | 5% of the period (45.5 ps) | 26.1 ps | met | 100.4 ps on 288 of 1,724 (the append edge's registers early) | same |
+| Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 0.18% (VDD) | 1.58% VSS, 1.50% VDD (met) | same |
+| DRC, LVS, equivalence, routing | clean | pass | pass | LVS, equivalence pass; routing and DRC fail on 102 clock nets partly on M8 (7 M8 spacing markers) | same |
+| SLVT share | at most 35% of instances | 22.0% | 25.7% | 21.7% | `make check-targets-<level>` on `route_4`; engine: `make own-checks CHECK_VARIANT=r8` on `engine_route_8` with `route_4`'s partitions |
+| Hold-buffer area | at most 10% of cell area | 3.63% | 6.94% | 4.36% | same |
 | Utilization at the start | slice 54%, merge 52% | 55.7% (61.3% routed) | 55.1% after placement (58.5% routed) | | same |
-| Channels between partitions | at most 12 um | | | 6.096 to 6.120 um | same |
-| Clock skew / latency at SS | | 81.8 ps / 311 ps | 104.1 ps / 349 ps | 166.8 ps / 624 ps; top and partition means 102.1 ps apart (at most 90) | same |
-| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,950 | 23,775 | 25,965 (177,089 logic cells over the hierarchy) | same |
-| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_3` |
-| Shift timing with `scan_en` free | met | pass | pass | shift hold +5.9 ps at FF, met; fails on 28 drivers without parasitics in the flow's SPEF | `make own-checks`, same |
+| Channels between partitions | at most 12 um | | | 4 channels within 12 um (6.096 to 6.120 um on the floorplan) | `make check-targets-kva_engine CHECK_VARIANT=r8` |
+| Clock skew / latency at SS | | 81.8 ps / 311 ps | 104.1 ps / 349 ps | 218.0 ps / 659.8 ps; top and partition means 113.2 ps apart at SS (at most 90), 56.5 ps at FF | engine `engine_route_8` (`r8`): sign-off figures and `make check-targets-kva_engine` |
+| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,950 | 23,775 | 25,317 (177,946 logic cells over the hierarchy) | engine `engine_route_8` (`r8`) |
+| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_8` (`r8`) |
+| Shift timing with `scan_en` free | met | pass | pass | parasitics on every net now; shift hold -6.3 ps at SS and -6.8 ps at FF on one endpoint (chain hold +38.3 ps) | `make own-checks CHECK_VARIANT=r8` on `engine_route_8` |
 | Four-state run | no unknown control output after reset | | | pass on the RTL (`full_1`) and on the netlist (`engine_route_3`) | `make xsim-rtl`, `make xsim` |
-| Flat timing, port budgets | met | | | setup -105.3 ps (scan outputs of slice 3), hold -8.4 ps (func) and -5.9 ps (shift) at FF; 26 of 4,756 partition ports over their setup budget, worst u_merge/scan_out[0] by 65.5 ps | `make own-checks`, same |
+| Flat timing, port budgets | met | | | setup -40.8 ps in `func` at SS; hold -27.6 ps (`func`) and -26.1 ps (`shift`) at FF, from `o_ready` to the output edge (the top's registers clocked later than the partitions'); 19 of 4,716 partition ports over their setup budget, worst `u_merge/ps3_sum[6]` by 46.9 ps; hold budgets kept | same |
 | Query rate, interval x lanes / 4096 | at most 1.0 | | | 1.00 (1024 cycles at 4 lanes) | bench `workload` |
-| Testbench runs | all pass | | | 12 of 12 (16 of 16 items) | `signoff --only bench` |
+| Testbench runs | all pass | | | 16 of 16 items | `signoff` on `engine_route_8` |
 | Coverage, lines and branches | 90% | | | 100% / 100% | `signoff --only coverage` |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 100% / 100% | 28 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | `signoff --only mutants` |
 | Protocol models, legal traffic and each kind of contract break | no error | | | pass, 12 runs with a prefill and a decode host (0.86 M to 13.7 M states, message model; 0.17 M to 7.5 M, pipeline model) | `make model` |
@@ -113,8 +114,9 @@ commit:
   older pair accepted with the newer pair's first beat.
 
 Run `engine_route_4` placed the engine with c099c24 and built its tree, but
-stopped in global routing; no layout has been run with the two scoreboard
-changes.
+stopped in global routing. Run `engine_route_8` is the first layout with
+all three changes; there the `o_ready` paths to the output edge miss setup
+by 0.5 ps on one endpoint (`u_o_edge/valid_reg`) at SS.
 
 The outline that the utilization targets gave is 246.716 x 402.3 um for the
 engine, with the slice at 203.256 x 79.92 um and the merge at 203.256 x
@@ -136,7 +138,7 @@ over the target a faster Vt in place. It is not signed off at any level.
 
 | Merge, A0 run `route_4` to A1 | `a1_3` | `a1_4` | `a1_6` (commit 1e18017 scripts) |
 |---|---|---|---|
-| Sign-off verdict | FAIL | FAIL | OPEN, 28 checks pass; open: electrical (`tool:` row, with the one signal pin below) |
+| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | FAIL, 21 checks pass; failed: crossings, routing, drc, and the rows of ir and levels, which now pass; open: slack, clocks, electrical | slice and merge `route_4` (commit efe1481 flow; `signoff run --record`); engine `engine_route_8`, variant `r8` (commit 72082d0 records it; flow of commit 1e18017) |
 | Setup WNS at SS, `func` (sign-off) | +0.6 ps | +0.9 ps | +5.6 ps |
 | Hold WNS (sign-off, 10 ps uncertainty) | +7.5 ps | +1.1 ps | +7.2 ps at FF |
 | Signal pins over 90 ps at SS | 1, 92.4 ps | 4, worst `u_staging/_1809_/A` 125.6 ps behind a hold buffer | 1, `u_staging/g_macro[0].u_sram/place5643/A` 93.8 ps (net `word[99]`) |
