@@ -173,13 +173,14 @@ a slice pin reached 0.043 um into the slice's M6 cover and left two shorts.
 The strips only steer the router: ``detail_route_clear.tcl`` (as
 ``POST_DETAIL_ROUTE_TCL``) removes them in the same session once detailed
 routing is done, because sign-off's routing check counted the five M6 wires
-that still crossed them in run ``full_1``. The same hook lays an obstruction
-on M8 over the whole die, which the clearing hook removes too: in the repair
-after routing, which runs global routing (with M8 given to it) and detailed
-routing in one session, the router put 102 clock nets partly on M8 though
+that still crossed them in run ``full_1``. In the repair after routing,
+which runs global routing (with M8 given to it) and detailed routing in one
+session, the router put 99 to 102 clock nets partly on M8 though
 ``set_routing_layers`` had set M7 again, and sign-off's routing check
 (``top_layer``) and DRC (``M8.S.5``, 7 markers) failed on them (run
-``engine_route_8``, variant ``r8``). The engine's global routing is
+``engine_route_8``); neither ``-top_routing_layer`` (withdrawn, ``DRT-0509``)
+nor an obstruction on M8 over the die (variant ``r8b``) kept it off, so this
+stays open (``signoff/pending``, ``engine_flow``). The engine's global routing is
 resistance aware (``ENABLE_RESISTANCE_AWARE = 1``), so that timing-critical
 nets take the upper layers: on run ``full_1``'s tree database it put 35% more
 routing demand on M7, and the repair after global routing ended at -43.6 ps

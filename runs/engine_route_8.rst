@@ -250,3 +250,54 @@ top's registers are clocked later than the partitions' (mean 409.7 ps at
 FF against 353 to 403 ps in the partitions), and the ports' external delay
 counts from the mean over all of them, so ``o_ready``'s path to the output
 edge reads -27.6 ps flat where the engine alone meets hold.
+
+Variant r8b: a third repair pass with larger repeaters
+-----------------------------------------------------
+
+A copy of r8's repaired ``5_2_route.odb`` (its repaired mark taken off) was
+repaired once more as flow variant ``r8b`` (``KVA_ROUTE_REPAIR_PASSES=1``),
+with the changes that r8's sign-off called for: the slew repair after
+routing uses no buffer below BUFx5 (``KVA_ROUTE_REPAIR_DONT_USE``), the
+engine's detailed-routing hook laid an obstruction on M8 over the die, and
+the crossings of ``scan_in`` into the partitions in ``func`` were listed.
+Its first start stopped at the hold-load buffer (``STA-0125``: the name
+given to ``insert_buffer`` is not always the one it uses; the buffer is now
+found by its net). The pass::
+
+    Route repair before: setup -22.3 ps (TNS -69.4 ps), in func 0.4 ps, hold 9.2 ps, slew misses 135 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Upsize: 213 nets over 108.0 ps, 186 drivers upsized, 68 still over
+    [INFO RSZ-0038] Inserted 43 buffers in 68 nets.
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    Hold loads: 1 hold delay cells over 108.0 ps given a buffer in front of their loads, 1 still over
+    Route repair pass 1: 61 cells added, 0 removed, 190 resized, 152 moved of 32169 (0.47%)
+    detailed routing: 8949, 1797, 1093, 112, 49, 28, 0 violations
+    Route repair after pass 1: setup -30.7 ps (TNS -81.7 ps), in func -7.7 ps, hold 13.5 ps, slew misses 78 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+(The hold-load buffer's reading, 123.6 ps before and after, is of the old
+net's extracted wire, which the net keeps until it is extracted again.)
+
+Sign-off of r8b, run without the bench, coverage and mutants (the RTL and
+its benches are those of r8, which passed them) and with DRC in a run of
+its own::
+
+    PASS  crossings    9 of 9 items passed
+    OPEN  electrical   slew/func/SS: 78 pins over; worst u_merge/ps0_sum[10] 0.2217 ns (at most 0.12); 55 at TT, 53 at FF
+    OPEN  slack        setup/func/SS: -0.007675 ns, u_scoreboard/slot_pair[0][0] to u_kv_edge/g_edge[0].data[1]; 4 of 11307 endpoints
+    FAIL  routing      top_layer: 99 nets above M7: clknet_0_u_kv_edge/skid_clk[0] on M8 at 5.776 19.876 um, ...
+    PASS  equiv, rtl, structure, parasitics, corners, macros, power, gatesim, lvs; IR within the share
+
+So the larger repeaters took the slew misses from 135 to 78, the routing
+of every net again moved the worst setup path from -0.5 to -7.7 ps, and
+the router put 110 um of clock wire on M8 again, through the obstruction;
+the obstruction was therefore taken out of the flow again. What would keep
+the router off M8 is to route in a session of its own, as the flow's
+detailed routing stage does, which was not tried.
+
+The project's own checks on r8b (``make own-checks CHECK_VARIANT=r8b``)::
+
+    shift-timing-kva_engine  FAIL: shift hold -6.2 ps at slow, -7.2 ps at fast
+    flat-timing              FAIL: setup -39.3 ps in func at slow; hold -18.8 ps (func) and -17.4 ps (shift) at fast
+    port-budgets             FAIL: 11 of 4716 ports break their setup budget, worst u_merge/ps2_ready by 43.8 ps
+
+Variant r8 stays the engine's recorded A0 result; r8b is kept in the build
+folder only.

@@ -17,12 +17,12 @@ foreach obstruction $::kva_keep_out_strips {
 }
 set left 0
 foreach obstruction [[ord::get_db_block] getObstructions] {
-  if { [lsearch {M6 M8} [[[$obstruction getBBox] getTechLayer] getName]] >= 0 } {
+  if { [[[$obstruction getBBox] getTechLayer] getName] == "M6" } {
     incr left
   }
 }
 if { $left != 0 } {
-  utl::error FLW 35 "$left M6 or M8 obstructions remain after the keep-outs were removed."
+  utl::error FLW 35 "$left M6 obstructions remain after the keep-out strips were removed."
 }
-puts "Detailed routing: removed [llength $::kva_keep_out_strips] M6 and M8 keep-outs"
+puts "Detailed routing: removed [llength $::kva_keep_out_strips] M6 keep-out strips"
 set ::kva_keep_out_strips {}

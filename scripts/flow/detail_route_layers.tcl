@@ -33,16 +33,8 @@ foreach inst [$block getInsts] {
     lappend ::kva_keep_out_strips [odb::dbObstruction_create $block $m6 {*}$strip]
   }
 }
-# Keep the router off M8 altogether. In the repair after routing, which
-# runs global routing (with its M8 of no capacity) and detailed routing in
-# one session, the router put 102 clock nets partly on M8 (run
-# engine_route_8, sign-off's routing check: top_layer), though
-# set_routing_layers had given it M7 as the top layer again.
-set m8 [[ord::get_db_tech] findLayer M8]
-set die [$block getDieArea]
-lappend ::kva_keep_out_strips [odb::dbObstruction_create $block $m8 [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set strips [expr { [llength $::kva_keep_out_strips] - 1 }]
+set strips [llength $::kva_keep_out_strips]
 if { $strips == 0 } {
   utl::error FLW 33 "No partition found for the M6 keep-out strips."
 }
-puts "Detailed routing: $strips M6 keep-out strips, 0.5 um wide, around the partitions, and M8 kept out over the die"
+puts "Detailed routing: $strips M6 keep-out strips, 0.5 um wide, around the partitions"

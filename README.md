@@ -22,9 +22,10 @@ FAIL with 21 checks passing: setup misses by 0.5 ps on one endpoint
 and 3 (repeaters that the repair sized for wires it could not read), the
 append edge's port registers come 100.4 ps early at SS (port skew), and the
 repair's router left 102 clock nets partly on M8 (routing and DRC). IR drop
-(1.58%) and the level check now pass. The crossings of `scan_in` into the
-partitions in `func`, the M8 wires and the repeater sizes have fixes in the
-flow, tried in variant `r8b` (see that record). Revision A1 (see
+(1.58%) and the level check now pass. A third repair pass on a copy
+(variant `r8b`, same record) with larger repeaters and the crossings of
+`scan_in` into the partitions listed passed crossings and took the slew
+misses to 78, but read -7.7 ps of setup and put 99 clock nets on M8 again. Revision A1 (see
 "Revision A1") is SIGNOFF OPEN on the slice, whose only open item is a
 `tool:` row (sign-off holds the frozen clock tree's pins to the signal
 nets' 90 ps), and on the merge, which leaves one signal pin at 93.8 ps
