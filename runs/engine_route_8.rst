@@ -284,7 +284,10 @@ its own::
     OPEN  electrical   slew/func/SS: 78 pins over; worst u_merge/ps0_sum[10] 0.2217 ns (at most 0.12); 55 at TT, 53 at FF
     OPEN  slack        setup/func/SS: -0.007675 ns, u_scoreboard/slot_pair[0][0] to u_kv_edge/g_edge[0].data[1]; 4 of 11307 endpoints
     FAIL  routing      top_layer: 99 nets above M7: clknet_0_u_kv_edge/skid_clk[0] on M8 at 5.776 19.876 um, ...
-    PASS  equiv, rtl, structure, parasitics, corners, macros, power, gatesim, lvs; IR within the share
+    OPEN  clocks       port_skew/func/SS/core_clk: 0.10112 ns (at most 0.04545); 288 of 1724 port registers over
+    PASS  equiv, rtl, structure, parasitics, corners, macros, power, gatesim, lvs, sdc, constrained, exceptions;
+          IR within the share; the level check passes
+    ERROR goals        query_rate: no bench figure, since the bench was not part of this run
 
 So the larger repeaters took the slew misses from 135 to 78, the routing
 of every net again moved the worst setup path from -0.5 to -7.7 ps, and
@@ -298,6 +301,8 @@ The project's own checks on r8b (``make own-checks CHECK_VARIANT=r8b``)::
     shift-timing-kva_engine  FAIL: shift hold -6.2 ps at slow, -7.2 ps at fast
     flat-timing              FAIL: setup -39.3 ps in func at slow; hold -18.8 ps (func) and -17.4 ps (shift) at fast
     port-budgets             FAIL: 11 of 4716 ports break their setup budget, worst u_merge/ps2_ready by 43.8 ps
+    check-targets-kva_engine FAIL at slow: core_clk means of the top and the partitions 110.8 ps apart (54.8 ps at fast)
+    scan-sim-kva_engine      SCAN PASS, 23 of 23 chains
 
 Variant r8 stays the engine's recorded A0 result; r8b is kept in the build
 folder only.
