@@ -288,6 +288,8 @@ its own::
     PASS  equiv, rtl, structure, parasitics, corners, macros, power, gatesim, lvs, sdc, constrained, exceptions;
           IR within the share; the level check passes
     ERROR goals        query_rate: no bench figure, since the bench was not part of this run
+    FAIL  drc          rule/M8.S.5: 2 of 'Min. spacing between two M8' at (33.57, 184.32) and (33.01, 219.76)
+                       (run of its own, 205 of 1025 windows; r8 had 7 markers on the same rule)
 
 So the larger repeaters took the slew misses from 135 to 78, the routing
 of every net again moved the worst setup path from -0.5 to -7.7 ps, and

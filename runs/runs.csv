@@ -38,5 +38,5 @@ route_4,kva_slice,6_final (full_1's routed database; repair after routing in two
 engine_route_5,kva_engine,5_2_route (stopped at detailed routing iteration 9; 938 violations),,,,628,not run,,,,engine_route_5.rst
 a1_2,kva_merge,6_final of variant a1 (eco-a1 on route_4; two passes),0.4 (flow),,4.6 (flow),0,not run,,,,route_4.rst
 engine_route_8,kva_engine,6_final of variant r8 (repair after routing in two passes, every net routed again),-0.5,-0.5,9.8,0,7 (M8.S.5),3662,25317,81.0,engine_route_8.rst
-engine_route_8,kva_engine,6_final of variant r8b (a third repair pass on r8),-7.7,-9.2,12.8,0,not finished,3688,25378,81.0,engine_route_8.rst
+engine_route_8,kva_engine,6_final of variant r8b (a third repair pass on r8),-7.7,-9.2,12.8,0,2 (M8.S.5),3688,25378,81.0,engine_route_8.rst
 a1_6,kva_merge,6_final of variant a1 (eco-a1 on route_4; four passes and the Vt step),5.6,0,7.2,0,0,3126,,,a1_6.rst
