@@ -179,8 +179,27 @@ session, the router put 99 to 102 clock nets partly on M8 though
 ``set_routing_layers`` had set M7 again, and sign-off's routing check
 (``top_layer``) and DRC (``M8.S.5``, 7 markers) failed on them (run
 ``engine_route_8``); neither ``-top_routing_layer`` (withdrawn, ``DRT-0509``)
-nor an obstruction on M8 over the die (variant ``r8b``) kept it off, so this
-stays open (``signoff/pending``, ``engine_flow``). The engine's global routing is
+nor an obstruction on M8 over the die (variant ``r8b``) kept it off. The
+repair of a level that routes every net again now runs its detailed routing
+in a session of its own, as the flow's stage does, and there the router put
+no wire on M8 in any pass (run ``engine_route_9``; sign-off's routing and
+DRC pass).
+
+The engine's global routing hook also lays M3 and M5 obstructions in the
+1.4 um strip between the partitions' east edges and the core's edge, beside
+each partition and over its height (the channels between partitions stay
+open), and ``detail_route_clear.tcl`` removes them once detailed routing is
+done, in whichever session that is. The strip lies outside every
+partition's view, and in run ``engine_route_8`` 88 nets ran 30 to 87 um up
+it (61 on M3, 27 on M5), among them the partial results of slices 0 and 3
+into the merge, whose BUFx24 drivers still read 131 ps of slew at SS over
+87 um of M5. A region adjustment of the global router there changed
+nothing, since the strip is narrower than a routing cell; with the
+obstructions, global routing put 17.1% of M7's capacity to use where it
+had used 12.4% (run ``engine_route_9``). The obstructions reach 0.3 um into
+each partition, because a partition's view leaves the tracks along its
+edge free: starting at the edge, they let ``u_slice0/ps_ready`` run 83 um
+up M3 0.063 um inside slice 1 (204 ps at SS, variant ``r9b``). The engine's global routing is
 resistance aware (``ENABLE_RESISTANCE_AWARE = 1``), so that timing-critical
 nets take the upper layers: on run ``full_1``'s tree database it put 35% more
 routing demand on M7, and the repair after global routing ended at -43.6 ps
@@ -305,6 +324,50 @@ Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
   have no extracted wire) in front of the loads of each HB cell whose net
   reads over the slew target right after the hold repair; in runs ``a1_5``
   and ``a1_6`` it found no such net.
+* A level that routes every net again (``KVA_ROUTE_REPAIR_ALL_WIRES``)
+  repairs in a session for each pass: ``make route-repair-<level>`` runs
+  ``route_repair.tcl`` with the pass number (``KVA_ROUTE_REPAIR_PASS``),
+  which reads the routed database of the pass before, extracts and reports
+  it, and either ends the repair (marking ``5_2_route.odb`` as repaired) or
+  repairs and routes globally and writes ``5_2_route_repair_grt.odb``; then
+  ``routed_drt.tcl`` routes that database in detail in a session of its own,
+  with the level's detailed-routing hooks and the antenna repair, as the
+  flow's own stage does, and writes ``5_2_route.odb``. In one session, after
+  global routing had been given M8, the router put 99 to 102 clock nets
+  partly on M8 (run ``engine_route_8``); in sessions of their own, none
+  (run ``engine_route_9``). Revision A1's ECO does the same on such a level
+  (``eco/a1.tcl``, ``eco/a1_drt.tcl``). ``ROUTE_REPAIR_FIRST_PASS`` resumes
+  such a repair at a later pass, from the routed database of the pass
+  before.
+* A level may balance its port registers' clock in the repair
+  (``KVA_ROUTE_CLOCK_BALANCE``, ``clock_balance.tcl``), where the arrivals
+  are read on routed wires. The engine's port registers are banks of 32
+  behind clock gates, which the tree builder had balanced as sinks of its
+  macro tree, each with the insertion delay of its own small tree: their
+  gates' clock pins arrived from 495 to 673 ps at SS, the banks came 178 ps
+  apart and the port skew read 100.4 ps against 45.5 ps. The step
+
+  - takes ``KVA_CLOCK_CHAIN_TRIM`` buffers (3 on the engine, 24 ps each at
+    SS) out of the chain of delay buffers that the tree builder put ahead
+    of the register tree, once, so that the top's registers come nearer
+    the partitions' (113 ps later on average in run ``engine_route_8``);
+  - gives the gates whose registers are mostly port registers a branch of
+    their own, once: leaves at the centroids of eight groups of gates in
+    order of y, and each level above at the middle of its two children, so
+    that every branch has the same length;
+  - hangs the branch on the point of the delay chain that puts the banks'
+    mean on the ungated port registers' mean, in every pass;
+  - moves a gate whose bank launches paths short of setup one level up its
+    branch at a time (about 25 ps earlier), while its captured paths keep
+    more slack and its bank stays within ``KVA_CLOCK_EARLY_LIMIT`` (35 ps)
+    of the port registers' mean: the append edge's first bank, at the south
+    end, drives slice 3 at the north end;
+  - removes the hold buffers on setup paths short of the margin whose hold
+    slack exceeds their own delay by the hold margin, since the banks moved
+    by up to 105 ps and the hold buffers that the old arrivals needed then
+    stood on setup paths (three of about 100 ps each between ``q_data[178]``
+    and its edge register, 36 ps short of setup); the hold repair that
+    follows puts back what hold needs.
 
 **GDS.** ``make final-<level>`` writes the GDS a second time, from a DEF
 whose routes ``def_split_extensions.py`` has split at each point with its own
@@ -338,12 +401,21 @@ paths of every clock.
 
 The script reads the routed A0 database with the A1 constraints, extracts
 it in a session of its own and reports A0's slack and slew under them. It
-takes the fill out, sets the clock nets ``dont_touch``, upsizes drivers and
-repairs slew to 90 ps with a 10% margin, then hold with a 5 ps margin (the HB delay cells
+takes the fill out, sets the clock nets ``dont_touch``, gives the drivers
+of nets over the slew target a faster Vt in place, upsizes those still over
+and repairs slew to 90 ps with a 10% margin (none on the engine,
+``KVA_A1_SLEW_MARGIN = 0``), then hold with a 5 ps margin (the HB delay cells
 free for that step alone), then setup in ``func`` mode as above. The resizer reads only the design's
 own slew limit, so the design limit is 90 ps during the repair and 120 ps
-again before the SDC is written. Only new and resized cells are legalized:
-every other cell is locked in place. It routes the touched nets and their
+again before the SDC is written. Only new cells and cells whose footprint
+changed are legalized: every other cell, one given another Vt among them,
+is locked in place. On the engine (run ``engine_route_9``) the first pass
+with the 10% margin and only unchanged masters locked upsized 1,911
+drivers and moved 1,593 cells (4.91%); the Vt step first still left 1,053
+upsized and 1,265 moved (3.90%); with the footprint lock and no margin it
+gave 1,079 drivers a faster Vt, upsized 419 and moved 329 (1.02%). On a
+level that routes every net again the ECO takes a session a pass, as its
+A0 repair does. It routes the touched nets and their
 neighbours' again as the repair after routing does, extracts again and
 runs another pass while setup in ``func``, hold or signal slew still miss,
 at most ``KVA_A1_PASSES`` (3). It counts the cells added, removed, resized

@@ -52,10 +52,28 @@ route-kva_engine:
 grt-probe-%:
 	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/global_route_probe.tcl RUN_LOG_NAME_STEM=grt_probe run
 
-# Repair on the routed database in a session of its own, which routes
-# every net again; the finishing stages then start from its database
+# Repair on the routed database; the finishing stages then start from its
+# database. A level that routes every net again after each pass
+# (KVA_ROUTE_REPAIR_ALL_WIRES) takes a session for each pass's repair and
+# global routing, which writes 5_2_route_repair_grt.odb, and one for its
+# detailed routing (routed_drt.tcl), which writes 5_2_route.odb and removes
+# that file; the repair's session that writes none has ended the repair.
+# Any other level repairs in one session.
+# ROUTE_REPAIR_FIRST_PASS resumes such a repair at a later pass, from the
+# routed database of the pass before.
+ROUTE_REPAIR_MAX_PASSES = 9
+ROUTE_REPAIR_FIRST_PASS ?= 1
 route-repair-%:
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair run
+	@set -e; grt=$(call flow_results,$*)/5_2_route_repair_grt.odb; \
+	for pass in $$(seq $(ROUTE_REPAIR_FIRST_PASS) $(ROUTE_REPAIR_MAX_PASSES)); do \
+	  rm -f $$grt; \
+	  $(call orfs,$*) KVA_ROUTE_REPAIR_PASS=$$pass RUN_SCRIPT=$(CURDIR)/scripts/flow/route_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_repair_$$pass run; \
+	  test -f $$grt || exit 0; \
+	  $(call orfs,$*) KVA_ROUTE_REPAIR_PASS=$$pass RUN_SCRIPT=$(CURDIR)/scripts/flow/routed_drt.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_repair_drt_$$pass run; \
+	  if test -f $$grt; then echo "Route repair pass $$pass: detailed routing did not finish"; exit 1; fi; \
+	done; echo "Route repair: not ended after $(ROUTE_REPAIR_MAX_PASSES) passes"; exit 1
 
 # The GDS is written again from a DEF whose routes are split at points with
 # their own wire extension, which the GDS writer's DEF reader would

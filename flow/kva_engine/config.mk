@@ -96,6 +96,21 @@ export KVA_ROUTE_REPAIR_ALL_WIRES = 1
 # that it chose for the partial results of slices 0 and 3 drove their wires
 # across slice 1 or 2 with up to 284 ps (run engine_route_8)
 export KVA_ROUTE_REPAIR_DONT_USE = BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*
+# The repair after routing gives the clock gates of the edge registers a
+# balanced branch of their own and takes three buffers out of the register
+# tree's delay chain (clock_balance.tcl): in run engine_route_8 the gates'
+# banks came 178 ps apart at SS (port skew 100.4 ps against 45.5 ps) and
+# the top's registers 113 ps later than the slices' on average, where a
+# buffer of that chain is 24 ps at SS and the paths from the partitions
+# into the top kept 120 ps of setup slack
+export KVA_ROUTE_CLOCK_BALANCE = 1
+export KVA_CLOCK_CHAIN_TRIM = 3
+# Revision A1 repairs the engine's slew to the limit itself (90 ps), with
+# no margin: with the 10% of the other levels its first pass upsized 1,053
+# drivers after giving 2,161 a faster Vt, and moved over the 2% of the
+# instances that may move (run engine_route_9); 431 of those drivers read
+# over 90 ps
+export KVA_A1_SLEW_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the

@@ -26,3 +26,15 @@ if { $left != 0 } {
 }
 puts "Detailed routing: removed [llength $::kva_keep_out_strips] M6 keep-out strips"
 set ::kva_keep_out_strips {}
+
+# Remove the M3 and M5 obstructions of the east strip, which the engine's
+# global routing hook laid (routing_layers_engine.tcl), in this session or
+# the one that wrote the global routing. They steer the routers only.
+set strips 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if { [lsearch {M3 M5} [[[$obstruction getBBox] getTechLayer] getName]] >= 0 } {
+    odb::dbObstruction_destroy $obstruction
+    incr strips
+  }
+}
+puts "Detailed routing: removed $strips M3 and M5 obstructions of the east strip"

@@ -14,11 +14,14 @@ if { [odb::dbBoolProperty_find $block kva_route_repaired] != "NULL" } {
   puts "Route repair: 5_2_route.odb is repaired already, nothing to do"
   exit
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
-# Extract the routed wires
-routed_extract $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
-set figures [routed_report "Route repair before"]
+# Extract the routed wires (a level that repairs in a session a pass does
+# so below)
+if { ![env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+  routed_extract $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
+  set figures [routed_report "Route repair before"]
+}
 
 # Clock buffers for far registers, given to the first pass
 proc route_repair_sinks {} {
@@ -72,8 +75,56 @@ if { [env_var_equals SKIP_BUFFER_REMOVAL 1] } {
 # engine_route_8)
 set slew_margin [expr { [env_var_exists_and_non_empty KVA_ROUTE_SLEW_MARGIN] ? $::env(KVA_ROUTE_SLEW_MARGIN) : $::env(SLEW_MARGIN) }]
 set lock [expr { [env_var_equals KVA_ROUTE_REPAIR_LOCK 1] ? 1 : 0 }]
+
+# A level may balance its port registers' clock in the first pass and set
+# the balance's tap again in each later one (KVA_ROUTE_CLOCK_BALANCE,
+# clock_balance.tcl), where the routed wires give the arrivals
+proc route_repair_before { pass } {
+  if { [env_var_equals KVA_ROUTE_CLOCK_BALANCE 1] } {
+    source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+    kva_clock_balance "Route repair pass $pass, port clock"
+    kva_clock_useful_skew "Route repair pass $pass, port clock" $::env(KVA_SETUP_MARGIN)
+    kva_release_hold_buffers "Route repair pass $pass, port clock" $::env(KVA_SETUP_MARGIN) $::env(KVA_HOLD_MARGIN)
+  }
+  if { $pass == 1 } {
+    route_repair_sinks
+  }
+}
+
+if { [env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1] } {
+  # A level that routes every net again after each pass runs each pass's
+  # detailed routing in a session of its own (routed_drt.tcl), as the
+  # flow's own stage does, and make runs one session for each pass
+  # (KVA_ROUTE_REPAIR_PASS): in the session that had just run global
+  # routing with M8 given to it, the router put clock nets on M8 (102 in
+  # run engine_route_8, 99 in its variant r8b, through an obstruction on
+  # M8), where its own stage, reading the same guides from the database,
+  # put none. This session reads the routed database of the pass before,
+  # and either ends the repair or writes its pass's global routing.
+  set pass $::env(KVA_ROUTE_REPAIR_PASS)
+  if { $pass == 1 } {
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+    routed_extract $::env(RESULTS_DIR)/5_2_route_unrepaired.odb $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
+    set figures [routed_report "Route repair before"]
+  } else {
+    routed_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
+    set figures [routed_report "Route repair after pass [expr { $pass - 1 }]"]
+  }
+  if { $pass > $passes || ($pass > 1 && [routed_met $figures]) } {
+    odb::dbBoolProperty_create $block kva_route_repaired 1
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    puts "Route repair: done after [expr { $pass - 1 }] passes"
+    exit
+  }
+  set ::routed_detail_route_here 0
+  routed_repair_pass "Route repair pass $pass" $lock [list route_repair_before $pass] \
+    $slew_margin $::env(KVA_HOLD_MARGIN) $setup_args $::env(REPORTS_DIR)/5_2_route_repair_$pass.rpt
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair_grt.odb
+  exit
+}
+
 for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
-  routed_repair_pass "Route repair pass $pass" $lock [expr { $pass == 1 ? "route_repair_sinks" : "" }] \
+  routed_repair_pass "Route repair pass $pass" $lock [list route_repair_before $pass] \
     $slew_margin $::env(KVA_HOLD_MARGIN) $setup_args $::env(REPORTS_DIR)/5_2_route_repair_$pass.rpt
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   routed_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef

@@ -461,7 +461,10 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
   } else {
     global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt {*}$grt_args
   }
-  routed_detail_route $drc_report
+  # Detailed routing here, or in a session of its own (route_repair.tcl)
+  if { ![info exists ::routed_detail_route_here] || $::routed_detail_route_here } {
+    routed_detail_route $drc_report
+  }
 }
 
 # Whether a report's figures (routed_report) meet setup in func mode, hold
@@ -481,12 +484,19 @@ proc routed_cells {} {
 }
 
 # Legalize the new and resized cells; with lock set, every other cell of
-# the record stays where it is
+# the record stays where it is. A cell whose master keeps its footprint
+# (unchanged, or given another Vt) stays locked too: on the engine's A1 the first pass gave 2,161 drivers a
+# faster Vt, and with only unchanged masters locked it moved 1,265 cells
+# (3.90%, run engine_route_9)
+proc routed_same_footprint { old_name master } {
+  set old [[ord::get_db] findMaster $old_name]
+  return [expr { $old != "NULL" && [$old getWidth] == [$master getWidth] && [$old getHeight] == [$master getHeight] }]
+}
 proc routed_legalize { cells lock } {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if { $lock && [dict exists $cells $name] && [lindex [dict get $cells $name] 0] == [[$inst getMaster] getName] \
+    if { $lock && [dict exists $cells $name] && [routed_same_footprint [lindex [dict get $cells $name] 0] [$inst getMaster]] \
            && [$inst getPlacementStatus] != "LOCKED" && [$inst getPlacementStatus] != "FIRM" } {
       lappend locked [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus LOCKED

@@ -11,6 +11,44 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M8 1.0
 
+# Keep long vertical runs out of the strip between the partitions' east
+# edges and the core's edge. The strip is 1.4 um wide and outside every
+# partition's view, so the router used it as a vertical corridor on M3 and
+# M5: in run engine_route_8, 88 nets ran 30 to 87 um up it (61 on M3, 27 on
+# M5), among them the partial results of slices 0 and 3 into the merge,
+# whose BUFx24 drivers still read 131 ps of slew at SS over 87 um of M5
+# and 32 um of M4 (u_merge/ps0_sum[10]). A region adjustment of the global
+# router over the strip changed nothing, since the strip is narrower than
+# a routing cell (first pass of variant r9b of run engine_route_9: the same
+# runs on M3 and M5). M3 and M5 obstructions beside each partition, over
+# its height, leave the channels between the partitions open, and send
+# those runs to M7 over the partitions. They reach 0.3 um into each
+# partition, because a partition's view leaves the tracks along its edge
+# free: with the obstructions starting at the edge, the router ran
+# u_slice0/ps_ready 83 um up M3 at 0.063 um inside slice 1 (204 ps at SS,
+# variant r9b). No partition has a pin within 1 um of its east edge.
+# Global and detailed routing both see them; detail_route_clear.tcl
+# removes them once detailed routing is done, in whatever session that is.
+set block [ord::get_db_block]
+set core_east [[$block getCoreArea] xMax]
+set inside [expr { round(0.3 * [$block getDbUnitsPerMicron]) }]
+set strips 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^kva_(slice|merge)$} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr { [$box xMax] - $inside }] [$box yMin] $core_east [$box yMax]
+    incr strips
+  }
+}
+if { $strips == 0 } {
+  utl::error FLW 39 "No partition found for the east strip's obstructions."
+}
+puts "Global routing: $strips M3 and M5 obstructions in the east strip beside the partitions"
+
 # The repair after global routing legalizes its new buffers with the
 # placer's default reach of 100 rows, and repeaters that it drops over a
 # partition need more to reach a channel (DPL-0036 on 54 buffers in run
