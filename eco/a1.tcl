@@ -1,22 +1,45 @@
 # Revision A1 on a routed A0 level
+#
+# A level that routes every net again in each pass (KVA_ROUTE_REPAIR_ALL_WIRES,
+# the engine) runs each pass in sessions of its own, as its A0 repair does
+# (scripts/flow/route_repair.tcl says why): make gives the pass number
+# (KVA_A1_PASS); this session reads the A0 database (pass 1) or the routed
+# database of the pass before, and either finishes the ECO or writes its
+# pass's global routing (6_0_a1_grt.odb) for eco/a1_drt.tcl. Any other
+# level runs every pass in this one session.
 
 source [file join [file dirname [info script]] a1_session.tcl]
+set sessions [env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1]
+set pass_number [expr { $sessions ? $::env(KVA_A1_PASS) : 1 }]
+set figures {}
 
-# Read the A0 database with the A1 constraints
-a1_read $::env(KVA_A0_RESULTS)/6_final.odb
-set block [ord::get_db_block]
+if { $pass_number == 1 } {
+  # Read the A0 database with the A1 constraints
+  a1_read $::env(KVA_A0_RESULTS)/6_final.odb
+  set block [ord::get_db_block]
 
-# Extract the A0 wires and report them under the A1 constraints
-routed_extract $::env(KVA_A0_RESULTS)/6_final.odb $a1_results/6_0_a0.spef
-routed_report "A1 on A0"
+  # Extract the A0 wires and report them under the A1 constraints
+  routed_extract $::env(KVA_A0_RESULTS)/6_final.odb $a1_results/6_0_a0.spef
+  set figures [routed_report "A1 on A0"]
 
-# Take the fill out, record every cell and keep the clock tree as it is
-remove_fillers
-set a0_cells [routed_cells]
-foreach net [$block getNets] {
-  if { [$net getSigType] == "CLOCK" } {
-    $net setDoNotTouch 1
+  # Take the fill out, record every cell and keep the clock tree as it is
+  remove_fillers
+  set a0_cells [routed_cells]
+  set channel [open $a1_results/6_0_a0_cells.txt w]
+  puts $channel $a0_cells
+  close $channel
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "CLOCK" } {
+      $net setDoNotTouch 1
+    }
   }
+} else {
+  # The routed database of the pass before, extracted
+  a1_read $a1_results/6_0_a1_pass.odb
+  set block [ord::get_db_block]
+  routed_extract $a1_results/6_0_a1_pass.odb $a1_results/6_0_a1.spef
+  set figures [routed_report "A1 after pass [expr { $pass_number - 1 }]"]
+  set a0_cells [read_file_text $a1_results/6_0_a0_cells.txt]
 }
 
 # Repair slew to 90 ps, then hold at 10 ps of uncertainty, then setup, and
@@ -26,22 +49,40 @@ foreach net [$block getNets] {
 # design's own slew limit, not the one on data paths, so the design's
 # limit is 90 ps during the repair; the clock nets are not touched, and the
 # SDC written at the end keeps 120 ps for them.
-set figures {}
-set passes $::env(KVA_A1_PASSES)
-for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
+proc a1_pass { pass figures } {
   set_max_transition 90 [current_design]
   # A later pass with setup and hold met only upsizes drivers: on the
   # merge of run route_4 the third full pass left one signal pin over
   # 90 ps, from a buffer that the repair had added with no wire
   lassign $figures setup_func hold slew
   set ::routed_upsize_only [expr { $pass > 1 && $setup_func >= 0 && $hold >= 0 }]
-  routed_repair_pass "A1 pass $pass" 1 "" $::env(KVA_A1_SLEW_MARGIN) $::env(KVA_A1_HOLD_MARGIN) \
+  # Drivers over the target first get a faster Vt, which keeps their
+  # footprint, so that fewer are upsized and moved: on the engine of run
+  # engine_route_9 the first pass upsized 1,911 drivers (1,812 of them LVT)
+  # and moved 1,593 cells (4.91%), over the 2% that may move
+  set target [expr { 90.0 * (1.0 - $::env(KVA_A1_SLEW_MARGIN) / 100.0) }]
+  routed_repair_pass "A1 pass $pass" 1 [list routed_swap_vt_drivers $target] \
+    $::env(KVA_A1_SLEW_MARGIN) $::env(KVA_A1_HOLD_MARGIN) \
     [list -setup -setup_margin $::env(KVA_A1_SETUP_MARGIN) -verbose] $::env(REPORTS_DIR)/6_0_a1_$pass.rpt
   set_max_transition 120 [current_design]
-  orfs_write_db $a1_results/6_0_a1_pass.odb
-  routed_extract $a1_results/6_0_a1_pass.odb $a1_results/6_0_a1.spef
-  set figures [routed_report "A1 after pass $pass"]
 }
+set passes $::env(KVA_A1_PASSES)
+if { $sessions } {
+  if { $pass_number <= $passes && ($pass_number == 1 || ![routed_met $figures]) } {
+    set ::routed_detail_route_here 0
+    a1_pass $pass_number $figures
+    orfs_write_db $a1_results/6_0_a1_grt.odb
+    exit
+  }
+} else {
+  for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) } { incr pass } {
+    a1_pass $pass $figures
+    orfs_write_db $a1_results/6_0_a1_pass.odb
+    routed_extract $a1_results/6_0_a1_pass.odb $a1_results/6_0_a1.spef
+    set figures [routed_report "A1 after pass $pass"]
+  }
+}
+
 # The specification lets at most 2% of a level's instances move
 set moved_pct [routed_changes $a0_cells "A1 against A0 (at most 2% moved)"]
 if { $moved_pct > 2.0 } {

@@ -151,13 +151,16 @@ slew-split-%:
 
 # What revision A1's ECO changed against A0, and the moved instances
 # against the specification's 2%
+# ECO_A0_VARIANT_<level> names the A0 flow variant that a level's A1 was
+# made from (base by default)
 ECO_MAX_MOVED_PCT ?= 2
+eco_a0_variant = $(or $(ECO_A0_VARIANT_$(1)),base)
 .PHONY: eco-changes eco-changes-%
 eco-changes: $(addprefix eco-changes-,$(CHECK_LEVELS))
 
 eco-changes-%:
 	@mkdir -p $(CHECKS_BUILD)/$*_a1
-	@set -o pipefail; ECO_BEFORE=$(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.odb \
+	@set -o pipefail; ECO_BEFORE=$(FLOW_BUILD)/$*/results/asap7/$*/$(call eco_a0_variant,$*)/6_final.odb \
 	  ECO_AFTER=$(FLOW_BUILD)/$*/results/asap7/$*/a1/6_final.odb ECO_MAX_MOVED_PCT=$(ECO_MAX_MOVED_PCT) \
 	  openroad -no_splash -exit scripts/checks/eco_changes.tcl 2>&1 | tee $(CHECKS_BUILD)/$*_a1/eco_changes.log \
 	  | grep -E '^(PASS|FAIL|ECO)'; grep -q '^ECO changes: all checks pass' $(CHECKS_BUILD)/$*_a1/eco_changes.log

@@ -11,15 +11,25 @@ eco-a1:
 	$(MAKE) --no-print-directory eco-a1-kva_merge eco-a1-views-kva_merge
 	$(MAKE) --no-print-directory eco-a1-kva_engine
 
-# The ECO script writes 6_1_fill.odb and its SDC in the a1 variant, its
+# The ECO script writes 6_1_fill.odb and its SDC in the a1 variant (in a
+# session for each pass on a level that routes every net again, with
+# eco/a1_drt.tcl for each pass's detailed routing), its
 # last step gives the drivers of the nets still over the slew target a
 # faster Vt in place, and the flow's own final report and GDS steps finish
 # it from there
 eco-a1-%:
 	@test -f $(call flow_results,$*)/6_final.odb || { echo "ECO: no routed A0 database of $*"; exit 1; }
 	mkdir -p $(call eco_results,$*)
-	$(call eco_orfs,$*) KVA_A0_RESULTS=$(call flow_results,$*) KVA_A1_SDC=$(CURDIR)/flow/sdc/a1/$*.sdc \
-	  RUN_SCRIPT=$(CURDIR)/eco/a1.tcl RUN_LOG_NAME_STEM=6_0_a1 run
+	@set -e; grt=$(call eco_results,$*)/6_0_a1_grt.odb; \
+	for pass in $$(seq 1 9); do \
+	  rm -f $$grt; \
+	  $(call eco_orfs,$*) KVA_A0_RESULTS=$(call flow_results,$*) KVA_A1_SDC=$(CURDIR)/flow/sdc/a1/$*.sdc \
+	    KVA_A1_PASS=$$pass RUN_SCRIPT=$(CURDIR)/eco/a1.tcl RUN_LOG_NAME_STEM=6_0_a1_$$pass run; \
+	  test -f $$grt || break; \
+	  $(call eco_orfs,$*) KVA_A1_SDC=$(CURDIR)/flow/sdc/a1/$*.sdc KVA_A1_PASS=$$pass \
+	    RUN_SCRIPT=$(CURDIR)/eco/a1_drt.tcl RUN_LOG_NAME_STEM=6_0_a1_drt_$$pass run; \
+	  if test -f $$grt; then echo "A1 pass $$pass: detailed routing did not finish"; exit 1; fi; \
+	done; test ! -f $$grt
 	$(call eco_orfs,$*) KVA_A1_SDC=$(CURDIR)/flow/sdc/a1/$*.sdc \
 	  RUN_SCRIPT=$(CURDIR)/eco/a1_vt.tcl RUN_LOG_NAME_STEM=6_0_a1_vt run
 	$(call eco_orfs,$*) do-6_report

@@ -6,11 +6,12 @@ patience = 3
 
 [vars]
 results = "build/flow/kva_engine/results/asap7/kva_engine/a1"
+a0 = "build/flow/kva_engine/results/asap7/kva_engine/base"
 slice_views = "build/flow/kva_slice/results/asap7/kva_slice/a1"
 merge_views = "build/flow/kva_merge/results/asap7/kva_merge/a1"
 
 [files]
-synth = "build/flow/kva_engine/results/asap7/kva_engine/base/1_2_yosys.v"
+synth = "$a0/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -37,6 +38,6 @@ uncertainty_ns = [0.010, 0.027]
 # given another Vt, and up to 2% may move (counted by eco/a1.tcl), so
 # placement and the netlist are not kept.
 [frozen]
-start = "build/flow/kva_engine/results/asap7/kva_engine/base/6_final.odb"
+start = "$a0/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "revision A1 is an ECO that keeps the outline, partition boundaries, macros, pins and clock tree of A0"
