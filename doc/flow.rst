@@ -418,7 +418,7 @@ level that routes every net again the ECO takes a session a pass, as its
 A0 repair does. It routes the touched nets and their
 neighbours' again as the repair after routing does, extracts again and
 runs another pass while setup in ``func``, hold or signal slew still miss,
-at most ``KVA_A1_PASSES`` (3). It counts the cells added, removed, resized
+at most ``KVA_A1_PASSES`` (4). It counts the cells added, removed, resized
 and moved against A0 and stops with an error when more than 2% of the
 instances moved, as the specification allows no more. It then fills, and
 writes ``6_1_fill.odb`` with its SDC, which the flow's own final report and

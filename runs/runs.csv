@@ -40,3 +40,6 @@ a1_2,kva_merge,6_final of variant a1 (eco-a1 on route_4; two passes),0.4 (flow),
 engine_route_8,kva_engine,6_final of variant r8 (repair after routing in two passes, every net routed again),-0.5,-0.5,9.8,0,7 (M8.S.5),3662,25317,81.0,engine_route_8.rst
 engine_route_8,kva_engine,6_final of variant r8b (a third repair pass on r8),-7.7,-9.2,12.8,0,2 (M8.S.5),3688,25378,81.0,engine_route_8.rst
 a1_6,kva_merge,6_final of variant a1 (eco-a1 on route_4; four passes and the Vt step),5.6,0,7.2,0,0,3126,,,a1_6.rst
+engine_route_9,kva_engine,6_final of variant r9b (repair after routing again from r8's detailed route: port clock balanced; two passes; every net routed again in sessions of their own),6.9,0,9.0,0,0,3688,25561,81.0,engine_route_9.rst
+engine_route_9,kva_engine,6_final of variant r9c (a third repair pass on r9b; not the engine's result),3.0,0,12.3,0,3 router shorts against u_merge (M4 to M6 at its west edge),3697,25586,81.0,engine_route_9.rst
+engine_route_9,kva_engine,6_final of variant a1 (eco-a1 on r9b; one pass and the Vt step; A1 constraints),18.0,0,2.4,0,0,3717,25617,81.0,engine_route_9.rst

@@ -7,33 +7,33 @@ append is still in flight. It is built in ASAP7 for 1.1 GHz (909 ps at SS) as
 the top `kva_engine` with four hardened `kva_slice` copies and one hardened
 `kva_merge`, with 26 SRAM macros.
 
-![Finished engine, run engine_route_8 (variant r8): the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_8_final.png)
+![Finished engine, run engine_route_9 (variant r9b): the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_9_final.png)
 
 **Status: the slice and the merge are signed off for revision A0; the engine
-is not, and revision A1 is signed off at no level.** The slice and the merge
-of run `route_4` gave SIGNOFF PASS (`runs/route_4.rst`, recorded in
-`runs/signoff.csv`). The engine of the current RTL was finished for the
-first time in run `engine_route_8` (flow variant `r8`,
-`runs/engine_route_8.rst`): placed with the routability loop bounded,
-routed with no overflow and no violation, and repaired after routing in two
-passes that each routed every net again. Its sign-off (recorded) is SIGNOFF
-FAIL with 21 checks passing: setup misses by 0.5 ps on one endpoint
-(`o_ready`), 135 pins are over 120 ps on the partial results of slices 0
-and 3 (repeaters that the repair sized for wires it could not read), the
-append edge's port registers come 100.4 ps early at SS (port skew), and the
-repair's router left 102 clock nets partly on M8 (routing and DRC). IR drop
-(1.58%) and the level check now pass. A third repair pass on a copy
-(variant `r8b`, same record) with larger repeaters and the crossings of
-`scan_in` into the partitions listed passed crossings and took the slew
-misses to 78, but read -7.7 ps of setup and put 99 clock nets on M8 again. Revision A1 (see
-"Revision A1") is SIGNOFF OPEN on the slice, whose only open item is a
-`tool:` row (sign-off holds the frozen clock tree's pins to the signal
-nets' 90 ps), and on the merge, which leaves one signal pin at 93.8 ps
-besides that row; the engine's A1 has not been run. Every open item stands
-in `signoff/pending` with its figure and cause. Figures that rest on the
-SRAMs' typical-only models are estimates. The RTL was frozen at commit
-8bafc8d and has had three changes since (see "RTL status"); the merge and
-the slice have not changed since the freeze.
+is SIGNOFF OPEN on one class (slew), and revision A1 is signed off at no
+level.** The slice and the merge of run `route_4` gave SIGNOFF PASS
+(`runs/route_4.rst`, recorded in `runs/signoff.csv`). The engine of run
+`engine_route_9` (flow variant `r9b`, `runs/engine_route_9.rst`, recorded)
+is the repair after routing run again on the clean detailed route of run
+`engine_route_8`, with the edge registers' clock balanced, every pass's
+detailed routing in a session of its own and the strip along the
+partitions' east edges closed to M3 and M5. Its sign-off passes setup
+(+6.9 ps at SS), hold (+9.0 ps at FF), port skew (42.8 ps at SS against
+45.5 ps), routing, DRC, crossings, IR (1.58%), LVS, equivalence and the
+rest; the recorded verdict reads FAIL only because the pending rows of
+slack and clocks, which no longer fail, were still listed when it ran. Open
+is the slew of 51 pins at SS, most on long wires between slices 0 and 3 and
+the merge. The project's own shift timing, scan simulation and target
+checks (latency across the hierarchy 85.6 ps apart at SS) now pass on it;
+flat timing (-23.6 ps setup, -11.8 ps hold) and 6 partition port budgets
+do not. The engine's revision A1 was run for the first time, one ECO pass
+on `r9b`: setup and hold at the A1 uncertainty, frozen, routing and clocks
+pass, and 408 pins stay over 90 ps. The slice's A1 is SIGNOFF OPEN on a
+`tool:` row alone, the merge's on that row and one signal pin at 93.8 ps.
+Every open item stands in `signoff/pending` with its figure and cause.
+Figures that rest on the SRAMs' typical-only models are estimates. The RTL
+was frozen at commit 8bafc8d and has had three changes since (see "RTL
+status"); the merge and the slice have not changed since the freeze.
 
 An earlier round found why every repair on a routed database had left
 minimum-area and corner-spacing violations: `extract_parasitics` rewrites
@@ -47,27 +47,27 @@ routing at every level.
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | FAIL, 21 checks pass; failed: crossings, routing, drc, and the rows of ir and levels, which now pass; open: slack, clocks, electrical | slice and merge `route_4` (commit efe1481 flow; `signoff run --record`); engine `engine_route_8`, variant `r8` (commit 72082d0 records it; flow of commit 1e18017) |
-| Setup WNS at SS, `func` | met | +21.7 ps | +2.4 ps | -0.5 ps on 1 endpoint (`o_ready` to `u_o_edge/valid_reg`) | same |
-| Hold WNS at FF | met | +11.7 ps | +15.0 ps | +9.8 ps (met) | same |
-| Setup WNS, `shift` | met | +4.53 ns | +4.50 ns | +4.49 ns | same |
-| Max transition | 120 ps | met | met | 135 pins over at SS, worst `u_merge/ps3_sum[6]` 284.1 ps (BUFx2 repeaters on the partial results of slices 0 and 3) | same |
-| Clock-pin slew at TT | 60 ps (ASAP7) | 51.5 ps | 47.0 ps | 41.5 ps (met) | same |
-| Port skew at SS | 5% of the period (45.5 ps) | 26.1 ps | met | 100.4 ps on 288 of 1,724 (the append edge's registers early) | same |
-| Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 0.18% (VDD) | 1.58% VSS, 1.50% VDD (met) | same |
-| DRC, LVS, equivalence, routing | clean | pass | pass | LVS, equivalence pass; routing and DRC fail on 102 clock nets partly on M8 (7 M8 spacing markers) | same |
-| SLVT share | at most 35% of instances | 22.0% | 25.7% | 21.7% | `make check-targets-<level>` on `route_4`; engine: `make own-checks CHECK_VARIANT=r8` on `engine_route_8` with `route_4`'s partitions |
-| Hold-buffer area | at most 10% of cell area | 3.63% | 6.94% | 4.36% | same |
+| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | OPEN in substance: 26 checks pass, open: electrical; the recorded verdict is FAIL on the stale pending rows of slack and clocks, since removed | slice and merge `route_4` (commit efe1481 flow; `signoff run --record`); engine `engine_route_9`, variant `r9b` (`signoff run --record`, flow of commit 57f6005) |
+| Setup WNS at SS, `func` | met | +21.7 ps | +2.4 ps | +6.9 ps | same |
+| Hold WNS at FF | met | +11.7 ps | +15.0 ps | +9.0 ps | same |
+| Setup WNS, `shift` | met | +4.53 ns | +4.50 ns | +4.46 ns | same |
+| Max transition | 120 ps | met | met | 51 pins over at SS (10 at TT, 9 at FF), worst `u_slice0/ps_ready` 204.3 ps (long wires between slices 0 and 3 and the merge, spine repeaters) | same |
+| Clock-pin slew at TT | 60 ps (ASAP7) | 51.5 ps | 47.0 ps | 47.9 ps | same |
+| Port skew at SS | 5% of the period (45.5 ps) | 26.1 ps | met | 42.8 ps (35.3 ps at TT, 30.7 ps at FF) | same |
+| Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 0.18% (VDD) | 1.58% | same |
+| DRC, LVS, equivalence, routing | clean | pass | pass | pass (no wire on M8) | same |
+| SLVT share | at most 35% of instances | 22.0% | 25.7% | 21.6% over the hierarchy | `make check-targets-<level>` on `route_4`; engine: `make own-checks CHECK_VARIANT=r9b` on `engine_route_9` with `route_4`'s partitions |
+| Hold-buffer area | at most 10% of cell area | 3.63% | 6.94% | 4.44% | same |
 | Utilization at the start | slice 54%, merge 52% | 55.7% (61.3% routed) | 55.1% after placement (58.5% routed) | | same |
-| Channels between partitions | at most 12 um | | | 4 channels within 12 um (6.096 to 6.120 um on the floorplan) | `make check-targets-kva_engine CHECK_VARIANT=r8` |
-| Clock skew / latency at SS | | 81.8 ps / 311 ps | 104.1 ps / 349 ps | 218.0 ps / 659.8 ps; top and partition means 113.2 ps apart at SS (at most 90), 56.5 ps at FF | engine `engine_route_8` (`r8`): sign-off figures and `make check-targets-kva_engine` |
-| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,950 | 23,775 | 25,317 (177,946 logic cells over the hierarchy) | engine `engine_route_8` (`r8`) |
-| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_8` (`r8`) |
-| Shift timing with `scan_en` free | met | pass | pass | parasitics on every net now; shift hold -6.3 ps at SS and -6.8 ps at FF on one endpoint (chain hold +38.3 ps) | `make own-checks CHECK_VARIANT=r8` on `engine_route_8` |
+| Channels between partitions | at most 12 um | | | 4 channels within 12 um (6.096 to 6.120 um on the floorplan) | `make check-targets-kva_engine CHECK_VARIANT=r9b` |
+| Clock skew / latency at SS | | 81.8 ps / 311 ps | 104.1 ps / 349 ps | 206.1 ps / 625.8 ps; top and partition means 85.6 ps apart at SS (at most 90), 50.1 ps at FF | engine `engine_route_9` (`r9b`): sign-off figures and `make check-targets-kva_engine` |
+| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,950 | 23,775 | 25,561 | engine `engine_route_9` (`r9b`) |
+| Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_9` (`r9b`) |
+| Shift timing with `scan_en` free | met | pass | pass | pass: shift hold +29.0 ps at SS, +9.0 ps at FF | `make own-checks CHECK_VARIANT=r9b` on `engine_route_9` |
 | Four-state run | no unknown control output after reset | | | pass on the RTL (`full_1`) and on the netlist (`engine_route_3`) | `make xsim-rtl`, `make xsim` |
-| Flat timing, port budgets | met | | | setup -40.8 ps in `func` at SS; hold -27.6 ps (`func`) and -26.1 ps (`shift`) at FF, from `o_ready` to the output edge (the top's registers clocked later than the partitions'); 19 of 4,716 partition ports over their setup budget, worst `u_merge/ps3_sum[6]` by 46.9 ps; hold budgets kept | same |
+| Flat timing, port budgets | met | | | setup -23.6 ps in `func` at SS (append broadcast from the south edge banks to slice 3); hold -11.8 ps in `func` at FF (slice 1 into the merge, whose tree is 64 ps longer); `shift` passes; 6 of 4,716 partition ports over their setup budget, worst `u_merge/ps2_ready` by 43.7 ps; hold budgets kept | same |
 | Query rate, interval x lanes / 4096 | at most 1.0 | | | 1.00 (1024 cycles at 4 lanes) | bench `workload` |
-| Testbench runs | all pass | | | 16 of 16 items | `signoff` on `engine_route_8` |
+| Testbench runs | all pass | | | 16 of 16 items | `signoff` on `engine_route_9` |
 | Coverage, lines and branches | 90% | | | 100% / 100% | `signoff --only coverage` |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 100% / 100% | 28 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | `signoff --only mutants` |
 | Protocol models, legal traffic and each kind of contract break | no error | | | pass, 12 runs with a prefill and a decode host (0.86 M to 13.7 M states, message model; 0.17 M to 7.5 M, pipeline model) | `make model` |
@@ -115,9 +115,10 @@ commit:
   older pair accepted with the newer pair's first beat.
 
 Run `engine_route_4` placed the engine with c099c24 and built its tree, but
-stopped in global routing. Run `engine_route_8` is the first layout with
-all three changes; there the `o_ready` paths to the output edge miss setup
-by 0.5 ps on one endpoint (`u_o_edge/valid_reg`) at SS.
+stopped in global routing. Run `engine_route_8` was the first layout with
+all three changes; there the `o_ready` paths to the output edge missed
+setup by 0.5 ps on one endpoint (`u_o_edge/valid_reg`) at SS. In run
+`engine_route_9` every path meets setup (+6.9 ps at SS).
 
 The outline that the utilization targets gave is 246.716 x 402.3 um for the
 engine, with the slice at 203.256 x 79.92 um and the merge at 203.256 x
@@ -131,15 +132,16 @@ of A0. Its constraints are `flow/sdc/a1`, its configurations
 `signoff/<level>_a1.toml` (with a `[frozen]` table and the 10 ps hold
 uncertainty as named clock entries), and its ECO is `eco/a1.tcl` and
 `eco/a1_vt.tcl`, run by `make eco-a1`. It repairs on the extracted A0 wires
-in up to four passes: each pass upsizes the drivers of nets over the slew
-target as read on the routed wires, repairs slew, hold and setup (5 ps
-margin), legalizes only new and resized cells, and routes only the touched
-nets and their neighbours' again. Its last step gives the drivers still
+in up to four passes: each pass gives the drivers of nets over the slew
+target a faster Vt, then upsizes those still over as read on the routed
+wires, repairs slew, hold and setup (5 ps margin), legalizes only new cells
+and cells whose footprint changed, and routes the touched nets and their
+neighbours' again (every net, in a session a pass, on the engine). Its last step gives the drivers still
 over the target a faster Vt in place. It is not signed off at any level.
 
 | Merge, A0 run `route_4` to A1 | `a1_3` | `a1_4` | `a1_6` (commit 1e18017 scripts) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | FAIL, 21 checks pass; failed: crossings, routing, drc, and the rows of ir and levels, which now pass; open: slack, clocks, electrical | slice and merge `route_4` (commit efe1481 flow; `signoff run --record`); engine `engine_route_8`, variant `r8` (commit 72082d0 records it; flow of commit 1e18017) |
+| Sign-off verdict | FAIL, 28 checks pass (electrical) | FAIL, 28 checks pass (electrical) | OPEN, 28 checks pass (electrical, a `tool:` row) |
 | Setup WNS at SS, `func` (sign-off) | +0.6 ps | +0.9 ps | +5.6 ps |
 | Hold WNS (sign-off, 10 ps uncertainty) | +7.5 ps | +1.1 ps | +7.2 ps at FF |
 | Signal pins over 90 ps at SS | 1, 92.4 ps | 4, worst `u_staging/_1809_/A` 125.6 ps behind a hold buffer | 1, `u_staging/g_macro[0].u_sram/place5643/A` 93.8 ps (net `word[99]`) |
@@ -158,6 +160,16 @@ over the target a faster Vt in place. It is not signed off at any level.
 | Other sign-off checks | 28 pass: frozen, routing, DRC, LVS, equivalence, clocks (port skew 25.8 ps, clock-pin slew 51.5 ps at TT), IR, bench |
 | Own checks: shift timing, targets, ECO count, scan simulation, slew split | pass (shift hold +5.3 ps at FF; SLVT 22.0%, hold area 3.62%) |
 
+| Engine, A0 run `engine_route_9` (`r9b`) to A1 | one ECO pass (commit d698abc scripts) |
+|---|---|
+| Sign-off verdict | FAIL, 28 checks pass; failed: electrical (now the row `kva_engine-a1:electrical`) and levels (no OPEN or PASS run of the partitions' A1 stood in the engine's build folder); recorded |
+| Setup WNS at SS, `func` (sign-off) | +18.0 ps |
+| Hold WNS (sign-off, 10 ps uncertainty) | +2.4 ps at FF |
+| Signal pins over 90 ps at SS | 408 pins over in sign-off (94 at TT, 78 at FF), 406 of them signal pins by `make slew-split`; worst `u_merge/ps0_empty` 142.6 ps |
+| Cells added, resized (of them another Vt), moved | 56, 1,587 (1,164), 329 (1.02% of the ECO's count, 1.29% by `make eco-changes`) |
+| Frozen, routing, LVS, equivalence, clocks | pass (0 changes to ports, pins, outline, clock tree, logic; port skew 43.1 ps at SS); DRC, IR and bench pass, but power and IR left the partitions out (their runs were not found: macro power 0) |
+| Own checks | shift timing, targets (latency 83.6 ps apart at SS, SLVT 22.2%, hold area 4.42%), ECO count (1.29% moved) and scan simulation (23 of 23) pass; the slew split fails (406 data pins over 90 ps at SS, clock pins within 120 ps); flat timing -15.2 ps setup and -15.6 ps hold; 5 ports over their setup budget (`u_merge/mo_data[41]` by 43.0 ps) |
+
 Sign-off's electrical check holds the frozen tree's pins to the signal
 nets' 90 ps, because OpenSTA gives a clock's own limit only to ideal
 clocks; that part stands as a `tool:` row in `signoff/pending`, and `make
@@ -167,8 +179,12 @@ them the same way. On the slice that is the only item left: its A1 is
 SIGNOFF OPEN with one `tool:` row. The merge's one signal pin left over
 90 ps is a miss of the design: the inverter that drives `word[99]` stays
 at INVx5 because a larger one would slow the hold buffer ahead of it
-(`runs/a1_6.rst`). The engine's A1 has not been run.
-`runs/a1_3.rst` and `runs/a1_6.rst` have the logs. The hand-off targets build the views of both
+(`runs/a1_6.rst`). The engine's A1 ran one ECO pass on `r9b`
+(`runs/engine_route_9.rst`), so that it would end within the session:
+setup and hold hold at the A1 uncertainty and 1.02% of the cells moved, but
+408 pins stay over 90 ps, most on the same long wires as A0's slew misses;
+more passes, after A0's long wires are mended, are its next step.
+`runs/a1_3.rst`, `runs/a1_6.rst` and `runs/engine_route_9.rst` have the logs. The hand-off targets build the views of both
 revisions (`make handoff`).
 
 ## Test command
@@ -191,7 +207,7 @@ Other targets:
 | `make place-<level>`, `make abstract-<level>` | the flow of `kva_slice`, `kva_merge`, `kva_engine` through placement, and a partition's views |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make route-<level>`, `make final-<level>`, `make finish-only-<level>` | a level through detailed routing, to GDS (the engine after `make place-kva_engine`), or only its finishing stages on a routed database |
-| `make route-repair-<level>` | the repair after routing: drivers upsized on the routed wires, then slew, capacitance, hold and setup (in `func` mode), in at most two passes that each route only the touched nets again (part of `make signoff`, see `runs/route_repair_2.rst` and `runs/a1_3.rst`) |
+| `make route-repair-<level>` | the repair after routing: drivers upsized on the routed wires, then slew, capacitance, hold and setup (in `func` mode), in at most two passes that each route the touched nets again; on the engine the port registers' clock is balanced first, and every net is routed again in a session a pass (part of `make signoff`, see `runs/route_repair_2.rst`, `runs/a1_3.rst` and `runs/engine_route_9.rst`) |
 | `make eco-a1`, `make eco-a1-<level>` | revision A1 of every level, or of one, from its routed A0 database into the flow variant `a1`: the repair passes of `eco/a1.tcl`, then faster Vt in place for the drivers still over the slew target (`eco/a1_vt.tcl`) |
 | `make eco-a1-finish-<level>` | only that last Vt step and the finishing stages, on a level's A1 database |
 | `make grt-probe-<level>` | a global routing probe of five congestion iterations on the tree database, to judge a placement |
