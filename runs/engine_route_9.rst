@@ -230,7 +230,21 @@ The pending row ``kva_engine-a1:electrical`` was written during the run.
 ``levels`` looks for the partitions' own A1 runs in the engine's build
 folder, where none stood; with them missing, the run also counted no power
 for the partitions (``macro_power_mw`` 0, against 213.5 mW in A0), so the
-A1 power (8.5 mW) and IR (0.55%) figures leave them out.
+A1 power (8.5 mW) and IR (0.55%) figures leave them out. The slice's A1
+was then signed off again (run ``a1_3``'s database, ``signoff run
+signoff/kva_slice_a1.toml``: SIGNOFF OPEN, 29 checks pass, electrical open
+on its ``tool:`` row alone), its and the merge's A1 runs (``a1_6``, OPEN)
+were put in the engine's build folder, and the engine's A1 was run again
+with ``--only levels,power,ir,electrical``::
+
+    OPEN  electrical   408 pins over 90 ps at SS [open: kva_engine-a1:electrical]
+    PASS  power        222.1 mW (213.6 mW of it in the partitions)
+    PASS  ir           1.58%
+    OPEN  levels       kva_slice, kva_merge: report.json says OPEN [open: listed at the block's level]
+    SIGNOFF PARTIAL kva_engine-a1: 2 passed; open: electrical, levels
+
+With the other 28 checks of the recorded run passing, the engine's A1
+stands at OPEN: electrical, and its partitions' own open rows.
 
 The project's own checks (``make own-checks CHECK_VARIANT=a1
 ECO_A0_VARIANT_kva_engine=r9b``, the partitions' A1 of runs ``a1_3`` and

@@ -28,7 +28,8 @@ checks (latency across the hierarchy 85.6 ps apart at SS) now pass on it;
 flat timing (-23.6 ps setup, -11.8 ps hold) and 6 partition port budgets
 do not. The engine's revision A1 was run for the first time, one ECO pass
 on `r9b`: setup and hold at the A1 uncertainty, frozen, routing and clocks
-pass, and 408 pins stay over 90 ps. The slice's A1 is SIGNOFF OPEN on a
+pass, and 408 pins stay over 90 ps, so with the partitions' own A1 runs
+in place it stands at OPEN (electrical, and the partitions' open rows). The slice's A1 is SIGNOFF OPEN on a
 `tool:` row alone, the merge's on that row and one signal pin at 93.8 ps.
 Every open item stands in `signoff/pending` with its figure and cause.
 Figures that rest on the SRAMs' typical-only models are estimates. The RTL
@@ -162,12 +163,12 @@ over the target a faster Vt in place. It is not signed off at any level.
 
 | Engine, A0 run `engine_route_9` (`r9b`) to A1 | one ECO pass (commit d698abc scripts) |
 |---|---|
-| Sign-off verdict | FAIL, 28 checks pass; failed: electrical (now the row `kva_engine-a1:electrical`) and levels (no OPEN or PASS run of the partitions' A1 stood in the engine's build folder); recorded |
+| Sign-off verdict | recorded run: FAIL, 28 checks pass; failed: electrical (now the row `kva_engine-a1:electrical`) and levels (no run of the partitions' A1 stood in the engine's build folder); run again with the partitions' A1 runs in place (`--only levels,power,ir,electrical`): levels and electrical OPEN, power and IR pass |
 | Setup WNS at SS, `func` (sign-off) | +18.0 ps |
 | Hold WNS (sign-off, 10 ps uncertainty) | +2.4 ps at FF |
 | Signal pins over 90 ps at SS | 408 pins over in sign-off (94 at TT, 78 at FF), 406 of them signal pins by `make slew-split`; worst `u_merge/ps0_empty` 142.6 ps |
 | Cells added, resized (of them another Vt), moved | 56, 1,587 (1,164), 329 (1.02% of the ECO's count, 1.29% by `make eco-changes`) |
-| Frozen, routing, LVS, equivalence, clocks | pass (0 changes to ports, pins, outline, clock tree, logic; port skew 43.1 ps at SS); DRC, IR and bench pass, but power and IR left the partitions out (their runs were not found: macro power 0) |
+| Frozen, routing, LVS, equivalence, clocks | pass (0 changes to ports, pins, outline, clock tree, logic; port skew 43.1 ps at SS); DRC and bench pass; IR 1.58% and power 222.1 mW with the partitions' runs in place (the recorded run had not found them and counted no partition power) |
 | Own checks | shift timing, targets (latency 83.6 ps apart at SS, SLVT 22.2%, hold area 4.42%), ECO count (1.29% moved) and scan simulation (23 of 23) pass; the slew split fails (406 data pins over 90 ps at SS, clock pins within 120 ps); flat timing -15.2 ps setup and -15.6 ps hold; 5 ports over their setup budget (`u_merge/mo_data[41]` by 43.0 ps) |
 
 Sign-off's electrical check holds the frozen tree's pins to the signal
