@@ -83,6 +83,13 @@ export SLEW_MARGIN = 30
 # (9%) (route_repair.tcl)
 export KVA_ROUTE_SLEW_MARGIN = 10
 export KVA_ROUTE_REPAIR_LOCK = 1
+# The repair's last step gives the drivers of the signal nets still over
+# the slew limit a faster Vt, aiming 5% below it, which moves no cell and
+# routes nothing again (route_repair.tcl): run engine_route_9's variant
+# r9b ended its second pass with 51 pins over 120 ps at SS, 45 of them
+# driven by LVT cells
+export KVA_ROUTE_VT_SWAP = 1
+export KVA_ROUTE_VT_SWAP_MARGIN = 5
 # and then routes every net again, globally and in detail, as the stages
 # do (route_repair.tcl). Routing only the touched
 # nets took the router as long on this die (its first iterations cover

@@ -91,6 +91,25 @@ proc route_repair_before { pass } {
   }
 }
 
+# Last step, on the routed wires of the last pass: a level may give the
+# drivers of the signal nets still over the slew limit a faster Vt
+# (KVA_ROUTE_VT_SWAP, aiming KVA_ROUTE_VT_SWAP_MARGIN percent below the
+# limit; routed_swap_vt_drivers keeps a swap only where hold stays met). A
+# swap keeps the cell's footprint, pins and wires, so nothing is routed
+# again and the extracted wires still hold. Each repair pass that routes
+# every net again leaves misses of its own: in run engine_route_9 the
+# second pass of variant r9b ended with 51 pins over 120 ps at SS, 45 of
+# them driven by LVT cells, and a third pass (variant r9c) left 33 and
+# three router shorts.
+proc route_repair_vt_swap { figures } {
+  if { ![env_var_equals KVA_ROUTE_VT_SWAP 1] || [lindex $figures 2] == 0 } {
+    return
+  }
+  set margin [expr { [env_var_exists_and_non_empty KVA_ROUTE_VT_SWAP_MARGIN] ? $::env(KVA_ROUTE_VT_SWAP_MARGIN) : 0 }]
+  routed_swap_vt_drivers [expr { $::routed_slew_limit * (1.0 - $margin / 100.0) }]
+  routed_report "Route repair after the Vt swap"
+}
+
 if { [env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1] } {
   # A level that routes every net again after each pass runs each pass's
   # detailed routing in a session of its own (routed_drt.tcl), as the
@@ -111,6 +130,7 @@ if { [env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1] } {
     set figures [routed_report "Route repair after pass [expr { $pass - 1 }]"]
   }
   if { $pass > $passes || ($pass > 1 && [routed_met $figures]) } {
+    route_repair_vt_swap $figures
     odb::dbBoolProperty_create $block kva_route_repaired 1
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
     puts "Route repair: done after [expr { $pass - 1 }] passes"
@@ -130,5 +150,6 @@ for { set pass 1 } { $pass <= $passes && ($pass == 1 || ![routed_met $figures]) 
   routed_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.spef
   set figures [routed_report "Route repair after pass $pass"]
 }
+route_repair_vt_swap $figures
 odb::dbBoolProperty_create $block kva_route_repaired 1
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -22,16 +22,19 @@ set_global_routing_layer_adjustment M8 1.0
 # a routing cell (first pass of variant r9b of run engine_route_9: the same
 # runs on M3 and M5). M3 and M5 obstructions beside each partition, over
 # its height, leave the channels between the partitions open, and send
-# those runs to M7 over the partitions. They reach 0.3 um into each
-# partition, because a partition's view leaves the tracks along its edge
-# free: with the obstructions starting at the edge, the router ran
-# u_slice0/ps_ready 83 um up M3 at 0.063 um inside slice 1 (204 ps at SS,
-# variant r9b). No partition has a pin within 1 um of its east edge.
+# those runs to M7 over the partitions. They reach 1.08 um (the
+# halo of the engine's grid around a partition) into each partition, because a partition's view leaves
+# a band of 0.54 um along its east edge free (its obstructions end at
+# 202.716 um of 203.256): with the obstructions starting at the edge, the
+# router ran u_slice0/ps_ready 83 um up M3 at 0.063 um inside slice 1
+# (204 ps at SS, variant r9b), and with them 0.3 um inside, at 0.42 um
+# (variant r9c). No partition has a signal pin within 2.8 um of its east
+# edge.
 # Global and detailed routing both see them; detail_route_clear.tcl
 # removes them once detailed routing is done, in whatever session that is.
 set block [ord::get_db_block]
 set core_east [[$block getCoreArea] xMax]
-set inside [expr { round(0.3 * [$block getDbUnitsPerMicron]) }]
+set inside [expr { round(1.08 * [$block getDbUnitsPerMicron]) }]
 set strips 0
 foreach inst [$block getInsts] {
   if { ![regexp {^kva_(slice|merge)$} [[$inst getMaster] getName]] } {
