@@ -90,6 +90,16 @@ export KVA_ROUTE_REPAIR_LOCK = 1
 # driven by LVT cells
 export KVA_ROUTE_VT_SWAP = 1
 export KVA_ROUTE_VT_SWAP_MARGIN = 5
+# The repair leaves a margin at the partitions' inputs for what their
+# timing views leave out, the top's on-chip variation on the latency and
+# logic inside (route_repair.tcl): clock uncertainty at the partitions'
+# clock pins of 62 ps for setup (the SDC's 27 and 35) and 35 ps for hold
+# (5 and 30). Run engine_route_9's variant r9b read 40 ps less setup slack
+# at u_slice3/kvs_data[37] in flat timing than the engine alone (flow's
+# mode, SS) and 27 ps less hold slack at u_merge/ps1_data[27] (FF); on
+# that database 130 of 3,495 partition inputs had under 30 ps of hold
+# slack and 2 under 35 ps of setup slack
+export KVA_PARTITION_PIN_UNCERTAINTY = 62 35
 # and then routes every net again, globally and in detail, as the stages
 # do (route_repair.tcl). Routing only the touched
 # nets took the router as long on this die (its first iterations cover

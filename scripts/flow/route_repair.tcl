@@ -7,6 +7,39 @@ source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Checks at the partitions' pins, with a margin for what their timing views
+# leave out. A view's setup and hold arcs at an input hold the partition's
+# own clock latency and data path inside, but as fixed values: the top's
+# on-chip variation (5% early and late) does not reach them, where flat
+# timing derates both. On run engine_route_9's variant r9b the engine
+# alone read hold at u_merge/ps1_data[27] +15.1 ps at FF and flat timing
+# -11.5 ps (the merge's tree is about 250 ps long at FF), and setup at
+# u_slice3/kvs_data[37] +16.6 ps at SS in the flow's mode against -23.6 ps
+# flat. A level may give its partitions' clock pins a clock uncertainty of
+# their own in the repair (KVA_PARTITION_PIN_UNCERTAINTY: setup and hold in
+# ps, in place of the clock's, which the SDC sets), so that the repair
+# leaves that margin at every partition input. Sign-off and the flat check
+# read the SDC alone.
+if { [env_var_exists_and_non_empty KVA_PARTITION_PIN_UNCERTAINTY] } {
+  lassign $::env(KVA_PARTITION_PIN_UNCERTAINTY) pin_setup pin_hold
+  set clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+          lappend clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  if { [llength $clock_pins] == 0 } {
+    utl::error FLW 40 "KVA_PARTITION_PIN_UNCERTAINTY is set but no partition clock pin was found."
+  }
+  set_clock_uncertainty -setup $pin_setup $clock_pins
+  set_clock_uncertainty -hold $pin_hold $clock_pins
+  puts "Route repair: clock uncertainty setup $pin_setup ps, hold $pin_hold ps at [llength $clock_pins] partition clock pins ([join [lmap p $clock_pins { get_full_name $p }]])"
+}
+
 # Keep the routed database as it came from the router, and leave one that
 # this step has repaired already as it is, so that make can run it again
 set block [ord::get_db_block]

@@ -302,12 +302,15 @@ proc routed_slew_nets { target } {
 # same cell (RVT to LVT to SLVT), which keeps its footprint, pins and the
 # net's wires, so that no cell moves and no net is routed again. A swap is
 # kept only where it meets the target, or comes closest, and leaves hold
-# met; the rest are reported. For the last slew misses of a routed level:
-# on the merge's A1 each pass that resized cells moved them and routed
-# their neighbours' nets again, and the third and fourth passes left 5 and
-# 10 signal pins over 90 ps.
+# met (or no worse than before the swaps); the rest are reported. For the
+# last slew misses of a routed level: on the merge's A1 each pass that
+# resized cells moved them and routed their neighbours' nets again, and the
+# third and fourth passes left 5 and 10 signal pins over 90 ps.
 proc routed_swap_vt_drivers { target } {
   set nets [routed_slew_nets $target]
+  # A swap may not leave hold below zero, or below where it stood before
+  # the swaps when a repair margin (route_repair.tcl) has it there already
+  set hold_floor [expr { min(0.0, [sta::worst_slack_cmd min]) }]
   set faster {R {L SL} L {SL} SL {}}
   set swapped 0
   set short 0
@@ -332,7 +335,7 @@ proc routed_swap_vt_drivers { target } {
       }
       replace_cell [$inst getName] $name
       set slew [routed_max_slew $pins]
-      if { [sta::worst_slack_cmd min] >= 0 && $slew < [lindex $best 1] } {
+      if { [sta::worst_slack_cmd min] >= $hold_floor && $slew < [lindex $best 1] } {
         set best [list $name $slew]
       }
       if { [lindex $best 1] <= $target } {
