@@ -196,10 +196,14 @@ into the merge, whose BUFx24 drivers still read 131 ps of slew at SS over
 87 um of M5. A region adjustment of the global router there changed
 nothing, since the strip is narrower than a routing cell; with the
 obstructions, global routing put 17.1% of M7's capacity to use where it
-had used 12.4% (run ``engine_route_9``). The obstructions reach 0.3 um into
-each partition, because a partition's view leaves the tracks along its
-edge free: starting at the edge, they let ``u_slice0/ps_ready`` run 83 um
-up M3 0.063 um inside slice 1 (204 ps at SS, variant ``r9b``). The engine's global routing is
+had used 12.4% (run ``engine_route_9``). The obstructions reach 1.08 um
+(the halo of the engine's grid around a partition) into each partition,
+because a partition's view leaves a band of 0.54 um along its east edge
+free (its obstructions end at 202.716 um of its 203.256 um width):
+starting at the edge, they let ``u_slice0/ps_ready`` run 83 um up M3
+0.063 um inside slice 1 (204 ps at SS, variant ``r9b``), and reaching
+0.3 um in, 0.42 um inside (variant ``r9c``). No partition has a signal pin
+within 2.8 um of its east edge. The engine's global routing is
 resistance aware (``ENABLE_RESISTANCE_AWARE = 1``), so that timing-critical
 nets take the upper layers: on run ``full_1``'s tree database it put 35% more
 routing demand on M7, and the repair after global routing ended at -43.6 ps
@@ -339,6 +343,28 @@ Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
   (``eco/a1.tcl``, ``eco/a1_drt.tcl``). ``ROUTE_REPAIR_FIRST_PASS`` resumes
   such a repair at a later pass, from the routed database of the pass
   before.
+* The last session of the repair, on the routed wires of the last pass,
+  may give the driver of each signal net still over the slew limit a
+  faster Vt (``KVA_ROUTE_VT_SWAP``, aiming ``KVA_ROUTE_VT_SWAP_MARGIN``
+  percent below the limit; the engine sets 5). A swap keeps the cell's
+  footprint, pins and wires, so nothing moves or is routed again, and it
+  is kept only where hold stays met, or no worse than it stood. Each pass
+  that routes every net again leaves misses of its own: the second pass of
+  variant ``r9b`` left 51 pins over 120 ps at SS, 45 of them on LVT
+  drivers, and a third pass (``r9c``) left 33 and three router shorts;
+  the swap alone on ``r9b``'s database (variant ``r9d``) left 18.
+* A level may give its partitions' clock pins a clock uncertainty of its
+  own in the repair (``KVA_PARTITION_PIN_UNCERTAINTY``, setup and hold in
+  ps, in place of the SDC's), for what the partitions' timing views leave
+  out: a view's setup and hold arcs hold the partition's clock latency and
+  logic inside as fixed values, which the top's on-chip variation (5% early
+  and late) does not reach, where flat timing derates them. On ``r9b`` the
+  engine alone read hold at ``u_merge/ps1_data[27]`` +15.1 ps at FF and
+  flat timing -11.5 ps (the merge's tree is about 250 ps long at FF), and
+  setup at ``u_slice3/kvs_data[37]`` +16.6 ps at SS (the flow's mode)
+  against -23.6 ps flat. The engine sets 62 ps for setup (the SDC's 27 and
+  35) and 35 ps for hold (5 and 30). Sign-off and the flat check read the
+  SDC alone.
 * A level may balance its port registers' clock in the repair
   (``KVA_ROUTE_CLOCK_BALANCE``, ``clock_balance.tcl``), where the arrivals
   are read on routed wires. The engine's port registers are banks of 32

@@ -51,6 +51,12 @@ if { $pass_number == 1 } {
 # SDC written at the end keeps 120 ps for them.
 proc a1_pass { pass figures } {
   set_max_transition 90 [current_design]
+  # A level may give the nets that upsizing leaves over the target a
+  # repeater halfway, where their loads reach beyond KVA_A1_SPLIT_SPAN um
+  # (routed_split_long_nets)
+  if { [env_var_exists_and_non_empty KVA_A1_SPLIT_SPAN] } {
+    set ::routed_split_span $::env(KVA_A1_SPLIT_SPAN)
+  }
   # A later pass with setup and hold met only upsizes drivers: on the
   # merge of run route_4 the third full pass left one signal pin over
   # 90 ps, from a buffer that the repair had added with no wire

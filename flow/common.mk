@@ -62,6 +62,10 @@ export KVA_A1_HOLD_MARGIN = 5
 # most, the last ones only upsizing drivers once setup and hold are met.
 export KVA_A1_SETUP_MARGIN = 5
 export KVA_A1_PASSES = 4
+# A net that upsizing leaves over the slew target gets a repeater halfway
+# where its loads reach over 40 um from its driver (routed_split_long_nets):
+# on the merge's A1 (run a1_6) word[99] kept 93.8 ps at a load 70 um away
+export KVA_A1_SPLIT_SPAN = 40
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

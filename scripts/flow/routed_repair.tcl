@@ -203,6 +203,78 @@ proc routed_upsize_drivers { target } {
   puts [format "Upsize: %d nets over %.1f ps, %d drivers upsized, %d still over" [dict size $nets] $target $sized $short]
 }
 
+# Put a repeater halfway along each signal net that still reads over a
+# target slew once its driver has been upsized, where its loads reach
+# further than a span (um) from the driver: the repeater stands halfway
+# between the driver and the mean position of the loads beyond half the
+# farthest one's distance, and drives those loads. The resizer's own
+# repeaters are sized on wires estimated from the placement, and on the
+# merge's A1 (run a1_6) the inverter u_staging/_1809_, an INVx5 after
+# upsizing and a faster Vt, still gave 93.8 ps at SS at a load 70 um away
+# on its routed wire, where a larger inverter would have loaded the hold
+# buffer that drives it beyond the target. Nets that reach a port are left
+# to the port buffers. Set ::routed_split_span (0: off) and
+# ::routed_split_cell to use it.
+set ::routed_split_span 0
+set ::routed_split_cell BUFx6f_ASAP7_75t_L
+proc routed_split_long_nets { target } {
+  if { $::routed_split_span <= 0 } {
+    return
+  }
+  set nets [routed_slew_nets $target]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set number 1
+  foreach db_net [dict keys $nets] {
+    set driver [routed_net_driver $db_net]
+    if { $driver == "NULL" || [llength [$db_net getBTerms]] > 0 } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if { !$found } {
+      continue
+    }
+    set loads {}
+    set reach 0
+    foreach iterm [$db_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+        lappend loads [list $iterm $x $y $distance]
+        set reach [expr { max($reach, $distance) }]
+      }
+    }
+    if { $reach < $::routed_split_span * $dbu } {
+      continue
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm x y distance
+      if { $distance > $reach / 2 } {
+        lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set x [expr { ($driver_x + $sum_x / double([llength $far])) / (2.0 * $dbu) }]
+    set y [expr { ($driver_y + $sum_y / double([llength $far])) / (2.0 * $dbu) }]
+    while { [$block findInst split_buf_$number] != "NULL" || [$block findNet split_net_$number] != "NULL" } {
+      incr number
+    }
+    set net_name [$db_net getName]
+    insert_buffer -buffer_cell $::routed_split_cell -load_pins $far -location [list $x $y] \
+      -buffer_name split_buf_$number -net_name split_net_$number
+    incr count
+    puts [format "Split: %s, %d of %d loads up to %.1f um away, %s at (%.1f, %.1f)" $net_name \
+      [llength $far] [llength $loads] [expr { $reach / double($dbu) }] $::routed_split_cell $x $y]
+  }
+  puts [format "Split: %d nets over %.1f ps, %d reaching over %.0f um given a repeater halfway" \
+    [dict size $nets] $target $count $::routed_split_span]
+}
+
 # Put a buffer in front of the loads of each hold delay cell (HB*) whose
 # net reads over a target slew. The hold repair picks its delay cells by
 # delay alone, and the HB family has no larger size to upsize to: in run
@@ -411,6 +483,7 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
   }
   uplevel #0 $before
   routed_upsize_drivers [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
+  routed_split_long_nets [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
   if { !$::routed_upsize_only } {
     # A level may keep the small buffers out of this slew repair
     # (KVA_ROUTE_REPAIR_DONT_USE): it sizes its repeaters for nets whose
