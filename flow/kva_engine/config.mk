@@ -90,6 +90,15 @@ export KVA_ROUTE_REPAIR_LOCK = 1
 # driven by LVT cells
 export KVA_ROUTE_VT_SWAP = 1
 export KVA_ROUTE_VT_SWAP_MARGIN = 5
+# Nets that upsizing leaves over the target and whose loads reach over
+# 55 um from the driver get a BUFx12f repeater halfway, legalized into the
+# nearest channel (routed_split_long_nets): with the swap, variant r9d of
+# run engine_route_9 kept 18 pins over 120 ps at SS, 17 of them on the
+# partial results and ready signals between slices 0 and 3 and the merge,
+# whose drivers (BUFx24 among them, and slice 3's outputs) reach loads 58
+# to 123 um away, most of them across slice 1 or 2
+export KVA_ROUTE_SPLIT_SPAN = 55
+export KVA_ROUTE_SPLIT_CELL = BUFx12f_ASAP7_75t_L
 # The repair leaves a margin at the partitions' inputs for what their
 # timing views leave out, the top's on-chip variation on the latency and
 # logic inside (route_repair.tcl): clock uncertainty at the partitions'

@@ -107,6 +107,15 @@ if { [env_var_equals SKIP_BUFFER_REMOVAL 1] } {
 # cells (9%), whose 9,727 nets then had to be routed again (run
 # engine_route_8)
 set slew_margin [expr { [env_var_exists_and_non_empty KVA_ROUTE_SLEW_MARGIN] ? $::env(KVA_ROUTE_SLEW_MARGIN) : $::env(SLEW_MARGIN) }]
+# A level may give the nets that upsizing leaves over the target a
+# repeater halfway, where their loads reach beyond KVA_ROUTE_SPLIT_SPAN um
+# (routed_split_long_nets), with the cell KVA_ROUTE_SPLIT_CELL
+if { [env_var_exists_and_non_empty KVA_ROUTE_SPLIT_SPAN] } {
+  set ::routed_split_span $::env(KVA_ROUTE_SPLIT_SPAN)
+  if { [env_var_exists_and_non_empty KVA_ROUTE_SPLIT_CELL] } {
+    set ::routed_split_cell $::env(KVA_ROUTE_SPLIT_CELL)
+  }
+}
 set lock [expr { [env_var_equals KVA_ROUTE_REPAIR_LOCK 1] ? 1 : 0 }]
 
 # A level may balance its port registers' clock in the first pass and set
