@@ -53,9 +53,12 @@ proc a1_pass { pass figures } {
   set_max_transition 90 [current_design]
   # A level may give the nets that upsizing leaves over the target a
   # repeater halfway, where their loads reach beyond KVA_A1_SPLIT_SPAN um
-  # (routed_split_long_nets)
+  # (routed_split_long_nets), of its repair's cell (KVA_ROUTE_SPLIT_CELL)
   if { [env_var_exists_and_non_empty KVA_A1_SPLIT_SPAN] } {
     set ::routed_split_span $::env(KVA_A1_SPLIT_SPAN)
+  }
+  if { [env_var_exists_and_non_empty KVA_ROUTE_SPLIT_CELL] } {
+    set ::routed_split_cell $::env(KVA_ROUTE_SPLIT_CELL)
   }
   # A later pass with setup and hold met only upsizes drivers: on the
   # merge of run route_4 the third full pass left one signal pin over
