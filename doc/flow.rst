@@ -364,7 +364,20 @@ Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
   setup at ``u_slice3/kvs_data[37]`` +16.6 ps at SS (the flow's mode)
   against -23.6 ps flat. The engine sets 62 ps for setup (the SDC's 27 and
   35) and 35 ps for hold (5 and 30). Sign-off and the flat check read the
-  SDC alone.
+  SDC alone. On run ``engine_route_10`` the worst hold at a partition input
+  in flat timing went to +19.9 ps (from slice 1 into the merge; ``r9b``:
+  -12.1 ps); the repair did not meet the 35 ps of setup margin (-15.3 ps
+  with it), and the append broadcast to slice 3 stayed at -19.4 ps flat.
+* A net that upsizing leaves over the slew target, with loads more than
+  ``KVA_ROUTE_SPLIT_SPAN`` um from its driver, gets a repeater
+  (``KVA_ROUTE_SPLIT_CELL``) halfway between the driver and the mean of
+  its far loads, which legalization moves into the nearest row
+  (``routed_split_long_nets``; the engine: 55 um and BUFx12f; revision A1:
+  ``KVA_A1_SPLIT_SPAN``, 40 um). The resizer's own repeaters are sized on
+  wires estimated from the placement; after the engine's second pass of
+  ``r9b`` and its Vt swap, 17 of the 18 pins left over lay on nets whose
+  loads stood 58 to 123 um from their drivers. On ``r10`` the two passes
+  put 68 and 12 such repeaters, and 11 pins were left.
 * A level may balance its port registers' clock in the repair
   (``KVA_ROUTE_CLOCK_BALANCE``, ``clock_balance.tcl``), where the arrivals
   are read on routed wires. The engine's port registers are banks of 32

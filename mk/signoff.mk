@@ -5,19 +5,27 @@ SIGNOFF_STEP = STEP_DIR=$(SIGNOFF_DIR)/steps scripts/ci/step
 SIGNOFF_LEVELS = kva_slice kva_merge kva_engine kva_slice_a1 kva_merge_a1 kva_engine_a1
 
 # Each level is routed, repaired on its routed wires (route-repair-%, which
-# routes only the touched nets again; runs/route_repair_2.rst) and finished.
+# routes only the touched nets again, or on the engine every net in a
+# session a pass; runs/route_repair_2.rst, runs/engine_route_10.rst) and
+# finished.
 # Partitions to GDS side by side, each with its placed repair and its routed
 # views, then the top on them. SIGNOFF_THREADS is each flow's thread count.
+# The engine runs alone, at SIGNOFF_ENGINE_THREADS: a run repeats exactly
+# only at the thread count that made it, and the engine of run
+# engine_route_10 was made at 8.
 SIGNOFF_THREADS ?= 7
+SIGNOFF_ENGINE_THREADS ?= 8
 .PHONY: signoff-flow signoff-partitions signoff-partition-% views-final
 signoff-flow:
 	$(MAKE) --no-print-directory -j2 signoff-partitions FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory place-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory route-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory route-repair-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory final-kva_engine FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory abstract-kva_engine ABSTRACT_STAGE=6_final FLOW_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory eco-a1 FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory place-kva_engine FLOW_THREADS=$(SIGNOFF_ENGINE_THREADS)
+	$(MAKE) --no-print-directory route-kva_engine FLOW_THREADS=$(SIGNOFF_ENGINE_THREADS)
+	$(MAKE) --no-print-directory route-repair-kva_engine FLOW_THREADS=$(SIGNOFF_ENGINE_THREADS)
+	$(MAKE) --no-print-directory final-kva_engine FLOW_THREADS=$(SIGNOFF_ENGINE_THREADS)
+	$(MAKE) --no-print-directory abstract-kva_engine ABSTRACT_STAGE=6_final FLOW_THREADS=$(SIGNOFF_ENGINE_THREADS)
+	$(MAKE) --no-print-directory eco-a1-kva_slice eco-a1-views-kva_slice FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-a1-kva_merge eco-a1-views-kva_merge FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-a1-kva_engine FLOW_THREADS=$(SIGNOFF_ENGINE_THREADS)
 
 signoff-partitions: signoff-partition-kva_slice signoff-partition-kva_merge
 
