@@ -124,15 +124,15 @@ token and query boundary. The minimum length of each reset and what it clears
 are given in the specification, section "Clocks, resets and modes".
 
 The engine has its own clock trees. Its registers see each clock later than
-the pin by the mean arrivals below (sign-off of run ``engine_route_3``). The
+the pin by the mean arrivals below (sign-off of run ``engine_route_10``). The
 Liberty views carry these latencies in their arcs, and the chip's clock tree
 must balance the engine's pin against the neighbour's registers with them.
 
 =========== ======== ======== ========
 Clock       SS       TT       FF
 =========== ======== ======== ========
-core_clk    623.8 ps 472.2 ps 387.9 ps
-ring_clk    181.8 ps 141.5 ps 119.9 ps
+core_clk    627.3 ps 474.1 ps 388.1 ps
+ring_clk    142.4 ps 111.7 ps  94.5 ps
 =========== ======== ======== ========
 
 Timing at the pins
@@ -191,8 +191,8 @@ Power at the workload
 
 The power below is sign-off's, at TT with parasitics, on the testbench run
 ``workload`` at 909 ps (a full tile of 256 tokens appended at the full rate,
-then nine back-to-back queries over the whole window). The engine's figure is that of run ``engine_route_3``. It counts
-each partition at the figure of its own sign-off in run ``full_1``.
+then nine back-to-back queries over the whole window). The engine's figure is that of run ``engine_route_10``. It counts
+each partition at the figure of its own sign-off in run ``route_4``.
 
 =========================== =========
 Part                        Power
@@ -200,15 +200,14 @@ Part                        Power
 ``kva_slice``, each of four 49.2 mW
 ``kva_merge``               16.6 mW
 top logic and clock         8.5 mW
-engine                      221.9 mW
+engine                      222.0 mW
 =========================== =========
 
 At 0.70 V the engine draws about 317 mA, or 5.9 mA a VDD bump on average,
 and 32 engines draw about 7.1 W. Of each slice's 49.2 mW, 32.2 mW are its
 SRAMs, and of the merge's 16.6 mW, 14.2 mW. The SRAMs have only a typical
-model, so these figures are estimates. The static drop of A0 is 2.93% on VDD
-and 3.15% on VSS at the slices' centres, above the top's 2.5% (an open item
-below).
+model, so these figures are estimates. The static drop of A0 is 1.58% at
+the worst rail (run ``engine_route_10``), within the top's 2.5%.
 
 Hand-off files
 --------------
@@ -346,29 +345,32 @@ Open items
 ----------
 
 The slice and the merge are signed off for A0 (run ``route_4``, SIGNOFF
-PASS). The engine is not: its last routed layout, run ``engine_route_3``,
-has the RTL before the three changes after the freeze and the partitions
-of run ``full_1``, and its open items are these:
+PASS). The engine is not: its layout of run ``engine_route_10`` (variant
+``r10``, built from synthesis by the committed flow) is SIGNOFF OPEN, and
+these items are open:
 
 ============================================ ==========================================
-Item                                         Figure (run ``engine_route_3``)
+Item                                         Figure (run ``engine_route_10``)
 ============================================ ==========================================
-setup at SS inside the engine, append and    -36.8 ps on 42 endpoints and 1 output
-query broadcasts to slices 0 and 3
-slew at SS on repeaters of long top nets     120 pins over 120 ps, worst 218.7 ps
-port skew at SS                              77.4 ps against 45.5 ps, 101 of 1,463
-                                             port registers
-static drop of the engine's grid             2.93% VDD, 3.15% VSS against 2.5%
-mean ``core_clk`` arrivals of the top and    102.1 ps apart at SS against 90 ps
+slew at SS                                   11 pins over 120 ps (1 at TT, none at FF),
+                                             worst 157.3 ps, on slice 3's outputs,
+                                             slice 0's partial results into the merge
+                                             and spine repeaters
+flat timing across the hierarchy             setup -19.4 ps at SS (append broadcast to
+                                             slice 3), hold -19.6 ps at FF (query port
+                                             input paths)
+partition port budgets                       5 of 4,716 ports over their setup budget,
+                                             worst by 41.3 ps
+mean ``core_clk`` arrivals of the top and    91.6 ps apart at SS against 90 ps
 the partitions
 ============================================ ==========================================
 
-Hold is met at every corner there (+5.9 ps at FF in the engine), but flat
-timing across the hierarchy read -8.4 ps at FF. The rebuild with the
-current RTL and the route_4 partitions had reached detailed routing (run
-``engine_route_8``) when the last round ended. A1 is signed off at no
-level: on the merge it passes timing, the frozen items, routing, DRC, LVS
-and equivalence and leaves 4 signal pins over 90 ps (run ``a1_4``).
+Setup (+9.8 ps at SS), hold (+7.1 ps at FF), port skew (39.7 ps at SS),
+DRC, LVS, equivalence and the static drop (1.58%) pass there. A1 is signed
+off at no level: the slice's and the merge's A1 are open only on a tool
+row of sign-off's slew check (the frozen clock tree held to the signal
+nets' 90 ps); the engine's A1, one ECO pass on ``r10``, misses hold at FF
+by 0.5 ps on one endpoint and leaves 330 pins over 90 ps.
 ``signoff/pending`` lists every item with its figure.
 
 What integration must check

@@ -43,3 +43,7 @@ a1_6,kva_merge,6_final of variant a1 (eco-a1 on route_4; four passes and the Vt 
 engine_route_9,kva_engine,6_final of variant r9b (repair after routing again from r8's detailed route: port clock balanced; two passes; every net routed again in sessions of their own),6.9,0,9.0,0,0,3688,25561,81.0,engine_route_9.rst
 engine_route_9,kva_engine,6_final of variant r9c (a third repair pass on r9b; not the engine's result),3.0,0,12.3,0,3 router shorts against u_merge (M4 to M6 at its west edge),3697,25586,81.0,engine_route_9.rst
 engine_route_9,kva_engine,6_final of variant a1 (eco-a1 on r9b; one pass and the Vt step; A1 constraints),18.0,0,2.4,0,0,3717,25617,81.0,engine_route_9.rst
+engine_route_10,kva_engine,6_final of variant r9d (r9b with the repair's closing Vt swap alone; not the engine's result),6.9,0,9.0,0,0,3688,25561,81.0,engine_route_10.rst
+engine_route_10,kva_engine,6_final of variant r10 (synthesis to GDS in one sequence of the committed make targets; two repair passes and the Vt swap),9.8,0,7.1,0,0,3597,24925,80.9,engine_route_10.rst
+a1_7,kva_merge,6_final of variant a1 (eco-a1 on route_4 with the current ECO; two passes and the Vt step),2.6,0,8.4,0,0,3111,23795,58.5,a1_7.rst
+engine_route_10,kva_engine,6_final of variant a1 (eco-a1 on r10; one pass and the Vt step; A1 constraints),4.2,0,-0.5,0,0,3623,24980,81.0,engine_route_10.rst
