@@ -12,6 +12,9 @@ source [file join [file dirname [info script]] a1_session.tcl]
 set sessions [env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1]
 set pass_number [expr { $sessions ? $::env(KVA_A1_PASS) : 1 }]
 set figures {}
+# A level may keep the wires of the nets of cells that only got another Vt
+# (KVA_A1_KEEP_VT_WIRES; routed_same_routing_layout says why)
+set ::routed_keep_vt_wires [env_var_equals KVA_A1_KEEP_VT_WIRES 1]
 
 if { $pass_number == 1 } {
   # Read the A0 database with the A1 constraints

@@ -193,6 +193,12 @@ export KVA_A1_CLOSING_FREE_MOVES = 1.0
 # (eco/a1_vt.tcl): the flow's slack and sign-off's met within 0.1 ps on
 # the engine's A1 of run engine_route_11
 export KVA_A1_SETUP_VT_MARGIN = 3
+# A cell that an A1 pass only gives a faster Vt keeps its nets' wires, and
+# its neighbours theirs (routed_same_routing_layout): in run engine_route_12
+# 884 of the first pass's 993 changed cells were such, 5,702 nets were
+# routed again, and the nets over 90 ps that had kept their pins came out
+# with a median 1.5 times their A0 wire length
+export KVA_A1_KEEP_VT_WIRES = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the

@@ -866,6 +866,46 @@ proc routed_net_pins {} {
   return $nets
 }
 
+# Whether a cell's new master has the old one's outline and the same pin
+# and obstruction shapes on every routing layer, so that its wires stay
+# valid where it stands. Where the level asks for it (::routed_keep_vt_wires,
+# revision A1), a cell that only changed so keeps its nets' wires. The Vt
+# flavours of the platform's cells differ only in their implant layers:
+# every one of the 424 pairs of R against L or SL masters read the same
+# here. On the engine's A1 of run engine_route_12, 884 of the 993 cells
+# that the first pass changed had only been given a faster Vt, and the
+# nets that the pass routed again came out with a median 1.5 times their
+# A0 length.
+proc routed_same_routing_layout { old_name master } {
+  if { ![info exists ::routed_keep_vt_wires] || !$::routed_keep_vt_wires } {
+    return 0
+  }
+  set key $old_name,[$master getName]
+  if { ![info exists ::routed_layout_same($key)] } {
+    set old [[ord::get_db] findMaster $old_name]
+    set ::routed_layout_same($key) [expr { $old != "NULL" && [routed_routing_layout $old] == [routed_routing_layout $master] }]
+  }
+  return $::routed_layout_same($key)
+}
+proc routed_routing_layout { master } {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer != "NULL" && [$layer getType] != "ROUTING" && [$layer getType] != "CUT" } {
+      continue
+    }
+    lappend shapes OBS [expr { $layer == "NULL" ? "-" : [$layer getName] }] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shapes
+}
+
 # Destroy the wires of every net that is new, whose pins changed, or that
 # reaches a cell that is new, resized or moved, against the records of
 # routed_cells and routed_net_pins, and the signal nets of the cells that
@@ -880,6 +920,7 @@ proc routed_destroy_touched { cells nets } {
   # Cells that changed, and every cell by row and 5 um column
   set changed {}
   set bins {}
+  set vt_kept 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set box [$inst getBBox]
@@ -888,8 +929,15 @@ proc routed_destroy_touched { cells nets } {
     } else {
       lassign [dict get $cells $name] master x y
       lassign [$inst getLocation] now_x now_y
-      if { $master != [[$inst getMaster] getName] || $now_x != $x || $now_y != $y } {
+      if { $now_x != $x || $now_y != $y } {
         lappend changed $inst
+      } elseif { $master != [[$inst getMaster] getName] } {
+        if { [routed_same_routing_layout $master [$inst getMaster]] } {
+          dict set cells $name [list [[$inst getMaster] getName] $x $y]
+          incr vt_kept
+        } else {
+          lappend changed $inst
+        }
       }
     }
     for { set bx [expr { [$box xMin] / (5 * $dbu) }] } { $bx <= [$box xMax] / (5 * $dbu) } { incr bx } {
@@ -966,6 +1014,9 @@ proc routed_destroy_touched { cells nets } {
     } else {
       incr kept
     }
+  }
+  if { $vt_kept > 0 } {
+    puts "Routing again: $vt_kept cells that only changed Vt keep their nets' wires"
   }
   puts "Routing again: [llength $changed] cells changed; $destroyed nets lose their wires ($near of them only beside a changed cell), $kept keep them[expr { $keep_beside ? " (nets beside a changed cell keep theirs)" : "" }]"
 }
