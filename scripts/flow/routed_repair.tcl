@@ -668,10 +668,25 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
   # minutes (run engine_route_8)
   source_step_tcl PRE GLOBAL_ROUTE
   set all_wires [expr { [env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1] && !$::routed_incremental }]
+  # Where cells that only get another Vt keep their wires
+  # (routed_same_routing_layout), the step before the repair (the Vt swap)
+  # runs ahead of the incremental global routing: global routing routes
+  # again, and strips the wires of, every net of a cell changed while it
+  # runs incrementally. On the engine's A1 (run engine_route_13, first
+  # try) 511 nets of cells that had only changed Vt lost their wires so,
+  # with their neighbours' wires kept, and the detailed routing still had
+  # 138 violations after 27 iterations.
+  set keep_vt [expr { [info exists ::routed_keep_vt_wires] && $::routed_keep_vt_wires }]
+  if { $keep_vt } {
+    uplevel #0 $before
+    set ::routed_cells_before_grt [routed_cells]
+  }
   if { !$all_wires } {
     global_route -start_incremental
   }
-  uplevel #0 $before
+  if { !$keep_vt } {
+    uplevel #0 $before
+  }
   routed_upsize_drivers [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
   routed_split_long_nets [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
   if { $::routed_upsize_only } {
@@ -737,6 +752,13 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
       lappend grt_args -resistance_aware
     }
     global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt {*}$grt_args
+    set unwired 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        incr unwired
+      }
+    }
+    puts "Routing again: $unwired nets without wires after the incremental global routing"
   }
   # Detailed routing here, or in a session of its own (route_repair.tcl)
   if { ![info exists ::routed_detail_route_here] || $::routed_detail_route_here } {
@@ -932,7 +954,11 @@ proc routed_destroy_touched { cells nets } {
       if { $now_x != $x || $now_y != $y } {
         lappend changed $inst
       } elseif { $master != [[$inst getMaster] getName] } {
-        if { [routed_same_routing_layout $master [$inst getMaster]] } {
+        # Only a swap made before the incremental global routing began
+        # keeps the wires (routed_repair_pass)
+        set before_grt [expr { [info exists ::routed_cells_before_grt] && [dict exists $::routed_cells_before_grt $name]
+                               && [lindex [dict get $::routed_cells_before_grt $name] 0] == [[$inst getMaster] getName] }]
+        if { $before_grt && [routed_same_routing_layout $master [$inst getMaster]] } {
           dict set cells $name [list [[$inst getMaster] getName] $x $y]
           incr vt_kept
         } else {
