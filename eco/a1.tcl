@@ -15,6 +15,9 @@ set figures {}
 # A level may keep the wires of the nets of cells that only got another Vt
 # (KVA_A1_KEEP_VT_WIRES; routed_same_routing_layout says why)
 set ::routed_keep_vt_wires [env_var_equals KVA_A1_KEEP_VT_WIRES 1]
+# and give the incremental global routing of its passes its own layer
+# adjustment (KVA_A1_GRT_ADJUSTMENT; routed_repair_pass says why)
+set ::routed_grt_adjustment [env_var_or_empty KVA_A1_GRT_ADJUSTMENT]
 
 if { $pass_number == 1 } {
   # Read the A0 database with the A1 constraints

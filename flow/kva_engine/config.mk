@@ -197,8 +197,13 @@ export KVA_A1_SETUP_VT_MARGIN = 3
 # its neighbours theirs (routed_same_routing_layout): in run engine_route_12
 # 884 of the first pass's 993 changed cells were such, 5,702 nets were
 # routed again, and the nets over 90 ps that had kept their pins came out
-# with a median 1.5 times their A0 wire length
+# with a median 1.5 times their A0 wire length in the final database
 export KVA_A1_KEEP_VT_WIRES = 1
+# and the incremental global routing of its passes has no layer adjustment
+# (routed_repair_pass): at the stage's 0.25 the nets that the first
+# closing pass of run engine_route_13 routed again got guides a median 1.39
+# times as long as before, at 0 1.08 times
+export KVA_A1_GRT_ADJUSTMENT = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the
