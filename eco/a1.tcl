@@ -146,6 +146,29 @@ if { $sessions } {
     orfs_write_db $a1_results/6_0_a1_grt.odb
     exit
   }
+  # Router passes (at most KVA_A1_ROUTER_PASSES) once the closing passes
+  # are done, while the last detailed routing left violations: the nets
+  # named in its report lose their wires and the router routes them again
+  # from their guides, with no other change. On the engine's A1 of run
+  # engine_route_13 (first try) the closing pass's routing left 12
+  # violations, shorts of nets reaching the partitions' west edges (such
+  # as qs_data[50] into slice 1) with the partitions' covers, where its
+  # last pass ended.
+  set router_passes [expr { [env_var_exists_and_non_empty KVA_A1_ROUTER_PASSES] ? $::env(KVA_A1_ROUTER_PASSES) : 0 }]
+  set routers 0
+  while { [odb::dbBoolProperty_find $block kva_a1_router_[expr { $routers + 1 }]] != "NULL" } {
+    incr routers
+  }
+  if { $violations > 0 && $routers < $router_passes } {
+    set nets [routed_violation_nets $::env(REPORTS_DIR)/6_0_a1_[expr { $pass_number - 1 }].rpt]
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "A1 router pass [expr { $routers + 1 }]: [llength $nets] nets of the violations lose their wires"
+    odb::dbBoolProperty_create $block kva_a1_router_[expr { $routers + 1 }] 1
+    orfs_write_db $a1_results/6_0_a1_grt.odb
+    exit
+  }
   if { $violations > 0 } {
     utl::warn FLW 49 "The last A1 pass's detailed routing left violations; sign-off's routing and DRC checks will read them."
   }

@@ -204,6 +204,11 @@ export KVA_A1_KEEP_VT_WIRES = 1
 # closing pass of run engine_route_13 routed again got guides a median 1.39
 # times as long as before, at 0 1.08 times
 export KVA_A1_GRT_ADJUSTMENT = 0
+# Up to two router passes after the closing pass, while its detailed
+# routing left violations (eco/a1.tcl): the closing pass of run
+# engine_route_13's first try left 12, shorts against the partitions'
+# covers at their west edges
+export KVA_A1_ROUTER_PASSES = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing sees an M8 with no capacity, so that it keeps M7 over the

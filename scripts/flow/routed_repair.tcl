@@ -1072,6 +1072,32 @@ proc routed_drc_count { report } {
   return $count
 }
 
+# The signal nets with wires that a detailed routing's report names among
+# its violations' sources (net:NAME), supply nets left out
+proc routed_violation_nets { report } {
+  set nets {}
+  if { ![file exists $report] } {
+    return $nets
+  }
+  set block [ord::get_db_block]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read_file_text $report]] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      regsub -all {\\} $name {} plain
+      set net [$block findNet $plain]
+    }
+    if { $net == "NULL" } {
+      utl::warn FLW 50 "Routing: no net $name of the violations in [file tail $report]."
+      continue
+    }
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    dict set nets $net 1
+  }
+  return [dict keys $nets]
+}
+
 # The clock nets with a register clock pin over KVA_ROUTE_CLOCK_PIN_SLEW
 # (ps at SS, on the flow's extraction), or none where the level sets no
 # such limit
