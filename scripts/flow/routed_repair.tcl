@@ -1160,7 +1160,8 @@ proc routed_detail_route { report } {
   # same stop come again, every net is routed again from its guides, as
   # the flow guide found to serve: on the engine's repair (run
   # engine_route_8) the router stopped twice on u_query/second_data0[136]/SI,
-  # each time 25 minutes in, though that net had lost its wires.
+  # each time 25 minutes in; the second stop most likely came from the
+  # escaped name (below), which had left that net's wires in place.
   set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   for { set attempt 1 } { 1 } { incr attempt } {
     if { ![catch { detailed_route {*}$route_args } message] } {
@@ -1174,11 +1175,21 @@ proc routed_detail_route { report } {
       routed_destroy_all_wires
       continue
     }
+    # The database keeps the escaped names of the log (a register's
+    # brackets stay escaped): with the escapes taken off, as this step had
+    # done, findInst found no instance, no wire was destroyed, and on the
+    # engine's A1 the second stop then routed every net again (runs
+    # engine_route_12 and engine_route_13, u_query/second_data1[125]/SI)
     foreach {match pin_name} $pins {
-      regsub -all {\\} $pin_name {} pin_name
       set slash [string last / $pin_name]
-      set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+      set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
+      set inst [[ord::get_db_block] findInst $inst_name]
       if { $inst == "NULL" } {
+        regsub -all {\\} $inst_name {} plain
+        set inst [[ord::get_db_block] findInst $plain]
+      }
+      if { $inst == "NULL" } {
+        utl::warn FLW 51 "Routing: no instance for $pin_name of DRT-1231."
         continue
       }
       set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
