@@ -538,7 +538,22 @@ median net still over had 1.32 times its A0 capacitance). A second pass
 was stopped when its routing did not converge. Keeping the wires of the
 nets that only stand beside a changed cell (``KVA_ROUTE_KEEP_BESIDE = 1``,
 off by default) did not help: 366 pins over 90 ps after the last step,
-against 338. ``make eco-a1-%
+against 338. Run ``engine_route_13`` found three causes of those longer
+routes. A cell that a pass only gives another Vt keeps its wires and its
+neighbours' (``KVA_A1_KEEP_VT_WIRES``): the platform's Vt flavours share
+every shape on the routing layers, and 884 of the first pass's 993
+changed cells were such. The Vt swap then runs before the incremental
+global routing starts, since that routing strips the wires of every net
+of a cell changed while it runs. The passes' incremental global routing
+has its own layer adjustment (``KVA_A1_GRT_ADJUSTMENT``, 0 on the engine):
+at the stage's 0.25 the nets that a closing pass routed again got guides
+a median 1.39 times as long as before, at 0 1.08 times. And the handler
+of the router's DRT-1231 stop now finds the pin's instance by its escaped
+name; it had found none, so that the second stop routed every net again.
+After the closing passes come up to ``KVA_A1_ROUTER_PASSES`` router passes
+(2 on the engine), which route again, from their guides and with nothing
+else changed, the nets that the last detailed routing's violations name.
+``make eco-a1-%
 ECO_A1_FIRST_PASS=N`` resumes a level's ECO at session N. It routes the touched nets and their
 neighbours' again as the repair after routing does, extracts again and
 runs another pass while setup in ``func``, hold or signal slew still miss,

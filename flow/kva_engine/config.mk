@@ -181,8 +181,9 @@ export KVA_A1_PASSES = 1
 # 90 ps had 1.32 times its A0 capacitance), so that it took the flow's count
 # only from 589 to 520, and a second closing pass (upsizing in place) was
 # stopped: its detailed routing stopped twice on a pin without access
-# point (DRT-1231), then, routing every net from its guides, still had 963
-# violations after 12 iterations and 35 minutes.
+# point (DRT-1231; the handler had not found the pin's instance by its
+# name, which run engine_route_13 fixed), then, routing every net from its
+# guides, still had 963 violations after 12 iterations and 35 minutes.
 export KVA_A1_CLOSING_PASSES = 1
 export KVA_A1_CLOSING_SLEW_MARGIN = 5
 # Once 1% of the instances have moved since A0, a closing pass upsizes only
