@@ -150,7 +150,7 @@ if { $sessions } {
   # are done, while the last detailed routing left violations: the nets
   # named in its report lose their wires and the router routes them again
   # from their guides, with no other change. On the engine's A1 of run
-  # engine_route_13 (first try) the closing pass's routing left 12
+  # engine_route_13 (second try) the closing pass's routing left 12
   # violations, shorts of nets reaching the partitions' west edges (such
   # as qs_data[50] into slice 1) with the partitions' covers, where its
   # last pass ended.

@@ -52,3 +52,5 @@ engine_route_11,kva_engine,6_final of variant r13 (r12 with two more closing pas
 engine_route_11,kva_engine,6_final of variant r14 (r13 with a fourth closing pass; the engine's A0 result; SIGNOFF PASS; 2 router shorts against the removed keep-out strips),12.9,0,7.4,0,2,3604,24933,80.9,engine_route_11.rst
 engine_route_11,kva_engine,6_final of variant a1 (eco-a1 on r13; one incremental pass and the Vt step; A1 constraints; three router shorts),10.0,0,5.3,0,5,3622,24984,81.0,engine_route_11.rst
 engine_route_12,kva_engine,6_final of variant a1 (eco-a1 on r14; one incremental pass and one closing pass and the Vt step; A1 constraints; SIGNOFF OPEN; three router shorts at slice 1's west edge),5.4,0,3.6,0,5,3665,25067,81.0,engine_route_12.rst
+engine_route_13,kva_engine,6_final of variant a1_e13a (eco-a1 on r14; second try: cells given only another Vt keep their wires; one pass and one closing pass at the stage's layer adjustment and the Vt step; A1 constraints; flow figures; not signed off),3.1 (flow),,8.7 (flow),0,12 (router report),,,,engine_route_13.rst
+engine_route_13,kva_engine,6_0_a1_pass of variant a1 (eco-a1 on r14 with the three fixes; first pass only; the run was stopped before its end),13.2 (flow),,5.7 (flow),0,4 (router report),,,,engine_route_13.rst

@@ -207,7 +207,7 @@ export KVA_A1_KEEP_VT_WIRES = 1
 export KVA_A1_GRT_ADJUSTMENT = 0
 # Up to two router passes after the closing pass, while its detailed
 # routing left violations (eco/a1.tcl): the closing pass of run
-# engine_route_13's first try left 12, shorts against the partitions'
+# engine_route_13's second try left 12, shorts against the partitions'
 # covers at their west edges
 export KVA_A1_ROUTER_PASSES = 2
 export MIN_ROUTING_LAYER = M2

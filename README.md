@@ -184,7 +184,7 @@ nets' 90 ps, because OpenSTA gives a clock's own limit only to ideal
 clocks; that part stands as a `tool:` row in `signoff/pending`, and `make
 slew-split` holds clock-net pins to 120 ps and all others to 90 ps in its
 place (`doc/flow.rst`); signoff 1.6d, tried again on both levels (the
-merge's on 2026-12-26), reads them the same way. On the slice and on the
+last time on 2026-12-26, `--only electrical`), reads them the same way. On the slice and on the
 merge that is the only item left: their A1 runs (`a1_3`, `a1_7`) are
 SIGNOFF OPEN with one `tool:` row each. The merge's A1 was made with the
 current ECO (a faster Vt before upsizing, cells that keep their footprint
@@ -198,9 +198,22 @@ nets that an ECO pass routes again come out longer than A0 routed them
 (the median net still over had 1.32 times its A0 capacitance). A second
 closing pass was stopped when its routing did not converge. Keeping the
 wires of the nets beside a changed cell did not help (an experiment in the
-same run). Three router shorts against slice 1's cover remain.
+same run). Three router shorts against slice 1's cover remain. Run
+`engine_route_13` found three causes of the longer routes and fixed them
+in the ECO: cells given only another Vt had their nets routed again (884
+of the first pass's 993 changed cells), the incremental global routing
+went round routing cells that the routed nets already fill (guides a
+median 1.39 times as long at the stage's layer adjustment of 0.25, 1.08
+times at 0), and the router's DRT-1231 handler had never found a
+register's instance by its escaped name, so that a second stop routed
+every net again. With the fixes the first pass leaves 462 pins over
+90 ps in the flow instead of 589. The closing pass at an adjustment of 0
+did not route (637 violations after 18 iterations), and the run with
+router passes in its place was still routing when this work was landed,
+so the engine's A1 of record is still run `engine_route_12`.
 `runs/a1_3.rst`, `runs/a1_7.rst`, `runs/engine_route_10.rst`,
-`runs/engine_route_11.rst` and `runs/engine_route_12.rst` have the logs.
+`runs/engine_route_11.rst`, `runs/engine_route_12.rst` and
+`runs/engine_route_13.rst` have the logs.
 `doc/integration.rst` (section "Revision A1") tabulates each level's worst
 setup and hold slack in both modes at SS and FF before and after its ECO,
 and what each ECO added, resized, gave another Vt and moved. The hand-off targets build the
