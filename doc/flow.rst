@@ -531,7 +531,8 @@ routes clock nets with a register clock pin over
 ``KVA_ROUTE_CLOCK_PIN_SLEW`` again from their guides. Once
 ``KVA_A1_CLOSING_FREE_MOVES`` percent of the instances have moved since
 A0, it upsizes a driver only to a size that fits where the driver stands,
-so that the 2% limit holds. The engine runs one closing pass. In run
+so that the 2% limit holds. The engine ran one closing pass until run
+``engine_route_13``, and now runs none (below). In run
 ``engine_route_12`` it took the flow's count of pins over 90 ps only from
 589 to 520, because the nets that it routed again came out longer (the
 median net still over had 1.32 times its A0 capacitance). A second pass
@@ -553,6 +554,11 @@ name; it had found none, so that the second stop routed every net again.
 After the closing passes come up to ``KVA_A1_ROUTER_PASSES`` router passes
 (2 on the engine), which route again, from their guides and with nothing
 else changed, the nets that the last detailed routing's violations name.
+With these fixes the engine's closing pass did not route (637 violations
+after 18 iterations at a layer adjustment of 0), while the first pass, one
+router pass and the last step left 206 data pins over 90 ps and no router
+violation (run ``engine_route_13``), so the engine runs no closing pass
+(``KVA_A1_CLOSING_PASSES = 0``).
 ``make eco-a1-%
 ECO_A1_FIRST_PASS=N`` resumes a level's ECO at session N. It routes the touched nets and their
 neighbours' again as the repair after routing does, extracts again and

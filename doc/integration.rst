@@ -371,6 +371,7 @@ merge A1        ``a1_7``            +2.6    +90.5   +4493.6 +4679.5 +24.6  +8.4 
 engine A0       ``engine_route_11`` +12.9   +181.0  +4516.6 +4684.3 +26.5  +7.4   +26.5  +7.4
                 (``r14``)
 engine A1       ``engine_route_12`` +5.4    +178.4  +4512.8 +4687.1 +25.5  +3.6   +25.5  +3.6
+engine A1       ``engine_route_13`` +13.1   +180.9  +4516.1 +4681.5 +25.1  +2.6   +25.1  +2.6
 =============== =================== ======= ======= ======= ======= ====== ====== ====== ======
 
 What each ECO changed, counted against its A0 database by ``make
@@ -382,6 +383,7 @@ Level      Run                   added   resized another Vt      moved
 slice      ``a1_3``              250     167     7               79 (0.18%)
 merge      ``a1_7``              20      57      236             21 (0.09%)
 engine     ``engine_route_12``   134     644     1,057           485 (1.94%)
+engine     ``engine_route_13``   56      283     880             211 (0.85%)
 ========== ===================== ======= ======= =============== ===========
 
 Open items
@@ -413,9 +415,10 @@ mean ``core_clk`` arrivals of the top and the partitions lie 82.7 ps apart
 at SS (at most 90). A1 is signed off at no level: the slice's and the
 merge's A1 are open only on a tool row of sign-off's slew check (the
 frozen clock tree held to the signal nets' 90 ps); the engine's A1 on
-``r14`` (run ``engine_route_12``) meets setup (+5.4 ps) and hold (+3.6 ps
-at FF) but leaves three router shorts at slice 1's west edge and 342 pins
-over 90 ps. ``signoff/pending`` lists every item with its figure.
+``r14`` (run ``engine_route_13``) meets setup (+13.1 ps) and hold (+2.6 ps
+at FF) and routes clean, but leaves 210 pins over 90 ps at SS (206 on
+data paths); run ``engine_route_12``'s A1 had left 342 and three router
+shorts. ``signoff/pending`` lists every item with its figure.
 
 What integration must check
 ---------------------------

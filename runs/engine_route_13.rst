@@ -158,36 +158,103 @@ router pass and the last step would follow the first pass directly::
     A1 router pass 1: 1 nets of the violations lose their wires
 
 Its detailed routing read 145 violations after its first iteration
-(131 of them M1 and M2 spacing, none of which the first pass's report had
-named) and 139 after the second, about seven minutes each. Why a router
-pass over one net reads violations that the report before it did not name
-was not found. It was stopped, still routing, when this session's work was
-landed, so this run has no finished database and nothing of it was
-signed off. The engine's
-A1 of record stays run ``engine_route_12`` (SIGNOFF OPEN, 342 pins over
-90 ps, three shorts).
+(131 of them M1 and M2 spacing, which the first pass's report had not
+named; why was not found), 139 after the next two, 8 after the fourth and
+none after the fifth (a "guides tiles" iteration). The rest of the ECO
+then ran as committed::
+
+    A1 after pass 2: setup -18.0 ps (TNS -48.0 ps), in func 13.1 ps, hold 5.9 ps, slew misses 464 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1: 464 pins over 90 ps, 0 clock nets with a clock pin over 62 ps and 0 routing violations after pass 2
+    A1 against A0 (at most 2% moved): 56 cells added, 0 removed, 937 resized, 211 moved of 24938 (0.85%)
+    Vt swap: 371 nets over 90.0 ps, 229 drivers given a faster Vt, 184 still over
+    Setup Vt swap: 0 endpoints under 3 ps in func, 0 cells given a faster Vt
+    A1 after the Vt swap: setup -18.0 ps (TNS -48.0 ps), in func 13.1 ps, hold 5.9 ps, slew misses 206 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+So the database in the flow variant ``a1`` is: the first pass with the
+three fixes, one router pass, and the last step (one pass, no closing
+pass). Against run ``engine_route_12`` in the flow's own figures: 206
+pins over 90 ps after the last step against 338, no router violation
+against 5, func setup +13.1 ps against +5.4 ps, 0.85% of the instances
+moved against 1.94%.
+
+Sign-off
+--------
+
+``signoff run signoff/kva_engine_a1.toml -D
+a0=build/flow/kva_engine/results/asap7/kva_engine/r14 --record -j 6``
+(signoff 1.6d, at commit 1d9ab8b; recorded in ``runs/signoff.csv``)::
+
+    SIGNOFF FAIL kva_engine-a1 (not signed off): 27 passed; failed: routing; open: electrical, levels; not applicable: antenna, rebuilt, faults, record
+    PASS  slack        36 of 36 items passed
+    PASS  frozen, clocks, drc (2861 s), lvs, equiv, rtl, power (222.2 mW), ir, bench, gatesim, mutants, coverage, crossings
+    OPEN  electrical   slew/func/SS: 210 pins over; worst place19367/A 0.133 ns, place19997/A 0.132 ns (at most 0.09); TT 34, FF 25
+    FAIL  routing      pending/*: nothing fails under the pending row kva_engine-a1:routing: remove the row
+    OPEN  levels       kva_slice, kva_merge: their A1 reports say OPEN (their tool rows)
+
+Worst slack from its timing reports (``sta.tsv``), in ps:
+
+============ ======== ======== ======== ======== ======== ========
+Mode         setup SS setup TT setup FF hold SS  hold TT  hold FF
+============ ======== ======== ======== ======== ======== ========
+func         +13.1    +127.4   +180.9   +25.1    +14.8    +2.6
+shift        +4516.1  +4618.9  +4681.5  +25.1    +14.8    +2.6
+============ ======== ======== ======== ======== ======== ========
+
+The routing check found nothing under the pending row
+``kva_engine-a1:routing`` (the three shorts of run ``engine_route_12``
+are gone, and the router pass left none), and so failed with "remove the
+row". The row was removed (commit a35ee2c), and ``signoff run
+signoff/kva_engine_a1.toml ... --only routing`` then passed (6 of 6
+items, not recorded). Of the 210 pins over 90 ps at SS, the slew split
+below reads 206 on data paths; the others are clock-tree pins, which
+sign-off holds to 90 ps as in the partitions' ``tool:`` rows (worst
+``clkbuf_leaf_8_u_query/entry_clk[3]/A`` 110.0 ps at FF, within the
+tree's 120 ps).
+
+Own checks (``make own-checks CHECK_VARIANT=a1
+ECO_A0_VARIANT_kva_engine=r14 CHECK_LEVELS=kva_engine CHECK_THREADS=4``)
+and ``make scan-sim-kva_engine SCAN_VARIANT=a1``::
+
+    shift-timing-kva_engine   PASS: shift hold +25.7 ps at SS, +2.2 ps at FF
+    flat-timing               FAIL: setup -4.4 ps in func at SS; hold -21.5 ps in func at FF; shift hold -8.4 ps at FF
+    port-budgets              FAIL: 5 of 4716 ports over their setup budget, worst u_merge/mo_data[41] by 37.0 ps; hold budgets kept (+9.9 ps)
+    check-targets-kva_engine  PASS: SLVT 22.2%, hold-buffer area 4.27%, 4 channels; core_clk means 80.2 ps apart at SS (at most 90), 36.8 ps at FF
+    slew-split-kva_engine     FAIL: 206 of 75847 data pins over 90 ps at SS (30 at TT, 21 at FF), worst place19367/A 133.0 ps;
+                                    clock pins within 120 ps (worst 110.0 ps at FF)
+    eco-changes-kva_engine    PASS: 56 cells added, 0 removed, 283 resized, 880 given another Vt, 211 moved of 24938 (0.85%, at most 2%)
+    scan-sim-kva_engine       SCAN PASS, 23 of 23 chains
+
+Flat timing's hold misses come from its reference register, as run
+``engine_route_12`` showed for ``r14``; that was not probed again here.
 
 Logs of the stopped sessions were kept outside the repository; their
-figures are above. The layout picture of the second try's finished database
-(variant ``a1_e13a``) is ``engine_route_13_a1_e13a.png``.
+figures are above. The layout pictures are ``engine_route_13_a1.png``
+(variant ``a1``) and ``engine_route_13_a1_e13a.png`` (the second try's
+finished database, variant ``a1_e13a``).
 
 What is left
 ------------
 
-* A finished A1 on ``r14`` with the three fixes. The first pass is
-  better (462 against 589 pins over 90 ps in the flow). The closing pass
-  at a layer adjustment of 0 did not route, and the closing passes at the
-  stage's adjustment made things worse in both run ``engine_route_12``
-  and this run's second try. The next step is the router pass and the last
-  step straight after the first pass (the sequence that was running when
-  the session ended), judged in sign-off; then, if pins remain over, a
-  closing pass at an adjustment between 0 and 0.25.
-* The router pass's violations that the report before it did not name.
+* The engine's A1 electrical check: 210 pins over 90 ps at SS, 206 on
+  data paths, worst 133.0 ps, mostly the placement's small repeaters on
+  the spine. The closing pass, which upsizes and splits their drivers,
+  made things worse in run ``engine_route_12`` and in this run's second
+  try at the stage's layer adjustment, and did not route at an adjustment
+  of 0. A closing pass at an adjustment between the two, or one that only
+  upsizes drivers that fit in place, is the next step to judge.
+* The router pass's first iterations read violations (131 on M1 and M2)
+  that the report before it did not name; the pass ended clean, but why
+  was not found.
 * 110 of the 551 nets that a closing pass routes again still get guides
   over 1.5 times as long at an adjustment of 0, and the global router
   still warns of congestion there. Where the routing cells overflow was
   not read (no congestion report is written in incremental mode).
-* The engine's A1 routing: three shorts of ``qs_data[50]`` against slice
-  1's cover in run ``engine_route_12``; the router passes are meant for
-  those, and have not yet finished a run.
-* Flat timing and port budgets, as in run ``engine_route_12``.
+* Flat timing and port budgets, as for A0.
+* This A1 was made in three sessions with the scripts of commits 09ea1a1
+  (first pass), 879a635 (its detailed routing) and f0eeaee (the router
+  pass and the last step, with ``KVA_A1_CLOSING_PASSES=0`` given on the
+  command line). The engine's configuration now names no closing pass
+  (commit after this record's first), and the later commits change
+  nothing that the first pass did (it met no DRT-1231 stop), so one
+  ``make eco-a1-kva_engine`` with the committed scripts runs the same
+  sequence; that has not been run as such.

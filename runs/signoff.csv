@@ -25,20 +25,20 @@ kva_engine-a1,bench_output_beat_interval_cycles,2
 kva_engine-a1,bench_query_interval_cycles,1024
 kva_engine-a1,bench_result_gap_cycles,2
 kva_engine-a1,bench_result_span_cycles,6
-kva_engine-a1,cell_area_um2,3664.65
+kva_engine-a1,cell_area_um2,3623.06
 kva_engine-a1,core_area_um2,98536.4
 kva_engine-a1,die_area_um2,99253.8
 kva_engine-a1,excepted_endpoints,994
 kva_engine-a1,exceptions,11
-kva_engine-a1,hold_slack_ns,0.003625
-kva_engine-a1,max_delays_ns,33.2318
+kva_engine-a1,hold_slack_ns,0.002576
+kva_engine-a1,max_delays_ns,33.2169
 kva_engine-a1,period_ns,0.909
-kva_engine-a1,power_mw,222.286
+kva_engine-a1,power_mw,222.209
 kva_engine-a1,query_rate,1
-kva_engine-a1,setup_slack_ns,0.00539
+kva_engine-a1,setup_slack_ns,0.013144
 kva_engine-a1,synth_cells,14481
 kva_engine-a1,timed_endpoints,23206
-kva_engine-a1,wire_length_um,510163
+kva_engine-a1,wire_length_um,496252
 kva_merge,bench_append_to_result_cycles,261
 kva_merge,bench_lanes,4
 kva_merge,bench_output_beat_interval_cycles,2

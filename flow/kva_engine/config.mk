@@ -174,7 +174,7 @@ export KVA_A1_INCREMENTAL = 1
 # One pass that also repairs hold and setup; the closing passes after it
 # only give a faster Vt, upsize and split, to their own margin
 export KVA_A1_PASSES = 1
-# One closing pass, repairing to 5% below 90 ps: the one pass on r13 of
+# Closing passes repair to 5% below 90 ps: the one pass on r13 of
 # run engine_route_11 left 291 pins over 90 ps at SS in sign-off, 123 of
 # them under 95 ps and 18 over 120 ps. In run engine_route_12 the nets that
 # the closing pass routed again came out longer (the median net still over
@@ -184,7 +184,13 @@ export KVA_A1_PASSES = 1
 # point (DRT-1231; the handler had not found the pin's instance by its
 # name, which run engine_route_13 fixed), then, routing every net from its
 # guides, still had 963 violations after 12 iterations and 35 minutes.
-export KVA_A1_CLOSING_PASSES = 1
+# Run engine_route_13 (the Vt-only cells keeping their wires, the
+# incremental global routing at no layer adjustment) ended with no closing
+# pass: its closing pass did not route at that adjustment (637 violations
+# after 18 iterations), and with a router pass in its place and the Vt
+# step the ECO left 206 data pins over 90 ps in sign-off's slew split,
+# against 338 with run engine_route_12's closing pass
+export KVA_A1_CLOSING_PASSES = 0
 export KVA_A1_CLOSING_SLEW_MARGIN = 5
 # Once 1% of the instances have moved since A0, a closing pass upsizes only
 # where the larger cell fits in place (eco/a1.tcl): on run engine_route_12

@@ -29,11 +29,14 @@ latency target too (top and partition means 82.7 ps apart at SS against
 broadcast to slice 3, -17.6 ps hold on the query port's input paths at FF,
 -1.6 ps shift hold into slice 0 at FF) and 5 partition port budgets
 (worst by 41.5 ps) do not. The engine's revision A1 on `r14` (run
-`engine_route_12`: one incremental ECO pass, one closing pass and the Vt
-step) is SIGNOFF OPEN with 27 checks passed: setup (+5.4 ps), hold
-(+3.6 ps), frozen, clocks, DRC, LVS and IR pass; three router shorts at
-slice 1's west edge fail routing, and 342 pins stay over 90 ps (291 on
-`r13`'s A1 of run `engine_route_11`, which had no closing pass). The
+`engine_route_13`: one incremental ECO pass, one router pass and the Vt
+step) read SIGNOFF FAIL with 27 checks passed, its one failure the routing
+check's "remove the row" on the pending row of run `engine_route_12`'s
+shorts, which had nothing left under it (the row is gone, and `--only
+routing` then passed): setup (+13.1 ps), hold (+2.6 ps at FF), frozen,
+clocks, DRC, LVS, equivalence and IR pass; 210 pins stay over
+90 ps at SS (342 and three router shorts on the A1 of run
+`engine_route_12`), 206 of them on data paths by `make slew-split`. The
 slice's and the merge's A1 are SIGNOFF OPEN on a `tool:` row alone. Every
 open item stands in `signoff/pending` with its figure and cause. Figures
 that rest on the SRAMs' typical-only models are estimates. The RTL was
@@ -169,15 +172,15 @@ faster Vt in place. It is not signed off at any level.
 | Other sign-off checks | 28 pass: frozen, routing, DRC, LVS, equivalence, clocks (port skew 25.8 ps, clock-pin slew 51.5 ps at TT), IR, bench |
 | Own checks: shift timing, targets, ECO count, scan simulation, slew split | pass (shift hold +5.3 ps at FF; SLVT 22.0%, hold area 3.62%) |
 
-| Engine, A0 to A1 | on `engine_route_9`'s `r9b` (commit d698abc scripts) | on `engine_route_10`'s `r10` (commit edfb7a8 scripts) | on `engine_route_11`'s `r13` (commit ec94de6 scripts; the pass routes only the touched nets) | on `engine_route_11`'s `r14`, run `engine_route_12` (commit 7682465 scripts; one pass and one closing pass) |
-|---|---|---|---|---|
-| Sign-off verdict | OPEN with the partitions' A1 runs in place: electrical and levels | FAIL, 27 checks pass; failed: slack (hold, one endpoint); open: electrical, levels | FAIL, 26 checks pass; failed: routing (three router shorts) and slack, whose pending row from `r10`'s A1 had nothing left under it (hold now met; the row is gone); open: electrical, levels | OPEN, 27 checks pass; open: routing (three router shorts), electrical, levels |
-| Setup WNS at SS, `func` (sign-off) | +18.0 ps | +4.2 ps | +10.0 ps | +5.4 ps |
-| Hold WNS (sign-off, 10 ps uncertainty) | +2.4 ps at FF | -0.5 ps at FF, `q_data[225]` to `u_q_edge/skid_data[225]`, 1 of 11,328 endpoints | +5.3 ps at FF (the ECO's hold margin now 10 ps) | +3.6 ps at FF |
-| Pins over 90 ps at SS (sign-off) | 408 (94 at TT, 78 at FF), worst `u_merge/ps0_empty` 142.6 ps | 330 (70 at TT, 42 at FF), worst `place20772/A` 132.3 ps | 291 (64 at TT, 37 at FF), worst `place17535/A` 166.7 ps | 342 (121 at TT, 83 at FF), worst `place19142/A` 249.6 ps |
-| Cells added, resized, moved (the ECO's count) | 56, 1,092, 329 (1.02%) | 55, 1,064, 324 (1.02%) | 53, 934, 211 (0.66%) | 134, 1,701, 485 (1.94% of 24,938, as `make eco-changes` counts; 1.53% by the ECO's count then) |
-| Frozen, routing, DRC, LVS, equivalence, clocks, power, IR | pass (port skew 43.1 ps at SS; 222.1 mW, 1.58%) | pass (port skew 36.9 ps at SS; 222.2 mW, 1.58%) | routing fails: three shorts of `net19142` with the merge's cover at its west edge, left by the router; the others pass (port skew 40.0 ps at SS; 222.2 mW, 1.58%) | routing fails: three shorts of `qs_data[50]` with slice 1's cover at its west edge; the others pass (port skew 40.5 ps at SS; 222.3 mW, 1.58%) |
-| Own checks | shift timing, targets, ECO count (1.29% moved) and scan simulation pass; slew split 406 data pins; flat -15.2 / -15.6 ps; 5 ports over their budget | shift timing (hold +0.2 ps at FF), ECO count (1.30% moved) and scan simulation (23 of 23) pass; slew split 328 data pins over 90 ps, clock pins within 120 ps; latency means 93.1 ps apart at SS; flat -0.2 ps setup, -26.5 ps hold; 5 ports over their budget (36.4 ps) | shift timing (hold +4.4 ps at FF), targets (latency means 79.9 ps apart at SS), ECO count (0.85% moved) and scan simulation (23 of 23) pass; slew split 287 data pins over 90 ps at SS, clock pins within 120 ps; flat +6.6 ps setup, -19.1 ps hold in `func`, -10.1 ps hold in `shift` at FF; 5 ports over their budget (36.9 ps) | shift timing (hold +1.6 ps at FF), targets (latency means 77.3 ps apart at SS), ECO count (1.94% moved) and scan simulation (23 of 23) pass; slew split 338 data pins over 90 ps at SS, clock pins within 120 ps; flat -6.8 ps setup, -19.9 ps hold in `func`, -13.6 ps hold in `shift` at FF; 5 ports over their budget (36.7 ps) |
+| Engine, A0 to A1 | on `engine_route_9`'s `r9b` (commit d698abc scripts) | on `engine_route_10`'s `r10` (commit edfb7a8 scripts) | on `engine_route_11`'s `r13` (commit ec94de6 scripts; the pass routes only the touched nets) | on `engine_route_11`'s `r14`, run `engine_route_12` (commit 7682465 scripts; one pass and one closing pass) | on `engine_route_11`'s `r14`, run `engine_route_13` (commit f0eeaee scripts; one pass with the three fixes and one router pass) |
+|---|---|---|---|---|---|
+| Sign-off verdict | OPEN with the partitions' A1 runs in place: electrical and levels | FAIL, 27 checks pass; failed: slack (hold, one endpoint); open: electrical, levels | FAIL, 26 checks pass; failed: routing (three router shorts) and slack, whose pending row from `r10`'s A1 had nothing left under it (hold now met; the row is gone); open: electrical, levels | OPEN, 27 checks pass; open: routing (three router shorts), electrical, levels | FAIL, 27 checks pass; failed: routing, only on its stale pending row (removed; `--only routing` then passed); open: electrical, levels |
+| Setup WNS at SS, `func` (sign-off) | +18.0 ps | +4.2 ps | +10.0 ps | +5.4 ps | +13.1 ps |
+| Hold WNS (sign-off, 10 ps uncertainty) | +2.4 ps at FF | -0.5 ps at FF, `q_data[225]` to `u_q_edge/skid_data[225]`, 1 of 11,328 endpoints | +5.3 ps at FF (the ECO's hold margin now 10 ps) | +3.6 ps at FF | +2.6 ps at FF |
+| Pins over 90 ps at SS (sign-off) | 408 (94 at TT, 78 at FF), worst `u_merge/ps0_empty` 142.6 ps | 330 (70 at TT, 42 at FF), worst `place20772/A` 132.3 ps | 291 (64 at TT, 37 at FF), worst `place17535/A` 166.7 ps | 342 (121 at TT, 83 at FF), worst `place19142/A` 249.6 ps | 210 (34 at TT, 25 at FF), worst `place19367/A` 133.0 ps |
+| Cells added, resized, moved (the ECO's count) | 56, 1,092, 329 (1.02%) | 55, 1,064, 324 (1.02%) | 53, 934, 211 (0.66%) | 134, 1,701, 485 (1.94% of 24,938, as `make eco-changes` counts; 1.53% by the ECO's count then) | 56, 1,163 (283 resized and 880 given another Vt, as `make eco-changes` counts), 211 (0.85%) |
+| Frozen, routing, DRC, LVS, equivalence, clocks, power, IR | pass (port skew 43.1 ps at SS; 222.1 mW, 1.58%) | pass (port skew 36.9 ps at SS; 222.2 mW, 1.58%) | routing fails: three shorts of `net19142` with the merge's cover at its west edge, left by the router; the others pass (port skew 40.0 ps at SS; 222.2 mW, 1.58%) | routing fails: three shorts of `qs_data[50]` with slice 1's cover at its west edge; the others pass (port skew 40.5 ps at SS; 222.3 mW, 1.58%) | pass, routing too once its stale pending row was gone (222.2 mW) |
+| Own checks | shift timing, targets, ECO count (1.29% moved) and scan simulation pass; slew split 406 data pins; flat -15.2 / -15.6 ps; 5 ports over their budget | shift timing (hold +0.2 ps at FF), ECO count (1.30% moved) and scan simulation (23 of 23) pass; slew split 328 data pins over 90 ps, clock pins within 120 ps; latency means 93.1 ps apart at SS; flat -0.2 ps setup, -26.5 ps hold; 5 ports over their budget (36.4 ps) | shift timing (hold +4.4 ps at FF), targets (latency means 79.9 ps apart at SS), ECO count (0.85% moved) and scan simulation (23 of 23) pass; slew split 287 data pins over 90 ps at SS, clock pins within 120 ps; flat +6.6 ps setup, -19.1 ps hold in `func`, -10.1 ps hold in `shift` at FF; 5 ports over their budget (36.9 ps) | shift timing (hold +1.6 ps at FF), targets (latency means 77.3 ps apart at SS), ECO count (1.94% moved) and scan simulation (23 of 23) pass; slew split 338 data pins over 90 ps at SS, clock pins within 120 ps; flat -6.8 ps setup, -19.9 ps hold in `func`, -13.6 ps hold in `shift` at FF; 5 ports over their budget (36.7 ps) | shift timing (hold +2.2 ps at FF), targets (latency means 80.2 ps apart at SS), ECO count (0.85% moved) and scan simulation (23 of 23) pass; slew split 206 data pins over 90 ps at SS, clock pins within 120 ps; flat -4.4 ps setup, -21.5 ps hold in `func`, -8.4 ps hold in `shift` at FF; 5 ports over their budget (37.0 ps) |
 
 Sign-off's electrical check holds the frozen tree's pins to the signal
 nets' 90 ps, because OpenSTA gives a clock's own limit only to ideal
@@ -208,9 +211,10 @@ times at 0), and the router's DRT-1231 handler had never found a
 register's instance by its escaped name, so that a second stop routed
 every net again. With the fixes the first pass leaves 462 pins over
 90 ps in the flow instead of 589. The closing pass at an adjustment of 0
-did not route (637 violations after 18 iterations), and the run with
-router passes in its place was still routing when this work was landed,
-so the engine's A1 of record is still run `engine_route_12`.
+did not route (637 violations after 18 iterations) and was stopped; the
+ECO then ran a router pass in its place, which routed clean, and the Vt
+step left 206 pins over 90 ps in the flow. That database is the engine's
+A1 of record (`runs/engine_route_13.rst`).
 `runs/a1_3.rst`, `runs/a1_7.rst`, `runs/engine_route_10.rst`,
 `runs/engine_route_11.rst`, `runs/engine_route_12.rst` and
 `runs/engine_route_13.rst` have the logs.
