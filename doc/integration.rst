@@ -81,9 +81,14 @@ A late query, sent for a pair after the next pair's first append, is taken
 for a query that runs ahead of a new pair's appends. Its result, 64 zeros
 with ``STATUS.EMPTY`` and ``STATUS.SHORT_WINDOW``, leaves once the host sends
 its next query of the pair it appends (which sets ``STATUS.HOST_ORDER``) or
-the first append of its next pair. The queries behind it wait until then. A
-host that waits for each result before its next append (decode) therefore
-goes on, as long as it does not wait for the late query's own result.
+the first append of its next pair, also while the late query still waits for
+a slot. The queries behind it wait until then. A host that waits for each
+result before its next append (decode) therefore goes on, as long as it does
+not wait for the late query's own result.
+
+A query of the older pair (``STATUS.HOST_ORDER``) closes the newer pair, even
+when it meets that pair's first append. The newer pair's later tokens then
+start a new window, which its earlier queries do not see.
 
 The engine cannot tell some breaks from legal traffic, and these can stop a
 host that waits for results (specification, section "Ordering rules",

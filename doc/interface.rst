@@ -220,15 +220,28 @@ Query during a change of pair                The query takes the older slot once
 Late query and the next pair's first append  The append closes the late query's pair, whose
                                              result is 64 zeros with ``STATUS.EMPTY`` and
                                              ``STATUS.SHORT_WINDOW``. The append waits until
-                                             the older slot's queries have finished.
+                                             the older slot's queries have finished. A late
+                                             query that still waits for a slot is closed
+                                             too, and takes a slot after the append's pair
+                                             as the older pair, so the append's pair is
+                                             served as usual.
 Query of the older pair while the newer pair The query sets ``STATUS.HOST_ORDER``, is read
 has no append                                under the usual rules and closes the newer pair,
                                              whose queries end with 64 zeros,
                                              ``STATUS.EMPTY`` and ``STATUS.SHORT_WINDOW``. A
                                              late query's pair is closed in this way.
-That query and the newer pair's first beat   The first beat goes first and closes the older
-in one cycle at the scoreboard               pair. The query stays bound to the older pair and
-                                             the newer pair stays open.
+That query and the newer pair's first beat   The first beat goes on and closes the older
+in one cycle at the scoreboard               pair. The query stays bound to the older pair,
+                                             sets ``STATUS.HOST_ORDER`` and closes the newer
+                                             pair. It is read over the older pair's tokens,
+                                             less the row that the first beat overwrites if
+                                             that row lies in its window. The newer pair's
+                                             queries are read over the first beat's token
+                                             alone and set ``STATUS.SHORT_WINDOW`` if their
+                                             position lies above it. The newer pair's later
+                                             tokens form a new pair with the same identity,
+                                             which starts at the next token and takes the
+                                             older slot once the query has finished.
 Append of a pair after the next pair's first Taken as the first append of a new pair with the
 append                                       same identity, which closes the pair being
                                              appended. No bit is set (specification,

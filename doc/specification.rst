@@ -197,8 +197,8 @@ Ordering rules
 
 A pair is one KV set, one sequence bit and one tile. The engine tracks at most
 two live pairs in two slots of the hazard scoreboard. The rules below are the
-ones the protocol models checked (``doc/ordering.rst``), which changed the
-first plan in nine places.
+ones the protocol models checked (document "Ordering protocol models"), which
+changed the first plan in eleven places.
 
 **Slots.** Each slot holds a pair, whether a token of it has been appended,
 the first appended offset ``f``, the last appended offset, the release bound
@@ -216,6 +216,13 @@ pair takes one, and the query port takes no other query until then. Such a
 query takes the older slot only in a cycle in which no first beat of a token
 stands in the append edge register, so that a first append accepted at the
 port before the query is judged before it, even when it waits there.
+
+A pair's first append closes the pair of every query that already waits for
+a slot and belongs to another pair, in the cycle in which its first beat
+reaches the scoreboard, whether the append then goes on or waits. Such a
+query takes the older slot later as a closed pair. That slot stays the older
+one, so the pair that appends stays the newer, and the query's result is
+empty.
 
 A query and a token's first beat reach the scoreboard one cycle after the
 port accepts them, so the scoreboard judges them in port order. A query
@@ -252,10 +259,12 @@ appended a token. Under the host contract the host has finished appending
 every pair that such an append closes, because a pair whose queries run ahead
 of its appends holds a slot only after the previous pair's first append has
 gone on, and its own first append is the next one. A query that matches the
-older slot, which the host contract never sends, closes the newer pair, which
-then has no appended token, unless a first beat of the newer pair stands in
-the append edge register in that cycle. A pair with tokens in flight is
-closing, and becomes closed when the last of them is committed.
+older slot, which the host contract never sends, closes the newer pair. The
+newer pair then has no appended token, or only the token whose first beat
+goes on in the same cycle, which also closes the older pair. The newer pair's
+later tokens then form a new pair with the same identity, which takes the
+older slot once the older pair's queries have finished. A pair with tokens
+in flight is closing, and becomes closed when the last of them is committed.
 
 Slices see only the closed flag. It changes at the same clock edge as the
 release bound of the pair's last token, and travels to the slices in the same
@@ -295,8 +304,9 @@ from legal traffic:
   The engine cannot tell it from a query that runs ahead of its pair's
   appends, so it waits like one, and the queries behind it wait in the
   slices. Its pair is closed by the next query of the older slot's pair, or
-  by the first append of the next new pair. It is then answered with 64 zeros
-  and sets ``STATUS.EMPTY`` and ``STATUS.SHORT_WINDOW``.
+  by the first append of the next new pair, also while the late query still
+  waits for a slot (see Slots). It is then answered with 64 zeros and sets
+  ``STATUS.EMPTY`` and ``STATUS.SHORT_WINDOW``.
 
 A host that waits for each result before its next append goes on after a
 late query, because its next query of the pair it appends closes the late

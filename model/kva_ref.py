@@ -381,6 +381,29 @@ class Engine:
         self.resolve(slot)
         return len(self.records) - 1
 
+    def query_with_first_append(self, query, token):
+        """A query and a token's first beat that reach the scoreboard in one cycle.
+
+        The query is matched against the slots before the beat. The beat goes on
+        first, and a query of the older pair then closes the newer pair as well.
+        """
+        pair = query.pair
+        slot = self.find_slot(pair)
+        if slot is None:
+            self.append(token)
+            return self.query(query)
+        host_order = slot is not self.slots[self.newer]
+        self.append(token)
+        if host_order:
+            self.status |= HOST_ORDER
+        record = QueryRecord(query=query, slot=slot, host_order=host_order)
+        self.records.append(record)
+        slot.waiting.append(record)
+        if host_order:
+            self.close(self.slots[self.newer])
+        self.resolve(slot)
+        return len(self.records) - 1
+
     def resolve(self, slot):
         still_waiting = []
         for record in slot.waiting:

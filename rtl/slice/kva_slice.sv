@@ -82,6 +82,12 @@ module kva_slice #(
   logic [1:0]          finished;
   logic [1:0]          done_ready;
 
+  // Read-ahead words of key and value. At 8 lanes a row lasts only 8 cycles, so the read-ahead
+  // covers two more rows, or the eight write beats of two tokens at a pair boundary would hold
+  // the port long enough to stall the sweep.
+  localparam int WORD_DEPTH = LANES >= 8 ? 8 : 4;
+  localparam int COUNT_BITS = $clog2(WORD_DEPTH) + 1;
+
   // Memory port to QK
   logic         context_valid;
   logic [5:0]   context_row;
@@ -90,10 +96,10 @@ module kva_slice #(
   logic         context_row_valid;
   logic [39:0]  context_meta;
   logic         context_pop;
-  logic [2:0]   key_count;
+  logic [COUNT_BITS-1:0] key_count;
   logic [255:0] key_word;
   logic         key_pop;
-  logic [2:0]   value_count;
+  logic [COUNT_BITS-1:0] value_count;
   logic [255:0] value_word;
   logic         value_pop;
   logic [1:0]   value_pending;
@@ -202,7 +208,9 @@ module kva_slice #(
   assign query_offset[1] = query_pos[1][7:0];
 
   // Memory port
-  kva_slice_memory u_memory (
+  kva_slice_memory #(
+    .WORD_DEPTH (WORD_DEPTH)
+  ) u_memory (
     .clk               (core_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -241,7 +249,8 @@ module kva_slice #(
 
   // QK unit
   kva_slice_qk #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .WORD_DEPTH (WORD_DEPTH)
   ) u_qk (
     .clk               (core_clk),
     .rst_n             (rst_n),
@@ -320,7 +329,8 @@ module kva_slice #(
 
   // PV unit
   kva_slice_pv #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .WORD_DEPTH (WORD_DEPTH)
   ) u_pv (
     .clk           (core_clk),
     .rst_n         (rst_n),

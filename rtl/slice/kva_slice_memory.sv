@@ -1,6 +1,8 @@
 // Slice memory port
 
-module kva_slice_memory (
+module kva_slice_memory #(
+  parameter int WORD_DEPTH = 4
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -32,11 +34,11 @@ module kva_slice_memory (
   output logic [39:0]       context_meta,
   input  logic              context_pop,
 
-  output logic [2:0]        key_count,
+  output logic [$clog2(WORD_DEPTH):0] key_count,
   output logic [255:0]      key_word,
   input  logic              key_pop,
 
-  output logic [2:0]        value_count,
+  output logic [$clog2(WORD_DEPTH):0] value_count,
   output logic [255:0]      value_word,
   input  logic              value_pop,
 
@@ -44,7 +46,7 @@ module kva_slice_memory (
   output logic [1:0]        slice_index
 );
 
-  localparam int WORD_DEPTH = 4;
+  localparam int COUNT_BITS = $clog2(WORD_DEPTH) + 1;
   localparam int CONTEXT_DEPTH = 4;
   localparam int REQUEST_DEPTH = 8;
 
@@ -90,8 +92,8 @@ module kva_slice_memory (
   logic         issue_value_first;
   logic         issue_value_second;
   logic         advance;
-  logic [2:0]   key_reserved;
-  logic [2:0]   value_reserved;
+  logic [COUNT_BITS-1:0] key_reserved;
+  logic [COUNT_BITS-1:0] value_reserved;
 
   // Value read requests
   logic [7:0]   request_head;
@@ -205,8 +207,8 @@ module kva_slice_memory (
 
   // Grant the port: appends, then key words, then value words
   assign port_free = !append_valid;
-  assign key_room = key_reserved <= 3'(WORD_DEPTH - 2);
-  assign value_room = value_reserved <= 3'(WORD_DEPTH - 2);
+  assign key_room = key_reserved <= COUNT_BITS'(WORD_DEPTH - 2);
+  assign value_room = value_reserved <= COUNT_BITS'(WORD_DEPTH - 2);
   assign context_room = context_count < 3'(CONTEXT_DEPTH);
   assign request_room = request_count < 4'(REQUEST_DEPTH);
 
@@ -262,11 +264,11 @@ module kva_slice_memory (
   // Count reserved word slots from issue to pop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_reserved <= 3'd0;
-      value_reserved <= 3'd0;
+      key_reserved <= '0;
+      value_reserved <= '0;
     end else begin
-      key_reserved <= key_reserved + (issue_key_first ? 3'd2 : 3'd0) - (key_pop ? 3'd1 : 3'd0);
-      value_reserved <= value_reserved + (issue_value_first ? 3'd2 : 3'd0) - (value_pop ? 3'd1 : 3'd0);
+      key_reserved <= key_reserved + (issue_key_first ? COUNT_BITS'(2) : '0) - (key_pop ? COUNT_BITS'(1) : '0);
+      value_reserved <= value_reserved + (issue_value_first ? COUNT_BITS'(2) : '0) - (value_pop ? COUNT_BITS'(1) : '0);
     end
   end
 

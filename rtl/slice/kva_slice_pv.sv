@@ -2,7 +2,8 @@
 
 module kva_slice_pv #(
   parameter int LANES = kva_pkg::LANES,
-  parameter int TOKEN_DEPTH = 4
+  parameter int TOKEN_DEPTH = 4,
+  parameter int WORD_DEPTH = 4
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -17,7 +18,7 @@ module kva_slice_pv #(
   input  logic                        token_read,
   output logic                        token_pop,
 
-  input  logic [2:0]                  value_count,
+  input  logic [$clog2(WORD_DEPTH):0] value_count,
   input  logic [255:0]                value_word,
   output logic                        value_pop,
 
@@ -29,6 +30,7 @@ module kva_slice_pv #(
 );
 
   localparam int CHUNKS = kva_pkg::ELEMENTS / LANES;
+  localparam int COUNT_BITS = $clog2(WORD_DEPTH) + 1;
   localparam int CHUNK_BITS = $clog2(CHUNKS);
   localparam int WORD_CHUNKS = 32 / LANES;
   localparam int WORD_CHUNK_BITS = $clog2(WORD_CHUNKS);
@@ -57,7 +59,7 @@ module kva_slice_pv #(
   logic                       last_chunk;
   logic                       start;
   logic [WORD_CHUNK_BITS-1:0] word_chunk;
-  logic [2:0]                 words_after_pop;
+  logic [COUNT_BITS-1:0] words_after_pop;
 
   // Lane pipeline
   logic                       select_valid;
@@ -122,8 +124,8 @@ module kva_slice_pv #(
   assign last_chunk = pass_active && chunk == CHUNK_BITS'(CHUNKS - 1);
   assign word_chunk = chunk[WORD_CHUNK_BITS-1:0];
   assign value_pop = pass_active && pass_read && word_chunk == WORD_CHUNK_BITS'(WORD_CHUNKS - 1);
-  assign words_after_pop = value_count - (value_pop ? 3'd1 : 3'd0);
-  assign start = (!pass_active || last_chunk) && token_count != '0 && (!head_read || words_after_pop >= 3'd2) && (!head_last || !partial_busy);
+  assign words_after_pop = value_count - (value_pop ? COUNT_BITS'(1) : '0);
+  assign start = (!pass_active || last_chunk) && token_count != '0 && (!head_read || words_after_pop >= COUNT_BITS'(2)) && (!head_last || !partial_busy);
   assign token_pop = start;
 
   always_ff @(posedge clk) begin

@@ -2,7 +2,8 @@
 
 module kva_slice_qk #(
   parameter int LANES = kva_pkg::LANES,
-  parameter int ROW_CREDITS = 4
+  parameter int ROW_CREDITS = 4,
+  parameter int WORD_DEPTH = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,7 +19,7 @@ module kva_slice_qk #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                  context_pop,
 
-  input  logic [2:0]            key_count,
+  input  logic [$clog2(WORD_DEPTH):0] key_count,
   input  logic [255:0]          key_word,
   output logic                  key_pop,
 
@@ -43,6 +44,7 @@ module kva_slice_qk #(
 );
 
   localparam int CHUNKS = kva_pkg::ELEMENTS / LANES;
+  localparam int COUNT_BITS = $clog2(WORD_DEPTH) + 1;
   localparam int CHUNK_BITS = $clog2(CHUNKS);
   localparam int WORD_CHUNKS = 32 / LANES;
   localparam int WORD_CHUNK_BITS = $clog2(WORD_CHUNKS);
@@ -64,7 +66,7 @@ module kva_slice_qk #(
   logic [2:0]               row_credits;
   logic                     last_chunk;
   logic                     start;
-  logic [2:0]               words_after_pop;
+  logic [COUNT_BITS-1:0] words_after_pop;
 
   // Context of the row at the head of the queue
   logic [5:0]               meta_set;
@@ -151,8 +153,8 @@ module kva_slice_qk #(
   assign last_chunk = row_active && chunk == CHUNK_BITS'(CHUNKS - 1);
   assign word_chunk = chunk[WORD_CHUNK_BITS-1:0];
   assign key_pop = row_active && row_read && word_chunk == WORD_CHUNK_BITS'(WORD_CHUNKS - 1);
-  assign words_after_pop = key_count - (key_pop ? 3'd1 : 3'd0);
-  assign start = (!row_active || last_chunk) && context_valid && (!context_read || words_after_pop >= 3'd2) && row_credits != 3'd0;
+  assign words_after_pop = key_count - (key_pop ? COUNT_BITS'(1) : '0);
+  assign start = (!row_active || last_chunk) && context_valid && (!context_read || words_after_pop >= COUNT_BITS'(2)) && row_credits != 3'd0;
   assign context_pop = start;
 
   always_ff @(posedge clk) begin

@@ -56,11 +56,13 @@ module kva_scoreboard (
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_bound;
   logic [ENTRIES-1:0] entry_slot;
+  logic [ENTRIES-1:0] entry_closed;
   logic [14:0]        entry_pair [ENTRIES];
   logic [7:0]         entry_offset [ENTRIES];
   logic [ENTRIES-1:0] valid_next;
   logic [ENTRIES-1:0] bound_next;
   logic [ENTRIES-1:0] slot_next;
+  logic [ENTRIES-1:0] closed_next;
   logic [14:0]        pair_next [ENTRIES];
   logic [7:0]         offset_next [ENTRIES];
 
@@ -92,10 +94,13 @@ module kva_scoreboard (
   logic        append_go;
   logic        append_take;
   logic        append_opens;
+  logic        first_held;
+  logic        close_entries;
   logic        close_wait;
   logic        close_host_order;
   logic        head_take;
   logic        take;
+  logic        take_closed;
   logic [14:0] take_pair;
   logic [1:0]  close_slot;
   logic        query_bind;
@@ -168,13 +173,25 @@ module kva_scoreboard (
   assign close_wait = append_first & append_wait &
                       (~append_found | ((append_target == newer) & ~slot_appended[append_target]));
 
-  // Close the newer pair, which has no append yet, on a query of the older pair, because the
-  // query would otherwise wait in the slices behind the newer pair's queries for appends that a
-  // host waiting for its result never sends. Skip it while a first beat of the newer pair stands
-  // in the edge register, since that beat reached the port no later than the query and closes
-  // the older pair instead.
-  assign close_host_order = query_accept & query_found & (query_slot != newer) &
-                            ~(append_first & (append_target == newer));
+  // Close the newer pair on a query of the older pair, because the query would otherwise wait in
+  // the slices behind the newer pair's queries for appends that a host waiting for its result
+  // never sends. This holds even when the newer pair's first beat goes on in the same cycle:
+  // left open, that pair's next token would wait on the older query, which waits behind it.
+  assign close_host_order = query_accept & query_found & (query_slot != newer);
+
+  // Note a first beat that waits, so that a pair's first append closes waiting queries only in
+  // the cycle in which it reaches the scoreboard
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_held <= 1'b0;
+    end else begin
+      first_held <= append_first & append_wait;
+    end
+  end
+
+  // A pair's first append closes the pair of every query of another pair that waits for a slot,
+  // since that query was accepted before it. Such a query later takes the older slot closed.
+  assign close_entries = append_first & ~first_held & (~append_found | ~slot_appended[append_target]);
 
   // Close the older pair on the first append of the newer one. A waiting first append of a
   // pair with no slot also closes the newer pair, because a short newer pair would otherwise
@@ -197,13 +214,14 @@ module kva_scoreboard (
   // query, and a query that took the slot first would be closed by it.
   assign head_take = entry_valid[0] & ~entry_bound[0] & older_free & ~append_first;
   assign take = append_take | head_take;
+  assign take_closed = head_take & entry_closed[0];
   assign take_pair = append_take ? append_pair : entry_pair[0];
 
   // Bind a query at the port to its open slot or to the slot taken now
   always_comb begin
     query_bind = query_found;
     query_bind_slot = query_slot;
-    if (!query_found && take && take_pair == query_pair) begin
+    if (!query_found && take && !take_closed && take_pair == query_pair) begin
       query_bind = 1'b1;
       query_bind_slot = older;
     end
@@ -223,16 +241,25 @@ module kva_scoreboard (
     valid_next = entry_valid;
     bound_next = entry_bound;
     slot_next = entry_slot;
+    closed_next = entry_closed;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       pair_next[entry] = entry_pair[entry];
       offset_next[entry] = entry_offset[entry];
     end
 
-    // bind waiting queries of the pair that takes a slot
+    // bind waiting queries of the pair that takes a slot, closed ones only to a closed take
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (take && valid_next[entry] && !bound_next[entry] && pair_next[entry] == take_pair) begin
+      if (take && valid_next[entry] && !bound_next[entry] && pair_next[entry] == take_pair &&
+          entry_closed[entry] == take_closed) begin
         bound_next[entry] = 1'b1;
         slot_next[entry] = older;
+      end
+    end
+
+    // close waiting queries of other pairs
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (close_entries && valid_next[entry] && !bound_next[entry] && pair_next[entry] != append_pair) begin
+        closed_next[entry] = 1'b1;
       end
     end
 
@@ -242,6 +269,7 @@ module kva_scoreboard (
         valid_next[entry] = valid_next[entry + 1];
         bound_next[entry] = bound_next[entry + 1];
         slot_next[entry] = slot_next[entry + 1];
+        closed_next[entry] = closed_next[entry + 1];
         pair_next[entry] = pair_next[entry + 1];
         offset_next[entry] = offset_next[entry + 1];
       end
@@ -260,6 +288,7 @@ module kva_scoreboard (
         valid_next[entry] = 1'b1;
         bound_next[entry] = query_bind;
         slot_next[entry] = query_bind_slot;
+        closed_next[entry] = 1'b0;
         pair_next[entry] = query_pair;
         offset_next[entry] = query_offset;
       end
@@ -270,10 +299,12 @@ module kva_scoreboard (
     if (!rst_n) begin
       entry_valid <= '0;
       entry_bound <= '0;
+      entry_closed <= '0;
     end else begin
       entry_valid <= valid_next;
       entry_bound <= bound_next;
       entry_slot <= slot_next;
+      entry_closed <= closed_next;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         entry_pair[entry] <= pair_next[entry];
         entry_offset[entry] <= offset_next[entry];
@@ -369,16 +400,18 @@ module kva_scoreboard (
         end
       end
 
-      // hand the older slot to a new pair
+      // hand the older slot to a new pair; a closed pair keeps it as the older
       if (take) begin
         slot_alloc[older] <= 1'b1;
         slot_pair[older] <= take_pair;
         slot_appended[older] <= append_take;
         slot_closing[older] <= 1'b0;
-        slot_closed[older] <= 1'b0;
+        slot_closed[older] <= take_closed;
         slot_bound[older] <= '0;
         slot_queried[older] <= 1'b0;
-        newer <= older;
+        if (!take_closed) begin
+          newer <= older;
+        end
       end
     end
   end

@@ -196,6 +196,38 @@ def test_decode_host_goes_on_after_a_late_query():
     assert engine.status == HOST_ORDER | EMPTY | SHORT_WINDOW
 
 
+def test_late_query_waiting_for_a_slot_is_closed_by_the_next_first_append():
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, 4)])
+    engine.query(query(2, 3))
+    engine.query(query(3, 3))
+    engine.append(token(4, 8))
+    engine.query(query(3, 3))
+    assert engine.records[2].result is None
+    feed(engine, [token(6, pos) for pos in range(16, 20)])
+    engine.query(query(6, 19))
+    first, second, late, appended = engine.finish()
+    assert first.window == second.window == list(range(4))
+    assert late.empty and late.short_window and late.window == []
+    assert appended.window == list(range(16, 20)) and not appended.host_order
+    assert engine.status == EMPTY | SHORT_WINDOW
+
+
+def test_older_query_with_the_newer_first_append_closes_the_newer_pair():
+    engine = Engine()
+    feed(engine, [token(20, pos) for pos in range(0, 4)])
+    engine.query(query(23, 3))
+    engine.query_with_first_append(query(21, 3), token(22, 0))
+    feed(engine, [token(22, pos) for pos in range(1, 4)])
+    feed(engine, [token(24, 0)])
+    engine.query(query(24, 0))
+    newer, older, after = engine.finish()
+    assert older.host_order and older.window == [1, 2, 3]
+    assert newer.short_window and newer.window == [0]
+    assert after.window == [0] and not after.host_order
+    assert engine.status == HOST_ORDER | SHORT_WINDOW
+
+
 def test_returning_pair_after_one_other_starts_a_new_window():
     engine = Engine()
     feed(engine, [token(2, pos) for pos in range(0, 12)])
