@@ -57,15 +57,19 @@ order are given in the specification. Element ``i`` of a beat is
 
 A result is four beats in query order. Beat ``b`` holds elements ``16*b`` to
 ``16*b+15``, element ``16*b+i`` in ``o_data[16*i+15:16*i]``. Results leave in
-the order in which the queries were accepted.
+the order in which the queries were accepted. At 4 lanes, when every earlier
+result has left, every token of the query's window has been appended and
+``o_ready`` stays high, the first result beat leaves 1,180 to 1,182 cycles
+after the query's last beat, and a few cycles later when an append reaches a
+slice in the first cycles of the sweep.
 
 While ``o_ready`` is high and result beats are staged, the output port
 carries one beat every two cycles, which is the rate at which the merge reads
 its staging. The output stage adds no cycle of its own. With ``o_ready`` held
 high, a result's last beat leaves exactly 6 cycles after its first, and a
 result that is already staged leaves its first beat 2 cycles after the
-previous one's last beat. After ``o_ready`` has been low, the beats already
-read from the staging may leave in consecutive cycles. The rate is then
+previous one's last beat. After ``o_ready`` has been low, up to four beats
+already read from the staging leave in consecutive cycles. The rate is then
 counted from the first beat after the stall, so beat ``n`` of the stream
 leaves at most ``2n`` cycles after it. A staging write goes ahead of a read
 (see "Where requests meet"), so each word that the merge writes meanwhile may
@@ -159,12 +163,15 @@ Bit Name             Set when
 
 ``SLOT0`` and ``SLOT1`` read as: bits 14:0 the pair (bit 14 sequence bit,
 bits 13:8 set, bits 7:0 tile), bit 16 allocated, bit 17 appended, bit 18
-closed, bit 19 newer slot, bit 20 any unfinished query.
+closed, bit 19 newer slot, bit 20 any unfinished query. A slot that no pair
+has taken since the core reset reads 0.
 
-The counters wrap at 2^32. A write sets a counter's value. A write to ``ID``,
-``SLOT0`` or ``SLOT1`` changes nothing and is answered with a normal
-response. ``STALLS`` also counts the cycles after a core reset in which ``kv_ready`` is
-still held low, if ``kv_valid`` is high.
+In ``CONTROL``, ``STATUS``, ``SLOT0`` and ``SLOT1``, bits that are not named
+read 0, and writes to them are ignored. The counters wrap at 2^32. A write
+sets a counter's value. A write to ``ID``, ``SLOT0`` or ``SLOT1`` changes
+nothing and is answered with a normal response. From the fourth
+``core_clk`` edge after ``core_rst_n`` rises, ``STALLS`` also counts the
+cycles in which ``kv_ready`` is still held low, if ``kv_valid`` is high.
 
 Ring frames
 -----------
@@ -181,8 +188,9 @@ Byte Contents
 ==== =====================================================================
 
 The operations are 0 read request, 1 write request, 2 response, and 3 error
-response. Each engine passes every byte on exactly 12 ``ring_clk`` cycles after
-it arrives, with these changes to a complete frame:
+response. Each engine passes every byte on exactly 12 ``ring_clk`` cycles
+after it arrives (a byte sampled at ``ring_clk`` edge ``n`` is sampled by the
+next engine at edge ``n+12``), with these changes to a complete frame:
 
 * a request with a hop count above 0 leaves with the hop count one lower;
 * a request with hop count 0 is for this engine. A read leaves as a response
@@ -239,8 +247,10 @@ in the same cycle                            cycle is lost.
 Ring write of 1 and hardware set of a        The bit stays set.
 ``STATUS`` bit in the same cycle
 Ring read of a counter while it counts       The value before that cycle's count.
-Frame for this engine while an access is     Error response.
-still in its handshake
+Frame for this engine while an access is     Error response. At the rated clocks an access
+still in its handshake                       ends within four ``ring_clk`` cycles of its
+                                             frame's last byte, so frames for this engine may
+                                             follow each other back to back.
 Result written and read at one staging macro The write goes first.
 ``CONTROL`` written in the middle of a query A query or token in progress completes. The
 or token                                     enable applies from the next first beat.
