@@ -266,9 +266,10 @@ pair closed before its last token's bound.
 first append of the previous pair has been accepted, and after every query of
 the previous pair has been accepted. It sends the first append of a pair only
 after every query of the previous pair has been accepted, and after the last
-append of the previous pair. Within a pair, appended positions rise by
-exactly one, and the host appends every position up to the highest query
-position of the pair before it moves on. Queries of the two layer tags of a
+append of the previous pair. An append or a query counts as accepted once its
+first beat is accepted. Within a pair, appended positions rise by exactly
+one, and the host appends every position up to the highest query position
+of the pair before it moves on. Queries of the two layer tags of a
 pair may come in any order. A new sequence on the same layers flips the
 sequence bit. Under this contract the rules do not deadlock in the models,
 whether the host sends queries ahead of their appends or waits for each
