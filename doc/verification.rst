@@ -122,10 +122,6 @@ Registers                         At the end of each phase, every register is
                                   and ``SCRATCH``.
 ================================= ===========================================
 
-``STALLS`` is compared only when ``kv_valid`` was low during the 16 cycles
-after each core reset, because the first cycles in which the counter runs
-again are not fixed by the specification.
-
 The slot and write-after-read holds are judged once the token's first beat
 is in the append edge register. The skid buffer takes beat 1, so a waiting
 token shows ``kv_ready`` low on beat 2 until the first beat goes on. The
@@ -339,8 +335,8 @@ What is not checked
   The interface document's list of ``kv_ready`` holds does not name this
   case, which only a late query leads to. The RTL holds C's first token in
   ``ordering_late_blocks_older`` for one cycle, and the bench allows two.
-* The time from a query to its result is printed but not bounded, because
-  the specification gives no such bound.
+* The time from a query to its first result beat is not checked against
+  the figure in the interface document (section "Top-level ports").
 * ``q_ready`` is checked only around a core reset and with ``Q_EN`` at 0. Its
   other holds are not judged against their conditions.
 * Coverage, gate-level simulation and the bench on netlists were not run
