@@ -80,19 +80,21 @@ asynchronous reset (the reset synchronizers) have no scan twin and stay as
 they are. Taps use the platform script. The grid is ``pdn_partition.tcl`` or
 ``pdn_engine.tcl``.
 
-**Placement.** Global placement is timing and routability driven at the
-partitions and timing driven only at the engine, where the routability loop
-made it diverge (``GPL-0305``, runs ``engine_route_4`` and
-``engine_route_5``). After it,
-``scan_stitch.tcl`` traces every scan flop's clock back to its port through
-buffers and clock gates, and orders each clock domain branch by branch of its
-clock tree (one clock gate's flops after another, each branch in a serpentine
-of 5.4 um columns), so that a shift path crosses from one gate's branch to
-another only once for each branch. The order is cut into chains of equal
-length. Each chain ends on the flop nearest its scan output, which is moved
-next to the port, and starts on the flop nearest its scan input, and every
-scan port gets an edge buffer, because ``buffer_ports`` has run before the
-chains exist.
+**Placement.** Global placement is timing and routability driven at every
+level (``GPL_TIMING_DRIVEN`` and ``GPL_ROUTABILITY_DRIVEN`` in
+``flow/common.mk``). At the engine the routability loop's inflation of cells
+is bounded (a maximum inflation ratio and an inflation coefficient of 1.5 in
+``GLOBAL_PLACEMENT_ARGS``), because with the stock inflation the placement
+diverged (``GPL-0305``, runs ``engine_route_4`` and ``engine_route_5``). After
+it, ``scan_stitch.tcl`` traces every scan flop's clock back to its port
+through buffers and clock gates, and orders each clock domain branch by branch
+of its clock tree (one clock gate's flops after another, each branch in a
+serpentine of 5.4 um columns), so that a shift path crosses from one gate's
+branch to another only once for each branch. The order is cut into chains of
+equal length. Each chain ends on the flop nearest its scan output, which is
+moved next to the port, and starts on the flop nearest its scan input, and
+every scan port gets an edge buffer, because ``buffer_ports`` has run before
+the chains exist.
 A chain never ends on a synchronizer's first stage. After detailed placement,
 ``repair_place.tcl`` repairs setup only, because hold waits for the clock
 tree, and writes ``3_place.odb`` again. At the top, legalization may move a
