@@ -9,11 +9,12 @@ the top `kva_engine` with four hardened `kva_slice` copies and one hardened
 
 ![Finished engine, run engine_route_11 (variant r14): the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_11_final.png)
 
-**Status: revision A0 is signed off at every level: SIGNOFF PASS for `kva_slice`, `kva_merge` and `kva_engine`. Revision A1
-is signed off at no level.** The slice and the merge of run `route_4` gave
-SIGNOFF PASS (`runs/route_4.rst`, recorded in `runs/signoff.csv`). The
-engine of run `engine_route_11` (flow variant `r14`,
-`runs/engine_route_11.rst`, recorded) is the database of run
+**Status: revision A0 is not signed off. Flat timing and five partition port
+budgets fail on the engine, whose database was not made by one `make`.
+Revision A1 is signed off at no level.** The slice and the merge of run
+`route_4` gave SIGNOFF PASS (`runs/route_4.rst`, recorded in
+`runs/signoff.csv`). The engine of run `engine_route_11` (flow variant
+`r14`, `runs/engine_route_11.rst`, recorded) is the database of run
 `engine_route_10` (variant `r10`, built from synthesis by one sequence of
 the committed make targets) given four closing passes of the repair after
 routing and slice 0's clock-pin buffer at RVT, each a resumed
