@@ -361,7 +361,7 @@ shift setup are shown for completeness; shift runs at 100 MHz.
 
 =============== =================== ======= ======= ======= ======= ====== ====== ====== ======
 Level, revision Run                 setup   setup   setup   setup   hold   hold   hold   hold
-                                    func SS func FF shift   shift  func   func   shift  shift
+                                    func SS func FF shift   shift   func   func   shift  shift
                                                     SS      FF      SS     FF     SS     FF
 =============== =================== ======= ======= ======= ======= ====== ====== ====== ======
 slice A0        ``route_4``         +21.7   +156.4  +4534.8 +4678.5 +15.5  +11.7  +15.5  +11.7
@@ -389,14 +389,14 @@ engine     ``engine_route_13``   56      283     880             211 (0.85%)
 Open items
 ----------
 
-The slice and the merge are signed off for A0 (run ``route_4``, SIGNOFF
-PASS), and the engine too: its layout of run ``engine_route_11`` (variant
-``r14``) gives SIGNOFF PASS (29 checks). That layout is run ``engine_route_10``'s (built
+Revision A0 is not signed off. The slice and the merge give SIGNOFF PASS
+(run ``route_4``), and so does the engine's layout of run ``engine_route_11``
+(variant ``r14``, 29 checks). That layout is run ``engine_route_10``'s (built
 from synthesis by the committed flow) given four closing passes of the
-repair after routing, each resumed on a copy of the database before it;
-one ``make`` from synthesis with the current scripts runs the same steps
-in one sequence, but has not been run. These items of the project's own
-checks stay open:
+repair after routing, each resumed on a copy of the database before it.
+One ``make`` from synthesis with the current scripts runs the same steps in
+one sequence, but has not been run. These items of the project's own checks
+stay open:
 
 ============================================ ==========================================
 Item                                         Figure (run ``engine_route_11``, ``r14``)
