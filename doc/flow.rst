@@ -621,11 +621,12 @@ Command                        Tool        Target
                                            each partition, channels between partitions at
                                            most 12 um, clock latency and skew at the
                                            registers
-``make flat-timing``           sta         setup at SS and hold at FF of the whole engine
-                                           with every partition's netlist and parasitics,
-                                           in ``func`` and ``shift``
+``make flat-timing``           sta         setup and hold at SS and at FF of the whole
+                                           engine with every partition's netlist and
+                                           parasitics, in ``func`` and ``shift``
 ``make port-budgets``          Python      the part of every boundary path inside a
-                                           partition fits that partition's port budget
+                                           partition fits that partition's port budget,
+                                           setup at SS and hold at SS and FF
 ``make shift-timing-<level>``  openroad    setup and hold at SS and FF with the 10 ns
                                            shift clocks and ``scan_en`` free
 ``make slew-split-<level>``    openroad    revision A1: slew at SS, TT and FF, pins of
@@ -754,9 +755,10 @@ lines read PASS.
 ================= ==========================================================
 File              Contents
 ================= ==========================================================
-``summary.txt``   setup WNS and TNS at slow, or hold WNS and TNS at fast
+``summary.txt``   setup and hold WNS and TNS at the corner
 ``clocks.txt``    register count and min, mean and max latency by partition
-``boundary.txt``  one path for every partition pin, in ``func`` only
+``boundary.txt``  in ``func`` only, a section for each check with one path for
+                  every partition pin: setup and hold at slow, hold at fast
 ``*_paths.txt``   the 20 worst paths
 ================= ==========================================================
 
@@ -773,7 +775,7 @@ Port budgets
 
 ``port_budgets.py`` takes the budgets from the partitions' own SDCs (the
 ``func`` input and output delays and the clock uncertainty) and the boundary
-paths of ``func``, setup at slow and hold at fast. The part inside the
+paths of ``func``, setup at slow and hold at both corners. The part inside the
 partition is judged as the partition's own run judges it, against the mean
 latency ``M`` of the partition's registers in the flat run. With the period
 ``T``, the budget ``B`` of the port and the uncertainty ``U``:
@@ -788,8 +790,10 @@ output, hold   arrival at the driver inside - ``M`` - ``U`` + ``B``
 ============== ====================================================================
 
 The net that crosses the boundary is thus charged to the partition, whole,
-at both corners. The check lists the worst ports of each kind and fails when
-any budget slack is below zero.
+at both corners. The check lists the worst setup ports, and the worst hold
+ports with their slack at SS beside that at FF. It fails when any budget
+slack is below zero, and when a report lacks the section of a check or has
+a line that it cannot read.
 
 Shift timing
 ~~~~~~~~~~~~

@@ -404,9 +404,11 @@ Item                                         Figure (run ``engine_route_11``, ``
 flat timing across the hierarchy             setup -7.9 ps at SS (the append
                                              broadcast to slice 3), hold -17.6 ps at
                                              FF (query port input paths), shift hold
-                                             -1.6 ps at FF (``scan_in[1]`` into slice 0)
+                                             -1.6 ps at FF (``scan_in[1]`` into slice 0),
+                                             hold at SS not measured
 partition port budgets                       5 of 4,716 ports over their setup budget,
-                                             worst by 41.5 ps
+                                             worst by 41.5 ps, hold budgets at SS not
+                                             measured
 ============================================ ==========================================
 
 Setup (+12.9 ps at SS), hold (+7.4 ps at FF), slew, port skew (40.2 ps at

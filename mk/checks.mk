@@ -72,7 +72,8 @@ check-targets-%:
 	  grep -q '^Target check: all targets met' $(CHECKS_BUILD)/$*$(check_suffix)/check_targets_$$corner.log || status=1; \
 	done; exit $$status
 
-# Flat timing of the engine, one process for each mode and corner
+# Flat timing of the engine, setup and hold in one process for each mode
+# and corner
 FLAT_MODES ?= func shift
 flat_libraries = $(sort $(call flow_variable,kva_slice,$(1)_LIB_FILES) $(call flow_variable,kva_merge,$(1)_LIB_FILES))
 flat_netlists = $(call check_views,kva_slice).v $(call check_views,kva_merge).v $(call check_views,kva_engine).v
@@ -98,12 +99,13 @@ flat-timing-%:
 	grep -E '^(PASS|FAIL|NOTE|DEVELOPMENT|Flat|Boundary|Error)|^  |^[A-Z].*\)$$' $(CHECKS_BUILD)/flat$(check_suffix)/$(subst -,_,$*)/flat_timing.log; \
 	grep -q '^Flat timing: all checks pass' $(CHECKS_BUILD)/flat$(check_suffix)/$(subst -,_,$*)/flat_timing.log
 
-# Partition port budgets against the flat boundary paths in func
+# Partition port budgets against the flat boundary paths in func, setup
+# at SS and hold at SS and FF
 port-budgets:
 	@mkdir -p $(CHECKS_BUILD)
 	@set -o pipefail; $(PYTHON) scripts/checks/port_budgets.py \
-	  --setup $(CHECKS_BUILD)/flat$(check_suffix)/func_slow/boundary.txt \
-	  --hold $(CHECKS_BUILD)/flat$(check_suffix)/func_fast/boundary.txt \
+	  --slow $(CHECKS_BUILD)/flat$(check_suffix)/func_slow/boundary.txt \
+	  --fast $(CHECKS_BUILD)/flat$(check_suffix)/func_fast/boundary.txt \
 	  --sdc kva_slice=$(call check_sdc,kva_slice) --sdc kva_merge=$(call check_sdc,kva_merge) \
 	  $(if $(filter 1,$(CHECK_DEVELOPMENT)),--development) \
 	  | tee $(CHECKS_BUILD)/port_budgets$(check_suffix).log

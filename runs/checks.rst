@@ -231,3 +231,66 @@ so the flat timing, the budget check and ``check-targets-kva_engine`` with
 extracted parasitics and propagated clocks. The check of unannotated nets
 passed on the merge's extracted SPEF and was seen to fail on the edited one
 above.
+
+Flat hold at SS and the hold budgets at SS
+------------------------------------------
+
+``flat_timing.tcl`` had timed setup only at SS and hold only at FF, and the
+budget check had read its hold paths from the fast corner alone. Hold at SS
+across a partition boundary, in ``func`` or in ``shift``, was therefore
+never timed flat. Each process now reports setup and hold at its own
+corner. The ``func`` boundary report is split into a section for each check:
+setup and hold at slow, hold at fast. ``port_budgets.py`` reads the slow
+report for setup and hold and the fast one for hold, lists each port's hold
+budget slack at SS beside that at FF, and prints a ``PASS`` or ``FAIL`` line
+for each check and corner.
+
+No routed database was at hand, so the scripts were run on a small
+hand-written hierarchy that was not committed: a ``kva_engine`` netlist with
+``u_slice0`` to ``u_slice3`` and ``u_merge`` under the real instance names,
+two to four ASAP7 flops in each, a top SDC with ``core_clk`` at 909 ps, and
+one annotated net in each SPEF, run with the development option. All four
+runs (``func`` and ``shift`` at each corner) passed, and the budget check
+read the reports with the partitions' own SDCs:
+
+.. code-block:: text
+
+   PASS: setup WNS 318.2 ps in func at slow, at least 0 ps
+   PASS: hold WNS 9.0 ps in func at slow, at least 0 ps
+   Boundary report, hold: 34 pins with a path, 6 searched alone, 0 without a path
+   PASS: 34 ports keep their setup budget at SS, worst slack 61.3 ps
+   PASS: 34 ports keep their hold budget at SS, worst slack 11.1 ps
+   PASS: 34 ports keep their hold budget at FF, worst slack 16.3 ps
+   Port budgets: all budgets kept
+
+Each was then run on a bad input and failed. The flat run with a 20 ps
+slack limit failed on the new hold check at SS:
+
+.. code-block:: text
+
+   FAIL: hold WNS 9.0 ps in func at slow, at least 20 ps
+   Flat timing: 1 failures
+
+The budget check failed on a slow report without its hold section, on one
+with the hold slack of ``u_slice0/ps_ready`` lowered from 87.78 to 70.00 ps,
+and on one with a slack replaced by ``n/a``:
+
+.. code-block:: text
+
+   FAIL: build/mock_flat/bad/no_hold_section.txt: no hold section
+   Port budgets: cannot be judged
+
+   FAIL: 1 of 34 ports break their hold budget at SS, worst u_slice0/ps_ready by 6.7 ps
+   PASS: 34 ports keep their hold budget at FF, worst slack 16.3 ps
+   Port budgets: 1 failures
+
+   FAIL: build/mock_flat/bad/unreadable.txt:54: cannot read 'path u_merge mo_data[1] output hold n/a ...'
+   Port budgets: cannot be judged
+
+A path line before any section, the two reports given the other way round
+and a development report without the development option failed as well.
+``make flat-timing-func-slow`` on this machine, where no level has a final
+database, failed on the six missing netlists and SPEF files.
+
+Not run: flat timing and the budget check on the routed databases of A0 and
+A1, so flat hold at SS and the hold budgets at SS have no figure yet.

@@ -100,28 +100,23 @@ if { $development } {
 }
 puts "NOTE: $unloaded drivers without loads carry no parasitics"
 
-# Report slack: setup at slow, hold at fast
+# Report setup and hold slack at the corner
 set summary [open $out/summary.txt w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
-if { $corner == "slow" } {
-  set check setup
-  set path_delay max
-} else {
-  set check hold
-  set path_delay min
+foreach {check path_delay} {setup max hold min} {
+  set worst [worst_slack -$path_delay]
+  set total [total_negative_slack -$path_delay]
+  puts $summary "${check}_wns_ps [format %.1f $worst]"
+  puts $summary "${check}_tns_ps [format %.1f $total]"
+  report_checks -path_delay $path_delay -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $out/${check}_paths.txt
+  puts "Flat $check slack at $corner (ps)"
+  puts "  wns  [format %.1f $worst]"
+  puts "  tns  [format %.1f $total]"
+  verdict [expr { $worst >= $minimum_slack }] "$check WNS [format %.1f $worst] ps in $mode at $corner, at least $minimum_slack ps"
 }
-set worst [worst_slack -$path_delay]
-set total [total_negative_slack -$path_delay]
-puts $summary "${check}_wns_ps [format %.1f $worst]"
-puts $summary "${check}_tns_ps [format %.1f $total]"
 close $summary
-report_checks -path_delay $path_delay -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $out/${check}_paths.txt
-puts "Flat $check slack at $corner (ps)"
-puts "  wns  [format %.1f $worst]"
-puts "  tns  [format %.1f $total]"
-verdict [expr { $worst >= $minimum_slack }] "$check WNS [format %.1f $worst] ps in $mode at $corner, at least $minimum_slack ps"
 
 # Measure the clock latency of every register, grouped by partition
 # A register counts by the midpoint of its early and late arrival, as the
@@ -270,7 +265,6 @@ proc worst_through { leaf direction instance } {
 set boundary [open $out/boundary.txt w]
 puts $boundary "mode $mode"
 puts $boundary "corner $corner"
-puts $boundary "check $check"
 if { $development } {
   puts $boundary "source development"
 }
@@ -300,53 +294,64 @@ dict for {instance master} $partitions {
   }
 }
 
-# Search all pins at once, then each pin left over
-set crossings {}
-set ends [find_timing_paths -through [lmap item $boundary_pins { lindex $item 2 }] \
-  -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1]
-puts "Boundary search: [llength $ends] endpoints through [llength $boundary_pins] partition pins"
-foreach path_end $ends {
-  record $path_end
-}
-# Search alone every pin whose recorded path is not the worst through it
-# The search above keeps one path per endpoint, so a pin whose path to its
-# worst endpoint runs through another pin is not yet recorded at its worst.
-set searched 0
-set pins_open 0
-foreach item $boundary_pins {
-  lassign $item instance port pin
-  set key "$instance $port"
-  if { [dict exists $crossings $key] } {
-    lassign [dict get $crossings $key] slack leaf line direction
-    set worst [worst_through $leaf $direction $instance]
-    if { $worst != "" && $slack <= $worst + 0.01 } {
-      continue
+# Write a section for each check that the budgets judge at this corner
+# Setup budgets hold at SS only, and hold budgets at both corners.
+set boundary_checks [expr { $corner == "slow" ? {setup max hold min} : {hold min} }]
+foreach {check path_delay} $boundary_checks {
+  puts $boundary "check $check"
+
+  # Search all pins at once, then each pin left over
+  set crossings {}
+  set ends [find_timing_paths -through [lmap item $boundary_pins { lindex $item 2 }] \
+    -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1]
+  puts "Boundary search, $check: [llength $ends] endpoints through [llength $boundary_pins] partition pins"
+  foreach path_end $ends {
+    record $path_end
+  }
+
+  # Search alone every pin whose recorded path is not the worst through it
+  # The search above keeps one path per endpoint, so a pin whose path to its
+  # worst endpoint runs through another pin is not yet recorded at its worst.
+  set searched 0
+  set pins_open 0
+  foreach item $boundary_pins {
+    lassign $item instance port pin
+    set key "$instance $port"
+    if { [dict exists $crossings $key] } {
+      lassign [dict get $crossings $key] slack leaf line direction
+      set worst [worst_through $leaf $direction $instance]
+      if { $worst != "" && $slack <= $worst + 0.01 } {
+        continue
+      }
+    }
+    incr searched
+    set ends [find_timing_paths -through $pin -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1]
+    foreach path_end $ends {
+      record $path_end [list $instance $port [get_property $pin direction]]
+    }
+    if { ![dict exists $crossings "$instance $port"] } {
+      puts $boundary "open $instance $port [get_property $pin direction]"
+      incr pins_open
     }
   }
-  incr searched
-  set ends [find_timing_paths -through $pin -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1]
-  foreach path_end $ends {
-    record $path_end [list $instance $port [get_property $pin direction]]
+  dict for {key entry} $crossings {
+    puts $boundary [lindex $entry 2]
   }
-  if { ![dict exists $crossings "$instance $port"] } {
-    puts $boundary "open $instance $port [get_property $pin direction]"
-    incr pins_open
+  puts "Boundary report, $check: [dict size $crossings] pins with a path, $searched searched alone, $pins_open without a path"
+
+  # Check that every recorded path is the worst through its pin
+  set unchecked 0
+  dict for {key entry} $crossings {
+    lassign $entry slack leaf line direction
+    set worst [worst_through $leaf $direction [lindex $key 0]]
+    if { $worst == "" || $slack > $worst + 0.01 } {
+      incr unchecked
+    }
   }
-}
-dict for {key entry} $crossings {
-  puts $boundary [lindex $entry 2]
+  verdict [expr { $unchecked == 0 }] "every $check boundary path is the worst through its pin ($unchecked are not)"
+  verdict [expr { [dict size $crossings] > 0 }] "$check boundary paths written for [dict size $partitions] partitions"
 }
 close $boundary
-puts "Boundary report: [dict size $crossings] pins with a path, $searched searched alone, $pins_open without a path ($out/boundary.txt)"
-set unchecked 0
-dict for {key entry} $crossings {
-  lassign $entry slack leaf line direction
-  set worst [worst_through $leaf $direction [lindex $key 0]]
-  if { $worst == "" || $slack > $worst + 0.01 } {
-    incr unchecked
-  }
-}
-verdict [expr { $unchecked == 0 }] "every boundary path is the worst through its pin ($unchecked are not)"
-verdict [expr { [dict size $crossings] > 0 }] "boundary paths written for [dict size $partitions] partitions"
+puts "Boundary report: $out/boundary.txt"
 
 finish

@@ -82,13 +82,13 @@ def budget(delays, direction, side, port):
     return found
 
 
-def read_boundary(path, check, development):
-    """Periods, partition clock means and paths of one boundary report."""
+def read_boundary(path, corner, checks, development):
+    """Periods, partition clock means and each check's paths of one boundary report."""
     periods = {}
     instances = {}
-    paths = []
-    opened = []
+    sections = {}
     header = {}
+    section = None
     try:
         report = open(path)
     except OSError as error:
@@ -100,39 +100,49 @@ def read_boundary(path, check, development):
                 continue
             try:
                 kind = fields[0]
-                if kind in ("mode", "corner", "check", "source") and len(fields) == 2:
+                if kind in ("mode", "corner", "source") and len(fields) == 2:
                     header[kind] = fields[1]
+                elif kind == "check" and len(fields) == 2 and fields[1] not in sections:
+                    section = {"paths": [], "opened": []}
+                    sections[fields[1]] = section
                 elif kind == "period" and len(fields) == 3:
                     periods[fields[1]] = float(fields[2])
                 elif kind == "instance" and len(fields) == 5:
                     instances[fields[1]] = {"master": fields[2], "clock": fields[3], "mean": float(fields[4])}
-                elif kind == "path" and len(fields) == 12:
-                    paths.append({
+                elif kind == "path" and len(fields) == 12 and section is not None:
+                    section["paths"].append({
                         "instance": fields[1], "port": fields[2], "direction": fields[3],
                         "check": fields[4], "slack": float(fields[5]), "before": float(fields[6]),
                         "after": float(fields[7]), "startpoint": fields[8], "endpoint": fields[9],
                     })
-                elif kind == "open" and len(fields) == 4:
-                    opened.append((fields[1], fields[2], fields[3]))
+                elif kind == "open" and len(fields) == 4 and section is not None:
+                    section["opened"].append((fields[1], fields[2], fields[3]))
                 else:
                     raise ValueError
             except ValueError:
                 raise ReportError(f"{path}:{number}: cannot read '{line.rstrip()}'")
-    if header.get("mode") != "func" or header.get("check") != check:
-        raise ReportError(f"{path}: expected a func report of {check}, found {header}")
+    if header.get("mode") != "func" or header.get("corner") != corner:
+        raise ReportError(f"{path}: expected a func report at the {corner} corner, found {header}")
     if header.get("source") == "development" and not development:
         raise ReportError(f"{path}: a development report, with estimated parasitics")
-    if not instances or not paths:
-        raise ReportError(f"{path}: no partition or no boundary path")
-    for item in paths:
-        if item["instance"] not in instances or item["check"] != check:
-            raise ReportError(f"{path}: path of {item['instance']}/{item['port']} does not match the report")
-    return header, periods, instances, paths, opened
+    if not instances:
+        raise ReportError(f"{path}: no partition")
+    for check in checks:
+        if check not in sections:
+            raise ReportError(f"{path}: no {check} section")
+        if not sections[check]["paths"]:
+            raise ReportError(f"{path}: no {check} boundary path")
+        for item in sections[check]["paths"]:
+            if item["instance"] not in instances or item["check"] != check:
+                raise ReportError(f"{path}: {check} path of {item['instance']}/{item['port']} does not match the report")
+    return periods, instances, sections
 
 
 def judge(report, check, sdcs):
     """Budget slack of every boundary path, charging the crossing wire to the partition."""
-    header, periods, instances, paths, opened = report
+    periods, instances, sections = report
+    paths = sections[check]["paths"]
+    opened = sections[check]["opened"]
     rows = []
     for item in paths:
         partition = instances[item["instance"]]
@@ -165,10 +175,30 @@ def number(value, form):
     return "-" if value is None else form.format(value)
 
 
+def print_table(header, table):
+    widths = [max(len(line[column]) for line in [header] + table) for column in range(len(header))]
+    for line in [header] + table:
+        print("  " + "  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
+
+
+def verdict(rows, opened, check, corner, margin):
+    """PASS or FAIL line of one check at one corner; True when it fails."""
+    rows = sorted(rows, key=lambda row: row["budget_slack"])
+    if opened:
+        print(f"NOTE: {len(opened)} partition pins have no {check} path at {corner} (held by case analysis or unloaded)")
+    broken = [row for row in rows if row["budget_slack"] < margin]
+    if broken:
+        print(f"FAIL: {len(broken)} of {len(rows)} ports break their {check} budget at {corner}, "
+              f"worst {broken[0]['instance']}/{broken[0]['port']} by {-broken[0]['budget_slack']:.1f} ps")
+        return True
+    print(f"PASS: {len(rows)} ports keep their {check} budget at {corner}, worst slack {rows[0]['budget_slack']:.1f} ps")
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--setup", required=True, help="boundary report of the slow corner")
-    parser.add_argument("--hold", required=True, help="boundary report of the fast corner")
+    parser.add_argument("--slow", required=True, help="boundary report of the slow corner, setup and hold")
+    parser.add_argument("--fast", required=True, help="boundary report of the fast corner, hold")
     parser.add_argument("--sdc", action="append", required=True, help="LEVEL=SDC of a partition")
     parser.add_argument("--margin", type=float, default=0.0, help="least budget slack in ps")
     parser.add_argument("--worst", type=int, default=10, help="ports listed for each check")
@@ -178,42 +208,53 @@ def main():
     print("Port budgets: partition ports against the flat boundary paths")
     if arguments.development:
         print("DEVELOPMENT: reports from placed databases with estimated parasitics, the figures are no result")
-    failures = 0
     try:
         sdcs = {}
         for entry in arguments.sdc:
             level, path = entry.split("=", 1)
             sdcs[level] = read_sdc(path)
-        judged = {}
-        for check, path in (("setup", arguments.setup), ("hold", arguments.hold)):
-            print(f"Reading {check} paths from {path}")
-            judged[check] = judge(read_boundary(path, check, arguments.development), check, sdcs)
+        print(f"Reading setup and hold paths at SS from {arguments.slow}")
+        slow = read_boundary(arguments.slow, "slow", ("setup", "hold"), arguments.development)
+        print(f"Reading hold paths at FF from {arguments.fast}")
+        fast = read_boundary(arguments.fast, "fast", ("hold",), arguments.development)
+        setup_rows, setup_opened = judge(slow, "setup", sdcs)
+        hold_slow_rows, hold_slow_opened = judge(slow, "hold", sdcs)
+        hold_fast_rows, hold_fast_opened = judge(fast, "hold", sdcs)
     except ReportError as error:
         print(f"FAIL: {error}")
         print("Port budgets: cannot be judged")
         return 1
 
-    for check, (rows, opened) in judged.items():
-        rows.sort(key=lambda row: row["budget_slack"])
-        print(f"Worst {check} budgets by port (ps, crossing wire charged to the partition)")
-        header = ("instance", "port", "dir", "budget", "allowed", "inside", "slack", "startpoint", "endpoint")
-        table = [header] + [
-            (row["instance"], row["port"], row["direction"][:3], f"{row['budget']:.0f}", number(row["allowed"], "{:.0f}"),
-             number(row["inside"], "{:.1f}"), f"{row['budget_slack']:.1f}", row["startpoint"], row["endpoint"])
-            for row in rows[:arguments.worst]
-        ]
-        widths = [max(len(line[column]) for line in table) for column in range(len(header))]
-        for line in table:
-            print("  " + "  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
-        broken = [row for row in rows if row["budget_slack"] < arguments.margin]
-        if opened:
-            print(f"NOTE: {len(opened)} partition pins have no {check} path (held by case analysis or unloaded)")
-        if broken:
-            failures += 1
-            print(f"FAIL: {len(broken)} of {len(rows)} ports break their {check} budget, "
-                  f"worst {broken[0]['instance']}/{broken[0]['port']} by {-broken[0]['budget_slack']:.1f} ps")
-        else:
-            print(f"PASS: {len(rows)} ports keep their {check} budget, worst slack {rows[0]['budget_slack']:.1f} ps")
+    # List the worst setup budgets at SS
+    failures = 0
+    setup_rows.sort(key=lambda row: row["budget_slack"])
+    print("Worst setup budgets by port at SS (ps, crossing wire charged to the partition)")
+    header = ("instance", "port", "dir", "budget", "allowed", "inside", "slack", "startpoint", "endpoint")
+    print_table(header, [
+        (row["instance"], row["port"], row["direction"][:3], f"{row['budget']:.0f}", number(row["allowed"], "{:.0f}"),
+         number(row["inside"], "{:.1f}"), f"{row['budget_slack']:.1f}", row["startpoint"], row["endpoint"])
+        for row in setup_rows[:arguments.worst]
+    ])
+    failures += verdict(setup_rows, setup_opened, "setup", "SS", arguments.margin)
+
+    # List the worst hold budgets, SS beside FF, with the worse corner's path
+    ports = {}
+    for corner, rows in (("SS", hold_slow_rows), ("FF", hold_fast_rows)):
+        for row in rows:
+            ports.setdefault((row["instance"], row["port"], row["direction"]), {})[corner] = row
+    hold_table = []
+    for (instance, port, direction), corners in ports.items():
+        worst = min(corners.values(), key=lambda row: row["budget_slack"])
+        slacks = {corner: corners[corner]["budget_slack"] if corner in corners else None for corner in ("SS", "FF")}
+        hold_table.append((worst["budget_slack"], (
+            instance, port, direction[:3], f"{worst['budget']:.0f}", number(slacks["SS"], "{:.1f}"),
+            number(slacks["FF"], "{:.1f}"), worst["startpoint"], worst["endpoint"])))
+    hold_table.sort(key=lambda item: item[0])
+    print("Worst hold budgets by port at SS and FF (ps, crossing wire charged to the partition, path of the worse corner)")
+    header = ("instance", "port", "dir", "budget", "SS", "FF", "startpoint", "endpoint")
+    print_table(header, [line for _, line in hold_table[:arguments.worst]])
+    failures += verdict(hold_slow_rows, hold_slow_opened, "hold", "SS", arguments.margin)
+    failures += verdict(hold_fast_rows, hold_fast_opened, "hold", "FF", arguments.margin)
 
     if failures:
         print(f"Port budgets: {failures} failures")

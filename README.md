@@ -73,7 +73,7 @@ routing at every level.
 | Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_11` (`r14`) |
 | Shift timing with `scan_en` free | met | pass | pass | pass: shift hold +24.3 ps at SS, +7.2 ps at FF | `make own-checks CHECK_VARIANT=r14` on `engine_route_11` |
 | Four-state run | no unknown control output after reset | | | pass on the RTL (`full_1`) and on the netlist (`engine_route_3`) | `make xsim-rtl`, `make xsim` |
-| Flat timing, port budgets | met | | | setup -7.9 ps in `func` at SS on the append broadcast from the south edge bank to slice 3 (`u_kv_edge/g_edge[0].data[7]` to `u_slice3/kvs_data_q[7]`), which the engine's sign-off meets through the slice's view; hold -17.6 ps in `func` at FF on the query port's input paths, whose reference register flat timing takes over the whole hierarchy (with the sign-off's reference, a probe in run `engine_route_12` read +7.4 ps; see `signoff/pending`); `shift` hold -1.6 ps at FF (`scan_in[1]` into slice 0, whose clock-pin buffer went to RVT), with 30,014 register clock pins behind clock gates that OpenSTA gives no edge in `shift` left untimed there; 5 of 4,716 partition ports over their setup budget, worst `u_merge/ps2_ready` by 41.5 ps; hold budgets kept | same |
+| Flat timing, port budgets | met | | | setup -7.9 ps in `func` at SS on the append broadcast from the south edge bank to slice 3 (`u_kv_edge/g_edge[0].data[7]` to `u_slice3/kvs_data_q[7]`), which the engine's sign-off meets through the slice's view; hold -17.6 ps in `func` at FF on the query port's input paths, whose reference register flat timing takes over the whole hierarchy (with the sign-off's reference, a probe in run `engine_route_12` read +7.4 ps; see `signoff/pending`); `shift` hold -1.6 ps at FF (`scan_in[1]` into slice 0, whose clock-pin buffer went to RVT), with 30,014 register clock pins behind clock gates that OpenSTA gives no edge in `shift` left untimed there; 5 of 4,716 partition ports over their setup budget, worst `u_merge/ps2_ready` by 41.5 ps; hold budgets kept at FF; flat hold at SS and the hold budgets at SS not yet measured | same |
 | Query rate, interval x lanes / 4096 | at most 1.0 | | | 1.00 (1024 cycles at 4 lanes) | bench `workload` |
 | Testbench runs | all pass | | | 16 of 16 items | `signoff` on `engine_route_11` |
 | Coverage, lines and branches | 90% | | | 100% / 100% | `signoff --only coverage` |
