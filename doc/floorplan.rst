@@ -126,9 +126,13 @@ and the two ``fakeram_32x46`` are stacked in one column at x = 97.254 um,
 west of them. The QK, softmax and PV units fill the area between the macros
 and the west edge and the band above the macros.
 
-In the merge the two ``fakeram7_64x256`` stand near the west edge, where the
-output leaves, centred in height, with 8.1 um channels at their pin edges
-(x = 8.64 and 49.95 um). The datapath lies east of them.
+In the merge the two ``fakeram7_64x256`` stand one at each end, centred in
+height, with their pins facing the datapath between them. The west macro is
+mirrored (``MY``) and stands 2.16 um in from the core's west edge, so that
+the output pins can climb to M5 and M6 over it. The east macro keeps ``R0``
+and is flush with the core's east edge. Side by side, one macro's 600 pins
+had faced the other's back across an 8 um channel, and global routing did
+not converge there.
 
 Pin plan
 --------

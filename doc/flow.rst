@@ -29,8 +29,8 @@ Command                          What it does
 ``make final-<level>``           fill, extraction, final reports, GDS
 ``make ci-flow``                 ``kva_slice`` through global placement, then
                                  the flow checks
-``make check-floorplan``         the floorplan and scan targets on a placed
-                                 database
+``make check-floorplan``         the floorplan and scan targets of every
+                                 level on a placed or final database
 ``make layout-<level>``          a picture of ``LAYOUT_STAGE`` in ``runs/``
 ``make finish-only-<level>``     fill, final report and GDS of a routed level,
                                  without remaking earlier stages
@@ -480,8 +480,11 @@ alike.
 
 **Whole rebuild.** ``make signoff`` builds both partitions side by side
 (``place``, ``route``, ``route-repair``, ``final`` and the views of each, ``SIGNOFF_THREADS`` threads
-each, 7 by default), then the engine on their routed views, then runs
-``signoff run`` on each level and the own checks. Each partition's own steps
+each, 7 by default), then the engine on their routed views and the A1 ECO
+of each level. It then runs ``signoff run`` on each level of both
+revisions, and on A0 and then on A1 the scan simulation, the own checks and
+the floorplan check of every level's final database (see "Checks"), with
+the four-state runs on A0. Each partition's own steps
 run with ``-j1``, because the flow's Makefile stops under parallel jobs. ``layer_rc.tcl`` gives M8 and M9 a resistance before the final report,
 because the platform leaves them at zero and the drop analysis then stops.
 
@@ -576,7 +579,10 @@ Checks
 ------
 
 ``make ci-flow`` takes ``kva_slice`` through global placement and runs
-``check_flow.tcl`` on ``3_3_place_gp.odb``. It fails with a message on any of:
+``check_flow.tcl`` on ``3_3_place_gp.odb``. ``make ci`` then takes
+``kva_merge`` through global placement (``make ci-place-merge``) and runs the
+same check on it (``make check-flow-kva_merge CHECK_STAGE=3_3_place_gp``).
+The check fails with a message on any of:
 
 * a name in the SDC that matches nothing,
 * anything that ``check_setup`` reports, such as an unconstrained endpoint,
@@ -585,14 +591,36 @@ Checks
 * a supply pin that is not on a supply net, or a grid that
   ``check_power_grid`` rejects.
 
-``make check-floorplan`` runs ``check_floorplan.tcl`` on the newest placed
-database of each level in ``FLOORPLAN_LEVELS`` (``kva_slice`` by default) and
-fails when the database is missing. It holds the design to the ``TARGET_*``
-settings of the level's ``config.mk``: utilization on the scanned netlist
-before placement (within 2 points), the macro keep-outs, the channels between
+``make check-floorplan`` runs ``check_floorplan.tcl`` on each level in
+``FLOORPLAN_LEVELS`` (all three by default), on the database that
+``FLOORPLAN_STAGE`` names or else on the newest placed one, and fails when
+the database is missing. It holds the design to the ``TARGET_*`` settings of
+the level's ``config.mk``: utilization on the scanned netlist before
+placement (within 2 points), the macro keep-outs, the channels between
 macros, macro orientation, the side of every pin and the west-edge order of
 the top, the scan chains traced from ``scan_in`` to ``scan_out`` through every
-scan flop, and the signal and supply layers.
+scan flop, and the signal and supply layers. An orientation rule that names
+no macro fails, and so does a macro that no rule names. Cells over a macro
+are counted as a failure on every legalized database and only as a note on
+``3_3_place_gp``.
+
+The checks run at these points:
+
+======================== ================================= ==============================
+Run                      Levels and database               Command
+======================== ================================= ==============================
+``make ci``              ``kva_slice`` and ``kva_merge``,  ``make check-floorplan-<level>
+                         ``3_3_place_gp``                  FLOORPLAN_STAGE=3_3_place_gp``
+``make signoff``, A0     all three, ``6_final``            ``make check-floorplan-<level>
+                                                           FLOORPLAN_STAGE=6_final``
+``make signoff``, A1     all three, ``6_final`` of variant as above, with
+                         ``a1``                            ``FLOW_ARGS=FLOW_VARIANT=a1``
+======================== ================================= ==============================
+
+Revision A1 keeps the floorplan of its A0 database, so on variant ``a1`` the
+starting utilization is read from the ``2_1_floorplan.odb`` of the A0
+variant that the level's A1 was made from (``ECO_A0_VARIANT_<level>``,
+``base`` by default).
 
 Placed results
 --------------

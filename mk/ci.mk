@@ -16,9 +16,11 @@ ci:
 	@$(CI_STEP) reference-model $(MAKE) --no-print-directory ref
 	@$(CI_STEP) signoff-engine signoff run signoff/kva_engine.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/signoff/kva_engine
 	@$(CI_STEP) flow-slice $(MAKE) --no-print-directory ci-flow
-	@$(CI_STEP) floorplan-slice $(MAKE) --no-print-directory check-floorplan
+	@$(CI_STEP) floorplan-slice $(MAKE) --no-print-directory check-floorplan-kva_slice FLOORPLAN_STAGE=3_3_place_gp
 	@$(CI_STEP) early-slice signoff run signoff/kva_slice.toml --early $(CI_SLICE)/3_3_place_gp.odb --out $(CI_DIR)/early/kva_slice
 	@$(CI_STEP) place-merge $(MAKE) --no-print-directory ci-place-merge
+	@$(CI_STEP) flow-merge $(MAKE) --no-print-directory check-flow-kva_merge CHECK_STAGE=3_3_place_gp
+	@$(CI_STEP) floorplan-merge $(MAKE) --no-print-directory check-floorplan-kva_merge FLOORPLAN_STAGE=3_3_place_gp
 	@$(CI_STEP) early-merge signoff run signoff/kva_merge.toml --early $(CI_MERGE)/3_3_place_gp.odb --out $(CI_DIR)/early/kva_merge
 	@$(CI_STEP) views-slice $(MAKE) --no-print-directory abstract-kva_slice ABSTRACT_STAGE=3_3_place_gp
 	@$(CI_STEP) views-merge $(MAKE) --no-print-directory abstract-kva_merge ABSTRACT_STAGE=3_3_place_gp

@@ -104,14 +104,21 @@ check-flow-%:
 	$(call orfs,$*) CHECK_STAGE=$(CHECK_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow run 2>&1 | tee $(FLOW_BUILD)/$*/check_flow.log; \
 	  grep -q "^Flow check: all checks pass" $(FLOW_BUILD)/$*/check_flow.log
 
-# Placed design against the floorplan and scan targets
-FLOORPLAN_LEVELS ?= kva_slice
+# Placed design against the floorplan and scan targets, on FLOORPLAN_STAGE
+# or else the newest placed database. Revision A1 (FLOW_VARIANT=a1) takes
+# its starting utilization from the A0 floorplan that it keeps.
+FLOORPLAN_LEVELS ?= kva_slice kva_merge kva_engine
+FLOORPLAN_STAGE ?=
+floorplan_log = $(FLOW_BUILD)/$(1)/check_floorplan$(if $(filter-out base,$(flow_variant)),_$(flow_variant)).log
+floorplan_start = $(if $(filter a1,$(flow_variant)),FLOORPLAN_START_DB=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call eco_a0_variant,$(1))/2_1_floorplan.odb)
 .PHONY: check-floorplan check-floorplan-%
 check-floorplan: $(addprefix check-floorplan-,$(FLOORPLAN_LEVELS))
 
 check-floorplan-%:
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run 2>&1 | tee $(FLOW_BUILD)/$*/check_floorplan.log; \
-	  grep -q "^Floorplan check: all checks pass" $(FLOW_BUILD)/$*/check_floorplan.log
+	@mkdir -p $(FLOW_BUILD)/$*
+	$(call orfs,$*) FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) $(call floorplan_start,$*) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run 2>&1 | tee $(call floorplan_log,$*); \
+	  grep -q "^Floorplan check: all checks pass" $(call floorplan_log,$*)
 
 # Layout picture of a stage (LAYOUT_STAGE) into runs/
 # The viewer leaves out cells shorter than a pixel, so the picture is drawn

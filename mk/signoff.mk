@@ -55,6 +55,12 @@ signoff:
 	@$(SIGNOFF_STEP) four-state $(MAKE) --no-print-directory xsim-rtl
 	@$(SIGNOFF_STEP) four-state-netlist $(MAKE) --no-print-directory xsim
 	@$(SIGNOFF_STEP) own-checks $(MAKE) --no-print-directory own-checks
+	@for level in $(FLOORPLAN_LEVELS); do \
+	  $(SIGNOFF_STEP) floorplan-$$level $(MAKE) --no-print-directory check-floorplan-$$level FLOORPLAN_STAGE=6_final; \
+	done
 	@$(SIGNOFF_STEP) scan-sim-a1 $(MAKE) --no-print-directory scan-sim SCAN_VARIANT=a1
 	@$(SIGNOFF_STEP) own-checks-a1 $(MAKE) --no-print-directory own-checks CHECK_VARIANT=a1
+	@for level in $(FLOORPLAN_LEVELS); do \
+	  $(SIGNOFF_STEP) floorplan-$$level-a1 $(MAKE) --no-print-directory check-floorplan-$$level FLOORPLAN_STAGE=6_final FLOW_ARGS=FLOW_VARIANT=a1; \
+	done
 	@STEP_DIR=$(SIGNOFF_DIR)/steps scripts/ci/summary

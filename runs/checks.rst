@@ -294,3 +294,82 @@ database, failed on the six missing netlists and SPEF files.
 
 Not run: flat timing and the budget check on the routed databases of A0 and
 A1, so flat hold at SS and the hold budgets at SS have no figure yet.
+
+Floorplan check on every level
+------------------------------
+
+``make ci`` had run the floorplan check on the slice alone, although it
+places the merge too, and ``make signoff`` had run it on no level. CI now
+runs the flow check and the floorplan check on the merge's global
+placement, and ``make signoff`` runs the floorplan check on the final
+database of every level for A0 and for A1. The check takes the database
+from ``FLOORPLAN_STAGE``, judges cells over macros on every legalized
+database, and reads A1's starting utilization from its A0 floorplan,
+because the A1 results hold no floorplan database. An orientation rule had
+passed when it named no macro. It now fails then, and so does a macro that
+no rule names.
+
+The CI steps were run in an empty build folder with 4 threads: ``make
+ci-flow`` (6 min 43 s), ``make ci-place-merge`` (4 min 57 s), then the
+three new or changed steps through the CI step runner:
+
+.. code-block:: text
+
+   [floorplan-slice] PASS in 3 s
+   [flow-merge] PASS in 22 s
+   [floorplan-merge] PASS in 2 s
+
+================================= ================= =================
+Check on ``3_3_place_gp``         ``kva_slice``     ``kva_merge``
+================================= ================= =================
+utilization at the start          55.7% (54%)       53.0% (52%)
+rows inside the keep-outs         0                 0
+channels between macros           8.12 um (four)    133.50 um
+macro orientation                 6 of 6            2 of 2
+pin sides                         880 pins          1,250 pins
+scan chains                       8,647 flops in 4  2,696 flops in 4
+signal and supply layers          M6, M6            M6, M6
+================================= ================= =================
+
+The merge's macros stand at its two ends, the west one ``MY`` from x =
+2.70 um and the east one ``R0`` flush with the core, as
+``macros_merge.tcl`` places them; the floorplan guide still placed both near
+the west edge and was corrected.
+
+For the engine, the partitions' abstracts were written from these
+placements, the top was synthesized, floorplanned and globally placed
+(5 min 40 s). On ``3_3_place_gp`` every check passed: keep-outs around 5
+partitions, channels of 6.10, 6.10, 6.12 and 6.10 um (5 to 12 um), the
+orientation of 5 of 5 partitions, 909 pin sides, the west-edge order of 768
+data bits, and 3 chains holding 3,889 scan flops.
+
+Each level was then seen to fail once on a throwaway copy:
+
+.. code-block:: text
+
+   kva_merge, east staging macro turned to MY:
+     u_staging/g_macro\[1\].u_sram/u_macro is MY, not R0
+   FAIL: macro orientation of 2 of 2 macros
+
+   kva_slice, TARGET_ORIENTATION="fakeram_256x64:R0 u_missing:R0":
+     no macro is named u_missing
+     u_memory/g_meta\[0\].u_sram/u_macro has no orientation rule
+   FAIL: macro orientation of 4 of 6 macros
+
+   kva_engine 2_floorplan, q_data[8] and kv_data[8] swapped:
+     west pin 24 from the south is kv_data[8], not q_data[8]
+   FAIL: west-edge order of 768 data bits byte by byte (q_data, kv_data, o_data), sideband north of byte 31
+
+On the engine's floorplan database the chain check failed too, as it must
+before the chains are stitched at global placement (``FAIL: 3 scan chains
+hold 0 of 3889 scan flops``).
+
+The A1 path was tried on a copy of the merge's global placement given as
+variant ``a1``'s ``6_final.odb``. It read the starting utilization from the
+base floorplan (53.0%) and failed the keep-outs on the 9 cells that stand
+over the macros before legalization, as a final database must not have.
+With no database, the engine's check failed
+(``FAIL: no database 3_place or 3_3_place_gp of kva_engine``).
+
+Not run: the check on any ``6_final`` database, of A0 or A1, because none
+exists on this machine, and so none of the ``make signoff`` steps.

@@ -1,15 +1,21 @@
 # Floorplan and scan target check
 
+# Find the database that FLOORPLAN_STAGE names, or else the newest placed one
 set results $::env(RESULTS_DIR)
 set stage ""
-foreach candidate {3_place 3_3_place_gp} {
+set candidates {3_place 3_3_place_gp}
+if { [info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) != "" } {
+  set candidates [list $::env(FLOORPLAN_STAGE)]
+}
+foreach candidate $candidates {
   if { [file exists $results/$candidate.odb] } {
     set stage $candidate
     break
   }
 }
 if { $stage == "" } {
-  puts "FAIL: no placed database of $::env(DESIGN_NAME) in $results"
+  puts "FAIL: no database [join $candidates { or }] of $::env(DESIGN_NAME) in $results"
+  puts "Floorplan check: 1 failures"
   exit 1
 }
 read_db $results/$stage.odb
@@ -42,9 +48,21 @@ foreach inst [$block getInsts] {
 }
 
 # Check utilization on the scanned netlist before placement
+# Revision A1 keeps the floorplan of its A0 database, so its starting
+# utilization is read from that database's floorplan (FLOORPLAN_START_DB).
 if { [info exists ::env(TARGET_UTILIZATION)] } {
+  set floorplan_path $results/2_1_floorplan.odb
+  if { [info exists ::env(FLOORPLAN_START_DB)] && $::env(FLOORPLAN_START_DB) != "" } {
+    set floorplan_path $::env(FLOORPLAN_START_DB)
+    puts "NOTE: starting utilization read from $floorplan_path"
+  }
+  if { ![file exists $floorplan_path] } {
+    puts "FAIL: no floorplan database $floorplan_path"
+    puts "Floorplan check: 1 failures"
+    exit 1
+  }
   set floorplan_db [odb::dbDatabase_create]
-  odb::read_db $floorplan_db $results/2_1_floorplan.odb
+  odb::read_db $floorplan_db $floorplan_path
   set floorplan [[$floorplan_db getChip] getBlock]
   set area 0.0
   foreach inst [$floorplan getInsts] {
@@ -79,7 +97,7 @@ foreach macro $macros {
   }
 }
 # Global placement is not legal yet, so cells over macros are judged only on
-# the legalized database and are counted as a note before it
+# legalized databases and are counted as a note before them
 set row_intrusions $intrusions
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
@@ -94,11 +112,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if { $stage == "3_place" } {
+if { $stage != "3_3_place_gp" } {
   verdict [expr { $intrusions == 0 }] "keep-outs around [llength $macros] macros ($intrusions rows or cells inside)"
 } else {
   verdict [expr { $row_intrusions == 0 }] "keep-outs around [llength $macros] macros ($row_intrusions rows inside)"
-  puts "NOTE: [expr { $intrusions - $row_intrusions }] cells overlap macros before legalization, judged on 3_place only"
+  puts "NOTE: [expr { $intrusions - $row_intrusions }] cells overlap macros before legalization, judged on legal placements only"
 }
 
 # Check channels between neighbouring macros along one axis
@@ -133,19 +151,35 @@ foreach gap $gaps {
 verdict $channel_ok "channels along $axis of [join $gaps {, }] um, target $least to [expr { $most > 0 ? $most : {any} }] um"
 
 # Check macro orientation by instance or master name
+# A rule that names no macro, or a macro that no rule names, fails, so
+# that a renamed instance is not passed unchecked.
 set orientation_ok 1
-foreach macro $macros {
-  foreach rule $::env(TARGET_ORIENTATION) {
-    lassign [split $rule :] name orientation
+set ruled {}
+foreach rule $::env(TARGET_ORIENTATION) {
+  lassign [split $rule :] name orientation
+  set matched 0
+  foreach macro $macros {
     if { [$macro getName] == $name || [[$macro getMaster] getName] == $name } {
+      incr matched
+      dict set ruled [$macro getName] 1
       if { [$macro getOrient] != $orientation } {
         puts "  [$macro getName] is [$macro getOrient], not $orientation"
         set orientation_ok 0
       }
     }
   }
+  if { $matched == 0 } {
+    puts "  no macro is named $name"
+    set orientation_ok 0
+  }
 }
-verdict $orientation_ok "macro orientation"
+foreach macro $macros {
+  if { ![dict exists $ruled [$macro getName]] } {
+    puts "  [$macro getName] has no orientation rule"
+    set orientation_ok 0
+  }
+}
+verdict $orientation_ok "macro orientation of [dict size $ruled] of [llength $macros] macros"
 
 # Find the edge and position of each signal pin
 set die [$block getDieArea]
@@ -207,7 +241,14 @@ if { [info exists ::env(TARGET_WEST_ORDER)] } {
     }
   }
   set data_count [llength $expected]
-  set order_ok [expr { [lrange $west 0 [expr { $data_count - 1 }]] == $expected }]
+  set order_ok 1
+  for { set index 0 } { $index < $data_count } { incr index } {
+    if { [lindex $west $index] != [lindex $expected $index] } {
+      puts "  west pin $index from the south is [lindex $west $index], not [lindex $expected $index]"
+      set order_ok 0
+      break
+    }
+  }
   set last_group 0
   foreach name [lrange $west $data_count end] {
     set group 0

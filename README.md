@@ -228,10 +228,10 @@ views of both revisions (`make handoff`).
 `make ci` is the test command. `.ci/run` installs what it needs and calls it.
 It checks the design file lists, runs the reference model's tests, runs the
 sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks
-on the engine, takes the slice and the merge through global placement with the flow
-and floorplan checks, writes the partitions' early views, synthesizes the
-top, and runs `signoff run --early` on every level. It closes with a count of
-passed and failed steps.
+on the engine, takes the slice and then the merge through global placement
+and runs the flow check and the floorplan check on each, writes the
+partitions' early views, synthesizes the top, and runs `signoff run --early`
+on every level. It closes with a count of passed and failed steps.
 
 Other targets:
 
@@ -241,7 +241,7 @@ Other targets:
 | `make ref` | reference model tests, and a check that the vector files match their generator |
 | `make model` | the Murphi protocol models, legal traffic and each kind of contract break (outside CI) |
 | `make place-<level>`, `make abstract-<level>` | the flow of `kva_slice`, `kva_merge`, `kva_engine` through placement, and a partition's views |
-| `make check-floorplan` | placed design against the floorplan and scan targets |
+| `make check-floorplan`, `make check-floorplan-<level>` | every level, or one, against the floorplan and scan targets, on the database that `FLOORPLAN_STAGE` names or else the newest placed one |
 | `make route-<level>`, `make final-<level>`, `make finish-only-<level>` | a level through detailed routing, to GDS (the engine after `make place-kva_engine`), or only its finishing stages on a routed database |
 | `make route-repair-<level>` | the repair after routing: drivers upsized on the routed wires, then slew, capacitance, hold and setup (in `func` mode), in at most two passes that each route the touched nets again; on the engine the port registers' clock is balanced first, long nets still over the target get a repeater halfway, the partitions' clock pins carry a margin for what their views leave out, every net is routed again in a session a pass, a step gives the drivers still over the slew limit a faster Vt, up to four closing passes upsize and buffer what is left and route only the nets they touch (and slow clock nets and leftover violations) again, and slice 0's clock-pin buffer gets RVT (part of `make signoff`, see `runs/route_repair_2.rst`, `runs/a1_3.rst`, `runs/engine_route_9.rst`, `runs/engine_route_10.rst` and `runs/engine_route_11.rst`) |
 | `make eco-a1`, `make eco-a1-<level>` | revision A1 of every level, or of one, from its routed A0 database into the flow variant `a1`: the repair passes of `eco/a1.tcl`, then faster Vt in place for the drivers still over the slew target (`eco/a1_vt.tcl`) |
@@ -250,7 +250,7 @@ Other targets:
 | `make bump-map` | the engine's bump map, the supply sources of its sign-off, from its floorplan |
 | `make views-final` | the partitions' layout and timing views from their routed databases |
 | `make handoff`, `make handoff-<level>-<revision>` | the hand-off files of revisions `a0` and `a1` from their routed databases, or of one level and revision: GDS, netlist, SPEF and Liberty of each corner, LEF and the SDC of each mode, in `build/handoff/<revision>` with a `MANIFEST` |
-| `make signoff` | every level from a clean checkout to GDS, revision A0 and then A1, `signoff run` on each, and the own checks below; the partitions' flows run at `SIGNOFF_THREADS` (7), the engine's at `SIGNOFF_ENGINE_THREADS` (8), the count that made runs `engine_route_10` and `engine_route_11` |
+| `make signoff` | every level from a clean checkout to GDS, revision A0 and then A1, and `signoff run` on each; then on A0 the scan simulation, the four-state runs, the own checks and the floorplan check of each level's final database, and on A1 the same without the four-state runs; the partitions' flows run at `SIGNOFF_THREADS` (7), the engine's at `SIGNOFF_ENGINE_THREADS` (8), the count that made runs `engine_route_10` and `engine_route_11` |
 | `make scan-sim`, `make xsim-rtl`, `make xsim` | scan shift simulation of every chain, and the four-state reset run on the RTL and on a netlist |
 | `make own-checks` | SLVT, hold-buffer area, utilization, channels and latency, flat timing, port budgets and shift timing with `scan_en` free; with `CHECK_VARIANT=a1`, the same on revision A1 and the two checks below |
 | `make slew-split-<level>` | revision A1's slew at SS, TT and FF with clock-net pins held to 120 ps and all others to 90 ps, which stands in for sign-off's slew check on the clock tree (`doc/flow.rst`) |
