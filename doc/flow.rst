@@ -29,8 +29,8 @@ Command                          What it does
 ``make final-<level>``           fill, extraction, final reports, GDS
 ``make ci-flow``                 ``kva_slice`` through global placement, then
                                  the flow checks
-``make check-floorplan``         the floorplan and scan targets on a placed
-                                 database
+``make check-floorplan``         the floorplan and scan targets of every
+                                 level on a placed or final database
 ``make layout-<level>``          a picture of ``LAYOUT_STAGE`` in ``runs/``
 ``make finish-only-<level>``     fill, final report and GDS of a routed level,
                                  without remaking earlier stages
@@ -482,8 +482,11 @@ alike.
 
 **Whole rebuild.** ``make signoff`` builds both partitions side by side
 (``place``, ``route``, ``route-repair``, ``final`` and the views of each, ``SIGNOFF_THREADS`` threads
-each, 7 by default), then the engine on their routed views, then runs
-``signoff run`` on each level and the own checks. Each partition's own steps
+each, 7 by default), then the engine on their routed views and the A1 ECO
+of each level. It then runs ``signoff run`` on each level of both
+revisions, and on A0 and then on A1 the scan simulation, the own checks and
+the floorplan check of every level's final database (see "Checks"), with
+the four-state runs on A0. Each partition's own steps
 run with ``-j1``, because the flow's Makefile stops under parallel jobs. ``layer_rc.tcl`` gives M8 and M9 a resistance before the final report,
 because the platform leaves them at zero and the drop analysis then stops.
 
@@ -578,7 +581,10 @@ Checks
 ------
 
 ``make ci-flow`` takes ``kva_slice`` through global placement and runs
-``check_flow.tcl`` on ``3_3_place_gp.odb``. It fails with a message on any of:
+``check_flow.tcl`` on ``3_3_place_gp.odb``. ``make ci`` then takes
+``kva_merge`` through global placement (``make ci-place-merge``) and runs the
+same check on it (``make check-flow-kva_merge CHECK_STAGE=3_3_place_gp``).
+The check fails with a message on any of:
 
 * a name in the SDC that matches nothing,
 * anything that ``check_setup`` reports, such as an unconstrained endpoint,
@@ -587,14 +593,36 @@ Checks
 * a supply pin that is not on a supply net, or a grid that
   ``check_power_grid`` rejects.
 
-``make check-floorplan`` runs ``check_floorplan.tcl`` on the newest placed
-database of each level in ``FLOORPLAN_LEVELS`` (``kva_slice`` by default) and
-fails when the database is missing. It holds the design to the ``TARGET_*``
-settings of the level's ``config.mk``: utilization on the scanned netlist
-before placement (within 2 points), the macro keep-outs, the channels between
+``make check-floorplan`` runs ``check_floorplan.tcl`` on each level in
+``FLOORPLAN_LEVELS`` (all three by default), on the database that
+``FLOORPLAN_STAGE`` names or else on the newest placed one, and fails when
+the database is missing. It holds the design to the ``TARGET_*`` settings of
+the level's ``config.mk``: utilization on the scanned netlist before
+placement (within 2 points), the macro keep-outs, the channels between
 macros, macro orientation, the side of every pin and the west-edge order of
 the top, the scan chains traced from ``scan_in`` to ``scan_out`` through every
-scan flop, and the signal and supply layers.
+scan flop, and the signal and supply layers. An orientation rule that names
+no macro fails, and so does a macro that no rule names. Cells over a macro
+are counted as a failure on every legalized database and only as a note on
+``3_3_place_gp``.
+
+The checks run at these points:
+
+======================== ================================= ==============================
+Run                      Levels and database               Command
+======================== ================================= ==============================
+``make ci``              ``kva_slice`` and ``kva_merge``,  ``make check-floorplan-<level>
+                         ``3_3_place_gp``                  FLOORPLAN_STAGE=3_3_place_gp``
+``make signoff``, A0     all three, ``6_final``            ``make check-floorplan-<level>
+                                                           FLOORPLAN_STAGE=6_final``
+``make signoff``, A1     all three, ``6_final`` of variant as above, with
+                         ``a1``                            ``FLOW_ARGS=FLOW_VARIANT=a1``
+======================== ================================= ==============================
+
+Revision A1 keeps the floorplan of its A0 database, so on variant ``a1`` the
+starting utilization is read from the ``2_1_floorplan.odb`` of the A0
+variant that the level's A1 was made from (``ECO_A0_VARIANT_<level>``,
+``base`` by default).
 
 Placed results
 --------------
@@ -623,11 +651,12 @@ Command                        Tool        Target
                                            each partition, channels between partitions at
                                            most 12 um, clock latency and skew at the
                                            registers
-``make flat-timing``           sta         setup at SS and hold at FF of the whole engine
-                                           with every partition's netlist and parasitics,
-                                           in ``func`` and ``shift``
+``make flat-timing``           sta         setup and hold at SS and at FF of the whole
+                                           engine with every partition's netlist and
+                                           parasitics, in ``func`` and ``shift``
 ``make port-budgets``          Python      the part of every boundary path inside a
-                                           partition fits that partition's port budget
+                                           partition fits that partition's port budget,
+                                           setup at SS and hold at SS and FF
 ``make shift-timing-<level>``  openroad    setup and hold at SS and FF with the 10 ns
                                            shift clocks and ``scan_en`` free
 ``make slew-split-<level>``    openroad    revision A1: slew at SS, TT and FF, pins of
@@ -756,9 +785,10 @@ lines read PASS.
 ================= ==========================================================
 File              Contents
 ================= ==========================================================
-``summary.txt``   setup WNS and TNS at slow, or hold WNS and TNS at fast
+``summary.txt``   setup and hold WNS and TNS at the corner
 ``clocks.txt``    register count and min, mean and max latency by partition
-``boundary.txt``  one path for every partition pin, in ``func`` only
+``boundary.txt``  in ``func`` only, a section for each check with one path for
+                  every partition pin: setup and hold at slow, hold at fast
 ``*_paths.txt``   the 20 worst paths
 ================= ==========================================================
 
@@ -775,7 +805,7 @@ Port budgets
 
 ``port_budgets.py`` takes the budgets from the partitions' own SDCs (the
 ``func`` input and output delays and the clock uncertainty) and the boundary
-paths of ``func``, setup at slow and hold at fast. The part inside the
+paths of ``func``, setup at slow and hold at both corners. The part inside the
 partition is judged as the partition's own run judges it, against the mean
 latency ``M`` of the partition's registers in the flat run. With the period
 ``T``, the budget ``B`` of the port and the uncertainty ``U``:
@@ -790,8 +820,10 @@ output, hold   arrival at the driver inside - ``M`` - ``U`` + ``B``
 ============== ====================================================================
 
 The net that crosses the boundary is thus charged to the partition, whole,
-at both corners. The check lists the worst ports of each kind and fails when
-any budget slack is below zero.
+at both corners. The check lists the worst setup ports, and the worst hold
+ports with their slack at SS beside that at FF. It fails when any budget
+slack is below zero, and when a report lacks the section of a check or has
+a line that it cannot read.
 
 Shift timing
 ~~~~~~~~~~~~
