@@ -249,7 +249,8 @@ in one cycle at the scoreboard               pair. The query stays bound to the 
                                              position lies above it. The newer pair's later
                                              tokens form a new pair with the same identity,
                                              which starts at the next token and takes the
-                                             older slot once the query has finished.
+                                             older slot once the older pair's queries have
+                                             finished.
 Append of a pair after the next pair's first Taken as the first append of a new pair with the
 append                                       same identity, which closes the pair being
                                              appended. No bit is set (specification,

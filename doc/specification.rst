@@ -226,9 +226,10 @@ empty.
 
 A query and a token's first beat reach the scoreboard one cycle after the
 port accepts them, so the scoreboard judges them in port order. A query
-counts as unfinished against its slot from the cycle it reaches the
+counts as unfinished against its slot from the cycle after it reaches the
 scoreboard bound to that slot, or is bound to it later, until every slice has
-finished reading rows for it. A query that waits for its pair to take a slot
+finished reading rows for it. A first beat judged in the cycle in which such a
+query reaches the scoreboard therefore does not wait for it. A query that waits for its pair to take a slot
 counts against no slot.
 
 **Read after write.** A token is committed at edge ``k+3`` when its last beat
