@@ -48,8 +48,10 @@ ports. A closed pair never matches, so its identity starts a new pair. A new
 pair takes a slot when its first append is accepted, or when its first query
 is accepted and a slot is free or the older pair is closed with no result
 outstanding. Otherwise the query is bound when its pair takes a slot, at the
-latest when its result leaves. Each slot use is a separate instance of the
-pair with its own first offset and its own stored tokens. A query of the
+latest when its result leaves. A first append of a pair with no slot closes
+the pair of every query that still waits for a slot, so that such a query
+ends with an empty window. Each slot use is a separate instance of the pair
+with its own first offset and its own stored tokens. A query of the
 older pair closes the newer pair if that pair has no append, unless the newer
 pair's first beat is accepted in the same cycle. A query and a first beat
 accepted in one cycle reach the scoreboard together, so a query that matches
@@ -221,7 +223,9 @@ Run                 Traffic and checks
                     ``ordering_reuse_waiting``, ``ordering_late_ahead`` and
                     ``ordering_late_blocks_older``, and a query of the older
                     pair accepted with the newer pair's first beat
-                    (see below).
+                    (see below). Then ``ordering_late_no_slot`` and
+                    ``ordering_same_cycle_rows``, each from a core reset,
+                    which also run alone with ``+test=`` and their names.
 ``random``          Ten pairs of random set, sequence, tile, first offset and
                     length, with queries ahead of or behind the appends,
                     random gaps, ``o_ready`` random and frames for other
@@ -312,6 +316,31 @@ Test                           Sequence
                                B then appends offsets 5 to 7. ``STATUS`` must
                                read 0x2, A's result must hold A's offsets 0 to 3
                                and B's result B's offsets 4 to 7.
+``ordering_late_no_slot``      After a core reset, A (tag 56) appends offsets 0
+                               to 3. The bench checks that the first beats of two
+                               queries of A at 3 (tags 56 and 57) are accepted at
+                               cycles t and t+2, B's only token (tag 58, offset
+                               8) at t+3, a late query of A at 3 at t+4 and C's
+                               only token (tag 60, offset 16) at t+7. C's first
+                               append must close the late pair, whose result must
+                               leave as 64 zeros within four query times of t
+                               with no further traffic. C then appends offsets 17
+                               to 19 and is queried at 19 and 17, and D (tag 62)
+                               appends offset 0 and is queried, which settles
+                               both slots. ``STATUS`` must read 0xC after each
+                               step.
+``ordering_same_cycle_rows``   After a core reset, A (tag 28) appends offsets 0
+                               to 3 and a query of B (tag 30) at 3 runs ahead.
+                               200 cycles later beat 0 of B's first append at
+                               offset 0 and beat 0 of a query of A at 3 are
+                               accepted in one cycle, which the bench checks, and
+                               B appends offsets 1 to 3. Both results and B's
+                               four tokens must be in within three query times of
+                               A's query, and ``HOST_ORDER`` must be set. The two
+                               results are only seen to leave, because the
+                               specification does not fix their tokens. C (tag
+                               32) then appends offsets 0 to 3 and is queried at
+                               3 and 2, and ``STATUS`` must read 0.
 ============================== ==================================================
 
 ``ordering_pair_two_ahead`` breaks the host contract and is not sent.
@@ -329,11 +358,6 @@ What is not checked
   queries in ``ordering_late_blocks_older`` and A's query in
   ``ordering_same_cycle``. Elsewhere only its ``STATUS`` bit and its four
   beats are checked.
-* The same-cycle case with B's first append at offset 0, on A's rows, is not
-  sent. The write-after-read rule then holds B's second token on A's query,
-  which waits in every slice behind B's query, so the engine waits until a
-  core reset. A run of that sequence on the RTL stopped on the watchdog
-  after B's first token, with both results outstanding.
 * A first append of a pair with no slot may wait while the older slot's pair
   is still open, because it must close that pair before it takes the slot.
   The interface document's list of ``kv_ready`` holds does not name this

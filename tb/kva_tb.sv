@@ -153,6 +153,7 @@ module kva_tb;
     int        gap;
     bit        nocheck;
     bit        settled;
+    bit        leave_only;
     int        serial;
   } query_item_t;
 
@@ -224,6 +225,7 @@ module kva_tb;
     item.gap = gap;
     item.nocheck = nocheck;
     item.settled = 1'b0;
+    item.leave_only = 1'b0;
     query_serial_pushed++;
     item.serial = query_serial_pushed;
     query_queue.push_back(item);
@@ -323,12 +325,33 @@ module kva_tb;
     return {11'h0, 1'b0, newer_slot == s, slot[s].closed, slot[s].appended, 1'b1, 1'b0, slot[s].pair};
   endfunction
 
+  // A first append of a pair with no slot closes the pairs of the queries
+  // that still wait for a slot, such as a late query's
+  function automatic void close_waiting(bit [14:0] pair);
+    foreach (expected[k]) begin
+      if (expected[k].incarnation >= 0 || expected[k].pair == pair) continue;
+      incarnation_count++;
+      inc_appended[incarnation_count] = 1'b0;
+      inc_first[incarnation_count] = 0;
+      inc_last[incarnation_count] = 0;
+      inc_high[incarnation_count] = 0;
+      inc_closed[incarnation_count] = 1'b1;
+      inc_broken[incarnation_count] = 1'b0;
+      for (int j = k; j < expected.size(); j++) begin
+        if (expected[j].incarnation < 0 && expected[j].pair == expected[k].pair) expected[j].incarnation = incarnation_count;
+      end
+    end
+  endfunction
+
   function automatic void model_append_first(token_t tok);
     int s;
     int inc;
     int offset;
     s = match_slot(pair_of(tok.tag, tok.seq, tok.pos));
-    if (s < 0) s = new_slot(pair_of(tok.tag, tok.seq, tok.pos));
+    if (s < 0) begin
+      close_waiting(pair_of(tok.tag, tok.seq, tok.pos));
+      s = new_slot(pair_of(tok.tag, tok.seq, tok.pos));
+    end
     inc = slot[s].incarnation;
     offset = int'(tok.pos[7:0]);
     if (!slot[s].appended) begin
@@ -445,6 +468,13 @@ module kva_tb;
     bit empty;
     result = '0;
     known = !entry.item.nocheck;
+
+    // A result whose tokens the specification leaves open is only seen to leave
+    if (entry.item.leave_only) begin
+      known = 1'b0;
+      return 1'b0;
+    end
+
     inc = entry.incarnation;
     p = int'(entry.item.pos[7:0]);
     foreach (parts[s]) parts[s] = new();
@@ -2122,6 +2152,8 @@ module kva_tb;
     ordering_late_ahead();
     ordering_late_blocks_older();
     ordering_same_cycle();
+    ordering_late_no_slot();
+    ordering_same_cycle_rows();
   endtask
 
   // Pair A with a query at 3, pair B whose first append waits on A's rows,
@@ -2297,6 +2329,134 @@ module kva_tb;
     check_registers();
   endtask
 
+  // Pair A is queried twice, B's first append closes A, and a late query of
+  // A then waits for a slot of its own behind A's queries. C's first append
+  // follows, with no slot either, and must close the late pair, whose
+  // result then leaves as 64 zeros without any further traffic.
+  task automatic ordering_late_no_slot();
+    int results_before;
+    int query_index;
+    int token_index;
+    int sweep;
+    longint start;
+    note("ordering_late_no_slot: a late query waits for a slot, then the next pair's first append");
+    sweep = 4096 / kva_pkg::LANES;
+    core_reset(64);
+    wait_cycles(20);
+    push_tokens(7'd56, 1'b0, 0, 4);
+    wait_tokens(tokens_pushed);
+
+    // Queue first beats for t, t+2 and t+4 (A, A, late A) and t+3 and t+7 (B, C)
+    results_before = results_done;
+    query_index = query_accept_cycle.size();
+    token_index = token_first_cycle.size();
+    push_query(7'd56, 1'b0, 16'd3);
+    push_query(7'd57, 1'b0, 16'd3);
+    push_append(make_token(7'd58, 1'b0, 16'd8), 3);
+    push_query(7'd56, 1'b0, 16'd3);
+    push_append(make_token(7'd60, 1'b0, 16'd16));
+    foreach (query_queue[k]) query_queue[k].after_first = 0;
+    foreach (append_queue[k]) append_queue[k].barrier = 0;
+    while (token_first_cycle.size() < token_index + 2 || query_accept_cycle.size() < query_index + 3) @(posedge core_clk);
+
+    // Check that the sequence met the cycles it is meant to hit
+    start = query_accept_cycle[query_index];
+    note($sformatf("ordering_late_no_slot: first beats at t+%0d, t+%0d (queries of A), t+%0d (late query), t+%0d (B), t+%0d (C)",
+                   query_accept_cycle[query_index] - start, query_accept_cycle[query_index + 1] - start,
+                   query_accept_cycle[query_index + 2] - start, token_first_cycle[token_index] - start,
+                   token_first_cycle[token_index + 1] - start));
+    if (query_accept_cycle[query_index + 1] != start + 2 || query_accept_cycle[query_index + 2] != start + 4 ||
+        token_first_cycle[token_index] != start + 3 || token_first_cycle[token_index + 1] != start + 7)
+      fail("ordering_late_no_slot: the first beats missed their cycles");
+
+    // Allow three sweeps for A's queries and the late one, and one more for the way to the port
+    wait_results_within(results_before + 3, start + 4 * sweep);
+    note($sformatf("ordering_late_no_slot: %0d of 3 results within four query times of A's first query",
+                   results_done - results_before));
+    if (results_done != results_before + 3) begin
+      fail("ordering_late_no_slot: the late query's result did not leave within four query times of A's first query");
+      core_reset(64);
+      return;
+    end
+    reg_expect(REG_STATUS, 32'hC, "STATUS after the late result");
+
+    note("ordering_late_no_slot: C appends offsets 17 to 19 and is queried at 19 and 17");
+    push_tokens(7'd60, 1'b0, 17, 3);
+    push_query(7'd60, 1'b0, 16'd19);
+    push_query(7'd61, 1'b0, 16'd17);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'hC, "STATUS after the queries of C");
+
+    // Append one more pair, because which slot the late pair held is not fixed
+    note("ordering_late_no_slot: pair D appends offset 0 and is queried, which settles both slots");
+    push_tokens(7'd62, 1'b0, 0, 1);
+    push_query(7'd63, 1'b0, 16'd0);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'hC, "STATUS");
+    clear_status();
+    check_registers();
+  endtask
+
+  // Pair B's query waits in the slices for B's tokens, then a query of A and
+  // B's first beat on A's rows are accepted in one cycle. The engine must go
+  // on. Which tokens the two results hold is not fixed, so they are only
+  // seen to leave, and a legal pair C is then appended and compared.
+  task automatic ordering_same_cycle_rows();
+    int results_before;
+    int tokens_before;
+    int token_index;
+    int query_index;
+    int sweep;
+    longint last;
+    bit [31:0] status;
+    note("ordering_same_cycle_rows: a query of the older pair and the newer pair's first beat on its rows in one cycle");
+    sweep = 4096 / kva_pkg::LANES;
+    core_reset(64);
+    wait_cycles(20);
+    push_tokens(7'd28, 1'b0, 0, 4);
+    wait_tokens(tokens_pushed);
+    push_query(7'd30, 1'b0, 16'd3);
+    query_queue[query_queue.size() - 1].leave_only = 1'b1;
+    wait_queries(queries_done + 1);
+    wait_cycles(200);
+
+    // Offer both first beats at one edge
+    results_before = results_done;
+    tokens_before = tokens_done;
+    token_index = token_first_cycle.size();
+    query_index = query_accept_cycle.size();
+    push_tokens(7'd30, 1'b0, 0, 4);
+    push_query(7'd28, 1'b0, 16'd3);
+    query_queue[query_queue.size() - 1].after_first = 0;
+    query_queue[query_queue.size() - 1].leave_only = 1'b1;
+    wait_queries(queries_done + 1);
+    if (token_first_cycle[token_index] != query_accept_cycle[query_index])
+      fail($sformatf("ordering_same_cycle_rows: the query was accepted %0d cycles after the first beat, not in its cycle",
+                     query_accept_cycle[query_index] - token_first_cycle[token_index]));
+
+    // Allow for B's tokens and two sweeps, and a third sweep for the way to the port
+    last = query_accept_cycle[query_index] + 3 * sweep;
+    while ((results_done < results_before + 2 || tokens_done < tokens_before + 4) && cycle < last) @(posedge core_clk);
+    note($sformatf("ordering_same_cycle_rows: %0d of 2 results and %0d of 4 tokens of B within three query times of the query of A",
+                   results_done - results_before, tokens_done - tokens_before));
+    if (results_done != results_before + 2 || tokens_done != tokens_before + 4) begin
+      fail("ordering_same_cycle_rows: the engine stopped, results or tokens of B missing after three query times");
+      core_reset(64);
+      return;
+    end
+    reg_read(REG_STATUS, status);
+    if (!status[ST_HOST_ORDER]) fail($sformatf("ordering_same_cycle_rows: STATUS reads %h, HOST_ORDER clear", status));
+    clear_status();
+
+    note("ordering_same_cycle_rows: pair C appends offsets 0 to 3 and is queried at 3 and 2");
+    push_tokens(7'd32, 1'b0, 0, 4);
+    push_query(7'd32, 1'b0, 16'd3);
+    push_query(7'd33, 1'b0, 16'd2);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    check_registers();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2311,6 +2471,10 @@ module kva_tb;
       "vectors": test_vectors();
       "random": test_random();
       "ordering": test_ordering();
+
+      // Items of the ordering run that start with their own core reset, alone
+      "ordering_late_no_slot": ordering_late_no_slot();
+      "ordering_same_cycle_rows": ordering_same_cycle_rows();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
