@@ -7,6 +7,8 @@ module tb_kva_slice;
 
   localparam int SLICE = 1;
   localparam int QUERY_CYCLES = 64 * (kva_pkg::ELEMENTS / LANES);
+  localparam int BURST_FIRST = 100;
+  localparam int BURST_DELAYS = 16;
 
   logic         clk;
   logic         rst_n;
@@ -110,7 +112,9 @@ module tb_kva_slice;
   int         free_buffers;
   int         done_count;
   int         partial_cycles [$];
+  int         done_cycles [$];
   int         ready_percent;
+  int         slow_sweeps;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -239,8 +243,9 @@ module tb_kva_slice;
     return code;
   endfunction
 
-  // Append one token in four beats
-  task automatic append(input bit [6:0] tag, input bit [15:0] pos, input bit seq, input bit [7:0] key_scale, input bit [7:0] value_scale, input int low, input int high);
+  // Append one token in four beats; with close at 0 the next token follows with no idle cycle
+  task automatic append(input bit [6:0] tag, input bit [15:0] pos, input bit seq, input bit [7:0] key_scale, input bit [7:0] value_scale, input int low, input int high,
+                        input bit close = 1'b1);
     bit [7:0] key [64];
     bit [7:0] value [64];
     for (int i = 0; i < 64; i++) begin
@@ -259,8 +264,10 @@ module tb_kva_slice;
         kvs_data[8*i +: 8] = (beat < 2) ? key[32*beat+i] : value[32*(beat-2)+i];
       end
     end
-    @(negedge clk);
-    kvs_valid = 1'b0;
+    if (close) begin
+      @(negedge clk);
+      kvs_valid = 1'b0;
+    end
     if (pos[1:0] == 2'(SLICE)) begin
       row_valid[pos[7:2]] = 1'b1;
       row_tag[pos[7:2]] = tag;
@@ -321,6 +328,7 @@ module tb_kva_slice;
     if (qs_done) begin
       free_buffers <= free_buffers + 1;
       done_count <= done_count + 1;
+      done_cycles.push_back(cycle);
       if (qs_done_slot != query_slots[done_count - partials]) begin
         $display("ERROR: qs_done_slot %0d, expected %0d", qs_done_slot, query_slots[done_count - partials]);
         errors <= errors + 1;
@@ -407,6 +415,7 @@ module tb_kva_slice;
     done_count = 0;
     free_buffers = 2;
     ready_percent = 100;
+    slow_sweeps = 0;
     cycle = 0;
     kvs_valid = 1'b0;
     kvs_beat = 2'd0;
@@ -506,13 +515,75 @@ module tb_kva_slice;
     join
     wait_partials(13, 10 * QUERY_CYCLES);
 
+    // Eight append beats on consecutive cycles, the last token of the pair in
+    // slot 0 and the first of the pair in slot 1, land at each phase of a row
+    // while three queries run back to back. Every sweep must keep its rate.
+    $display("[%0d] append bursts of eight beats during back-to-back queries", cycle);
+    ready_percent = 100;
+    for (int row = 0; row < 40; row++) begin
+      append(7'd12, {8'd22, 8'(4 * row + SLICE)}, 1'b0, 8'(124 + $urandom_range(6)), 8'(100 + $urandom_range(60)), 1, 10);
+    end
+    repeat (4) @(negedge clk);
+    for (int delay = BURST_FIRST; delay < BURST_FIRST + BURST_DELAYS; delay++) begin
+      int first;
+      int target;
+      int burst;
+      int intervals [2];
+      repeat (20) @(negedge clk);
+      if (done_cycles.size() != partials) begin
+        $display("ERROR: %0d done pulses for %0d partials", done_cycles.size(), partials);
+        errors++;
+      end
+      first = done_cycles.size();
+      target = partials + 3;
+      set_slot(1'b0, 1'b1, 1'b1, 1'b0, 8'd0, 9'(4 * 39 + SLICE + 1));
+      set_slot(1'b1, 1'b0, 1'b0, 1'b0, 8'd0, 9'd0);
+      fork
+        begin
+          for (int query = 0; query < 3; query++) begin
+            send_query(1'b0, 7'(12 + query % 2), {8'd22, 8'(4 * 39 + SLICE)}, 1'b0, 8'(126 + $urandom_range(3)), 8'd0, 1, 10);
+          end
+        end
+        begin
+          // Start the burst delay cycles after the first query's done pulse
+          while (done_cycles.size() <= first || cycle < done_cycles[first] + delay - 1) begin
+            @(negedge clk);
+          end
+          burst = cycle + 1 - done_cycles[first];
+          append(7'd12, {8'd22, 8'(4 * 40 + SLICE)}, 1'b0, 8'd127, 8'd127, 1, 10, 1'b0);
+          append(7'd14, {8'd23, 8'(4 * 50 + SLICE)}, 1'b0, 8'd127, 8'd127, 1, 10);
+          repeat (2) @(negedge clk);
+          set_slot(1'b0, 1'b1, 1'b1, 1'b1, 8'd0, 9'(4 * 40 + SLICE + 1));
+          set_slot(1'b1, 1'b1, 1'b1, 1'b0, 8'(4 * 50 + SLICE), 9'(4 * 50 + SLICE + 1));
+        end
+      join
+      wait_partials(target, 6 * QUERY_CYCLES);
+      repeat (20) @(negedge clk);
+      if (done_cycles.size() < first + 3) begin
+        $display("ERROR: burst at %0d cycles: %0d of 3 done pulses", burst, done_cycles.size() - first);
+        errors++;
+        continue;
+      end
+      intervals[0] = done_cycles[first + 1] - done_cycles[first];
+      intervals[1] = done_cycles[first + 2] - done_cycles[first + 1];
+      $display("[%0d] burst %0d cycles after the first done pulse: done pulses %0d and %0d cycles apart", cycle, burst, intervals[0], intervals[1]);
+      for (int k = 0; k < 2; k++) begin
+        if (intervals[k] != QUERY_CYCLES) begin
+          $display("ERROR: burst at %0d cycles: done pulses %0d cycles apart, expected %0d", burst, intervals[k], QUERY_CYCLES);
+          errors++;
+          slow_sweeps++;
+        end
+      end
+    end
+    $display("[%0d] %0d of %0d sweeps off the rate of %0d cycles", cycle, slow_sweeps, 2 * BURST_DELAYS, QUERY_CYCLES);
+
     repeat (20) @(negedge clk);
     $display("released rows read on time: %0d", released_rows);
     if (released_rows == 0) begin
       $display("ERROR: no waiting row was released");
       errors++;
     end
-    if (errors == 0 && partials == 13) begin
+    if (errors == 0 && partials == 13 + 3 * BURST_DELAYS) begin
       $display("PASS: %0d partials checked", partials);
     end else begin
       $display("FAIL: %0d errors, %0d partials", errors, partials);
