@@ -153,7 +153,6 @@ module kva_tb;
     int        gap;
     bit        nocheck;
     bit        settled;
-    bit        leave_only;
     int        serial;
   } query_item_t;
 
@@ -172,6 +171,7 @@ module kva_tb;
     bit          host_order;
     longint      write_after;
     int          write_words;
+    int          overwritten;
   } accepted_t;
 
   query_item_t query_queue[$];
@@ -225,7 +225,6 @@ module kva_tb;
     item.gap = gap;
     item.nocheck = nocheck;
     item.settled = 1'b0;
-    item.leave_only = 1'b0;
     query_serial_pushed++;
     item.serial = query_serial_pushed;
     query_queue.push_back(item);
@@ -254,6 +253,8 @@ module kva_tb;
 
   slot_t slot[2];
   int newer_slot = -1;
+  int close_after_beat = -1;
+  int close_after_inc = 0;
   int append_incarnation = 0;
   int incarnation_count = 0;
 
@@ -385,7 +386,8 @@ module kva_tb;
   // A host-order query is compared only when it is settled, that is when
   // every token of its window was committed before it was sent and none can
   // be rewritten before it finishes.
-  function automatic void model_query_first(query_item_t item, bit beat_now = 1'b0, bit [14:0] beat_pair = '0);
+  function automatic void model_query_first(query_item_t item, bit beat_now = 1'b0, bit [14:0] beat_pair = '0,
+                                            int beat_offset = 0, bit beat_may_wait = 1'b0);
     accepted_t entry;
     int s;
     int newer;
@@ -393,6 +395,7 @@ module kva_tb;
     entry.pair = pair_of(item.tag, item.seq, item.pos);
     entry.accept_cycle = cycle;
     entry.host_order = 1'b0;
+    entry.overwritten = -1;
 
     // Slices sweep their queries one after another, so no result can be
     // written before one sweep after the previous one's earliest write
@@ -408,10 +411,21 @@ module kva_tb;
         status_expect[ST_HOST_ORDER] = 1'b1;
         if (!item.settled) entry.item.nocheck = 1'b1;
 
-        // Close the newer pair, which has no append, unless its first beat
-        // meets the query at the scoreboard
+        // Close the newer pair. A first beat that meets the query at the
+        // scoreboard goes on first, so the pair is closed after that beat.
         newer = 1 - s;
-        if (!slot[newer].appended && !slot[newer].closed && !(beat_now && beat_pair == slot[newer].pair)) begin
+        if (beat_now) begin
+          close_after_beat = newer;
+          close_after_inc = slot[newer].incarnation;
+
+          // The query does not hold a first beat judged in its own cycle,
+          // so a beat of the newer pair that no earlier query holds
+          // overwrites its row before the query reads it
+          if (match_slot(beat_pair) == newer) begin
+            if (beat_may_wait) entry.item.nocheck = 1'b1;
+            else entry.overwritten = beat_offset;
+          end
+        end else if (!slot[newer].closed) begin
           slot[newer].closed = 1'b1;
           inc_closed[slot[newer].incarnation] = 1'b1;
         end
@@ -468,13 +482,6 @@ module kva_tb;
     bit empty;
     result = '0;
     known = !entry.item.nocheck;
-
-    // A result whose tokens the specification leaves open is only seen to leave
-    if (entry.item.leave_only) begin
-      known = 1'b0;
-      return 1'b0;
-    end
-
     inc = entry.incarnation;
     p = int'(entry.item.pos[7:0]);
     foreach (parts[s]) parts[s] = new();
@@ -504,6 +511,7 @@ module kva_tb;
 
     for (int o = first; o <= top; o++) begin
       key = inc * 256 + o;
+      if (o == entry.overwritten) continue;
       if (inc_token.exists(key)) slice_update(parts[o % 4], entry.item.data, int'(entry.item.scale), inc_token[key]);
     end
     empty = merge(parts, result);
@@ -529,6 +537,7 @@ module kva_tb;
   bit  query_loaded = 1'b0;
   int  tokens_done = 0;
   int  results_done = 0;
+  int  results_unchecked = 0;
   int  queries_done = 0;
   int  since_release = 0;
   int  reset_edges = 0;
@@ -662,7 +671,9 @@ module kva_tb;
       query_judged = 1'b0;
       if (kv_valid && kv_ready === 1'b1 && append_beat == 0 && q_valid && q_ready === 1'b1 && query_beat == 0 &&
           match_slot(pair_of(query_queue[0].tag, query_queue[0].seq, query_queue[0].pos)) >= 0) begin
-        model_query_first(query_queue[0], 1'b1, pair_of(append_queue[0].tok.tag, append_queue[0].tok.seq, append_queue[0].tok.pos));
+        append_may_wait = may_wait(append_queue[0].tok);
+        model_query_first(query_queue[0], 1'b1, pair_of(append_queue[0].tok.tag, append_queue[0].tok.seq, append_queue[0].tok.pos),
+                          int'(append_queue[0].tok.pos[7:0]), append_may_wait);
         query_judged = 1'b1;
         same_cycle_count++;
       end
@@ -670,8 +681,15 @@ module kva_tb;
       // Take an append beat
       if (kv_valid && kv_ready === 1'b1) begin
         if (append_beat == 0) begin
-          append_may_wait = may_wait(append_queue[0].tok);
+          if (!query_judged) append_may_wait = may_wait(append_queue[0].tok);
           model_append_first(append_queue[0].tok);
+
+          // Close the newer pair of a host-order query that met this beat
+          if (close_after_beat >= 0) begin
+            if (slot[close_after_beat].incarnation == close_after_inc) slot[close_after_beat].closed = 1'b1;
+            inc_closed[close_after_inc] = 1'b1;
+            close_after_beat = -1;
+          end
           token_first_cycle.push_back(cycle);
           first_beats_done++;
         end
@@ -754,9 +772,13 @@ module kva_tb;
             end
           end
           if (output_beat == 3) begin
-            if (!output_known) result_note = " not compared";
-            else if (output_empty) result_note = " empty";
-            else result_note = "";
+            result_note = "";
+            if (!output_known) begin
+              result_note = " not compared";
+              results_unchecked++;
+            end else if (output_empty) begin
+              result_note = " empty";
+            end
             $display("[%0d] %s: result %0d (tag %0d pos %0d)%s", cycle, test_name, expected[0].item.serial,
                      expected[0].item.tag, expected[0].item.pos, result_note);
             result_start.push_back(output_first_cycle);
@@ -909,6 +931,7 @@ module kva_tb;
     slot[0] = '{default: 0};
     slot[1] = '{default: 0};
     newer_slot = -1;
+    close_after_beat = -1;
     reg_control = 32'h3;
     reg_scratch = 32'h0;
     status_expect = 4'h0;
@@ -2293,17 +2316,26 @@ module kva_tb;
   endtask
 
   // The first beat of the newer pair's first append and a query of the older
-  // pair accepted in one cycle. The beat goes first, the query stays bound
-  // to the older pair, and the newer pair stays open. The newer pair appends
-  // above the older pair's offsets, because on the same rows its later
-  // tokens would wait on the older query, which waits behind the newer
-  // pair's query in every slice.
+  // pair accepted in one cycle. The beat goes on and closes the older pair,
+  // and the query stays bound to the older pair and closes the newer one
+  // behind that token. B's query is read over offset 4 alone, and B's later
+  // tokens form a new pair that waits until A's query has finished.
   task automatic ordering_same_cycle();
     int queries_before;
-    int token_index;
+    int results_before;
+    int unchecked_before;
+    int result_index;
+    int first_index;
+    int last_index;
     int query_index;
+    int sweep;
+    longint released;
     note("ordering_same_cycle: a query of the older pair and the newer pair's first beat in one cycle");
+    sweep = 4096 / kva_pkg::LANES;
     queries_before = queries_done;
+    results_before = results_done;
+    unchecked_before = results_unchecked;
+    result_index = result_end.size();
     push_tokens(7'd20, 1'b0, 0, 4);
     push_query(7'd23, 1'b0, 16'(SAME_CYCLE_FIRST + 3));
     wait_tokens(tokens_pushed);
@@ -2311,22 +2343,38 @@ module kva_tb;
     wait_cycles(50);
 
     // Offer both first beats at one edge
-    token_index = token_first_cycle.size();
+    first_index = token_first_cycle.size();
+    last_index = token_last_cycle.size();
     query_index = query_accept_cycle.size();
     push_tokens(7'd22, 1'b0, SAME_CYCLE_FIRST, 1);
     push_query(7'd21, 1'b0, 16'd3);
     query_queue[query_queue.size() - 1].after_first = 0;
     query_queue[query_queue.size() - 1].settled = 1'b1;
     wait_queries(queries_done + 1);
-    if (token_first_cycle[token_index] != query_accept_cycle[query_index])
+    if (token_first_cycle[first_index] != query_accept_cycle[query_index])
       fail($sformatf("ordering_same_cycle: the query was accepted %0d cycles after the first beat, not in its cycle",
-                     query_accept_cycle[query_index] - token_first_cycle[token_index]));
+                     query_accept_cycle[query_index] - token_first_cycle[first_index]));
     push_tokens(7'd22, 1'b0, SAME_CYCLE_FIRST + 1, 3);
     wait_idle();
     note($sformatf("ordering_same_cycle: %0d first beats of this run met a query of a live pair in their cycle", same_cycle_count));
-    reg_expect(REG_STATUS, 32'h2, "STATUS");
-    clear_status();
+
+    // Check that offset 5 waited for A's query and no longer
+    if (results_done != results_before + 2) begin
+      fail($sformatf("ordering_same_cycle: %0d results, expected 2", results_done - results_before));
+    end else begin
+      released = token_last_cycle[last_index + 1] - query_accept_cycle[query_index];
+      note($sformatf("ordering_same_cycle: offset 5 went on %0d cycles after the query of A, whose result ended %0d cycles after it",
+                     released, result_end[result_index + 1] - query_accept_cycle[query_index]));
+      if (released < sweep)
+        fail($sformatf("ordering_same_cycle: offset 5 went on %0d cycles after the query of A, less than one sweep", released));
+      if (token_last_cycle[last_index + 1] > result_end[result_index + 1] + LATE_RELEASE_CYCLES)
+        fail("ordering_same_cycle: offset 5 waited past the result of A's query");
+    end
+    if (results_unchecked != unchecked_before)
+      fail($sformatf("ordering_same_cycle: %0d results not compared", results_unchecked - unchecked_before));
+    reg_expect(REG_STATUS, 32'hA, "STATUS");
     check_registers();
+    clear_status();
   endtask
 
   // Pair A is queried twice, B's first append closes A, and a late query of
@@ -2398,17 +2446,21 @@ module kva_tb;
   endtask
 
   // Pair B's query waits in the slices for B's tokens, then a query of A and
-  // B's first beat on A's rows are accepted in one cycle. The engine must go
-  // on. Which tokens the two results hold is not fixed, so they are only
-  // seen to leave, and a legal pair C is then appended and compared.
+  // B's first beat at offset 0, on A's rows, are accepted in one cycle. The
+  // beat goes on and closes A, and the query closes B behind that token, so
+  // B's query is read over offset 0 alone and A's over offsets 1 to 3. B's
+  // later tokens form a new pair that waits until A's query has finished.
   task automatic ordering_same_cycle_rows();
     int results_before;
     int tokens_before;
-    int token_index;
+    int unchecked_before;
+    int result_index;
+    int first_index;
+    int last_index;
     int query_index;
     int sweep;
     longint last;
-    bit [31:0] status;
+    longint released;
     note("ordering_same_cycle_rows: a query of the older pair and the newer pair's first beat on its rows in one cycle");
     sweep = 4096 / kva_pkg::LANES;
     core_reset(64);
@@ -2416,23 +2468,25 @@ module kva_tb;
     push_tokens(7'd28, 1'b0, 0, 4);
     wait_tokens(tokens_pushed);
     push_query(7'd30, 1'b0, 16'd3);
-    query_queue[query_queue.size() - 1].leave_only = 1'b1;
     wait_queries(queries_done + 1);
     wait_cycles(200);
 
     // Offer both first beats at one edge
     results_before = results_done;
     tokens_before = tokens_done;
-    token_index = token_first_cycle.size();
+    unchecked_before = results_unchecked;
+    result_index = result_end.size();
+    first_index = token_first_cycle.size();
+    last_index = token_last_cycle.size();
     query_index = query_accept_cycle.size();
     push_tokens(7'd30, 1'b0, 0, 4);
     push_query(7'd28, 1'b0, 16'd3);
     query_queue[query_queue.size() - 1].after_first = 0;
-    query_queue[query_queue.size() - 1].leave_only = 1'b1;
+    query_queue[query_queue.size() - 1].settled = 1'b1;
     wait_queries(queries_done + 1);
-    if (token_first_cycle[token_index] != query_accept_cycle[query_index])
+    if (token_first_cycle[first_index] != query_accept_cycle[query_index])
       fail($sformatf("ordering_same_cycle_rows: the query was accepted %0d cycles after the first beat, not in its cycle",
-                     query_accept_cycle[query_index] - token_first_cycle[token_index]));
+                     query_accept_cycle[query_index] - token_first_cycle[first_index]));
 
     // Allow for B's tokens and two sweeps, and a third sweep for the way to the port
     last = query_accept_cycle[query_index] + 3 * sweep;
@@ -2444,8 +2498,20 @@ module kva_tb;
       core_reset(64);
       return;
     end
-    reg_read(REG_STATUS, status);
-    if (!status[ST_HOST_ORDER]) fail($sformatf("ordering_same_cycle_rows: STATUS reads %h, HOST_ORDER clear", status));
+
+    // Check that offset 1 waited for A's query and no longer
+    released = token_last_cycle[last_index + 1] - query_accept_cycle[query_index];
+    note($sformatf("ordering_same_cycle_rows: offset 1 went on %0d cycles after the query of A, whose result ended %0d cycles after it",
+                   released, result_end[result_index + 1] - query_accept_cycle[query_index]));
+    if (released < sweep)
+      fail($sformatf("ordering_same_cycle_rows: offset 1 went on %0d cycles after the query of A, less than one sweep", released));
+    if (token_last_cycle[last_index + 1] > result_end[result_index + 1] + LATE_RELEASE_CYCLES)
+      fail("ordering_same_cycle_rows: offset 1 waited past the result of A's query");
+    if (results_unchecked != unchecked_before)
+      fail($sformatf("ordering_same_cycle_rows: %0d results not compared", results_unchecked - unchecked_before));
+    wait_idle();
+    reg_expect(REG_STATUS, 32'hA, "STATUS");
+    check_registers();
     clear_status();
 
     note("ordering_same_cycle_rows: pair C appends offsets 0 to 3 and is queried at 3 and 2");
