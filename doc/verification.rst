@@ -51,14 +51,22 @@ outstanding. Otherwise the query is bound when its pair takes a slot, at the
 latest when its result leaves. A first append of a pair with no slot closes
 the pair of every query that still waits for a slot, so that such a query
 ends with an empty window. Each slot use is a separate instance of the pair
-with its own first offset and its own stored tokens. A query of the
-older pair closes the newer pair if that pair has no append, unless the newer
-pair's first beat is accepted in the same cycle. A query and a first beat
-accepted in one cycle reach the scoreboard together, so a query that matches
-a slot is judged against the slots before the beat closes any, and a query
-of a new pair after the beat. The expected result of a query is computed
-when the first beat of its result leaves, from the tokens of that instance
-between the first offset and the query's offset. The bench reference
+with its own first offset and its own stored tokens. A query of the older
+pair closes the newer pair.
+
+A query and a first beat accepted in one cycle reach the scoreboard
+together. A query that matches a slot is judged against the slots before
+the beat, and a query of a new pair after it. When the query is of the
+older pair, the beat goes on first and the newer pair is closed behind it.
+A first beat of the newer pair that no earlier query can hold then
+overwrites its row before the query reads it, as the interface document
+gives for this case, and the bench leaves that offset out of the query's
+window. Where an earlier query of the older pair is still unanswered, the
+beat may wait, and the query's result is not compared.
+
+The expected result of a query is computed when the first beat of its
+result leaves, from the tokens of that instance between the first offset
+and the query's offset. The bench reference
 (``tb/kva_ref_pkg.sv``) decodes the FP8 elements, forms the exact dot
 product and the saturated score, builds the EXP2 table from its formula, keeps
 the softmax state and the 64 accumulators of each slice in row order, merges
@@ -105,7 +113,9 @@ Token beats                       Outside the 16 cycles after a core reset,
                                   beats 1 and 3. It may be low on beat 2 only
                                   while a query of another pair is unanswered
                                   and the token needs that pair's slot or
-                                  writes an offset in its appended range.
+                                  writes an offset in its appended range. A
+                                  query accepted in the cycle of the token's
+                                  first beat does not count.
 Core reset                        ``q_ready``, ``kv_ready`` and ``o_valid``
                                   are low right after the assertion, without
                                   a clock edge, and at the first 8 edges after
@@ -309,9 +319,13 @@ Test                           Sequence
                                B (tag 23) at 7 runs ahead. Beat 0 of B's first
                                append at offset 4 and beat 0 of a query of A at 3
                                are accepted in one cycle, which the bench checks.
-                               B then appends offsets 5 to 7. ``STATUS`` must
-                               read 0x2, A's result must hold A's offsets 0 to 3
-                               and B's result B's offsets 4 to 7.
+                               B then appends offsets 5 to 7, which form a new
+                               pair. B's result must hold offset 4 alone and A's
+                               result A's offsets 0 to 3. Offset 5 must go on no
+                               sooner than one sweep after the query of A and at
+                               most 64 cycles after its result. ``STATUS`` must
+                               read 0xA, and both slots are compared with the
+                               model.
 ``ordering_late_no_slot``      After a core reset, A (tag 56) appends offsets 0
                                to 3. The bench checks that the first beats of two
                                queries of A at 3 (tags 56 and 57) are accepted at
@@ -332,11 +346,14 @@ Test                           Sequence
                                accepted in one cycle, which the bench checks, and
                                B appends offsets 1 to 3. Both results and B's
                                four tokens must be in within three query times of
-                               A's query, and ``HOST_ORDER`` must be set. The two
-                               results are only seen to leave, because the
-                               specification does not fix their tokens. C (tag
-                               32) then appends offsets 0 to 3 and is queried at
-                               3 and 2, and ``STATUS`` must read 0.
+                               A's query. B's result must hold offset 0 alone and
+                               A's result A's offsets 1 to 3, because B's first
+                               beat overwrites A's offset 0. Offset 1 must go on
+                               as offset 5 does in ``ordering_same_cycle``, and
+                               ``STATUS`` must read 0xA, with both slots compared
+                               with the model. C (tag 32) then appends offsets 0
+                               to 3 and is queried at 3 and 2, and ``STATUS``
+                               must read 0.
 ============================== ==================================================
 
 ``ordering_pair_two_ahead`` breaks the host contract and is not sent.
@@ -351,9 +368,9 @@ What is not checked
   usual rules, but its result is compared only where its window was
   committed before it was sent and cannot be rewritten before it finishes:
   the host-order case of ``errors``, set 12 in ``ordering_late_ahead``, B's
-  queries in ``ordering_late_blocks_older`` and A's query in
-  ``ordering_same_cycle``. Elsewhere only its ``STATUS`` bit and its four
-  beats are checked.
+  queries in ``ordering_late_blocks_older`` and A's queries in
+  ``ordering_same_cycle`` and ``ordering_same_cycle_rows``. Elsewhere only
+  its ``STATUS`` bit and its four beats are checked.
 * A first append of a pair with no slot may wait while the older slot's pair
   is still open, because it must close that pair before it takes the slot.
   The interface document's list of ``kv_ready`` holds does not name this
@@ -363,17 +380,18 @@ What is not checked
   the figure in the interface document (section "Top-level ports").
 * ``q_ready`` is checked only around a core reset and with ``Q_EN`` at 0. Its
   other holds are not judged against their conditions.
-* Coverage, gate-level simulation and the bench on netlists were not run
-  here.
+* Gate-level simulation and the bench on netlists were not run here.
 * A first append that waits at the edge register closes the older pair, and
   the newer pair too when its own pair has no slot. The bench cannot see that
   moment at the ports and closes both pairs when it hands over the first
   beat. Under the host contract this changes no result.
 * A hold that the ordering rules require but that does not happen is seen
-  only through the results it corrupts. The ``pairs`` run and the last three
-  sequences of the ``ordering`` run check that their first appends waited.
-  Only ``ordering_late_ahead``, ``ordering_late_blocks_older`` and the
-  host-order case of ``errors`` bound how long a hold lasts. Elsewhere the
+  only through the results it corrupts. The ``pairs`` run,
+  ``ordering_first_beat_waits``, ``ordering_reuse_waiting``,
+  ``ordering_late_ahead``, ``ordering_same_cycle``,
+  ``ordering_same_cycle_rows`` and the host-order case of ``errors`` check
+  that a first append waited. Only these last four and
+  ``ordering_late_blocks_older`` bound how long a hold lasts. Elsewhere the
   bench checks only that the token goes on before the watchdog.
 * ``STALLS`` is compared only when ``kv_valid`` was low during the 16 cycles
   after each core reset.
@@ -404,9 +422,11 @@ Verilator writes 5.7 MB of C++ and the build takes about 25 s with four jobs.
 All twelve runs pass and take 3.4 s to 5.6 s together, depending on the
 load of the machine. The ``random`` run also passes with seeds 1, 2 and 4
 to 11.
-The ``ordering`` row is from the run at commit ``a34eb74`` with
-``BENCH_THREADS=2``, which added the sequences for change 9 of the ordering
-rules. There all twelve runs pass in 8.0 s together.
+The ``ordering`` row is from the run at commit ``7a69ca4`` with
+``BENCH_THREADS=3``, on the scoreboard that closes the newer pair also when
+its first beat meets a query of the older pair. There all twelve runs pass
+in 6.9 s together, and the ``random`` run passes with seeds 1, 2 and 4 to
+11 as well.
 
 =================== ======= ===============================================
 Run                 Verdict Figures and tokens that waited
@@ -422,7 +442,7 @@ Run                 Verdict Figures and tokens that waited
 ``errors``          pass    all four ``STATUS`` bits
 ``vectors``         pass    all 72 results agree with the model files
 ``random``          pass    8 tokens waited, at most 3962 cycles
-``ordering``        pass    10 tokens waited, at most 4087 cycles
+``ordering``        pass    15 tokens waited, at most 4087 cycles
 =================== ======= ===============================================
 
 Before the rule for a waiting token was settled, 7 of the 12 runs failed on
@@ -448,6 +468,7 @@ fourth          b61823e 29 of 30         19 of 20         2
 fifth           9323e44 29 of 30         19 of 20         2
 seventh         a34eb74 28 of 30         19 of 20         3
 eighth          ae400a3 28 of 30         19 of 20         3
+ninth           7a69ca4 28 of 30         19 of 20         3
 =============== ======= ================ ================ ==================
 
 The bars are 26 of 30 and 14 of 20. The first run was made at 8 lanes and
@@ -503,7 +524,9 @@ reference gave leading ones from bit 26 to bit 44 only, so ``short_prompts``
 now also queries a tile of equal scores and large values, which reaches bits
 45 to 50. With ``|a[j]| / sum`` at most 1.75 and ``sum`` below 2^24, bit 50 is
 the highest that the ports can reach. The eighth run, on that bench, gave
-the same figures and survivors.
+the same figures and survivors. The ninth run (``-j 3``), on the mended
+scoreboard, gave them again, with no survivor in the scoreboard. Coverage
+in the same sign-off run reached 100% of 1,672 lines and 834 branches.
 
 The slice's own sign-off configuration draws its mutants inside the slice
 and runs them on the engine's bench. Its first draw (run route_1) left four
@@ -531,7 +554,7 @@ the merge to the port is unchanged.
 Late queries and waiting first beats
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last five sequences of the ``ordering`` run pass on the RTL. In
+Every sequence of the ``ordering`` run passes on the RTL. In
 ``ordering_first_beat_waits`` and ``ordering_reuse_waiting`` the second
 pair's first append waits 1036 cycles, and the third pair's query is accepted
 in the cycle after that append's first beat. In ``ordering_late_ahead``
@@ -541,7 +564,10 @@ goes on 2060 cycles after the query of set 12 against two sweeps of 2048. In
 ``ordering_late_blocks_older`` both results leave within three query times
 and C's first token waits one cycle. In the host-order case of ``errors``
 token 100 goes on 2062 cycles after the query of pair 35, whose result ends
-147 cycles later. Each sequence was run on
+147 cycles later. The newer pair's second token goes on 2060 cycles after
+the query of A in ``ordering_same_cycle`` and 2067 cycles after it in
+``ordering_same_cycle_rows``, 147 cycles before that query's result ends
+in both. Each sequence was run on
 copies of the scoreboard edited in the build folder, with ``make bench
 BENCH_RTL_DIR=<copy> BENCH_RUNS=test=ordering``:
 
@@ -565,10 +591,9 @@ that have appended                 ``ordering_late_ahead`` stops on the
                                    watchdog with 3 results never left.
 ================================== ============================================
 
-The sequences that change 9 of the ordering rules alters were run on two
-more copies of the scoreboard, one with the close of the newer pair on a
-query of the older pair removed, and one that also closes it while the newer
-pair's first beat meets that query:
+The sequences that change 9 of the ordering rules alters were run on more
+copies of the scoreboard. The first row is from the bench before the
+same-cycle rule was settled, and the others are from the current bench:
 
 ================================== ============================================
 Scoreboard copy                    Result
@@ -583,12 +608,20 @@ Change 9 removed                   ``errors``: 6 mismatches, pair 36's query
                                    ``ordering_late_blocks_older`` does not
                                    leave within three query times, which ends
                                    the run (3 mismatches).
-Change 9 without its same-cycle    ``errors`` passes. ``ordering``:
-exception                          ``ordering_same_cycle`` holds B's second
-                                   token with no query of another pair
-                                   unanswered, B's query ends before offset 5
-                                   was appended, ``STATUS`` reads 0xA and the
-                                   slots differ (4 mismatches).
+Newer pair left open when its      ``ordering_same_cycle``: B's result differs
+first beat meets the query (the    from offset 4 alone, offset 5 goes on 7
+rule of commit ``714c104``)        cycles after the query of A, ``STATUS``
+                                   reads 0x2 and the slots differ.
+                                   ``ordering_same_cycle_rows`` stops with
+                                   results or tokens of B missing after three
+                                   query times (9 mismatches).
+Scoreboard of commit ``714c104``   As above, and the late result of
+                                   ``ordering_late_no_slot`` does not leave
+                                   within four query times (10 mismatches).
+Older pair's busy flag counting    ``ordering_same_cycle_rows``: B's first
+the query of its own cycle         token waits on beat 2, A's result differs
+                                   from offsets 1 to 3, ``STATUS`` reads 0xE
+                                   and the slots differ (7 mismatches).
 ================================== ============================================
 
 The checks that these copies do not reach were seen to fail on a copy of the
