@@ -62,7 +62,9 @@ A first beat of the newer pair that no earlier query can hold then
 overwrites its row before the query reads it, as the interface document
 gives for this case, and the bench leaves that offset out of the query's
 window. Where an earlier query of the older pair is still unanswered, the
-beat may wait, and the query's result is not compared.
+beat may wait, which the bench cannot tell at the ports. The query's result
+is then not compared, but the newer pair is still modelled as if the beat
+had gone on, so no run sends this case.
 
 The expected result of a query is computed when the first beat of its
 result leaves, from the tokens of that instance between the first offset
