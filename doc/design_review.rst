@@ -283,3 +283,103 @@ ahead, the position wrap from 65535 to 0 and a core reset during a hold.
      - minor
      - Text only.
      - bench run ``resets`` for the restart after a core reset
+
+Review of the rules for waiting and same-cycle queries
+------------------------------------------------------
+
+Two later changes to the ordering rules were reviewed from the specification
+and the interface document. In the first, a pair's first append closes the
+pair of every query that already waits for a slot. In the second, a query of
+the older pair closes the newer pair even when that pair's first beat goes on
+in the same cycle, and a query counts against its slot from the cycle after
+it reaches the scoreboard. The cases were worked through the rules cycle by
+cycle. Each finding was then checked against the scoreboard RTL and run on a
+copy of the testbench with added sequences, which is not kept. The
+``ordering`` run passes on the same RTL. No legal traffic is closed or sets a
+status bit by the new rules in the cases that passed: prefill and decode
+hosts at a pair boundary, a query of the next pair in the cycle after the
+previous pair's first append while that append waits, queries of both layer
+tags, a query running ahead, a pair whose identity returns two pairs later
+and the position wrap from 65535 to 0. Also passed are a late query that
+waits for a slot when the next pair's first append goes on at once and when
+it waits, a late query with a query of a later pair running ahead, the
+same-cycle case with no earlier query of the older pair unfinished, a core
+reset during either wait, and the ``SLOT0``, ``SLOT1`` and ``STATUS``
+readings of these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A appends offsets 0 to 3 and its query at 3 is still swept. B holds
+       the newer slot with a query at 3 running ahead. B's first beat at
+       offset 0 and a second query of A reach the scoreboard in one cycle.
+       The beat waits on A's first query, both pairs are closed in that
+       cycle, and B's pair has no token. B's query ends empty, A's second
+       query reads all four of A's tokens, B's tokens form a new pair from
+       offset 0, ``SLOT1`` reads B's old slot closed with no append
+       (0x00050F00) and ``STATUS`` reads 0xE. The interface row for this
+       case gives the beat as going on, B's query read over offset 0, a new
+       pair from offset 1 and 0xA.
+     - minor
+     - Open, text only. The interface row should give the outcome of a beat
+       that waits on an earlier query of the older pair as well. The
+       specification's Closing paragraph already allows both outcomes.
+     - none. The verification plan states that no run sends this case. The
+       copy of the testbench showed it.
+   * - R2
+     - A appends offsets 0 to 3. A's last query at 3 and B's first beat at
+       offset 0 are accepted in one cycle, one cycle before the host
+       contract allows the append. The query does not count when the beat is
+       judged, so B's token overwrites A's offset 0, which the query still
+       has to read. A's result lacks offset 0 and ``STATUS`` reads 0. With
+       A at offsets 0 to 39 and B at 36 the result lacks offset 36. The
+       interface row for an append and a query on one row says that the
+       append waits, and the integration notes say that every break is
+       recorded.
+     - serious
+     - Open. Either hold a first beat for one cycle when a query reaches the
+       scoreboard with it, which puts only that query's flop on the append
+       path, needs new ``kv_ready`` text and model runs, and leaves R1 with
+       one outcome. Or set ``HOST_ORDER`` for a query bound to a slot that a
+       first append closes in the query's own cycle, and list the lost row
+       among the contract breaks.
+     - none yet. The copy of the testbench showed both offsets. A's result
+       matched the reference once the overwritten offset was left out.
+   * - R3
+     - In ``ordering_same_cycle``, whose first beat goes on, the host sends
+       a query of the next pair C right after B's first beat, which is legal
+       for C, and the query waits for the older slot. B's next token is the
+       first append of the new pair with B's identity, so it closes C's
+       query. That query ends empty with ``EMPTY`` and ``SHORT_WINDOW``, and
+       C's first append then waits one sweep (1025 cycles) for it.
+       ``STATUS`` reads 0xE. The interface row for this case does not give
+       it.
+     - minor
+     - Open, text only. The interface row and the integration notes should
+       name it. Exempting that token from the close would need a new rule
+       and model runs.
+     - none. The copy of the testbench showed it.
+   * - R4
+     - A's queries are still swept when late queries of A come at both
+       layer tags. The first waits for a slot and is closed by C's first
+       append. The query port takes the second only once the first is
+       bound, after that append, so the second is not closed. It takes the
+       closed slot as an open pair and becomes the newer, C becomes the
+       older, and C's next query sets ``HOST_ORDER`` and closes it.
+       ``STATUS`` reads 0xE. The interface row says that the append's pair
+       is served as usual, and the limits name a second late query only
+       while the first one's pair holds the newer slot.
+     - minor
+     - No rule change. At the ports the second query is a query of a later
+       pair with A's identity running ahead, which may take that slot
+       legally. Open, text only. The interface row and the limits should
+       say that only a query that already waits is closed.
+     - none. The copy of the testbench showed it, and the bench's own model
+       gives the same result.
