@@ -214,7 +214,11 @@ Case                                         Outcome
 ============================================ =================================================
 Append and query read on one row             The read waits until the token is committed, or
                                              the append waits until the query of the older
-                                             pair has finished (ordering rules).
+                                             pair has finished (ordering rules). A query that
+                                             reaches the scoreboard in the cycle in which
+                                             another pair's first beat goes on over a row of
+                                             its pair does not hold that beat. Its result
+                                             lacks the row, and ``STATUS.HOST_ORDER`` is set.
 Two appends to one row, different pairs      The later one overwrites the row. Rows are
                                              written in order of acceptance.
 Two appends to one offset, same pair         The later one overwrites and sets
@@ -229,10 +233,12 @@ Late query and the next pair's first append  The append closes the late query's 
                                              result is 64 zeros with ``STATUS.EMPTY`` and
                                              ``STATUS.SHORT_WINDOW``. The append waits until
                                              the older slot's queries have finished. A late
-                                             query that still waits for a slot is closed
+                                             query that already waits for a slot is closed
                                              too, and takes a slot after the append's pair
                                              as the older pair, so the append's pair is
-                                             served as usual.
+                                             served as usual. A late query taken after the
+                                             append forms an open pair (specification,
+                                             "Limits").
 Query of the older pair while the newer pair The query sets ``STATUS.HOST_ORDER``, is read
 has no append                                under the usual rules and closes the newer pair,
                                              whose queries end with 64 zeros,
@@ -250,7 +256,17 @@ in one cycle at the scoreboard               pair. The query stays bound to the 
                                              tokens form a new pair with the same identity,
                                              which starts at the next token and takes the
                                              older slot once the older pair's queries have
-                                             finished.
+                                             finished. Its first token closes a query of a
+                                             later pair that already waits for a slot, and
+                                             that query ends with 64 zeros, ``STATUS.EMPTY``
+                                             and ``STATUS.SHORT_WINDOW``. If the beat waits
+                                             on an earlier query of the older pair instead,
+                                             it closes the older pair as it waits, and the
+                                             query closes the newer pair with no token. The
+                                             newer pair's queries then end with 64 zeros,
+                                             ``STATUS.EMPTY`` and ``STATUS.SHORT_WINDOW``,
+                                             and all of its tokens, this one first, form the
+                                             new pair.
 Append of a pair after the next pair's first Taken as the first append of a new pair with the
 append                                       same identity, which closes the pair being
                                              appended. No bit is set (specification,

@@ -299,6 +299,11 @@ from legal traffic:
 * a query that matches the older slot while a newer pair holds the other
   slot sets ``STATUS.HOST_ORDER``. It is read under the usual rules, and it
   closes the newer pair (see Closing);
+* a query that reaches the scoreboard in the cycle in which a first beat of
+  another pair goes on over a row of its pair's appended range, which only
+  the next pair's first append sent with the previous pair's query can do,
+  also sets ``STATUS.HOST_ORDER``. It does not hold the beat, so its result
+  lacks that row;
 * a query whose window is cut short because its pair was closed below ``p``,
   or closed before any append, sets ``STATUS.SHORT_WINDOW``;
 * a late query, whose first beat is accepted after the next pair's first
@@ -339,6 +344,12 @@ traffic at the ports. The last one is not handled yet.
   slot. The query port then takes no query until the next pair's first
   append, so a host that waits for results before that append waits for
   ever.
+* A first append closes only the late queries that already wait for a slot.
+  The query port takes a second late query, such as one of the other layer
+  tag, only once the first has a slot, so a second one that comes after that
+  append forms an open pair, which becomes the newer. The pair that the host
+  appends then holds the older slot, and its next query sets
+  ``STATUS.HOST_ORDER`` and closes the late pair.
 
 **Visibility.** Appends have absolute priority at the slice's memory port. A
 token whose last beat is accepted at clock edge ``k`` is readable at edge

@@ -386,20 +386,29 @@ class Engine:
 
         The query is matched against the slots before the beat. The beat goes on
         first, and a query of the older pair then closes the newer pair as well.
+        A beat of another pair that overwrites a row of the query's pair is not
+        held by the query, and is recorded as a break of the host order.
         """
         pair = query.pair
         slot = self.find_slot(pair)
         if slot is None:
             self.append(token)
             return self.query(query)
-        host_order = slot is not self.slots[self.newer]
+        older_match = slot is not self.slots[self.newer]
+        offset = token.pos & 0xFF
+        overwrite = (
+            self.find_slot(token.pair) is not slot
+            and slot.appended
+            and slot.first <= offset <= slot.last
+        )
         self.append(token)
+        host_order = older_match or overwrite
         if host_order:
             self.status |= HOST_ORDER
         record = QueryRecord(query=query, slot=slot, host_order=host_order)
         self.records.append(record)
         slot.waiting.append(record)
-        if host_order:
+        if older_match:
             self.close(self.slots[self.newer])
         self.resolve(slot)
         return len(self.records) - 1

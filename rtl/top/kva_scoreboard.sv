@@ -98,6 +98,7 @@ module kva_scoreboard (
   logic        close_entries;
   logic        close_wait;
   logic        close_host_order;
+  logic        row_overwritten;
   logic        head_take;
   logic        take;
   logic        take_closed;
@@ -178,6 +179,12 @@ module kva_scoreboard (
   // never sends. This holds even when the newer pair's first beat goes on in the same cycle:
   // left open, that pair's next token would wait on the older query, which waits behind it.
   assign close_host_order = query_accept & query_found & (query_slot != newer);
+
+  // A query reaches the scoreboard a cycle before it counts against its slot, so a first beat
+  // that goes on with it may overwrite a row of its window. Only a host that sends the next
+  // pair's first append with the previous pair's query does that, so it is recorded.
+  assign row_overwritten = append_go & query_accept & query_found & (query_slot == append_other) &
+                           slot_appended[append_other] & append_range[append_other];
 
   // Note a first beat that waits, so that a pair's first append closes waiting queries only in
   // the cycle in which it reaches the scoreboard
@@ -436,7 +443,7 @@ module kva_scoreboard (
       slot_closed_seen <= slot_closed;
       set_append_order <= append_go & ~append_opens &
                           ({1'b0, append_offset} != {1'b0, slot_last[append_target]} + 9'd1);
-      set_host_order <= query_accept & query_found & (query_slot != newer);
+      set_host_order <= (query_accept & query_found & (query_slot != newer)) | row_overwritten;
       set_short_window <= |short_seen;
     end
   end

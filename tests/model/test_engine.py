@@ -228,6 +228,18 @@ def test_older_query_with_the_newer_first_append_closes_the_newer_pair():
     assert engine.status == HOST_ORDER | SHORT_WINDOW
 
 
+def test_next_first_append_with_the_last_query_loses_a_row_and_sets_host_order():
+    engine = Engine()
+    feed(engine, [token(20, pos) for pos in range(0, 4)])
+    engine.query_with_first_append(query(20, 3), token(22, 0))
+    feed(engine, [token(22, pos) for pos in range(1, 4)])
+    engine.query(query(22, 3))
+    older, newer = engine.finish()
+    assert older.host_order and older.window == [1, 2, 3]
+    assert newer.window == list(range(4)) and not newer.host_order
+    assert engine.status == HOST_ORDER
+
+
 def test_returning_pair_after_one_other_starts_a_new_window():
     engine = Engine()
     feed(engine, [token(2, pos) for pos in range(0, 12)])
