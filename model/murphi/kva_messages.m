@@ -30,6 +30,8 @@ const
   CLOSE_UNAPPENDED_NEWER: true;
   FIRST_BEAT_BEFORE_QUERY: true;
   CLOSE_NEWER_ON_HOST_ORDER: true;
+  CLOSE_WAITING_QUERIES: true;
+  CLOSE_NEWER_WITH_FIRST_BEAT: true;
 
 type
   slice_t: 0..SLICES-1;
@@ -53,6 +55,7 @@ type
     pair: pair_t;
     pos: offset_t;
     fresh: boolean;
+    closed: boolean;
     due: boolean;
     slot: slot_t;
     generation: boolean;
@@ -106,6 +109,9 @@ var
   accepted: array [instance_t] of boolean;
   broken: break_t;
   flushed: boolean;
+  late_query: qid_t;
+  late_released: boolean;
+  late_waiting: boolean;
 
   -- ports
   query_port: qid_t;
@@ -257,7 +263,7 @@ begin
   endif;
 end;
 
-procedure free_slot(x: slot_t; p: pair_t);
+procedure free_slot(x: slot_t; p: pair_t; closed: boolean);
 var g: boolean;
 begin
   g := isundefined(slot[x].generation) ? false : !slot[x].generation;
@@ -268,18 +274,23 @@ begin
   slot[x].appended := false;
   slot[x].bound := 0;
   slot[x].closing := false;
-  slot[x].closed := false;
+  slot[x].closed := closed;
   slot[x].in_flight := 0;
   for s: slice_t do
     slot[x].unfinished[s] := 0;
   endfor;
-  newer := x;
 
-  -- bind queued queries of the pair to its new slot
+  -- a closed pair stays in the older slot, so the pair that closed it stays the newer
+  if !closed then
+    newer := x;
+  endif;
+
+  -- bind queued queries of the pair to its new slot, closed ones only to a closed slot
   for k: count_t do
     if k < queue_count then
-      if query[queue[k]].fresh & query[queue[k]].pair = p then
+      if query[queue[k]].fresh & query[queue[k]].pair = p & query[queue[k]].closed = closed then
         query[queue[k]].fresh := false;
+        undefine query[queue[k]].closed;
         query[queue[k]].slot := x;
         query[queue[k]].generation := g;
       endif;
@@ -405,6 +416,9 @@ begin
   endfor;
   broken := NO_BREAK;
   flushed := false;
+  undefine late_query;
+  late_released := false;
+  late_waiting := false;
   undefine query_port;
   query_port_valid := false;
   append_port_valid := false;
@@ -500,7 +514,7 @@ end;
 
 ruleset p: pair_t; o: offset_t do
   rule "host sends a query"
-    query_pair < PAIRS & !query_port_valid & next_qid < QUERIES
+    !late_waiting & query_pair < PAIRS & !query_port_valid & next_qid < QUERIES
     & queries_sent < QUERIES_PER_PAIR & pair_allowed(query_pair, p)
     & (query_pair = 0 | queries_sent > 0 | accepted[query_pair - 1])
     & query_allowed(o)
@@ -513,22 +527,24 @@ ruleset p: pair_t; o: offset_t do
     elsif highest_query[query_pair] < o then
       highest_query[query_pair] := o;
     endif;
+    late_released := false;
     tidy();
   end;
 end;
 
 rule "host moves to the next pair's queries"
-  query_pair < PAIRS & !query_port_valid
+  !late_waiting & query_pair < PAIRS & !query_port_valid
 ==>
 begin
   query_pair := query_pair + 1;
   queries_sent := 0;
+  late_released := false;
   tidy();
 end;
 
 ruleset p: pair_t; f: 0..FIRST_LIMIT do
   rule "host sends a pair's first append"
-    append_pair < PAIRS & !append_port_valid & isundefined(first_sent[append_pair])
+    !late_waiting & append_pair < PAIRS & !append_port_valid & isundefined(first_sent[append_pair])
     & query_pair >= append_pair & pair_allowed(append_pair, p)
     & !(DECODE_HOST & result_due())
   ==>
@@ -539,6 +555,7 @@ ruleset p: pair_t; f: 0..FIRST_LIMIT do
     append_instance := append_pair;
     append_offset := f;
     append_port_valid := true;
+    late_released := false;
     tidy();
   end;
 end;
@@ -546,7 +563,7 @@ end;
 rule "host sends the next append"
   append_pair < PAIRS & !append_port_valid & !isundefined(last_sent[append_pair])
   & last_sent[append_pair] < OFFSETS - 1 & !(DECODE_HOST & result_due())
-  & (query_pair = append_pair
+  & ((query_pair = append_pair & !late_waiting)
      | (!isundefined(highest_query[append_pair])
         & last_sent[append_pair] < highest_query[append_pair]))
 ==>
@@ -555,17 +572,19 @@ begin
   append_instance := append_pair;
   append_offset := last_sent[append_pair];
   append_port_valid := true;
+  late_released := false;
   tidy();
 end;
 
 rule "host moves to the next pair's appends"
-  append_pair < PAIRS & !isundefined(last_sent[append_pair])
+  !late_waiting & append_pair < PAIRS & !isundefined(last_sent[append_pair])
   & query_pair > append_pair
   & (isundefined(highest_query[append_pair])
      | highest_query[append_pair] <= last_sent[append_pair])
 ==>
 begin
   append_pair := append_pair + 1;
+  late_released := false;
   tidy();
 end;
 
@@ -573,7 +592,7 @@ end;
 
 ruleset o: offset_t do
   rule "host breaks the append order"
-    ORDER_BREAKS & broken = NO_BREAK & append_pair = PAIRS - 1 & !append_port_valid
+    !late_waiting & ORDER_BREAKS & broken = NO_BREAK & append_pair = PAIRS - 1 & !append_port_valid
     & !isundefined(last_sent[append_pair]) & o != last_sent[append_pair] + 1
     & query_pair > append_pair
     & (isundefined(highest_query[append_pair])
@@ -584,6 +603,7 @@ ruleset o: offset_t do
     append_instance := append_pair;
     append_offset := o;
     append_port_valid := true;
+    late_released := false;
     tidy();
   end;
 end;
@@ -600,15 +620,17 @@ ruleset o: offset_t do
     broken := BREAK_LATE;
     send_query(append_pair - 1, pair_of[append_pair - 1], o);
     query[next_qid - 1].due := false;
+    late_query := next_qid - 1;
     if isundefined(pair_of[append_pair + 1]) then
       pair_of[append_pair + 1] := append_pair + 1;
     endif;
+    late_released := false;
     tidy();
   end;
 end;
 
 rule "host moves on before appending its queries' rows"
-  SHORT_BREAKS & broken = NO_BREAK & append_pair < PAIRS
+  !late_waiting & SHORT_BREAKS & broken = NO_BREAK & append_pair < PAIRS
   & !isundefined(last_sent[append_pair]) & query_pair > append_pair
   & !isundefined(highest_query[append_pair])
   & highest_query[append_pair] > last_sent[append_pair]
@@ -616,15 +638,17 @@ rule "host moves on before appending its queries' rows"
 begin
   broken := BREAK_SHORT;
   append_pair := append_pair + 1;
+  late_released := false;
   tidy();
 end;
 
 -- A broken run ends with the first append of one more pair
 ruleset p: pair_t do
   rule "host starts a closing pair"
-    broken != NO_BREAK & !flushed & append_pair = PAIRS & query_pair = PAIRS
-    & !append_port_valid & !query_port_valid & queue_count = 0 & pair_allowed(PAIRS, p)
-    & !(DECODE_HOST & result_due())
+    !late_waiting & broken != NO_BREAK & !flushed & append_pair = PAIRS & query_pair = PAIRS
+    & !append_port_valid & !query_port_valid
+    & (queue_count = 0 | (queue_count = 1 & query[queue[0]].fresh))
+    & pair_allowed(PAIRS, p) & !(DECODE_HOST & result_due())
   ==>
   begin
     flushed := true;
@@ -634,8 +658,19 @@ ruleset p: pair_t do
     append_instance := PAIRS;
     append_offset := 0;
     append_port_valid := true;
+    late_released := false;
     tidy();
   end;
+end;
+
+-- A host may wait for a late query's result once a later pair's first append has been
+-- accepted, which must then release it. It then sends only the appends that queries sent
+-- before it still need, since the late result leaves after theirs.
+rule "host waits for the late query's result"
+  late_released & !late_waiting
+==>
+begin
+  late_waiting := true;
 end;
 
 -- Top, query port
@@ -653,24 +688,27 @@ begin
   return false;
 end;
 
-rule "top accepts a query"
-  query_port_valid & queue_count < 2 & !query_waits()
-==>
-var q: qid_t; x: slot_or_none_t;
+-- Queue the query at the port with the slot x and the newer slot that it met, or with the slot
+-- that a first append of its pair has just taken. A first append of the newer pair that stands
+-- in the edge register with it is given as beat_newer.
+procedure accept_query(x: slot_or_none_t; newer_slot: slot_t; beat_newer: boolean);
+var q: qid_t; found: slot_or_none_t;
 begin
   q := query_port;
-  x := slot_of(query[q].pair);
-  query[q].fresh := x = 2;
-  if x != 2 then
-    query[q].slot := x;
-    query[q].generation := slot[x].generation;
-    if ORDER_AT_PORT & x != newer then
+  found := x = 2 ? slot_of(query[q].pair) : x;
+  query[q].fresh := found = 2;
+  if found = 2 then
+    query[q].closed := false;
+  else
+    query[q].slot := found;
+    query[q].generation := slot[found].generation;
+    if ORDER_AT_PORT & x = found & found != newer_slot then
       host_order := true;
 
-      -- close the newer pair, which has no append, so that this query is not held behind its
-      -- queries
-      if CLOSE_NEWER_ON_HOST_ORDER then
-        close_pair(newer);
+      -- close the newer pair, so that this query is not held behind its queries, even when
+      -- that pair's first append goes on with it
+      if CLOSE_NEWER_ON_HOST_ORDER & (CLOSE_NEWER_WITH_FIRST_BEAT | !beat_newer) then
+        close_pair(newer_slot);
       endif;
     endif;
   endif;
@@ -678,6 +716,18 @@ begin
   queue_count := queue_count + 1;
   query_port_valid := false;
   undefine query_port;
+end;
+
+rule "top accepts a query"
+  query_port_valid & queue_count < 2 & !query_waits()
+==>
+var beat_newer: boolean;
+begin
+  beat_newer := false;
+  if append_held then
+    beat_newer := slot_of(pair_of[append_instance]) = newer;
+  endif;
+  accept_query(slot_of(query[query_port].pair), newer, beat_newer);
   tidy();
 end;
 
@@ -703,7 +753,7 @@ var q: qid_t; x: slot_t;
 begin
   q := queue[0];
   if query[q].fresh then
-    free_slot(older(), query[q].pair);
+    free_slot(older(), query[q].pair, query[q].closed);
   endif;
   x := query[q].slot;
   if !slot[x].allocated | slot[x].generation != query[q].generation then
@@ -765,7 +815,7 @@ var x: slot_t; i: instance_t;
 begin
   i := append_instance;
   if slot_of(pair_of[i]) = 2 then
-    free_slot(older(), pair_of[i]);
+    free_slot(older(), pair_of[i], false);
   endif;
   x := slot_of(pair_of[i]);
   if !slot[x].appended then
@@ -810,12 +860,30 @@ end;
 
 -- The scoreboard judges a first beat in the cycle after the port accepts it, before any
 -- query accepted later reaches it, so the judgement and its closes go with the acceptance
-rule "top accepts an append"
-  append_port_valid & !append_held & write_count < DEPTH
-==>
-var close_older: boolean; close_newer: boolean;
+procedure accept_append();
+var close_older: boolean; close_newer: boolean; x: slot_or_none_t;
 begin
   accepted[append_instance] := true;
+  x := slot_of(pair_of[append_instance]);
+
+  -- a later pair's first append releases a late query that was accepted before it
+  if !isundefined(late_query) & append_offset = first_sent[append_instance] then
+    if !(query_port_valid & query_port = late_query) then
+      late_released := true;
+    endif;
+  endif;
+
+  -- a pair's first append closes every query of another pair that waits for a slot
+  if CLOSE_WAITING_QUERIES & (x = 2 | !slot[x].appended) then
+    for k: count_t do
+      if k < queue_count then
+        if query[queue[k]].fresh & query[queue[k]].pair != pair_of[append_instance] then
+          query[queue[k]].closed := true;
+        endif;
+      endif;
+    endfor;
+  endif;
+
   if append_slot() != 2 then
     pass_append();
   else
@@ -829,7 +897,46 @@ begin
     endif;
     append_held := true;
   endif;
+end;
+
+rule "top accepts an append"
+  append_port_valid & !append_held & write_count < DEPTH
+==>
+begin
+  accept_append();
   tidy();
+end;
+
+-- A late query accepted in the cycle of the next pair's first append, once that pair has a
+-- query, is judged with it against the slots before that cycle. The append's write-after-read
+-- check does not count the query yet. Sending and accepting are one step, because sending
+-- changes nothing that the top reads.
+ruleset o: offset_t do
+  rule "host sends a late query that the top accepts with the next pair's first append"
+    LATE_BREAKS & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
+    & !isundefined(highest_query[append_pair]) & !query_port_valid & next_qid < QUERIES
+    & queue_count < 2 & !query_waits()
+    & append_port_valid & !append_held & write_count < DEPTH & append_instance = append_pair
+    & append_offset = first_sent[append_pair] & last_sent[append_pair] = first_sent[append_pair]
+    & (isundefined(pair_of[append_pair + 1])
+       | pair_of[append_pair + 1] != pair_of[append_pair - 1])
+  ==>
+  var x: slot_or_none_t; newer_slot: slot_t; beat_newer: boolean;
+  begin
+    broken := BREAK_LATE;
+    send_query(append_pair - 1, pair_of[append_pair - 1], o);
+    query[next_qid - 1].due := false;
+    late_query := next_qid - 1;
+    if isundefined(pair_of[append_pair + 1]) then
+      pair_of[append_pair + 1] := append_pair + 1;
+    endif;
+    x := slot_of(query[query_port].pair);
+    newer_slot := newer;
+    beat_newer := slot_of(pair_of[append_instance]) = newer;
+    accept_append();
+    accept_query(x, newer_slot, beat_newer);
+    tidy();
+  end;
 end;
 
 rule "top passes a waiting append on"
@@ -946,6 +1053,13 @@ begin
   endfor;
   undefine query[q];
   next_result := next_result + 1;
+  if !isundefined(late_query) then
+    if late_query = q then
+      undefine late_query;
+      late_released := false;
+      late_waiting := false;
+    endif;
+  endif;
   tidy();
 end;
 

@@ -29,6 +29,8 @@ const
   CLOSE_UNAPPENDED_NEWER: true;
   FIRST_BEAT_BEFORE_QUERY: true;
   CLOSE_NEWER_ON_HOST_ORDER: true;
+  CLOSE_WAITING_QUERIES: true;
+  CLOSE_NEWER_WITH_FIRST_BEAT: true;
 
 type
   slice_t: 0..SLICES-1;
@@ -52,6 +54,7 @@ type
     pair: pair_t;
     pos: offset_t;
     fresh: boolean;
+    closed: boolean;
     due: boolean;
     slot: slot_t;
     generation: boolean;
@@ -125,6 +128,9 @@ var
   accepted: array [instance_t] of boolean;
   broken: break_t;
   flushed: boolean;
+  late_query: qid_t;
+  late_released: boolean;
+  late_waiting: boolean;
 
   -- ports, driven by the host between clock edges
   q_valid: boolean;
@@ -132,11 +138,14 @@ var
   kv_valid: boolean;
   kv_beat: beat_t;
 
-  -- query skid buffer and queue, append skid buffer
+  -- query sideband register, query queue, append edge register and skid buffer
+  query_edge_valid: boolean;
+  query_edge_qid: qid_t;
   query_fifo: array [count_t] of qid_t;
   query_count: count_t;
   append_fifo: array [count_t] of beat_t;
   append_count: count_t;
+  first_held: boolean;
 
   -- scoreboard
   query: array [qid_t] of query_t;
@@ -265,7 +274,7 @@ end;
 
 function engine_idle(): boolean;
 begin
-  if query_count > 0 | append_count > 0 | next_result != next_qid | qs_valid
+  if query_edge_valid | query_count > 0 | append_count > 0 | next_result != next_qid | qs_valid
      | commit_valid[0] | commit_valid[1] then
     return false;
   endif;
@@ -290,7 +299,7 @@ begin
   endif;
 end;
 
-procedure take_slot(x: slot_t; p: pair_t);
+procedure take_slot(x: slot_t; p: pair_t; closed: boolean);
 var g: boolean;
 begin
   g := isundefined(slot[x].generation) ? false : !slot[x].generation;
@@ -301,18 +310,24 @@ begin
   slot[x].appended := false;
   slot[x].bound := 0;
   slot[x].closing := false;
-  slot[x].closed := false;
+  slot[x].closed := closed;
   slot[x].in_flight := 0;
   for s: slice_t do
     slot[x].unfinished[s] := 0;
   endfor;
-  newer := x;
 
-  -- bind queued queries of the pair to its new slot
+  -- a closed pair stays in the older slot, so the pair that closed it stays the newer
+  if !closed then
+    newer := x;
+  endif;
+
+  -- bind queued queries of the pair to its new slot, closed ones only to a closed slot
   for k: count_t do
     if k < query_count then
-      if query[query_fifo[k]].fresh & query[query_fifo[k]].pair = p then
+      if query[query_fifo[k]].fresh & query[query_fifo[k]].pair = p
+         & query[query_fifo[k]].closed = closed then
         query[query_fifo[k]].fresh := false;
+        undefine query[query_fifo[k]].closed;
         query[query_fifo[k]].slot := x;
         query[query_fifo[k]].generation := g;
       endif;
@@ -510,14 +525,20 @@ begin
   undefine last_sent;
   broken := NO_BREAK;
   flushed := false;
+  undefine late_query;
+  late_released := false;
+  late_waiting := false;
   q_valid := false;
   undefine q_qid;
   kv_valid := false;
   undefine kv_beat;
+  query_edge_valid := false;
+  undefine query_edge_qid;
   undefine query_fifo;
   query_count := 0;
   undefine append_fifo;
   append_count := 0;
+  first_held := false;
   undefine query;
   next_qid := 0;
   next_result := 0;
@@ -587,7 +608,7 @@ end;
 
 ruleset p: pair_t; o: offset_t do
   rule "host raises a query"
-    query_pair < PAIRS & !q_valid & next_qid < QUERIES
+    !late_waiting & query_pair < PAIRS & !q_valid & next_qid < QUERIES
     & queries_sent < QUERIES_PER_PAIR & pair_allowed(query_pair, p)
     & (query_pair = 0 | queries_sent > 0 | accepted[query_pair - 1])
     & query_allowed(o)
@@ -600,22 +621,24 @@ ruleset p: pair_t; o: offset_t do
     elsif highest_query[query_pair] < o then
       highest_query[query_pair] := o;
     endif;
+    late_released := false;
     tidy();
   end;
 end;
 
 rule "host moves to the next pair's queries"
-  query_pair < PAIRS & !q_valid
+  !late_waiting & query_pair < PAIRS & !q_valid
 ==>
 begin
   query_pair := query_pair + 1;
   queries_sent := 0;
+  late_released := false;
   tidy();
 end;
 
 ruleset p: pair_t; f: 0..FIRST_LIMIT do
   rule "host raises a pair's first append"
-    append_pair < PAIRS & !kv_valid & isundefined(first_sent[append_pair])
+    !late_waiting & append_pair < PAIRS & !kv_valid & isundefined(first_sent[append_pair])
     & query_pair >= append_pair & pair_allowed(append_pair, p)
     & !(DECODE_HOST & result_due())
   ==>
@@ -624,6 +647,7 @@ ruleset p: pair_t; f: 0..FIRST_LIMIT do
     first_sent[append_pair] := f;
     last_sent[append_pair] := f;
     send_append(append_pair, f);
+    late_released := false;
     tidy();
   end;
 end;
@@ -631,24 +655,26 @@ end;
 rule "host raises the next append"
   append_pair < PAIRS & !kv_valid & !isundefined(last_sent[append_pair])
   & last_sent[append_pair] < OFFSETS - 1 & !(DECODE_HOST & result_due())
-  & (query_pair = append_pair
+  & ((query_pair = append_pair & !late_waiting)
      | (!isundefined(highest_query[append_pair])
         & last_sent[append_pair] < highest_query[append_pair]))
 ==>
 begin
   last_sent[append_pair] := last_sent[append_pair] + 1;
   send_append(append_pair, last_sent[append_pair]);
+  late_released := false;
   tidy();
 end;
 
 rule "host moves to the next pair's appends"
-  append_pair < PAIRS & !kv_valid & !isundefined(last_sent[append_pair])
+  !late_waiting & append_pair < PAIRS & !kv_valid & !isundefined(last_sent[append_pair])
   & query_pair > append_pair
   & (isundefined(highest_query[append_pair])
      | highest_query[append_pair] <= last_sent[append_pair])
 ==>
 begin
   append_pair := append_pair + 1;
+  late_released := false;
   tidy();
 end;
 
@@ -656,7 +682,7 @@ end;
 
 ruleset o: offset_t do
   rule "host breaks the append order"
-    ORDER_BREAKS & broken = NO_BREAK & append_pair = PAIRS - 1 & !kv_valid
+    !late_waiting & ORDER_BREAKS & broken = NO_BREAK & append_pair = PAIRS - 1 & !kv_valid
     & !isundefined(last_sent[append_pair]) & o != last_sent[append_pair] + 1
     & query_pair > append_pair
     & (isundefined(highest_query[append_pair])
@@ -665,15 +691,18 @@ ruleset o: offset_t do
   begin
     broken := BREAK_ORDER;
     send_append(append_pair, o);
+    late_released := false;
     tidy();
   end;
 end;
 
+-- A late query follows the next pair's first append, or comes with its first beat once that
+-- pair has a query
 ruleset o: offset_t do
   rule "host raises a late query"
     LATE_BREAKS & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
     & !isundefined(first_sent[append_pair]) & !q_valid & next_qid < QUERIES
-    & accepted[append_pair]
+    & (accepted[append_pair] | !isundefined(highest_query[append_pair]))
     & (isundefined(pair_of[append_pair + 1])
        | pair_of[append_pair + 1] != pair_of[append_pair - 1])
   ==>
@@ -681,15 +710,17 @@ ruleset o: offset_t do
     broken := BREAK_LATE;
     send_query(append_pair - 1, pair_of[append_pair - 1], o);
     query[next_qid - 1].due := false;
+    late_query := next_qid - 1;
     if isundefined(pair_of[append_pair + 1]) then
       pair_of[append_pair + 1] := append_pair + 1;
     endif;
+    late_released := false;
     tidy();
   end;
 end;
 
 rule "host moves on before appending its queries' rows"
-  SHORT_BREAKS & broken = NO_BREAK & append_pair < PAIRS & !kv_valid
+  !late_waiting & SHORT_BREAKS & broken = NO_BREAK & append_pair < PAIRS & !kv_valid
   & !isundefined(last_sent[append_pair]) & query_pair > append_pair
   & !isundefined(highest_query[append_pair])
   & highest_query[append_pair] > last_sent[append_pair]
@@ -697,15 +728,17 @@ rule "host moves on before appending its queries' rows"
 begin
   broken := BREAK_SHORT;
   append_pair := append_pair + 1;
+  late_released := false;
   tidy();
 end;
 
 -- A broken run ends with the first append of one more pair
 ruleset p: pair_t do
   rule "host raises a closing pair's append"
-    broken != NO_BREAK & !flushed & append_pair = PAIRS & query_pair = PAIRS
-    & !kv_valid & !q_valid & query_count = 0 & pair_allowed(PAIRS, p)
-    & !(DECODE_HOST & result_due())
+    !late_waiting & broken != NO_BREAK & !flushed & append_pair = PAIRS & query_pair = PAIRS
+    & !kv_valid & !q_valid & !query_edge_valid
+    & (query_count = 0 | (query_count = 1 & query[query_fifo[0]].fresh))
+    & pair_allowed(PAIRS, p) & !(DECODE_HOST & result_due())
   ==>
   begin
     flushed := true;
@@ -713,8 +746,36 @@ ruleset p: pair_t do
     first_sent[PAIRS] := 0;
     last_sent[PAIRS] := 0;
     send_append(PAIRS, 0);
+    late_released := false;
     tidy();
   end;
+end;
+
+-- A host may wait for a late query's result once a later pair's first append has been
+-- accepted, which must then release it. It then sends only the appends that queries sent
+-- before it still need, since the late result leaves after theirs.
+rule "host waits for the late query's result"
+  late_released & !late_waiting
+==>
+begin
+  late_waiting := true;
+end;
+
+-- A late query raised with the next pair's first beat is accepted with it or after it
+function late_query_held(beat_taken: boolean): boolean;
+var i: instance_t;
+begin
+  if isundefined(late_query) | !q_valid then
+    return false;
+  endif;
+  if q_qid != late_query then
+    return false;
+  endif;
+  i := query[late_query].instance + 1;
+  if isundefined(accepted[i]) then
+    return false;
+  endif;
+  return !accepted[i] & !beat_taken;
 end;
 
 -- One rising edge of core_clk
@@ -736,9 +797,15 @@ var
   a: 0..3;
   b: beat_t;
   head_first: boolean;
+  head_newer: boolean;
   go: boolean;
   expect: boolean;
   c: commit_t;
+  target: slot_or_none_t;
+  found: slot_or_none_t;
+  port_slot: slot_or_none_t;
+  port_newer: slot_t;
+  late_accepted: boolean;
 begin
   -- sample registered outputs before the edge
   for y: slot_t do
@@ -757,7 +824,7 @@ begin
   if qs_valid then
     old_qs_qid := qs_qid;
   endif;
-  q_ready := query_count < 2;
+  q_ready := !query_edge_valid & query_count < 2;
   for k: count_t do
     if k < query_count then
       if query[query_fifo[k]].fresh then
@@ -766,6 +833,10 @@ begin
     endif;
   endfor;
   kv_ready := append_count < 2;
+  late_accepted := false;
+  if !isundefined(late_query) then
+    late_accepted := !(q_valid & q_qid = late_query);
+  endif;
 
   -- retire done pulses
   for s: slice_t do
@@ -799,6 +870,13 @@ begin
         endfor;
         undefine query[q];
         next_result := next_result + 1;
+        if !isundefined(late_query) then
+          if late_query = q then
+            undefine late_query;
+            late_released := false;
+            late_waiting := false;
+          endif;
+        endif;
       endif;
     endif;
   endif;
@@ -916,13 +994,36 @@ begin
   qs_valid := false;
   undefine qs_qid;
 
+  -- match the query in the sideband register against the slots before this edge, as the
+  -- first beat is
+  port_newer := newer;
+  if query_edge_valid then
+    port_slot := slot_of(query[query_edge_qid].pair);
+  endif;
+
   -- append edge register: the first beat is judged, later beats pass
   head_first := false;
+  head_newer := false;
+  go := true;
   if append_count > 0 then
     b := append_fifo[0];
     head_first := !b.last;
-    go := true;
     if head_first then
+      target := slot_of(pair_of[b.instance]);
+      head_newer := target = newer;
+
+      -- a pair's first append closes every query of another pair that waits for a slot,
+      -- in the cycle in which it is first judged
+      if CLOSE_WAITING_QUERIES & !first_held & (target = 2 | !slot[target].appended) then
+        for k: count_t do
+          if k < query_count then
+            if query[query_fifo[k]].fresh & query[query_fifo[k]].pair != pair_of[b.instance] then
+              query[query_fifo[k]].closed := true;
+            endif;
+          endif;
+        endfor;
+      endif;
+
       if append_slot() = 2 then
         if CLOSE_WHILE_WAITING & slot_of(pair_of[b.instance]) != older() then
           if slot_of(pair_of[b.instance]) = 2 then
@@ -939,7 +1040,7 @@ begin
         go := false;
       else
         if slot_of(pair_of[b.instance]) = 2 then
-          take_slot(older(), pair_of[b.instance]);
+          take_slot(older(), pair_of[b.instance], false);
         endif;
         x := slot_of(pair_of[b.instance]);
         if !slot[x].appended then
@@ -975,6 +1076,7 @@ begin
       undefine append_fifo[append_count];
     endif;
   endif;
+  first_held := head_first & !go;
 
   -- query broadcast: send the queue head once every slice has a free buffer, and take a
   -- slot for it only when no first beat, accepted before it, is still to be judged
@@ -982,7 +1084,7 @@ begin
     q := query_fifo[0];
     if !query[q].fresh | (older_free() & !(FIRST_BEAT_BEFORE_QUERY & head_first)) then
       if query[q].fresh then
-        take_slot(older(), query[q].pair);
+        take_slot(older(), query[q].pair, query[q].closed);
       endif;
       x := query[q].slot;
       if !slot[x].allocated | slot[x].generation != query[q].generation then
@@ -1006,32 +1108,50 @@ begin
     endif;
   endif;
 
-  -- ports
-  if q_valid & q_ready then
-    q := q_qid;
-    if slot_of(query[q].pair) = 2 then
+  -- query sideband register: bind the query to its open slot, or to the slot that a first
+  -- beat of its pair takes at this edge, or leave it waiting for one
+  if query_edge_valid then
+    q := query_edge_qid;
+    found := port_slot;
+    if found = 2 then
+      found := slot_of(query[q].pair);
+    endif;
+    if found = 2 then
       query[q].fresh := true;
+      query[q].closed := false;
     else
-      x := slot_of(query[q].pair);
+      x := found;
       query[q].fresh := false;
       query[q].slot := x;
       query[q].generation := slot[x].generation;
-      if ORDER_AT_PORT & x != newer then
+      if ORDER_AT_PORT & port_slot = x & x != port_newer then
         host_order := true;
 
-        -- close the newer pair, which has no append, so that this query is not held behind
-        -- its queries
-        if CLOSE_NEWER_ON_HOST_ORDER then
-          close_pair(newer);
+        -- close the newer pair, so that this query is not held behind its queries, even
+        -- when that pair's first beat goes on at this edge
+        if CLOSE_NEWER_ON_HOST_ORDER & (CLOSE_NEWER_WITH_FIRST_BEAT | !head_newer) then
+          close_pair(port_newer);
         endif;
       endif;
     endif;
     query_fifo[query_count] := q;
     query_count := query_count + 1;
+    query_edge_valid := false;
+    undefine query_edge_qid;
+  endif;
+
+  -- ports
+  if q_valid & q_ready & !late_query_held(kv_valid & kv_ready) then
+    query_edge_valid := true;
+    query_edge_qid := q_qid;
     q_valid := false;
     undefine q_qid;
   endif;
   if kv_valid & kv_ready then
+    if late_accepted & !isundefined(late_query) & !kv_beat.last
+       & kv_beat.offset = first_sent[kv_beat.instance] then
+      late_released := true;
+    endif;
     accepted[kv_beat.instance] := true;
     append_fifo[append_count] := kv_beat;
     append_count := append_count + 1;
