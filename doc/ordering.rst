@@ -18,7 +18,8 @@ allowed in a run (constants ``ORDER_BREAKS``, ``LATE_BREAKS`` and
 results (decode, constant ``DECODE_HOST``). It sends each query of the pair
 it appends at an offset it has already appended, and sends no append while
 the result of such a query is missing. It does not wait for a late query's
-own result, which the engine cannot give (specification, "Limits"). A decode
+own result, which the engine cannot give (specification, "Limits"), until a
+later pair's first append has released it (see Properties). A decode
 host never sends a query ahead of its rows, so it cannot leave a pair short,
 and the order break is the last append of a run, with no query after it, so
 neither break needs a decode run. Splitting the runs keeps each below the
@@ -78,7 +79,18 @@ counterexamples below.
 * A late query is not sent when the next pair repeats its identity, and not
   before the next pair's first append has been accepted. In both cases it is,
   at the ports, exactly a legal query of another pair, so that no status bit
-  can record it (``ordering_pair_two_ahead``).
+  can record it (``ordering_pair_two_ahead``). The one exception is a late
+  query accepted in the same cycle as that append while the next pair
+  already has a query, which sets ``HOST_ORDER`` (change 11).
+* A query of the previous pair accepted in the same cycle as the next pair's
+  first append, while the next pair has no query, is not sent. The engine
+  binds it to its own pair as the newer one and sets no bit, and the first
+  beat goes on even on a row of its window, because the write-after-read
+  check does not count a query until the cycle after it reaches the
+  scoreboard. With the late query's condition on the next pair's query
+  removed, the pipeline model's late run stops on "late query not recorded"
+  (197,598 states, four threads), with the query's only token overwritten by
+  the next pair's first token.
 * An append out of order is sent only in the third pair, as its last append,
   once the host could move on to the closing pair. Further appends of the pair
   after it would only set ``APPEND_ORDER`` again, and the closing pair's first
@@ -98,13 +110,6 @@ every clock edge, so the check is ``--deadlock-detection stuttering``, and a
 finished run toggles a flag to avoid being reported. A livelock that changes
 state at every edge would not be found. No such cycle was found by reading the
 model, but that was not checked by the tool.
-
-The pipeline model judges a token's first beat in the skid buffer and a query
-as its first beat enters. After the placed runs, the RTL moved both checks one
-register later: the first beat is judged in the append edge register, and the
-query's sideband is delayed by the same register, so that the two still reach
-the scoreboard in port order. The model has not been changed to that timing.
-The testbench's ``ordering`` and ``pairs`` runs pass on the new RTL.
 
 In both models the host keeps the host contract as the specification states
 it, at the port: it may send the first query of a pair once the previous
@@ -131,12 +136,17 @@ An append that cannot go on at once is held in the edge register and goes on
 in a later step. Its acceptance, its judgement and the closes of a waiting
 first append are one step, because the RTL judges a first beat in the cycle
 after the port accepts it, before any query accepted later reaches the
-scoreboard. The query port takes no query while an accepted one still waits
-for its pair's slot, as in the RTL. A version without that hold deadlocked in
-the late run (1,584,064 states): a late query that waited for a slot stood
-in the queue ahead of a query of the older pair, whose unfinished count held
-the next pair's first append, which in turn kept the late query from its
-slot.
+scoreboard. A late query that the port accepts in the same cycle as the next
+pair's first append is sent, accepted and judged with that append in one
+step, against the slots before it. Sending it changes nothing that the top
+reads, so no interleaving is lost. The other traffic of the runs never
+brings a query and an append to the scoreboard in one cycle with a result
+that differs from both orders. The query port takes no query while an
+accepted one still waits for its pair's slot, as in the RTL. A version
+without that hold deadlocked in the late run (1,584,064 states): a late query
+that waited for a slot stood in the queue ahead of a query of the older pair,
+whose unfinished count held the next pair's first append, which in turn kept
+the late query from its slot.
 
 Writes and commits travel on one ordered channel, because the scoreboard
 commits a token at a fixed delay after its last beat. A first run that let
@@ -153,19 +163,24 @@ holds valid until the transfer. The model contains:
 * the two slots with pair, appended flag, first and last offset, release
   bound, closing and closed flags, tokens in flight and per-slice unfinished
   counts, and the newer-slot pointer,
-* the query skid buffer and queue (two entries) and the append skid buffer
-  (two beats), with ``q_ready`` and ``kv_ready`` taken from their fill level,
-  and ``q_ready`` also low while a queued query waits for its pair's slot,
+* the query sideband register and queue (two entries), and the append edge
+  register with one skid beat behind it, with ``q_ready`` and ``kv_ready``
+  taken from their fill level, and ``q_ready`` also low while a queued query
+  waits for its pair's slot,
 * the two-stage commit delay, so that a token is committed at edge ``k+3``,
 * the release registers and the query broadcast register, captured by every
   slice one edge after the scoreboard changes,
 * each slice's two query buffers, its sweep, the read that follows a row
   decision by one edge, and its done pulse.
 
-An append has two beats (first and last), and a query has one. A row takes
-one cycle to decide, where the real slice spends ``64/LANES`` cycles. The
-write of an append beat takes the memory port, so a read due in the same
-cycle waits one cycle. No other stall or bypass is modelled.
+A query and a token's first beat are both judged one edge after the port
+accepts them, the query in its sideband register and the beat in the append
+edge register, against the slots before that edge. An append has two beats
+(first and last), and a query has one, so the port takes no query at the edge
+after it, where the RTL takes the second beat. A row takes one cycle to
+decide, where the real slice spends ``64/LANES`` cycles. The write of an
+append beat takes the memory port, so a read due in the same cycle waits one
+cycle. No other stall or bypass is modelled.
 
 Properties
 ----------
@@ -182,48 +197,54 @@ Both models check the same properties:
   in that order,
 * progress: no reachable state is stuck before the host is done and the
   engine is idle (deadlock, as described above). With the decode host this
-  includes a host that waits for a result which needs an append it withholds,
+  includes a host that waits for a result which needs an append it withholds.
+  In the late runs, once a later pair's first append has been accepted after
+  the late query, the host may stop and wait for the late result. It then
+  sends only the appends that queries accepted before the late one still
+  need, because the late result leaves after theirs,
 * status: legal traffic never sets ``APPEND_ORDER``, ``HOST_ORDER`` or
   ``SHORT_WINDOW``, checked in every state. In each break run, a run may
   choose one contract break of the run's kind (an append out of order, a late
   query of the previous pair, or moving on before appending up to the highest
   query position), after which data are not checked. The run then ends with
-  one more pair's first append and must still drain and set the matching bit.
-  A late query is recorded by ``HOST_ORDER``, or by ``SHORT_WINDOW`` when its
-  pair was already closed.
+  one more pair's first append, sent once every query has been accepted and
+  the queue is empty or holds only a query that waits for a slot, and must
+  still drain and set the matching bit. A late query is recorded by
+  ``HOST_ORDER``, or by ``SHORT_WINDOW`` when its pair was already closed.
 
 The reachable behaviour includes a query before its pair's first append, a
 new pair's query while the old pair's bound is high, rows inside the window
 that are not yet appended (wait) and rows outside it (masked), a third pair
-whose first query or append waits for the older slot, and a repeated pair
-identity after a sequence bit flip.
+whose first query or append waits for the older slot, a repeated pair
+identity after a sequence bit flip, a late query that a first append closes
+while it waits for a slot, and a query of the older pair in the cycle of the
+newer pair's first append.
 
 Results
 -------
 
 The figures below are from ``make model`` with the final rules, every rule
-switch true and two threads for each run.
+switch true and four threads for each run.
 
 ============= ============ ========== ============================ ======
 Model         Traffic      Verdict    States                       Time
 ============= ============ ========== ============================ ======
-kva_messages  legal        no error   5,931,087, complete          83 s
-kva_messages  order        no error   10,404,247, complete         149 s
-kva_messages  late         no error   13,659,968, complete         189 s
-kva_messages  short        no error   10,040,163, complete         148 s
-kva_messages  legal decode no error   864,756, complete            11 s
-kva_messages  late decode  no error   4,414,632, complete          61 s
-kva_pipeline  legal        no error   2,759,818, complete          30 s
-kva_pipeline  order        no error   3,731,154, complete          40 s
-kva_pipeline  late         no error   7,480,720, complete          88 s
-kva_pipeline  short        no error   4,035,972, complete          47 s
-kva_pipeline  legal decode no error   168,167, complete            2 s
-kva_pipeline  late decode  no error   1,059,740, complete          13 s
+kva_messages  legal        no error   5,931,087, complete          45 s
+kva_messages  order        no error   10,404,247, complete         88 s
+kva_messages  late         no error   19,041,416, complete         153 s
+kva_messages  short        no error   10,040,163, complete         84 s
+kva_messages  legal decode no error   864,756, complete            6 s
+kva_messages  late decode  no error   5,373,087, complete          43 s
+kva_pipeline  legal        no error   3,491,605, complete          23 s
+kva_pipeline  order        no error   4,665,455, complete          29 s
+kva_pipeline  late         no error   10,206,911, complete         63 s
+kva_pipeline  short        no error   5,098,811, complete          34 s
+kva_pipeline  legal decode no error   144,247, complete            1 s
+kva_pipeline  late decode  no error   1,119,995, complete          7 s
 ============= ============ ========== ============================ ======
 
-Change 9 made the late runs with the prefill host larger (11,652,590 and
-7,453,754 states before), because a late query's pair can now close before
-the next pair's first append.
+With two threads the message model's late run ran past the limit (the
+machine was shared), so ``make model`` uses four.
 
 Legal traffic and each kind of contract break are proved at the reduced size
 in both models, with the cuts listed above. Before changes 7 and 8, with the
@@ -231,79 +252,88 @@ host contract judged when the previous pair's first append had gone on, the
 legal runs passed (8,343,842 and 2,863,477 states) and the break runs stopped
 at ``ordering_late_ahead``.
 
-A broken run sends its closing pair only once the query queue is empty,
-because a closing pair stands for later traffic.
-
 You run the rules as first written with ``make model-stated``, which turns
 every switch off and passes when each run finds a counterexample. All twelve
-runs stop within 1 s, eleven with ``HOST_ORDER`` or ``SHORT_WINDOW`` set by
-legal traffic and the pipeline model's short run with a deadlock. With only
-one switch off at a time, legal traffic gives the first errors below (states
-explored when the error was found, one thread):
+runs stop within 1 s with ``APPEND_ORDER``, ``HOST_ORDER`` or
+``SHORT_WINDOW`` set by legal traffic. With only one switch off at a time,
+legal traffic gives the first errors below (states explored when the error
+was found, one thread):
 
-============================= ============================================ ============================================
-Switch off                    Message model                                Pipeline model
-============================= ============================================ ============================================
-``CLOSED_PAIR_IS_NEW``        ``HOST_ORDER`` set, 10,190                   ``HOST_ORDER`` set, 20,240
-``ALLOCATE_CLOSED_ONLY``      commit with no append in flight, 27,212      no error, 7,630,637 complete
-``CLOSE_AFTER_COMMIT``        ``SHORT_WINDOW`` set, 12,179                 ``SHORT_WINDOW`` set, 29,621
-``ORDER_AT_PORT``             ``HOST_ORDER`` set, 7,225                    no error, 2,759,818 complete
-``CLOSE_OLDER_ONLY``          no error, 5,931,087 complete                 no error, 2,759,818 complete
-``CLOSE_WHILE_WAITING``       no error, 5,931,363 complete                 no error, 2,745,072 complete
-``CLOSE_NEWER_WHILE_WAITING`` slice read a token of another pair, 266,904  row read before its commit, 247,157
-``CLOSE_UNAPPENDED_NEWER``    no error, 5,931,087 complete                 no error, 2,759,818 complete
-``FIRST_BEAT_BEFORE_QUERY``   ``SHORT_WINDOW`` set, 268,314                ``SHORT_WINDOW`` set, 254,035
-============================= ============================================ ============================================
-
-``CLOSE_NEWER_ON_HOST_ORDER`` acts only on a query that sets ``HOST_ORDER``,
-which legal traffic never does (checked in every state), so it cannot change
-a legal run, and the legal runs were not repeated with it off.
+=============================== ============================================ ============================================
+Switch off                      Message model                                Pipeline model
+=============================== ============================================ ============================================
+``CLOSED_PAIR_IS_NEW``          ``HOST_ORDER`` set, 10,190                   ``HOST_ORDER`` set, 40,856
+``ALLOCATE_CLOSED_ONLY``        commit with no append in flight, 27,212      no error, 9,804,214 complete
+``CLOSE_AFTER_COMMIT``          ``SHORT_WINDOW`` set, 12,179                 ``SHORT_WINDOW`` set, 29,942
+``ORDER_AT_PORT``               ``HOST_ORDER`` set, 7,225                    ``HOST_ORDER`` set, 11,900
+``CLOSE_OLDER_ONLY``            no error, 5,931,087 complete                 no error, 3,491,605 complete
+``CLOSE_WHILE_WAITING``         no error, 5,931,363 complete                 no error, 3,480,039 complete
+``CLOSE_NEWER_WHILE_WAITING``   slice read a token of another pair, 266,904  row read before its commit, 431,711
+``CLOSE_UNAPPENDED_NEWER``      no error, 5,931,087 complete                 no error, 3,491,605 complete
+``FIRST_BEAT_BEFORE_QUERY``     ``SHORT_WINDOW`` set, 268,314                ``SHORT_WINDOW`` set, 428,219
+``CLOSE_NEWER_ON_HOST_ORDER``   no error, 5,931,087 complete                 no error, 3,491,605 complete
+``CLOSE_WAITING_QUERIES``       no error, 5,931,087 complete                 no error, 3,491,605 complete
+``CLOSE_NEWER_WITH_FIRST_BEAT`` no error, 5,931,087 complete                 no error, 3,491,605 complete
+=============================== ============================================ ============================================
 
 With ``CLOSED_PAIR_IS_NEW`` off, a query of pair C matches A's closed slot,
 as in ``ordering_pair_reuse``. With ``ALLOCATE_CLOSED_ONLY`` off, a new pair
 takes a slot whose token is still in flight, as in
-``ordering_slot_in_flight``. With ``CLOSE_NEWER_WHILE_WAITING`` off, the
-query of a third sequence matches the first one's slot, as in
-``ordering_reuse_waiting``. With ``FIRST_BEAT_BEFORE_QUERY`` off, both models
-find ``ordering_first_beat_waits``. The other documented counterexamples
-were found at the larger size and were not searched for again one by one.
+``ordering_slot_in_flight``. With ``ORDER_AT_PORT`` off, the pipeline model
+judges a query when it is sent to the slices, and the next pair's first
+append can go on while the query waits in the queue. With
+``CLOSE_NEWER_WHILE_WAITING`` off, the query of a third sequence matches the
+first one's slot, as in ``ordering_reuse_waiting``. With
+``FIRST_BEAT_BEFORE_QUERY`` off, both models find
+``ordering_first_beat_waits``. The other documented counterexamples were
+found at the larger size and were not searched for again one by one.
 
-The two switches of change 5, ``CLOSE_UNAPPENDED_NEWER`` and
-``CLOSE_NEWER_ON_HOST_ORDER`` matter only for short and late pairs, which are
-contract breaks, so legal traffic cannot show them. The break runs show the
-last two:
+The remaining switches act only on short and late pairs, which are contract
+breaks, so legal traffic cannot show them. The break runs give these results
+(one thread, and four for the complete late runs with
+``CLOSE_UNAPPENDED_NEWER`` off):
 
-============================= =========== ========================== ==========================
-Switch off                    Run         Message model              Pipeline model
-============================= =========== ========================== ==========================
-``CLOSE_NEWER_WHILE_WAITING`` short       deadlock, 166,679          row read before its commit
-                                                                     (legal part), 316,128
-``CLOSE_UNAPPENDED_NEWER``    late        deadlock, 1,389,020        deadlock, 2,916,800
-``CLOSE_NEWER_ON_HOST_ORDER`` late decode deadlock, 154,489          deadlock, 131,777
-============================= =========== ========================== ==========================
+=============================== =========== ========================== ==========================
+Switch off                      Run         Message model              Pipeline model
+=============================== =========== ========================== ==========================
+``CLOSE_NEWER_WHILE_WAITING``   short       deadlock, 166,679          row read before its commit
+                                                                       (legal part), 573,316
+``CLOSE_UNAPPENDED_NEWER``      late        no error, 18,453,334       no error, 10,154,792
+                                            complete                   complete
+``CLOSE_UNAPPENDED_NEWER``      late decode no error, 5,292,732        no error, 1,123,951
+                                            complete                   complete
+``CLOSE_NEWER_ON_HOST_ORDER``   late        deadlock, 783,318          deadlock, 5,754,574
+``CLOSE_NEWER_ON_HOST_ORDER``   late decode deadlock, 181,714          deadlock, 240,737
+``CLOSE_WAITING_QUERIES``       late        deadlock, 964,566          deadlock, 2,701,150
+``CLOSE_WAITING_QUERIES``       late decode deadlock, 252,943          deadlock, 207,512
+``CLOSE_NEWER_WITH_FIRST_BEAT`` late        deadlock, 820,462          deadlock, 5,759,289
+``CLOSE_NEWER_WITH_FIRST_BEAT`` late decode no error, 5,499,680        no error, 1,119,995
+                                            complete                   complete
+=============================== =========== ========================== ==========================
 
-Both deadlocks with ``CLOSE_UNAPPENDED_NEWER`` off are ``ordering_late_ahead``,
-found before change 9, and both with ``CLOSE_NEWER_ON_HOST_ORDER`` off are
-``ordering_late_blocks_older``. With ``CLOSE_NEWER_ON_HOST_ORDER`` off the
-late runs with the prefill host pass, because that host sends the next pair's
-first append without waiting.
+Every deadlock with ``CLOSE_WAITING_QUERIES`` off is
+``ordering_late_waiting_closed``, and every one with
+``CLOSE_NEWER_WITH_FIRST_BEAT`` off is ``ordering_same_cycle_rows``. With
+``CLOSE_NEWER_ON_HOST_ORDER`` off, the decode host finds
+``ordering_late_blocks_older`` and the prefill host
+``ordering_same_cycle_rows``, because the query of the older pair then
+closes nothing. A decode host cannot reach ``ordering_same_cycle_rows``,
+because its query of the newer pair reads only the token whose first beat
+goes on, and never waits for the next one.
 
-With change 9 in force, the late runs also pass with
-``CLOSE_UNAPPENDED_NEWER`` off (two threads, message model 13,416,086 states
-with the prefill host and 4,383,957 with the decode host, pipeline model
-7,448,879 and 1,062,886). The query of the older pair in
-``ordering_late_ahead`` now closes the late pair itself, and a first append
-that takes the older slot closes the other pair anyway. No run therefore shows
-that part of change 7 to be needed any more. It stays in the rules and in the
-scoreboard, whose RTL is frozen.
+No run shows the part of change 7 that closes a newer pair with no append
+to be needed. In ``ordering_late_ahead`` the query of the older pair now
+closes the late pair itself (change 9), and a first append that takes the
+older slot closes the other pair anyway. It stays in the rules and in the
+scoreboard.
 
 Changes to the ordering rules
 -----------------------------
 
 The stated rules failed in the message model. The changes below removed each
-counterexample in turn. Changes 4, 6, 7, 8 and 9 are now each shown to be
-needed by the tables above. Change 5 was made while reading the break cases, and no
-run has shown it to be needed.
+counterexample in turn. Changes 2 to 4 and 6 to 11 are now each shown to be
+needed by the tables above. Change 5 was made while reading the break cases,
+and no run has shown it to be needed.
 
 1. **Host contract.** The host sends the first query of a pair only after the
    first append of the previous pair has been accepted.
@@ -331,15 +361,20 @@ run has shown it to be needed.
 9. **Older query closes the newer pair.** A query that matches the older
    slot (``HOST_ORDER``) closes the newer pair, which has no append yet
    (``ordering_late_blocks_older``, switch ``CLOSE_NEWER_ON_HOST_ORDER``).
-   In both models a first append of the newer pair accepted with the query
-   is judged first, so the query finds the older pair closed and forms a new
-   pair. The RTL judges both in one cycle. There the query stays bound to the
-   older pair, which the first beat closes, and sets ``HOST_ORDER``, and the
-   newer pair is not closed while its first beat stands in the append edge
-   register. Neither model has this case. The testbench's ``ordering`` run
-   sends it with the newer pair appending above the older pair's offsets,
-   because on the same rows the newer pair's second token waits on the older
-   query, which waits behind the newer pair's query in every slice.
+10. **First append closes waiting queries.** A pair's first append closes the
+    pair of every query of another pair that already waits for a slot, in the
+    cycle in which its first beat reaches the scoreboard, whether it goes on
+    or waits. Such a query later takes the older slot as a closed pair, which
+    stays the older one, so the appending pair stays the newer. It binds only
+    with closed queries of its pair, and its result is empty
+    (``ordering_late_waiting_closed``, switch ``CLOSE_WAITING_QUERIES``).
+11. **Older query with the newer pair's first beat.** Change 9 holds also when
+    a first beat of the newer pair goes on in the same cycle. Both are judged
+    against the slots before that cycle, so the query stays bound to the older
+    pair, which the first beat closes, and the newer pair is closing with that
+    one token in flight. Its later tokens form a new pair with the same
+    identity, which waits for the older slot (``ordering_same_cycle_rows``,
+    switch ``CLOSE_NEWER_WITH_FIRST_BEAT``).
 
 Decisions
 ---------
@@ -356,23 +391,26 @@ Decisions
 * A query whose pair is closed without any append ends with an empty window
   and sets ``SHORT_WINDOW``.
 * A late query cannot be told from a query that runs ahead of its pair's
-  appends, so it is not closed when it arrives. It is closed as the newer
-  pair by the next query of the older pair (change 9) or by the next new
-  pair's first append. Under the host contract neither meets a pair whose
-  queries run ahead. No query of the older pair follows one of the newer
-  pair, and change 8 keeps a pair that runs ahead out of a slot until the
-  previous pair's first append has gone on, so the next first append is its
-  own. No new status bit is needed, because the late query's result is empty
-  and sets ``EMPTY`` and ``SHORT_WINDOW``.
+  appends, so it is not closed when it arrives. Its pair is closed by the
+  next query of the older pair (change 9) or by the next new pair's first
+  append, also while it still waits for a slot (change 10). Under the host
+  contract neither meets a pair whose queries run ahead. No query of the
+  older pair follows one of the newer pair, and change 8 keeps a pair that
+  runs ahead out of a slot until the previous pair's first append has gone
+  on, so the next first append is its own. No new status bit is needed,
+  because the late query's result is empty and sets ``EMPTY`` and
+  ``SHORT_WINDOW``.
 * Change 9 also closes the newer pair when the host breaks the contract
   with a query of the older pair after a legal query of the newer pair that
-  runs ahead. That query then ends empty, with ``HOST_ORDER`` recorded. The
-  engine cannot tell this from a late query followed by a query of the pair
-  that the host appends, where leaving the newer pair open stops a decode
-  host.
+  runs ahead. That query then ends empty, or holds only the token whose
+  first beat goes on in the same cycle (change 11), with ``HOST_ORDER``
+  recorded. The engine cannot tell this from a late query followed by a
+  query of the pair that the host appends, where leaving the newer pair open
+  stops a decode host.
 * A query counts as late only if its first beat is accepted after the next
   pair's first append has been accepted. Earlier, it still matches its own
-  slot as the newer one and is served as usual.
+  slot as the newer one and is served as usual. In the same cycle it is
+  judged with that append against the slots before it.
 * ``HOST_ORDER`` is set by a query that matches the older slot. A pair that
   is closing or closed never matches, so a legal query of a pair that repeats
   the closed pair's identity sets no bit, and a late query forms a new pair
@@ -507,3 +545,37 @@ Counterexamples
        C's bound.
      - Send C's query in the cycle after B's first append, with A's last
        token not yet committed. Check C's result.
+   * - ``ordering_late_waiting_closed``
+     - Pair 0 appends offset 0, and pair 1's first append closes it while its
+       token is still in flight. A late query of pair 0 waits for the older
+       slot. The first append of pair 2, accepted after it, takes that slot
+       once it is free and closes pair 1. With change 10 left out, the late
+       query is not closed, takes pair 1's slot as the newer pair and is
+       never closed, so a host that waits for its result waits until a core
+       reset. Found by both models in both late runs, and removed by change
+       10.
+     - Pair A (set s, sequence bit 0, tile 0) appends positions 0 to 3 and
+       sends two queries at 3. Pair B (set s+1) sends its only token at
+       position 8, which takes the free slot and closes A, and a late query
+       of A at 3 follows while A's queries are unfinished, so that it waits
+       for a slot and holds the query port. Pair C (set s+2) then sends the
+       first beat of its token at position 16. Check that the late result
+       leaves as 64 zeros with no further traffic, that C's later tokens
+       and a query of C at 19 are served with no bit set, and that
+       ``STATUS`` reads 0xC.
+   * - ``ordering_same_cycle_rows``
+     - Pair 0 appends offset 1. A query of pair 1 at offset 2 runs ahead and
+       takes the newer slot. A late query of pair 0 at offset 0 and pair 1's
+       first append at offset 0 are accepted in one cycle. The query matches
+       pair 0 (``HOST_ORDER``), and the first beat goes on and closes pair 0.
+       With change 11 left out, pair 1 stays open, and its next token at
+       offset 1 waits on pair 0's rows for the late query, which waits in
+       every slice behind pair 1's query, which waits for that token. Found
+       by both models in the late run with the prefill host, and removed by
+       change 11.
+     - Pair A (set s) appends offsets 0 to 3, and a query of pair B (set
+       s+1) at 3 runs ahead. A query of A at 3 and the first beat of B's
+       token at offset 0 are accepted in one cycle, and B's offsets 1 to 3
+       follow. Check that A's result holds A's offsets 1 to 3, that B's
+       result holds B's offset 0 with ``SHORT_WINDOW``, that ``STATUS``
+       reads 0xA, and that the next pair is appended and served.
