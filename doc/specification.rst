@@ -325,7 +325,9 @@ traffic at the ports. The last one is not handled yet.
 
 * A host that waits for the result of a late query itself, before it sends
   any other query or append, waits for ever. Only a query of the older pair
-  or the first append of another pair releases it.
+  or the first append of another pair releases it, and results still leave
+  in order, so the host must also go on sending the appends that earlier
+  queries wait for.
 * A late append, of a pair after the next pair's first append, is at the
   ports the first append of a new pair with the same identity (a KV set that
   returns after one other pair, or a third sequence on the same layers), which
