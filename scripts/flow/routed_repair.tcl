@@ -114,7 +114,19 @@ proc routed_func { on } {
 # u_multiplier at -13.9 ps in func (run route_4).
 proc routed_repair_setup_func { args } {
   routed_func 1
-  repair_timing {*}$args
+  # Stop the setup repair, not the session, on RSZ-0074. In incremental
+  # global routing a net changed by the hold repair can keep a route that
+  # misses some of its pins, and repair_timing then fails on it (the merge's
+  # second pass from a clean checkout, net u_datapath/u_multiplier/_0208_).
+  # The pass goes on to legalize and route what it changed, and the figures
+  # after the pass show what setup repair left.
+  if { [catch { repair_timing {*}$args } message] } {
+    if { ![string match "*RSZ-0074*" $message] } {
+      routed_func 0
+      error $message
+    }
+    puts "Route repair: setup repair stopped by RSZ-0074 ($message)"
+  }
   routed_func 0
 }
 
