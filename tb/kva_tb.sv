@@ -264,6 +264,7 @@ module kva_tb;
   int     inc_high[int];
   bit     inc_closed[int];
   bit     inc_broken[int];
+  bit     inc_slotless[int];
   token_t inc_token[int];
   longint inc_token_cycle[int];
 
@@ -312,6 +313,7 @@ module kva_tb;
     inc_high[incarnation_count] = 0;
     inc_closed[incarnation_count] = 1'b0;
     inc_broken[incarnation_count] = 1'b0;
+    inc_slotless[incarnation_count] = 1'b0;
     newer_slot = s;
 
     // Bind the queued queries that waited for their pair to take a slot
@@ -338,6 +340,7 @@ module kva_tb;
       inc_high[incarnation_count] = 0;
       inc_closed[incarnation_count] = 1'b1;
       inc_broken[incarnation_count] = 1'b0;
+      inc_slotless[incarnation_count] = 1'b1;
       for (int j = k; j < expected.size(); j++) begin
         if (expected[j].incarnation < 0 && expected[j].pair == expected[k].pair) expected[j].incarnation = incarnation_count;
       end
@@ -376,6 +379,16 @@ module kva_tb;
     append_incarnation = inc;
   endfunction
 
+  // Take a first beat, then close the newer pair of a host-order query that met it
+  function automatic void model_first_beat(token_t tok);
+    model_append_first(tok);
+    if (close_after_beat >= 0) begin
+      if (slot[close_after_beat].incarnation == close_after_inc) slot[close_after_beat].closed = 1'b1;
+      inc_closed[close_after_inc] = 1'b1;
+      close_after_beat = -1;
+    end
+  endfunction
+
   function automatic void model_append_last(token_t tok);
     int key;
     key = append_incarnation * 256 + int'(tok.pos[7:0]);
@@ -387,44 +400,50 @@ module kva_tb;
   // every token of its window was committed before it was sent and none can
   // be rewritten before it finishes.
   function automatic void model_query_first(query_item_t item, bit beat_now = 1'b0, bit [14:0] beat_pair = '0,
-                                            int beat_offset = 0, bit beat_may_wait = 1'b0);
+                                            int beat_offset = 0, bit beat_goes = 1'b1, longint accepted = -1);
     accepted_t entry;
     int s;
+    int inc;
     int newer;
+    if (accepted < 0) accepted = cycle;
     entry.item = item;
     entry.pair = pair_of(item.tag, item.seq, item.pos);
-    entry.accept_cycle = cycle;
+    entry.accept_cycle = accepted;
     entry.host_order = 1'b0;
     entry.overwritten = -1;
 
     // Slices sweep their queries one after another, so no result can be
     // written before one sweep after the previous one's earliest write
-    entry.write_after = ((cycle > last_write_after) ? cycle : last_write_after) + 4096 / kva_pkg::LANES;
+    entry.write_after = ((accepted > last_write_after) ? accepted : last_write_after) + 4096 / kva_pkg::LANES;
     entry.write_words = RESULT_WORDS;
     last_write_after = entry.write_after;
     entry.incarnation = -1;
     s = match_slot(entry.pair);
     if (s >= 0) begin
       entry.incarnation = slot[s].incarnation;
+      inc = slot[s].incarnation;
+
+      // The query counts against its slot only from the next cycle, so a
+      // first beat of another pair that goes on with it over a row of its
+      // pair overwrites that row before the query reads it
+      if (beat_now && beat_goes && match_slot(beat_pair) != s && inc_appended[inc] &&
+          beat_offset >= inc_first[inc] && beat_offset <= inc_last[inc]) begin
+        entry.overwritten = beat_offset;
+        status_expect[ST_HOST_ORDER] = 1'b1;
+      end
+
       if (slot[1-s].alloc && newer_slot != s) begin
         entry.host_order = 1'b1;
         status_expect[ST_HOST_ORDER] = 1'b1;
         if (!item.settled) entry.item.nocheck = 1'b1;
 
         // Close the newer pair. A first beat that meets the query at the
-        // scoreboard goes on first, so the pair is closed after that beat.
+        // scoreboard and goes on is taken first, so the pair is closed
+        // after that beat. One that waits finds the pair closed.
         newer = 1 - s;
-        if (beat_now) begin
+        if (beat_now && beat_goes) begin
           close_after_beat = newer;
           close_after_inc = slot[newer].incarnation;
-
-          // The query does not hold a first beat judged in its own cycle,
-          // so a beat of the newer pair that no earlier query holds
-          // overwrites its row before the query reads it
-          if (match_slot(beat_pair) == newer) begin
-            if (beat_may_wait) entry.item.nocheck = 1'b1;
-            else entry.overwritten = beat_offset;
-          end
         end else if (!slot[newer].closed) begin
           slot[newer].closed = 1'b1;
           inc_closed[slot[newer].incarnation] = 1'b1;
@@ -457,14 +476,21 @@ module kva_tb;
     other = -1;
     if (s >= 0) begin
       other = 1 - s;
-    end else if (slot[0].alloc && slot[1].alloc) begin
-      if (unanswered(slot[1 - newer_slot].incarnation)) return 1'b1;
+    end else begin
+      // A pair closed while its queries waited for a slot takes the older
+      // slot when it is free and holds it until they are answered
+      foreach (expected[k]) begin
+        if (expected[k].incarnation >= 0 && inc_slotless[expected[k].incarnation]) return 1'b1;
+      end
+      if (slot[0].alloc && slot[1].alloc) begin
+        if (unanswered(slot[1 - newer_slot].incarnation)) return 1'b1;
 
-      // The beat closes an open older pair before it can take its slot
-      if (!slot[1 - newer_slot].closed) return 1'b1;
-      other = newer_slot;
-    end else if (slot[0].alloc || slot[1].alloc) begin
-      other = slot[0].alloc ? 0 : 1;
+        // The beat closes an open older pair before it can take its slot
+        if (!slot[1 - newer_slot].closed) return 1'b1;
+        other = newer_slot;
+      end else if (slot[0].alloc || slot[1].alloc) begin
+        other = slot[0].alloc ? 0 : 1;
+      end
     end
     if (other < 0 || !slot[other].alloc || !slot[other].appended) return 1'b0;
     inc = slot[other].incarnation;
@@ -528,6 +554,9 @@ module kva_tb;
   bit  append_loaded = 1'b0;
   bit  append_held = 1'b0;
   bit  append_may_wait = 1'b0;
+  bit  first_pending = 1'b0;
+  query_item_t pending_query;
+  longint pending_cycle = 0;
   string result_note = "";
   int  query_beat = 0;
   bit  query_judged = 1'b0;
@@ -665,6 +694,16 @@ module kva_tb;
         end
       end
 
+      // Model a first beat that met a query of another pair and may have
+      // waited once beat 2 shows whether it did. Beat 1 fills the skid
+      // buffer behind a waiting first beat, so kv_ready is low on beat 2.
+      if (first_pending && kv_valid && append_beat == HOLD_BEAT) begin
+        model_query_first(pending_query, 1'b1, pair_of(append_queue[0].tok.tag, append_queue[0].tok.seq, append_queue[0].tok.pos),
+                          int'(append_queue[0].tok.pos[7:0]), kv_ready === 1'b1, pending_cycle);
+        model_first_beat(append_queue[0].tok);
+        first_pending = 1'b0;
+      end
+
       // Judge a query that meets a first beat at the scoreboard and matches a
       // slot before the beat's closes, because the scoreboard judges both in
       // one cycle. A query of a new pair still goes after the beat.
@@ -672,8 +711,15 @@ module kva_tb;
       if (kv_valid && kv_ready === 1'b1 && append_beat == 0 && q_valid && q_ready === 1'b1 && query_beat == 0 &&
           match_slot(pair_of(query_queue[0].tag, query_queue[0].seq, query_queue[0].pos)) >= 0) begin
         append_may_wait = may_wait(append_queue[0].tok);
-        model_query_first(query_queue[0], 1'b1, pair_of(append_queue[0].tok.tag, append_queue[0].tok.seq, append_queue[0].tok.pos),
-                          int'(append_queue[0].tok.pos[7:0]), append_may_wait);
+        if (append_may_wait && match_slot(pair_of(append_queue[0].tok.tag, append_queue[0].tok.seq, append_queue[0].tok.pos)) !=
+                               match_slot(pair_of(query_queue[0].tag, query_queue[0].seq, query_queue[0].pos))) begin
+          pending_query = query_queue[0];
+          pending_cycle = cycle;
+          first_pending = 1'b1;
+        end else begin
+          model_query_first(query_queue[0], 1'b1, pair_of(append_queue[0].tok.tag, append_queue[0].tok.seq, append_queue[0].tok.pos),
+                            int'(append_queue[0].tok.pos[7:0]));
+        end
         query_judged = 1'b1;
         same_cycle_count++;
       end
@@ -682,14 +728,7 @@ module kva_tb;
       if (kv_valid && kv_ready === 1'b1) begin
         if (append_beat == 0) begin
           if (!query_judged) append_may_wait = may_wait(append_queue[0].tok);
-          model_append_first(append_queue[0].tok);
-
-          // Close the newer pair of a host-order query that met this beat
-          if (close_after_beat >= 0) begin
-            if (slot[close_after_beat].incarnation == close_after_inc) slot[close_after_beat].closed = 1'b1;
-            inc_closed[close_after_inc] = 1'b1;
-            close_after_beat = -1;
-          end
+          if (!first_pending) model_first_beat(append_queue[0].tok);
           token_first_cycle.push_back(cycle);
           first_beats_done++;
         end
@@ -932,6 +971,7 @@ module kva_tb;
     slot[1] = '{default: 0};
     newer_slot = -1;
     close_after_beat = -1;
+    first_pending = 1'b0;
     reg_control = 32'h3;
     reg_scratch = 32'h0;
     status_expect = 4'h0;
@@ -2177,6 +2217,10 @@ module kva_tb;
     ordering_same_cycle();
     ordering_late_no_slot();
     ordering_same_cycle_rows();
+    ordering_same_cycle_waits();
+    ordering_next_append_with_query();
+    ordering_same_cycle_closes_next();
+    ordering_late_both_tags();
   endtask
 
   // Pair A with a query at 3, pair B whose first append waits on A's rows,
@@ -2523,6 +2567,331 @@ module kva_tb;
     check_registers();
   endtask
 
+  // Read both slot registers, whose numbers the documents fix from a core reset
+  task automatic slots_expect(bit [31:0] slot0, bit [31:0] slot1);
+    reg_expect(REG_SLOT0, slot0, "SLOT0");
+    reg_expect(REG_SLOT1, slot1, "SLOT1");
+  endtask
+
+  // A is queried at 3 and a query of B at 3 runs ahead. While A's query is
+  // swept, B's first beat at offset 0 and a second query of A are accepted
+  // in one cycle. The beat waits on A's first query, so it closes A as it
+  // waits and the query closes B, which has no token. B's query ends empty,
+  // and B's tokens form a new pair that takes A's slot once A's queries
+  // have finished.
+  task automatic ordering_same_cycle_waits();
+    int results_before;
+    int unchecked_before;
+    int result_index;
+    int first_index;
+    int last_index;
+    int wait_index;
+    int query_index;
+    int sweep;
+    longint last;
+    longint released;
+    note("ordering_same_cycle_waits: a query of the older pair with the newer pair's first beat, which an earlier query holds");
+    sweep = 4096 / kva_pkg::LANES;
+    core_reset(64);
+    wait_cycles(20);
+    push_tokens(7'd28, 1'b0, 0, 4);
+    wait_tokens(tokens_pushed);
+    results_before = results_done;
+    unchecked_before = results_unchecked;
+    result_index = result_end.size();
+    push_query(7'd28, 1'b0, 16'd3);
+    push_query(7'd30, 1'b0, 16'd3);
+    wait_queries(queries_done + 2);
+    wait_cycles(50);
+
+    // Offer both first beats at one edge
+    first_index = token_first_cycle.size();
+    last_index = token_last_cycle.size();
+    wait_index = token_first_wait.size();
+    query_index = query_accept_cycle.size();
+    push_tokens(7'd30, 1'b0, 0, 4);
+    push_query(7'd29, 1'b0, 16'd3);
+    query_queue[query_queue.size() - 1].after_first = 0;
+    query_queue[query_queue.size() - 1].settled = 1'b1;
+    wait_queries(queries_done + 1);
+    if (token_first_cycle[first_index] != query_accept_cycle[query_index])
+      fail($sformatf("ordering_same_cycle_waits: the query was accepted %0d cycles after the first beat, not in its cycle",
+                     query_accept_cycle[query_index] - token_first_cycle[first_index]));
+
+    // Allow A's two sweeps, B's empty one and one more for the way to the port
+    last = query_accept_cycle[query_index] + 4 * sweep;
+    while ((results_done < results_before + 3 || tokens_done < tokens_pushed) && cycle < last) @(posedge core_clk);
+    note($sformatf("ordering_same_cycle_waits: %0d of 3 results and %0d of 4 tokens of B within four query times of the second query of A",
+                   results_done - results_before, 4 - (tokens_pushed - tokens_done)));
+    if (results_done != results_before + 3 || tokens_done != tokens_pushed) begin
+      fail("ordering_same_cycle_waits: the engine stopped, results or tokens of B missing after four query times");
+      core_reset(64);
+      return;
+    end
+
+    // Check that offset 0 waited for both of A's queries and no longer
+    released = token_last_cycle[last_index] - query_accept_cycle[query_index];
+    note($sformatf("ordering_same_cycle_waits: B's first token waited %0d cycles and went on %0d cycles after the second query of A, whose result ended %0d cycles after it",
+                   token_first_wait[wait_index], released, result_end[result_index + 2] - query_accept_cycle[query_index]));
+    if (token_first_wait[wait_index] == 0) fail("ordering_same_cycle_waits: B's first token did not wait");
+    if (released < sweep)
+      fail($sformatf("ordering_same_cycle_waits: offset 0 went on %0d cycles after the second query of A, less than one sweep", released));
+    if (token_last_cycle[last_index] > result_end[result_index + 2] + LATE_RELEASE_CYCLES)
+      fail("ordering_same_cycle_waits: offset 0 waited past the result of the second query of A");
+    if (results_unchecked != unchecked_before)
+      fail($sformatf("ordering_same_cycle_waits: %0d results not compared", results_unchecked - unchecked_before));
+    wait_idle();
+    reg_expect(REG_STATUS, 32'hE, "STATUS");
+    slots_expect(32'h000B_0F00, 32'h0005_0F00);
+    check_registers();
+    clear_status();
+
+    note("ordering_same_cycle_waits: B is queried at 3 over its new pair");
+    push_query(7'd31, 1'b0, 16'd3);
+    wait_idle();
+    reg_expect(REG_STATUS, 32'h0, "STATUS");
+    check_registers();
+  endtask
+
+  // The last query of A and B's first beat accepted in one cycle, one cycle
+  // before the host contract allows the append. The query counts against
+  // A's slot only from the next cycle, so a beat over A's rows goes on,
+  // overwrites that row of the query's window and sets HOST_ORDER. B's next
+  // token then waits on the query. A beat past A's rows sets nothing.
+  task automatic ordering_next_append_with_query();
+    int count[3] = '{4, 40, 4};
+    int offset[3] = '{0, 36, 8};
+    bit [31:0] status[3] = '{32'h2, 32'h2, 32'h0};
+    int results_before;
+    int first_index;
+    int wait_index;
+    int query_index;
+    int sweep;
+    longint last;
+    sweep = 4096 / kva_pkg::LANES;
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("ordering_next_append_with_query: A appends offsets 0 to %0d, its query at %0d and B's first beat at %0d in one cycle",
+                     count[k] - 1, count[k] - 1, offset[k]));
+      core_reset(64);
+      wait_cycles(20);
+      push_tokens(7'd28, 1'b0, 0, count[k]);
+      wait_tokens(tokens_pushed);
+      wait_cycles(50);
+
+      // Offer both first beats at one edge
+      results_before = results_done;
+      first_index = token_first_cycle.size();
+      wait_index = token_first_wait.size();
+      query_index = query_accept_cycle.size();
+      push_query(7'd28, 1'b0, 16'(count[k] - 1));
+      query_queue[query_queue.size() - 1].after_first = 0;
+      push_tokens(7'd30, 1'b0, offset[k], 2);
+      foreach (append_queue[j]) append_queue[j].barrier = 0;
+      wait_queries(queries_done + 1);
+      if (token_first_cycle[first_index] != query_accept_cycle[query_index])
+        fail($sformatf("ordering_next_append_with_query: the query was accepted %0d cycles after the first beat, not in its cycle",
+                       query_accept_cycle[query_index] - token_first_cycle[first_index]));
+
+      // Allow one sweep and one more for the way to the port
+      last = query_accept_cycle[query_index] + 2 * sweep;
+      while ((results_done < results_before + 1 || tokens_done < tokens_pushed) && cycle < last) @(posedge core_clk);
+      if (results_done != results_before + 1 || tokens_done != tokens_pushed) begin
+        fail("ordering_next_append_with_query: the engine stopped, A's result or B's tokens missing after two query times");
+        core_reset(64);
+        return;
+      end
+      note($sformatf("ordering_next_append_with_query: B's tokens waited %0d and %0d cycles",
+                     token_first_wait[wait_index], token_first_wait[wait_index + 1]));
+      if (status[k] != 0 && token_first_wait[wait_index + 1] == 0)
+        fail("ordering_next_append_with_query: B's second token, on A's rows, did not wait for A's query");
+      reg_expect(REG_STATUS, status[k], "STATUS after A's result");
+
+      note($sformatf("ordering_next_append_with_query: B is queried at %0d", offset[k] + 1));
+      push_query(7'd31, 1'b0, 16'(offset[k] + 1));
+      wait_idle();
+      reg_expect(REG_STATUS, status[k], "STATUS");
+      slots_expect(32'h0007_0E00, 32'h000B_0F00);
+      check_registers();
+    end
+  endtask
+
+  // As ordering_same_cycle, with a query of the next pair C right behind the
+  // query of A. It waits for a slot, so B's next token, the first append of
+  // B's new pair, closes it. C's query ends empty, and C's first append
+  // waits until that query has finished.
+  task automatic ordering_same_cycle_closes_next();
+    int results_before;
+    int unchecked_before;
+    int result_index;
+    int first_index;
+    int last_index;
+    int wait_index;
+    int query_index;
+    int sweep;
+    longint last;
+    longint released;
+    note("ordering_same_cycle_closes_next: a query of the older pair with the newer pair's first beat, then a query of the next pair");
+    sweep = 4096 / kva_pkg::LANES;
+    core_reset(64);
+    wait_cycles(20);
+    query_index = queries_done;
+    push_tokens(7'd20, 1'b0, 0, 4);
+    push_query(7'd23, 1'b0, 16'd7);
+    wait_tokens(tokens_pushed);
+    wait_queries(query_index + 1);
+    wait_cycles(50);
+
+    // Offer B's first beat and A's query at one edge, and C's query two cycles later
+    results_before = results_done;
+    unchecked_before = results_unchecked;
+    result_index = result_end.size();
+    first_index = token_first_cycle.size();
+    last_index = token_last_cycle.size();
+    wait_index = token_first_wait.size();
+    query_index = query_accept_cycle.size();
+    push_tokens(7'd22, 1'b0, 4, 1);
+    push_query(7'd21, 1'b0, 16'd3);
+    query_queue[query_queue.size() - 1].after_first = 0;
+    query_queue[query_queue.size() - 1].settled = 1'b1;
+    push_query(7'd24, 1'b0, 16'd3);
+    query_queue[query_queue.size() - 1].after_first = 0;
+    push_tokens(7'd22, 1'b0, 5, 3);
+    wait_queries(queries_done + 2);
+    if (token_first_cycle[first_index] != query_accept_cycle[query_index])
+      fail($sformatf("ordering_same_cycle_closes_next: the query of A was accepted %0d cycles after B's first beat, not in its cycle",
+                     query_accept_cycle[query_index] - token_first_cycle[first_index]));
+
+    // Allow A's sweep behind B's first query, and one more for B's new pair
+    last = query_accept_cycle[query_index] + 3 * sweep;
+    while (tokens_done < tokens_pushed && cycle < last) @(posedge core_clk);
+    if (tokens_done != tokens_pushed) begin
+      fail("ordering_same_cycle_closes_next: B's tokens 5 to 7 missing after three query times");
+      core_reset(64);
+      return;
+    end
+    note($sformatf("ordering_same_cycle_closes_next: C's query accepted %0d cycles after B's first beat, B's next first beat %0d cycles after it",
+                   query_accept_cycle[query_index + 1] - token_first_cycle[first_index],
+                   token_first_cycle[first_index + 1] - token_first_cycle[first_index]));
+    if (query_accept_cycle[query_index + 1] >= token_first_cycle[first_index + 1])
+      fail("ordering_same_cycle_closes_next: C's query was not accepted before B's next token");
+
+    note("ordering_same_cycle_closes_next: C appends offsets 0 to 3 and is queried at 3");
+    push_tokens(7'd24, 1'b0, 0, 4);
+    push_query(7'd25, 1'b0, 16'd3);
+    last = query_accept_cycle[query_index] + 5 * sweep;
+    while ((results_done < results_before + 4 || tokens_done < tokens_pushed) && cycle < last) @(posedge core_clk);
+    if (results_done != results_before + 4 || tokens_done != tokens_pushed) begin
+      fail("ordering_same_cycle_closes_next: the engine stopped, results or tokens of C missing after five query times");
+      core_reset(64);
+      return;
+    end
+
+    // Check that offset 5 waited for A's query and C's first token for C's empty one, and no longer
+    released = token_last_cycle[last_index + 1] - query_accept_cycle[query_index];
+    note($sformatf("ordering_same_cycle_closes_next: offset 5 went on %0d cycles after the query of A, whose result ended %0d cycles after it",
+                   released, result_end[result_index + 1] - query_accept_cycle[query_index]));
+    if (released < sweep)
+      fail($sformatf("ordering_same_cycle_closes_next: offset 5 went on %0d cycles after the query of A, less than one sweep", released));
+    if (token_last_cycle[last_index + 1] > result_end[result_index + 1] + LATE_RELEASE_CYCLES)
+      fail("ordering_same_cycle_closes_next: offset 5 waited past the result of A's query");
+    released = token_last_cycle[last_index + 4] - token_last_cycle[last_index + 1];
+    note($sformatf("ordering_same_cycle_closes_next: C's first token waited %0d cycles and went on %0d cycles after offset 5, C's empty result ended %0d cycles after offset 5",
+                   token_first_wait[wait_index + 4], released, result_end[result_index + 2] - token_last_cycle[last_index + 1]));
+    if (released < sweep)
+      fail($sformatf("ordering_same_cycle_closes_next: C's first token went on %0d cycles after offset 5, less than one sweep", released));
+    if (token_last_cycle[last_index + 4] > result_end[result_index + 2] + LATE_RELEASE_CYCLES)
+      fail("ordering_same_cycle_closes_next: C's first token waited past C's empty result");
+    if (results_unchecked != unchecked_before)
+      fail($sformatf("ordering_same_cycle_closes_next: %0d results not compared", results_unchecked - unchecked_before));
+    wait_idle();
+    reg_expect(REG_STATUS, 32'hE, "STATUS");
+    slots_expect(32'h0007_0B00, 32'h000B_0C00);
+    check_registers();
+    clear_status();
+  endtask
+
+  // Late queries of A at both layer tags. The first waits for a slot and is
+  // closed by C's first append. The query port takes the second only once
+  // the first has a slot, after that append, so it forms an open pair that
+  // becomes the newer. C's next query sets HOST_ORDER and closes it.
+  task automatic ordering_late_both_tags();
+    int results_before;
+    int query_index;
+    int token_index;
+    int sweep;
+    longint start;
+    longint last;
+    note("ordering_late_both_tags: late queries of both layer tags of A, C's first append between them");
+    sweep = 4096 / kva_pkg::LANES;
+    core_reset(64);
+    wait_cycles(20);
+    push_tokens(7'd56, 1'b0, 0, 4);
+    wait_tokens(tokens_pushed);
+
+    // Queue first beats for t, t+2 and t+4 (A, A, late A) and t+3 and t+7 (B, C), then the other tag's late query
+    results_before = results_done;
+    query_index = query_accept_cycle.size();
+    token_index = token_first_cycle.size();
+    push_query(7'd56, 1'b0, 16'd3);
+    push_query(7'd57, 1'b0, 16'd3);
+    push_append(make_token(7'd58, 1'b0, 16'd8), 3);
+    push_query(7'd56, 1'b0, 16'd3);
+    push_append(make_token(7'd60, 1'b0, 16'd16));
+    push_query(7'd57, 1'b0, 16'd3);
+    foreach (query_queue[k]) query_queue[k].after_first = 0;
+    foreach (append_queue[k]) append_queue[k].barrier = 0;
+    last = cycle + 3 * sweep;
+    while ((token_first_cycle.size() < token_index + 2 || query_accept_cycle.size() < query_index + 4) && cycle < last)
+      @(posedge core_clk);
+    if (token_first_cycle.size() < token_index + 2 || query_accept_cycle.size() < query_index + 4) begin
+      fail("ordering_late_both_tags: the second late query was not accepted within three query times");
+      core_reset(64);
+      return;
+    end
+
+    // Check that the sequence met the cycles it is meant to hit
+    start = query_accept_cycle[query_index];
+    note($sformatf("ordering_late_both_tags: first beats at t+%0d, t+%0d (queries of A), t+%0d (late query), t+%0d (B), t+%0d (C), t+%0d (second late query)",
+                   query_accept_cycle[query_index] - start, query_accept_cycle[query_index + 1] - start,
+                   query_accept_cycle[query_index + 2] - start, token_first_cycle[token_index] - start,
+                   token_first_cycle[token_index + 1] - start, query_accept_cycle[query_index + 3] - start));
+    if (query_accept_cycle[query_index + 1] != start + 2 || query_accept_cycle[query_index + 2] != start + 4 ||
+        token_first_cycle[token_index] != start + 3 || token_first_cycle[token_index + 1] != start + 7)
+      fail("ordering_late_both_tags: the first beats missed their cycles");
+    if (query_accept_cycle[query_index + 3] < start + 2 * sweep)
+      fail("ordering_late_both_tags: the second late query was accepted before A's queries could have finished");
+
+    // Allow three sweeps for A's queries and the first late one, and one more for the way to the port
+    wait_results_within(results_before + 3, start + 4 * sweep);
+    if (results_done != results_before + 3) begin
+      fail("ordering_late_both_tags: the first late query's result did not leave within four query times of A's first query");
+      core_reset(64);
+      return;
+    end
+    reg_expect(REG_STATUS, 32'hC, "STATUS after the first late result");
+
+    // The second late query's pair is open, so its result waits for C's next query
+    wait_cycles(sweep);
+    if (results_done != results_before + 3) fail("ordering_late_both_tags: the second late query's result left before C's next query");
+
+    note("ordering_late_both_tags: C is queried at 16");
+    push_query(7'd61, 1'b0, 16'd16);
+    query_queue[query_queue.size() - 1].after_first = 0;
+    query_queue[query_queue.size() - 1].settled = 1'b1;
+    wait_queries(queries_done + 1);
+    wait_results_within(results_before + 5, query_accept_cycle[query_accept_cycle.size() - 1] + 3 * sweep);
+    if (results_done != results_before + 5) begin
+      fail("ordering_late_both_tags: the results of the second late query and of C did not leave within three query times");
+      core_reset(64);
+      return;
+    end
+    wait_idle();
+    reg_expect(REG_STATUS, 32'hE, "STATUS");
+    slots_expect(32'h0003_1E00, 32'h000D_1C00);
+    check_registers();
+    clear_status();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2541,6 +2910,10 @@ module kva_tb;
       // Items of the ordering run that start with their own core reset, alone
       "ordering_late_no_slot": ordering_late_no_slot();
       "ordering_same_cycle_rows": ordering_same_cycle_rows();
+      "ordering_same_cycle_waits": ordering_same_cycle_waits();
+      "ordering_next_append_with_query": ordering_next_append_with_query();
+      "ordering_same_cycle_closes_next": ordering_same_cycle_closes_next();
+      "ordering_late_both_tags": ordering_late_both_tags();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
