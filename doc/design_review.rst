@@ -328,11 +328,11 @@ readings of these cases.
        case gives the beat as going on, B's query read over offset 0, a new
        pair from offset 1 and 0xA.
      - minor
-     - Open, text only. The interface row should give the outcome of a beat
-       that waits on an earlier query of the older pair as well. The
-       specification's Closing paragraph already allows both outcomes.
-     - none. The verification plan states that no run sends this case. The
-       copy of the testbench showed it.
+     - Text only. The interface row gives the outcome of a beat that waits
+       on an earlier query of the older pair as well. The specification's
+       Closing paragraph already allows both outcomes.
+     - bench run ``ordering`` (``ordering_same_cycle_waits``). The bench
+       reads from ``kv_ready`` on beat 2 whether such a beat waited.
    * - R2
      - A appends offsets 0 to 3. A's last query at 3 and B's first beat at
        offset 0 are accepted in one cycle, one cycle before the host
@@ -344,14 +344,13 @@ readings of these cases.
        append waits, and the integration notes say that every break is
        recorded.
      - serious
-     - Open. Either hold a first beat for one cycle when a query reaches the
-       scoreboard with it, which puts only that query's flop on the append
-       path, needs new ``kv_ready`` text and model runs, and leaves R1 with
-       one outcome. Or set ``HOST_ORDER`` for a query bound to a slot that a
-       first append closes in the query's own cycle, and list the lost row
-       among the contract breaks.
-     - none yet. The copy of the testbench showed both offsets. A's result
-       matched the reference once the overwritten offset was left out.
+     - The scoreboard sets ``HOST_ORDER`` for a query that reaches it with
+       another pair's first beat over a row of its pair, and the reference
+       model does the same. The lost row is listed among the contract
+       breaks, in the interface row and in the integration notes.
+     - bench run ``ordering`` (``ordering_next_append_with_query``, which
+       fails on the scoreboard of commit ``ce4c44f``); reference model test
+       of the next pair's first append with the last query
    * - R3
      - In ``ordering_same_cycle``, whose first beat goes on, the host sends
        a query of the next pair C right after B's first beat, which is legal
@@ -362,10 +361,9 @@ readings of these cases.
        ``STATUS`` reads 0xE. The interface row for this case does not give
        it.
      - minor
-     - Open, text only. The interface row and the integration notes should
-       name it. Exempting that token from the close would need a new rule
-       and model runs.
-     - none. The copy of the testbench showed it.
+     - Text only. The interface row names it. Exempting that token from the
+       close would need a new rule and model runs.
+     - bench run ``ordering`` (``ordering_same_cycle_closes_next``)
    * - R4
      - A's queries are still swept when late queries of A come at both
        layer tags. The first waits for a slot and is closed by C's first
@@ -379,7 +377,6 @@ readings of these cases.
      - minor
      - No rule change. At the ports the second query is a query of a later
        pair with A's identity running ahead, which may take that slot
-       legally. Open, text only. The interface row and the limits should
-       say that only a query that already waits is closed.
-     - none. The copy of the testbench showed it, and the bench's own model
-       gives the same result.
+       legally. Text only. The interface row and the limits say that only a
+       query that already waits is closed.
+     - bench run ``ordering`` (``ordering_late_both_tags``)

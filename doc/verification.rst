@@ -56,15 +56,16 @@ pair closes the newer pair.
 
 A query and a first beat accepted in one cycle reach the scoreboard
 together. A query that matches a slot is judged against the slots before
-the beat, and a query of a new pair after it. When the query is of the
-older pair, the beat goes on first and the newer pair is closed behind it.
-A first beat of the newer pair that no earlier query can hold then
-overwrites its row before the query reads it, as the interface document
-gives for this case, and the bench leaves that offset out of the query's
-window. Where an earlier query of the older pair is still unanswered, the
-beat may wait, which the bench cannot tell at the ports. The query's result
-is then not compared, but the newer pair is still modelled as if the beat
-had gone on, so no run sends this case.
+the beat, and a query of a new pair after it. The query does not hold the
+beat, so a beat of another pair that goes on over a row of the query's pair
+overwrites that row. The bench then leaves that offset out of the query's
+window and expects ``HOST_ORDER``. A query of the older pair closes the
+newer pair, behind the beat if the beat goes on. Where an earlier query of
+another pair is still unanswered, the beat may wait, and the bench cannot
+tell which when it hands the beat over. It models the query and the beat
+two cycles later, once ``kv_ready`` on beat 2 shows whether the beat waited
+(see below). A beat that waited finds the newer pair closed, so that pair
+has no token and all of its tokens form the new pair.
 
 The expected result of a query is computed when the first beat of its
 result leaves, from the tokens of that instance between the first offset
@@ -142,8 +143,10 @@ token shows ``kv_ready`` low on beat 2 until the first beat goes on. The
 bench decides whether a hold is allowed when it hands over beat 0, from its
 slot model. A query counts as unanswered from the acceptance of its first
 beat until its result leaves, which covers the shorter unfinished time of the
-specification. Every run prints the tokens that waited and for how many
-cycles.
+specification. A pair closed while its queries waited for a slot takes the
+older slot ahead of any later first append, so the first append of a pair
+with no slot may also wait while such a query is unanswered. Every run
+prints the tokens that waited and for how many cycles.
 
 Runs
 ----
@@ -231,8 +234,12 @@ Run                 Traffic and checks
                     ``ordering_reuse_waiting``, ``ordering_late_ahead`` and
                     ``ordering_late_blocks_older``, and a query of the older
                     pair accepted with the newer pair's first beat
-                    (see below). Then ``ordering_late_no_slot`` and
-                    ``ordering_same_cycle_rows``, each from a core reset,
+                    (see below). Then ``ordering_late_no_slot``,
+                    ``ordering_same_cycle_rows``,
+                    ``ordering_same_cycle_waits``,
+                    ``ordering_next_append_with_query``,
+                    ``ordering_same_cycle_closes_next`` and
+                    ``ordering_late_both_tags``, each from a core reset,
                     which also run alone with ``+test=`` and their names.
 ``random``          Ten pairs of random set, sequence, tile, first offset and
                     length, with queries ahead of or behind the appends,
@@ -257,106 +264,170 @@ that stays late after this fails the run.
 
 The ``ordering`` run sends these sequences:
 
-============================== ==================================================
-Test                           Sequence
-============================== ==================================================
-``ordering_short_newer``       Right after reset, A appends offset 0 only and
-                               sends queries at 0 and 3, then B (A's layers,
-                               other sequence bit) appends offsets 0 to 3. B's
-                               first token waits on A's query at 3, which closes
-                               A. Both of A's results must leave, the one at 3
-                               from offset 0 only, with ``SHORT_WINDOW`` set.
-``ordering_query_ahead``       Pair A appends 8 tokens 30 cycles apart. A query of
-                               pair B follows A's first append, then B's tokens.
-                               B's result must cover B's tokens only.
-``ordering_slot_in_flight``    A appends one token, B (same layers, other
-                               sequence bit) appends 4. A query of C, with A's
-                               identity, is sent right after B's first beat, so
-                               that A's token may still be in flight.
-``ordering_pair_reuse``        A appends offsets 1 to 3 and sends six queries, B
-                               and then C (A's identity again) follow, so that
-                               C's first append arrives while A's queries are
-                               still queued. A's results and C's must match.
-``ordering_reuse_closing``     A appends offsets 2 and 3, B one token, and C (A's
-                               identity) offsets 0 to 3 right behind. If C matched
-                               A's closing slot, its window would start at 2 and
-                               ``APPEND_ORDER`` would be set.
-``ordering_first_beat_waits``  A (set 23) appends offsets 0 to 3 with a query
-                               at 3, and B (set 24) appends offsets 0 to 3 with
-                               no query, so that B's first token waits on A's
-                               rows. A query of C (set 25) at offset 2 must be
-                               accepted in the cycle after B's first beat, then C
-                               appends offsets 0 to 3. C's result must hold its
-                               offsets 0 to 2, and ``STATUS`` must read 0.
-``ordering_reuse_waiting``     The same timing with A, B and C on one set and
-                               tile, B with the other sequence bit and C with A's
-                               identity. C queries offset 1 and appends offsets 0
-                               and 1, and its result must hold those two tokens
-                               with ``STATUS`` at 0.
-``ordering_late_ahead``        Sets 10, 11 and 12 append offsets 0 to 3 in tile 0
-                               with no query. A late query of set 11 at offset 3
-                               follows set 12's first append and must leave
-                               ``STATUS`` at 0. A query of set 12 at offset 3
-                               must set ``HOST_ORDER`` and close the late pair,
-                               whose result must leave as 64 zeros within three
-                               sweeps with no further append. Set 13 then
-                               appends offsets 0 to 3 with a query at 3. Its
-                               first token must not go on before two sweeps
-                               after the query of set 12 (2 x 4096/``LANES``
-                               cycles), nor more than 64 cycles after that
-                               query's result. Set 12's result must hold its
-                               offsets 0 to 3, and ``STATUS`` must read 0xE.
-``ordering_late_blocks_older`` A decode host. Pair A (tag 20) appends offsets
-                               0 to 9 and is queried at 9. After that result, B
-                               (tag 22) appends offset 0, and a late query of A at
-                               9 and a query of B at 0 follow with no append.
-                               Both results must leave within three query times
-                               of B's query, the late one first as 64 zeros, and
-                               ``STATUS`` must read 0xE. B then appends offset 1
-                               and is queried at 1, and C (tag 24) appends offset
-                               0 and is queried. C's first token may wait at most
-                               two cycles, one to close B and one to take its
-                               slot.
-``ordering_same_cycle``        A (tag 20) appends offsets 0 to 3, and a query of
-                               B (tag 23) at 7 runs ahead. Beat 0 of B's first
-                               append at offset 4 and beat 0 of a query of A at 3
-                               are accepted in one cycle, which the bench checks.
-                               B then appends offsets 5 to 7, which form a new
-                               pair. B's result must hold offset 4 alone and A's
-                               result A's offsets 0 to 3. Offset 5 must go on no
-                               sooner than one sweep after the query of A and at
-                               most 64 cycles after its result. ``STATUS`` must
-                               read 0xA, and both slots are compared with the
-                               model.
-``ordering_late_no_slot``      After a core reset, A (tag 56) appends offsets 0
-                               to 3. The bench checks that the first beats of two
-                               queries of A at 3 (tags 56 and 57) are accepted at
-                               cycles t and t+2, B's only token (tag 58, offset
-                               8) at t+3, a late query of A at 3 at t+4 and C's
-                               only token (tag 60, offset 16) at t+7. C's first
-                               append must close the late pair, whose result must
-                               leave as 64 zeros within four query times of t
-                               with no further traffic. C then appends offsets 17
-                               to 19 and is queried at 19 and 17, and D (tag 62)
-                               appends offset 0 and is queried, which settles
-                               both slots. ``STATUS`` must read 0xC after each
-                               step.
-``ordering_same_cycle_rows``   After a core reset, A (tag 28) appends offsets 0
-                               to 3 and a query of B (tag 30) at 3 runs ahead.
-                               200 cycles later beat 0 of B's first append at
-                               offset 0 and beat 0 of a query of A at 3 are
-                               accepted in one cycle, which the bench checks, and
-                               B appends offsets 1 to 3. Both results and B's
-                               four tokens must be in within three query times of
-                               A's query. B's result must hold offset 0 alone and
-                               A's result A's offsets 1 to 3, because B's first
-                               beat overwrites A's offset 0. Offset 1 must go on
-                               as offset 5 does in ``ordering_same_cycle``, and
-                               ``STATUS`` must read 0xA, with both slots compared
-                               with the model. C (tag 32) then appends offsets 0
-                               to 3 and is queried at 3 and 2, and ``STATUS``
-                               must read 0.
-============================== ==================================================
+=================================== ==================================================
+Test                                Sequence
+=================================== ==================================================
+``ordering_short_newer``            Right after reset, A appends offset 0 only and
+                                    sends queries at 0 and 3, then B (A's layers,
+                                    other sequence bit) appends offsets 0 to 3. B's
+                                    first token waits on A's query at 3, which closes
+                                    A. Both of A's results must leave, the one at 3
+                                    from offset 0 only, with ``SHORT_WINDOW`` set.
+``ordering_query_ahead``            Pair A appends 8 tokens 30 cycles apart. A query of
+                                    pair B follows A's first append, then B's tokens.
+                                    B's result must cover B's tokens only.
+``ordering_slot_in_flight``         A appends one token, B (same layers, other
+                                    sequence bit) appends 4. A query of C, with A's
+                                    identity, is sent right after B's first beat, so
+                                    that A's token may still be in flight.
+``ordering_pair_reuse``             A appends offsets 1 to 3 and sends six queries, B
+                                    and then C (A's identity again) follow, so that
+                                    C's first append arrives while A's queries are
+                                    still queued. A's results and C's must match.
+``ordering_reuse_closing``          A appends offsets 2 and 3, B one token, and C (A's
+                                    identity) offsets 0 to 3 right behind. If C matched
+                                    A's closing slot, its window would start at 2 and
+                                    ``APPEND_ORDER`` would be set.
+``ordering_first_beat_waits``       A (set 23) appends offsets 0 to 3 with a query
+                                    at 3, and B (set 24) appends offsets 0 to 3 with
+                                    no query, so that B's first token waits on A's
+                                    rows. A query of C (set 25) at offset 2 must be
+                                    accepted in the cycle after B's first beat, then C
+                                    appends offsets 0 to 3. C's result must hold its
+                                    offsets 0 to 2, and ``STATUS`` must read 0.
+``ordering_reuse_waiting``          The same timing with A, B and C on one set and
+                                    tile, B with the other sequence bit and C with A's
+                                    identity. C queries offset 1 and appends offsets 0
+                                    and 1, and its result must hold those two tokens
+                                    with ``STATUS`` at 0.
+``ordering_late_ahead``             Sets 10, 11 and 12 append offsets 0 to 3 in tile 0
+                                    with no query. A late query of set 11 at offset 3
+                                    follows set 12's first append and must leave
+                                    ``STATUS`` at 0. A query of set 12 at offset 3
+                                    must set ``HOST_ORDER`` and close the late pair,
+                                    whose result must leave as 64 zeros within three
+                                    sweeps with no further append. Set 13 then
+                                    appends offsets 0 to 3 with a query at 3. Its
+                                    first token must not go on before two sweeps
+                                    after the query of set 12 (2 x 4096/``LANES``
+                                    cycles), nor more than 64 cycles after that
+                                    query's result. Set 12's result must hold its
+                                    offsets 0 to 3, and ``STATUS`` must read 0xE.
+``ordering_late_blocks_older``      A decode host. Pair A (tag 20) appends offsets
+                                    0 to 9 and is queried at 9. After that result, B
+                                    (tag 22) appends offset 0, and a late query of A at
+                                    9 and a query of B at 0 follow with no append.
+                                    Both results must leave within three query times
+                                    of B's query, the late one first as 64 zeros, and
+                                    ``STATUS`` must read 0xE. B then appends offset 1
+                                    and is queried at 1, and C (tag 24) appends offset
+                                    0 and is queried. C's first token may wait at most
+                                    two cycles, one to close B and one to take its
+                                    slot.
+``ordering_same_cycle``             A (tag 20) appends offsets 0 to 3, and a query of
+                                    B (tag 23) at 7 runs ahead. Beat 0 of B's first
+                                    append at offset 4 and beat 0 of a query of A at 3
+                                    are accepted in one cycle, which the bench checks.
+                                    B then appends offsets 5 to 7, which form a new
+                                    pair. B's result must hold offset 4 alone and A's
+                                    result A's offsets 0 to 3. Offset 5 must go on no
+                                    sooner than one sweep after the query of A and at
+                                    most 64 cycles after its result. ``STATUS`` must
+                                    read 0xA, and both slots are compared with the
+                                    model.
+``ordering_late_no_slot``           After a core reset, A (tag 56) appends offsets 0
+                                    to 3. The bench checks that the first beats of two
+                                    queries of A at 3 (tags 56 and 57) are accepted at
+                                    cycles t and t+2, B's only token (tag 58, offset
+                                    8) at t+3, a late query of A at 3 at t+4 and C's
+                                    only token (tag 60, offset 16) at t+7. C's first
+                                    append must close the late pair, whose result must
+                                    leave as 64 zeros within four query times of t
+                                    with no further traffic. C then appends offsets 17
+                                    to 19 and is queried at 19 and 17, and D (tag 62)
+                                    appends offset 0 and is queried, which settles
+                                    both slots. ``STATUS`` must read 0xC after each
+                                    step.
+``ordering_same_cycle_rows``        After a core reset, A (tag 28) appends offsets 0
+                                    to 3 and a query of B (tag 30) at 3 runs ahead.
+                                    200 cycles later beat 0 of B's first append at
+                                    offset 0 and beat 0 of a query of A at 3 are
+                                    accepted in one cycle, which the bench checks, and
+                                    B appends offsets 1 to 3. Both results and B's
+                                    four tokens must be in within three query times of
+                                    A's query. B's result must hold offset 0 alone and
+                                    A's result A's offsets 1 to 3, because B's first
+                                    beat overwrites A's offset 0. Offset 1 must go on
+                                    as offset 5 does in ``ordering_same_cycle``, and
+                                    ``STATUS`` must read 0xA, with both slots compared
+                                    with the model. C (tag 32) then appends offsets 0
+                                    to 3 and is queried at 3 and 2, and ``STATUS``
+                                    must read 0.
+``ordering_same_cycle_waits``       After a core reset, A (tag 28) appends offsets 0
+                                    to 3 and is queried at 3, and a query of B (tag
+                                    30) at 3 runs ahead. 50 cycles later beat 0 of
+                                    B's first append at offset 0 and beat 0 of a
+                                    second query of A at 3 are accepted in one cycle,
+                                    which the bench checks, and B appends offsets 1
+                                    to 3. B's first token waits on A's first query,
+                                    so the query closes B with no token. All three
+                                    results and B's tokens must be in within four
+                                    query times of A's second query. B's query must
+                                    end as 64 zeros and A's second result must hold
+                                    A's offsets 0 to 3. B's first token must go on no
+                                    sooner than one sweep after A's second query and
+                                    at most 64 cycles after its result. ``STATUS``
+                                    must read 0xE, ``SLOT0`` 0x000B0F00 (B's new
+                                    pair) and ``SLOT1`` 0x00050F00 (B's first pair,
+                                    closed with no token). B is then queried at 3
+                                    over its four tokens.
+``ordering_next_append_with_query`` Three cases, each after a core reset. A (tag 28)
+                                    appends offsets 0 to 3, 0 to 39 and 0 to 3. 50
+                                    cycles later beat 0 of A's query at its last
+                                    offset and beat 0 of B's (tag 30) first append at
+                                    offset 0, 36 and 8 are accepted in one cycle,
+                                    which the bench checks, and B appends the next
+                                    offset. In the first two cases B's first token
+                                    goes on over A's rows, so A's result must lack
+                                    that offset, ``STATUS`` must read 0x2 and B's
+                                    second token must wait for A's query. In the
+                                    third case A's result must hold offsets 0 to 3
+                                    and ``STATUS`` must read 0. A's result and B's
+                                    tokens must be in within two query times. B is
+                                    then queried over its two tokens, and ``SLOT0``
+                                    must read 0x00070E00 and ``SLOT1`` 0x000B0F00.
+``ordering_same_cycle_closes_next`` After a core reset, the sequence of
+                                    ``ordering_same_cycle``, and a query of C (tag 24)
+                                    at 3 accepted two cycles after B's first beat and
+                                    before B's offset 5. It waits for a slot, so
+                                    offset 5, the first append of B's new pair,
+                                    closes it, and its result must be 64 zeros. B's
+                                    tokens must be in within three query times of the
+                                    query of A, and offset 5 must go on as in
+                                    ``ordering_same_cycle``. C then appends offsets 0
+                                    to 3 and is queried at 3 (tag 25). C's first
+                                    token must go on no sooner than one sweep after
+                                    offset 5 and at most 64 cycles after C's empty
+                                    result, and all four results must be in within
+                                    five query times. ``STATUS`` must read 0xE,
+                                    ``SLOT0`` 0x00070B00 and ``SLOT1`` 0x000B0C00.
+``ordering_late_both_tags``         After a core reset, the sequence of
+                                    ``ordering_late_no_slot`` with a late query of
+                                    A's other tag (57) behind C's first append. The
+                                    query port must take it no sooner than two sweeps
+                                    after A's first query, once the first late query
+                                    has a slot. The first late result must be 64
+                                    zeros within four query times of A's first
+                                    query, with ``STATUS`` at 0xC, and the second
+                                    late result must not leave in the next sweep. C
+                                    is then queried at 16 (tag 61), which sets
+                                    ``HOST_ORDER`` and closes the second late pair.
+                                    Both results must leave within three query times,
+                                    the late one as 64 zeros. ``STATUS`` must read
+                                    0xE, ``SLOT0`` 0x00031E00 (C, the older) and
+                                    ``SLOT1`` 0x000D1C00 (the second late pair, newer
+                                    and closed).
+=================================== ==================================================
 
 ``ordering_pair_two_ahead`` breaks the host contract and is not sent.
 
@@ -370,9 +441,11 @@ What is not checked
   usual rules, but its result is compared only where its window was
   committed before it was sent and cannot be rewritten before it finishes:
   the host-order case of ``errors``, set 12 in ``ordering_late_ahead``, B's
-  queries in ``ordering_late_blocks_older`` and A's queries in
-  ``ordering_same_cycle`` and ``ordering_same_cycle_rows``. Elsewhere only
-  its ``STATUS`` bit and its four beats are checked.
+  queries in ``ordering_late_blocks_older``, A's queries in
+  ``ordering_same_cycle``, ``ordering_same_cycle_rows``,
+  ``ordering_same_cycle_waits`` and ``ordering_same_cycle_closes_next``, and
+  C's query in ``ordering_late_both_tags``. Elsewhere only its ``STATUS`` bit
+  and its four beats are checked.
 * A first append of a pair with no slot may wait while the older slot's pair
   is still open, because it must close that pair before it takes the slot.
   The interface document's list of ``kv_ready`` holds does not name this
@@ -390,19 +463,25 @@ What is not checked
 * A hold that the ordering rules require but that does not happen is seen
   only through the results it corrupts. The ``pairs`` run,
   ``ordering_first_beat_waits``, ``ordering_reuse_waiting``,
-  ``ordering_late_ahead``, ``ordering_same_cycle``,
-  ``ordering_same_cycle_rows`` and the host-order case of ``errors`` check
-  that a first append waited. Only these last four and
-  ``ordering_late_blocks_older`` bound how long a hold lasts. Elsewhere the
-  bench checks only that the token goes on before the watchdog.
+  ``ordering_next_append_with_query`` and the items that bound a hold check
+  that a token waited. ``ordering_late_ahead``, ``ordering_same_cycle``,
+  ``ordering_same_cycle_rows``, ``ordering_same_cycle_waits``,
+  ``ordering_same_cycle_closes_next``, ``ordering_late_blocks_older`` and
+  the host-order case of ``errors`` bound how long a hold lasts. Elsewhere
+  the bench checks only that the token goes on before the watchdog.
 * ``STALLS`` is compared only when ``kv_valid`` was low during the 16 cycles
   after each core reset.
 * A pair closed before any token of it was appended is tested by the late
-  queries of ``ordering_late_ahead`` and ``ordering_late_blocks_older`` and
-  by the host-order case of ``errors``.
+  queries of ``ordering_late_ahead``, ``ordering_late_blocks_older`` and
+  ``ordering_late_both_tags``, by B's first pair in
+  ``ordering_same_cycle_waits``, by C's first query in
+  ``ordering_same_cycle_closes_next`` and by the host-order case of
+  ``errors``.
 * Only ``ordering_late_blocks_older`` waits for each result before its next
   append, as a decode host does.
-* A second late query (specification, "Limits") is not sent.
+* A second late query sent while the first one's pair holds the newer slot
+  (specification, "Limits") is not sent. One that comes after the closing
+  append is ``ordering_late_both_tags``.
 * Scan is not exercised here. ``scan_en`` and ``scan_in`` are held at 0.
 * Staging writes are not seen at the ports, so the rate check allows one
   cycle for every word of a later result that could have been written, which
@@ -424,11 +503,11 @@ Verilator writes 5.7 MB of C++ and the build takes about 25 s with four jobs.
 All twelve runs pass and take 3.4 s to 5.6 s together, depending on the
 load of the machine. The ``random`` run also passes with seeds 1, 2 and 4
 to 11.
-The ``ordering`` row is from the run at commit ``7a69ca4`` with
-``BENCH_THREADS=3``, on the scoreboard that closes the newer pair also when
-its first beat meets a query of the older pair. There all twelve runs pass
-in 6.9 s together, and the ``random`` run passes with seeds 1, 2 and 4 to
-11 as well.
+The ``ordering`` row is from the run at commit ``a6062c9`` with
+``BENCH_THREADS=3``, on the scoreboard that records a row lost to a
+same-cycle first beat (commit ``802eea8``). There Verilator writes 8.9 MB
+of C++, all twelve runs pass in 7.0 s to 9.4 s together, and the
+``random`` run passes with seeds 1, 2 and 4 to 11 as well.
 
 =================== ======= ===============================================
 Run                 Verdict Figures and tokens that waited
@@ -444,7 +523,7 @@ Run                 Verdict Figures and tokens that waited
 ``errors``          pass    all four ``STATUS`` bits
 ``vectors``         pass    all 72 results agree with the model files
 ``random``          pass    8 tokens waited, at most 3962 cycles
-``ordering``        pass    15 tokens waited, at most 4087 cycles
+``ordering``        pass    19 tokens waited, at most 4087 cycles
 =================== ======= ===============================================
 
 Before the rule for a waiting token was settled, 7 of the 12 runs failed on
@@ -471,6 +550,7 @@ fifth           9323e44 29 of 30         19 of 20         2
 seventh         a34eb74 28 of 30         19 of 20         3
 eighth          ae400a3 28 of 30         19 of 20         3
 ninth           7a69ca4 28 of 30         19 of 20         3
+tenth           a6062c9 28 of 30         19 of 20         3
 =============== ======= ================ ================ ==================
 
 The bars are 26 of 30 and 14 of 20. The first run was made at 8 lanes and
@@ -528,7 +608,13 @@ now also queries a tile of equal scores and large values, which reaches bits
 the highest that the ports can reach. The eighth run, on that bench, gave
 the same figures and survivors. The ninth run (``-j 3``), on the mended
 scoreboard, gave them again, with no survivor in the scoreboard. Coverage
-in the same sign-off run reached 100% of 1,672 lines and 834 branches.
+in the same sign-off run reached 100% of 1,672 lines and 834 branches. The
+tenth run, on the scoreboard of commit ``802eea8`` with the four items of
+the review of waiting and same-cycle queries, gave the same figures,
+survivors and coverage (``signoff run signoff/kva_engine.toml --only
+lock,design,bench,mutants,coverage -j 3``, SIGNOFF PARTIAL with all five
+checks passed). Its draw holds two scoreboard mutants, and both are
+caught.
 
 The slice's own sign-off configuration draws its mutants inside the slice
 and runs them on the engine's bench. Its first draw (run route_1) left four
@@ -624,6 +710,49 @@ Older pair's busy flag counting    ``ordering_same_cycle_rows``: B's first
 the query of its own cycle         token waits on beat 2, A's result differs
                                    from offsets 1 to 3, ``STATUS`` reads 0xE
                                    and the slots differ (7 mismatches).
+================================== ============================================
+
+The four items of the review of waiting and same-cycle queries pass on
+the RTL. In ``ordering_same_cycle_waits`` B's first token waits 3032
+cycles and goes on 3035 cycles after A's second query, whose result ends
+3182 cycles after it. In ``ordering_next_append_with_query`` B's second
+token waits 1035 cycles in the first two cases and none in the third. In
+``ordering_same_cycle_closes_next`` offset 5 goes on 2060 cycles after the
+query of A, and C's first token waits 1025 cycles and goes on 1038 cycles
+after offset 5, 147 cycles before C's empty result ends. In
+``ordering_late_both_tags`` the second late query is accepted at t+2067.
+They were run on these copies, the first with ``BENCH_RUNS=test=ordering``
+and the others with the four items alone:
+
+================================== ============================================
+Copy                               Result
+================================== ============================================
+Scoreboard of commit ``ce4c44f``,  ``ordering_next_append_with_query`` fails
+which sets no bit for a row lost   in its first two cases, for example
+to a same-cycle first beat         ``register STATUS after A's result reads
+                                   00000000, expected 00000002``. The run has
+                                   6 mismatches, all ``STATUS`` reads, and
+                                   every other item passes.
+Host-order close left out while    ``ordering_same_cycle_waits`` stops with
+the first beat waits               results or tokens of B missing after four
+                                   query times.
+No waiting query closed by a first ``ordering_same_cycle_closes_next``: C's
+append                             query returns tokens where 64 zeros are
+                                   expected, C's first token goes on 13
+                                   cycles after offset 5 and ``STATUS`` reads
+                                   0xA (7 mismatches).
+                                   ``ordering_late_both_tags``: the first
+                                   late result does not leave within four
+                                   query times.
+Query port not held for a query    ``ordering_late_both_tags``: the second
+that waits for a slot              late query is accepted before A's queries
+                                   could have finished.
+Bench model taking a same-cycle    ``ordering_same_cycle_waits``: A's second
+first beat that may wait as gone   result, the slots and B's later result
+on                                 differ (10 mismatches).
+Bench model without the hold for a ``ordering_same_cycle_closes_next``:
+closed pair of waiting queries     ``kv_ready low on beat 2 of token 0 with
+                                   no query of another pair unanswered``.
 ================================== ============================================
 
 The checks that these copies do not reach were seen to fail on a copy of the
