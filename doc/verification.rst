@@ -446,11 +446,11 @@ What is not checked
   ``ordering_same_cycle_waits`` and ``ordering_same_cycle_closes_next``, and
   C's query in ``ordering_late_both_tags``. Elsewhere only its ``STATUS`` bit
   and its four beats are checked.
-* A first append of a pair with no slot may wait while the older slot's pair
-  is still open, because it must close that pair before it takes the slot.
-  The interface document's list of ``kv_ready`` holds does not name this
-  case, which only a late query leads to. The RTL holds C's first token in
-  ``ordering_late_blocks_older`` for one cycle, and the bench allows two.
+* A first append of a pair with no slot waits one cycle while the older
+  slot's pair is still open, because it must close that pair before it
+  takes the slot. Only a late query leads to this. The RTL holds C's first
+  token in ``ordering_late_blocks_older`` for one cycle, and the bench
+  allows two.
 * The time from a query to its first result beat is not checked against
   the figure in the interface document (section "Top-level ports").
 * ``q_ready`` is checked only around a core reset and with ``Q_EN`` at 0. Its
