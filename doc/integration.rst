@@ -88,9 +88,11 @@ not wait for the late query's own result.
 
 A query of the older pair (``STATUS.HOST_ORDER``) closes the newer pair, even
 when it meets that pair's first append. The newer pair's later tokens then
-start a new window, which its earlier queries do not see. A query sent in
-the same cycle as the next pair's first append can lose the row that the
-append overwrites, which also sets ``STATUS.HOST_ORDER``.
+start a new window, which its earlier queries do not see, and the first
+token of that window closes a query of a later pair that already waits for
+a slot, which then ends empty. A query sent in the same cycle as the next
+pair's first append can lose the row that the append overwrites, which also
+sets ``STATUS.HOST_ORDER``.
 
 The engine cannot tell some breaks from legal traffic, and these can stop a
 host that waits for results (specification, section "Ordering rules",
