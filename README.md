@@ -103,32 +103,36 @@ specification allows the append broadcast no register stage, because of its
 6-cycle visibility bound. From here on an RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit.
 
-Three changes have been made since the freeze, each with its reason in its
+Five changes have been made since the freeze, each with its reason in its
 commit:
 
 * c099c24, for the `o_ready` misses above and the 90 ps slew limit of
   revision A1: the output stage holds two entries and drives `o_data`
   through a multiplexer with a registered read pointer, so `o_ready` reaches
-  15 flops instead of the load select of 257 data registers. The ports
-  behave cycle for cycle as before, and the bench figures are unchanged.
+  15 flops instead of the load select of 257 data registers.
 * ec24f55: a query of a pair with no slot takes the older slot only while no
-  first beat stands in the append edge register. The pipeline protocol
-  model found that legal traffic could otherwise close such a query's pair
-  before any append (`ordering_first_beat_waits`).
-* c26dd6c (change 9 of `doc/ordering.rst`): a query that matches the older
-  slot closes the newer pair while that pair has no append, so that a late
-  query of an old pair cannot hold a host that waits for results. A review
-  of the specification found the case (T1 in `doc/design_review.rst`). The
-  bench's `errors` run and `ordering_late_ahead` expect its outcome, and the
-  `ordering` run also sends `ordering_late_blocks_older` and a query of the
-  older pair accepted with the newer pair's first beat.
+  first beat stands in the append edge register (`ordering_first_beat_waits`
+  in the pipeline protocol model).
+* c26dd6c: a query that matches the older slot closes the newer pair, so
+  that a late query cannot hold a host that waits for results (T1 in the
+  design review).
+* b1cf0e0, for three faults seen at the ports, each first shown by a test
+  that failed: a pair's first append closes the queries of other pairs that
+  wait for a slot, which then take a slot as closed pairs
+  (`ordering_late_no_slot`); a query of the older pair closes the newer pair
+  even when that pair's first beat goes on in the same cycle
+  (`ordering_same_cycle_rows`); and at 8 lanes the slice's key and value
+  read-ahead holds 8 words, so that an eight-beat append burst no longer
+  slows a sweep (the slice unit bench's burst step). At 4 lanes the slice is
+  unchanged.
+* 802eea8, for finding R2 of the design review: a query that reaches the
+  scoreboard with another pair's first beat over its rows sets
+  `STATUS.HOST_ORDER`, because the beat overwrites a row of its window.
 
-Run `engine_route_4` placed the engine with c099c24 and built its tree, but
-stopped in global routing. Run `engine_route_8` was the first layout with
-all three changes; there the `o_ready` paths to the output edge missed
-setup by 0.5 ps on one endpoint (`u_o_edge/valid_reg`) at SS. In run
-`engine_route_9` every path meets setup (+6.9 ps at SS), and in runs
-`engine_route_10` (+9.8 ps) and `engine_route_11` (+12.9 ps) too.
+The engine's layouts up to run `engine_route_13` (variants `r14` and `a1`)
+hold the first three changes only. The last two change the top's
+scoreboard, so the engine must be laid out again; the slice at 4 lanes and
+the merge keep their logic.
 
 The outline that the utilization targets gave is 246.716 x 402.3 um for the
 engine, with the slice at 203.256 x 79.92 um and the merge at 203.256 x
