@@ -32,6 +32,7 @@ const
   CLOSE_NEWER_ON_HOST_ORDER: true;
   CLOSE_WAITING_QUERIES: true;
   CLOSE_NEWER_WITH_FIRST_BEAT: true;
+  RECORD_SAME_CYCLE_OVERWRITE: true;
 
 type
   slice_t: 0..SLICES-1;
@@ -112,6 +113,7 @@ var
   late_query: qid_t;
   late_released: boolean;
   late_waiting: boolean;
+  late_served: boolean;
 
   -- ports
   query_port: qid_t;
@@ -419,6 +421,7 @@ begin
   undefine late_query;
   late_released := false;
   late_waiting := false;
+  late_served := false;
   undefine query_port;
   query_port_valid := false;
   append_port_valid := false;
@@ -907,21 +910,24 @@ begin
   tidy();
 end;
 
--- A late query accepted in the cycle of the next pair's first append, once that pair has a
--- query, is judged with it against the slots before that cycle. The append's write-after-read
--- check does not count the query yet. Sending and accepting are one step, because sending
--- changes nothing that the top reads.
+-- A late query accepted in the cycle of the next pair's first append is judged with it against
+-- the slots before that cycle. The append's write-after-read check does not count the query
+-- yet. Sending and accepting are one step, because sending changes nothing that the top reads.
+-- While the next pair has no query, the late query is sent only at the offset of that append,
+-- to keep the run within its time limit.
 ruleset o: offset_t do
   rule "host sends a late query that the top accepts with the next pair's first append"
     LATE_BREAKS & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
-    & !isundefined(highest_query[append_pair]) & !query_port_valid & next_qid < QUERIES
+    & !query_port_valid & next_qid < QUERIES
     & queue_count < 2 & !query_waits()
     & append_port_valid & !append_held & write_count < DEPTH & append_instance = append_pair
     & append_offset = first_sent[append_pair] & last_sent[append_pair] = first_sent[append_pair]
+    & (o = append_offset | !isundefined(highest_query[append_pair]))
     & (isundefined(pair_of[append_pair + 1])
        | pair_of[append_pair + 1] != pair_of[append_pair - 1])
   ==>
-  var x: slot_or_none_t; newer_slot: slot_t; beat_newer: boolean;
+  var x: slot_or_none_t; newer_slot: slot_t; beat_newer: boolean; target: slot_or_none_t;
+      overwritten: boolean;
   begin
     broken := BREAK_LATE;
     send_query(append_pair - 1, pair_of[append_pair - 1], o);
@@ -933,8 +939,27 @@ ruleset o: offset_t do
     x := slot_of(query[query_port].pair);
     newer_slot := newer;
     beat_newer := slot_of(pair_of[append_instance]) = newer;
+
+    -- note a first beat that goes on over the query's appended range
+    overwritten := false;
+    target := append_slot();
+    if target != 2 & x = 1 - target then
+      if slot[x].appended then
+        overwritten := slot[x].first <= append_offset & append_offset <= slot[x].last;
+      endif;
+    endif;
+
     accept_append();
     accept_query(x, newer_slot, beat_newer);
+
+    -- the query counts against its slot only once it is queued, so it did not hold the beat
+    if RECORD_SAME_CYCLE_OVERWRITE & overwritten then
+      host_order := true;
+    endif;
+
+    -- a query bound to its own pair as the newer that loses no row is served like one
+    -- accepted a cycle earlier
+    late_served := x = newer_slot & !overwritten;
     tidy();
   end;
 end;
@@ -1180,7 +1205,7 @@ invariant "short window not recorded"
   broken = BREAK_SHORT & host_done() & engine_idle() -> short_window;
 
 invariant "late query not recorded"
-  broken = BREAK_LATE & host_done() & engine_idle() -> host_order;
+  broken = BREAK_LATE & host_done() & engine_idle() & !late_served -> host_order;
 
 -- Every rule advances the run, so a state without a successor is a deadlock
 rule "run ends"

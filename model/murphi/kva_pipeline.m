@@ -31,6 +31,7 @@ const
   CLOSE_NEWER_ON_HOST_ORDER: true;
   CLOSE_WAITING_QUERIES: true;
   CLOSE_NEWER_WITH_FIRST_BEAT: true;
+  RECORD_SAME_CYCLE_OVERWRITE: true;
 
 type
   slice_t: 0..SLICES-1;
@@ -131,6 +132,8 @@ var
   late_query: qid_t;
   late_released: boolean;
   late_waiting: boolean;
+  late_with_beat: boolean;
+  late_served: boolean;
 
   -- ports, driven by the host between clock edges
   q_valid: boolean;
@@ -528,6 +531,8 @@ begin
   undefine late_query;
   late_released := false;
   late_waiting := false;
+  late_with_beat := false;
+  late_served := false;
   q_valid := false;
   undefine q_qid;
   kv_valid := false;
@@ -696,13 +701,11 @@ ruleset o: offset_t do
   end;
 end;
 
--- A late query follows the next pair's first append, or comes with its first beat once that
--- pair has a query
+-- A late query follows the next pair's first append, or comes with its first beat
 ruleset o: offset_t do
   rule "host raises a late query"
     LATE_BREAKS & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
     & !isundefined(first_sent[append_pair]) & !q_valid & next_qid < QUERIES
-    & (accepted[append_pair] | !isundefined(highest_query[append_pair]))
     & (isundefined(pair_of[append_pair + 1])
        | pair_of[append_pair + 1] != pair_of[append_pair - 1])
   ==>
@@ -806,6 +809,7 @@ var
   port_slot: slot_or_none_t;
   port_newer: slot_t;
   late_accepted: boolean;
+  overwritten: boolean;
 begin
   -- sample registered outputs before the edge
   for y: slot_t do
@@ -1005,6 +1009,7 @@ begin
   head_first := false;
   head_newer := false;
   go := true;
+  overwritten := false;
   if append_count > 0 then
     b := append_fifo[0];
     head_first := !b.last;
@@ -1039,6 +1044,15 @@ begin
         endif;
         go := false;
       else
+        -- note a first beat that goes on over the appended range of the query judged with it
+        if query_edge_valid then
+          if port_slot = 1 - append_slot() then
+            if slot[port_slot].appended then
+              overwritten := slot[port_slot].first <= b.offset & b.offset <= slot[port_slot].last;
+            endif;
+          endif;
+        endif;
+
         if slot_of(pair_of[b.instance]) = 2 then
           take_slot(older(), pair_of[b.instance], false);
         endif;
@@ -1133,7 +1147,20 @@ begin
           close_pair(port_newer);
         endif;
       endif;
+
+      -- the query counts against its slot only from the next edge, so it did not hold the beat
+      if RECORD_SAME_CYCLE_OVERWRITE & overwritten then
+        host_order := true;
+      endif;
     endif;
+
+    -- a late query judged with the next pair's first beat that binds to its own pair as the
+    -- newer and loses no row is served like a query accepted one edge earlier
+    if late_with_beat then
+      late_served := port_slot = port_newer & !overwritten;
+      late_with_beat := false;
+    endif;
+
     query_fifo[query_count] := q;
     query_count := query_count + 1;
     query_edge_valid := false;
@@ -1142,6 +1169,8 @@ begin
 
   -- ports
   if q_valid & q_ready & !late_query_held(kv_valid & kv_ready) then
+    -- note a late query that only the first beat taken at this edge lets in
+    late_with_beat := late_query_held(false);
     query_edge_valid := true;
     query_edge_qid := q_qid;
     q_valid := false;
@@ -1177,7 +1206,7 @@ invariant "short window not recorded"
   broken = BREAK_SHORT & host_done() & engine_idle() -> short_window;
 
 invariant "late query not recorded"
-  broken = BREAK_LATE & host_done() & engine_idle() -> host_order;
+  broken = BREAK_LATE & host_done() & engine_idle() & !late_served -> host_order;
 
 -- A finished run toggles, so a state whose every successor is itself is a deadlock
 rule "run ends"
