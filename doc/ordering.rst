@@ -76,21 +76,16 @@ counterexamples below.
   slice's query buffer, and each channel holds one message. The two buffers
   and the credit that guards them are kept, and so are the write, the commit
   and the done message as separate steps.
-* A late query is not sent when the next pair repeats its identity, and not
-  before the next pair's first append has been accepted. In both cases it is,
-  at the ports, exactly a legal query of another pair, so that no status bit
-  can record it (``ordering_pair_two_ahead``). The one exception is a late
-  query accepted in the same cycle as that append while the next pair
-  already has a query, which sets ``HOST_ORDER`` (change 11).
-* A query of the previous pair accepted in the same cycle as the next pair's
-  first append, while the next pair has no query, is not sent. The engine
-  binds it to its own pair as the newer one and sets no bit, and the first
-  beat goes on even on a row of its window, because the write-after-read
-  check does not count a query until the cycle after it reaches the
-  scoreboard. With the late query's condition on the next pair's query
-  removed, the pipeline model's late run stops on "late query not recorded"
-  (197,598 states, four threads), with the query's only token overwritten by
-  the next pair's first token.
+* A late query is not sent when the next pair repeats its identity, and is
+  not accepted before the next pair's first append. At the ports it would
+  then be a legal query of the pair two ahead (``ordering_pair_two_ahead``)
+  or of its own pair, so that no status bit can record it.
+* In the message model, a late query accepted in the same cycle as the next
+  pair's first append, while that pair has no query, is sent only at the
+  offset of that append, so that model never has such a query whose window
+  ends above or below the beat's row. Sent at every offset, it took the late
+  run to 29,466,346 states and 251 s, close to the limit. The pipeline model
+  sends it at every offset.
 * An append out of order is sent only in the third pair, as its last append,
   once the host could move on to the closing pair. Further appends of the pair
   after it would only set ``APPEND_ORDER`` again, and the closing pair's first
@@ -211,14 +206,19 @@ Both models check the same properties:
   the queue is empty or holds only a query that waits for a slot, and must
   still drain and set the matching bit. A late query is recorded by
   ``HOST_ORDER``, or by ``SHORT_WINDOW`` when its pair was already closed.
+  No bit is needed for a late query that reaches the scoreboard with the
+  next pair's first beat, is bound to its own pair as the newer and loses no
+  row, because it is served like a query accepted one cycle earlier.
 
 The reachable behaviour includes a query before its pair's first append, a
 new pair's query while the old pair's bound is high, rows inside the window
 that are not yet appended (wait) and rows outside it (masked), a third pair
 whose first query or append waits for the older slot, a repeated pair
 identity after a sequence bit flip, a late query that a first append closes
-while it waits for a slot, and a query of the older pair in the cycle of the
-newer pair's first append.
+while it waits for a slot, a query of the older pair in the cycle of the
+newer pair's first append, and a query of the previous pair in the cycle of
+the next pair's first append, whose first beat goes on over the query's
+rows, goes on past them or waits for an earlier query.
 
 Results
 -------
@@ -229,18 +229,18 @@ switch true and four threads for each run.
 ============= ============ ========== ============================ ======
 Model         Traffic      Verdict    States                       Time
 ============= ============ ========== ============================ ======
-kva_messages  legal        no error   5,931,087, complete          45 s
-kva_messages  order        no error   10,404,247, complete         88 s
-kva_messages  late         no error   19,041,416, complete         153 s
-kva_messages  short        no error   10,040,163, complete         84 s
+kva_messages  legal        no error   5,931,087, complete          50 s
+kva_messages  order        no error   10,404,247, complete         95 s
+kva_messages  late         no error   21,816,322, complete         185 s
+kva_messages  short        no error   10,040,163, complete         85 s
 kva_messages  legal decode no error   864,756, complete            6 s
-kva_messages  late decode  no error   5,373,087, complete          43 s
+kva_messages  late decode  no error   6,317,202, complete          54 s
 kva_pipeline  legal        no error   3,491,605, complete          23 s
-kva_pipeline  order        no error   4,665,455, complete          29 s
-kva_pipeline  late         no error   10,206,911, complete         63 s
-kva_pipeline  short        no error   5,098,811, complete          34 s
+kva_pipeline  order        no error   4,665,455, complete          30 s
+kva_pipeline  late         no error   11,675,430, complete         76 s
+kva_pipeline  short        no error   5,098,811, complete          33 s
 kva_pipeline  legal decode no error   144,247, complete            1 s
-kva_pipeline  late decode  no error   1,119,995, complete          7 s
+kva_pipeline  late decode  no error   1,472,099, complete          10 s
 ============= ============ ========== ============================ ======
 
 With two threads the message model's late run ran past the limit (the
@@ -274,6 +274,7 @@ Switch off                      Message model                                Pip
 ``CLOSE_NEWER_ON_HOST_ORDER``   no error, 5,931,087 complete                 no error, 3,491,605 complete
 ``CLOSE_WAITING_QUERIES``       no error, 5,931,087 complete                 no error, 3,491,605 complete
 ``CLOSE_NEWER_WITH_FIRST_BEAT`` no error, 5,931,087 complete                 no error, 3,491,605 complete
+``RECORD_SAME_CYCLE_OVERWRITE`` no error, 5,931,087 complete                 no error, 3,491,605 complete
 =============================== ============================================ ============================================
 
 With ``CLOSED_PAIR_IS_NEW`` off, a query of pair C matches A's closed slot,
@@ -290,36 +291,41 @@ found at the larger size and were not searched for again one by one.
 
 The remaining switches act only on short and late pairs, which are contract
 breaks, so legal traffic cannot show them. The break runs give these results
-(one thread, and four for the complete late runs with
-``CLOSE_UNAPPENDED_NEWER`` off):
+(one thread for a run that stops, four for a complete run):
 
 =============================== =========== ========================== ==========================
 Switch off                      Run         Message model              Pipeline model
 =============================== =========== ========================== ==========================
 ``CLOSE_NEWER_WHILE_WAITING``   short       deadlock, 166,679          row read before its commit
                                                                        (legal part), 573,316
-``CLOSE_UNAPPENDED_NEWER``      late        no error, 18,453,334       no error, 10,154,792
+``CLOSE_UNAPPENDED_NEWER``      late        no error, 21,228,240       no error, 11,623,311
                                             complete                   complete
-``CLOSE_UNAPPENDED_NEWER``      late decode no error, 5,292,732        no error, 1,123,951
+``CLOSE_UNAPPENDED_NEWER``      late decode no error, 6,236,847        no error, 1,476,055
                                             complete                   complete
-``CLOSE_NEWER_ON_HOST_ORDER``   late        deadlock, 783,318          deadlock, 5,754,574
-``CLOSE_NEWER_ON_HOST_ORDER``   late decode deadlock, 181,714          deadlock, 240,737
-``CLOSE_WAITING_QUERIES``       late        deadlock, 964,566          deadlock, 2,701,150
-``CLOSE_WAITING_QUERIES``       late decode deadlock, 252,943          deadlock, 207,512
-``CLOSE_NEWER_WITH_FIRST_BEAT`` late        deadlock, 820,462          deadlock, 5,759,289
-``CLOSE_NEWER_WITH_FIRST_BEAT`` late decode no error, 5,499,680        no error, 1,119,995
+``CLOSE_NEWER_ON_HOST_ORDER``   late        deadlock, 911,247          deadlock, 6,600,778
+``CLOSE_NEWER_ON_HOST_ORDER``   late decode deadlock, 227,747          deadlock, 314,152
+``CLOSE_WAITING_QUERIES``       late        deadlock, 1,120,202        deadlock, 3,070,720
+``CLOSE_WAITING_QUERIES``       late decode deadlock, 313,101          deadlock, 273,401
+``CLOSE_NEWER_WITH_FIRST_BEAT`` late        deadlock, 948,391          deadlock, 6,605,493
+``CLOSE_NEWER_WITH_FIRST_BEAT`` late decode no error, 6,417,267        no error, 1,472,099
                                             complete                   complete
+``RECORD_SAME_CYCLE_OVERWRITE`` late        late query not recorded,   late query not recorded,
+                                            9,295,021                  8,843,026
+``RECORD_SAME_CYCLE_OVERWRITE`` late decode late query not recorded,   late query not recorded,
+                                            2,982,938                  954,007
 =============================== =========== ========================== ==========================
 
 Every deadlock with ``CLOSE_WAITING_QUERIES`` off is
-``ordering_late_waiting_closed``, and every one with
+``ordering_late_no_slot``, and every one with
 ``CLOSE_NEWER_WITH_FIRST_BEAT`` off is ``ordering_same_cycle_rows``. With
 ``CLOSE_NEWER_ON_HOST_ORDER`` off, the decode host finds
 ``ordering_late_blocks_older`` and the prefill host
 ``ordering_same_cycle_rows``, because the query of the older pair then
 closes nothing. A decode host cannot reach ``ordering_same_cycle_rows``,
 because its query of the newer pair reads only the token whose first beat
-goes on, and never waits for the next one.
+goes on, and never waits for the next one. With
+``RECORD_SAME_CYCLE_OVERWRITE`` off, all four runs stop at
+``ordering_next_append_with_query``.
 
 No run shows the part of change 7 that closes a newer pair with no append
 to be needed. In ``ordering_late_ahead`` the query of the older pair now
@@ -331,7 +337,7 @@ Changes to the ordering rules
 -----------------------------
 
 The stated rules failed in the message model. The changes below removed each
-counterexample in turn. Changes 2 to 4 and 6 to 11 are now each shown to be
+counterexample in turn. Changes 2 to 4 and 6 to 12 are now each shown to be
 needed by the tables above. Change 5 was made while reading the break cases,
 and no run has shown it to be needed.
 
@@ -367,7 +373,7 @@ and no run has shown it to be needed.
     or waits. Such a query later takes the older slot as a closed pair, which
     stays the older one, so the appending pair stays the newer. It binds only
     with closed queries of its pair, and its result is empty
-    (``ordering_late_waiting_closed``, switch ``CLOSE_WAITING_QUERIES``).
+    (``ordering_late_no_slot``, switch ``CLOSE_WAITING_QUERIES``).
 11. **Older query with the newer pair's first beat.** Change 9 holds also when
     a first beat of the newer pair goes on in the same cycle. Both are judged
     against the slots before that cycle, so the query stays bound to the older
@@ -375,6 +381,14 @@ and no run has shown it to be needed.
     one token in flight. Its later tokens form a new pair with the same
     identity, which waits for the older slot (``ordering_same_cycle_rows``,
     switch ``CLOSE_NEWER_WITH_FIRST_BEAT``).
+12. **Query with another pair's first beat.** A query that reaches the
+    scoreboard in the cycle in which a first beat of another pair goes on
+    over a row of its pair's appended range sets ``HOST_ORDER``. The query
+    counts against its slot only from the next cycle, so it does not hold
+    the beat, and its result lacks that row. Only the next pair's first
+    append sent with the previous pair's query can do this
+    (``ordering_next_append_with_query``, switch
+    ``RECORD_SAME_CYCLE_OVERWRITE``).
 
 Decisions
 ---------
@@ -545,7 +559,7 @@ Counterexamples
        C's bound.
      - Send C's query in the cycle after B's first append, with A's last
        token not yet committed. Check C's result.
-   * - ``ordering_late_waiting_closed``
+   * - ``ordering_late_no_slot``
      - Pair 0 appends offset 0, and pair 1's first append closes it while its
        token is still in flight. A late query of pair 0 waits for the older
        slot. The first append of pair 2, accepted after it, takes that slot
@@ -579,3 +593,18 @@ Counterexamples
        follow. Check that A's result holds A's offsets 1 to 3, that B's
        result holds B's offset 0 with ``SHORT_WINDOW``, that ``STATUS``
        reads 0xA, and that the next pair is appended and served.
+   * - ``ordering_next_append_with_query``
+     - A pair appends offset 0 alone, and the next pair has no query. A
+       query of the first pair at offset 0 and the next pair's first append
+       at offset 0 are accepted in one cycle. The query is bound to its pair
+       as the newer one and counts against its slot only from the next
+       cycle, so the first beat goes on and overwrites the query's only
+       token. With change 12 left out, no bit is set. Found by both models
+       in both late runs, and removed by change 12.
+     - Pair A (tag 28) appends offsets 0 to 3. A query of A at 3 and the
+       first beat of pair B (tag 30) at offset 0 are accepted in one cycle,
+       and B's next token follows. Check that A's result lacks offset 0,
+       that B's token at offset 1 waits for A's query, that ``STATUS`` reads
+       0x2, and that a query of B at 1 is served. Repeat with A at offsets
+       0 to 39 and B at 36, and with A at 0 to 3 and B at 8, past A's rows,
+       where ``STATUS`` stays 0.
