@@ -198,7 +198,7 @@ Ordering rules
 A pair is one KV set, one sequence bit and one tile. The engine tracks at most
 two live pairs in two slots of the hazard scoreboard. The rules below are the
 ones the protocol models checked (document "Ordering protocol models"), which
-changed the first plan in eleven places.
+changed the first plan in twelve places.
 
 **Slots.** Each slot holds a pair, whether a token of it has been appended,
 the first appended offset ``f``, the last appended offset, the release bound
