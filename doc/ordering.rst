@@ -607,4 +607,4 @@ Counterexamples
        that B's token at offset 1 waits for A's query, that ``STATUS`` reads
        0x2, and that a query of B at 1 is served. Repeat with A at offsets
        0 to 39 and B at 36, and with A at 0 to 3 and B at 8, past A's rows,
-       where ``STATUS`` stays 0.
+       where ``STATUS`` stays 0. The ``ordering`` run does this and passes.

@@ -79,7 +79,7 @@ routing at every level.
 | Testbench runs | all pass | | | 16 of 16 items | `signoff` on `engine_route_11` |
 | Coverage, lines and branches | 90% | | | 100% / 100% | `signoff --only coverage` |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 100% / 100% | 28 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | `signoff --only mutants` |
-| Protocol models, legal traffic and each kind of contract break | no error | | | pass, 12 runs with a prefill and a decode host (0.86 M to 13.7 M states, message model; 0.17 M to 7.5 M, pipeline model) | `make model` |
+| Protocol models, legal traffic and each kind of contract break | no error | | | pass, 12 runs with a prefill and a decode host (0.86 M to 21.8 M states, message model; 0.14 M to 11.7 M, pipeline model), with changes 10 to 12 of the ordering rules | `make model` |
 
 The die is 246.716 x 402.3 um. The slice is 203.256 x 79.92 um and the merge
 203.256 x 54.0 um (`doc/floorplan.rst`). `LANES` is 4, chosen at the first
