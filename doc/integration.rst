@@ -398,14 +398,14 @@ engine     ``engine_route_13``   56      283     880             211 (0.85%)
 Open items
 ----------
 
-Revision A0 is not signed off. The slice and the merge give SIGNOFF PASS
-(run ``route_4``), and so does the engine's layout of run ``engine_route_11``
-(variant ``r14``, 29 checks). That layout is run ``engine_route_10``'s (built
-from synthesis by the committed flow) given four closing passes of the
-repair after routing, each resumed on a copy of the database before it.
-One ``make`` from synthesis with the current scripts runs the same steps in
-one sequence, but has not been run. These items of the project's own checks
-stay open:
+Revision A0 is not signed off. The engine's layout of run
+``engine_route_11`` (variant ``r14``, SIGNOFF PASS with 29 checks) was made
+before the scoreboard changes of commits b1cf0e0 and 802eea8, so it does not
+match the RTL, and the engine is being laid out again. The merge rebuilt
+from a clean checkout gives SIGNOFF PASS (run ``route_5``). The figures in
+this document are those of ``r14`` and of the partitions of run ``route_4``
+unless a run is named. These items of the project's own checks stay open
+on ``r14``:
 
 ============================================ ==========================================
 Item                                         Figure (run ``engine_route_11``, ``r14``)

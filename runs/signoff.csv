@@ -45,18 +45,18 @@ kva_merge,bench_output_beat_interval_cycles,2
 kva_merge,bench_query_interval_cycles,1024
 kva_merge,bench_result_gap_cycles,2
 kva_merge,bench_result_span_cycles,6
-kva_merge,cell_area_um2,3106.65
+kva_merge,cell_area_um2,3104.13
 kva_merge,core_area_um2,10699.2
 kva_merge,die_area_um2,10975.8
 kva_merge,excepted_endpoints,8
 kva_merge,exceptions,4
-kva_merge,hold_slack_ns,0.015029
+kva_merge,hold_slack_ns,0.014052
 kva_merge,period_ns,0.909
-kva_merge,power_mw,16.6597
-kva_merge,setup_slack_ns,0.00236
+kva_merge,power_mw,16.6591
+kva_merge,setup_slack_ns,0.004537
 kva_merge,synth_cells,18760
 kva_merge,timed_endpoints,12384
-kva_merge,wire_length_um,187610
+kva_merge,wire_length_um,187692
 kva_merge-a1,bench_append_to_result_cycles,261
 kva_merge-a1,bench_lanes,4
 kva_merge-a1,bench_output_beat_interval_cycles,2

@@ -1,0 +1,99 @@
+Run route_5: the slice and the merge rebuilt from a clean checkout
+=================================================================
+
+The build folder was empty on a new machine, so both partitions were made
+again from synthesis to GDS with ``make signoff-partitions`` at 7 threads
+(``SIGNOFF_THREADS``), the sequence that ``make signoff`` runs. The checkout
+was commit 714c104 with ``scripts/flow/routed_repair.tcl`` of commit
+fef27a5. No other file that the partitions' flow reads changed between
+those commits and the RTL changes of commits b1cf0e0 and 802eea8. Of those,
+only the slice's read-ahead depth touches a partition, and at 4 lanes it
+keeps the slice's logic (equivalence below).
+
+The merge's repair stopped
+--------------------------
+
+The merge's repair after routing stopped in its second pass, in the setup
+repair::
+
+    Route repair after pass 1: setup -21.5 ps (TNS -33.0 ps), in func 3.6 ps, hold 15.0 ps, slew misses 47 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_datapath/u_multiplier/saved_carry\[5\]$_DFF_P_/QN' and net 'u_datapath/u_multiplier/_0208_' at grid (129105, 27645): found route to 1 pins, expected 3
+    Error: route_repair.tcl, 365 RSZ-0074
+
+The pass's hold repair had just inserted 4 hold buffers, and the
+incremental global routing then kept a route for that net that reached one
+of its three pins. ``repair_timing`` reads a net's parasitics from its
+global route and gives up on such a net. Commit fef27a5 catches RSZ-0074
+around the setup repair of a pass, so that the pass goes on to legalize
+and route what it changed; any other error still ends the session. The
+repair was run again from its own copy of the unrepaired database
+(``5_2_route_unrepaired.odb``), with the same result up to the error::
+
+    Route repair after pass 1: setup -21.5 ps (TNS -33.0 ps), in func 3.6 ps, hold 15.0 ps, slew misses 47 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Route repair: setup repair stopped by RSZ-0074 (RSZ-0074)
+    Route repair pass 2: 4 cells added, 0 removed, 14 resized, 40 moved of 23735 (0.17%)
+    Routing again: 55 cells changed; 548 nets lose their wires (440 of them only beside a changed cell), 24635 keep them
+    Route repair after pass 2: setup -21.9 ps (TNS -34.4 ps), in func 4.5 ps, hold 14.1 ps, slew misses 0 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+The flow's ``setup`` figure carries the repair's margins; ``in func`` is
+sign-off's mode. The 47 pins over 120 ps after pass 1, on 16 nets, were
+cleared by pass 2, which upsized 12 of their drivers (``Upsize: 16 nets
+over 96.0 ps, 12 drivers upsized, 2 still over``).
+
+The slice
+---------
+
+::
+
+    Route repair before: setup 19.4 ps (TNS 0.0 ps), in func 19.4 ps, hold 9.9 ps, slew misses 4 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Route repair: u_memory/token_value_scale[7]$_DFFE_PP_/CLK clock slew 79.7 ps at SS, a buffer of its own
+    Route repair pass 1: 221 cells added, 0 removed, 14 resized, 802 moved of 44772 (1.79%)
+    Route repair after pass 1: setup 19.6 ps (TNS 0.0 ps), in func 19.6 ps, hold -5.3 ps, slew misses 0 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Route repair pass 2: 42 cells added, 0 removed, 2 resized, 278 moved of 44993 (0.62%)
+    Route repair after pass 2: setup 19.4 ps (TNS 0.0 ps), in func 19.4 ps, hold 12.2 ps, slew misses 0 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+Detailed routing went from 14,752 violations to 0 in the slice (60
+minutes) and from 9,711 to 0 in the merge (30 minutes). The slice's repair
+took 94 minutes, the merge's 41 minutes in its second run.
+
+Sign-off
+--------
+
+Both sign-offs ran in a checkout of the RTL with the scoreboard changes.
+The merge (``signoff run signoff/kva_merge.toml --record -j 3``, commit
+7dca72a)::
+
+    SIGNOFF PASS kva_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its first run, at commit d3b062c, had failed only the gatesim check, on the
+pending row ``kva_*:gatesim`` with nothing under it (the merge holds no
+scoreboard); the row is now the engine's alone.
+
+The slice (``signoff run signoff/kva_slice.toml --record -j 3``, commit
+d3b062c) passed every check but one::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 71.125 ps (at most 60), u_memory/token_value_scale[4]$_DFFE_PP_/CLK; 1 of 8647 pins over
+    PASS  equiv        6 of 6 items passed
+    SIGNOFF FAIL kva_slice (not signed off): 27 passed; failed: clocks
+
+The equivalence check compares the slice's netlist, synthesized from the
+RTL before commit b1cf0e0, with the RTL after it, so the 4-lane slice keeps
+its logic. Setup reads +28.2 ps at SS and hold +12.2 ps at FF.
+
+The repair gives a register whose clock pin reads over 75 ps at SS a
+clock buffer of its own, but only in its first pass. There
+``token_value_scale[7]`` got one (79.7 ps), as in run ``route_4``. Its
+neighbour ``token_value_scale[4]`` came out of the repair at 71.1 ps at TT.
+Commit 7dca72a makes every pass check its clock pins again. The slice's
+repair was run again with it, from the same unrepaired database, in a
+copy of the build folder (``make route-repair-kva_slice`` and ``make
+finish-only-kva_slice`` at 7 threads).
+
+The floorplan check (``make check-floorplan-<level> FLOORPLAN_STAGE=6_final``)
+passes on both: the merge at 53.0% utilization (52% target), two macros
+133.5 um apart, 1,250 pin sides, 4 chains of 2,696 flops; the slice at
+55.7% (54%), six macros, channels of 8.12 um, 880 pin sides, 4 chains of
+8,647 flops.
+
+Layouts: ``route_5_kva_slice.png``, ``route_5_kva_merge.png``.
