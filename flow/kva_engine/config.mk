@@ -51,17 +51,8 @@ export KVA_BROADCAST_APPEND = 0
 # and +211% of inflation. Run engine_route_8, with these bounds, went back
 # to its best snapshot after the loop, and the global routing probe on its
 # tree database read 6 overflowed tracks (run engine_route_5: 1,091).
-# After the routability loop the overflow stops near 17%, and the density
-# penalty then grows until the step length is lost (GPL-0305, run
-# engine_route_14). Run engine_route_8's placer went back to its snapshot at
-# 19.4% overflow there (GPL-0999); this one stops with an error, so global
-# placement ends at 20% overflow and leaves the rest to legalization.
-# Timing-driven placement reweights nets and repairs once, at 64% overflow:
-# its second repair, after the loop, replaced 9,276 of the first repair's
-# buffers by 6,405 and the overflow never got back below 36%.
 export GPL_ROUTABILITY_DRIVEN = 1
-export GLOBAL_PLACEMENT_ARGS = -routability_max_inflation_ratio 1.5 -routability_inflation_ratio_coef 1.5 \
-  -timing_driven_net_reweight_overflow 64 -overflow 0.2
+export GLOBAL_PLACEMENT_ARGS = -routability_max_inflation_ratio 1.5 -routability_inflation_ratio_coef 1.5
 # Global routing takes its routes even with overflow left and lets detailed
 # routing clear it (make route-kva_engine, global_route_congested.tcl): the
 # stock stage's repair on a congested map took 80 minutes for 16,000 of
