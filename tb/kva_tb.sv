@@ -11,6 +11,7 @@ module kva_tb;
   localparam int LATE_RELEASE_CYCLES = 64;
   localparam int CLOSE_CYCLES = 2;
   localparam int SAME_CYCLE_FIRST = 4;
+  localparam int SWEEP_CYCLES = 4096 / kva_pkg::LANES;
   localparam int BEAT_CYCLES = 2;
   localparam int RESULT_WORDS = 4;
 
@@ -295,31 +296,39 @@ module kva_tb;
     return 1'b1;
   endfunction
 
+  // Number a new incarnation of a pair, with nothing appended
+  function automatic int new_incarnation(bit closed, bit slotless);
+    incarnation_count++;
+    inc_appended[incarnation_count] = 1'b0;
+    inc_first[incarnation_count] = 0;
+    inc_last[incarnation_count] = 0;
+    inc_high[incarnation_count] = 0;
+    inc_closed[incarnation_count] = closed;
+    inc_broken[incarnation_count] = 1'b0;
+    inc_slotless[incarnation_count] = slotless;
+    return incarnation_count;
+  endfunction
+
+  // Bind the queued queries that waited for their pair to take a slot
+  function automatic void bind_waiting(bit [14:0] pair, int inc);
+    foreach (expected[k]) begin
+      if (expected[k].incarnation < 0 && expected[k].pair == pair) expected[k].incarnation = inc;
+    end
+  endfunction
+
   function automatic int new_slot(bit [14:0] pair);
     int s;
     if (!slot[0].alloc) s = 0;
     else if (!slot[1].alloc) s = 1;
     else s = 1 - newer_slot;
     if (slot[s].alloc) inc_closed[slot[s].incarnation] = 1'b1;
-    incarnation_count++;
     slot[s].alloc = 1'b1;
     slot[s].pair = pair;
     slot[s].appended = 1'b0;
     slot[s].closed = 1'b0;
-    slot[s].incarnation = incarnation_count;
-    inc_appended[incarnation_count] = 1'b0;
-    inc_first[incarnation_count] = 0;
-    inc_last[incarnation_count] = 0;
-    inc_high[incarnation_count] = 0;
-    inc_closed[incarnation_count] = 1'b0;
-    inc_broken[incarnation_count] = 1'b0;
-    inc_slotless[incarnation_count] = 1'b0;
+    slot[s].incarnation = new_incarnation(1'b0, 1'b0);
     newer_slot = s;
-
-    // Bind the queued queries that waited for their pair to take a slot
-    foreach (expected[k]) begin
-      if (expected[k].incarnation < 0 && expected[k].pair == pair) expected[k].incarnation = incarnation_count;
-    end
+    bind_waiting(pair, slot[s].incarnation);
     return s;
   endfunction
 
@@ -331,19 +340,11 @@ module kva_tb;
   // A first append of a pair with no slot closes the pairs of the queries
   // that still wait for a slot, such as a late query's
   function automatic void close_waiting(bit [14:0] pair);
+    int inc;
     foreach (expected[k]) begin
       if (expected[k].incarnation >= 0 || expected[k].pair == pair) continue;
-      incarnation_count++;
-      inc_appended[incarnation_count] = 1'b0;
-      inc_first[incarnation_count] = 0;
-      inc_last[incarnation_count] = 0;
-      inc_high[incarnation_count] = 0;
-      inc_closed[incarnation_count] = 1'b1;
-      inc_broken[incarnation_count] = 1'b0;
-      inc_slotless[incarnation_count] = 1'b1;
-      for (int j = k; j < expected.size(); j++) begin
-        if (expected[j].incarnation < 0 && expected[j].pair == expected[k].pair) expected[j].incarnation = incarnation_count;
-      end
+      inc = new_incarnation(1'b1, 1'b1);
+      bind_waiting(expected[k].pair, inc);
     end
   endfunction
 
@@ -1336,6 +1337,11 @@ module kva_tb;
     while (results_done < n && cycle < last_cycle) @(posedge core_clk);
   endtask
 
+  task automatic wait_traffic(int results, int tokens, longint last_cycle, output bit done);
+    while ((results_done < results || tokens_done < tokens) && cycle < last_cycle) @(posedge core_clk);
+    done = results_done == results && tokens_done == tokens;
+  endtask
+
   task automatic wait_idle();
     while (query_queue.size() != 0 || append_queue.size() != 0 || expected.size() != 0) @(posedge core_clk);
     wait_cycles(32);
@@ -1928,9 +1934,7 @@ module kva_tb;
     int query_index;
     int token_index;
     int result_index;
-    int sweep;
     longint released;
-    sweep = 4096 / kva_pkg::LANES;
     note("append order: a gap of two offsets");
     push_tokens(7'd32, 1'b0, 0, 10);
     push_tokens(7'd32, 1'b0, 12, 4);
@@ -1983,7 +1987,7 @@ module kva_tb;
     released = token_last_cycle[token_index] - query_accept_cycle[query_index + 1];
     note($sformatf("host order: token 100 went on %0d cycles after the older query, whose result ended %0d cycles after it",
                    released, result_end[result_index + 1] - query_accept_cycle[query_index + 1]));
-    if (released < sweep)
+    if (released < SWEEP_CYCLES)
       fail($sformatf("token 100 went on %0d cycles after the older pair's query, less than one sweep", released));
     if (token_last_cycle[token_index] > result_end[result_index + 1] + LATE_RELEASE_CYCLES)
       fail("token 100 waited past the older pair's result");
@@ -2161,6 +2165,144 @@ module kva_tb;
     check_registers();
   endtask
 
+  // Record sizes before a sequence, to find its own entries afterwards
+  typedef struct {
+    int results;
+    int unchecked;
+    int tokens;
+    int result_ends;
+    int first_beats;
+    int last_beats;
+    int first_waits;
+    int accepts;
+  } marks_t;
+
+  function automatic marks_t take_marks();
+    marks_t mark;
+    mark.results = results_done;
+    mark.unchecked = results_unchecked;
+    mark.tokens = tokens_done;
+    mark.result_ends = result_end.size();
+    mark.first_beats = token_first_cycle.size();
+    mark.last_beats = token_last_cycle.size();
+    mark.first_waits = token_first_wait.size();
+    mark.accepts = query_accept_cycle.size();
+    return mark;
+  endfunction
+
+  // Start from a core reset with one pair's first tokens in
+  task automatic reset_and_append(bit [6:0] tag, int count);
+    core_reset(64);
+    wait_cycles(20);
+    push_tokens(tag, 1'b0, 0, count);
+    wait_tokens(tokens_pushed);
+  endtask
+
+  // Offer B's first beat and a settled query of A at one edge
+  function automatic marks_t offer_together(bit [6:0] token_tag, int first, int count, bit [6:0] query_tag, bit [15:0] pos);
+    marks_t mark;
+    mark = take_marks();
+    push_tokens(token_tag, 1'b0, first, count);
+    push_query(query_tag, 1'b0, pos);
+    query_queue[query_queue.size() - 1].after_first = 0;
+    query_queue[query_queue.size() - 1].settled = 1'b1;
+    return mark;
+  endfunction
+
+  // Pair A appends offsets 0 to 3 while B's query at 7 runs ahead, then B's
+  // first beat at 4 is offered with a query of A
+  task automatic offer_behind_query_ahead(output marks_t mark);
+    int queries_before;
+    queries_before = queries_done;
+    push_tokens(7'd20, 1'b0, 0, 4);
+    push_query(7'd23, 1'b0, 16'(SAME_CYCLE_FIRST + 3));
+    wait_tokens(tokens_pushed);
+    wait_queries(queries_before + 1);
+    wait_cycles(50);
+    mark = offer_together(7'd22, SAME_CYCLE_FIRST, 1, 7'd21, 16'd3);
+  endtask
+
+  // Wait for the queries offered with a first beat, and check that the first met the beat
+  task automatic expect_together(string name, marks_t mark, int queries);
+    wait_queries(queries_done + queries);
+    if (token_first_cycle[mark.first_beats] != query_accept_cycle[mark.accepts])
+      fail($sformatf("%s: the query was accepted %0d cycles after the first beat, not in its cycle", name,
+                     query_accept_cycle[mark.accepts] - token_first_cycle[mark.first_beats]));
+  endtask
+
+  // Check that a token went on at least one sweep after what held it, and
+  // no later than the result that freed it allows
+  function automatic void expect_release(string name, string token, string after, string result,
+                                         longint went, longint from, longint ended);
+    if (went - from < SWEEP_CYCLES)
+      fail($sformatf("%s: %s went on %0d cycles after %s, less than one sweep", name, token, went - from, after));
+    if (went > ended + LATE_RELEASE_CYCLES) fail($sformatf("%s: %s waited past %s", name, token, result));
+  endfunction
+
+  // Check that B's second token waited for the query of A and no longer
+  function automatic void expect_release_by_a(string name, string token, marks_t mark);
+    longint accepted;
+    longint went;
+    longint ended;
+    accepted = query_accept_cycle[mark.accepts];
+    went = token_last_cycle[mark.last_beats + 1];
+    ended = result_end[mark.result_ends + 1];
+    note($sformatf("%s: %s went on %0d cycles after the query of A, whose result ended %0d cycles after it",
+                   name, token, went - accepted, ended - accepted));
+    expect_release(name, token, "the query of A", "the result of A's query", went, accepted, ended);
+  endfunction
+
+  // Append offsets 0 to 3 of A after a core reset, then queue first beats for
+  // t, t+2 and t+4 (A, A, late A) and t+3 and t+7 (B, C), and with both tags
+  // the other tag's late query behind them
+  task automatic queue_late_query(bit both_tags, output marks_t mark);
+    reset_and_append(7'd56, 4);
+    mark = take_marks();
+    push_query(7'd56, 1'b0, 16'd3);
+    push_query(7'd57, 1'b0, 16'd3);
+    push_append(make_token(7'd58, 1'b0, 16'd8), 3);
+    push_query(7'd56, 1'b0, 16'd3);
+    push_append(make_token(7'd60, 1'b0, 16'd16));
+    if (both_tags) push_query(7'd57, 1'b0, 16'd3);
+    foreach (query_queue[k]) query_queue[k].after_first = 0;
+    foreach (append_queue[k]) append_queue[k].barrier = 0;
+  endtask
+
+  // Check that the late sequence met the cycles it is meant to hit
+  function automatic void expect_late_cycles(string name, marks_t mark, string more);
+    longint start;
+    start = query_accept_cycle[mark.accepts];
+    note($sformatf("%s: first beats at t+%0d, t+%0d (queries of A), t+%0d (late query), t+%0d (B), t+%0d (C)%s", name,
+                   query_accept_cycle[mark.accepts] - start, query_accept_cycle[mark.accepts + 1] - start,
+                   query_accept_cycle[mark.accepts + 2] - start, token_first_cycle[mark.first_beats] - start,
+                   token_first_cycle[mark.first_beats + 1] - start, more));
+    if (query_accept_cycle[mark.accepts + 1] != start + 2 || query_accept_cycle[mark.accepts + 2] != start + 4 ||
+        token_first_cycle[mark.first_beats] != start + 3 || token_first_cycle[mark.first_beats + 1] != start + 7)
+      fail($sformatf("%s: the first beats missed their cycles", name));
+  endfunction
+
+  // Read both slot registers, whose numbers the documents fix from a core reset
+  task automatic slots_expect(bit [31:0] slot0, bit [31:0] slot1);
+    reg_expect(REG_SLOT0, slot0, "SLOT0");
+    reg_expect(REG_SLOT1, slot1, "SLOT1");
+  endtask
+
+  // Check STATUS and every register once the engine is idle
+  task automatic expect_idle(bit [31:0] status);
+    wait_idle();
+    reg_expect(REG_STATUS, status, "STATUS");
+    check_registers();
+  endtask
+
+  // Check STATUS and both slots once the engine is idle, then clear STATUS
+  task automatic expect_idle_slots(bit [31:0] status, bit [31:0] slot0, bit [31:0] slot1);
+    wait_idle();
+    reg_expect(REG_STATUS, status, "STATUS");
+    slots_expect(slot0, slot1);
+    check_registers();
+    clear_status();
+  endtask
+
   // Counterexamples of the protocol models
   task automatic test_ordering();
     note("ordering_short_newer: the next pair's first append waits on the newer pair, which the host left short");
@@ -2262,11 +2404,9 @@ module kva_tb;
     int result_index;
     int query_index;
     int token_index;
-    int sweep;
     longint released;
     bit [31:0] status;
     note("ordering_late_ahead: a late query of a closed pair, then a query of the older pair");
-    sweep = 4096 / kva_pkg::LANES;
     results_before = results_done;
     result_index = result_end.size();
     push_tokens(7'd20, 1'b0, 0, 4);
@@ -2285,7 +2425,7 @@ module kva_tb;
     query_index = query_accept_cycle.size() - 1;
     reg_read(REG_STATUS, status);
     if (!status[ST_HOST_ORDER]) fail($sformatf("STATUS reads %h after the query of the older pair, HOST_ORDER clear", status));
-    wait_results_within(results_before + 1, query_accept_cycle[query_index] + 3 * sweep);
+    wait_results_within(results_before + 1, query_accept_cycle[query_index] + 3 * SWEEP_CYCLES);
     if (results_done != results_before + 1)
       fail("the late query's result did not leave within three sweeps of the query of the older pair");
 
@@ -2298,8 +2438,8 @@ module kva_tb;
     // Bound the wait by the two sweeps that stand before the append
     released = token_last_cycle[token_index] - query_accept_cycle[query_index];
     note($sformatf("ordering_late_ahead: the first token of set 13 went on %0d cycles after the query of set 12, two sweeps are %0d",
-                   released, 2 * sweep));
-    if (released < 2 * sweep) fail($sformatf("the first token of set 13 went on after %0d cycles, before the query of set 12 could finish", released));
+                   released, 2 * SWEEP_CYCLES));
+    if (released < 2 * SWEEP_CYCLES) fail($sformatf("the first token of set 13 went on after %0d cycles, before the query of set 12 could finish", released));
     if (results_done != results_before + 3) fail($sformatf("%0d results, expected 3", results_done - results_before));
     else if (token_last_cycle[token_index] > result_end[result_index + 1] + LATE_RELEASE_CYCLES)
       fail("the first token of set 13 waited past the result of set 12");
@@ -2315,9 +2455,7 @@ module kva_tb;
     int results_before;
     int token_index;
     int query_index;
-    int sweep;
     note("ordering_late_blocks_older: a late query of pair A, then a query of pair B while the host waits for it");
-    sweep = 4096 / kva_pkg::LANES;
     results_before = results_done;
     push_tokens(7'd20, 1'b0, 0, 10);
     push_query(7'd21, 1'b0, 16'd9, tokens_pushed);
@@ -2331,7 +2469,7 @@ module kva_tb;
     query_index = query_accept_cycle.size() - 1;
 
     // A host that waits for this result would wait for ever, so end the run
-    wait_results_within(results_before + 3, query_accept_cycle[query_index] + 3 * sweep);
+    wait_results_within(results_before + 3, query_accept_cycle[query_index] + 3 * SWEEP_CYCLES);
     note($sformatf("ordering_late_blocks_older: %0d of 2 results within three query times of the query of B",
                    results_done - results_before - 1));
     if (results_done != results_before + 3) begin
@@ -2365,57 +2503,21 @@ module kva_tb;
   // behind that token. B's query is read over offset 4 alone, and B's later
   // tokens form a new pair that waits until A's query has finished.
   task automatic ordering_same_cycle();
-    int queries_before;
-    int results_before;
-    int unchecked_before;
-    int result_index;
-    int first_index;
-    int last_index;
-    int query_index;
-    int sweep;
-    longint released;
+    marks_t mark;
     note("ordering_same_cycle: a query of the older pair and the newer pair's first beat in one cycle");
-    sweep = 4096 / kva_pkg::LANES;
-    queries_before = queries_done;
-    results_before = results_done;
-    unchecked_before = results_unchecked;
-    result_index = result_end.size();
-    push_tokens(7'd20, 1'b0, 0, 4);
-    push_query(7'd23, 1'b0, 16'(SAME_CYCLE_FIRST + 3));
-    wait_tokens(tokens_pushed);
-    wait_queries(queries_before + 1);
-    wait_cycles(50);
-
-    // Offer both first beats at one edge
-    first_index = token_first_cycle.size();
-    last_index = token_last_cycle.size();
-    query_index = query_accept_cycle.size();
-    push_tokens(7'd22, 1'b0, SAME_CYCLE_FIRST, 1);
-    push_query(7'd21, 1'b0, 16'd3);
-    query_queue[query_queue.size() - 1].after_first = 0;
-    query_queue[query_queue.size() - 1].settled = 1'b1;
-    wait_queries(queries_done + 1);
-    if (token_first_cycle[first_index] != query_accept_cycle[query_index])
-      fail($sformatf("ordering_same_cycle: the query was accepted %0d cycles after the first beat, not in its cycle",
-                     query_accept_cycle[query_index] - token_first_cycle[first_index]));
+    offer_behind_query_ahead(mark);
+    expect_together("ordering_same_cycle", mark, 1);
     push_tokens(7'd22, 1'b0, SAME_CYCLE_FIRST + 1, 3);
     wait_idle();
     note($sformatf("ordering_same_cycle: %0d first beats of this run met a query of a live pair in their cycle", same_cycle_count));
 
     // Check that offset 5 waited for A's query and no longer
-    if (results_done != results_before + 2) begin
-      fail($sformatf("ordering_same_cycle: %0d results, expected 2", results_done - results_before));
-    end else begin
-      released = token_last_cycle[last_index + 1] - query_accept_cycle[query_index];
-      note($sformatf("ordering_same_cycle: offset 5 went on %0d cycles after the query of A, whose result ended %0d cycles after it",
-                     released, result_end[result_index + 1] - query_accept_cycle[query_index]));
-      if (released < sweep)
-        fail($sformatf("ordering_same_cycle: offset 5 went on %0d cycles after the query of A, less than one sweep", released));
-      if (token_last_cycle[last_index + 1] > result_end[result_index + 1] + LATE_RELEASE_CYCLES)
-        fail("ordering_same_cycle: offset 5 waited past the result of A's query");
-    end
-    if (results_unchecked != unchecked_before)
-      fail($sformatf("ordering_same_cycle: %0d results not compared", results_unchecked - unchecked_before));
+    if (results_done != mark.results + 2)
+      fail($sformatf("ordering_same_cycle: %0d results, expected 2", results_done - mark.results));
+    else
+      expect_release_by_a("ordering_same_cycle", "offset 5", mark);
+    if (results_unchecked != mark.unchecked)
+      fail($sformatf("ordering_same_cycle: %0d results not compared", results_unchecked - mark.unchecked));
     reg_expect(REG_STATUS, 32'hA, "STATUS");
     check_registers();
     clear_status();
@@ -2426,46 +2528,19 @@ module kva_tb;
   // follows, with no slot either, and must close the late pair, whose
   // result then leaves as 64 zeros without any further traffic.
   task automatic ordering_late_no_slot();
-    int results_before;
-    int query_index;
-    int token_index;
-    int sweep;
+    marks_t mark;
     longint start;
     note("ordering_late_no_slot: a late query waits for a slot, then the next pair's first append");
-    sweep = 4096 / kva_pkg::LANES;
-    core_reset(64);
-    wait_cycles(20);
-    push_tokens(7'd56, 1'b0, 0, 4);
-    wait_tokens(tokens_pushed);
-
-    // Queue first beats for t, t+2 and t+4 (A, A, late A) and t+3 and t+7 (B, C)
-    results_before = results_done;
-    query_index = query_accept_cycle.size();
-    token_index = token_first_cycle.size();
-    push_query(7'd56, 1'b0, 16'd3);
-    push_query(7'd57, 1'b0, 16'd3);
-    push_append(make_token(7'd58, 1'b0, 16'd8), 3);
-    push_query(7'd56, 1'b0, 16'd3);
-    push_append(make_token(7'd60, 1'b0, 16'd16));
-    foreach (query_queue[k]) query_queue[k].after_first = 0;
-    foreach (append_queue[k]) append_queue[k].barrier = 0;
-    while (token_first_cycle.size() < token_index + 2 || query_accept_cycle.size() < query_index + 3) @(posedge core_clk);
-
-    // Check that the sequence met the cycles it is meant to hit
-    start = query_accept_cycle[query_index];
-    note($sformatf("ordering_late_no_slot: first beats at t+%0d, t+%0d (queries of A), t+%0d (late query), t+%0d (B), t+%0d (C)",
-                   query_accept_cycle[query_index] - start, query_accept_cycle[query_index + 1] - start,
-                   query_accept_cycle[query_index + 2] - start, token_first_cycle[token_index] - start,
-                   token_first_cycle[token_index + 1] - start));
-    if (query_accept_cycle[query_index + 1] != start + 2 || query_accept_cycle[query_index + 2] != start + 4 ||
-        token_first_cycle[token_index] != start + 3 || token_first_cycle[token_index + 1] != start + 7)
-      fail("ordering_late_no_slot: the first beats missed their cycles");
+    queue_late_query(1'b0, mark);
+    while (token_first_cycle.size() < mark.first_beats + 2 || query_accept_cycle.size() < mark.accepts + 3) @(posedge core_clk);
+    start = query_accept_cycle[mark.accepts];
+    expect_late_cycles("ordering_late_no_slot", mark, "");
 
     // Allow three sweeps for A's queries and the late one, and one more for the way to the port
-    wait_results_within(results_before + 3, start + 4 * sweep);
+    wait_results_within(mark.results + 3, start + 4 * SWEEP_CYCLES);
     note($sformatf("ordering_late_no_slot: %0d of 3 results within four query times of A's first query",
-                   results_done - results_before));
-    if (results_done != results_before + 3) begin
+                   results_done - mark.results));
+    if (results_done != mark.results + 3) begin
       fail("ordering_late_no_slot: the late query's result did not leave within four query times of A's first query");
       core_reset(64);
       return;
@@ -2495,82 +2570,38 @@ module kva_tb;
   // B's query is read over offset 0 alone and A's over offsets 1 to 3. B's
   // later tokens form a new pair that waits until A's query has finished.
   task automatic ordering_same_cycle_rows();
-    int results_before;
-    int tokens_before;
-    int unchecked_before;
-    int result_index;
-    int first_index;
-    int last_index;
-    int query_index;
-    int sweep;
-    longint last;
-    longint released;
+    marks_t mark;
+    bit done;
     note("ordering_same_cycle_rows: a query of the older pair and the newer pair's first beat on its rows in one cycle");
-    sweep = 4096 / kva_pkg::LANES;
-    core_reset(64);
-    wait_cycles(20);
-    push_tokens(7'd28, 1'b0, 0, 4);
-    wait_tokens(tokens_pushed);
+    reset_and_append(7'd28, 4);
     push_query(7'd30, 1'b0, 16'd3);
     wait_queries(queries_done + 1);
     wait_cycles(200);
-
-    // Offer both first beats at one edge
-    results_before = results_done;
-    tokens_before = tokens_done;
-    unchecked_before = results_unchecked;
-    result_index = result_end.size();
-    first_index = token_first_cycle.size();
-    last_index = token_last_cycle.size();
-    query_index = query_accept_cycle.size();
-    push_tokens(7'd30, 1'b0, 0, 4);
-    push_query(7'd28, 1'b0, 16'd3);
-    query_queue[query_queue.size() - 1].after_first = 0;
-    query_queue[query_queue.size() - 1].settled = 1'b1;
-    wait_queries(queries_done + 1);
-    if (token_first_cycle[first_index] != query_accept_cycle[query_index])
-      fail($sformatf("ordering_same_cycle_rows: the query was accepted %0d cycles after the first beat, not in its cycle",
-                     query_accept_cycle[query_index] - token_first_cycle[first_index]));
+    mark = offer_together(7'd30, 0, 4, 7'd28, 16'd3);
+    expect_together("ordering_same_cycle_rows", mark, 1);
 
     // Allow for B's tokens and two sweeps, and a third sweep for the way to the port
-    last = query_accept_cycle[query_index] + 3 * sweep;
-    while ((results_done < results_before + 2 || tokens_done < tokens_before + 4) && cycle < last) @(posedge core_clk);
+    wait_traffic(mark.results + 2, mark.tokens + 4, query_accept_cycle[mark.accepts] + 3 * SWEEP_CYCLES, done);
     note($sformatf("ordering_same_cycle_rows: %0d of 2 results and %0d of 4 tokens of B within three query times of the query of A",
-                   results_done - results_before, tokens_done - tokens_before));
-    if (results_done != results_before + 2 || tokens_done != tokens_before + 4) begin
+                   results_done - mark.results, tokens_done - mark.tokens));
+    if (!done) begin
       fail("ordering_same_cycle_rows: the engine stopped, results or tokens of B missing after three query times");
       core_reset(64);
       return;
     end
 
     // Check that offset 1 waited for A's query and no longer
-    released = token_last_cycle[last_index + 1] - query_accept_cycle[query_index];
-    note($sformatf("ordering_same_cycle_rows: offset 1 went on %0d cycles after the query of A, whose result ended %0d cycles after it",
-                   released, result_end[result_index + 1] - query_accept_cycle[query_index]));
-    if (released < sweep)
-      fail($sformatf("ordering_same_cycle_rows: offset 1 went on %0d cycles after the query of A, less than one sweep", released));
-    if (token_last_cycle[last_index + 1] > result_end[result_index + 1] + LATE_RELEASE_CYCLES)
-      fail("ordering_same_cycle_rows: offset 1 waited past the result of A's query");
-    if (results_unchecked != unchecked_before)
-      fail($sformatf("ordering_same_cycle_rows: %0d results not compared", results_unchecked - unchecked_before));
-    wait_idle();
-    reg_expect(REG_STATUS, 32'hA, "STATUS");
-    check_registers();
+    expect_release_by_a("ordering_same_cycle_rows", "offset 1", mark);
+    if (results_unchecked != mark.unchecked)
+      fail($sformatf("ordering_same_cycle_rows: %0d results not compared", results_unchecked - mark.unchecked));
+    expect_idle(32'hA);
     clear_status();
 
     note("ordering_same_cycle_rows: pair C appends offsets 0 to 3 and is queried at 3 and 2");
     push_tokens(7'd32, 1'b0, 0, 4);
     push_query(7'd32, 1'b0, 16'd3);
     push_query(7'd33, 1'b0, 16'd2);
-    wait_idle();
-    reg_expect(REG_STATUS, 32'h0, "STATUS");
-    check_registers();
-  endtask
-
-  // Read both slot registers, whose numbers the documents fix from a core reset
-  task automatic slots_expect(bit [31:0] slot0, bit [31:0] slot1);
-    reg_expect(REG_SLOT0, slot0, "SLOT0");
-    reg_expect(REG_SLOT1, slot1, "SLOT1");
+    expect_idle(32'h0);
   endtask
 
   // A is queried at 3 and a query of B at 3 runs ahead. While A's query is
@@ -2580,77 +2611,42 @@ module kva_tb;
   // and B's tokens form a new pair that takes A's slot once A's queries
   // have finished.
   task automatic ordering_same_cycle_waits();
-    int results_before;
-    int unchecked_before;
-    int result_index;
-    int first_index;
-    int last_index;
-    int wait_index;
-    int query_index;
-    int sweep;
-    longint last;
+    marks_t mark;
+    bit done;
     longint released;
     note("ordering_same_cycle_waits: a query of the older pair with the newer pair's first beat, which an earlier query holds");
-    sweep = 4096 / kva_pkg::LANES;
-    core_reset(64);
-    wait_cycles(20);
-    push_tokens(7'd28, 1'b0, 0, 4);
-    wait_tokens(tokens_pushed);
-    results_before = results_done;
-    unchecked_before = results_unchecked;
-    result_index = result_end.size();
+    reset_and_append(7'd28, 4);
     push_query(7'd28, 1'b0, 16'd3);
     push_query(7'd30, 1'b0, 16'd3);
     wait_queries(queries_done + 2);
     wait_cycles(50);
-
-    // Offer both first beats at one edge
-    first_index = token_first_cycle.size();
-    last_index = token_last_cycle.size();
-    wait_index = token_first_wait.size();
-    query_index = query_accept_cycle.size();
-    push_tokens(7'd30, 1'b0, 0, 4);
-    push_query(7'd29, 1'b0, 16'd3);
-    query_queue[query_queue.size() - 1].after_first = 0;
-    query_queue[query_queue.size() - 1].settled = 1'b1;
-    wait_queries(queries_done + 1);
-    if (token_first_cycle[first_index] != query_accept_cycle[query_index])
-      fail($sformatf("ordering_same_cycle_waits: the query was accepted %0d cycles after the first beat, not in its cycle",
-                     query_accept_cycle[query_index] - token_first_cycle[first_index]));
+    mark = offer_together(7'd30, 0, 4, 7'd29, 16'd3);
+    expect_together("ordering_same_cycle_waits", mark, 1);
 
     // Allow A's two sweeps, B's empty one and one more for the way to the port
-    last = query_accept_cycle[query_index] + 4 * sweep;
-    while ((results_done < results_before + 3 || tokens_done < tokens_pushed) && cycle < last) @(posedge core_clk);
+    wait_traffic(mark.results + 3, tokens_pushed, query_accept_cycle[mark.accepts] + 4 * SWEEP_CYCLES, done);
     note($sformatf("ordering_same_cycle_waits: %0d of 3 results and %0d of 4 tokens of B within four query times of the second query of A",
-                   results_done - results_before, 4 - (tokens_pushed - tokens_done)));
-    if (results_done != results_before + 3 || tokens_done != tokens_pushed) begin
+                   results_done - mark.results, 4 - (tokens_pushed - tokens_done)));
+    if (!done) begin
       fail("ordering_same_cycle_waits: the engine stopped, results or tokens of B missing after four query times");
       core_reset(64);
       return;
     end
 
     // Check that offset 0 waited for both of A's queries and no longer
-    released = token_last_cycle[last_index] - query_accept_cycle[query_index];
+    released = token_last_cycle[mark.last_beats] - query_accept_cycle[mark.accepts];
     note($sformatf("ordering_same_cycle_waits: B's first token waited %0d cycles and went on %0d cycles after the second query of A, whose result ended %0d cycles after it",
-                   token_first_wait[wait_index], released, result_end[result_index + 2] - query_accept_cycle[query_index]));
-    if (token_first_wait[wait_index] == 0) fail("ordering_same_cycle_waits: B's first token did not wait");
-    if (released < sweep)
-      fail($sformatf("ordering_same_cycle_waits: offset 0 went on %0d cycles after the second query of A, less than one sweep", released));
-    if (token_last_cycle[last_index] > result_end[result_index + 2] + LATE_RELEASE_CYCLES)
-      fail("ordering_same_cycle_waits: offset 0 waited past the result of the second query of A");
-    if (results_unchecked != unchecked_before)
-      fail($sformatf("ordering_same_cycle_waits: %0d results not compared", results_unchecked - unchecked_before));
-    wait_idle();
-    reg_expect(REG_STATUS, 32'hE, "STATUS");
-    slots_expect(32'h000B_0F00, 32'h0005_0F00);
-    check_registers();
-    clear_status();
+                   token_first_wait[mark.first_waits], released, result_end[mark.result_ends + 2] - query_accept_cycle[mark.accepts]));
+    if (token_first_wait[mark.first_waits] == 0) fail("ordering_same_cycle_waits: B's first token did not wait");
+    expect_release("ordering_same_cycle_waits", "offset 0", "the second query of A", "the result of the second query of A",
+                   token_last_cycle[mark.last_beats], query_accept_cycle[mark.accepts], result_end[mark.result_ends + 2]);
+    if (results_unchecked != mark.unchecked)
+      fail($sformatf("ordering_same_cycle_waits: %0d results not compared", results_unchecked - mark.unchecked));
+    expect_idle_slots(32'hE, 32'h000B_0F00, 32'h0005_0F00);
 
     note("ordering_same_cycle_waits: B is queried at 3 over its new pair");
     push_query(7'd31, 1'b0, 16'd3);
-    wait_idle();
-    reg_expect(REG_STATUS, 32'h0, "STATUS");
-    check_registers();
+    expect_idle(32'h0);
   endtask
 
   // The last query of A and B's first beat accepted in one cycle, one cycle
@@ -2662,47 +2658,32 @@ module kva_tb;
     int count[3] = '{4, 40, 4};
     int offset[3] = '{0, 36, 8};
     bit [31:0] status[3] = '{32'h2, 32'h2, 32'h0};
-    int results_before;
-    int first_index;
-    int wait_index;
-    int query_index;
-    int sweep;
-    longint last;
-    sweep = 4096 / kva_pkg::LANES;
+    marks_t mark;
+    bit done;
     for (int k = 0; k < 3; k++) begin
       note($sformatf("ordering_next_append_with_query: A appends offsets 0 to %0d, its query at %0d and B's first beat at %0d in one cycle",
                      count[k] - 1, count[k] - 1, offset[k]));
-      core_reset(64);
-      wait_cycles(20);
-      push_tokens(7'd28, 1'b0, 0, count[k]);
-      wait_tokens(tokens_pushed);
+      reset_and_append(7'd28, count[k]);
       wait_cycles(50);
 
       // Offer both first beats at one edge
-      results_before = results_done;
-      first_index = token_first_cycle.size();
-      wait_index = token_first_wait.size();
-      query_index = query_accept_cycle.size();
+      mark = take_marks();
       push_query(7'd28, 1'b0, 16'(count[k] - 1));
       query_queue[query_queue.size() - 1].after_first = 0;
       push_tokens(7'd30, 1'b0, offset[k], 2);
       foreach (append_queue[j]) append_queue[j].barrier = 0;
-      wait_queries(queries_done + 1);
-      if (token_first_cycle[first_index] != query_accept_cycle[query_index])
-        fail($sformatf("ordering_next_append_with_query: the query was accepted %0d cycles after the first beat, not in its cycle",
-                       query_accept_cycle[query_index] - token_first_cycle[first_index]));
+      expect_together("ordering_next_append_with_query", mark, 1);
 
       // Allow one sweep and one more for the way to the port
-      last = query_accept_cycle[query_index] + 2 * sweep;
-      while ((results_done < results_before + 1 || tokens_done < tokens_pushed) && cycle < last) @(posedge core_clk);
-      if (results_done != results_before + 1 || tokens_done != tokens_pushed) begin
+      wait_traffic(mark.results + 1, tokens_pushed, query_accept_cycle[mark.accepts] + 2 * SWEEP_CYCLES, done);
+      if (!done) begin
         fail("ordering_next_append_with_query: the engine stopped, A's result or B's tokens missing after two query times");
         core_reset(64);
         return;
       end
       note($sformatf("ordering_next_append_with_query: B's tokens waited %0d and %0d cycles",
-                     token_first_wait[wait_index], token_first_wait[wait_index + 1]));
-      if (status[k] != 0 && token_first_wait[wait_index + 1] == 0)
+                     token_first_wait[mark.first_waits], token_first_wait[mark.first_waits + 1]));
+      if (status[k] != 0 && token_first_wait[mark.first_waits + 1] == 0)
         fail("ordering_next_append_with_query: B's second token, on A's rows, did not wait for A's query");
       reg_expect(REG_STATUS, status[k], "STATUS after A's result");
 
@@ -2720,49 +2701,23 @@ module kva_tb;
   // B's new pair, closes it. C's query ends empty, and C's first append
   // waits until that query has finished.
   task automatic ordering_same_cycle_closes_next();
-    int results_before;
-    int unchecked_before;
-    int result_index;
-    int first_index;
-    int last_index;
-    int wait_index;
-    int query_index;
-    int sweep;
+    marks_t mark;
+    bit done;
     longint last;
     longint released;
     note("ordering_same_cycle_closes_next: a query of the older pair with the newer pair's first beat, then a query of the next pair");
-    sweep = 4096 / kva_pkg::LANES;
     core_reset(64);
     wait_cycles(20);
-    query_index = queries_done;
-    push_tokens(7'd20, 1'b0, 0, 4);
-    push_query(7'd23, 1'b0, 16'd7);
-    wait_tokens(tokens_pushed);
-    wait_queries(query_index + 1);
-    wait_cycles(50);
+    offer_behind_query_ahead(mark);
 
-    // Offer B's first beat and A's query at one edge, and C's query two cycles later
-    results_before = results_done;
-    unchecked_before = results_unchecked;
-    result_index = result_end.size();
-    first_index = token_first_cycle.size();
-    last_index = token_last_cycle.size();
-    wait_index = token_first_wait.size();
-    query_index = query_accept_cycle.size();
-    push_tokens(7'd22, 1'b0, 4, 1);
-    push_query(7'd21, 1'b0, 16'd3);
-    query_queue[query_queue.size() - 1].after_first = 0;
-    query_queue[query_queue.size() - 1].settled = 1'b1;
+    // Queue C's query two cycles behind A's
     push_query(7'd24, 1'b0, 16'd3);
     query_queue[query_queue.size() - 1].after_first = 0;
-    push_tokens(7'd22, 1'b0, 5, 3);
-    wait_queries(queries_done + 2);
-    if (token_first_cycle[first_index] != query_accept_cycle[query_index])
-      fail($sformatf("ordering_same_cycle_closes_next: the query of A was accepted %0d cycles after B's first beat, not in its cycle",
-                     query_accept_cycle[query_index] - token_first_cycle[first_index]));
+    push_tokens(7'd22, 1'b0, SAME_CYCLE_FIRST + 1, 3);
+    expect_together("ordering_same_cycle_closes_next", mark, 2);
 
     // Allow A's sweep behind B's first query, and one more for B's new pair
-    last = query_accept_cycle[query_index] + 3 * sweep;
+    last = query_accept_cycle[mark.accepts] + 3 * SWEEP_CYCLES;
     while (tokens_done < tokens_pushed && cycle < last) @(posedge core_clk);
     if (tokens_done != tokens_pushed) begin
       fail("ordering_same_cycle_closes_next: B's tokens 5 to 7 missing after three query times");
@@ -2770,44 +2725,31 @@ module kva_tb;
       return;
     end
     note($sformatf("ordering_same_cycle_closes_next: C's query accepted %0d cycles after B's first beat, B's next first beat %0d cycles after it",
-                   query_accept_cycle[query_index + 1] - token_first_cycle[first_index],
-                   token_first_cycle[first_index + 1] - token_first_cycle[first_index]));
-    if (query_accept_cycle[query_index + 1] >= token_first_cycle[first_index + 1])
+                   query_accept_cycle[mark.accepts + 1] - token_first_cycle[mark.first_beats],
+                   token_first_cycle[mark.first_beats + 1] - token_first_cycle[mark.first_beats]));
+    if (query_accept_cycle[mark.accepts + 1] >= token_first_cycle[mark.first_beats + 1])
       fail("ordering_same_cycle_closes_next: C's query was not accepted before B's next token");
 
     note("ordering_same_cycle_closes_next: C appends offsets 0 to 3 and is queried at 3");
     push_tokens(7'd24, 1'b0, 0, 4);
     push_query(7'd25, 1'b0, 16'd3);
-    last = query_accept_cycle[query_index] + 5 * sweep;
-    while ((results_done < results_before + 4 || tokens_done < tokens_pushed) && cycle < last) @(posedge core_clk);
-    if (results_done != results_before + 4 || tokens_done != tokens_pushed) begin
+    wait_traffic(mark.results + 4, tokens_pushed, query_accept_cycle[mark.accepts] + 5 * SWEEP_CYCLES, done);
+    if (!done) begin
       fail("ordering_same_cycle_closes_next: the engine stopped, results or tokens of C missing after five query times");
       core_reset(64);
       return;
     end
 
     // Check that offset 5 waited for A's query and C's first token for C's empty one, and no longer
-    released = token_last_cycle[last_index + 1] - query_accept_cycle[query_index];
-    note($sformatf("ordering_same_cycle_closes_next: offset 5 went on %0d cycles after the query of A, whose result ended %0d cycles after it",
-                   released, result_end[result_index + 1] - query_accept_cycle[query_index]));
-    if (released < sweep)
-      fail($sformatf("ordering_same_cycle_closes_next: offset 5 went on %0d cycles after the query of A, less than one sweep", released));
-    if (token_last_cycle[last_index + 1] > result_end[result_index + 1] + LATE_RELEASE_CYCLES)
-      fail("ordering_same_cycle_closes_next: offset 5 waited past the result of A's query");
-    released = token_last_cycle[last_index + 4] - token_last_cycle[last_index + 1];
+    expect_release_by_a("ordering_same_cycle_closes_next", "offset 5", mark);
+    released = token_last_cycle[mark.last_beats + 4] - token_last_cycle[mark.last_beats + 1];
     note($sformatf("ordering_same_cycle_closes_next: C's first token waited %0d cycles and went on %0d cycles after offset 5, C's empty result ended %0d cycles after offset 5",
-                   token_first_wait[wait_index + 4], released, result_end[result_index + 2] - token_last_cycle[last_index + 1]));
-    if (released < sweep)
-      fail($sformatf("ordering_same_cycle_closes_next: C's first token went on %0d cycles after offset 5, less than one sweep", released));
-    if (token_last_cycle[last_index + 4] > result_end[result_index + 2] + LATE_RELEASE_CYCLES)
-      fail("ordering_same_cycle_closes_next: C's first token waited past C's empty result");
-    if (results_unchecked != unchecked_before)
-      fail($sformatf("ordering_same_cycle_closes_next: %0d results not compared", results_unchecked - unchecked_before));
-    wait_idle();
-    reg_expect(REG_STATUS, 32'hE, "STATUS");
-    slots_expect(32'h0007_0B00, 32'h000B_0C00);
-    check_registers();
-    clear_status();
+                   token_first_wait[mark.first_waits + 4], released, result_end[mark.result_ends + 2] - token_last_cycle[mark.last_beats + 1]));
+    expect_release("ordering_same_cycle_closes_next", "C's first token", "offset 5", "C's empty result",
+                   token_last_cycle[mark.last_beats + 4], token_last_cycle[mark.last_beats + 1], result_end[mark.result_ends + 2]);
+    if (results_unchecked != mark.unchecked)
+      fail($sformatf("ordering_same_cycle_closes_next: %0d results not compared", results_unchecked - mark.unchecked));
+    expect_idle_slots(32'hE, 32'h0007_0B00, 32'h000B_0C00);
   endtask
 
   // Late queries of A at both layer tags. The first waits for a slot and is
@@ -2815,55 +2757,28 @@ module kva_tb;
   // the first has a slot, after that append, so it forms an open pair that
   // becomes the newer. C's next query sets HOST_ORDER and closes it.
   task automatic ordering_late_both_tags();
-    int results_before;
-    int query_index;
-    int token_index;
-    int sweep;
+    marks_t mark;
     longint start;
     longint last;
     note("ordering_late_both_tags: late queries of both layer tags of A, C's first append between them");
-    sweep = 4096 / kva_pkg::LANES;
-    core_reset(64);
-    wait_cycles(20);
-    push_tokens(7'd56, 1'b0, 0, 4);
-    wait_tokens(tokens_pushed);
-
-    // Queue first beats for t, t+2 and t+4 (A, A, late A) and t+3 and t+7 (B, C), then the other tag's late query
-    results_before = results_done;
-    query_index = query_accept_cycle.size();
-    token_index = token_first_cycle.size();
-    push_query(7'd56, 1'b0, 16'd3);
-    push_query(7'd57, 1'b0, 16'd3);
-    push_append(make_token(7'd58, 1'b0, 16'd8), 3);
-    push_query(7'd56, 1'b0, 16'd3);
-    push_append(make_token(7'd60, 1'b0, 16'd16));
-    push_query(7'd57, 1'b0, 16'd3);
-    foreach (query_queue[k]) query_queue[k].after_first = 0;
-    foreach (append_queue[k]) append_queue[k].barrier = 0;
-    last = cycle + 3 * sweep;
-    while ((token_first_cycle.size() < token_index + 2 || query_accept_cycle.size() < query_index + 4) && cycle < last)
+    queue_late_query(1'b1, mark);
+    last = cycle + 3 * SWEEP_CYCLES;
+    while ((token_first_cycle.size() < mark.first_beats + 2 || query_accept_cycle.size() < mark.accepts + 4) && cycle < last)
       @(posedge core_clk);
-    if (token_first_cycle.size() < token_index + 2 || query_accept_cycle.size() < query_index + 4) begin
+    if (token_first_cycle.size() < mark.first_beats + 2 || query_accept_cycle.size() < mark.accepts + 4) begin
       fail("ordering_late_both_tags: the second late query was not accepted within three query times");
       core_reset(64);
       return;
     end
-
-    // Check that the sequence met the cycles it is meant to hit
-    start = query_accept_cycle[query_index];
-    note($sformatf("ordering_late_both_tags: first beats at t+%0d, t+%0d (queries of A), t+%0d (late query), t+%0d (B), t+%0d (C), t+%0d (second late query)",
-                   query_accept_cycle[query_index] - start, query_accept_cycle[query_index + 1] - start,
-                   query_accept_cycle[query_index + 2] - start, token_first_cycle[token_index] - start,
-                   token_first_cycle[token_index + 1] - start, query_accept_cycle[query_index + 3] - start));
-    if (query_accept_cycle[query_index + 1] != start + 2 || query_accept_cycle[query_index + 2] != start + 4 ||
-        token_first_cycle[token_index] != start + 3 || token_first_cycle[token_index + 1] != start + 7)
-      fail("ordering_late_both_tags: the first beats missed their cycles");
-    if (query_accept_cycle[query_index + 3] < start + 2 * sweep)
+    start = query_accept_cycle[mark.accepts];
+    expect_late_cycles("ordering_late_both_tags", mark,
+                       $sformatf(", t+%0d (second late query)", query_accept_cycle[mark.accepts + 3] - start));
+    if (query_accept_cycle[mark.accepts + 3] < start + 2 * SWEEP_CYCLES)
       fail("ordering_late_both_tags: the second late query was accepted before A's queries could have finished");
 
     // Allow three sweeps for A's queries and the first late one, and one more for the way to the port
-    wait_results_within(results_before + 3, start + 4 * sweep);
-    if (results_done != results_before + 3) begin
+    wait_results_within(mark.results + 3, start + 4 * SWEEP_CYCLES);
+    if (results_done != mark.results + 3) begin
       fail("ordering_late_both_tags: the first late query's result did not leave within four query times of A's first query");
       core_reset(64);
       return;
@@ -2871,25 +2786,21 @@ module kva_tb;
     reg_expect(REG_STATUS, 32'hC, "STATUS after the first late result");
 
     // The second late query's pair is open, so its result waits for C's next query
-    wait_cycles(sweep);
-    if (results_done != results_before + 3) fail("ordering_late_both_tags: the second late query's result left before C's next query");
+    wait_cycles(SWEEP_CYCLES);
+    if (results_done != mark.results + 3) fail("ordering_late_both_tags: the second late query's result left before C's next query");
 
     note("ordering_late_both_tags: C is queried at 16");
     push_query(7'd61, 1'b0, 16'd16);
     query_queue[query_queue.size() - 1].after_first = 0;
     query_queue[query_queue.size() - 1].settled = 1'b1;
     wait_queries(queries_done + 1);
-    wait_results_within(results_before + 5, query_accept_cycle[query_accept_cycle.size() - 1] + 3 * sweep);
-    if (results_done != results_before + 5) begin
+    wait_results_within(mark.results + 5, query_accept_cycle[query_accept_cycle.size() - 1] + 3 * SWEEP_CYCLES);
+    if (results_done != mark.results + 5) begin
       fail("ordering_late_both_tags: the results of the second late query and of C did not leave within three query times");
       core_reset(64);
       return;
     end
-    wait_idle();
-    reg_expect(REG_STATUS, 32'hE, "STATUS");
-    slots_expect(32'h0003_1E00, 32'h000D_1C00);
-    check_registers();
-    clear_status();
+    expect_idle_slots(32'hE, 32'h0003_1E00, 32'h000D_1C00);
   endtask
 
   task automatic run_test();

@@ -611,6 +611,19 @@ ruleset o: offset_t do
   end;
 end;
 
+-- Send a late query of the previous pair. Its result is not awaited, and the next pair is
+-- fixed as a new one.
+procedure send_late_query(o: offset_t);
+begin
+  broken := BREAK_LATE;
+  send_query(append_pair - 1, pair_of[append_pair - 1], o);
+  query[next_qid - 1].due := false;
+  late_query := next_qid - 1;
+  if isundefined(pair_of[append_pair + 1]) then
+    pair_of[append_pair + 1] := append_pair + 1;
+  endif;
+end;
+
 ruleset o: offset_t do
   rule "host sends a late query"
     LATE_BREAKS & broken = NO_BREAK & append_pair > 0 & append_pair < PAIRS
@@ -620,13 +633,7 @@ ruleset o: offset_t do
        | pair_of[append_pair + 1] != pair_of[append_pair - 1])
   ==>
   begin
-    broken := BREAK_LATE;
-    send_query(append_pair - 1, pair_of[append_pair - 1], o);
-    query[next_qid - 1].due := false;
-    late_query := next_qid - 1;
-    if isundefined(pair_of[append_pair + 1]) then
-      pair_of[append_pair + 1] := append_pair + 1;
-    endif;
+    send_late_query(o);
     late_released := false;
     tidy();
   end;
@@ -929,13 +936,7 @@ ruleset o: offset_t do
   var x: slot_or_none_t; newer_slot: slot_t; beat_newer: boolean; target: slot_or_none_t;
       overwritten: boolean;
   begin
-    broken := BREAK_LATE;
-    send_query(append_pair - 1, pair_of[append_pair - 1], o);
-    query[next_qid - 1].due := false;
-    late_query := next_qid - 1;
-    if isundefined(pair_of[append_pair + 1]) then
-      pair_of[append_pair + 1] := append_pair + 1;
-    endif;
+    send_late_query(o);
     x := slot_of(query[query_port].pair);
     newer_slot := newer;
     beat_newer := slot_of(pair_of[append_instance]) = newer;

@@ -37,6 +37,19 @@ def feed(engine, tokens):
     return tokens
 
 
+# Query pair 2 at its last offset, append pair 4's first token, then send a
+# late query of pair 2, which must wait
+def late_query_after_next_append(count, tags, next_pos):
+    engine = Engine()
+    feed(engine, [token(2, pos) for pos in range(0, count)])
+    for tag in tags:
+        engine.query(query(tag, count - 1))
+    engine.append(token(4, next_pos))
+    engine.query(query(3, count - 1))
+    assert engine.records[len(tags)].result is None
+    return engine
+
+
 def test_one_token_prompt_at_zero():
     engine = Engine()
     tokens = feed(engine, [token(2, 0)])
@@ -177,12 +190,7 @@ def test_late_query_ahead_of_a_query_of_the_older_pair():
 
 
 def test_decode_host_goes_on_after_a_late_query():
-    engine = Engine()
-    feed(engine, [token(2, pos) for pos in range(0, 10)])
-    engine.query(query(3, 9))
-    engine.append(token(4, 0))
-    engine.query(query(3, 9))
-    assert engine.records[1].result is None
+    engine = late_query_after_next_append(10, [3], 0)
     engine.query(query(5, 0))
     assert engine.records[1].result.empty and engine.records[1].result.short_window
     assert engine.records[2].result.window == [0]
@@ -197,13 +205,7 @@ def test_decode_host_goes_on_after_a_late_query():
 
 
 def test_late_query_waiting_for_a_slot_is_closed_by_the_next_first_append():
-    engine = Engine()
-    feed(engine, [token(2, pos) for pos in range(0, 4)])
-    engine.query(query(2, 3))
-    engine.query(query(3, 3))
-    engine.append(token(4, 8))
-    engine.query(query(3, 3))
-    assert engine.records[2].result is None
+    engine = late_query_after_next_append(4, [2, 3], 8)
     feed(engine, [token(6, pos) for pos in range(16, 20)])
     engine.query(query(6, 19))
     first, second, late, appended = engine.finish()
