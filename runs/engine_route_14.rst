@@ -31,7 +31,38 @@ rose to 0.36 and stayed, and 2,400 iterations later the step length was
 lost. The bounded inflation of runs ``engine_route_8`` to ``engine_route_11``
 was in force.
 
-Commit 3b44751 keeps one timing-driven step, at 64% overflow
-(``-timing_driven_net_reweight_overflow 64``), so that no repair follows
-the routability loop. The placement stage's own repair and the repair after
-routing still size the nets.
+Two more tries, each from the same floorplan, did not place either:
+
+=========================== =============================================== ==================================
+Try (commit)                Settings beside the bounded inflation           End
+=========================== =============================================== ==================================
+1 (c0e9b84)                 none                                            GPL-0305 after 21 minutes
+2 (3b44751)                 one timing-driven step, at 64% overflow         GPL-0305 after 22 minutes
+3 (df9d8a1)                 as 2, and a target overflow of 20%              stopped after 16 minutes
+=========================== =============================================== ==================================
+
+In try 2 the routability loop again used its 50 reverts. Back at its best
+snapshot the overflow came down to 17% by iteration 5,300 and stayed there
+while the density penalty grew from 4e-4 to 9e31, until the step length
+was lost. So the second timing-driven repair of try 1 was not the cause.
+In try 3 the loop ended after 46 iterations at a weighted congestion of
+2.58 (1.17 in tries 1 and 2), and the overflow rose to 47% with the
+penalty growing the same way; the run was stopped at iteration 6,150.
+
+Run ``engine_route_8``'s placer met the same floor: it went back to a
+snapshot at 19.4% overflow (``GPL-0999 Revert to iter: 5239 overflow:
+0.194``) and the flow went on from there. The placer installed on this
+machine stops with GPL-0305 instead. Whether the mended netlist or the
+placer makes the difference was settled by placing the RTL before the
+mends (commit 714c104) on the same partition views, with the same settings
+and thread count: there the placer went back to its snapshot as in run
+``engine_route_8`` and the placement stage ended::
+
+    [INFO GPL-1005] Routability final weighted congestion: 1.1696
+    [WARNING GPL-0999] Revert to iter: 5024 overflow: 0.195 HPWL: 384780708
+
+So the mended netlist, not the placer, leaves the overflow where the
+placer's own divergence test does not fire. The settings of tries 2 and 3
+are not kept (commit 77e9a0a). Try 3 changed the routability loop's course
+as well, so a target overflow alone, with both timing-driven steps, was not
+tried. The engine has no layout of the mended RTL yet.

@@ -97,3 +97,44 @@ passes on both: the merge at 53.0% utilization (52% target), two macros
 8,647 flops.
 
 Layouts: ``route_5_kva_slice.png``, ``route_5_kva_merge.png``.
+
+The merge's revision A1
+-----------------------
+
+``make eco-a1-kva_merge eco-a1-views-kva_merge`` at 7 threads on the
+merge's A0 of this run (commit 714c104 with the routed repair of fef27a5),
+from 11:46 to 13:18::
+
+    A1 on A0: setup -18.0 ps (TNS -38.3 ps), in func 4.5 ps, hold 5.5 ps, slew misses 295 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 after pass 1: setup -19.8 ps (TNS -42.1 ps), in func 5.2 ps, hold 1.9 ps, slew misses 13
+    A1 after pass 2: setup -19.9 ps (TNS -64.8 ps), in func -11.4 ps, hold 1.9 ps, slew misses 63
+    A1 after pass 3: setup -21.2 ps (TNS -46.2 ps), in func -0.4 ps, hold 5.3 ps, slew misses 30
+    A1 after pass 4: setup -21.2 ps (TNS -46.1 ps), in func -0.3 ps, hold 5.3 ps, slew misses 0
+    A1 against A0 (at most 2% moved): 37 cells added, 0 removed, 361 resized, 46 moved of 23739 (0.19%)
+    A1 after the Vt swap: setup -21.2 ps (TNS -45.7 ps), in func 7.1 ps, hold 5.3 ps, slew misses 0
+
+The slew figures here count pins over the A1 limit of 90 ps. The project's
+own checks on it: ``make check-floorplan-kva_merge FLOORPLAN_STAGE=6_final
+FLOW_ARGS=FLOW_VARIANT=a1`` passes every item; ``make eco-changes-kva_merge``
+reads 37 cells added, 82 resized, 280 given another Vt and 46 moved
+(0.19%, at most 2%); ``make slew-split-kva_merge`` passes at SS, TT and FF
+(0 of 76,057 data pins over 90 ps, worst ``place7309/A`` 83.9 ps at SS;
+clock pins within 120 ps, worst 108.8 ps).
+
+Its sign-off (``signoff run signoff/kva_merge_a1.toml --record -j 3``,
+commit 7dca72a)::
+
+    FAIL  clocks       9 of 10 items passed
+            fail port_skew/func/SS/core_clk: 0.046587 ns (at most 0.04545), u_output/mo_data[41]$_DFFE_PP_/CLK at 0.397, mean 0.3504; 1 of 1238 port registers over
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 6 pins over; worst u_datapath/u_multiplier/clkbuf_near_17546/A 0.1088 ns (at most 0.09), ... [open: tool: ...]
+    SIGNOFF FAIL kva_merge-a1 (not signed off): 27 passed; failed: clocks; open: electrical
+
+Setup, hold (10 ps of uncertainty), frozen, DRC, LVS, equivalence, power
+and IR pass. The six slew pins are the clock-tree buffers of the standing
+``tool:`` row, which ``make slew-split-kva_merge`` holds to the tree's
+120 ps. The port skew is new: the same register reads 392 ps in the A0
+(43.5 ps of skew), so the ECO made its clock 5 ps later on the frozen tree.
+Which of its changes did so was not traced; it stands in
+``signoff/pending`` as ``kva_merge-a1:clocks``. The merge's scan
+simulation and target checks were not run on this A1.
