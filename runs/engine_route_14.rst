@@ -31,7 +31,7 @@ rose to 0.36 and stayed, and 2,400 iterations later the step length was
 lost. The bounded inflation of runs ``engine_route_8`` to ``engine_route_11``
 was in force.
 
-Two more tries, each from the same floorplan, did not place either:
+Three more tries, each from the same floorplan, did not place either:
 
 =========================== =============================================== ==================================
 Try (commit)                Settings beside the bounded inflation           End
@@ -39,6 +39,7 @@ Try (commit)                Settings beside the bounded inflation           End
 1 (c0e9b84)                 none                                            GPL-0305 after 21 minutes
 2 (3b44751)                 one timing-driven step, at 64% overflow         GPL-0305 after 22 minutes
 3 (df9d8a1)                 as 2, and a target overflow of 20%              stopped after 16 minutes
+4 (77e9a0a)                 a target overflow of 20% alone                  stopped after 20 minutes
 =========================== =============================================== ==================================
 
 In try 2 the routability loop again used its 50 reverts. Back at its best
@@ -63,6 +64,10 @@ and thread count: there the placer went back to its snapshot as in run
 
 So the mended netlist, not the placer, leaves the overflow where the
 placer's own divergence test does not fire. The settings of tries 2 and 3
-are not kept (commit 77e9a0a). Try 3 changed the routability loop's course
-as well, so a target overflow alone, with both timing-driven steps, was not
-tried. The engine has no layout of the mended RTL yet.
+are not kept (commit 77e9a0a). A fourth try with the target overflow of
+20% alone (the stock timing-driven steps; a change in the checkout that was
+not committed) took the same course as try 3: the loop ended after 46
+iterations at a weighted congestion of 2.58, and the overflow rose to 90%
+by iteration 7,470, when the run was stopped. The target overflow
+changes the routability loop itself, so it cannot stand in for the
+placer's revert. The engine has no layout of the mended RTL yet.
