@@ -37,13 +37,6 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# A third repair pass after routing, taken only while setup, hold or slew
-# still misses: a pass that gives a register a clock buffer of its own
-# leaves hold short on the new wires (run route_4: -0.6 ps after the first
-# pass; run route_5: -4.3 ps after the second, which gave
-# u_memory/token_value_scale[4] its buffer)
-export KVA_ROUTE_REPAIR_PASSES = 3
-
 # Floorplan targets, held by check_floorplan.tcl
 export TARGET_UTILIZATION = 54
 export TARGET_PIN_SIDES = kvs_:west qs_:west rel_:west core_clk:west core_rst_n:west scan_:west ps_:north

@@ -80,8 +80,8 @@ if { ![env_var_equals KVA_ROUTE_REPAIR_ALL_WIRES 1] } {
   set figures [routed_report "Route repair before"]
 }
 
-# Clock buffers for far registers, given in every pass
-proc route_repair_sinks { pass } {
+# Clock buffers for far registers, given to the first pass
+proc route_repair_sinks {} {
   set block [ord::get_db_block]
   # Give each register whose clock pin reads over 75 ps of slew at SS on the
   # routed wires a clock buffer of its own beside it. The sign-off limit is
@@ -89,12 +89,7 @@ proc route_repair_sinks { pass } {
   # from their leaf read 67.9 ps at TT (u_memory/token_value_scale[7]). The
   # tree step's rule for such registers goes by distance and, given to the
   # slice, moved other arrivals (run route_2); this one goes by the routed
-  # slew and so touches only the registers that miss. Each pass checks
-  # again, because a pass's routing can slow a clock pin that the pass
-  # before left below the limit: the slice of run route_5 read 71.1 ps at
-  # TT at u_memory/token_value_scale[4] after two passes, where only
-  # token_value_scale[7] had got a buffer in the first.
-  set prefix [expr { $pass == 1 ? "" : "p${pass}_" }]
+  # slew and so touches only the registers that miss.
   set sink_count 0
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
@@ -114,7 +109,7 @@ proc route_repair_sinks { pass } {
     lassign [$iterm getAvgXY] found pin_x pin_y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
       -location [list [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }]] \
-      -buffer_name clkbuf_sink_$prefix$sink_count -net_name clknet_sink_$prefix$sink_count
+      -buffer_name clkbuf_sink_$sink_count -net_name clknet_sink_$sink_count
     puts [format "Route repair: %s clock slew %.1f ps at SS, a buffer of its own" [get_full_name $pin] $slew]
   }
   puts "Route repair: $sink_count registers got a clock buffer of their own"
@@ -157,7 +152,9 @@ proc route_repair_before { pass } {
     kva_clock_useful_skew "Route repair pass $pass, port clock" $::env(KVA_SETUP_MARGIN)
     kva_release_hold_buffers "Route repair pass $pass, port clock" $::env(KVA_SETUP_MARGIN) $::env(KVA_HOLD_MARGIN)
   }
-  route_repair_sinks $pass
+  if { $pass == 1 } {
+    route_repair_sinks
+  }
 }
 
 # Last step, on the routed wires of the last pass: a level may give the
