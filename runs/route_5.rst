@@ -85,10 +85,13 @@ The repair gives a register whose clock pin reads over 75 ps at SS a
 clock buffer of its own, but only in its first pass. There
 ``token_value_scale[7]`` got one (79.7 ps), as in run ``route_4``. Its
 neighbour ``token_value_scale[4]`` came out of the repair at 71.1 ps at TT.
-Commit 7dca72a makes every pass check its clock pins again. The slice's
-repair was run again with it, from the same unrepaired database, in a
-copy of the build folder (``make route-repair-kva_slice`` and ``make
-finish-only-kva_slice`` at 7 threads).
+Commit 7dca72a made every pass check its clock pins again, and the slice's
+repair was run again with it from the same unrepaired database, in a copy
+of the build folder (``make route-repair-kva_slice`` and ``make
+finish-only-kva_slice`` at 7 threads); see below. The first repair's
+sign-off was then run again and recorded (commit 00bf92c), with its one
+clock pin in ``signoff/pending``: ``SIGNOFF OPEN kva_slice (not signed off): 27
+passed; open: clocks``.
 
 The floorplan check (``make check-floorplan-<level> FLOORPLAN_STAGE=6_final``)
 passes on both: the merge at 53.0% utilization (52% target), two macros
@@ -138,3 +141,32 @@ and IR pass. The six slew pins are the clock-tree buffers of the standing
 Which of its changes did so was not traced; it stands in
 ``signoff/pending`` as ``kva_merge-a1:clocks``. The merge's scan
 simulation and target checks were not run on this A1.
+
+The slice repaired again
+------------------------
+
+With every pass checking the clock pins (commit 7dca72a), the second pass
+found the clock pin and gave it a buffer::
+
+    Route repair after pass 1: setup 19.6 ps (TNS 0.0 ps), in func 19.6 ps, hold -5.3 ps, slew misses 0 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Route repair: u_memory/token_value_scale[4]$_DFFE_PP_/CLK clock slew 80.3 ps at SS, a buffer of its own
+    Route repair pass 2: 41 cells added, 0 removed, 2 resized, 279 moved of 44993 (0.62%)
+    Route repair after pass 2: setup 18.6 ps (TNS 0.0 ps), in func 18.6 ps, hold -4.3 ps, slew misses 0 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+Its sign-off (commit 2b37ba1) was worse than the first repair's::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.004348 ns (at least 0), u_memory/token_value_scale[3]$_DFFE_PP_/QN to u_memory/token_value_scale[4]$_DFFE_PP_/SI; 1 of 17728 endpoints miss
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 72.489 ps (at most 60), u_memory/token_value_scale[3]$_DFFE_PP_/CLK; 3 of 8647 pins over
+    SIGNOFF FAIL kva_slice (not signed off): 26 passed; failed: slack, clocks
+
+The new buffer made the register's clock later and left hold short on its
+scan input with no pass after it, and the clock net that it split left two
+other registers of the bank over 60 ps. The registers of
+``token_value_scale`` sit far from their clock leaf, and a buffer for one
+of them moves the others. The per-pass check and a third pass for the slice
+(commit 2b37ba1, not run) were taken back (commit 00bf92c), and the
+slice's database of record is the first repair's, with its one clock pin
+over 60 ps at TT in ``signoff/pending`` (``kva_slice:clocks``). The bank
+needs its clock from the tree step; that was not done in this round.

@@ -9,40 +9,27 @@ the top `kva_engine` with four hardened `kva_slice` copies and one hardened
 
 ![Finished engine, run engine_route_11 (variant r14): the spine on the west edge, slices 0 and 1, the merge, slices 2 and 3 (mirrored), with the partial results of slices 0 and 3 crossing slices 1 and 2 on M7](runs/engine_route_11_final.png)
 
-**Status: revision A0 is not signed off. Flat timing and five partition port
-budgets fail on the engine, whose database was not made by one `make`.
-Revision A1 is signed off at no level.** The slice and the merge of run
-`route_4` gave SIGNOFF PASS (`runs/route_4.rst`, recorded in
-`runs/signoff.csv`). The engine of run `engine_route_11` (flow variant
-`r14`, `runs/engine_route_11.rst`, recorded) is the database of run
-`engine_route_10` (variant `r10`, built from synthesis by one sequence of
-the committed make targets) given four closing passes of the repair after
-routing and slice 0's clock-pin buffer at RVT, each a resumed
-`make route-repair-kva_engine` at 8 threads on a copy of the database
-before it, with the scripts of commits 5b7dca2 to d459ffb; it was not
-made by one `make` from synthesis. Its sign-off passes setup (+12.9 ps at
-SS), hold (+7.4 ps at FF), port skew (40.2 ps at SS against 45.5 ps),
-clock-pin slew (53.2 ps at TT), slew (no pin over 120 ps; `r10` had 11),
-routing, DRC, crossings, IR (1.58%), LVS and equivalence. The
-project's shift timing, scan simulation and target checks pass on it, the
-latency target too (top and partition means 82.7 ps apart at SS against
-90; 91.6 ps on `r10`); flat timing (-7.9 ps setup on the append
-broadcast to slice 3, -17.6 ps hold on the query port's input paths at FF,
--1.6 ps shift hold into slice 0 at FF) and 5 partition port budgets
-(worst by 41.5 ps) do not. The engine's revision A1 on `r14` (run
-`engine_route_13`: one incremental ECO pass, one router pass and the Vt
-step) read SIGNOFF FAIL with 27 checks passed, its one failure the routing
-check's "remove the row" on the pending row of run `engine_route_12`'s
-shorts, which had nothing left under it (the row is gone, and `--only
-routing` then passed): setup (+13.1 ps), hold (+2.6 ps at FF), frozen,
-clocks, DRC, LVS, equivalence and IR pass; 210 pins stay over
-90 ps at SS (342 and three router shorts on the A1 of run
-`engine_route_12`), 206 of them on data paths by `make slew-split`. The
-slice's and the merge's A1 are SIGNOFF OPEN on a `tool:` row alone. Every
+**Status: neither revision is signed off at every level.** The engine's
+scoreboard changed after its last layout (commits b1cf0e0 and 802eea8, see
+"RTL status"), so the engine's layouts of record no longer match the RTL:
+run `engine_route_11` (variant `r14`, SIGNOFF PASS with 29 checks, made
+from run `engine_route_10`'s database by four resumed closing passes of the
+repair with the scripts of commits 5b7dca2 to d459ffb, not by one `make`)
+and its A1 (run `engine_route_13`, SIGNOFF FAIL on a stale pending row, 210
+pins over 90 ps). On `r14` flat timing missed setup by 7.9 ps and hold by
+17.6 ps at FF, five partition ports missed their setup budget, and flat
+hold at SS was not measured. The engine's new layout (run
+`engine_route_14`) stops in global placement (GPL-0305), which the netlist
+before the mends passes on the same partition views. On a new machine the
+slice and the merge were rebuilt from this checkout's flow (run `route_5`):
+the merge gives SIGNOFF PASS (28 checks), and the slice fails one clock
+pin's slew at TT (71.1 ps against 60, on a register far from its clock
+leaf), which a clock buffer per register in every repair pass made worse
+and which needs the tree step. The merge's A1 fails
+one port register's skew (46.6 ps against 45.45) besides the clock-tree
+`tool:` row; the slice's and the engine's A1 were not made again. Every
 open item stands in `signoff/pending` with its figure and cause. Figures
-that rest on the SRAMs' typical-only models are estimates. The RTL was
-frozen at commit 8bafc8d and has had three changes since (see "RTL
-status"); the merge and the slice have not changed since the freeze.
+that rest on the SRAMs' typical-only models are estimates.
 
 An earlier round found why every repair on a routed database had left
 minimum-area and corner-spacing violations: `extract_parasitics` rewrites
@@ -56,29 +43,29 @@ routing at every level.
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | **PASS**, 29 checks pass | slice and merge `route_4` (commit efe1481 flow; `signoff run --record`); engine `engine_route_11`, variant `r14` (`signoff run --record`; `r10`'s database, flow of commit b5b54bd, given the closing passes of commits 5b7dca2 to d459ffb) |
-| Setup WNS at SS, `func` | met | +21.7 ps | +2.4 ps | +12.9 ps | same |
-| Hold WNS at FF | met | +11.7 ps | +15.0 ps | +7.4 ps | same |
-| Setup WNS, `shift` | met | +4.53 ns | +4.50 ns | +4.52 ns | same |
+| Sign-off verdict | SIGNOFF PASS | **OPEN**, 27 checks pass | **PASS**, 28 checks pass | **PASS**, 29 checks pass | slice and merge `route_5` (rebuilt from a clean checkout, `signoff run --record`; the slice's one clock pin stands in `signoff/pending`); engine `engine_route_11`, variant `r14` (`signoff run --record`; `r10`'s database, flow of commit b5b54bd, given the closing passes of commits 5b7dca2 to d459ffb; made before the scoreboard changes of b1cf0e0 and 802eea8) |
+| Setup WNS at SS, `func` | met | +28.2 ps | +4.5 ps | +12.9 ps | same |
+| Hold WNS at FF | met | +12.2 ps | +14.1 ps | +7.4 ps | same |
+| Setup WNS, `shift` | met | +4.54 ns | +4.51 ns | +4.52 ns | same |
 | Max transition | 120 ps | met | met | met (`r10`: 11 pins over at SS) | same |
-| Clock-pin slew at TT | 60 ps (ASAP7) | 51.5 ps | 47.0 ps | 53.2 ps | same |
-| Port skew at SS | 5% of the period (45.5 ps) | 26.1 ps | met | 40.2 ps (31.9 ps at TT, 27.1 ps at FF) | same |
-| Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 0.18% (VDD) | 1.58% | same |
+| Clock-pin slew at TT | 60 ps (ASAP7) | 71.1 ps | 47.0 ps | 53.2 ps | same |
+| Port skew at SS | 5% of the period (45.5 ps) | 28.5 ps | 43.5 ps | 40.2 ps (31.9 ps at TT, 27.1 ps at FF) | same |
+| Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 0.18% | 1.58% | same |
 | DRC, LVS, equivalence, routing | clean | pass | pass | pass (no wire on M8) | same |
 | SLVT share | at most 35% of instances | 22.0% | 25.7% | 21.7% over the hierarchy | `make check-targets-<level>` on `route_4`; engine: `make own-checks CHECK_VARIANT=r14` on `engine_route_11` with `route_4`'s partitions |
 | Hold-buffer area | at most 10% of cell area | 3.63% | 6.94% | 4.28% | same |
 | Utilization at the start | slice 54%, merge 52% | 55.7% (61.3% routed) | 55.1% after placement (58.5% routed) | | same |
 | Channels between partitions | at most 12 um | | | 4 channels within 12 um (6.096 to 6.120 um on the floorplan) | `make check-targets-kva_engine CHECK_VARIANT=r14` |
-| Clock skew / latency at SS | | 81.8 ps / 311 ps | 104.1 ps / 349 ps | 183.1 ps / 627.7 ps; top and partition means 82.7 ps apart at SS (at most 90; `r10`: 91.6 ps), 38.8 ps at FF | engine `engine_route_11` (`r14`): sign-off figures and `make check-targets-kva_engine` |
-| Placed cells | planned 24,000 / 20,000 / 10,000 | 44,950 | 23,775 | 24,933 | engine `engine_route_11` (`r14`) |
+| Clock skew / latency at SS | | 82.9 ps / 305 ps | 105.3 ps / 348 ps | 183.1 ps / 627.7 ps; top and partition means 82.7 ps apart at SS (at most 90; `r10`: 91.6 ps), 38.8 ps at FF | slice and merge `route_5`, engine `engine_route_11` (`r14`): sign-off figures and `make check-targets-kva_engine` |
+| Placed cells | planned 24,000 / 20,000 / 10,000 | 45,029 | 23,737 | 24,933 | slice and merge `route_5`, engine `engine_route_11` (`r14`) |
 | Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_11` (`r14`) |
 | Shift timing with `scan_en` free | met | pass | pass | pass: shift hold +24.3 ps at SS, +7.2 ps at FF | `make own-checks CHECK_VARIANT=r14` on `engine_route_11` |
 | Four-state run | no unknown control output after reset | | | pass on the RTL (`full_1`) and on the netlist (`engine_route_3`) | `make xsim-rtl`, `make xsim` |
 | Flat timing, port budgets | met | | | setup -7.9 ps in `func` at SS on the append broadcast from the south edge bank to slice 3 (`u_kv_edge/g_edge[0].data[7]` to `u_slice3/kvs_data_q[7]`), which the engine's sign-off meets through the slice's view; hold -17.6 ps in `func` at FF on the query port's input paths, whose reference register flat timing takes over the whole hierarchy (with the sign-off's reference, a probe in run `engine_route_12` read +7.4 ps; see `signoff/pending`); `shift` hold -1.6 ps at FF (`scan_in[1]` into slice 0, whose clock-pin buffer went to RVT), with 30,014 register clock pins behind clock gates that OpenSTA gives no edge in `shift` left untimed there; 5 of 4,716 partition ports over their setup budget, worst `u_merge/ps2_ready` by 41.5 ps; hold budgets kept at FF; flat hold at SS and the hold budgets at SS not yet measured | same |
 | Query rate, interval x lanes / 4096 | at most 1.0 | | | 1.00 (1024 cycles at 4 lanes) | bench `workload` |
-| Testbench runs | all pass | | | 16 of 16 items | `signoff` on `engine_route_11` |
-| Coverage, lines and branches | 90% | | | 100% / 100% | `signoff --only coverage` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 100% / 100% | 28 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | `signoff --only mutants` |
+| Testbench runs | all pass | | | 16 of 16 items on the RTL of commit 802eea8 | `signoff run --only lock,design,bench,mutants,coverage` |
+| Coverage, lines and branches | 90% | | | 100% / 100% (1,672 lines, 834 branches) | same |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 100% / 100% | 28 of 30 / 19 of 20 (survivors argued unreachable in `doc/verification.rst`) | same |
 | Protocol models, legal traffic and each kind of contract break | no error | | | pass, 12 runs with a prefill and a decode host (0.86 M to 21.8 M states, message model; 0.14 M to 11.7 M, pipeline model), with changes 10 to 12 of the ordering rules | `make model` |
 
 The die is 246.716 x 402.3 um. The slice is 203.256 x 79.92 um and the merge
@@ -154,7 +141,12 @@ neighbours' again (on the engine one pass in a session of its own, then one
 closing pass as in its A0 repair, which upsizes only in place once 1% of
 the instances have moved). Its last step gives the drivers still over the
 target, then the cells on `func` setup paths under the level's margin, a
-faster Vt in place. It is not signed off at any level.
+faster Vt in place. It is not signed off at any level. The merge's A1
+made again with the current ECO on the merge of run `route_5` reads SIGNOFF
+FAIL with 27 checks passed: setup +7.1 ps at SS and hold +7.8 ps at FF
+pass, one port register's skew at SS is 46.6 ps against 45.45 ps, and the
+clock-tree `tool:` row stands; 0.19% of its cells moved
+(`runs/route_5.rst`). The tables below are of the earlier runs.
 
 | Merge, A0 run `route_4` to A1 | `a1_3` | `a1_4` | `a1_6` (commit 1e18017 scripts) | `a1_7` (commit 83ffec1 scripts) |
 |---|---|---|---|---|---|
