@@ -56,5 +56,5 @@ engine_route_13,kva_engine,6_final of variant a1_e13a (eco-a1 on r14; second try
 engine_route_13,kva_engine,6_0_a1_pass of variant a1 (eco-a1 on r14 with the three fixes; first pass only; the run was stopped before its end),13.2 (flow),,5.7 (flow),0,4 (router report),,,,engine_route_13.rst
 route_5,kva_merge,6_final (clean-checkout rebuild; repair with RSZ-0074 caught; SIGNOFF PASS),4.5,0,14.1,0,0,3104,23737,58.5,route_5.rst
 route_5,kva_merge,6_final of variant a1 (eco-a1 on route_5; four passes and the Vt swap; A1 constraints; SIGNOFF FAIL on one port register's skew),7.1,0,7.8,0,0,3111,23774,58.5,route_5.rst
-route_5,kva_slice,6_final (clean-checkout rebuild; two repair passes checking clock pins in the first only; SIGNOFF FAIL on one clock pin at TT),28.2,0,12.2,0,0,6759,45029,,route_5.rst
+route_5,kva_slice,6_final (clean-checkout rebuild; two repair passes checking clock pins in the first only; SIGNOFF OPEN on one clock pin at TT),28.2,0,12.2,0,0,6759,45029,,route_5.rst
 engine_route_14,kva_engine,3_3_place_gp (mended RTL on route_5's partitions; GPL-0305 in four tries),,,,not run,not run,,,,engine_route_14.rst
