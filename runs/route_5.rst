@@ -138,8 +138,8 @@ and IR pass. The six slew pins are the clock-tree buffers of the standing
 ``tool:`` row, which ``make slew-split-kva_merge`` holds to the tree's
 120 ps. The port skew is new: the same register reads 392 ps in the A0
 (43.5 ps of skew), so the ECO made its clock 5 ps later on the frozen tree.
-Which of its changes did so was not traced; it stands in
-``signoff/pending`` as ``kva_merge-a1:clocks``. The merge's scan
+It stands in ``signoff/pending`` as ``kva_merge-a1:clocks``; its cause is
+traced below. The merge's scan
 simulation and target checks were not run on this A1.
 
 The slice repaired again
@@ -170,3 +170,67 @@ of them moves the others. The per-pass check and a third pass for the slice
 slice's database of record is the first repair's, with its one clock pin
 over 60 ps at TT in ``signoff/pending`` (``kva_slice:clocks``). The bank
 needs its clock from the tree step; that was not done in this round.
+
+The merge's A1 port skew traced
+-------------------------------
+
+No cell on a clock net moved or changed in the merge's A1: a comparison of
+the A0 and A1 databases by instance (an OpenROAD script in a scratch
+folder, no project check) found 46 moved cells and none of them on a clock
+net. The clock wires changed all the same. In the SS parasitics that the
+two sign-off runs extracted, 116 of the merge's 224 clock nets differ in
+capacitance by over 1% and 24 by over 5%, the largest
+``u_datapath/u_bf16/split_clk`` (27.5%) and ``clknet_1_1__leaf_core_clk``
+(4.20 to 5.09 fF). The ECO's routing left those nets' pins alone, so its
+detailed routing rerouted the tree's wires around the changed nets. A
+timing report of ``u_output/mo_data[41]`` at SS on each database with its
+sign-off parasitics (OpenROAD, no project check) lists the same clock cells
+with the same delays but for 1.6 ps more on the shared path from the clock
+port. An ECO whose routing holds the clock nets' wires was not made in
+this round; ``kva_merge-a1:clocks`` stays open.
+
+The slice's revision A1
+-----------------------
+
+``make eco-a1-kva_slice eco-a1-views-kva_slice`` at 6 threads on the
+slice's first repair (in a checkout of commit 537ec0b)::
+
+    A1 on A0: setup 10.1 ps (TNS 0.0 ps), in func 28.2 ps, hold 7.2 ps, slew misses 265 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 pass 1: 24 cells added, 0 removed, 273 resized, 20 moved of 45035 (0.04%)
+    A1 after pass 2: setup 9.6 ps (TNS 0.0 ps), in func 29.4 ps, hold 7.3 ps, slew misses 100 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 after pass 3: setup 9.6 ps (TNS 0.0 ps), in func 29.4 ps, hold 7.3 ps, slew misses 13 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 after pass 4: setup 9.6 ps (TNS 0.0 ps), in func 29.4 ps, hold 7.3 ps, slew misses 0 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    A1 against A0 (at most 2% moved): 30 cells added, 0 removed, 296 resized, 26 moved of 45035 (0.06%)
+
+It took 1 hour 55 minutes. Its sign-off (``signoff run
+signoff/kva_slice_a1.toml --record -j 4``)::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst u_memory/g_meta[0].u_sram/u_macro/clk 0.1023 ns (at most 0.09), u_memory/g_meta[1].u_sram/u_macro/clk 0.09038 ns (at most 0.09) [open: tool: ...]
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 71.051 ps (at most 60), u_memory/token_value_scale[4]$_DFFE_PP_/CLK; 1 of 8647 pins over
+    SIGNOFF FAIL kva_slice-a1 (not signed off): 27 passed; failed: clocks; open: electrical
+
+Setup +29.4 ps at SS, hold +7.3 ps at FF (+14.4 ps at SS), port skew
+29.2 ps, IR drop 0.32%, frozen, DRC, LVS and equivalence pass. The two
+slew pins are SRAM clock pins of the frozen tree, under the standing
+``tool:`` row. The clock pin at TT is A0's (``kva_slice:clocks``), which
+A1 keeps with A0's tree; it now has a row of its own,
+``kva_slice-a1:clocks``. The project's checks on it: ``make
+slew-split-kva_slice`` passes at SS, TT and FF (0 of 145,171 data pins over
+90 ps, worst 81.0 ps at SS; 0 of 10,492 clock pins over 120 ps, worst the
+same SRAM clock pin at 102.3 ps); ``make eco-changes-kva_slice`` reads 30
+cells added, 54 resized, 242 given another Vt and 26 moved (0.06%, at most
+2%); ``make check-floorplan-kva_slice FLOORPLAN_STAGE=6_final
+FLOW_ARGS=FLOW_VARIANT=a1`` passes. None of the 26 moved cells is on a
+clock net. The slice's scan simulation and target checks were not run on
+this A1.
+
+The clock pin of A0 comes from the tree, not from the register's
+distance: ``u_memory/token_value_scale[4]`` stands 8.4 um (Manhattan) from its leaf
+driver (``clkbuf_leaf_109_core_clk_regs``, a BUFx24), but that leaf's 22
+sinks spread over 19 by 26 um, beyond the flow's cluster diameter of
+20 um, and its extracted wires at TT add up to 2.84 kohm and 7.7 fF. A
+tree with smaller leaves in the memory's register banks is the mend; it
+needs the slice laid out again from the tree step, then its A1 and the
+engine on both, which this round did not do.

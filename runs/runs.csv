@@ -58,3 +58,4 @@ route_5,kva_merge,6_final (clean-checkout rebuild; repair with RSZ-0074 caught; 
 route_5,kva_merge,6_final of variant a1 (eco-a1 on route_5; four passes and the Vt swap; A1 constraints; SIGNOFF FAIL on one port register's skew),7.1,0,7.8,0,0,3111,23774,58.5,route_5.rst
 route_5,kva_slice,6_final (clean-checkout rebuild; two repair passes checking clock pins in the first only; SIGNOFF OPEN on one clock pin at TT),28.2,0,12.2,0,0,6759,45029,,route_5.rst
 engine_route_14,kva_engine,3_3_place_gp (mended RTL on route_5's partitions; GPL-0305 in four tries),,,,not run,not run,,,,engine_route_14.rst
+route_5,kva_slice,6_final of variant a1 (eco-a1 on route_5; four passes and the Vt swap; A1 constraints; SIGNOFF FAIL on A0's clock pin at TT),29.4,0,7.3,0,0,6766,45059,61.4,route_5.rst
