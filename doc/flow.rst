@@ -80,13 +80,22 @@ asynchronous reset (the reset synchronizers) have no scan twin and stay as
 they are. Taps use the platform script. The grid is ``pdn_partition.tcl`` or
 ``pdn_engine.tcl``.
 
-**Placement.** Global placement is timing and routability driven at every
-level (``GPL_TIMING_DRIVEN`` and ``GPL_ROUTABILITY_DRIVEN`` in
-``flow/common.mk``). At the engine the routability loop's inflation of cells
-is bounded (a maximum inflation ratio and an inflation coefficient of 1.5 in
+**Placement.** Global placement is timing and routability driven at the
+slice and the merge (``GPL_TIMING_DRIVEN`` and ``GPL_ROUTABILITY_DRIVEN`` in
+``flow/common.mk``). At the engine it is routability driven only, at a
+density of 0.25, and the routability loop's inflation of cells is bounded (a
+maximum inflation ratio and an inflation coefficient of 1.5 in
 ``GLOBAL_PLACEMENT_ARGS``), because with the stock inflation the placement
-diverged (``GPL-0305``, runs ``engine_route_4`` and ``engine_route_5``). After
-it, ``scan_stitch.tcl`` traces every scan flop's clock back to its port
+diverged (``GPL-0305``, runs ``engine_route_4`` and ``engine_route_5``). The
+engine's timing-driven steps left repeaters over the partitions, where the
+placer cannot move them, and with them the placement of the mended
+scoreboard diverged too (runs ``engine_route_14`` and ``engine_route_15``);
+the timing repairs after placement and after the tree stand in for them.
+Before global routing the engine's clock nets lose the tree's wide-spacing
+rule, because the global router's answer to the overflow left at the
+partitions' west edges is to drop that rule one net at a time, with 30
+congestion iterations for each (``routing_layers_engine.tcl``). After
+global placement, ``scan_stitch.tcl`` traces every scan flop's clock back to its port
 through buffers and clock gates, and orders each clock domain branch by branch
 of its clock tree (one clock gate's flops after another, each branch in a
 serpentine of 5.4 um columns), so that a shift path crosses from one gate's

@@ -37,21 +37,30 @@ export SCAN_CHAINS = core_clk=20,21 ring_clk=22
 export SCAN_ENTRY = south
 
 # Placement and routing
-export PLACE_DENSITY = 0.55
+# The top's cells fill the spine west of the partitions at a quarter of its
+# area at most. At 0.55 the resize stage's repeaters stood beside the
+# partitions' west pins at 52 to 55% (x = 30 to 40 um, y = 120 to 280 um)
+# and global routing kept about 3,800 overflowed tracks there; at 0.35
+# about 600, at 0.25 about 250 (run engine_route_15, tries e2, e5, e6).
+export PLACE_DENSITY = 0.25
 # The broadcast region holds the query broadcast registers only, as in run
 # engine_route_3, which routed; with the append edge registers as well (run
 # engine_route_4) global routing did not converge (regions_engine.tcl).
 export KVA_BROADCAST_APPEND = 0
-# Placement keeps the routability loop, with its cells' inflation bounded.
-# Without the loop (runs engine_route_5 to engine_route_7) global routing
-# kept 330 to 11,557 overflowed tracks at the partitions' west edges, and
-# detailed routing of run engine_route_5 stalled at 525 violations after 15
-# iterations. With the loop and the stock inflation, global placement
-# diverged (GPL-0305) in runs engine_route_4 and engine_route_5 after +124%
-# and +211% of inflation. Run engine_route_8, with these bounds, went back
-# to its best snapshot after the loop, and the global routing probe on its
-# tree database read 6 overflowed tracks (run engine_route_5: 1,091).
+# Placement keeps the routability loop, with its cells' inflation bounded,
+# and has no timing-driven step. Without the loop (runs engine_route_5 to
+# engine_route_7) global routing kept 330 to 11,557 overflowed tracks at
+# the partitions' west edges, and detailed routing of run engine_route_5
+# stalled at 525 violations after 15 iterations. With the timing-driven
+# steps, their repeaters stand over the partitions, where the placer
+# cannot move them, and after the loop the overflow stays near 20%; the
+# placer went back to its best snapshot in run engine_route_8 and on the
+# RTL before the scoreboard's mends, and on the mended RTL it diverged
+# (GPL-0305) in runs engine_route_14 and engine_route_15, or, with a target
+# overflow of 40%, ended at a placement with setup at -654.7 ps. The timing
+# repairs after placement and after the tree take their place.
 export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -routability_max_inflation_ratio 1.5 -routability_inflation_ratio_coef 1.5
 # Global routing takes its routes even with overflow left and lets detailed
 # routing clear it (make route-kva_engine, global_route_congested.tcl): the

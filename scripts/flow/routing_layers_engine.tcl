@@ -64,3 +64,17 @@ if { [info commands kva_detailed_placement_stock] == "" } {
     kva_detailed_placement_stock {*}[env_var_or_empty KVA_DETAIL_PLACEMENT_ARGS] {*}$args
   }
 }
+
+# Global routing meets some overflow at the partitions' west edges, and its
+# answer to that is to take the wide-spacing rule off one clock net and run
+# its congestion iterations again, a net at a time (GRT-0273): in run
+# engine_route_15 that went on for over an hour. Route the top's clock nets
+# with the default rule from the start.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" && [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Global routing: default rule on $ndr_nets clock nets"

@@ -18,16 +18,23 @@ repair with the scripts of commits 5b7dca2 to d459ffb, not by one `make`)
 and its A1 (run `engine_route_13`, SIGNOFF FAIL on a stale pending row, 210
 pins over 90 ps). On `r14` flat timing missed setup by 7.9 ps and hold by
 17.6 ps at FF, five partition ports missed their setup budget, and flat
-hold at SS was not measured. The engine's new layout (run
-`engine_route_14`) stops in global placement (GPL-0305), which the netlist
-before the mends passes on the same partition views. On a new machine the
-slice and the merge were rebuilt from this checkout's flow (run `route_5`):
-the merge gives SIGNOFF PASS (28 checks), and the slice fails one clock
-pin's slew at TT (71.1 ps against 60, on a register far from its clock
-leaf), which a clock buffer per register in every repair pass made worse
-and which needs the tree step. The merge's A1 fails
-one port register's skew (46.6 ps against 45.45) besides the clock-tree
-`tool:` row; the slice's and the engine's A1 were not made again. Every
+hold at SS was not measured. The engine's new layout is under way (run
+`engine_route_15`): with the timing-driven steps of global placement the
+mended netlist diverged (GPL-0305), because those steps leave repeaters
+over the partitions that the placer cannot move; without them, at a
+placement density of 0.25 and with the clock nets' wide-spacing rule taken
+off before global routing, it placed and routed globally with 320
+overflowed tracks, and its detailed routing was converging when this round
+ended, so the engine's A0 and A1 are signed off on no layout of the current
+RTL. On a new machine the slice and the merge were rebuilt from this
+checkout's flow (run `route_5`): the merge gives SIGNOFF PASS (28 checks),
+and the slice fails one clock pin's slew at TT (71.1 ps against 60), whose
+leaf net spreads wider than the tree's cluster diameter and which needs the
+tree step. The merge's A1 fails one port register's skew (46.6 ps against
+45.45), because the ECO's detailed routing rerouted wires of the frozen
+tree; the slice's A1 (made again on `route_5`) fails only A0's clock pin,
+which it keeps with A0's tree; both have the clock-tree `tool:` row. The
+engine's A1 was not made again. Every
 open item stands in `signoff/pending` with its figure and cause. Figures
 that rest on the SRAMs' typical-only models are estimates.
 
@@ -146,7 +153,14 @@ made again with the current ECO on the merge of run `route_5` reads SIGNOFF
 FAIL with 27 checks passed: setup +7.1 ps at SS and hold +7.8 ps at FF
 pass, one port register's skew at SS is 46.6 ps against 45.45 ps, and the
 clock-tree `tool:` row stands; 0.19% of its cells moved
-(`runs/route_5.rst`). The tables below are of the earlier runs.
+(`runs/route_5.rst`). The ECO moved no cell on a clock net, but its
+detailed routing rerouted the tree's wires (116 of 224 clock nets changed
+capacitance by over 1%). The slice's A1 made again on the slice of run
+`route_5` reads SIGNOFF FAIL with 27 checks passed: setup +29.4 ps at SS
+and hold +7.3 ps at FF pass, port skew is 29.2 ps, 0.06% of its cells
+moved, the clock-tree `tool:` row stands (two SRAM clock pins over 90 ps,
+102.3 ps at most), and A0's clock pin at TT (71.1 ps against 60) fails
+with A0's tree. The tables below are of the earlier runs.
 
 | Merge, A0 run `route_4` to A1 | `a1_3` | `a1_4` | `a1_6` (commit 1e18017 scripts) | `a1_7` (commit 83ffec1 scripts) |
 |---|---|---|---|---|---|
