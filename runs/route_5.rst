@@ -1,5 +1,5 @@
 Run route_5: the slice and the merge rebuilt from a clean checkout
-=================================================================
+==================================================================
 
 The build folder was empty on a new machine, so both partitions were made
 again from synthesis to GDS with ``make signoff-partitions`` at 7 threads
@@ -187,7 +187,13 @@ timing report of ``u_output/mo_data[41]`` at SS on each database with its
 sign-off parasitics (OpenROAD, no project check) lists the same clock cells
 with the same delays but for 1.6 ps more on the shared path from the clock
 port. An ECO whose routing holds the clock nets' wires was not made in
-this round; ``kva_merge-a1:clocks`` stays open.
+this round; ``kva_merge-a1:clocks`` stays open. A trial A1 that kept the
+wires of the nets beside a changed cell (``FLOW_ARGS=KVA_ROUTE_KEEP_BESIDE=1``
+on the command line, in a scratch build folder; not committed), so that
+the router had fewer nets to route near the tree, read -4.6 ps in ``func``
+after its third pass and stopped in its fourth on RSZ-0074 (a net whose
+global route reached one of its two pins), which ``eco/a1.tcl`` does not
+catch around its setup repair, where the A0 repair does.
 
 The slice's revision A1
 -----------------------
@@ -230,7 +236,13 @@ The clock pin of A0 comes from the tree, not from the register's
 distance: ``u_memory/token_value_scale[4]`` stands 8.4 um (Manhattan) from its leaf
 driver (``clkbuf_leaf_109_core_clk_regs``, a BUFx24), but that leaf's 22
 sinks spread over 19 by 26 um, beyond the flow's cluster diameter of
-20 um, and its extracted wires at TT add up to 2.84 kohm and 7.7 fF. A
-tree with smaller leaves in the memory's register banks is the mend; it
-needs the slice laid out again from the tree step, then its A1 and the
-engine on both, which this round did not do.
+20 um, and its extracted wires at TT add up to 2.84 kohm and 7.7 fF. In the
+tree database 98 of the slice's 483 leaf nets span over 20 um (an
+OpenROAD script over the sinks' bounding boxes, no project check). A trial
+tree with a cluster diameter of 12 um (the tree stage alone, from the
+slice's placed database, in a scratch checkout; not committed) took that
+to 54 of 557, but left this register's leaf as it was: the same 22 sinks
+over 26.2 um. So the diameter alone is not the mend; a tree with smaller
+leaves in the memory's register banks needs the slice laid out again from
+the tree step, then its A1 and the engine on both, which this round did
+not do.

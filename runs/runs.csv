@@ -59,4 +59,4 @@ route_5,kva_merge,6_final of variant a1 (eco-a1 on route_5; four passes and the 
 route_5,kva_slice,6_final (clean-checkout rebuild; two repair passes checking clock pins in the first only; SIGNOFF OPEN on one clock pin at TT),28.2,0,12.2,0,0,6759,45029,,route_5.rst
 engine_route_14,kva_engine,3_3_place_gp (mended RTL on route_5's partitions; GPL-0305 in four tries),,,,not run,not run,,,,engine_route_14.rst
 route_5,kva_slice,6_final of variant a1 (eco-a1 on route_5; four passes and the Vt swap; A1 constraints; SIGNOFF FAIL on A0's clock pin at TT),29.4,0,7.3,0,0,6766,45059,61.4,route_5.rst
-engine_route_15,kva_engine,5_1_grt (mended RTL; no timing-driven step; density 0.25; clock nets' wide-spacing rule off before global routing; detailed routing in progress),,,,320,not run,,,,engine_route_15.rst
+engine_route_15,kva_engine,5_2_route in progress (mended RTL; no timing-driven step; density 0.25; clock nets' wide-spacing rule off before global routing; 113 router violations after 43 of 64 iterations when stopped; setup in the flow's mode at global routing),-116.0 (flow),-6608 (flow),,320,113 (router),,,,engine_route_15.rst

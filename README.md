@@ -24,9 +24,9 @@ mended netlist diverged (GPL-0305), because those steps leave repeaters
 over the partitions that the placer cannot move; without them, at a
 placement density of 0.25 and with the clock nets' wide-spacing rule taken
 off before global routing, it placed and routed globally with 320
-overflowed tracks, and its detailed routing was converging when this round
-ended, so the engine's A0 and A1 are signed off on no layout of the current
-RTL. On a new machine the slice and the merge were rebuilt from this
+overflowed tracks, and its detailed routing stood at 113 violations after
+43 of its 64 iterations when this round ended, so the engine's A0 and A1
+are signed off on no layout of the current RTL. On a new machine the slice and the merge were rebuilt from this
 checkout's flow (run `route_5`): the merge gives SIGNOFF PASS (28 checks),
 and the slice fails one clock pin's slew at TT (71.1 ps against 60), whose
 leaf net spreads wider than the tree's cluster diameter and which needs the
