@@ -271,6 +271,13 @@ export KVA_GRT_ADJUSTMENT = 0.15
 # endpoints where the stock routing ended at -70.1 ps on 476 (worst
 # u_slice3/scan_in[1] and u_slice3/scan_in[0]).
 export ENABLE_RESISTANCE_AWARE = 1
+# Detailed routing ends after 30 iterations, here and in the repair's
+# passes (routed_detail_route): try e17 of run engine_route_16 read 10
+# violations after 23 iterations (about 70 minutes), 9 after 30 and 6 after
+# 46, where its stubborn-tile iterations took up to 20 minutes each for one
+# or two markers on the partitions' west edges. The repair's closing passes
+# run the router again over what is left (route_repair.tcl).
+export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_clear.tcl
 

@@ -1162,7 +1162,8 @@ proc routed_detail_route { report } {
   source_step_tcl PRE DETAIL_ROUTE
   set route_args [list -output_drc $report -verbose 1]
   foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
-                      VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+                      VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                      DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
     if { [env_var_exists_and_non_empty $var] } {
       lappend route_args $flag $::env($var)
     }
