@@ -554,9 +554,9 @@ again). On the A1 of run ``engine_route_10`` the one pass, which routed
 every net again, left 52 nets over the target after upsizing and 779 pins
 over 90 ps after its routing. A closing pass repairs to its own margin
 (``KVA_A1_CLOSING_SLEW_MARGIN``). It also runs when the routing of the
-pass before left violations, which the router then works on again, and it
-routes clock nets with a register clock pin over
-``KVA_ROUTE_CLOCK_PIN_SLEW`` again from their guides. Once
+pass before left violations, which the router then works on again, or when
+a register clock pin reads over ``KVA_ROUTE_CLOCK_PIN_SLEW``, whose clock
+net keeps its wires all the same. Once
 ``KVA_A1_CLOSING_FREE_MOVES`` percent of the instances have moved since
 A0, it upsizes a driver only to a size that fits where the driver stands,
 so that the 2% limit holds. The engine ran one closing pass until run
@@ -588,7 +588,23 @@ router pass and the last step left 206 data pins over 90 ps and no router
 violation (run ``engine_route_13``), so the engine runs no closing pass
 (``KVA_A1_CLOSING_PASSES = 0``).
 ``make eco-a1-%
-ECO_A1_FIRST_PASS=N`` resumes a level's ECO at session N. It routes the touched nets and their
+ECO_A1_FIRST_PASS=N`` resumes a level's ECO at session N.
+
+The clock nets keep their A0 wires. Each pass records every clock net's
+wire and, once its global routing is done, writes it back marked FIXED, so
+that the detailed router routes around it and never rips it up. Without
+this, global routing strips the wires of every net of a cell changed while
+it runs, a register given another Vt among them, and the router's repair
+iterations may rip up any routed net that has guides. On the merge's A1 of
+run ``route_5`` 62 of the 224 clock nets came out with other wires (28 of
+them only because registers on them had been given another Vt), and
+sign-off read 46.6 ps of port skew at ``mo_data[41]`` against 45.45 ps. A
+clock net whose cells moved or changed their pin shapes is routed again,
+with a warning. Router passes and the handler of DRT-1231 leave the clock
+nets alone. Note that the signal nets routed again beside the tree still
+change its coupling capacitance.
+
+Each pass routes the touched nets and their
 neighbours' again as the repair after routing does, extracts again and
 runs another pass while setup in ``func``, hold or signal slew still miss,
 at most ``KVA_A1_PASSES`` (4; 1 on the engine). It counts the cells added,

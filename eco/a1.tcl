@@ -114,10 +114,10 @@ if { $sessions } {
   # As the A0 closing passes (scripts/flow/route_repair.tcl), a closing
   # pass also runs when the detailed routing of the pass before left
   # violations (that pass's report), which the router then works on again,
-  # and it routes again from their guides the clock nets with a register
-  # clock pin over KVA_ROUTE_CLOCK_PIN_SLEW. The A1 pass on r13 left three
-  # shorts against the merge's cover after 64 iterations, and nothing
-  # ran the router over them again.
+  # or when a register clock pin reads over KVA_ROUTE_CLOCK_PIN_SLEW, whose
+  # clock net keeps its wires all the same (the frozen tree). The A1 pass
+  # on r13 left three shorts against the merge's cover after 64
+  # iterations, and nothing ran the router over them again.
   set closing_passes [expr { [env_var_exists_and_non_empty KVA_A1_CLOSING_PASSES] ? $::env(KVA_A1_CLOSING_PASSES) : 0 }]
   set closing_margin [expr { [env_var_exists_and_non_empty KVA_A1_CLOSING_SLEW_MARGIN] ? $::env(KVA_A1_CLOSING_SLEW_MARGIN) : $::env(KVA_A1_SLEW_MARGIN) }]
   set violations [routed_drc_count $::env(REPORTS_DIR)/6_0_a1_[expr { $pass_number - 1 }].rpt]

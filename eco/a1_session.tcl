@@ -5,8 +5,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/routed_repair.tcl
-# Signal nets are held to 90 ps, the frozen tree keeps 120 ps
+# Signal nets are held to 90 ps, the frozen tree keeps 120 ps and its wires
 set ::routed_slew_limit 90.0
+set ::routed_hold_clock_wires 1
 set a1_results $::env(RESULTS_DIR)
 
 proc a1_read { odb } {

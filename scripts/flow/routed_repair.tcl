@@ -674,6 +674,9 @@ set ::routed_incremental 0
 proc routed_repair_pass { label lock before slew_margin hold_margin setup_args drc_report } {
   set cells [routed_cells]
   set nets [routed_net_pins]
+  if { $::routed_hold_clock_wires } {
+    set clock_wires [routed_clock_wires]
+  }
   # The level's global routing layers and adjustments, as its global
   # routing stage had them: without them the engine's incremental routing
   # took M7 over the partitions as blocked, and had not ended after 45
@@ -783,6 +786,11 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
       }
     }
     puts "Routing again: $unwired nets without wires after the incremental global routing"
+  }
+  # Write the frozen tree's wires back once global routing is done, since
+  # it strips the wires of every net of a cell changed while it runs
+  if { $::routed_hold_clock_wires } {
+    routed_restore_clock_wires $clock_wires $cells $nets
   }
   # Detailed routing here, or in a session of its own (route_repair.tcl)
   if { ![info exists ::routed_detail_route_here] || $::routed_detail_route_here } {
@@ -926,6 +934,9 @@ proc routed_same_routing_layout { old_name master } {
   if { ![info exists ::routed_keep_vt_wires] || !$::routed_keep_vt_wires } {
     return 0
   }
+  return [routed_same_layout $old_name $master]
+}
+proc routed_same_layout { old_name master } {
   set key $old_name,[$master getName]
   if { ![info exists ::routed_layout_same($key)] } {
     set old [[ord::get_db] findMaster $old_name]
@@ -1085,7 +1096,8 @@ proc routed_drc_count { report } {
 }
 
 # The signal nets with wires that a detailed routing's report names among
-# its violations' sources (net:NAME), supply nets left out
+# its violations' sources (net:NAME), supply nets and a frozen tree's clock
+# nets left out
 proc routed_violation_nets { report } {
   set nets {}
   if { ![file exists $report] } {
@@ -1102,7 +1114,7 @@ proc routed_violation_nets { report } {
       utl::warn FLW 50 "Routing: no net $name of the violations in [file tail $report]."
       continue
     }
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [routed_clock_held $net] } {
       continue
     }
     dict set nets $net 1
@@ -1135,6 +1147,10 @@ proc routed_slow_clock_nets {} {
 # Take the wires off clock nets, so that detailed routing routes them again
 # from their guides; their cells and connections stay
 proc routed_unroute_clock_nets { nets } {
+  if { $::routed_hold_clock_wires } {
+    puts "Routing: [llength $nets] clock nets keep their wires (frozen tree)"
+    return
+  }
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -1143,16 +1159,136 @@ proc routed_unroute_clock_nets { nets } {
   puts "Routing: [llength $nets] clock nets routed again from their guides"
 }
 
-# Destroy the wires of every signal and clock net; their guides stay
+# Destroy the wires of every signal and clock net but a frozen tree's;
+# their guides stay
 proc routed_destroy_all_wires {} {
   set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" && ![routed_clock_held $net] } {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
   puts "Routing again: every net from its guides, $destroyed nets lose their wires"
+}
+
+# Revision A1 keeps the frozen clock tree's wires (a1_session.tcl sets
+# this): every clock net is written back with its wire from before the pass
+# and marked FIXED, which the detailed router never rips up. Without it the
+# merge's A1 (run route_5) rerouted 62 of its 224 clock nets: 28 whose
+# registers had only been given another Vt lost their wires to the pass,
+# and 34 more were ripped up by the router's repair iterations around the
+# changed nets. Sign-off then read 46.6 ps of port skew where A0 reads 43.5.
+set ::routed_hold_clock_wires 0
+proc routed_clock_held { net } {
+  return [expr { $::routed_hold_clock_wires && [$net getSigType] == "CLOCK" }]
+}
+
+# Record each clock net's wire as its decoder reads it. The decoder gives no
+# offsets of a patch (RECT), so those are read from the wire's own data,
+# where a patch is opcode 14 followed by its four offsets.
+proc routed_clock_wires {} {
+  set wires {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { [$net getSigType] != "CLOCK" || [$net isSpecial] || $wire == "NULL" } {
+      continue
+    }
+    set patches {}
+    for { set index 0 } { $index < [$wire length] } { incr index } {
+      if { ([$wire getOpcode $index] & 0x1f) == 14 } {
+        lappend patches [lmap offset {0 1 2 3} { $wire getData [expr { $index + $offset }] }]
+      }
+    }
+    set ops {}
+    $decoder begin $wire
+    while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      switch $opcode \
+        $::odb::dbWireDecoder_PATH { lappend ops [list path [$decoder getLayer]] } \
+        $::odb::dbWireDecoder_RULE { lappend ops [list rule [$decoder getRule]] } \
+        $::odb::dbWireDecoder_POINT { lappend ops [list point {*}[$decoder getPoint]] } \
+        $::odb::dbWireDecoder_POINT_EXT { lappend ops [list point_ext {*}[$decoder getPoint_ext]] } \
+        $::odb::dbWireDecoder_VIA { lappend ops [list via [$decoder getVia]] } \
+        $::odb::dbWireDecoder_TECH_VIA { lappend ops [list tech_via [$decoder getTechVia]] } \
+        $::odb::dbWireDecoder_RECT {
+          lappend ops [list rect {*}[lindex $patches 0]]
+          set patches [lrange $patches 1 end]
+        } \
+        default {
+          utl::error FLW 52 "Clock net [$net getName]: wire opcode $opcode cannot be kept."
+        }
+    }
+    dict set wires [$net getName] $ops
+  }
+  $decoder -delete
+  return $wires
+}
+
+# Write each recorded clock net's wire back as FIXED, where the net still
+# has the pins of the record and every cell on it stands where it stood
+# with the same pin shapes (another Vt at most); any other clock net is
+# left to the router, with a warning
+proc routed_restore_clock_wires { wires cells nets } {
+  set block [ord::get_db_block]
+  set encoder [odb::dbWireEncoder]
+  set kept 0
+  set lost {}
+  dict for {name ops} $wires {
+    set net [$block findNet $name]
+    set same [expr { $net != "NULL" && [dict exists $nets $name]
+                     && [dict get $nets $name] == [lsort [lmap iterm [$net getITerms] {
+                          list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]] }]
+    if { $same } {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [dict get $cells [$inst getName]] master x y
+        if { [$inst getLocation] != [list $x $y]
+             || ($master != [[$inst getMaster] getName] && ![routed_same_layout $master [$inst getMaster]]) } {
+          set same 0
+          break
+        }
+      }
+    }
+    if { !$same } {
+      lappend lost $name
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      set wire [odb::dbWire_create $net]
+    }
+    $encoder begin $wire
+    set layer ""
+    set rule ""
+    foreach op $ops {
+      lassign $op kind a b c d
+      if { $kind != "path" && $kind != "rule" && $layer != "" } {
+        if { $rule == "" } {
+          $encoder newPath $layer FIXED
+        } else {
+          $encoder newPath $layer FIXED $rule
+        }
+        set layer ""
+      }
+      switch $kind {
+        path { set layer $a; set rule "" }
+        rule { set rule $a }
+        point { $encoder addPoint $a $b }
+        point_ext { $encoder addPoint $a $b $c }
+        via { $encoder addVia $a }
+        tech_via { $encoder addTechVia $a }
+        rect { $encoder addRect $a $b $c $d }
+      }
+    }
+    $encoder end
+    incr kept
+  }
+  $encoder -delete
+  puts "Routing again: $kept clock nets keep their wires, fixed; [llength $lost] lost a cell or pin and are routed again"
+  if { [llength $lost] > 0 } {
+    utl::warn FLW 53 "Clock nets routed again, since a cell on them moved or changed its pins: [join $lost]"
+  }
 }
 
 # Detailed routing of the nets without wires, with the flow's own
@@ -1206,7 +1342,8 @@ proc routed_detail_route { report } {
         continue
       }
       set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
-      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL" } {
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL"
+           && ![routed_clock_held [$iterm getNet]] } {
         puts "Routing again: [[$iterm getNet] getName] loses its wires for $pin_name (DRT-1231)"
         odb::dbWire_destroy [[$iterm getNet] getWire]
       }
