@@ -114,20 +114,28 @@ proc routed_func { on } {
 # u_multiplier at -13.9 ps in func (run route_4).
 proc routed_repair_setup_func { args } {
   routed_func 1
-  # Stop the setup repair, not the session, on RSZ-0074. In incremental
-  # global routing a net changed by the hold repair can keep a route that
-  # misses some of its pins, and repair_timing then fails on it (the merge's
-  # second pass from a clean checkout, net u_datapath/u_multiplier/_0208_).
-  # The pass goes on to legalize and route what it changed, and the figures
-  # after the pass show what setup repair left.
-  if { [catch { repair_timing {*}$args } message] } {
+  try {
+    routed_stop_on_rsz_0074 "setup repair" { repair_timing {*}$args }
+  } finally {
+    routed_func 0
+  }
+}
+
+# Stop a repair step, not the session, on RSZ-0074. In incremental global
+# routing a net changed by an earlier step can keep a route that misses
+# some of its pins, and the resizer then fails on it: the merge's second
+# pass from a clean checkout stopped so in its setup repair (net
+# u_datapath/u_multiplier/_0208_), and a trial of the merge's A1 (run
+# route_5) in the slew repair of its fourth pass (net
+# u_datapath/u_multiplier/_3245_). The pass goes on to legalize and route
+# what it changed, and the figures after the pass show what the repair left.
+proc routed_stop_on_rsz_0074 { step body } {
+  if { [catch { uplevel 1 $body } message] } {
     if { ![string match "*RSZ-0074*" $message] } {
-      routed_func 0
       error $message
     }
-    puts "Route repair: setup repair stopped by RSZ-0074 ($message)"
+    puts "Route repair: $step stopped by RSZ-0074 ($message)"
   }
-  routed_func 0
 }
 
 # Upsize the driver of each signal net that reads over a target slew on
@@ -728,12 +736,12 @@ proc routed_repair_pass { label lock before slew_margin hold_margin setup_args d
     if { $small != "" } {
       set_dont_use [get_lib_cells $small]
     }
-    repair_design -slew_margin $slew_margin -verbose
+    routed_stop_on_rsz_0074 "slew repair" { repair_design -slew_margin $slew_margin -verbose }
     if { $small != "" } {
       unset_dont_use [get_lib_cells $small]
     }
     unset_dont_use [get_lib_cells HB*]
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    routed_stop_on_rsz_0074 "hold repair" { repair_timing -hold -hold_margin $hold_margin -verbose }
     set_dont_use [get_lib_cells HB*]
     routed_buffer_hold_loads [expr { $::routed_slew_limit * (1.0 - $slew_margin / 100.0) }]
     routed_repair_setup_func {*}$setup_args
