@@ -181,6 +181,15 @@ in ``KVA_CLOCK_REPAIRS`` (``branch``, ``gate``, ``near``; all three unless
 set). The slice takes only ``branch``, since with all three its rerun from
 the tree lost slew at FF and a scan output's setup.
 
+A level that sets ``KVA_MACRO_CLOCK_BUFFER = 1`` (the slice) drives each SRAM
+clock pin from a buffer of its own instead of from the nearest leaf. The
+buffer is a copy of that leaf's buffer, placed beside it on the same input
+net, so the SRAM is clocked at the depth of the registers. An SRAM clock pin
+loads a leaf like 50 register clock pins (25 fF), and its wire to the
+macro's edge passes the leaf's registers. In run ``route_5`` the two meta
+SRAMs shared one leaf with 20 registers, and one of these registers read
+71.1 ps of clock slew at TT, against sign-off's 60 ps.
+
 **Routing.** The partitions route signals on M2 to M6. The engine routes on
 M2 to M7, but its global routing stage (``routing_layers_engine.tcl``, as
 ``PRE_GLOBAL_ROUTE_TCL``) is given M8 as well, with no capacity, because with

@@ -32,6 +32,9 @@ export SCAN_CHAINS = core_clk=0,1,2,3
 # the slice's result)
 export KVA_CLOCK_REPAIRS = branch
 
+# SRAM clock pins on buffers of their own beside their nearest leaf
+export KVA_MACRO_CLOCK_BUFFER = 1
+
 # Placement and routing
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2

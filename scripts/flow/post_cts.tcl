@@ -65,6 +65,7 @@ proc driver_location { net } {
 }
 
 # Hang each macro clock pin on the nearest leaf of its register tree
+set macro_buffers 0
 if { [info exists ::macro_clock_pins] } {
   foreach entry $::macro_clock_pins {
     lassign $entry inst_name net_name
@@ -84,10 +85,43 @@ if { [info exists ::macro_clock_pins] } {
         set best_distance $distance
       }
     }
-    [$inst findITerm clk] connect $best
-    puts [format "Post-CTS: %s clock on %s, driver %.1f um away" $inst_name [$best getName] \
-      [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+    set distance [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]
+    if { [env_var_or_empty KVA_MACRO_CLOCK_BUFFER] != 1 } {
+      [$inst findITerm clk] connect $best
+      puts [format "Post-CTS: %s clock on %s, driver %.1f um away" $inst_name [$best getName] $distance]
+      continue
+    }
+
+    # Drive the macro from a copy of the leaf's buffer, placed beside it on
+    # the leaf's input net, because an SRAM clock pin (25 fF) loads a leaf
+    # like 50 register clock pins and its wire to the macro's edge passes
+    # the leaf's registers. In run route_5 the two meta SRAMs shared a leaf
+    # with 20 registers, and one of these read 71.1 ps of clock slew at TT.
+    set leaf_driver ""
+    foreach iterm [$best getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set leaf_driver [$iterm getInst]
+      }
+    }
+    if { $leaf_driver == "" || [$leaf_driver findITerm A] == "NULL" } {
+      utl::error FLW 37 "Leaf [$best getName] of $inst_name has no buffer to copy."
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    incr macro_buffers
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$macro_buffers]
+    $buffer setLocation {*}[$leaf_driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    puts [format "Post-CTS: %s clock on a buffer of its own beside %s, on %s, driver %.1f um away" \
+      $inst_name [$leaf_driver getName] [$parent getName] $distance]
   }
+}
+if { $macro_buffers > 0 } {
+  global_connect
 }
 
 # Move registers that the tree builder left on a branch net, beside the
