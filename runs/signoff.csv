@@ -63,18 +63,18 @@ kva_merge-a1,bench_output_beat_interval_cycles,2
 kva_merge-a1,bench_query_interval_cycles,1024
 kva_merge-a1,bench_result_gap_cycles,2
 kva_merge-a1,bench_result_span_cycles,6
-kva_merge-a1,cell_area_um2,3111.18
+kva_merge-a1,cell_area_um2,3110.82
 kva_merge-a1,core_area_um2,10699.2
 kva_merge-a1,die_area_um2,10975.8
 kva_merge-a1,excepted_endpoints,8
 kva_merge-a1,exceptions,4
-kva_merge-a1,hold_slack_ns,0.007767
+kva_merge-a1,hold_slack_ns,0.008523
 kva_merge-a1,period_ns,0.909
-kva_merge-a1,power_mw,16.6719
-kva_merge-a1,setup_slack_ns,0.007143
+kva_merge-a1,power_mw,16.6724
+kva_merge-a1,setup_slack_ns,0.007325
 kva_merge-a1,synth_cells,18760
 kva_merge-a1,timed_endpoints,12384
-kva_merge-a1,wire_length_um,187736
+kva_merge-a1,wire_length_um,187770
 kva_slice,bench_append_to_result_cycles,261
 kva_slice,bench_lanes,4
 kva_slice,bench_output_beat_interval_cycles,2
