@@ -260,6 +260,13 @@ congested map took 80 minutes for 16,000 of 27,465 nets, and its later
 incremental routes stop with ``GRT-0116`` while overflow remains, so the
 engine's repairs wait for the repair after detailed routing.
 
+The engine's detailed routing ends after 30 iterations
+(``DETAILED_ROUTE_END_ITERATION``), in the route stage and in each pass of
+the repair after routing. The router's last iterations work on one or two
+markers at the partitions' west edges for up to 20 minutes each (run
+``engine_route_16``: 10 violations after 23 iterations, 6 after 46), and
+the repair's closing passes run the router again over what is left.
+
 **Repair after detailed routing.** ``make route-repair-<level>`` runs
 ``route_repair.tcl`` in a session of its own after ``make route-<level>``,
 and ``make final-<level>`` then finishes from its database.

@@ -63,3 +63,7 @@ engine_route_15,kva_engine,5_2_route in progress (mended RTL; no timing-driven s
 engine_route_16,kva_engine,5_1_grt of try e8 (e7's tree database; layer adjustment 0.15; its detailed routing stopped at 6211 violations after 10 iterations; setup in the flow's mode at global routing),-33.9 (flow),-405 (flow),,0,6211 (router; stopped),,,,engine_route_16.rst
 engine_route_16,kva_engine,5_2_route of try e13 (e7's resized placement legalized with two sites of padding; 0.15; stopped after 18 iterations; setup in the flow's mode at global routing),-51.1 (flow),-2143 (flow),,0,10920 (router; stopped),,,,engine_route_16.rst
 engine_route_16,kva_engine,5_2_route in progress of try e17 (committed settings: region corridor 12 um; padding two sites but the region's registers; 0.15; setup in the flow's mode at global routing),-73.2 (flow),-5383 (flow),,0,104 (router; after 19 iterations),,,,engine_route_16.rst
+engine_route_17,kva_engine,5_2_route of try e17 (committed settings; detailed routing ended after 30 iterations; 77 minutes at 8 threads),,,,0,9 (router),,,,engine_route_17.rst
+engine_route_17,kva_engine,5_2_route after repair pass 1 (every net routed again; flow's figures with the repair's margins; -28.4 ps in func; second pass routing when this round ended),-51.3 (flow),-736 (flow),-8.6 (flow),,125 (router),,,,engine_route_17.rst
+engine_route_17,kva_merge,6_final of variant a1 (ECO keeping the frozen tree's wires on route_5's merge; three passes and the Vt swap; A1 constraints; SIGNOFF OPEN on the tool row alone),7.3,0,8.5,0,0,3111,,,engine_route_17.rst
+engine_route_17,kva_slice,6_final (route_5's placement laid out again from the tree step with SRAM clock buffers; one repair pass; SIGNOFF PASS),22.3,0,12.6,0,0,6756,,,engine_route_17.rst

@@ -81,18 +81,18 @@ kva_slice,bench_output_beat_interval_cycles,2
 kva_slice,bench_query_interval_cycles,1024
 kva_slice,bench_result_gap_cycles,2
 kva_slice,bench_result_span_cycles,6
-kva_slice,cell_area_um2,6759.36
+kva_slice,cell_area_um2,6755.93
 kva_slice,core_area_um2,15939.6
 kva_slice,die_area_um2,16244.2
 kva_slice,excepted_endpoints,8
 kva_slice,exceptions,4
-kva_slice,hold_slack_ns,0.012177
+kva_slice,hold_slack_ns,0.012591
 kva_slice,period_ns,0.909
-kva_slice,power_mw,49.2434
-kva_slice,setup_slack_ns,0.028186
+kva_slice,power_mw,49.3179
+kva_slice,setup_slack_ns,0.022255
 kva_slice,synth_cells,39359
 kva_slice,timed_endpoints,35948
-kva_slice,wire_length_um,255928
+kva_slice,wire_length_um,255581
 kva_slice-a1,bench_append_to_result_cycles,261
 kva_slice-a1,bench_lanes,4
 kva_slice-a1,bench_output_beat_interval_cycles,2

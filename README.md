@@ -27,17 +27,21 @@ routing at the platform's layer adjustment of 0.25 kept 320 overflowed
 tracks, met by jogs into the partitions' views that left shorts detailed
 routing could not clear. At 0.15, with a corridor between the broadcast
 region and the merge and two sites of padding in legalization, it routes
-globally with no overflow, and its detailed routing was still converging
-when this round ended (104 violations after 19 iterations, `runs/engine_route_16.rst`), so the
-engine's A0 and A1 are signed off on no layout of the current RTL. On a new machine the slice and the merge were rebuilt from this
-checkout's flow (run `route_5`): the merge gives SIGNOFF PASS (28 checks),
-and the slice fails one clock pin's slew at TT (71.1 ps against 60), whose
-leaf net spreads wider than the tree's cluster diameter and which needs the
-tree step. The merge's A1 fails one port register's skew (46.6 ps against
-45.45), because the ECO's detailed routing rerouted wires of the frozen
-tree; the slice's A1 (made again on `route_5`) fails only A0's clock pin,
-which it keeps with A0's tree; both have the clock-tree `tool:` row. The
-engine's A1 was not made again. Every
+globally with no overflow. Run `engine_route_17` routed it in detail
+(ending after 30 iterations at 9 violations, all on the partitions' west
+edges) and started the repair after routing, whose first pass took setup
+in `func` from -119.7 to -28.4 ps and left 125 router violations, 110 of
+them on the partitions' west edges; its second pass was routing when this
+round ended (`runs/engine_route_17.rst`). So the engine's A0 and A1 are
+signed off on no layout of the current RTL. The slice, laid out again
+from the tree step with its SRAMs' clock pins on buffers of their own,
+gives SIGNOFF PASS (28 checks, clock-pin slew 38.2 ps at TT), and the
+merge gives SIGNOFF PASS (28 checks, run `route_5`). The merge's A1, made
+again with an ECO that keeps the frozen tree's wires, is SIGNOFF OPEN on
+its clock-tree `tool:` row alone (port skew 43.2 ps against 45.45). The
+slice's A1 of run `route_5` rests on the slice's earlier A0, and was being
+made again on the new one when this round ended. The engine's A1 was not
+made again. Every
 open item stands in `signoff/pending` with its figure and cause. Figures
 that rest on the SRAMs' typical-only models are estimates.
 
@@ -53,20 +57,20 @@ routing at every level.
 
 | Target | Limit | slice | merge | engine | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **OPEN**, 27 checks pass | **PASS**, 28 checks pass | **PASS**, 29 checks pass | slice and merge `route_5` (rebuilt from a clean checkout, `signoff run --record`; the slice's one clock pin stands in `signoff/pending`); engine `engine_route_11`, variant `r14` (`signoff run --record`; `r10`'s database, flow of commit b5b54bd, given the closing passes of commits 5b7dca2 to d459ffb; made before the scoreboard changes of b1cf0e0 and 802eea8) |
-| Setup WNS at SS, `func` | met | +28.2 ps | +4.5 ps | +12.9 ps | same |
-| Hold WNS at FF | met | +12.2 ps | +14.1 ps | +7.4 ps | same |
+| Sign-off verdict | SIGNOFF PASS | **PASS**, 28 checks pass | **PASS**, 28 checks pass | **PASS**, 29 checks pass | slice `engine_route_17` (`route_5`'s placement laid out again from the tree step, `signoff run --record`); merge `route_5` (rebuilt from a clean checkout, `signoff run --record`); engine `engine_route_11`, variant `r14` (`signoff run --record`; `r10`'s database, flow of commit b5b54bd, given the closing passes of commits 5b7dca2 to d459ffb; made before the scoreboard changes of b1cf0e0 and 802eea8) |
+| Setup WNS at SS, `func` | met | +22.3 ps | +4.5 ps | +12.9 ps | same |
+| Hold WNS at FF | met | +12.6 ps | +14.1 ps | +7.4 ps | same |
 | Setup WNS, `shift` | met | +4.54 ns | +4.51 ns | +4.52 ns | same |
 | Max transition | 120 ps | met | met | met (`r10`: 11 pins over at SS) | same |
-| Clock-pin slew at TT | 60 ps (ASAP7) | 71.1 ps | 47.0 ps | 53.2 ps | same |
-| Port skew at SS | 5% of the period (45.5 ps) | 28.5 ps | 43.5 ps | 40.2 ps (31.9 ps at TT, 27.1 ps at FF) | same |
+| Clock-pin slew at TT | 60 ps (ASAP7) | 38.2 ps | 47.0 ps | 53.2 ps | same |
+| Port skew at SS | 5% of the period (45.5 ps) | 27.8 ps | 43.5 ps | 40.2 ps (31.9 ps at TT, 27.1 ps at FF) | same |
 | Static IR drop, worst rail | 0.5% a partition, 2.5% the top | 0.32% | 0.18% | 1.58% | same |
 | DRC, LVS, equivalence, routing | clean | pass | pass | pass (no wire on M8) | same |
 | SLVT share | at most 35% of instances | 22.0% | 25.7% | 21.7% over the hierarchy | `make check-targets-<level>` on `route_4`; engine: `make own-checks CHECK_VARIANT=r14` on `engine_route_11` with `route_4`'s partitions |
 | Hold-buffer area | at most 10% of cell area | 3.63% | 6.94% | 4.28% | same |
 | Utilization at the start | slice 54%, merge 52% | 55.7% (61.3% routed) | 55.1% after placement (58.5% routed) | | same |
 | Channels between partitions | at most 12 um | | | 4 channels within 12 um (6.096 to 6.120 um on the floorplan) | `make check-targets-kva_engine CHECK_VARIANT=r14` |
-| Clock skew / latency at SS | | 82.9 ps / 305 ps | 105.3 ps / 348 ps | 183.1 ps / 627.7 ps; top and partition means 82.7 ps apart at SS (at most 90; `r10`: 91.6 ps), 38.8 ps at FF | slice and merge `route_5`, engine `engine_route_11` (`r14`): sign-off figures and `make check-targets-kva_engine` |
+| Clock skew / latency at SS | | 66.5 ps / 302.4 ps | 105.3 ps / 348 ps | 183.1 ps / 627.7 ps; top and partition means 82.7 ps apart at SS (at most 90; `r10`: 91.6 ps), 38.8 ps at FF | slice `engine_route_17`, merge `route_5`, engine `engine_route_11` (`r14`): sign-off figures and `make check-targets-kva_engine` |
 | Placed cells | planned 24,000 / 20,000 / 10,000 | 45,029 | 23,737 | 24,933 | slice and merge `route_5`, engine `engine_route_11` (`r14`) |
 | Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_11` (`r14`) |
 | Shift timing with `scan_en` free | met | pass | pass | pass: shift hold +24.3 ps at SS, +7.2 ps at FF | `make own-checks CHECK_VARIANT=r14` on `engine_route_11` |
@@ -151,19 +155,19 @@ neighbours' again (on the engine one pass in a session of its own, then one
 closing pass as in its A0 repair, which upsizes only in place once 1% of
 the instances have moved). Its last step gives the drivers still over the
 target, then the cells on `func` setup paths under the level's margin, a
-faster Vt in place. It is not signed off at any level. The merge's A1
-made again with the current ECO on the merge of run `route_5` reads SIGNOFF
-FAIL with 27 checks passed: setup +7.1 ps at SS and hold +7.8 ps at FF
-pass, one port register's skew at SS is 46.6 ps against 45.45 ps, and the
-clock-tree `tool:` row stands; 0.19% of its cells moved
-(`runs/route_5.rst`). The ECO moved no cell on a clock net, but its
-detailed routing rerouted the tree's wires (116 of 224 clock nets changed
-capacitance by over 1%). The slice's A1 made again on the slice of run
-`route_5` reads SIGNOFF FAIL with 27 checks passed: setup +29.4 ps at SS
-and hold +7.3 ps at FF pass, port skew is 29.2 ps, 0.06% of its cells
+faster Vt in place. It is not signed off at any level. Each repair pass of A1 writes
+every clock net's wire back as it was, marked FIXED, once its global
+routing is done, so the frozen tree keeps A0's wires. The merge's A1 made
+so on the merge of run `route_5` reads SIGNOFF OPEN with 28 checks passed
+and only the clock-tree `tool:` row open: setup +7.3 ps at SS, hold
++8.5 ps at FF, port skew 43.2 ps (46.6 ps before the wires were kept),
+0.19% of its cells moved (`runs/engine_route_17.rst`). The slice's A1 of
+run `route_5` reads SIGNOFF FAIL with 27 checks passed: setup +29.4 ps at
+SS and hold +7.3 ps at FF pass, port skew is 29.2 ps, 0.06% of its cells
 moved, the clock-tree `tool:` row stands (two SRAM clock pins over 90 ps,
-102.3 ps at most), and A0's clock pin at TT (71.1 ps against 60) fails
-with A0's tree. The tables below are of the earlier runs.
+102.3 ps at most), and the clock pin at TT of the A0 under it (71.1 ps
+against 60) fails with that A0's tree (`runs/route_5.rst`); the slice's new
+A0 mends that pin, and its A1 was not finished on it in this round. The tables below are of the earlier runs.
 
 | Merge, A0 run `route_4` to A1 | `a1_3` | `a1_4` | `a1_6` (commit 1e18017 scripts) | `a1_7` (commit 83ffec1 scripts) |
 |---|---|---|---|---|---|
