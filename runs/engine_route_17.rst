@@ -77,8 +77,14 @@ one layer free over the partitions, needs its stack on an M7 track, and
 the M6 strip keeps the stack out of the half micron west of the edge, so
 the router puts it on the first tracks inside. The strip keeps vias out
 of the cover where a net ends on a partition pin (run ``engine_route_2``),
-but here it moves the stacks of nets bound for M7 into the cover. This
-was read from the report and not tried.
+but here it moves the stacks of nets bound for M7 into the cover. The
+wires of ``net5346`` (to ``u_slice2/kvs_data[8]``) show it: the net climbs
+through a stack at x = 41.484 um to the M7 track at x = 41.488 um, 16 nm
+inside slice 2's edge, and runs on it from y = 293.4 to 314.8 um (the
+first pass's ``5_2_route.odb``, read by an OpenROAD Python script in a
+scratch folder, no project check). A narrower strip on the west edges,
+with M7 kept off the first tracks inside each partition, would let such
+stacks stand outside the cover; that was not tried.
 
 The second pass (169 cells added, 162 resized, 10 moved) was routing
 every net again when this round ended; its closing passes, the finish,
@@ -239,8 +245,7 @@ Not done
   simulation.
 - The violations at the partitions' west edges: 44 of the first pass's 125
   are via stacks inside a partition's cover, which the M6 keep-out strip
-  pushes there for nets bound for M7. Keeping M7 free for a short way
-  inside each partition's west edge, or a narrower strip there, was not
-  tried.
+  pushes there for nets bound for M7. A narrower strip with M7 kept off
+  the first tracks inside each partition's west edge was not tried.
 - The slice's and the engine's A1 with the kept clock wires; the merge's
   A1 scan simulation and target checks.
