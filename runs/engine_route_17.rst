@@ -86,9 +86,26 @@ scratch folder, no project check). A narrower strip on the west edges,
 with M7 kept off the first tracks inside each partition, would let such
 stacks stand outside the cover; that was not tried.
 
-The second pass (169 cells added, 162 resized, 10 moved) was routing
-every net again when this round ended; its closing passes, the finish,
-the views, A1 and the sign-off of both revisions were not reached.
+The second pass (169 cells added, 162 resized, 10 moved) routed every net
+again (07:32 to 09:25) and ended at 41 violations after 30 iterations::
+
+    17905, 9239, 10038, 3877, 2830, 1896, 1701, 1546, 1159, 956, 601, 484,
+    394, 315, 285, 254, 209, 445, 177, 157, 151, 139, 126, 125, 118, 153,
+    110, 106, 95, 43, 41
+
+38 of the 41 lie on the partitions' west edges, 12 of them on the M6
+strip only and 13 against a partition's cover. The session after it
+read::
+
+    Route repair after pass 2: setup -59.7 ps (TNS -542.6 ps), in func -31.1 ps, hold -7.2 ps, slew misses 15 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Route repair: 33 nets over 108.0 ps, 0 clock nets with a clock pin over 62 ps and 41 routing violations before closing pass 1
+    Route repair closing pass 1: 8 cells added, 0 removed, 26 resized, 8 moved of 30791 (0.03%)
+
+So the two full passes leave setup in ``func`` at -31.1 ps, and the
+closing passes that follow repair slew and routing only, not setup or
+hold. The first closing pass was routing when this round ended; the
+finish, the views, A1 and the sign-off of both revisions were not
+reached.
 
 The picture is the first pass's routed database (``make layout-kva_engine
 LAYOUT_STAGE=5_2_route``): the spine west of the partitions, the M7

@@ -67,3 +67,4 @@ engine_route_17,kva_engine,5_2_route of try e17 (committed settings; detailed ro
 engine_route_17,kva_engine,5_2_route after repair pass 1 (every net routed again; flow's figures with the repair's margins; -28.4 ps in func; second pass routing when this round ended),-51.3 (flow),-736 (flow),-8.6 (flow),,125 (router),,,,engine_route_17.rst
 engine_route_17,kva_merge,6_final of variant a1 (ECO keeping the frozen tree's wires on route_5's merge; three passes and the Vt swap; A1 constraints; SIGNOFF OPEN on the tool row alone),7.3,0,8.5,0,0,3111,,,engine_route_17.rst
 engine_route_17,kva_slice,6_final (route_5's placement laid out again from the tree step with SRAM clock buffers; one repair pass; SIGNOFF PASS),22.3,0,12.6,0,0,6756,,,engine_route_17.rst
+engine_route_17,kva_engine,5_2_route after repair pass 2 (every net routed again; flow's figures with the repair's margins; -31.1 ps in func; closing pass 1 routing when this round ended),-59.7 (flow),-543 (flow),-7.2 (flow),,41 (router),,,,engine_route_17.rst

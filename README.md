@@ -31,8 +31,9 @@ globally with no overflow. Run `engine_route_17` routed it in detail
 (ending after 30 iterations at 9 violations, all on the partitions' west
 edges) and started the repair after routing, whose first pass took setup
 in `func` from -119.7 to -28.4 ps and left 125 router violations, 110 of
-them on the partitions' west edges; its second pass was routing when this
-round ended (`runs/engine_route_17.rst`). So the engine's A0 and A1 are
+them on the partitions' west edges; its second pass left 41 violations
+and setup in `func` at -31.1 ps, which the closing passes (running when
+this round ended) do not repair (`runs/engine_route_17.rst`). So the engine's A0 and A1 are
 signed off on no layout of the current RTL. The slice, laid out again
 from the tree step with its SRAMs' clock pins on buffers of their own,
 gives SIGNOFF PASS (28 checks, clock-pin slew 38.2 ps at TT), and the
