@@ -160,6 +160,13 @@ export KVA_ROUTE_REPAIR_ALL_WIRES = 1
 # leaf net read 65.3 ps at TT in sign-off (at most 60) and 70.6 ps there
 export KVA_ROUTE_CLOSING_PASSES = 4
 export KVA_ROUTE_CLOCK_PIN_SLEW = 62
+# After the full passes and after each closing pass, the cells on func
+# setup paths under 10 ps get a faster Vt where each path through them
+# keeps 15 ps of hold (route_repair.tcl): in run engine_route_18 the second
+# full pass left func setup at -31.1 ps on the query port's input paths
+# (q_seq to u_q_edge/skid_data[287], two HB4xp67 hold cells of 127 and
+# 135 ps at SS), and the closing passes repair no setup
+export KVA_ROUTE_SETUP_VT_MARGIN = 10
 # Slice 0's clock pin gets an RVT buffer once the repair is done, since the
 # top's registers came 91.6 ps after slice 0's on average at SS in run
 # engine_route_10 (variant r10), against the 90 ps that the constraints

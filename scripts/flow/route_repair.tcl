@@ -167,12 +167,27 @@ proc route_repair_before { pass } {
 # second pass of variant r9b ended with 51 pins over 120 ps at SS, 45 of
 # them driven by LVT cells, and a third pass (variant r9c) left 33 and
 # three router shorts.
+# A level may then give the cells on the func setup paths under
+# KVA_ROUTE_SETUP_VT_MARGIN ps a faster Vt (routed_swap_vt_setup, which
+# keeps each path's hold to KVA_HOLD_MARGIN), since the closing passes
+# repair no setup: in run engine_route_18 the second full pass left func
+# setup at -31.1 ps on the query port's input paths, whose hold delay
+# cells the swap can make faster.
 proc route_repair_vt_swap { figures } {
-  if { ![env_var_equals KVA_ROUTE_VT_SWAP 1] || [lindex $figures 2] == 0 } {
+  set changed 0
+  if { [env_var_equals KVA_ROUTE_VT_SWAP 1] && [lindex $figures 2] > 0 } {
+    set margin [expr { [env_var_exists_and_non_empty KVA_ROUTE_VT_SWAP_MARGIN] ? $::env(KVA_ROUTE_VT_SWAP_MARGIN) : 0 }]
+    routed_swap_vt_drivers [expr { $::routed_slew_limit * (1.0 - $margin / 100.0) }]
+    set changed 1
+  }
+  if { [env_var_exists_and_non_empty KVA_ROUTE_SETUP_VT_MARGIN]
+       && [lindex $figures 0] < $::env(KVA_ROUTE_SETUP_VT_MARGIN) } {
+    routed_swap_vt_setup $::env(KVA_ROUTE_SETUP_VT_MARGIN) $::env(KVA_HOLD_MARGIN)
+    set changed 1
+  }
+  if { !$changed } {
     return
   }
-  set margin [expr { [env_var_exists_and_non_empty KVA_ROUTE_VT_SWAP_MARGIN] ? $::env(KVA_ROUTE_VT_SWAP_MARGIN) : 0 }]
-  routed_swap_vt_drivers [expr { $::routed_slew_limit * (1.0 - $margin / 100.0) }]
   return [routed_report "Route repair after the Vt swap"]
 }
 

@@ -563,9 +563,16 @@ proc routed_swap_vt_drivers { target } {
 # Setup in func mode by Vt alone: the cells on the paths whose slack reads
 # under the margin (ps) get a faster Vt, one path at a time from the worst,
 # where that raises the path's slack and leaves hold where it stood (or at
-# zero). A Vt swap keeps the footprint, so no cell moves and no wire
-# changes.
-proc routed_swap_vt_setup { margin } {
+# zero), and where the worst hold path through the cell's output keeps
+# hold_margin ps or what it had before, if less. A Vt swap keeps the
+# footprint, so no cell moves and no wire changes. The design's worst hold
+# alone did not guard the paths through the cell: on the engine's routed
+# database of run engine_route_18 that worst was -7.2 ps at a partition's
+# scan input, with the repair's hold uncertainty at the partitions' clock
+# pins, and the swap gave the hold delay cells (HB4xp67) of 16 query-port
+# paths SLVT, taking their setup up by 42 to 59 ps, with no bound on their
+# hold but that worst.
+proc routed_swap_vt_setup { margin { hold_margin 0 } } {
   set hold_floor [expr { min(0.0, [sta::worst_slack_cmd min]) }]
   set faster {R {L SL} L {SL} SL {}}
   routed_func 1
@@ -608,13 +615,15 @@ proc routed_swap_vt_setup { margin } {
         continue
       }
       set best [list $master $slack]
+      set pin_floor [expr { min([routed_hold_through $pin_name], $hold_margin) }]
       foreach other [dict get $faster $vt] {
         if { [get_lib_cells -quiet $stem$other] == "" } {
           continue
         }
         replace_cell $inst_name $stem$other
         set new_slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
-        if { $new_slack > [lindex $best 1] && [sta::worst_slack_cmd min] >= $hold_floor } {
+        if { $new_slack > [lindex $best 1] && [sta::worst_slack_cmd min] >= $hold_floor
+             && [routed_hold_through $pin_name] >= $pin_floor } {
           set best [list $stem$other $new_slack]
         }
       }
@@ -634,6 +643,16 @@ proc routed_swap_vt_setup { margin } {
   }
   routed_func 0
   puts [format "Setup Vt swap: %d endpoints under %s ps in func, %d cells given a faster Vt" $endpoints $margin $swapped]
+}
+
+# The worst hold slack (ps, as the paths' slack reads) of the paths
+# through a pin, named; a pin with no hold path reads as 1e6
+proc routed_hold_through { pin_name } {
+  set paths [find_timing_paths -through [get_pins $pin_name] -path_delay min -group_path_count 1]
+  if { $paths == {} } {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
 }
 
 proc routed_net_driver { db_net } {
