@@ -99,15 +99,15 @@ kva_slice-a1,bench_output_beat_interval_cycles,2
 kva_slice-a1,bench_query_interval_cycles,1024
 kva_slice-a1,bench_result_gap_cycles,2
 kva_slice-a1,bench_result_span_cycles,6
-kva_slice-a1,cell_area_um2,6766.13
+kva_slice-a1,cell_area_um2,6762.25
 kva_slice-a1,core_area_um2,15939.6
 kva_slice-a1,die_area_um2,16244.2
 kva_slice-a1,excepted_endpoints,8
 kva_slice-a1,exceptions,4
-kva_slice-a1,hold_slack_ns,0.007289
+kva_slice-a1,hold_slack_ns,0.006183
 kva_slice-a1,period_ns,0.909
-kva_slice-a1,power_mw,49.2778
-kva_slice-a1,setup_slack_ns,0.029415
+kva_slice-a1,power_mw,49.3593
+kva_slice-a1,setup_slack_ns,0.024517
 kva_slice-a1,synth_cells,39359
 kva_slice-a1,timed_endpoints,35948
-kva_slice-a1,wire_length_um,255836
+kva_slice-a1,wire_length_um,255503
