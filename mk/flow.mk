@@ -141,6 +141,18 @@ finish-only-%:
 	$(call split_routes,$(call flow_results,$*))
 	$(call orfs,$*) do-gds
 
+# ECO on a finished level: remove the tie-off cells of nets that are named
+# as a port but are no longer on it (scripts/flow/tie_off_ports.tcl), then
+# write the final report and the GDS again. Run engine_route_18's engine
+# needed it; a level placed with scan_stitch.tcl of that run or later has
+# no such net. Not part of make signoff or CI.
+.PHONY: tie-off-ports-%
+tie-off-ports-%:
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/scripts/flow/tie_off_ports.tcl RUN_LOG_NAME_STEM=6_1_tie_off run
+	$(call orfs,$*) do-6_report
+	$(call split_routes,$(call flow_results,$*))
+	$(call orfs,$*) do-gds
+
 # Write the engine's bump map, the supply sources of its sign-off, from its
 # floorplan: bumps on every fourth M8 strap of a rail along alternate M9
 # straps, each fed over a 16 um pad, as the floorplan document states under

@@ -51,6 +51,7 @@ proc port_net { port } {
 }
 
 # Free a scan output port from its tie-off
+source $::env(FLOW_SCRIPTS)/tie_off.tcl
 proc free_port { port } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -59,21 +60,7 @@ proc free_port { port } {
     return
   }
   $bterm disconnect
-  set loads 0
-  set ties {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]] } {
-      lappend ties [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if { $loads == 0 && [llength [$net getBTerms]] == 0 } {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
-    }
-    odb::dbNet_destroy $net
-  }
+  tie_off_free_net $net
 }
 
 # Return a flop's position as across and along the entry edge
