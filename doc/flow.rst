@@ -394,8 +394,17 @@ Three findings shaped it (runs ``route_repair_1`` and ``route_repair_2``):
   variant ``r9b`` left 51 pins over 120 ps at SS, 45 of them on LVT
   drivers, and a third pass (``r9c``) left 33 and three router shorts;
   the swap alone on ``r9b``'s database (variant ``r9d``) left 18.
+* A level may then give the cells on ``func`` setup paths under
+  ``KVA_ROUTE_SETUP_VT_MARGIN`` (10 ps on the engine) a faster Vt
+  (``routed_swap_vt_setup``), after the full passes and after each closing
+  pass, since the closing passes repair no setup. A swap is kept only
+  where the worst hold path through the cell keeps ``KVA_HOLD_MARGIN`` or
+  what it had, if less. In run ``engine_route_18`` it took the engine's
+  ``func`` setup after the second full pass from -31.1 to -13.1 ps in the
+  flow's figures, mostly by faster hold delay cells on the query port's
+  input paths.
 * A level that routes every net again may end its repair with closing
-  passes (at most ``KVA_ROUTE_CLOSING_PASSES``; the engine sets 2): once
+  passes (at most ``KVA_ROUTE_CLOSING_PASSES``; the engine sets 4): once
   the passes and the Vt swap are done, the drivers of signal nets still
   over the repair's target (108 ps on the engine) are upsized, nets whose
   loads reach beyond ``KVA_ROUTE_SPLIT_SPAN`` get a repeater halfway, only

@@ -67,7 +67,49 @@ figure is the same scan input path. So that the finish and the sign-off
 fit in this round, the run's checkout set ``KVA_ROUTE_CLOSING_PASSES = 1``
 (committed: 4) once the first closing pass was routing.
 
-ENGINE_RESULTS
+The closing pass's detailed routing (15:00 to 16:09, 8 threads) ended at
+25 violations after 30 iterations::
+
+    5451, 1597, 1239, 740, 421, 339, 309, 290, 275, 270, 231, 186, 170,
+    110, 74, 66, 65, 95, 66, 66, 66, 42, 41, 41, 41, 84, 42, 36, 36, 25, 25
+
+All 25 lie on the partitions' west edges (x = 38 to 42.5 um): 15 on M6
+(9 shorts, 6 spacing markers), where the keep-out strip stands during
+routing, and 10 on M2 to M5. The session after it ended the repair::
+
+    Route repair after closing pass 1: setup -59.8 ps (TNS -222.7 ps), in func -14.5 ps, hold -7.2 ps, slew misses 1 (clock-tree pins over 120 ps: 0), capacitance misses 0
+    Setup Vt swap: 8 endpoints under 10 ps in func, 4 cells given a faster Vt
+    Partition clock: clkbuf_partition_212717 (BUFx12f_ASAP7_75t_L) drives u_slice0/core_clk, now BUFx12f_ASAP7_75t_R
+    Route repair after the partition clock Vt: setup -59.8 ps (TNS -200.8 ps), in func -8.9 ps, hold -13.3 ps, slew misses 1 (clock-tree pins over 120 ps: 0), capacitance misses 0
+
+The finish ran as ORFS steps (``do-5_3_fillcell`` to ``do-6_report``,
+then ``def_split_extensions.py`` and ``do-gds``; 16:11 to 16:14), since
+make would have taken the fresh checkout's dates for a reason to
+synthesize again. The flow's final report reads setup -24.8 ps and hold
++6.1 ps (its own mode, scan_en free, with no partition uncertainty).
+
+.. image:: engine_route_18_final.png
+
+Sign-off of the finished engine
+-------------------------------
+
+``signoff run signoff/kva_engine.toml --record -j 8`` on the finished
+database stopped itself early in its run::
+
+    FAIL  structure    5 of 6 items passed
+            fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[20], scan_out[21], scan_out[22]
+
+Synthesis drives the three unused scan outputs from one TIELO through a
+BUFx2 each. The scan stitch frees such a port before it joins it to its
+chain's end, but destroyed only tie cells on the port's net, so each BUFx2
+kept driving a net that kept the port's name, and the written netlist
+joined that net to the port beside ``scan_out_20_edge``. Commit dee7abd
+removes the buffers between a tie cell and a freed port in the stitch
+(``tie_off.tcl``), and ``make tie-off-ports-kva_engine`` removes them from
+a finished level (6 cells on 3 nets here, their sites filled), then writes
+the final report and the GDS again. It ran on a copy of the database,
+which then replaced it; the sign-off run was stopped and started again on
+it. Its result was not in when this round landed.
 
 The slice's A1 on its new A0
 ----------------------------

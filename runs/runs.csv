@@ -68,3 +68,5 @@ engine_route_17,kva_engine,5_2_route after repair pass 1 (every net routed again
 engine_route_17,kva_merge,6_final of variant a1 (ECO keeping the frozen tree's wires on route_5's merge; three passes and the Vt swap; A1 constraints; SIGNOFF OPEN on the tool row alone),7.3,0,8.5,0,0,3111,,,engine_route_17.rst
 engine_route_17,kva_slice,6_final (route_5's placement laid out again from the tree step with SRAM clock buffers; one repair pass; SIGNOFF PASS),22.3,0,12.6,0,0,6756,,,engine_route_17.rst
 engine_route_17,kva_engine,5_2_route after repair pass 2 (every net routed again; flow's figures with the repair's margins; -31.1 ps in func; closing pass 1 routing when this round ended),-59.7 (flow),-543 (flow),-7.2 (flow),,41 (router),,,,engine_route_17.rst
+engine_route_18,kva_engine,6_final (engine_route_17's pass-2 database; setup Vt swap; one closing pass; tie-off ECO; flow's figures with the repair's margins),-8.9 (flow func),-201 (flow),-13.3 (flow),,25 (router),,,,engine_route_18.rst
+engine_route_18,kva_slice-a1,6_final (A1 on engine_route_17's slice A0; signoff FAIL on a stale row then removed; electrical tool row),24.5,0,6.2,0,0,,,,engine_route_18.rst

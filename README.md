@@ -29,20 +29,27 @@ routing could not clear. At 0.15, with a corridor between the broadcast
 region and the merge and two sites of padding in legalization, it routes
 globally with no overflow. Run `engine_route_17` routed it in detail
 (ending after 30 iterations at 9 violations, all on the partitions' west
-edges) and started the repair after routing, whose first pass took setup
-in `func` from -119.7 to -28.4 ps and left 125 router violations, 110 of
-them on the partitions' west edges; its second pass left 41 violations
-and setup in `func` at -31.1 ps, which the closing passes (running when
-this round ended) do not repair (`runs/engine_route_17.rst`). So the engine's A0 and A1 are
-signed off on no layout of the current RTL. The slice, laid out again
-from the tree step with its SRAMs' clock pins on buffers of their own,
-gives SIGNOFF PASS (28 checks, clock-pin slew 38.2 ps at TT), and the
-merge gives SIGNOFF PASS (28 checks, run `route_5`). The merge's A1, made
-again with an ECO that keeps the frozen tree's wires, is SIGNOFF OPEN on
-its clock-tree `tool:` row alone (port skew 43.2 ps against 45.45). The
-slice's A1 of run `route_5` rests on the slice's earlier A0, and was being
-made again on the new one when this round ended. The engine's A1 was not
-made again. Every
+edges) and ran two full passes of the repair after routing. Run
+`engine_route_18` closed the repair: a setup Vt swap that keeps each
+path's hold, one closing pass (its checkout set
+`KVA_ROUTE_CLOSING_PASSES = 1`, committed 4) and the RVT buffer at slice
+0's clock pin took setup in `func` from -31.1 to -8.9 ps in the flow's
+figures, whose worst path now ends at a slice input with the repair's
+extra 35 ps of setup uncertainty there, and left 25 router violations,
+all on the partitions' west edges, and one slew miss. The finished engine
+had three scan outputs with two drivers in its netlist, which `make
+tie-off-ports-kva_engine` removed (commit dee7abd; the stitch no longer
+leaves them). Its sign-off was running when this round landed
+(`runs/engine_route_18.rst`). So the engine's A0 and A1 are signed off on
+no layout of the current RTL, and the engine's A1 was not made again. The
+slice, laid out again from the tree step with its SRAMs' clock pins on
+buffers of their own, gives SIGNOFF PASS (28 checks, clock-pin slew
+38.2 ps at TT), and the merge gives SIGNOFF PASS (28 checks, run
+`route_5`). The merge's A1, made again with an ECO that keeps the frozen
+tree's wires, and the slice's A1, made on the slice's new A0, are each
+open on their clock-tree `tool:` row alone (merge port skew 43.2 ps
+against 45.45; the slice's A1 read SIGNOFF FAIL only on a stale pending
+row, which was removed, and `--only clocks` then passed). Every
 open item stands in `signoff/pending` with its figure and cause. Figures
 that rest on the SRAMs' typical-only models are estimates.
 
@@ -163,12 +170,15 @@ so on the merge of run `route_5` reads SIGNOFF OPEN with 28 checks passed
 and only the clock-tree `tool:` row open: setup +7.3 ps at SS, hold
 +8.5 ps at FF, port skew 43.2 ps (46.6 ps before the wires were kept),
 0.19% of its cells moved (`runs/engine_route_17.rst`). The slice's A1 of
-run `route_5` reads SIGNOFF FAIL with 27 checks passed: setup +29.4 ps at
-SS and hold +7.3 ps at FF pass, port skew is 29.2 ps, 0.06% of its cells
-moved, the clock-tree `tool:` row stands (two SRAM clock pins over 90 ps,
-102.3 ps at most), and the clock pin at TT of the A0 under it (71.1 ps
-against 60) fails with that A0's tree (`runs/route_5.rst`); the slice's new
-A0 mends that pin, and its A1 was not finished on it in this round. The tables below are of the earlier runs.
+run `route_5` read SIGNOFF FAIL with 27 checks passed, failing the clock
+pin at TT of the A0 under it (71.1 ps against 60, `runs/route_5.rst`). Made
+again on the slice's new A0 (run `engine_route_18`), it reads SIGNOFF FAIL
+with 27 checks passed, failed only on the stale pending row of that pin
+(removed; `--only clocks` then passed, not recorded), and open on its
+clock-tree `tool:` row (5 clock-buffer inputs over 90 ps at SS, 97.8 ps at
+most at FF): setup +24.5 ps at SS, hold +6.2 ps at FF, port skew 27.6 ps,
+0.06% of its cells moved; `make slew-split-kva_slice`, `eco-changes`,
+`scan-sim` and `check-floorplan` pass on it. The tables below are of the earlier runs.
 
 | Merge, A0 run `route_4` to A1 | `a1_3` | `a1_4` | `a1_6` (commit 1e18017 scripts) | `a1_7` (commit 83ffec1 scripts) |
 |---|---|---|---|---|---|
@@ -206,7 +216,7 @@ nets' 90 ps, because OpenSTA gives a clock's own limit only to ideal
 clocks; that part stands as a `tool:` row in `signoff/pending`, and `make
 slew-split` holds clock-net pins to 120 ps and all others to 90 ps in its
 place (`doc/flow.rst`); signoff 1.6d, tried again on both levels (the
-last time on 2026-12-26, `--only electrical`), reads them the same way. On the slice and on the
+last time on 2026-12-28: the merge's A1 with `--only electrical`, the slice's A1 in a full run), reads them the same way. On the slice and on the
 merge that is the only item left: their A1 runs (`a1_3`, `a1_7`) are
 SIGNOFF OPEN with one `tool:` row each. The merge's A1 was made with the
 current ECO (a faster Vt before upsizing, cells that keep their footprint
