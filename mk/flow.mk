@@ -153,6 +153,27 @@ tie-off-ports-%:
 	$(call split_routes,$(call flow_results,$*))
 	$(call orfs,$*) do-gds
 
+# ECO on a finished level, on the parasitics of a signoff run
+# (SIGNOFF_SPEF_DIR): faster Vt for the drivers over the slew limit and the
+# cells on func setup paths under SIGNOFF_VT_MARGIN ps
+# (scripts/flow/signoff_vt_eco.tcl), then the final report and GDS again.
+# Run engine_route_18's engine needed it. Not part of make signoff or CI.
+# The margins are in the session's own timing, whose port budgets count
+# from another reference register than sign-off's (signoff_vt_eco.tcl):
+# on that engine its input paths read 21 ps better and its output paths
+# 21 ps worse than in sign-off, so setup is taken to 40 ps and each
+# path's hold kept at 36 ps (15 and the offset) or what it had.
+SIGNOFF_VT_MARGIN ?= 40
+SIGNOFF_VT_HOLD_MARGIN ?= 36
+.PHONY: signoff-vt-eco-%
+signoff-vt-eco-%:
+	@test -n "$(SIGNOFF_SPEF_DIR)" || { echo "signoff-vt-eco: set SIGNOFF_SPEF_DIR"; exit 1; }
+	$(call orfs,$*) KVA_SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR) KVA_SIGNOFF_VT_MARGIN=$(SIGNOFF_VT_MARGIN) KVA_SIGNOFF_VT_HOLD_MARGIN=$(SIGNOFF_VT_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow/signoff_vt_eco.tcl RUN_LOG_NAME_STEM=6_1_signoff_vt run
+	$(call orfs,$*) do-6_report
+	$(call split_routes,$(call flow_results,$*))
+	$(call orfs,$*) do-gds
+
 # Write the engine's bump map, the supply sources of its sign-off, from its
 # floorplan: bumps on every fourth M8 strap of a rail along alternate M9
 # straps, each fed over a 16 um pad, as the floorplan document states under

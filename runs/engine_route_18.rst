@@ -109,7 +109,43 @@ removes the buffers between a tie cell and a freed port in the stitch
 a finished level (6 cells on 3 nets here, their sites filled), then writes
 the final report and the GDS again. It ran on a copy of the database,
 which then replaced it; the sign-off run was stopped and started again on
-it. Its result was not in when this round landed.
+it. On the database with the tie-off ECO (16:25, still running at the
+time of this record; drc, LVS, mutants and the record were not yet in)::
+
+    PASS  structure    6 of 6 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst wire10668/A 0.124 ns (at most 0.12)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.011072 ns (at least 0), o_ready to u_o_edge/read_pointer[2]$_SDFFE_PN0P_/D; 21 of 11317 endpoints miss, by 0.1132 ns in all
+    PASS  clocks       16 of 16 items passed
+    FAIL  gatesim      24 of 25 items passed
+            fail pending/*: nothing fails under the pending row kva_engine:gatesim: remove the row
+    FAIL  routing      4 of 12 items passed
+            fail rules/Metal_Spacing/M2: 3 in .../routing/violations.txt: inst:u_merge and net4885 at 41.466 213.453 um, ...
+            fail shorts: 2 shorts: net3087 to split_net_116385 on M2 at 41.265 168.093 um, net3037 to qs_data[4] on M3 at 41.373 168.075 um
+
+Hold, the clocks (port skew and clock-pin slew), IR, power, equivalence
+and the bench on the synthesized and the final netlist pass; the row
+``kva_engine:gatesim`` is gone. The 12 routing violations are the router's
+markers on the partitions' west edges (x = 41.27 to 41.51 um) less the
+M6 strip's, which the finish removes: spacing and shorts against slice 1,
+slice 2, slice 3 and the merge, and two shorts between nets. The setup
+misses are port paths: sign-off takes ``u_query/first_data1[127]``
+(684.7 ps at SS) as the register whose arrival is nearest the mean, and
+the repair took ``u_kv_edge/g_edge[1].data[21]`` (664.1 ps), since it reads
+the SDC before any parasitics. So the repair read the input ports 21 ps
+better than sign-off does. The path to ``read_pointer[2]`` ends in two RVT
+cells (XNOR2x2, AND2x2).
+
+``make signoff-vt-eco-kva_engine`` (commit of this record) gives the cells
+on the func setup paths a faster Vt on sign-off's own parasitics, reading
+the SDC again once they are in, with margins for the reference offset (40
+ps for setup, 36 ps for each path's hold). A first try at 15 ps read the
+o_ready path at +10.3 ps in its own timing and took it to +30.3 ps with an
+SLVT XNOR2x2; it was stopped for the wider margins. Its run on a copy of
+the database, the sign-off after it, flat timing, the port budgets, the
+shift timing, target and scan checks were running or queued when this
+round landed.
 
 The slice's A1 on its new A0
 ----------------------------

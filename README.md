@@ -39,8 +39,14 @@ extra 35 ps of setup uncertainty there, and left 25 router violations,
 all on the partitions' west edges, and one slew miss. The finished engine
 had three scan outputs with two drivers in its netlist, which `make
 tie-off-ports-kva_engine` removed (commit dee7abd; the stitch no longer
-leaves them). Its sign-off was running when this round landed
-(`runs/engine_route_18.rst`). So the engine's A0 and A1 are signed off on
+leaves them). Its sign-off (not finished when this round landed) fails
+routing on 12 router markers on the partitions' west edges, setup in
+`func` at SS on 21 port paths (worst -11.1 ps, `o_ready` to
+`u_o_edge/read_pointer[2]`; the repair had counted the port budgets from
+another reference register, 21 ps earlier) and one pin at 124 ps against
+120; hold, the clocks, IR, equivalence and the bench on both netlists
+pass. A Vt ECO on sign-off's parasitics (`make signoff-vt-eco-kva_engine`)
+was running (`runs/engine_route_18.rst`). So the engine's A0 and A1 are signed off on
 no layout of the current RTL, and the engine's A1 was not made again. The
 slice, laid out again from the tree step with its SRAMs' clock pins on
 buffers of their own, gives SIGNOFF PASS (28 checks, clock-pin slew
