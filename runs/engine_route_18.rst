@@ -109,8 +109,7 @@ removes the buffers between a tie cell and a freed port in the stitch
 a finished level (6 cells on 3 nets here, their sites filled), then writes
 the final report and the GDS again. It ran on a copy of the database,
 which then replaced it; the sign-off run was stopped and started again on
-it. On the database with the tie-off ECO (16:25, still running at the
-time of this record; drc, LVS, mutants and the record were not yet in)::
+it. On the database with the tie-off ECO (16:22 to 16:56, ``--record``)::
 
     PASS  structure    6 of 6 items passed
     FAIL  electrical   11 of 13 items passed
@@ -124,9 +123,15 @@ time of this record; drc, LVS, mutants and the record were not yet in)::
             fail rules/Metal_Spacing/M2: 3 in .../routing/violations.txt: inst:u_merge and net4885 at 41.466 213.453 um, ...
             fail shorts: 2 shorts: net3087 to split_net_116385 on M2 at 41.265 168.093 um, net3037 to qs_data[4] on M3 at 41.373 168.075 um
 
-Hold, the clocks (port skew and clock-pin slew), IR, power, equivalence
-and the bench on the synthesized and the final netlist pass; the row
-``kva_engine:gatesim`` is gone. The 12 routing violations are the router's
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 2 shorts: net3037 to qs_data[4], net3087 to split_net_116385
+    PASS  drc          3 of 3 items passed, 2014 s
+    SIGNOFF FAIL kva_engine (not signed off): 24 passed; failed: gatesim, routing, lvs, slack, electrical
+
+Hold, the clocks (port skew and clock-pin slew), DRC, IR, power,
+equivalence, mutants and the bench on the synthesized and the final
+netlist pass; the row ``kva_engine:gatesim`` is gone. LVS fails on the
+router's two shorts. The 12 routing violations are the router's
 markers on the partitions' west edges (x = 41.27 to 41.51 um) less the
 M6 strip's, which the finish removes: spacing and shorts against slice 1,
 slice 2, slice 3 and the merge, and two shorts between nets. The setup
@@ -142,10 +147,31 @@ on the func setup paths a faster Vt on sign-off's own parasitics, reading
 the SDC again once they are in, with margins for the reference offset (40
 ps for setup, 36 ps for each path's hold). A first try at 15 ps read the
 o_ready path at +10.3 ps in its own timing and took it to +30.3 ps with an
-SLVT XNOR2x2; it was stopped for the wider margins. Its run on a copy of
-the database, the sign-off after it, flat timing, the port budgets, the
-shift timing, target and scan checks were running or queued when this
-round landed.
+SLVT XNOR2x2; it was stopped for the wider margins.
+
+The project's own checks on the same database (the tie-off ECO's, from
+the run's checkout, 4 threads, 16:56 to 17:07):
+
+* ``make flat-timing``: setup -6.5 ps in ``func`` at SS (TNS -22.7 ps), on
+  output ports from ``u_o_edge/read_pointer[7]`` (``o_data[228]``) and on
+  ``u_kv_edge/g_edge[8].data[27]`` to ``u_kv_edge/g_edge[3].data[30]``
+  (-5.0 ps); hold -2.3 ps in ``func`` at SS (TNS -7.1 ps) on four append
+  port inputs (``kv_pos[10]`` to ``u_kv_edge/g_skid[8].data[25]``),
+  +3.6 ps in ``func`` at FF, +36.7 ps in ``shift`` at SS and +12.2 ps in
+  ``shift`` at FF. Flat timing takes the ports' reference register over
+  the whole hierarchy (``signoff/pending``, row ``flat_timing``).
+* ``make port-budgets``: 5 of 4,716 ports break their setup budget at SS,
+  worst ``u_merge/mo_data[41]`` by 39.4 ps; every port keeps its hold
+  budget at SS (worst +33.9 ps) and at FF (worst +11.7 ps).
+* ``make shift-timing-kva_engine``: shift hold +7.4 ps at SS and -0.1 ps at
+  FF (fails).
+* ``make check-targets-kva_engine``: pass (SLVT 22.3%, hold-buffer area
+  4.44%, top and partition clock means 58.2 ps apart at SS, 4 channels
+  within 12 um).
+* ``make scan-sim-kva_engine``: all 23 chains shift.
+* ``make check-floorplan-kva_engine FLOORPLAN_STAGE=6_final``: pass (west
+  edge order of 768 data bits, 3 chains of 3,894 flops, signal routing up
+  to M7).
 
 The slice's A1 on its new A0
 ----------------------------

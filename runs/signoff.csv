@@ -5,20 +5,20 @@ kva_engine,bench_output_beat_interval_cycles,2
 kva_engine,bench_query_interval_cycles,1024
 kva_engine,bench_result_gap_cycles,2
 kva_engine,bench_result_span_cycles,6
-kva_engine,cell_area_um2,3604
+kva_engine,cell_area_um2,4310.46
 kva_engine,core_area_um2,98536.4
 kva_engine,die_area_um2,99253.8
 kva_engine,excepted_endpoints,994
 kva_engine,exceptions,11
-kva_engine,hold_slack_ns,0.007415
-kva_engine,max_delays_ns,33.216
+kva_engine,hold_slack_ns,0.009868
+kva_engine,max_delays_ns,33.239
 kva_engine,period_ns,0.909
-kva_engine,power_mw,222.011
+kva_engine,power_mw,222.501
 kva_engine,query_rate,1
-kva_engine,setup_slack_ns,0.012886
-kva_engine,synth_cells,14481
-kva_engine,timed_endpoints,23206
-kva_engine,wire_length_um,495564
+kva_engine,setup_slack_ns,-0.011072
+kva_engine,synth_cells,14660
+kva_engine,timed_endpoints,23226
+kva_engine,wire_length_um,547991
 kva_engine-a1,bench_append_to_result_cycles,261
 kva_engine-a1,bench_lanes,4
 kva_engine-a1,bench_output_beat_interval_cycles,2

@@ -39,14 +39,18 @@ extra 35 ps of setup uncertainty there, and left 25 router violations,
 all on the partitions' west edges, and one slew miss. The finished engine
 had three scan outputs with two drivers in its netlist, which `make
 tie-off-ports-kva_engine` removed (commit dee7abd; the stitch no longer
-leaves them). Its sign-off (not finished when this round landed) fails
-routing on 12 router markers on the partitions' west edges, setup in
-`func` at SS on 21 port paths (worst -11.1 ps, `o_ready` to
-`u_o_edge/read_pointer[2]`; the repair had counted the port budgets from
-another reference register, 21 ps earlier) and one pin at 124 ps against
-120; hold, the clocks, IR, equivalence and the bench on both netlists
-pass. A Vt ECO on sign-off's parasitics (`make signoff-vt-eco-kva_engine`)
-was running (`runs/engine_route_18.rst`). So the engine's A0 and A1 are signed off on
+leaves them). Its sign-off reads SIGNOFF FAIL with 24 checks passed:
+routing and LVS fail on 12 router markers on the partitions' west edges
+(two of them shorts between nets), setup in `func` at SS on 21 port paths
+(worst -11.1 ps, `o_ready` to `u_o_edge/read_pointer[2]`; the repair had
+counted the port budgets from another reference register, 21 ps earlier),
+one pin at 124 ps against 120, and gatesim only on its stale pending row
+(removed); hold, the clocks, DRC, IR, equivalence and the bench on both
+netlists pass. On it flat timing reads setup -6.5 ps and hold -2.3 ps in
+`func` at SS, hold +3.6 ps at FF, and 5 ports break their setup budget;
+every port keeps its hold budget at SS and FF. A Vt ECO on sign-off's
+parasitics (`make signoff-vt-eco-kva_engine`) was running
+(`runs/engine_route_18.rst`). So the engine's A0 and A1 are signed off on
 no layout of the current RTL, and the engine's A1 was not made again. The
 slice, laid out again from the tree step with its SRAMs' clock pins on
 buffers of their own, gives SIGNOFF PASS (28 checks, clock-pin slew
@@ -89,7 +93,7 @@ routing at every level.
 | Scan shift simulation | every chain | 4 of 4 pass | 4 of 4 pass | 23 of 23 pass | `make scan-sim-<level>` on `route_4`; engine on `engine_route_11` (`r14`) |
 | Shift timing with `scan_en` free | met | pass | pass | pass: shift hold +24.3 ps at SS, +7.2 ps at FF | `make own-checks CHECK_VARIANT=r14` on `engine_route_11` |
 | Four-state run | no unknown control output after reset | | | pass on the RTL (`full_1`) and on the netlist (`engine_route_3`) | `make xsim-rtl`, `make xsim` |
-| Flat timing, port budgets | met | | | setup -7.9 ps in `func` at SS on the append broadcast from the south edge bank to slice 3 (`u_kv_edge/g_edge[0].data[7]` to `u_slice3/kvs_data_q[7]`), which the engine's sign-off meets through the slice's view; hold -17.6 ps in `func` at FF on the query port's input paths, whose reference register flat timing takes over the whole hierarchy (with the sign-off's reference, a probe in run `engine_route_12` read +7.4 ps; see `signoff/pending`); `shift` hold -1.6 ps at FF (`scan_in[1]` into slice 0, whose clock-pin buffer went to RVT), with 30,014 register clock pins behind clock gates that OpenSTA gives no edge in `shift` left untimed there; 5 of 4,716 partition ports over their setup budget, worst `u_merge/ps2_ready` by 41.5 ps; hold budgets kept at FF; flat hold at SS and the hold budgets at SS not yet measured | same |
+| Flat timing, port budgets | met | | | run `engine_route_18` (current RTL; 12 router markers left): setup -6.5 ps in `func` at SS on output ports from `u_o_edge/read_pointer[7]` and on `u_kv_edge/g_edge[8].data[27]` to `g_edge[3].data[30]` (-5.0 ps); hold -2.3 ps in `func` at SS on four append port inputs (`kv_pos[10]` to `u_kv_edge/g_skid[8].data[25]`), +3.6 ps at FF; `shift` hold +36.7 ps at SS, +12.2 ps at FF; the port paths count from a reference register taken over the whole hierarchy (see `signoff/pending`); 5 of 4,716 partition ports over their setup budget, worst `u_merge/mo_data[41]` by 39.4 ps; hold budgets kept at SS (+33.9 ps) and FF (+11.7 ps); not run on a routed A1 of the current RTL | `make flat-timing port-budgets` on `engine_route_18` |
 | Query rate, interval x lanes / 4096 | at most 1.0 | | | 1.00 (1024 cycles at 4 lanes) | bench `workload` |
 | Testbench runs | all pass | | | 16 of 16 items on the RTL of commit 802eea8 | `signoff run --only lock,design,bench,mutants,coverage` |
 | Coverage, lines and branches | 90% | | | 100% / 100% (1,672 lines, 834 branches) | same |
