@@ -147,7 +147,17 @@ on the func setup paths a faster Vt on sign-off's own parasitics, reading
 the SDC again once they are in, with margins for the reference offset (40
 ps for setup, 36 ps for each path's hold). A first try at 15 ps read the
 o_ready path at +10.3 ps in its own timing and took it to +30.3 ps with an
-SLVT XNOR2x2; it was stopped for the wider margins.
+SLVT XNOR2x2; it was stopped for the wider margins. The run at 40 and
+36 ps (on a copy, 16:30 to about 17:30) gave 75 cells a faster Vt, among
+them the two RVT cells of the ``read_pointer[2]`` path and the HB4xp67
+cells of the query edge's input paths, and then stopped with STA-2204 on
+the output port ``o_data[26]``: ``find_timing_paths -to`` takes a name for
+a pin only. ``routed_swap_vt_setup`` now looks an endpoint up as a pin or
+a port and skips one with no path (``routed_endpoint_setup``; a small
+``sta`` session on a two-flop netlist read a bus output port's slack
+through it). The ECO was not run again in this round, so the database of
+record is the tie-off ECO's, with the sign-off above. The swap loop is
+slow at this margin: 75 cells in about an hour.
 
 The project's own checks on the same database (the tie-off ECO's, from
 the run's checkout, 4 threads, 16:56 to 17:07):

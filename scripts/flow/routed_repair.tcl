@@ -594,8 +594,8 @@ proc routed_swap_vt_setup { margin { hold_margin 0 } } {
   set endpoints 0
   foreach entry $worklist {
     lassign $entry endpoint drivers
-    set slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
-    if { $slack >= $margin } {
+    set slack [routed_endpoint_setup $endpoint]
+    if { $slack == "" || $slack >= $margin } {
       continue
     }
     incr endpoints
@@ -621,8 +621,8 @@ proc routed_swap_vt_setup { margin { hold_margin 0 } } {
           continue
         }
         replace_cell $inst_name $stem$other
-        set new_slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
-        if { $new_slack > [lindex $best 1] && [sta::worst_slack_cmd min] >= $hold_floor
+        set new_slack [routed_endpoint_setup $endpoint]
+        if { $new_slack != "" && $new_slack > [lindex $best 1] && [sta::worst_slack_cmd min] >= $hold_floor
              && [routed_hold_through $pin_name] >= $pin_floor } {
           set best [list $stem$other $new_slack]
         }
@@ -643,6 +643,25 @@ proc routed_swap_vt_setup { margin { hold_margin 0 } } {
   }
   routed_func 0
   puts [format "Setup Vt swap: %d endpoints under %s ps in func, %d cells given a faster Vt" $endpoints $margin $swapped]
+}
+
+# The setup slack (ps) of an endpoint named as a pin or a port, or "" where
+# it has no path. find_timing_paths -to takes a name for a pin only: the
+# engine's sign-off Vt ECO of run engine_route_18 stopped (STA-2204) on the
+# output port o_data[26].
+proc routed_endpoint_setup { endpoint } {
+  set object [get_pins -quiet $endpoint]
+  if { $object == "" } {
+    set object [get_ports -quiet $endpoint]
+  }
+  if { $object == "" } {
+    return ""
+  }
+  set paths [find_timing_paths -to $object -path_delay max]
+  if { $paths == {} } {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
 }
 
 # The worst hold slack (ps, as the paths' slack reads) of the paths

@@ -49,7 +49,8 @@ one pin at 124 ps against 120, and gatesim only on its stale pending row
 netlists pass. On it flat timing reads setup -6.5 ps and hold -2.3 ps in
 `func` at SS, hold +3.6 ps at FF, and 5 ports break their setup budget;
 every port keeps its hold budget at SS and FF. A Vt ECO on sign-off's
-parasitics (`make signoff-vt-eco-kva_engine`) was running
+parasitics (`make signoff-vt-eco-kva_engine`) stopped on an output port's
+name after 75 swaps; the cause is mended and it was not run again
 (`runs/engine_route_18.rst`). So the engine's A0 and A1 are signed off on
 no layout of the current RTL, and the engine's A1 was not made again. The
 slice, laid out again from the tree step with its SRAMs' clock pins on
